@@ -1,0 +1,111 @@
+Kingfisher-ACQ acquisition core specification
+=============================================
+
+The acquisition core ``acq_core`` is the whole digital data path of the front-end ASIC of a dynamic signal
+analyzer. It takes sixteen 1-bit sigma-delta streams at 6.5536 MHz, decimates them to 24-bit samples at
+102.4 kS/s, keeps the last 256 samples of every channel in a ring, and on a trigger compresses the pre-trigger
+history and the samples that follow into Rice-coded blocks. The blocks leave on a 64-bit AXI4-Stream in 4 KiB
+bursts. Configuration and status use APB. The core is one hard macro in IHP SG13G2, closed at 103 MHz with five
+SRAM macros, and the chip has one instance of it.
+
+The port and register view is in :doc:`interface`. This document describes how the core works and derives its
+main sizes and margins. The chapters below are the detailed specification of each part.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   mod_data[15:0] --> CIC x16 --> set buffer --> 4 lanes (x 4 channels) --> ring (2 banks) --> compressor
+                                                    ^    |                                       |
+                                              history macros (2)                           packer --> FIFO --> m_axis_*
+
+========================  =================================================================================
+unit                      what it does
+========================  =================================================================================
+``acq_cic``               Sixteen fourth-order CIC decimators by 8 with a snapshot and one shared comb
+``acq_seq``               Schedule of taps and write-backs in eight segments per output set
+``acq_coef_rom``          The 20-bit half-band coefficients
+``acq_lane`` x 4          One tap per cycle, 24 x 20 multiply, 48-bit accumulate, round and saturate
+``acq_hist_mem`` x 2      One 512 x 64 history macro for two lanes
+``acq_ring``              Write buffers, bank arbiter, pointers, trigger point, overwrite accounting, stall
+``acq_ring_bank`` x 2     One 1024 x 64 ring bank
+``acq_comp``              Two passes over each 64-sample block, residuals and Rice code
+``acq_pack``              Round-robin over channel blocks, headers, bit packing, 4 KiB bursts
+``acq_out``               512 x 64 output FIFO and the AXI4-Stream register slice
+``acq_regs``              APB registers in the ``pclk`` domain
+``acq_ctrl``              Start, stop and trigger control, gate enables, status counters in the ``clk`` domain
+========================  =================================================================================
+
+Rates and cycle budget
+----------------------
+
+The core clock is 103 MHz (9.71 ns). The modulator strobe comes every 103 / 6.5536 = 15.716 cycles on average and
+never closer than 15 cycles. The CIC delivers one set of 16 samples every 8 strobes (125 or 126 cycles), and the
+three half-band stages halve the rate three times:
+
+==========================  ==============  =========================
+point                       rate            clk cycles per sample set
+==========================  ==============  =========================
+modulator                   6.5536 MHz      15.716
+CIC output                  819.2 kS/s      125.73
+stage 1 output              409.6 kS/s      251.46
+stage 2 output              204.8 kS/s      502.93
+stage 3 output (core)       102.4 kS/s      1,005.86
+==========================  ==============  =========================
+
+Each lane retires one tap per cycle and serves four channels. Per output set it has 144 + 120 + 164 = 428 tap
+cycles and 56 history writes, 484 of 1,006 cycles (48%). The work is cut into eight segments, one per CIC set,
+of at most about 81 history-port cycles, so about 44 cycles of each segment are free to absorb a stall.
+:doc:`spec/schedule` gives the exact schedule.
+
+Memories
+--------
+
+==================  ==================================  ===========  ==============================================
+instance            macro                               clock        use
+==================  ==================================  ===========  ==============================================
+``u_hist0/1``       RM_IHPSG13_1P_512x64_c2_bm_bist     lane gate    filter histories, two lanes per macro
+``u_ring/u_bank0``  RM_IHPSG13_1P_1024x64_c2_bm_bist    capture      ring for channels 0 to 7
+``u_ring/u_bank1``  RM_IHPSG13_1P_1024x64_c2_bm_bist    capture      ring for channels 8 to 15
+``u_out/u_fifo``    RM_IHPSG13_1P_512x64_c2_bm_bist     capture      output FIFO, one 4 KiB burst
+==================  ==================================  ===========  ==============================================
+
+Every macro sits behind a wrapper (``acq_sram_512x64``, ``acq_sram_1024x64``) that ties ``A_DLY`` high and the
+BIST port off, and registers the read data right at the pins with no logic in front. The slow-corner Liberty gives
+an access time of 7.27 to 7.41 ns for the 1024-word banks and 6.42 to 6.56 ns for the 512-word macros. With the 5%
+late derate and the 0.29 ns setup uncertainty, a ring bank read leaves 9.71 - 0.29 - 1.05 x 7.41 = 1.64 ns for the
+wire to the capture register and its setup, and a history or FIFO read leaves 2.53 ns. Bank selection therefore
+happens only after the two bank registers.
+
+Clocks, gates and modes
+-----------------------
+
+``clk`` (103 MHz) and ``pclk`` (25 MHz) are unrelated. Four root clock gates near the clock pin divide ``clk``
+into the domains below. With acquisition stopped only the free-running part and ``pclk`` toggle, which keeps the
+idle standard-cell power under 15% of full load.
+
+==============  ===================================================  ==========================================
+gated clock     enabled when                                         feeds
+==============  ===================================================  ==========================================
+lane            start-up clear or run, and no stall                  sequencer, lanes, both history macros
+CIC             start-up clear or run                                CIC
+capture         start-up clear or run or capture work pending        ring, compressor, packer, FIFO
+slice           run or output words pending                          AXI4-Stream register slice
+==============  ===================================================  ==========================================
+
+The two modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` and ``scan_en`` high) both clocks run at
+25 MHz, every gate is forced on and the reset synchronizers are bypassed. :doc:`spec/control` gives the resets,
+their minimum lengths and the control sequences.
+
+Chapters
+--------
+
+.. toctree::
+   :maxdepth: 1
+
+   spec/datapath
+   spec/schedule
+   spec/capture
+   spec/control
+   spec/floorplan
