@@ -1,0 +1,325 @@
+"""Top-level model of the acquisition core, and the writer of the testbench's vectors.
+
+A case description gives the modulator input, the strobe timing and one capture. The model runs the
+bits through ``model.filters`` to the stage-3 output sets and through ``model.capture`` to the
+expected stream, then writes the files that the testbench reads with ``$readmemh``::
+
+    python3 -m model.acq_model --case tests/cases/NAME.json --out DIR
+
+Case description
+----------------
+
+A JSON object. Only ``strobes`` and ``channels`` are required.
+
+===================  ===========================================================================
+key                  meaning
+===================  ===========================================================================
+``description``      free text
+``seed``             integer, default 1. Seeds the random stimuli and gaps that carry no seed.
+``strobes``          number of modulator strobes, one output set per 64. A run should stay near
+                     9,600 strobes (150,000 cycles). Up to 22,000 are accepted, because the ring
+                     can drop a block only from about set 270 on.
+``gap``              cycles from one strobe to the next, 15 to 255. An integer for a fixed gap,
+                     ``{"pattern": [16, 15, 16]}`` repeated, or ``{"mean": 15.6}`` for gaps of
+                     15 and 16 spread evenly to that mean, at random with ``"seed"``. Default
+                     ``{"mean": 15.716}``, the modulator rate.
+``channels``         a list of 16 stimuli, or an object with a ``"default"`` stimulus and
+                     stimuli for single channels under keys ``"0"`` to ``"15"``
+``trigger_set``      the trigger set, or null (default) for a run without a trigger
+``cfg_pretrig``      pre-trigger blocks, 0 to 3 (default 0)
+``cfg_post_blocks``  post-trigger blocks, 0 for a capture that runs until the stop (default 0)
+``stop_set``         completed sets at the stop, or null (default) to stop after the capture has
+                     ended by its block count
+``tready_holds``     list of ``[a, b]``: ``m_axis_tready`` is low while ``a <= SET_COUNT < b``
+``dropped_blocks``   block indices that the ring drops, replacing the model's prediction
+``bench``            object of integers that the model passes on to the testbench unread
+===================  ===========================================================================
+
+Stimuli, each an object with ``kind``:
+
+==============  =====================================================================================
+kind            other keys
+==============  =====================================================================================
+``sine``        ``amplitude`` (of the modulator's full scale, at most 0.8), ``frequency_hz``,
+                ``phase`` in radians (default 0), through the second-order sigma-delta modulator
+``dc``          ``level`` (-0.8 to 0.8) through the modulator
+``silence``     the modulator with zero input
+``random``      independent random bits, ``seed`` (default: the case seed and the channel)
+``pattern``     ``bits``, a string of 0 and 1 repeated from the first strobe ("1110" gives a DC of
+                exactly half scale, 2,097,152 after the filters settle)
+``segments``    ``parts``, a list of stimuli that each carry ``strobes``, played one after the other;
+                the last part fills the rest of the run
+==============  =====================================================================================
+
+The testbench places events by the ``SET_COUNT`` register, which counts completed output sets from
+the start. The trigger must act while ``SET_COUNT`` holds ``trigger_set``, and the stop while it
+holds ``stop_set``, so that the core's trigger set and last complete set are those of the model.
+Acting as soon as a poll sees the count change to that value leaves almost a whole set (about
+1,000 cycles) of margin. The first strobe of the file comes after the start-up clear, in the
+running state, because output set 0 is the first after the start.
+
+The stream does not depend on cycle timing, because blocks go out by block index and then by
+channel, so ``NAME.stream.hex`` is exact beat for beat once the trigger and the stop land on their
+sets. Only the blocks that the ring drops under a long hold-off depend on timing. The model predicts
+them under a slow and a fast timing bracket, with every hold also moved by two sets, and refuses a
+case in which the predictions differ.
+
+Files
+-----
+
+Every file starts with a comment line naming its generator. Values are hexadecimal, one per line.
+
+=====================  ======================================================================
+file                   content
+=====================  ======================================================================
+``NAME.strobes.hex``   one line per strobe, 32 bits: bits 23:16 the gap in cycles from this strobe
+                       to the next, bits 15:0 ``mod_data``, bits 31:24 zero
+``NAME.samples.hex``   stage-3 samples of every set of the run, line ``16 * set + channel``, 24-bit
+                       two's complement (6 digits). Sets before 0 are zero and not listed.
+``NAME.stream.hex``    the expected beats of ``m_axis_tdata`` from the first beat of the capture,
+                       64 bits (16 digits). ``m_axis_tlast`` is high on beats 511, 1023 and so on.
+``NAME.cfg.hex``       32-bit numbers at the addresses below. A number that does not apply is
+                       ``FFFFFFFF``. The ``bench`` values follow from address 0x20 in their order.
+=====================  ======================================================================
+
+=======  =====================================================================================
+address  content of ``NAME.cfg.hex``
+=======  =====================================================================================
+0x00     strobes in ``NAME.strobes.hex``
+0x01     sets in ``NAME.samples.hex``
+0x02     trigger set
+0x03     ``cfg_pretrig``
+0x04     ``cfg_post_blocks``
+0x05     stop set
+0x06     first set of the capture (block 0), two's complement, so it may be negative; 0 without
+         a trigger
+0x07     last set sent or dropped
+0x08     beats in ``NAME.stream.hex``
+0x09     data blocks in the stream
+0x0A     block indices in the stream
+0x0B     dropped block indices
+0x0C     samples lost in the ring (``LOST_RING``), counted over complete sets only
+0x0D     samples in the short block, 0 when there is none
+0x0E     number of ``tready_holds``, at most 4
+0x0F     holds, as ``a`` and ``b`` of each, up to 0x16
+0x17     cycles from the first strobe by which the last beat should be out, an estimate from the
+         slow timing bracket, 0 without a capture
+0x18     sum of the strobe gaps, in cycles
+=======  =====================================================================================
+"""
+
+import argparse
+import json
+import random
+import sys
+from pathlib import Path
+
+from . import capture, filters
+
+CHANNELS = filters.CHANNELS
+STROBES_PER_SET = 64
+MAX_STROBES = 22_000
+MAX_GAP_CYCLES = 340_000
+SHORT_RUN_CYCLES = 155_000
+MAX_HOLDS = 4
+LATENCY_SETS = 2
+NONE = 0xFFFF_FFFF
+
+
+class CaseFormatError(Exception):
+    pass
+
+
+def modulator_bits(stimulus, count, seed):
+    kind = stimulus.get("kind")
+    if kind == "sine":
+        amplitude = float(stimulus["amplitude"])
+        if abs(amplitude) > 0.8:
+            raise CaseFormatError("a sine amplitude above 0.8 overloads the modulator")
+        signal = filters.sine(amplitude, float(stimulus["frequency_hz"]), count, float(stimulus.get("phase", 0.0)))
+        return filters.sigma_delta(signal)
+    if kind == "dc":
+        level = float(stimulus["level"])
+        if abs(level) > 0.8:
+            raise CaseFormatError("a DC level above 0.8 overloads the modulator")
+        return filters.sigma_delta([level] * count)
+    if kind == "silence":
+        return filters.sigma_delta([0.0] * count)
+    if kind == "random":
+        generator = random.Random(stimulus.get("seed", seed))
+        return [generator.getrandbits(1) for _ in range(count)]
+    if kind == "pattern":
+        bits = stimulus["bits"]
+        if not bits or set(bits) - {"0", "1"}:
+            raise CaseFormatError(f"pattern {bits!r} is not a string of 0 and 1")
+        return [int(bits[n % len(bits)]) for n in range(count)]
+    if kind == "segments":
+        parts = stimulus["parts"]
+        bits = []
+        for number, part in enumerate(parts):
+            length = count - len(bits) if number == len(parts) - 1 else int(part["strobes"])
+            bits.extend(modulator_bits(part, max(0, min(length, count - len(bits))), seed + 7919 * number))
+        return bits
+    raise CaseFormatError(f"unknown stimulus kind {kind!r}")
+
+
+def channel_stimuli(channels):
+    if isinstance(channels, list):
+        if len(channels) != CHANNELS:
+            raise CaseFormatError("a list of channel stimuli needs 16 entries")
+        return channels
+    stimuli = [channels.get(str(channel), channels.get("default")) for channel in range(CHANNELS)]
+    unknown = set(channels) - {"default"} - {str(channel) for channel in range(CHANNELS)}
+    if unknown or None in stimuli:
+        raise CaseFormatError("channels need a default or a stimulus for every channel, keyed 0 to 15")
+    return stimuli
+
+
+def strobe_gaps(gap, count, seed):
+    if isinstance(gap, int):
+        gaps = [gap] * count
+    elif "pattern" in gap:
+        gaps = [int(gap["pattern"][n % len(gap["pattern"])]) for n in range(count)]
+    elif "mean" in gap:
+        mean = float(gap["mean"])
+        low = int(mean)
+        fraction = mean - low
+        if "seed" in gap:
+            generator = random.Random(gap["seed"])
+            gaps = [low + (generator.random() < fraction) for _ in range(count)]
+        else:
+            gaps = [int((n + 1) * mean) - int(n * mean) for n in range(count)]
+    else:
+        raise CaseFormatError(f"gap {gap!r} is not understood")
+    if any(not 15 <= value <= 255 for value in gaps):
+        raise CaseFormatError("strobe gaps must be 15 to 255 cycles")
+    return gaps
+
+
+def run_case(case):
+    """Lines of every vector file of one case, without their first line, and a one-line summary."""
+    unknown = set(case) - {"description", "seed", "strobes", "gap", "channels", "trigger_set", "cfg_pretrig",
+                           "cfg_post_blocks", "stop_set", "tready_holds", "dropped_blocks", "bench"}
+    if unknown:
+        raise CaseFormatError(f"unknown keys {sorted(unknown)}")
+    seed = int(case.get("seed", 1))
+    count = int(case["strobes"])
+    if not STROBES_PER_SET <= count <= MAX_STROBES:
+        raise CaseFormatError(f"strobes must be 64 to {MAX_STROBES}")
+    gaps = strobe_gaps(case.get("gap", {"mean": 15.716}), count, seed)
+    if sum(gaps) > MAX_GAP_CYCLES:
+        raise CaseFormatError(f"the strobes take {sum(gaps)} cycles, more than {MAX_GAP_CYCLES}")
+
+    # Modulator words and stage-3 output sets
+    stimuli = channel_stimuli(case["channels"])
+    bits = [modulator_bits(stimulus, count, seed * 1000 + channel) for channel, stimulus in enumerate(stimuli)]
+    words = filters.pack_words(bits)
+    outputs = filters.channel_outputs(words)
+    sets = len(outputs[0])
+
+    # Capture
+    holds = [tuple(int(value) for value in hold) for hold in case.get("tready_holds", [])]
+    if len(holds) > MAX_HOLDS or any(len(hold) != 2 or hold[0] >= hold[1] for hold in holds):
+        raise CaseFormatError(f"at most {MAX_HOLDS} holds, each [a, b] with a < b")
+    for key in ("trigger_set", "stop_set"):
+        value = case.get(key)
+        if value is not None and (not isinstance(value, int) or value < 0):
+            raise CaseFormatError(f"{key} is a set count, 0 or more, or null")
+    settings = capture.CaptureSettings(
+        trigger_set=case.get("trigger_set"),
+        pretrig=int(case.get("cfg_pretrig", 0)),
+        post_blocks=int(case.get("cfg_post_blocks", 0)),
+        stop=case.get("stop_set"),
+        holds=holds,
+        dropped=case.get("dropped_blocks"))
+    if not 0 <= settings.post_blocks <= 0xFFFF:
+        raise CaseFormatError("cfg_post_blocks is a 16-bit number")
+    result = capture.capture(outputs, settings, margin=LATENCY_SETS)
+
+    # The stream must decode to the blocks that were coded
+    decoded = capture.decode(result.words, last=capture.last_flags(len(result.words)))
+    if [(block.channel, block.sequence, block.samples) for block in decoded] != \
+            [(block.channel, block.sequence, block.samples) for block in result.blocks]:
+        raise AssertionError("the stream does not decode to its own blocks")
+
+    short = next((len(block.samples) for block in result.blocks if block.short), 0)
+    bench = case.get("bench", {})
+    if any(not isinstance(value, int) for value in bench.values()):
+        raise CaseFormatError("bench values are integers")
+
+    def number(value):
+        return NONE if value is None else value & NONE
+
+    cfg = [
+        (count, "strobes"),
+        (sets, "sets in the samples file"),
+        (number(settings.trigger_set), "trigger set"),
+        (settings.pretrig, "cfg_pretrig"),
+        (settings.post_blocks, "cfg_post_blocks"),
+        (number(settings.stop), "stop set"),
+        (number(result.first_set or 0), "first set of the capture"),
+        (number(result.last_set), "last set sent or dropped"),
+        (len(result.words), "stream beats"),
+        (len(result.blocks), "data blocks"),
+        (len({block.sequence for block in result.blocks}), "block indices"),
+        (len(result.dropped), "dropped block indices"),
+        (result.lost_samples, "samples lost in the ring"),
+        (short, "samples in the short block"),
+        (len(holds), "tready holds"),
+    ]
+    for index in range(MAX_HOLDS):
+        start, end = holds[index] if index < len(holds) else (NONE, NONE)
+        cfg.append((start, f"hold {index} from set"))
+        cfg.append((end, f"hold {index} until set"))
+    done = (result.done_time + LATENCY_SETS) * capture.CYCLES_PER_SET + capture.BURST_BEATS if result.blocks else 0
+    cfg.append((int(done), "cycles from the first strobe to the last beat, an estimate"))
+    cfg.append((sum(gaps), "strobe gap cycles"))
+
+    lines = {
+        "strobes": [f"{(gap << 16) | word:08x}" for gap, word in zip(gaps, words)],
+        "samples": [f"{outputs[channel][s] & 0xFFFFFF:06x}" for s in range(sets) for channel in range(CHANNELS)],
+        "stream": [f"{word:016x}" for word in result.words],
+        "cfg": [f"{value:08x} // {text}" for value, text in cfg],
+    }
+    if bench:
+        lines["cfg"].append("@20")
+        lines["cfg"].extend(f"{value & NONE:08x} // {name}" for name, value in bench.items())
+    long_run = " (long run)" if sum(gaps) > SHORT_RUN_CYCLES else ""
+    summary = (f"{count} strobes{long_run}, {sum(gaps)} cycles, {sets} sets, {len(result.words)} beats, "
+               f"{len(result.blocks)} blocks, dropped {result.dropped}, lost {result.lost_samples}")
+    return lines, summary
+
+
+def file_texts(name, lines, generator):
+    """Contents of every file of a case, each led by its generator's line."""
+    first = f"// Generated by {generator} from {name}.json, do not edit\n"
+    return {f"{name}.{kind}.hex": first + "".join(line + "\n" for line in body) for kind, body in lines.items()}
+
+
+def generate(path, generator):
+    path = Path(path)
+    case = json.loads(path.read_text())
+    lines, summary = run_case(case)
+    return file_texts(path.stem, lines, generator), summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Model of the acquisition core: case description to vectors")
+    parser.add_argument("--case", required=True, help="case description (JSON)")
+    parser.add_argument("--out", required=True, help="folder for the vector files")
+    args = parser.parse_args()
+    try:
+        texts, summary = generate(args.case, "model/acq_model.py")
+    except (capture.CaseError, CaseFormatError, KeyError, ValueError) as error:
+        print(f"{args.case}: {error}", file=sys.stderr)
+        return 1
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for file_name, text in texts.items():
+        (out / file_name).write_text(text)
+    print(f"{Path(args.case).stem}: {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
