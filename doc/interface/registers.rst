@@ -1,0 +1,149 @@
+Registers
+---------
+
+The registers are reached over APB (APB3, with ``apb_pready`` and ``apb_pslverr``) at 32-bit word offsets of the
+12-bit byte address. They all live in the ``clk`` domain, so every transfer, read or write, crosses to ``clk``
+through a request and acknowledge handshake and comes back with the answer. :doc:`spec/control` describes the
+handshake and what each reset does to it.
+
+Transfers
+~~~~~~~~~
+
+The slave raises its request at the end of the setup phase and holds ``apb_pready`` low until the answer has come
+back through the synchronizers. With both clocks at their nominal rates an access phase has 3 to 6 wait states.
+The count varies with the phase of the two clocks, and a transfer that follows the previous one at once can take
+one more, because the slave first waits until the previous acknowledge is seen low. A testbench should accept any
+number of wait states.
+
+``apb_pready`` is high for exactly one cycle per transfer, in the access phase. It is low while ``presetn`` is
+asserted. It is also low while the ``clk`` side is in reset, except that a transfer which the ``clk`` side served
+just before ``rst_n`` fell can still complete in the first three ``pclk`` cycles of that reset.
+
+``apb_prdata`` and ``apb_pslverr`` are valid in the cycle with ``apb_pready`` high. A transfer is refused with
+``apb_pslverr`` high when:
+
+* ``apb_paddr[1:0]`` is not 0, or the offset is not in the table below,
+* a write goes to a read-only register,
+* a write sets a reserved bit (this keeps those bits free for a later version),
+* a write to ``CTRL`` sets ``START`` and ``STOP`` together.
+
+A refused write changes nothing, and a refused read returns 0. A write's answer carries ``apb_prdata`` = 0.
+Reserved bits read as 0.
+
+Register map
+~~~~~~~~~~~~
+
+=======  =================  ======  ===============  =========================================================
+offset   name               access  reset value      content
+=======  =================  ======  ===============  =========================================================
+0x000    ``ID``             R       ``0x4B46_0100``  identification and version
+0x004    ``CTRL``           W       (reads 0)        commands
+0x008    ``CONFIG``         RW      0                pre-trigger length, post-trigger blocks, trigger input
+0x00C    ``STATUS``         R       0                control state and flags
+0x010    ``SET_COUNT``      R       0                completed output sets
+0x014    ``SET_FIRST``      R       0                ``RUN_CYCLES`` when the first set of the run completed
+0x018    ``SET_LAST``       R       0                ``RUN_CYCLES`` when the latest set completed
+0x01C    ``RUN_CYCLES``     R       0                ``clk`` cycles in the running state
+0x020    ``LANE_BUSY``      R       0                running cycles in which the lanes retire a tap or a write
+0x024    ``STALL_CYCLES``   R       0                running cycles with the stall flag set
+0x028    ``STALL_PEAK``     R       0                most stall cycles in one 1,006-cycle window
+0x02C    ``STALL_LONGEST``  R       0                longest run of consecutive stall cycles
+0x030    ``LOST_CIC``       R       0                samples lost from the CIC set buffer
+0x034    ``LOST_RING``      R       0                samples lost to ring overwrite and block protection
+=======  =================  ======  ===============  =========================================================
+
+``ID`` holds ``0x4B46`` ("KF") in bits 31:16, the major version (1) in bits 15:8 and the minor version (0) in bits
+7:0.
+
+``CTRL``, write only. Each command bit acts when written as 1, and writing 0 does nothing. Reads return 0 without
+an error.
+
+====  ===========  ==========================================================================================
+bit   name         command
+====  ===========  ==========================================================================================
+0     ``START``    start an acquisition: run the start-up clear, then run
+1     ``STOP``     stop: flush the capture and fall idle
+2     ``TRIGGER``  software trigger
+31:3  reserved
+====  ===========  ==========================================================================================
+
+``CONFIG``, read and write.
+
+=====  ===============  ===========================================================================================
+bits   name             meaning
+=====  ===============  ===========================================================================================
+1:0    ``PRETRIG``      pre-trigger length in 64-sample blocks (0, 64, 128 or 192 samples per channel)
+2      ``TRIG_EN``      1 lets a rising edge of ``trig_in`` trigger
+15:3   reserved
+31:16  ``POST_BLOCKS``  blocks per channel captured after the trigger, 0 captures until stop
+=====  ===============  ===========================================================================================
+
+``PRETRIG`` and ``POST_BLOCKS`` are copied into the core when the start-up clear begins and hold for the whole run,
+so a write during a run takes effect at the next start. ``TRIG_EN`` acts at once.
+
+``STATUS``, read only.
+
+====  =================  ===========================================================================================
+bits  name               meaning
+====  =================  ===========================================================================================
+1:0   ``STATE``          0 idle, 1 clearing (start-up clear), 2 running, 3 flushing
+2     ``START_PENDING``  a start written during a flush waits for the flush to end
+3     ``STOP_PENDING``   a stop written during the start-up clear waits for the clear to end
+4     ``ARMED``          a trigger will be taken (see :doc:`spec/control`)
+5     ``TRIGGERED``      a trigger has been taken in this run
+6     ``FLUSH_DONE``     the last stop has been flushed and sent, low again from the next start
+7     ``STALL``          the ring's stall flag, now
+====  =================  ===========================================================================================
+
+Status counters
+~~~~~~~~~~~~~~~
+
+The counters sit in the ``clk`` domain. They are cleared in the first cycle of every start-up clear (after a held
+start too) and by ``rst_n``, and keep their values otherwise, through ``presetn`` and while idle. No write clears
+them. A counter never wraps. An addition that would overflow it is dropped, so ``RUN_CYCLES``, for example, stays
+at 0xFFFF_FFFF after about 41.7 s of running, and ``LOST_CIC`` stays at 0xFFFF_FFF0.
+
+==================  =====  =====================================================================================
+register            width  counts
+==================  =====  =====================================================================================
+``SET_COUNT``       32     output sets completed in the running state (stage 3 issued the set's last result)
+``SET_FIRST``       32     value of ``RUN_CYCLES`` in the cycle the first set completed
+``SET_LAST``        32     value of ``RUN_CYCLES`` in the cycle the latest set completed
+``RUN_CYCLES``      32     cycles in the running state
+``LANE_BUSY``       32     running cycles in which the lanes retire a tap or a history write (frozen cycles not)
+``STALL_CYCLES``    32     running cycles in which the stall flag holds the lanes
+``STALL_PEAK``      11     largest ``STALL_CYCLES`` increase within one window (see below)
+``STALL_LONGEST``   16     longest unbroken run of stall cycles
+``LOST_CIC``        32     16 for every CIC set overwritten before the lanes took it, in any state
+``LOST_RING``       32     samples dropped or overwritten in the ring, in any state (a flush included)
+==================  =====  =====================================================================================
+
+The windows of ``STALL_PEAK`` are consecutive and 1,006 cycles long, and the first one begins in the first running
+cycle. The window that is still open counts as far as it has gone, so ``STALL_PEAK`` is always up to date. A
+sliding window would need a 1,006-bit history of the stall flag. The consecutive windows need two small counters,
+and since any 1,006 cycles overlap at most two of them, the sliding peak lies between ``STALL_PEAK`` and twice it.
+
+The testbench figures come from the counters as follows. Read them in the idle state after a stop, where no counter
+moves, or read ``SET_COUNT`` before and after the others and repeat if it changed.
+
+==========================  ==================================================================
+figure                      formula
+==========================  ==================================================================
+``set_cycles``              (``SET_LAST`` - ``SET_FIRST``) / (``SET_COUNT`` - 1)
+``lane_busy_pct``           100 x ``LANE_BUSY`` / ``RUN_CYCLES``
+``peak_stall_pct``          100 x ``STALL_PEAK`` / 1,006
+``longest_stall_cycles``    ``STALL_LONGEST``
+``lost_samples``            ``LOST_CIC`` + ``LOST_RING``
+==========================  ==================================================================
+
+For example, a run that completes 120 sets, the first at ``RUN_CYCLES`` = 9,850 and the last at 129,549, has
+``set_cycles`` = 119,699 / 119 = 1,005.87.
+
+Concurrent requests
+~~~~~~~~~~~~~~~~~~~
+
+No register is written by both APB and the core. The core updates only read-only registers, and APB writes to
+those are refused. A read is served in one ``clk`` cycle and returns the value held at the start of that cycle, so
+a counter that increments in the same cycle reads as before the increment. Two registers read in separate
+transfers come from different cycles. The outcome of each command in each state, and of commands that meet in one
+cycle, is given in :doc:`spec/control`.

@@ -1,0 +1,218 @@
+Control, clocks and resets
+==========================
+
+Control is split between two modules. ``acq_regs`` runs on ``pclk`` and is only the APB slave and its half of the
+handshake. ``acq_ctrl`` runs on the free-running ``clk`` and holds everything else: the registers, the control state
+machine, the trigger input, the enables of the four root clock gates and the status counters. Keeping the registers
+on the ``clk`` side means that a reset of ``pclk`` alone loses no configuration and does not disturb a running
+acquisition.
+
+Control state
+-------------
+
+The control state machine has four states, shown in ``STATUS.STATE``:
+
+==========  =====  =====  ===================================================================================
+state       clear  run    what the core does
+==========  =====  =====  ===================================================================================
+idle        0      0      nothing, all four gates closed once the output is empty
+clearing    1      0      start-up clear: zeros into both history macros and both ring banks, and the CIC, its
+                          set buffer, the sequencer, ring pointers, compressor, packer and FIFO cleared
+running     0      1      acquisition, with the CIC gate open
+flushing    0      0      open blocks coded with their true length, the open burst padded to 512 beats and
+                          sent with ``m_axis_tlast``, starting from the one-cycle ``flush`` pulse
+==========  =====  =====  ===================================================================================
+
+A start leaves idle for clearing. The clear takes about 1,030 cycles, because each ring bank has 1,024 words to
+write. The history and ring sides each raise a done flag (``hist_clear_done``, ``ring_clear_done``) and hold it
+until ``clear`` falls. In the cycle after both are high, ``clear`` falls and ``run`` rises together, and the
+status counters have been zero since the clear began. ``PRETRIG`` and ``POST_BLOCKS`` are copied to
+``cfg_pretrig`` and ``cfg_post_blocks`` as the clear begins.
+
+A stop in the running state drops ``run`` and pulses ``flush`` for one cycle. The capture side raises
+``flush_done`` when everything is coded, padded and sent (FIFO and register slice empty), and the state returns to
+idle in the next cycle. ``flush_done`` stays high until the next clear, and shows in ``STATUS.FLUSH_DONE``.
+
+Commands that meet a state
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command acts in the ``clk`` cycle in which the handshake serves its write.
+
+==================  =================  ===========================  =====================  =====================
+command             idle               clearing                     running                flushing
+==================  =================  ===========================  =====================  =====================
+``START``           begin the clear    ignored                      ignored                held until
+                                                                                           ``flush_done``, then
+                                                                                           the clear begins
+``STOP``            ignored            held until the clear ends,   flush                  cancels a held start
+                                       then one running cycle
+                                       (not armed) and a flush
+``TRIGGER``         dropped            dropped                      forwarded if armed     dropped
+``trig_in`` edge    dropped            dropped                      forwarded if armed     dropped
+                                                                    and ``TRIG_EN``
+==================  =================  ===========================  =====================  =====================
+
+The held start protects the end of a capture. Software may stop while the DMA is slow and at once write start for
+the next capture. Starting the clear then would write zeros over ring blocks that are still to be sent, so the
+start waits in ``STATUS.START_PENDING`` until the flush is done, and the next clear begins in the cycle after
+``flush_done``.
+
+A stop during the clear is held in ``STATUS.STOP_PENDING``. The clear runs to its end because the history and ring
+sides drop their done flags only on a clock edge with ``clear`` low. We therefore go through one running cycle, in
+which no trigger is taken, and flush. The flush finds nothing to send and ``flush_done`` follows at once.
+
+Where events meet in one cycle:
+
+* ``START`` and ``STOP`` in one write is refused with ``apb_pslverr``.
+* A stop, written or held, wins over a trigger of either source in the same cycle. The trigger is dropped, so
+  ``trigger`` is only ever high while ``run`` is.
+* ``TRIGGER`` and a ``trig_in`` edge in the same cycle give one trigger.
+* A ``CONFIG`` write served in the cycle in which a held start begins the clear is not copied into that run. It
+  stays in ``CONFIG`` for the next start.
+* A ``STOP`` served in the cycle of ``flush_done`` cancels a held start, and the state goes idle.
+
+Trigger
+-------
+
+``trig_in`` is a ``clk``-domain input with a 4.4 ns input delay. It is registered at the pin, and a rising edge is
+a low sample followed by a high one, so each level must last at least one cycle to be seen. When ``trig_in`` is
+first sampled high at clock edge k, the one-cycle ``trigger`` pulse is high from edge k+1 to edge k+2, provided
+the core is running and armed and ``CONFIG.TRIG_EN`` is 1. A software trigger is high in the cycle after the one
+that serves its write.
+
+The trigger is armed when the running state begins and disarms when a trigger is forwarded, so a run takes at
+most one trigger. ``STATUS.ARMED`` and ``STATUS.TRIGGERED`` show both flags. Another capture needs a stop and a
+new start.
+
+Clock gates
+-----------
+
+Four root gates (``acq_clock_gate`` around ``sg13g2_slgcp_1``) near the clock root cut ``clk`` into the gated
+domains. ``acq_ctrl`` computes their enables. An enable that is high in a cycle lets the next rising edge through.
+
+=======  ==============  ==================================================  =====================================
+gate     enable          enabled when                                        feeds
+=======  ==============  ==================================================  =====================================
+lane     ``lane_en``     (``clear`` or ``run``) and not ``stall``            sequencer, coefficient ROM, lanes,
+                                                                             both history macros
+CIC      ``cic_en``      ``clear`` or ``run``                                CIC
+capture  ``cap_en``      ``clear`` or ``run`` or ``flush`` or ``cap_busy``   ring and its banks, compressor,
+                                                                             packer, FIFO side of the output
+slice    ``slice_en``    ``run`` or ``slice_busy``                           AXI4-Stream register slice
+=======  ==============  ==================================================  =====================================
+
+``clear`` and ``run`` are decoded from the state register, and ``stall`` is the ring's own registered flag, so
+``lane_en`` is a single gate after two registers. The stall therefore freezes the lanes at the next edge after the
+flag is set. The capture gate takes ``flush`` so that the ring sees the one-cycle pulse even when it has nothing
+in hand. After that, ``cap_busy`` must cover the flush work. The capture side defines ``cap_busy`` to include a
+FIFO read in flight, and ``slice_busy`` to include a FIFO word not yet loaded into the slice, so that the last
+words of a burst still reach the stream after a stop.
+
+A registered event of a gated unit stays visible while its clock is stopped. ``acq_ctrl`` therefore counts an
+event only in a cycle in which that unit's gate is enabled: lane events with ``lane_en``, CIC events with
+``cic_en`` and capture events with ``cap_en``. Each is counted exactly once.
+
+Idle power
+~~~~~~~~~~
+
+In the idle state with nothing left to send, all four enables are low. Only the free-running part of ``clk``
+(``acq_ctrl``, the synchronizers and the trigger input register) and the ``pclk`` domain (``acq_regs``) are
+clocked. The register slice keeps its clock while a beat waits for ``m_axis_tready``, and the capture gate stays
+closed then unless the FIFO has a word for the slice.
+
+Modes
+~~~~~
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz.
+``scan_en`` drives the test enable of all four gates, so every gated clock runs during shift, and ``test_mode``
+takes each reset straight from its pin, past the reset synchronizers.
+
+Register handshake
+------------------
+
+Every APB transfer becomes one four-phase handshake from ``pclk`` to ``clk``:
+
+#. At the end of the setup phase, ``acq_regs`` registers the address, the write flag and the write data, and
+   raises ``reg_req``. It does this only while the previous acknowledge is seen low.
+#. ``reg_req`` passes an ``acq_sync`` into ``clk``. In the cycle after it is seen high, ``acq_ctrl`` copies the
+   request into its own registers. The next cycle carries out the write or selects the read value, and sets
+   ``reg_ack`` with the read data and the error flag beside it.
+#. ``reg_ack`` passes an ``acq_sync`` into ``pclk``. When ``acq_regs`` sees it high, in the access phase, it
+   registers read data and error, drives ``apb_pready`` high for one cycle and withdraws ``reg_req``.
+#. ``acq_ctrl`` drops ``reg_ack`` when it sees the request withdrawn.
+
+The request fields stay unchanged from the rise of ``reg_req`` until the acknowledge is seen, and the answer stays
+unchanged while ``reg_ack`` is high. Each side takes the other's data only under an enable that follows from its own
+synchronizer. The two data registers behind the handshake (request fields in ``acq_regs``, answer in
+``acq_ctrl``) have no reset, so that a reset of one side cannot change data that the other side is about to take.
+
+Resets
+------
+
+=============  ==========  ======================  ====================================  ==================
+pin            clock       synchronizer            resets                                minimum length
+=============  ==========  ======================  ====================================  ==================
+``rst_n``      ``clk``     ``u_rst_core``          ``acq_ctrl``, every gated unit,       160 ns
+                           (``core_rst_n``)        the ``clk`` synchronizers
+``presetn``    ``pclk``    ``u_rst_apb``           ``acq_regs`` and the ``pclk``         40 ns
+                           (``apb_rst_n``)         synchronizer
+=============  ==========  ======================  ====================================  ==================
+
+Each reset is asserted asynchronously and released on the third rising edge of its clock after the pin rises.
+Both clocks must run during and after a reset, because the releases and the handshake need their edges. Memories
+are not reset. The next start's clear writes them.
+
+Reset of ``clk`` alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` returns the ``clk`` domain to its reset state: idle, ``CONFIG`` and every counter 0, all four gate
+enables low, ``m_axis_tvalid`` low. A burst in progress is cut off and its remaining beats are lost. Its side of
+the handshake goes idle with ``reg_ack`` low.
+
+The ``pclk`` side keeps its request up and waits, so ``apb_pready`` stays low while the ``clk`` side is in reset.
+Once it leaves reset, the ``clk`` side serves the request as a new one. The one exception is a transfer that the
+``clk`` side had already served when ``rst_n`` fell. Its acknowledge may be on its way through the synchronizer,
+and the transfer then completes within three ``pclk`` cycles, before the ``clk`` side leaves reset. A write in
+flight when ``rst_n`` is asserted therefore either completes before the ``clk`` side leaves reset, and the reset
+has undone it, or completes after, and has taken effect once after the reset. A read that completes after the
+``clk`` side leaves reset returns a value from after the reset.
+
+The first access may begin at any time. It is answered after the ``clk`` side leaves reset, three ``clk`` edges
+after ``rst_n`` rises, and reads the reset values: ``ID`` as always, 0 from every other register.
+
+Reset of ``pclk`` alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``presetn`` returns ``acq_regs`` to idle: ``reg_req`` and ``apb_pready`` low. The ``clk`` domain goes on: the
+state, ``CONFIG`` and the counters keep their values and a run continues. The ``clk`` side sees the request
+withdrawn and finishes the handshake on its own. If it had already taken the request, the write is carried out
+once, otherwise not at all.
+
+The first access may begin in the first ``pclk`` cycle after ``presetn`` rises. It waits with ``apb_pready`` low
+until ``acq_regs`` leaves reset on the third ``pclk`` edge, and is then served normally, returning the register's
+current value.
+
+Both resets
+~~~~~~~~~~~
+
+With both asserted, in any order and overlap, each side behaves as above. The first access after both have ended
+is answered once both sides are out of reset, with the ``clk`` reset values.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Every register that has a reset is reset asynchronously, so the lengths come from the handshake alone.
+
+``rst_n`` must last 160 ns (four ``pclk`` cycles, 17 ``clk`` cycles). The case that sets it is a reset asserted
+just after the ``clk`` side has acknowledged. The ``pclk`` synchronizer may already hold that acknowledge, and the
+``pclk`` side then completes the transfer, with ``apb_pready`` up to three ``pclk`` cycles (120 ns) after
+``rst_n`` falls, and withdraws its request. Both must happen before the ``clk`` side leaves reset, or the master
+would see a write complete after the reset that the reset has undone, or the ``clk`` side would serve it a second
+time. The ``clk`` side leaves reset on the third ``clk`` edge after ``rst_n`` rises, at least 2 x 9.71 = 19 ns
+later, so 120 - 19 = 101 ns is the least length that works. We ask for 160 ns to leave room for a metastable
+first stage and for the flops' recovery time.
+
+``presetn`` must last 40 ns (one ``pclk`` cycle). The ``clk`` side sees the request withdrawn and drops its
+acknowledge within four ``clk`` cycles (39 ns) of ``presetn`` falling, even when it had just taken the request.
+``acq_regs`` leaves reset at least two ``pclk`` periods (80 ns) after ``presetn`` rises, so it always finds the
+acknowledge low and cannot take a stale one as the answer to a new request.

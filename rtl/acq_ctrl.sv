@@ -1,0 +1,477 @@
+// Control of the acquisition core in the free-running clk domain.
+//
+// Register accesses arrive from acq_regs over a four-phase handshake. We copy each request into local
+// registers, carry it out in the next cycle and raise the acknowledge with the answer held beside it.
+// A four-state machine (idle, clearing, running, flushing) drives clear, run and flush, and the enables
+// of the four root clock gates follow from it. The status counters take an event of a gated unit only in
+// a cycle in which that unit's gate is enabled, one cycle after it happened.
+module acq_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reg_req,
+  input  logic [11:0] reg_addr,
+  input  logic        reg_write,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_error,
+
+  input  logic        trig_in,
+
+  output logic        clear,
+  output logic        run,
+  output logic        flush,
+  output logic        trigger,
+  output logic [1:0]  cfg_pretrig,
+  output logic [15:0] cfg_post_blocks,
+
+  output logic        cic_en,
+  output logic        lane_en,
+  output logic        cap_en,
+  output logic        slice_en,
+
+  input  logic        stall,
+  input  logic        cap_busy,
+  input  logic        slice_busy,
+  input  logic        flush_done,
+  input  logic        hist_clear_done,
+  input  logic        ring_clear_done,
+  input  logic        set_done,
+  input  logic        lane_busy,
+  input  logic        cic_lost,
+  input  logic [2:0]  ring_lost
+);
+
+  // Register word offsets
+  localparam logic [9:0] ADDR_ID            = 10'd0;
+  localparam logic [9:0] ADDR_CTRL          = 10'd1;
+  localparam logic [9:0] ADDR_CONFIG        = 10'd2;
+  localparam logic [9:0] ADDR_STATUS        = 10'd3;
+  localparam logic [9:0] ADDR_SET_COUNT     = 10'd4;
+  localparam logic [9:0] ADDR_SET_FIRST     = 10'd5;
+  localparam logic [9:0] ADDR_SET_LAST      = 10'd6;
+  localparam logic [9:0] ADDR_RUN_CYCLES    = 10'd7;
+  localparam logic [9:0] ADDR_LANE_BUSY     = 10'd8;
+  localparam logic [9:0] ADDR_STALL_CYCLES  = 10'd9;
+  localparam logic [9:0] ADDR_STALL_PEAK    = 10'd10;
+  localparam logic [9:0] ADDR_STALL_LONGEST = 10'd11;
+  localparam logic [9:0] ADDR_LOST_CIC      = 10'd12;
+  localparam logic [9:0] ADDR_LOST_RING     = 10'd13;
+
+  localparam logic [31:0] IDENTITY = 32'h4B46_0100;
+
+  // Gray order, so that clear or run is state[0] alone
+  localparam logic [1:0] STATE_IDLE     = 2'b00;
+  localparam logic [1:0] STATE_CLEARING = 2'b01;
+  localparam logic [1:0] STATE_RUNNING  = 2'b11;
+  localparam logic [1:0] STATE_FLUSHING = 2'b10;
+
+  localparam logic [9:0] WINDOW_LAST = 10'd1005;
+
+  // Request handshake
+  logic        request_seen;
+  logic        request_taken;
+  logic        request_copy;
+  logic [11:0] host_addr;
+  logic        host_write;
+  logic [31:0] host_wdata;
+
+  acq_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reg_req),
+    .q     (request_seen)
+  );
+
+  assign request_copy = request_seen & ~reg_ack & ~request_taken;
+
+  // The copy needs no reset, because it is read only in the cycle after it is loaded.
+  always_ff @(posedge clk) begin
+    if (request_copy) begin
+      host_addr  <= reg_addr;
+      host_write <= reg_write;
+      host_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= request_copy;
+    end
+  end
+
+  // Decode
+  logic [9:0] word;
+  logic       mapped;
+  logic       writable;
+  logic       reserved_set;
+  logic       both_commands;
+  logic       refused;
+  logic       write_ok;
+
+  assign word = host_addr[11:2];
+  assign mapped = (host_addr[1:0] == 2'd0) & (word <= ADDR_LOST_RING);
+  assign writable = (word == ADDR_CTRL) | (word == ADDR_CONFIG);
+  assign both_commands = (word == ADDR_CTRL) & host_wdata[0] & host_wdata[1];
+
+  always_comb begin
+    reserved_set = 1'b0;
+    if (word == ADDR_CTRL) begin
+      reserved_set = |host_wdata[31:3];
+    end else if (word == ADDR_CONFIG) begin
+      reserved_set = |host_wdata[15:3];
+    end
+  end
+
+  assign refused = ~mapped | (host_write & (~writable | reserved_set | both_commands));
+  assign write_ok = request_taken & host_write & ~refused;
+
+  // Commands
+  logic start_command;
+  logic stop_command;
+  logic trigger_command;
+  logic config_write;
+
+  assign start_command   = write_ok & (word == ADDR_CTRL) & host_wdata[0];
+  assign stop_command    = write_ok & (word == ADDR_CTRL) & host_wdata[1];
+  assign trigger_command = write_ok & (word == ADDR_CTRL) & host_wdata[2];
+  assign config_write    = write_ok & (word == ADDR_CONFIG);
+
+  // Configuration
+  logic [1:0]  config_pretrig;
+  logic        config_trig_enable;
+  logic [15:0] config_post_blocks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_pretrig     <= 2'd0;
+      config_trig_enable <= 1'b0;
+      config_post_blocks <= 16'd0;
+    end else if (config_write) begin
+      config_pretrig     <= host_wdata[1:0];
+      config_trig_enable <= host_wdata[2];
+      config_post_blocks <= host_wdata[31:16];
+    end
+  end
+
+  // Control state
+  logic [1:0] state;
+  logic [1:0] state_next;
+  logic       start_pending;
+  logic       stop_pending;
+  logic       armed;
+  logic       triggered;
+  logic       running;
+  logic       clears_done;
+  logic       stopping;
+  logic       start_held;
+  logic       begin_clear;
+  logic       begin_run;
+  logic       take_trigger;
+
+  assign running     = (state == STATE_RUNNING);
+  assign clears_done = hist_clear_done & ring_clear_done;
+  assign stopping    = running & (stop_command | stop_pending);
+  assign start_held  = (start_pending | start_command) & ~stop_command;
+  assign begin_clear = ((state == STATE_IDLE) & start_command) | ((state == STATE_FLUSHING) & flush_done & start_held);
+  assign begin_run   = (state == STATE_CLEARING) & clears_done;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_IDLE: begin
+        if (start_command) begin
+          state_next = STATE_CLEARING;
+        end
+      end
+      STATE_CLEARING: begin
+        if (clears_done) begin
+          state_next = STATE_RUNNING;
+        end
+      end
+      STATE_RUNNING: begin
+        if (stopping) begin
+          state_next = STATE_FLUSHING;
+        end
+      end
+      default: begin
+        if (flush_done) begin
+          state_next = start_held ? STATE_CLEARING : STATE_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      flush <= 1'b0;
+    end else begin
+      state <= state_next;
+      flush <= stopping;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      stop_pending  <= 1'b0;
+    end else begin
+      start_pending <= (state == STATE_FLUSHING) & ~flush_done & start_held;
+      if (stopping) begin
+        stop_pending <= 1'b0;
+      end else if ((state == STATE_CLEARING) & stop_command) begin
+        stop_pending <= 1'b1;
+      end
+    end
+  end
+
+  assign clear = state[0] & ~state[1];
+  assign run   = state[0] & state[1];
+
+  // Parameters of the run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pretrig     <= 2'd0;
+      cfg_post_blocks <= 16'd0;
+    end else if (begin_clear) begin
+      cfg_pretrig     <= config_pretrig;
+      cfg_post_blocks <= config_post_blocks;
+    end
+  end
+
+  // Trigger
+  logic trig_sample;
+  logic trig_previous;
+  logic trig_rise;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_sample   <= 1'b0;
+      trig_previous <= 1'b0;
+    end else begin
+      trig_sample   <= trig_in;
+      trig_previous <= trig_sample;
+    end
+  end
+
+  assign trig_rise = trig_sample & ~trig_previous;
+  assign take_trigger = running & armed & ~stopping & (trigger_command | (trig_rise & config_trig_enable));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger   <= 1'b0;
+      armed     <= 1'b0;
+      triggered <= 1'b0;
+    end else begin
+      trigger <= take_trigger;
+      if (begin_run) begin
+        armed <= ~stop_pending & ~stop_command;
+      end else if (take_trigger | stopping) begin
+        armed <= 1'b0;
+      end
+      if (begin_clear) begin
+        triggered <= 1'b0;
+      end else if (take_trigger) begin
+        triggered <= 1'b1;
+      end
+    end
+  end
+
+  // Gate enables
+  assign cic_en   = state[0];
+  assign lane_en  = state[0] & ~stall;
+  assign cap_en   = state[0] | flush | cap_busy;
+  assign slice_en = run | slice_busy;
+
+  // Events, registered
+  logic       counter_clear;
+  logic       run_tick;
+  logic       busy_tick;
+  logic       set_tick;
+  logic       stall_tick;
+  logic       cic_lost_tick;
+  logic [2:0] ring_lost_tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_clear  <= 1'b0;
+      run_tick       <= 1'b0;
+      busy_tick      <= 1'b0;
+      set_tick       <= 1'b0;
+      stall_tick     <= 1'b0;
+      cic_lost_tick  <= 1'b0;
+      ring_lost_tick <= 3'd0;
+    end else begin
+      counter_clear  <= begin_clear;
+      run_tick       <= run;
+      busy_tick      <= run & lane_en & lane_busy;
+      set_tick       <= run & lane_en & set_done;
+      stall_tick     <= run & stall;
+      cic_lost_tick  <= cic_en & cic_lost;
+      ring_lost_tick <= cap_en ? ring_lost : 3'd0;
+    end
+  end
+
+  // Status counters
+  // Each stops where the next step would wrap, which is the carry out of its adder.
+  logic [31:0] set_count;
+  logic [31:0] set_first;
+  logic [31:0] set_last;
+  logic [31:0] run_cycles;
+  logic [31:0] lane_busy_cycles;
+  logic [31:0] stall_cycles;
+  logic [31:0] lost_cic;
+  logic [31:0] lost_ring;
+  logic [32:0] set_count_sum;
+  logic [32:0] run_cycles_sum;
+  logic [32:0] lane_busy_sum;
+  logic [32:0] stall_cycles_sum;
+  logic [32:0] lost_cic_sum;
+  logic [32:0] lost_ring_sum;
+
+  assign set_count_sum    = {1'b0, set_count} + 33'd1;
+  assign run_cycles_sum   = {1'b0, run_cycles} + 33'd1;
+  assign lane_busy_sum    = {1'b0, lane_busy_cycles} + 33'd1;
+  assign stall_cycles_sum = {1'b0, stall_cycles} + 33'd1;
+  assign lost_cic_sum     = {1'b0, lost_cic} + 33'd16;
+  assign lost_ring_sum    = {1'b0, lost_ring} + {30'd0, ring_lost_tick};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_count        <= 32'd0;
+      set_first        <= 32'd0;
+      set_last         <= 32'd0;
+      run_cycles       <= 32'd0;
+      lane_busy_cycles <= 32'd0;
+      stall_cycles     <= 32'd0;
+      lost_cic         <= 32'd0;
+      lost_ring        <= 32'd0;
+    end else if (counter_clear) begin
+      set_count        <= 32'd0;
+      set_first        <= 32'd0;
+      set_last         <= 32'd0;
+      run_cycles       <= 32'd0;
+      lane_busy_cycles <= 32'd0;
+      stall_cycles     <= 32'd0;
+      lost_cic         <= 32'd0;
+      lost_ring        <= 32'd0;
+    end else begin
+      if (set_tick & ~set_count_sum[32]) begin
+        set_count <= set_count_sum[31:0];
+        set_last  <= run_cycles;
+        if (set_count == 32'd0) begin
+          set_first <= run_cycles;
+        end
+      end
+      if (run_tick & ~run_cycles_sum[32]) begin
+        run_cycles <= run_cycles_sum[31:0];
+      end
+      if (busy_tick & ~lane_busy_sum[32]) begin
+        lane_busy_cycles <= lane_busy_sum[31:0];
+      end
+      if (stall_tick & ~stall_cycles_sum[32]) begin
+        stall_cycles <= stall_cycles_sum[31:0];
+      end
+      if (cic_lost_tick & ~lost_cic_sum[32]) begin
+        lost_cic <= lost_cic_sum[31:0];
+      end
+      if (~lost_ring_sum[32]) begin
+        lost_ring <= lost_ring_sum[31:0];
+      end
+    end
+  end
+
+  // Stall peak over consecutive windows of 1,006 running cycles
+  logic [9:0]  window_position;
+  logic [10:0] window_stalls;
+  logic [10:0] window_stalls_next;
+  logic [10:0] stall_peak;
+  logic [15:0] stall_length;
+  logic [15:0] stall_length_next;
+  logic [15:0] stall_longest;
+
+  assign window_stalls_next = ((window_position == 10'd0) ? 11'd0 : window_stalls) + {10'd0, stall_tick};
+  assign stall_length_next = (stall_length == 16'hFFFF) ? stall_length : stall_length + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_position <= 10'd0;
+      window_stalls   <= 11'd0;
+      stall_peak      <= 11'd0;
+      stall_length    <= 16'd0;
+      stall_longest   <= 16'd0;
+    end else if (counter_clear) begin
+      window_position <= 10'd0;
+      window_stalls   <= 11'd0;
+      stall_peak      <= 11'd0;
+      stall_length    <= 16'd0;
+      stall_longest   <= 16'd0;
+    end else begin
+      if (run_tick) begin
+        window_position <= (window_position == WINDOW_LAST) ? 10'd0 : window_position + 10'd1;
+        window_stalls   <= window_stalls_next;
+        if (window_stalls_next > stall_peak) begin
+          stall_peak <= window_stalls_next;
+        end
+      end
+      if (stall_tick) begin
+        stall_length <= stall_length_next;
+        if (stall_length_next > stall_longest) begin
+          stall_longest <= stall_length_next;
+        end
+      end else begin
+        stall_length <= 16'd0;
+      end
+    end
+  end
+
+  // Read value
+  logic [1:0]  state_code;
+  logic [31:0] status;
+  logic [31:0] read_value;
+
+  assign state_code = {state[1], state[1] ^ state[0]};
+  assign status = {24'd0, stall, flush_done, triggered, armed, stop_pending, start_pending, state_code};
+
+  always_comb begin
+    case (word)
+      ADDR_ID:            read_value = IDENTITY;
+      ADDR_CONFIG:        read_value = {config_post_blocks, 13'd0, config_trig_enable, config_pretrig};
+      ADDR_STATUS:        read_value = status;
+      ADDR_SET_COUNT:     read_value = set_count;
+      ADDR_SET_FIRST:     read_value = set_first;
+      ADDR_SET_LAST:      read_value = set_last;
+      ADDR_RUN_CYCLES:    read_value = run_cycles;
+      ADDR_LANE_BUSY:     read_value = lane_busy_cycles;
+      ADDR_STALL_CYCLES:  read_value = stall_cycles;
+      ADDR_STALL_PEAK:    read_value = {21'd0, stall_peak};
+      ADDR_STALL_LONGEST: read_value = {16'd0, stall_longest};
+      ADDR_LOST_CIC:      read_value = lost_cic;
+      ADDR_LOST_RING:     read_value = lost_ring;
+      default:            read_value = 32'd0;
+    endcase
+  end
+
+  // Answer, held while the acknowledge is up. No reset, for the same reason as the request copy.
+  always_ff @(posedge clk) begin
+    if (request_taken) begin
+      reg_rdata <= (host_write | refused) ? 32'd0 : read_value;
+      reg_error <= refused;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+    end else if (request_taken) begin
+      reg_ack <= 1'b1;
+    end else if (~request_seen) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+endmodule
