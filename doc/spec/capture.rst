@@ -1,0 +1,214 @@
+Capture: ring, compressor, packer and output
+============================================
+
+The back half of the core keeps the last 256 output samples of every channel in a ring of two SRAM banks. When a
+trigger comes, it cuts the pre-trigger history and the samples that follow into blocks of 64 samples per channel,
+compresses each block with a Rice code and sends the blocks on the AXI4-Stream in 4 KiB bursts.
+:doc:`../interface/stream` gives the stream format. Everything here runs on the capture clock, except the AXI4-Stream
+register slice, which has its own gate.
+
+============  =====================================================================================================
+module        what it does
+============  =====================================================================================================
+``acq_ring``  write buffers, bank arbiter, set counter, trigger point, block queue, overwrite protection, stall
+              flag, start-up clear of the banks. Holds the two bank wrappers ``u_bank0`` and ``u_bank1``.
+``acq_comp``  reads one block of one channel twice, chooses the Rice parameter, forms the codes
+``acq_pack``  walks the channels of each block in order, builds the headers, packs the bits into words, pads the
+              last burst
+``acq_out``   the 512 x 64 output FIFO ``u_fifo`` and the AXI4-Stream register slice
+============  =====================================================================================================
+
+Ring
+----
+
+Output sets are numbered from 0, the first set after the start, and every channel's sample of set ``s`` goes to
+ring position ``p = s mod 256``. One set counter serves all sixteen channels, so all channels of a set always sit at
+the same position. Channels 0 to 7 are in bank 0 and channels 8 to 15 in bank 1 (bank = channel[3]). Each 64-bit
+word holds two consecutive positions of one channel:
+
+==============  ======================================================================
+item            value
+==============  ======================================================================
+bank            channel[3]
+word address    {channel[2:0], p[7:1]}, 10 bits
+half            p[0]: even positions in bits 31:0, odd positions in bits 63:32
+entry           {status[7:0], sample[23:0]}
+status          bit 0 is 1 for a sample written since the start, bits 7:1 are 0
+==============  ======================================================================
+
+A stage-3 result of slot ``t`` carries channels ``t``, ``4+t``, ``8+t`` and ``12+t``, so it gives each bank a pair of
+entries for two different words. The ring takes a result only in a cycle with ``s3_valid`` and ``lane_en`` high. A
+set is complete when its slot-3 result has been taken, and the set counter then moves on. Each pair goes into its
+bank's write buffer and is written with the byte mask, one entry per cycle.
+
+Bank access
+~~~~~~~~~~~
+
+Each bank has one port. In every cycle it serves at most one of the start-up clear, a compressor read or a write
+from the buffer. The compressor reads a bank in at most every other cycle, so a bank is free for a write in at least
+one cycle of every two. Between them:
+
+* During a drain of pre-trigger blocks (while the oldest block waiting to be coded is a pre-trigger block) a read
+  goes first and the write waits.
+* At all other times a waiting write goes first and the read waits.
+
+The write buffer of each bank holds two pairs. The registered ``stall`` flag is high after every edge at which
+either buffer holds two pairs, because such a buffer could not take the next pair. ``acq_ctrl`` drops ``lane_en``
+while ``stall`` is high, so the lanes freeze at the next edge and the ring never has to refuse a result.
+Stage-3 results of one set arrive about 250 cycles apart, and a buffer empties in at most four cycles even during a
+drain, so the flag does not rise in normal operation. If two pairs ever arrive within four cycles, the stall lasts
+at most four cycles. The expected peak stall duty is 0%, and any nonzero figure points to a fault in the schedule.
+
+Trigger point
+-------------
+
+The trigger set ``n_t`` is the first set whose slot-3 result is taken in the cycle of the ``trigger`` pulse or
+later. Because it is one set number for all channels, every channel's capture starts and ends at the same set, and
+channels that the lanes finish at different times within a set are never shifted against each other.
+
+With ``P = cfg_pretrig`` (0 to 3) and ``N = cfg_post_blocks``, the capture is cut into blocks of 64 sets. Block
+``j`` holds sets ``F0 + 64j`` to ``F0 + 64j + 63`` of every channel, where ``F0 = n_t - 64P + 1``. Blocks 0 to
+``P-1`` are the pre-trigger history, which ends with the trigger set, and block ``P`` starts with set
+``n_t + 1``. The capture ends after block ``P + N - 1``. With ``N`` = 0 it runs until the stop. For example, a
+trigger at set 1000 with ``P`` = 1 and ``N`` = 2 gives blocks of sets 937 to 1000, 1001 to 1064 and 1065 to 1128.
+
+A trigger set below ``64P - 1`` gives pre-trigger sets below 0. Their samples are the
+zeros that the start-up clear wrote, and the header's set field holds ``F0 + 64j`` modulo 2\ :sup:`24`.
+
+=========================================================  ========================================================
+event                                                      outcome
+=========================================================  ========================================================
+trigger while ``run`` is low (idle, clear, flush)          ignored
+second trigger in the same run, during a drain, while      ignored. One run takes one capture, and a new capture
+capturing or after the capture ended                       needs a stop and a start.
+trigger in the cycle of a slot-3 take                      that set is the trigger set
+stop (``flush``) before the trigger set is complete        no capture, nothing is sent
+=========================================================  ========================================================
+
+After the capture ends, the ring writes no more sets until the next start. These sets are not counted as lost.
+
+Coding order
+------------
+
+Blocks are coded oldest first. Within one block index the packer takes the channels in order 0, 1, ... 15, so the
+stream carries block 0 of channels 0 to 15, then block 1 of channels 0 to 15, and so on. The order is fixed and no
+two blocks tie. A block is coded once all its sets are in the ring and no earlier block is waiting. The oldest
+unread sample of channel ``c`` is thus the first sample of the oldest queued block, or of the next one once the
+packer has passed ``c``, so the queue and the packer's channel number serve as the per-channel read pointers.
+
+For each channel block the compressor reads the 64 samples once to choose ``k`` (first pass), the packer writes the
+header, and the compressor reads them again and codes them (second pass). One channel block takes about 300 cycles,
+and a block index of 16 channels about 4,800 cycles, or 4.8 sets. A drain of 192 pre-trigger samples (48 channel
+blocks) thus takes about 14,400 cycles, or 14.3 sets. The second pass waits whenever fewer than 16 words are free
+in the FIFO, and then simply resumes.
+
+Overwrite protection and loss
+-----------------------------
+
+The ring positions of block ``j`` are also those of blocks ``j-4`` and ``j+4``. A block must never be overwritten
+before all sixteen of its channel blocks are coded, so the ring decides at the first set of every block of the
+capture, for all channels at once:
+
+* If block ``j-4`` has been coded for every channel, or does not exist, block ``j`` is written.
+* Otherwise every sample of block ``j`` is dropped, for every channel, and each dropped sample counts in
+  ``ring_lost`` (four per stage-3 result). Block ``j`` is not sent, and its sequence number is missing from the
+  stream.
+
+The next block that is written carries ``L`` in the headers of all its channels. We decide per block and for all
+channels together because the coding order keeps the channels within one block of each other, and whole dropped
+blocks keep every block aligned across channels. A block is therefore protected from its first write until its
+last sample is coded, which covers the time between its first read and its last code.
+
+A hold-off of ``m_axis_tready`` fills the FIFO, after which the compressor waits and blocks stay uncoded. The
+parameter rule keeps the mean quotient below 2, so the 62 codes of a block take at most 1,674 bits and a channel
+block with its header at most 28 words. All sixteen channels of one block index thus take at most 448 words, which
+always fit in the FIFO. A hold-off that starts at the trigger still lets block 0 be coded in full, and the first
+block it can cost is block 5, which must wait for block 1. Block 5 starts ``320 - 64P`` sets after the trigger set.
+Once ``m_axis_tready`` returns, emptying the FIFO and coding the rest of block 1 take at most about 6 sets, and the
+bounds below keep 8:
+
+====================  ==================================================================
+``cfg_pretrig``       longest hold-off without loss, counted from the trigger set
+====================  ==================================================================
+3                     120 sets (120,700 cycles, about 1.17 ms)
+2                     184 sets
+1                     248 sets
+0                     312 sets
+====================  ==================================================================
+
+A hold-off of at most 120 sets loses nothing wherever it starts, because later in a capture fewer blocks are
+waiting. For a hold-off that starts at or before the trigger set and lasts past the first set of block ``j``, the
+outcome follows from ``W``, the number of stream words (headers included) of the written blocks 0 to ``j-4`` of
+all channels.
+If ``W`` is at most 480, block ``j`` is written. If ``W`` is above 515 (FIFO, slice and packer word register),
+block ``j`` is dropped. The compressor stops issuing second-pass reads at 496 words in the FIFO, which decides the
+cases in between. A lost block costs 1,024 samples, and the capture goes on with the next block whose ring
+positions are free.
+
+Stop
+----
+
+A stop arrives as the one-cycle ``flush`` pulse with ``run`` already low, so no further stage-3 result is taken. The
+ring writes out its buffers, and a set that is not complete (slot 3 not taken) is discarded. Then:
+
+1. If the open block of the capture has at least one complete set and is being written (not dropped), it becomes a
+   short block with ``S`` set and a count of its complete sets, and is coded after the blocks before it.
+2. When the last block is coded, the packer pads the open burst with a fill block, so the last beat carries
+   ``m_axis_tlast``.
+3. ``flush_done`` rises once the FIFO, the FIFO read pipeline and the register slice are empty, and stays high
+   until the next clear.
+
+A capture that ended by its block count has already padded its burst, so its stop only waits for the output to
+empty. A stop before any trigger sends nothing, and a stop before the first set after the trigger set is complete
+sends no block with ``T`` set. ``acq_ctrl`` starts a clear only after ``flush_done``, because the clear empties the
+FIFO.
+
+Start-up clear
+--------------
+
+While ``clear`` is high, the ring writes zeros to all 1,024 words of both banks, one word per cycle in each bank at
+the same time, and resets the set counter, write buffers, block queue, compressor, packer and FIFO pointers. It then
+holds ``ring_clear_done`` high until ``clear`` falls. It is first high 1,024 cycles after the first cycle with
+``clear`` high. Stage-3 results and triggers are ignored during the clear. The register slice and its beat counter
+are not touched, which is why the clear must follow ``flush_done``.
+
+Clock gate terms
+----------------
+
+``acq_ctrl`` opens the capture gate for ``clear``, ``run`` and ``flush``, and otherwise on ``cap_busy``. The slice
+gate opens for ``run`` and otherwise on ``slice_busy``. Both terms are combinational from registers of this part.
+A FIFO read issued in cycle ``c`` loads the FIFO read register at edge ``c+2``, and the slice takes the word at edge
+``c+3``. The terms keep the needed edges running:
+
+==============  =========================================================================================
+term            high when any of these hold
+==============  =========================================================================================
+``cap_busy``    a bank's write buffer holds a pair; a block waits in the queue; the compressor or its
+                pipeline is not idle; the packer is working on a block, has bits on their way to a word or a
+                word for the FIFO; the capture has ended or been stopped and the packer has not finished
+                padding; the FIFO is not empty and the slice has room (words in the slice plus reads in
+                flight fewer than two); a FIFO read is in flight (issued at the last edge, or its word in the
+                FIFO read register)
+``slice_busy``  the slice holds a word; the FIFO is not empty; a FIFO read is in flight
+==============  =========================================================================================
+
+With a beat waiting and ``m_axis_tready`` low after a stop, ``cap_busy`` falls as soon as the slice is full or the
+FIFO is empty, and only the slice stays clocked. When ``m_axis_tready`` returns, the slice gains room and
+``cap_busy`` reopens the capture gate.
+
+Outputs to control
+------------------
+
+=====================  =====  ===========================================================================
+signal                 width  meaning
+=====================  =====  ===========================================================================
+``stall``              1      registered stall flag, see Bank access
+``ring_lost``          3      samples dropped in this cycle (0 or 4), registered, one capture-gate event
+``ring_clear_done``    1      the banks are cleared, high until ``clear`` falls
+``flush_done``         1      the stop is complete and the output is empty, high until the next clear
+``cap_busy``           1      keep the capture gate open
+``slice_busy``         1      keep the slice gate open
+``block_sent``         1      one data block header has been packed, a registered one-cycle event
+``trig_set``           24     the trigger set ``n_t``, valid once ``triggered`` is high
+``triggered``          1      the trigger set is fixed in this run, high until the next clear
+=====================  =====  ===========================================================================

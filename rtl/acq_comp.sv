@@ -1,0 +1,375 @@
+// Block compressor: reads one channel block from the ring twice and turns it into Rice codes.
+//
+// The first pass sums the zigzag-mapped second-order residuals of samples 2 and up, and a search of one step per
+// cycle then finds the smallest k with m * 2^(k+1) above that sum. The second pass, started once the packer has
+// written the header, emits samples 0 and 1 verbatim and every later residual as a Rice code with a 16-ones escape.
+// Reads go out at most every other cycle, so the bank always has a free slot for a buffered write.
+module acq_comp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  input  logic        start,
+  input  logic [3:0]  channel,
+  input  logic [7:0]  position,
+  input  logic [6:0]  count,
+  output logic        parameter_ready,
+  output logic [4:0]  rice_parameter,
+  input  logic        go,
+  input  logic        room,
+
+  output logic        read_request,
+  output logic        read_bank,
+  output logic [9:0]  read_address,
+  input  logic        read_grant,
+  input  logic [63:0] bank0_data,
+  input  logic [63:0] bank1_data,
+
+  output logic        code_valid,
+  output logic [41:0] code_bits,
+  output logic [5:0]  code_length,
+  output logic        code_last,
+  output logic        comp_busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FIRST,
+    SETTLE,
+    SEARCH,
+    PARAMETER,
+    SECOND,
+    FINISH
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  block_channel;
+  logic [7:0]  block_position;
+  logic [6:0]  block_count;
+  logic [6:0]  index;
+  logic        gap;
+  logic [30:0] scaled_sum;
+  logic [5:0]  residuals;
+
+  // Read sequencing
+  logic       reading;
+  logic       granted;
+  logic       final_read;
+  logic [7:0] read_position;
+  logic       pipe_empty;
+
+  assign reading = ((state == FIRST) | ((state == SECOND) & room)) & ~gap;
+  assign read_request = reading;
+  assign read_bank = block_channel[3];
+  assign read_position = block_position + {1'b0, index};
+  assign read_address = {block_channel[2:0], read_position[7:1]};
+  assign granted = reading & read_grant;
+  assign final_read = (index == block_count - 7'd1);
+  assign parameter_ready = (state == PARAMETER);
+  assign residuals = block_count[5:0] - 6'd2;
+
+  // Tags of reads in flight: A at the macro, B in the bank read register
+  logic a_valid;
+  logic a_half;
+  logic a_first;
+  logic a_last;
+  logic a_second;
+  logic b_valid;
+  logic b_half;
+  logic b_first;
+  logic b_last;
+  logic b_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else if (clear) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      a_valid <= granted;
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_half   <= read_position[0];
+    a_first  <= (index < 7'd2);
+    a_last   <= final_read;
+    a_second <= (state == SECOND);
+    b_half   <= a_half;
+    b_first  <= a_first;
+    b_last   <= a_last;
+    b_second <= a_second;
+  end
+
+  // Control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      block_channel  <= 4'd0;
+      block_position <= 8'd0;
+      block_count    <= 7'd0;
+      index          <= 7'd0;
+      gap            <= 1'b0;
+      scaled_sum     <= 31'd0;
+      rice_parameter <= 5'd0;
+    end else if (clear) begin
+      state <= IDLE;
+      gap   <= 1'b0;
+    end else begin
+      gap <= granted;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state          <= FIRST;
+            block_channel  <= channel;
+            block_position <= position;
+            block_count    <= count;
+            index          <= 7'd0;
+          end
+        end
+        FIRST: begin
+          if (granted) begin
+            index <= index + 7'd1;
+            if (final_read) begin
+              state <= SETTLE;
+            end
+          end
+        end
+        SETTLE: begin
+          if (pipe_empty) begin
+            state          <= SEARCH;
+            rice_parameter <= 5'd0;
+            scaled_sum     <= {sum_high, sum_low[15:1]};
+          end
+        end
+        SEARCH: begin
+          if ((block_count < 7'd3) | ((scaled_sum[30:6] == 25'd0) & (scaled_sum[5:0] < residuals))) begin
+            state <= PARAMETER;
+          end else begin
+            scaled_sum     <= {1'b0, scaled_sum[30:1]};
+            rice_parameter <= rice_parameter + 5'd1;
+          end
+        end
+        PARAMETER: begin
+          if (go) begin
+            state <= SECOND;
+            index <= 7'd0;
+          end
+        end
+        SECOND: begin
+          if (granted) begin
+            index <= index + 7'd1;
+            if (final_read) begin
+              state <= FINISH;
+            end
+          end
+        end
+        default: begin
+          if (code_valid & code_last) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Sample select after the two bank registers
+  logic        x_valid;
+  logic        x_first;
+  logic        x_last;
+  logic        x_second;
+  logic [23:0] x;
+  logic [63:0] bank_word;
+
+  assign bank_word = block_channel[3] ? bank1_data : bank0_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_valid <= 1'b0;
+    end else if (clear) begin
+      x_valid <= 1'b0;
+    end else begin
+      x_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x        <= b_half ? bank_word[55:32] : bank_word[23:0];
+    x_first  <= b_first;
+    x_last   <= b_last;
+    x_second <= b_second;
+  end
+
+  // Residual. The prediction 2 x[i-1] - x[i-2] is formed as soon as x[i-1] arrives, so each stage
+  // holds one 26-bit adder. It is forced to zero for the two verbatim samples.
+  logic               r_valid;
+  logic               r_first;
+  logic               r_last;
+  logic               r_second;
+  logic signed [25:0] residual;
+  logic        [23:0] previous;
+  logic signed [25:0] prediction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+    end else if (clear) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= x_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residual <= $signed({{2{x[23]}}, x}) - (x_first ? 26'sd0 : prediction);
+    r_first  <= x_first;
+    r_last   <= x_last;
+    r_second <= x_second;
+    if (x_valid) begin
+      prediction <= $signed({x[23], x, 1'b0}) - $signed({{2{previous[23]}}, previous});
+      previous   <= x;
+    end
+  end
+
+  // Zigzag map
+  logic        u_valid;
+  logic        u_verbatim;
+  logic        u_last;
+  logic        u_second;
+  logic [25:0] u;
+  logic [25:0] zigzag;
+
+  assign zigzag = {residual[24:0], 1'b0} ^ {26{residual[25]}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_valid <= 1'b0;
+    end else if (clear) begin
+      u_valid <= 1'b0;
+    end else begin
+      u_valid <= r_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u          <= r_first ? {2'd0, residual[23:0]} : zigzag;
+    u_verbatim <= r_first;
+    u_last     <= r_last;
+    u_second   <= r_second;
+  end
+
+  // First-pass sum, split in two halves with the carry registered between them
+  logic [15:0] sum_low;
+  logic [15:0] sum_high;
+  logic        sum_carry;
+  logic        summing;
+
+  assign summing = u_valid & ~u_second & ~u_verbatim;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_low   <= 16'd0;
+      sum_high  <= 16'd0;
+      sum_carry <= 1'b0;
+    end else if (clear | start) begin
+      sum_low   <= 16'd0;
+      sum_high  <= 16'd0;
+      sum_carry <= 1'b0;
+    end else if (summing) begin
+      {sum_carry, sum_low} <= {1'b0, sum_low} + {1'b0, u[15:0]};
+      sum_high             <= sum_high + {6'd0, u[25:16]} + {15'd0, sum_carry};
+    end else begin
+      sum_high  <= sum_high + {15'd0, sum_carry};
+      sum_carry <= 1'b0;
+    end
+  end
+
+  assign pipe_empty = ~a_valid & ~b_valid & ~x_valid & ~r_valid & ~u_valid & ~sum_carry;
+
+  // Quotient and escape test
+  logic        c_valid;
+  logic        c_verbatim;
+  logic        c_last;
+  logic        c_escape;
+  logic [3:0]  c_quotient;
+  logic [25:0] c_u;
+  logic [25:0] escape_mask;
+  logic [3:0]  shifted;
+
+  always_comb begin
+    for (int i = 0; i < 26; i++) begin
+      escape_mask[i] = (i < (int'(rice_parameter) + 4));
+    end
+  end
+
+  assign shifted = 4'(u >> rice_parameter);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else if (clear) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= u_valid & u_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_u        <= u;
+    c_verbatim <= u_verbatim;
+    c_last     <= u_last;
+    c_escape   <= |(u & ~escape_mask);
+    c_quotient <= shifted;
+  end
+
+  // Code word, right-aligned
+  logic [5:0]  rice_length;
+  logic [41:0] unary_mask;
+  logic [41:0] stop_mask;
+  logic [41:0] remainder_mask;
+  logic [41:0] rice_bits;
+
+  assign rice_length = {2'd0, c_quotient} + {1'b0, rice_parameter} + 6'd1;
+
+  always_comb begin
+    for (int i = 0; i < 42; i++) begin
+      unary_mask[i]     = (i < int'(rice_length));
+      stop_mask[i]      = (i < (int'(rice_parameter) + 1));
+      remainder_mask[i] = (i < int'(rice_parameter));
+    end
+  end
+
+  assign rice_bits = (unary_mask & ~stop_mask) | ({16'd0, c_u} & remainder_mask);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_valid <= 1'b0;
+      code_last  <= 1'b0;
+    end else if (clear) begin
+      code_valid <= 1'b0;
+      code_last  <= 1'b0;
+    end else begin
+      code_valid <= c_valid;
+      code_last  <= c_valid & c_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_verbatim) begin
+      code_bits   <= {18'd0, c_u[23:0]};
+      code_length <= 6'd24;
+    end else if (c_escape) begin
+      code_bits   <= {16'hFFFF, c_u};
+      code_length <= 6'd42;
+    end else begin
+      code_bits   <= rice_bits;
+      code_length <= rice_length;
+    end
+  end
+
+  assign comp_busy = (state != IDLE) | ~pipe_empty | c_valid | code_valid;
+
+endmodule

@@ -1,0 +1,142 @@
+// Output FIFO, AXI4-Stream register slice and the capture side's clock gate terms.
+//
+// The FIFO is one single-port 512x64 macro on the capture clock: a packer word is written in the cycle it
+// arrives, and otherwise a read is issued when the slice will have room for it. The read word reaches the FIFO read
+// register two edges later and the slice, on its own gated clock, takes it at the third. The slice holds two words,
+// and m_axis_tready only steers its registers.
+module acq_out (
+  input  logic        clk,
+  input  logic        slice_clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  input  logic        word_valid,
+  input  logic [63:0] word,
+  output logic [9:0]  fifo_level,
+  output logic [8:0]  burst_position,
+
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  output logic        m_axis_tlast,
+  input  logic        m_axis_tready,
+
+  input  logic        ring_busy,
+  input  logic        comp_busy,
+  input  logic        pack_busy,
+  input  logic        flushing,
+  input  logic        pack_finished,
+  output logic        cap_busy,
+  output logic        slice_busy,
+  output logic        flush_done
+);
+
+  // FIFO side
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic        read_issue;
+  logic        read_sent;
+  logic        read_loaded;
+  logic        slice_room;
+  logic [63:0] fifo_data;
+  logic        skid_valid;
+
+  assign slice_room = ({1'b0, m_axis_tvalid} + {1'b0, skid_valid} + {1'b0, read_sent} + {1'b0, read_loaded}) < 3'd2;
+  assign read_issue = ~word_valid & (fifo_level != 10'd0) & slice_room;
+  assign burst_position = write_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+      read_pointer  <= 9'd0;
+      fifo_level    <= 10'd0;
+      read_sent     <= 1'b0;
+      read_loaded   <= 1'b0;
+    end else if (clear) begin
+      write_pointer <= 9'd0;
+      read_pointer  <= 9'd0;
+      fifo_level    <= 10'd0;
+      read_sent     <= 1'b0;
+      read_loaded   <= 1'b0;
+    end else begin
+      read_sent   <= read_issue;
+      read_loaded <= read_sent;
+      if (word_valid) begin
+        write_pointer <= write_pointer + 9'd1;
+        fifo_level    <= fifo_level + 10'd1;
+      end else if (read_issue) begin
+        read_pointer <= read_pointer + 9'd1;
+        fifo_level   <= fifo_level - 10'd1;
+      end
+    end
+  end
+
+  acq_sram_512x64 u_fifo (
+    .clk        (clk),
+    .enable     (word_valid | read_issue),
+    .write      (word_valid),
+    .address    (word_valid ? write_pointer : read_pointer),
+    .write_data (word),
+    .write_mask (64'hFFFF_FFFF_FFFF_FFFF),
+    .read_data  (fifo_data)
+  );
+
+  // Register slice
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic [8:0]  load_count;
+  logic        load_last;
+  logic        pop;
+
+  assign load_last = (load_count == 9'd511);
+  assign pop = m_axis_tvalid & m_axis_tready;
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata  <= 64'd0;
+      m_axis_tlast  <= 1'b0;
+      skid_valid    <= 1'b0;
+      skid_data     <= 64'd0;
+      skid_last     <= 1'b0;
+      load_count    <= 9'd0;
+    end else begin
+      if (read_loaded) begin
+        load_count <= load_count + 9'd1;
+      end
+
+      if (pop) begin
+        if (skid_valid) begin
+          m_axis_tdata <= skid_data;
+          m_axis_tlast <= skid_last;
+        end else begin
+          m_axis_tdata <= fifo_data;
+          m_axis_tlast <= load_last;
+        end
+        m_axis_tvalid <= skid_valid | read_loaded;
+        skid_valid    <= skid_valid & read_loaded;
+      end else if (read_loaded & ~m_axis_tvalid) begin
+        m_axis_tdata  <= fifo_data;
+        m_axis_tlast  <= load_last;
+        m_axis_tvalid <= 1'b1;
+      end else if (read_loaded) begin
+        skid_valid <= 1'b1;
+      end
+
+      // The skid register loads without looking at m_axis_tready, which keeps the
+      // ready input on the valid and data-select paths only.
+      if (read_loaded & m_axis_tvalid) begin
+        skid_data <= fifo_data;
+        skid_last <= load_last;
+      end
+    end
+  end
+
+  // Gate terms and stop status
+  logic fifo_empty;
+
+  assign fifo_empty = (fifo_level == 10'd0);
+  assign cap_busy = ring_busy | comp_busy | pack_busy | (~fifo_empty & slice_room) | read_sent | read_loaded;
+  assign slice_busy = m_axis_tvalid | skid_valid | ~fifo_empty | read_sent | read_loaded;
+  assign flush_done = flushing & pack_finished & fifo_empty & ~read_sent & ~read_loaded & ~m_axis_tvalid & ~skid_valid;
+
+endmodule

@@ -1,0 +1,123 @@
+// One ring bank: its write buffer, the port arbiter and the 1024x64 macro.
+//
+// Stage-3 results arrive as pairs (lanes 2b and 2b+1 of one slot) and wait in a buffer of two pairs. The port
+// serves the start-up clear, a compressor read or one buffered entry per cycle. A read goes first while
+// read_first is high (pre-trigger drain), and a waiting write goes first otherwise.
+module acq_ring_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        clear_write,
+  input  logic [9:0]  clear_address,
+
+  input  logic        push,
+  input  logic [1:0]  push_slot,
+  input  logic [7:0]  push_position,
+  input  logic [23:0] push_low,
+  input  logic [23:0] push_high,
+
+  input  logic        read_request,
+  input  logic        read_first,
+  input  logic [9:0]  read_address,
+  output logic        read_grant,
+  output logic [63:0] read_data,
+
+  output logic        full_next,
+  output logic        pending,
+  output logic        tail_pending
+);
+
+  // Pair buffer
+  logic [1:0]  pair_slot     [2];
+  logic [7:0]  pair_position [2];
+  logic [23:0] pair_low      [2];
+  logic [23:0] pair_high     [2];
+  logic        head;
+  logic [1:0]  pairs;
+  logic        second;
+
+  logic        tail;
+  logic        write_go;
+  logic        pop;
+  logic [1:0]  pairs_next;
+
+  assign tail = head ^ pairs[0];
+  assign read_grant = read_request & ~clear & (read_first | (pairs == 2'd0));
+  assign write_go = ~clear & (pairs != 2'd0) & ~read_grant;
+  assign pop = write_go & second;
+
+  always_comb begin
+    pairs_next = pairs;
+    if (push & ~pop) begin
+      pairs_next = pairs + 2'd1;
+    end else if (pop & ~push) begin
+      pairs_next = pairs - 2'd1;
+    end
+  end
+
+  assign full_next = ~clear & (pairs_next == 2'd2);
+  assign pending = (pairs != 2'd0);
+  assign tail_pending = ((pairs != 2'd0) & (pair_slot[head] == 2'd3)) | ((pairs == 2'd2) & (pair_slot[~head] == 2'd3));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head   <= 1'b0;
+      pairs  <= 2'd0;
+      second <= 1'b0;
+    end else if (clear) begin
+      head   <= 1'b0;
+      pairs  <= 2'd0;
+      second <= 1'b0;
+    end else begin
+      pairs <= pairs_next;
+      if (pop) begin
+        head   <= ~head;
+        second <= 1'b0;
+      end else if (write_go) begin
+        second <= 1'b1;
+      end
+    end
+  end
+
+  // The stall flag keeps a third pair out.
+  assert property (@(posedge clk) !(push & (pairs == 2'd2) & ~pop));
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      pair_slot[tail]     <= push_slot;
+      pair_position[tail] <= push_position;
+      pair_low[tail]      <= push_low;
+      pair_high[tail]     <= push_high;
+    end
+  end
+
+  // Port
+  logic [31:0] entry;
+  logic [9:0]  write_address;
+  logic        enable;
+  logic        write;
+  logic [9:0]  address;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+
+  // Status byte 0x01 marks a written sample; the clear leaves 0x00.
+  assign entry = {8'h01, (second ? pair_high[head] : pair_low[head])};
+  assign write_address = {second, pair_slot[head], pair_position[head][7:1]};
+
+  assign enable = clear_write | read_grant | write_go;
+  assign write = clear_write | write_go;
+  assign address = clear ? clear_address : (read_grant ? read_address : write_address);
+  assign write_data = clear ? 64'd0 : {entry, entry};
+  assign write_mask = (clear | ~pair_position[head][0]) ? {{32{clear}}, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
+
+  acq_sram_1024x64 u_sram (
+    .clk        (clk),
+    .enable     (enable),
+    .write      (write),
+    .address    (address),
+    .write_data (write_data),
+    .write_mask (write_mask),
+    .read_data  (read_data)
+  );
+
+endmodule
