@@ -208,7 +208,4 @@ signal                 width  meaning
 ``flush_done``         1      the stop is complete and the output is empty, high until the next clear
 ``cap_busy``           1      keep the capture gate open
 ``slice_busy``         1      keep the slice gate open
-``block_sent``         1      one data block header has been packed, a registered one-cycle event
-``trig_set``           24     the trigger set ``n_t``, valid once ``triggered`` is high
-``triggered``          1      the trigger set is fixed in this run, high until the next clear
 =====================  =====  ===========================================================================
