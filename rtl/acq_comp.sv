@@ -43,6 +43,10 @@ module acq_comp (
   } state_t;
 
   state_t      state;
+  logic [15:0] sum_low;
+  logic [15:0] sum_high;
+  logic        sum_carry;
+  logic        summing;
   logic [3:0]  block_channel;
   logic [7:0]  block_position;
   logic [6:0]  block_count;
@@ -262,10 +266,6 @@ module acq_comp (
   end
 
   // First-pass sum, split in two halves with the carry registered between them
-  logic [15:0] sum_low;
-  logic [15:0] sum_high;
-  logic        sum_carry;
-  logic        summing;
 
   assign summing = u_valid & ~u_second & ~u_verbatim;
 
