@@ -2,7 +2,7 @@ include = "signoff/acq_core.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/acq_core/base/1_synth.v"
+synth = "build/flow/synth/acq_core.v"
 def = "build/flow/results/ihp-sg13g2/acq_core/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/acq_core/base/6_final.gds"
 

@@ -1,0 +1,29 @@
+# Clocks, environment and clock crossings of acq_core, shared by every mode
+
+# Clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 0.29 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Crossings between clk and pclk
+# Every crossing passes acq_sync, alone or in a request/acknowledge handshake
+# whose data holds until acknowledged, so we bound it to one core-clock period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Same bound the other way, for configuration and requests into clk.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold is meaningless between unrelated clocks, and the synchronizer takes any late edge.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Same for crossings into clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

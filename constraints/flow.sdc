@@ -1,0 +1,8 @@
+# Functional clocks for placement and repair, with the test inputs left free
+set clk_period 9.71
+set pclk_period 40.0
+source [file join [file dirname [info script]] common.sdc]
+
+# test_mode and scan_en get no case analysis here, so that repair also
+# fixes hold on the shift paths that the shift mode times.
+source [file join [file dirname [info script]] func_ports.sdc]

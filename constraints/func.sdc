@@ -1,0 +1,12 @@
+# Functional mode: clk at 103 MHz, pclk at 25 MHz
+set clk_period 9.71
+set pclk_period 40.0
+source [file join [file dirname [info script]] common.sdc]
+
+# Test logic off
+# Functional mode runs with the clock gates and the reset synchronizers in use.
+set_case_analysis 0 [get_ports test_mode]
+# No scan shift in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] func_ports.sdc]

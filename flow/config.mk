@@ -1,0 +1,58 @@
+# Flow settings of acq_core on IHP SG13G2, by stage
+
+export DESIGN_NAME = acq_core
+export DESIGN_NICKNAME = acq_core
+export PLATFORM = ihp-sg13g2
+
+ACQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ACQ_BUILD ?= $(ACQ_ROOT)/build/flow
+export WORK_HOME = $(ACQ_BUILD)
+export ACQ_FLOW_DIR = $(ACQ_ROOT)/flow
+
+# The flow copies SDC_FILE into its results, so this file only sources
+# constraints/flow.sdc, which finds its neighbours from its own folder.
+export SDC_FILE = $(ACQ_BUILD)/acq_core.sdc
+
+# Memories
+SRAM_512 = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_1024 = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_512).lef $(PLATFORM_DIR)/lef/$(SRAM_1024).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_512).gds $(PLATFORM_DIR)/gds/$(SRAM_1024).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib \
+                              $(PLATFORM_DIR)/lib/$(SRAM_1024)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
+                              $(PLATFORM_DIR)/lib/$(SRAM_1024)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib \
+                             $(PLATFORM_DIR)/lib/$(SRAM_1024)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Floorplan
+# floorplan.py writes the outline, the macro placement and the pin sides
+# from the synthesized area.
+-include $(ACQ_BUILD)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(ACQ_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(ACQ_BUILD)/floorplan/pins.tcl
+export MAKE_TRACKS = $(ACQ_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(ACQ_FLOW_DIR)/route_layers.tcl
+export POST_FLOORPLAN_TCL = $(ACQ_FLOW_DIR)/scan_insert.tcl
+export TAPCELL_TCL = $(ACQ_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(ACQ_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+# Timing-driven global placement starts by removing every buffer, which would
+# strip the scan_en tree that the stitching builds, so setup is repaired after
+# detailed placement instead.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACQ_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(ACQ_FLOW_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Finishing
+# Decap cells break the kit's rule M1.b, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The platform's metal fill also draws on TopMetal2, which belongs to the chip.
+export USE_FILL = 0

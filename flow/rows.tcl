@@ -1,0 +1,3 @@
+# Rows cut round the macros with the 20 um keep-out
+# The kit needs no tap cells.
+cut_rows -halo_width_x 20 -halo_width_y 20

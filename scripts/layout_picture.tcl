@@ -1,0 +1,14 @@
+# Picture of a placed or routed DEF, for the documents
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_def $::env(DEF)
+
+# Cells, macros and the upper grid only; the rails would hide the cells.
+set options {}
+foreach layer {Metal1 Metal4 TopMetal2 Via1 Via2 Via3 Via4 TopVia1} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -width $::env(WIDTH) {*}$options $::env(PNG)
