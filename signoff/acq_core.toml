@@ -30,6 +30,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
 
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through acq_reset_sync in their own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan drives the resets straight from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.reg_req", "u_ctrl.reg_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through acq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_addr", "u_regs.reg_write", "u_regs.reg_wdata"]
+reason = "held stable while the request is up; loaded in clk only after u_ctrl.u_req_sync sees the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.reg_rdata", "u_ctrl.reg_error"]
+reason = "held stable while the acknowledge is up; loaded in pclk only after u_regs.u_ack_sync sees it"
+
 # Power window from the workload run
 
 [power]
