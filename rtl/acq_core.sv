@@ -51,6 +51,8 @@ module acq_core (
   // Control: APB registers (pclk) and control (clk)
   logic        core_rst_n;
   logic        apb_rst_n;
+  logic        apb_pin_rst_n;
+  logic        apb_core_rst_n;
 
   logic        reg_req;
   logic [11:0] reg_addr;
@@ -87,8 +89,19 @@ module acq_core (
     .clk       (pclk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .rst_n_out (apb_pin_rst_n)
   );
+
+  // The APB side also follows rst_n, so apb_pready stays low while the registers behind
+  // it are in reset and a transfer in flight is served again afterwards.
+  acq_reset_sync u_rst_apb_core (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_core_rst_n)
+  );
+
+  assign apb_rst_n = apb_pin_rst_n & apb_core_rst_n;
 
   // Registers and control
   acq_regs u_regs (

@@ -169,15 +169,14 @@ Reset of ``clk`` alone
 enables low, ``m_axis_tvalid`` low. A burst in progress is cut off and its remaining beats are lost. Its side of
 the handshake goes idle with ``reg_ack`` low.
 
-The ``pclk`` side keeps its request up and waits, so ``apb_pready`` stays low while the ``clk`` side is in reset.
-Once it leaves reset, the ``clk`` side serves the request as a new one. The one exception is a transfer that the
-``clk`` side had already served when ``rst_n`` fell. Its acknowledge may be on its way through the synchronizer,
-and the transfer then completes within three ``pclk`` cycles, before the ``clk`` side leaves reset. A write in
-flight when ``rst_n`` is asserted therefore either completes before the ``clk`` side leaves reset, and the reset
-has undone it, or completes after, and has taken effect once after the reset. A read that completes after the
-``clk`` side leaves reset returns a value from after the reset.
+``rst_n`` also resets the ``pclk`` half of the handshake, through a second synchronizer in the ``pclk`` domain
+(``u_rst_apb_core``). ``apb_pready`` therefore falls with ``rst_n`` and stays low until both halves are out of
+reset, and no transfer completes while the registers behind it are in reset. A transfer in flight when ``rst_n``
+falls is abandoned by both halves. The master keeps ``apb_psel`` and ``apb_penable`` high, and the transfer is
+served as a new one once both halves are out of reset. A write in flight is therefore carried out exactly once,
+after the reset, and a read returns a value from after the reset.
 
-The first access may begin at any time. It is answered after the ``clk`` side leaves reset, three ``clk`` edges
+The first access may begin at any time. It is answered after the ``pclk`` half leaves reset, three ``pclk`` edges
 after ``rst_n`` rises, and reads the reset values: ``ID`` as always, 0 from every other register.
 
 Reset of ``pclk`` alone
@@ -203,14 +202,12 @@ Minimum lengths
 
 Every register that has a reset is reset asynchronously, so the lengths come from the handshake alone.
 
-``rst_n`` must last 160 ns (four ``pclk`` cycles, 17 ``clk`` cycles). The case that sets it is a reset asserted
-just after the ``clk`` side has acknowledged. The ``pclk`` synchronizer may already hold that acknowledge, and the
-``pclk`` side then completes the transfer, with ``apb_pready`` up to three ``pclk`` cycles (120 ns) after
-``rst_n`` falls, and withdraws its request. Both must happen before the ``clk`` side leaves reset, or the master
-would see a write complete after the reset that the reset has undone, or the ``clk`` side would serve it a second
-time. The ``clk`` side leaves reset on the third ``clk`` edge after ``rst_n`` rises, at least 2 x 9.71 = 19 ns
-later, so 120 - 19 = 101 ns is the least length that works. We ask for 160 ns to leave room for a metastable
-first stage and for the flops' recovery time.
+``rst_n`` must last 160 ns (four ``pclk`` cycles, 17 ``clk`` cycles). Both halves of the handshake are reset
+asynchronously, so no acknowledge can be left in a synchronizer when the reset ends. The length comes from the
+``pclk`` half: its synchronizer must see ``rst_n`` low at one ``pclk`` edge at least, so that ``apb_pready`` and
+the request are cleared in a defined state and not only by a pulse that no ``pclk`` edge sees. One ``pclk`` period
+(40 ns) is the least length for that, and we ask for four periods to leave room for the flops' recovery time and a
+metastable first stage.
 
 ``presetn`` must last 40 ns (one ``pclk`` cycle). The ``clk`` side sees the request withdrawn and drops its
 acknowledge within four ``clk`` cycles (39 ns) of ``presetn`` falling, even when it had just taken the request.
