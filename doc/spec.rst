@@ -83,7 +83,7 @@ Clocks, gates and modes
 
 ``clk`` (103 MHz) and ``pclk`` (25 MHz) are unrelated. Four root clock gates near the clock pin divide ``clk``
 into the domains below. With acquisition stopped only the free-running part and ``pclk`` toggle, which keeps the
-idle standard-cell power under 15% of full load.
+idle standard-cell power under 15% of full load. Every gate is also open while the core is in reset.
 
 ==============  ===================================================  ==========================================
 gated clock     enabled when                                         feeds

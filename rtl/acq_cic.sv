@@ -212,6 +212,6 @@ module acq_cic (
   end
 
   // The comb needs 20 cycles per set and eight strobes take at least 120.
-  assert property (@(posedge clk) load |-> !(|active || commit));
+  assert property (@(posedge clk) disable iff (!rst_n) load |-> !(|active || commit));
 
 endmodule

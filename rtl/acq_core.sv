@@ -158,30 +158,36 @@ module acq_core (
   );
 
   // Root clock gates
+  // Every gate is also open while the core is in reset, so the gated registers take their
+  // reset state at a clock edge even where a simulation starts with the reset already low.
+  logic reset_clocks;
+
+  assign reset_clocks = ~core_rst_n;
+
   acq_clock_gate u_gate_cic (
     .clk         (clk),
-    .enable      (cic_en),
+    .enable      (cic_en | reset_clocks),
     .test_enable (scan_en),
     .gated_clk   (cic_clk)
   );
 
   acq_clock_gate u_gate_lane (
     .clk         (clk),
-    .enable      (lane_en),
+    .enable      (lane_en | reset_clocks),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
 
   acq_clock_gate u_gate_cap (
     .clk         (clk),
-    .enable      (cap_en),
+    .enable      (cap_en | reset_clocks),
     .test_enable (scan_en),
     .gated_clk   (cap_clk)
   );
 
   acq_clock_gate u_gate_slice (
     .clk         (clk),
-    .enable      (slice_en),
+    .enable      (slice_en | reset_clocks),
     .test_enable (scan_en),
     .gated_clk   (slice_clk)
   );

@@ -80,7 +80,7 @@ module acq_ring_bank (
   end
 
   // The stall flag keeps a third pair out.
-  assert property (@(posedge clk) !(push & (pairs == 2'd2) & ~pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push & (pairs == 2'd2) & ~pop));
 
   always_ff @(posedge clk) begin
     if (push) begin

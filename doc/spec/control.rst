@@ -108,6 +108,10 @@ in hand. After that, ``cap_busy`` must cover the flush work. The capture side de
 FIFO read in flight, and ``slice_busy`` to include a FIFO word not yet loaded into the slice, so that the last
 words of a burst still reach the stream after a stop.
 
+Every gate is also open while ``core_rst_n`` is low. The gated registers are reset asynchronously in any case, but
+a simulation that starts with the reset already low sees no reset edge, and the open gate then resets them at a
+clock edge. This costs nothing outside reset.
+
 A registered event of a gated unit stays visible while its clock is stopped. ``acq_ctrl`` therefore counts an
 event only in a cycle in which that unit's gate is enabled: lane events with ``lane_en``, CIC events with
 ``cic_en`` and capture events with ``cap_en``. Each is counted exactly once.
