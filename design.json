@@ -23,25 +23,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.71, "target_ns": 9.71},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 9.71,
+      "target_ns": 9.71
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "acq_core_tb",
-    "files": ["tb/acq_core_tb.sv"],
+    "files": [
+      "tb/acq_tb_pkg.sv",
+      "tb/acq_tb_stream_pkg.sv",
+      "tb/acq_tb_apb.sv",
+      "tb/acq_tb_modulator.sv",
+      "tb/acq_tb_axis_sink.sv",
+      "tb/acq_core_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=drain64",
+      "+test=gap15",
+      "+test=fast",
+      "+test=drain192",
+      "+test=overrun",
+      "+test=stop",
+      "+test=midset",
+      "+test=resets",
+      "+test=resets +sweep_step=3 +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/acq_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_set_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_set_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -63,3 +63,5 @@ reason = "held stable while the acknowledge is up; loaded in pclk only after u_r
 
 [power]
 workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,0 +1,1228 @@
+// Self-checking top-level testbench of acq_core
+`timescale 1ns/1ps
+
+module acq_core_tb;
+  import acq_tb_pkg::*;
+  import acq_tb_stream_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_CONFIG = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_SET_COUNT = 12'h010;
+  localparam logic [11:0] REG_SET_FIRST = 12'h014;
+  localparam logic [11:0] REG_SET_LAST = 12'h018;
+  localparam logic [11:0] REG_RUN_CYCLES = 12'h01C;
+  localparam logic [11:0] REG_LANE_BUSY = 12'h020;
+  localparam logic [11:0] REG_STALL_CYCLES = 12'h024;
+  localparam logic [11:0] REG_STALL_PEAK = 12'h028;
+  localparam logic [11:0] REG_STALL_LONGEST = 12'h02C;
+  localparam logic [11:0] REG_LOST_CIC = 12'h030;
+  localparam logic [11:0] REG_LOST_RING = 12'h034;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B46_0100;
+  localparam logic [31:0] CTRL_START = 32'h1;
+  localparam logic [31:0] CTRL_STOP = 32'h2;
+  localparam logic [31:0] CTRL_TRIGGER = 32'h4;
+
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_CLEARING = 1;
+  localparam int STATE_RUNNING = 2;
+  localparam int STATE_FLUSHING = 3;
+  localparam int STATUS_START_PENDING = 2;
+  localparam int STATUS_STOP_PENDING = 3;
+  localparam int STATUS_ARMED = 4;
+  localparam int STATUS_TRIGGERED = 5;
+  localparam int STATUS_FLUSH_DONE = 6;
+
+  // Timing of the specification
+  localparam real PCLK_PERIOD_NS = 40.0;
+  localparam real CORE_RESET_NS = 160.0;
+  localparam real APB_RESET_NS = 40.0;
+  localparam int STALL_WINDOW = 1006;
+  localparam int STROBES_PER_SET = 64;
+  localparam int MAX_SETS = 512;
+
+  // Bench outputs driven from procedures change this long after a clock edge
+  localparam real DRIVE_DELAY = 1.0;
+
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
+  logic [15:0] mod_data;
+  logic        mod_valid;
+  logic        trig_in = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+
+  acq_core dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .mod_data      (mod_data),
+    .mod_valid     (mod_valid),
+    .trig_in       (trig_in),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  acq_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (apb_paddr),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  acq_tb_modulator u_mod (
+    .clk       (clk),
+    .mod_data  (mod_data),
+    .mod_valid (mod_valid)
+  );
+
+  acq_tb_axis_sink u_sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (m_axis_tdata),
+    .tvalid (m_axis_tvalid),
+    .tlast  (m_axis_tlast),
+    .tready (m_axis_tready)
+  );
+
+  // Clocks
+  real clk_period_ns = 9.71;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 9.71;
+    end
+    forever begin
+      #(clk_period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // pclk starts at an odd offset, and 40 ns against 9.71 ns lets the phase between the clocks walk.
+  initial begin
+    #7.3;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    end
+  end
+
+  // Cycle count and watchdog
+  longint cycle = 0;
+  longint watchdog_cycles = 100_000;
+  string test_name = "workload";
+
+  // +watchdog=N replaces the limit of the test, for instance to see the watchdog act
+  longint watchdog_override = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == (watchdog_override > 0 ? watchdog_override : watchdog_cycles)) begin
+      fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, cycle));
+      finish_bench();
+    end
+  end
+
+  // Core reset tracking. The clk side is out of reset three edges after rst_n rises.
+  int core_release_edges = 3;
+  real core_reset_fall_ns = 0.0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n !== 1'b1) begin
+      core_release_edges <= 0;
+    end else if (core_release_edges < 3) begin
+      core_release_edges <= core_release_edges + 1;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_fall_ns = $realtime;
+  end
+
+  // No APB answer while the clk side is in reset. An acknowledge that was already in the pclk
+  // synchronizer may still raise apb_pready in the first two pclk cycles of the reset, and the
+  // requester sees it at the edge after, so the check starts three pclk cycles into the reset.
+  always @(posedge pclk) begin
+    if ((rst_n !== 1'b1 || core_release_edges < 3) && presetn === 1'b1 &&
+        $realtime - core_reset_fall_ns > 3.0 * PCLK_PERIOD_NS + 1.0) begin
+      check(apb_pready !== 1'b1, $sformatf("apb_pready high %0.1f ns after rst_n fell, clk side in reset",
+                                           $realtime - core_reset_fall_ns));
+    end
+  end
+
+  // Bench report
+  task automatic finish_bench();
+    note($sformatf("test %s: %0d clk cycles, %0d checks, %0d errors, %0d beats received, %0d APB transfers",
+                   test_name, cycle, check_count, error_count, u_sink.beat_count, u_apb.transfer_count));
+    if (error_count == 0 && check_count > 0) begin
+      $display("BENCH PASS");
+    end else if (check_count == 0) begin
+      $display("BENCH FAIL: test %s made no checks", test_name);
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s, first: %s", error_count, test_name, first_error);
+    end
+    $finish;
+  endtask
+
+  // Register access
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    u_apb.write(address, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    u_apb.read(address, data);
+  endtask
+
+  function automatic logic [31:0] config_word(int pretrig, bit trigger_enable, int post_blocks);
+    return {16'(post_blocks), 13'h0, trigger_enable, 2'(pretrig)};
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_for_state(int state, longint limit, string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (int'(status[1:0]) == state) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("STATUS.STATE is %0d after %0d cycles waiting for %s", status[1:0], cycle - start, what));
+        break;
+      end
+    end
+  endtask
+
+  // Counters: SET_COUNT read before and after the rest, again if it moved
+  task automatic read_counters(output counters_t counters);
+    logic [31:0] value;
+    logic [31:0] again;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_read(REG_SET_COUNT, value);
+      counters.set_count = value;
+      reg_read(REG_SET_FIRST, value);
+      counters.set_first = value;
+      reg_read(REG_SET_LAST, value);
+      counters.set_last = value;
+      reg_read(REG_RUN_CYCLES, value);
+      counters.run_cycles = value;
+      reg_read(REG_LANE_BUSY, value);
+      counters.lane_busy = value;
+      reg_read(REG_STALL_CYCLES, value);
+      counters.stall_cycles = value;
+      reg_read(REG_STALL_PEAK, value);
+      counters.stall_peak = value;
+      reg_read(REG_STALL_LONGEST, value);
+      counters.stall_longest = value;
+      reg_read(REG_LOST_CIC, value);
+      counters.lost_cic = value;
+      reg_read(REG_LOST_RING, value);
+      counters.lost_ring = value;
+      reg_read(REG_SET_COUNT, again);
+      if (longint'(again) == counters.set_count) begin
+        break;
+      end
+    end
+    note($sformatf("counters: sets %0d, first %0d, last %0d, run %0d, lane busy %0d, stall %0d, peak %0d, longest %0d, lost %0d + %0d",
+                   counters.set_count, counters.set_first, counters.set_last, counters.run_cycles,
+                   counters.lane_busy, counters.stall_cycles, counters.stall_peak, counters.stall_longest,
+                   counters.lost_cic, counters.lost_ring));
+  endtask
+
+  // Case data, written from the case descriptions by the model: strobes for the modulator, the
+  // model's output sets, the expected stream and the case settings.
+  localparam int MAX_BEATS = 4096;
+
+  string case_name = "";
+  logic [31:0] case_cfg [64];
+  logic [31:0] expected_words [MAX_SETS * CHANNELS];
+  logic [63:0] expected_beats [MAX_BEATS];
+  int expected_sets = 0;
+  real strobe_gap_mean = 0.0;
+
+  task automatic load_case(string name);
+    case_name = name;
+    for (int i = 0; i < 64; i++) begin
+      case_cfg[i] = NONE;
+    end
+    for (int i = 0; i < MAX_SETS * CHANNELS; i++) begin
+      expected_words[i] = NONE;
+    end
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      expected_beats[i] = '0;
+    end
+    u_mod.load({"tests/cases/", name, ".strobes.hex"});
+    $readmemh({"tests/cases/", name, ".cfg.hex"}, case_cfg);
+    $readmemh({"tests/cases/", name, ".samples.hex"}, expected_words);
+    $readmemh({"tests/cases/", name, ".stream.hex"}, expected_beats);
+    expected_sets = int'(case_cfg[CFG_SETS]);
+    check(case_cfg[CFG_STROBES] == u_mod.strobe_total && expected_sets > 0 && expected_sets <= MAX_SETS &&
+          case_cfg[CFG_BEATS] <= MAX_BEATS && expected_words[expected_sets * CHANNELS - 1][31] == 1'b0,
+          $sformatf("case %s: vector files do not agree with its settings", name));
+    strobe_gap_mean = real'(case_cfg[CFG_GAP_SUM]) / real'(u_mod.strobe_total);
+    note($sformatf("case %s: %0d strobes (mean gap %0.3f cycles), %0d output sets, %0d expected beats", name,
+                   u_mod.strobe_total, strobe_gap_mean, expected_sets, case_cfg[CFG_BEATS]));
+  endtask
+
+  function automatic int cfg_value(int address, int otherwise);
+    return case_cfg[address] == NONE ? otherwise : int'(case_cfg[address]);
+  endfunction
+
+  function automatic acq_tb_stream new_stream(string label);
+    acq_tb_stream stream;
+    stream = new(label);
+    stream.pretrig_blocks = cfg_value(CFG_PRETRIG, 0);
+    stream.post_blocks = cfg_value(CFG_POST_BLOCKS, 0);
+    stream.stop_expected = case_cfg[CFG_STOP_SET] != NONE;
+    stream.loss_allowed = case_cfg[CFG_DROPPED] != 32'h0;
+    stream.expected_sets = expected_sets;
+    stream.expected = new[expected_sets * CHANNELS];
+    for (int i = 0; i < expected_sets * CHANNELS; i++) begin
+      stream.expected[i] = int'({{8{expected_words[i][23]}}, expected_words[i][23:0]});
+    end
+    for (int i = 0; i < 64; i++) begin
+      stream.settings[i] = case_cfg[i];
+    end
+    stream.model_beats = new[int'(case_cfg[CFG_BEATS])];
+    for (int i = 0; i < int'(case_cfg[CFG_BEATS]); i++) begin
+      stream.model_beats[i] = expected_beats[i];
+    end
+    return stream;
+  endfunction
+
+  // Decode the beats of one capture, compare them with the model's stream and its settings
+  function automatic void check_capture(string label, int first_beat, int last_beat, counters_t counters);
+    acq_tb_stream stream;
+    stream = new_stream(label);
+    for (int i = first_beat; i < last_beat; i++) begin
+      stream.words.push_back(u_sink.beat_data[i]);
+    end
+    stream.decode();
+    stream.summary();
+    stream.compare_model(counters.lost_ring, counters.set_count);
+    last_stream = stream;
+  endfunction
+
+  acq_tb_stream last_stream;
+
+  // Acquisition control
+  longint run_seen_cycle = 0;
+
+  task automatic begin_capture(int pretrig, int post_blocks, bit trigger_enable);
+    logic [31:0] status;
+    longint start;
+    longint clear_cycles;
+    u_mod.halt();
+    reg_write(REG_CONFIG, config_word(pretrig, trigger_enable, post_blocks));
+    reg_write(REG_CTRL, CTRL_START);
+    start = cycle;
+    read_status(status);
+    check(int'(status[1:0]) == STATE_CLEARING, $sformatf("STATE %0d right after START, not clearing", status[1:0]));
+    wait_for_state(STATE_RUNNING, 3000, "the start-up clear");
+    begin_running();
+    clear_cycles = cycle - start;
+    check(clear_cycles >= 1024, $sformatf("the start-up clear ended after only %0d cycles", clear_cycles));
+  endtask
+
+  // The first strobe of the case comes in the running state
+  task automatic begin_running();
+    run_seen_cycle = cycle;
+    u_mod.play();
+  endtask
+
+  // Wait until SET_COUNT reaches a value. Set s - 1 completes with CIC set 8 s + 7, after strobe 64 s + 63,
+  // so polling from strobe 64 s + 32 on sees the count within one register read of its change.
+  longint set_count_seen = 0;
+
+  task automatic wait_set_count(int target);
+    logic [31:0] value;
+    int first_strobe;
+    int polls;
+    longint limit;
+    if (set_count_seen >= target) begin
+      return;
+    end
+    u_mod.wait_strobes(STROBES_PER_SET * target + 32);
+    first_strobe = u_mod.next_strobe;
+    polls = 0;
+    limit = cycle + 4 * STALL_WINDOW;
+    forever begin
+      reg_read(REG_SET_COUNT, value);
+      polls++;
+      if (longint'(value) >= target || cycle > limit) begin
+        break;
+      end
+    end
+    check(value == target, $sformatf("SET_COUNT reads %0d waiting for %0d", value, target));
+    if (first_strobe <= STROBES_PER_SET * target + 40) begin
+      check(polls > 1, $sformatf("SET_COUNT reached %0d by strobe %0d, before its last set could complete", target,
+                                 first_strobe));
+    end
+    set_count_seen = value;
+  endtask
+
+  task automatic pulse_trig_in();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    trig_in = 1'b1;
+    repeat (2) @(posedge clk);
+    #(DRIVE_DELAY);
+    trig_in = 1'b0;
+  endtask
+
+  longint stop_strobes = 0;
+  longint stop_cycle = 0;
+
+  task automatic request_stop();
+    stop_strobes = u_mod.next_strobe;
+    stop_cycle = cycle;
+    reg_write(REG_CTRL, CTRL_STOP);
+  endtask
+
+  task automatic finish_stop(longint limit);
+    logic [31:0] status;
+    wait_for_state(STATE_IDLE, limit, "the flush");
+    read_status(status);
+    check(status[STATUS_FLUSH_DONE] == 1'b1, "STATUS.FLUSH_DONE low after the flush");
+    u_mod.halt();
+    u_mod.idle_strobes = 1'b1;
+  endtask
+
+  task automatic stop_capture(longint limit);
+    request_stop();
+    finish_stop(limit);
+  endtask
+
+  // The trigger of the case: SET_COUNT at the trigger set, then the case's delay. With the software
+  // trigger, trig_in is pulsed first and must be ignored because TRIG_EN is low.
+  task automatic case_trigger();
+    logic [31:0] status;
+    wait_set_count(int'(case_cfg[CFG_TRIGGER_SET]));
+    repeat (cfg_value(CFG_TRIGGER_DELAY, 0)) @(posedge clk);
+    pulse_trig_in();
+    if (cfg_value(CFG_SOFTWARE_TRIGGER, 0) != 0) begin
+      read_status(status);
+      check(status[STATUS_ARMED] == 1'b1 && status[STATUS_TRIGGERED] == 1'b0,
+            $sformatf("%s: STATUS 0x%08h after trig_in with TRIG_EN low", case_name, status));
+      reg_write(REG_CTRL, CTRL_TRIGGER);
+    end
+    read_status(status);
+    check(status[STATUS_ARMED] == 1'b0 && status[STATUS_TRIGGERED] == 1'b1,
+          $sformatf("%s: STATUS 0x%08h after the trigger", case_name, status));
+  endtask
+
+  // One capture as the case describes it: start, trigger, m_axis_tready holds and stop, each placed
+  // by SET_COUNT. A second trig_in edge two sets after the trigger must be ignored.
+  real load_start_ns = 0.0;
+  real load_end_ns = 0.0;
+
+  task automatic run_case(longint flush_limit);
+    int holds;
+    int hold_start [4];
+    int hold_end [4];
+    bit trigger_done;
+    bit second_done;
+    int second_set;
+    int next_set;
+    longint limit;
+    longint first_beat;
+
+    holds = cfg_value(CFG_HOLDS, 0);
+    for (int i = 0; i < 4; i++) begin
+      hold_start[i] = cfg_value(CFG_HOLD_LIST + 2 * i, 1 << 30);
+      hold_end[i] = cfg_value(CFG_HOLD_LIST + 2 * i + 1, 1 << 30);
+    end
+    set_count_seen = 0;
+    first_beat = u_sink.beat_count;
+    u_sink.random_percent = cfg_value(CFG_READY_PERCENT, 100);
+    begin_capture(cfg_value(CFG_PRETRIG, 0), cfg_value(CFG_POST_BLOCKS, 0),
+                  cfg_value(CFG_SOFTWARE_TRIGGER, 0) == 0);
+
+    // Events in order of their set: holds first, then the trigger, then the second edge
+    trigger_done = case_cfg[CFG_TRIGGER_SET] == NONE;
+    second_set = cfg_value(CFG_TRIGGER_SET, 0) + 2;
+    second_done = trigger_done;
+    forever begin
+      next_set = 1 << 30;
+      for (int i = 0; i < holds; i++) begin
+        if (hold_start[i] < next_set && hold_start[i] >= 0) begin
+          next_set = hold_start[i];
+        end
+        if (hold_end[i] < next_set && hold_end[i] >= 0) begin
+          next_set = hold_end[i];
+        end
+      end
+      if (!trigger_done && int'(case_cfg[CFG_TRIGGER_SET]) < next_set) begin
+        case_trigger();
+        trigger_done = 1'b1;
+        load_start_ns = $realtime;
+        continue;
+      end
+      if (!second_done && second_set < next_set && (case_cfg[CFG_STOP_SET] == NONE ||
+                                                     second_set < int'(case_cfg[CFG_STOP_SET]))) begin
+        wait_set_count(second_set);
+        pulse_trig_in();
+        second_done = 1'b1;
+        continue;
+      end
+      if (next_set == (1 << 30)) begin
+        break;
+      end
+      wait_set_count(next_set);
+      for (int i = 0; i < holds; i++) begin
+        if (hold_start[i] == next_set) begin
+          u_sink.hold_low = 1'b1;
+          hold_start[i] = -1;
+        end
+        if (hold_end[i] == next_set) begin
+          u_sink.hold_low = 1'b0;
+          hold_end[i] = -1;
+        end
+      end
+    end
+
+    // Stop at the stop set, or once the capture has ended by its block count
+    if (case_cfg[CFG_STOP_SET] != NONE) begin
+      wait_set_count(int'(case_cfg[CFG_STOP_SET]));
+    end else begin
+      limit = run_seen_cycle + longint'(case_cfg[CFG_DONE_CYCLES]) + 20_000;
+      while (u_sink.beat_count - first_beat < longint'(case_cfg[CFG_BEATS]) && cycle < limit) begin
+        @(posedge clk);
+      end
+      check(u_sink.beat_count - first_beat == longint'(case_cfg[CFG_BEATS]),
+            $sformatf("%s: %0d beats by cycle %0d, the model sends %0d", case_name, u_sink.beat_count - first_beat,
+                      cycle, case_cfg[CFG_BEATS]));
+      repeat (100) @(posedge clk);
+    end
+    load_end_ns = $realtime;
+    stop_capture(flush_limit);
+  endtask
+
+
+  // Counter checks that hold in every run
+  task automatic check_counters(counters_t counters, string label);
+    longint run_low;
+    if (case_cfg[CFG_STOP_SET] != NONE) begin
+      check(counters.set_count == longint'(case_cfg[CFG_STOP_SET]),
+            $sformatf("%s: SET_COUNT %0d after the stop at set %0d", label, counters.set_count,
+                      case_cfg[CFG_STOP_SET]));
+    end else begin
+      check(counters.set_count >= stop_strobes / STROBES_PER_SET - 2 &&
+            counters.set_count <= stop_strobes / STROBES_PER_SET,
+            $sformatf("%s: SET_COUNT %0d with input for %0d sets at the stop", label, counters.set_count,
+                      stop_strobes / STROBES_PER_SET));
+    end
+    run_low = stop_cycle - run_seen_cycle;
+    check(counters.run_cycles >= run_low && counters.run_cycles <= run_low + 400,
+          $sformatf("%s: RUN_CYCLES %0d, the bench saw %0d to %0d running cycles", label, counters.run_cycles,
+                    run_low, run_low + 400));
+    check(counters.set_first <= counters.set_last && counters.set_last <= counters.run_cycles,
+          $sformatf("%s: SET_FIRST %0d, SET_LAST %0d and RUN_CYCLES %0d out of order", label,
+                    counters.set_first, counters.set_last, counters.run_cycles));
+    check(counters.set_first >= longint'(STROBES_PER_SET * 15) && counters.set_first <= 3 * STALL_WINDOW,
+          $sformatf("%s: the first set completed %0d cycles into the run", label, counters.set_first));
+    check(counters.lane_busy >= busy_after(stop_strobes / 8 - 1) && counters.lane_busy <= busy_after(stop_strobes / 8 + 1),
+          $sformatf("%s: LANE_BUSY %0d after %0d CIC sets, the schedule gives %0d to %0d", label, counters.lane_busy,
+                    stop_strobes / 8, busy_after(stop_strobes / 8 - 1), busy_after(stop_strobes / 8 + 1)));
+
+    // Stage-3 results come about 250 cycles apart, so the stall flag never rises in these runs
+    check(counters.stall_cycles == 0 && counters.stall_peak == 0 && counters.stall_longest == 0,
+          $sformatf("%s: stall counters %0d, %0d, %0d where the schedule leaves no stall", label,
+                    counters.stall_cycles, counters.stall_peak, counters.stall_longest));
+    check(counters.lost_cic == 0, $sformatf("%s: LOST_CIC is %0d", label, counters.lost_cic));
+  endtask
+
+  // Lane cycles of the first segments after a start: 40 in even segments, 81 in odd ones
+  function automatic longint busy_after(longint segments);
+    return segments <= 0 ? 0 : 40 * ((segments + 1) / 2) + 81 * (segments / 2);
+  endfunction
+
+  function automatic real set_cycles_of(counters_t counters);
+    if (counters.set_count < 2) begin
+      return 0.0;
+    end
+    return real'(counters.set_last - counters.set_first) / real'(counters.set_count - 1);
+  endfunction
+
+  // Sets follow the strobes, so their mean period is 64 strobe gaps
+  task automatic check_set_rate(counters_t counters, string label);
+    real measured;
+    real input_rate;
+    measured = set_cycles_of(counters);
+    input_rate = STROBES_PER_SET * strobe_gap_mean;
+    check(measured > input_rate - 2.0 && measured < input_rate + 2.0,
+          $sformatf("%s: %0.2f cycles per set, the strobes give %0.2f", label, measured, input_rate));
+  endtask
+
+  task automatic print_loss_figures(counters_t counters);
+    figure_int("lost_samples", counters.lost_cic + counters.lost_ring);
+    figure_real("peak_stall_pct", 100.0 * real'(counters.stall_peak) / real'(STALL_WINDOW));
+    figure_int("longest_stall_cycles", counters.stall_longest);
+  endtask
+
+  // The stream must be quiet: nothing offered and nothing accepted
+  task automatic check_quiet(int cycles, string label);
+    longint beats;
+    beats = u_sink.beat_count;
+    repeat (cycles) begin
+      @(posedge clk);
+      check(m_axis_tvalid === 1'b0, $sformatf("%s: m_axis_tvalid high in the idle state", label));
+    end
+    check(u_sink.beat_count == beats, $sformatf("%s: beats received in the idle state", label));
+  endtask
+
+  // One case from start to idle, with the checks every capture gets. The work runs in a process of
+  // its own and callers wait for it, so the simulator builds one copy of it for all the tests.
+  string capture_name = "";
+  longint capture_limit = 0;
+  counters_t capture_counters;
+  int capture_issued = 0;
+  int capture_served = 0;
+
+  task automatic capture_case(string name, longint flush_limit, output counters_t counters);
+    capture_name = name;
+    capture_limit = flush_limit;
+    capture_issued++;
+    wait (capture_served == capture_issued);
+    counters = capture_counters;
+  endtask
+
+  initial begin : capture_process
+    int first_beat;
+    forever begin
+      wait (capture_issued != capture_served);
+      load_case(capture_name);
+      first_beat = u_sink.beat_data.size();
+      run_case(capture_limit);
+      read_counters(capture_counters);
+      check_counters(capture_counters, capture_name);
+      check_capture(capture_name, first_beat, u_sink.beat_data.size(), capture_counters);
+      capture_served++;
+    end
+  end
+
+  // Sustained acquisition: throughput, every sample, and the windows for the power estimate
+  task automatic test_workload();
+    counters_t counters;
+    real idle_start_ns;
+    real idle_end_ns;
+
+    watchdog_cycles = 170_000;
+    capture_case("workload", 20_000, counters);
+
+    // Stopped acquisition with both clocks running and the modulator strobing
+    repeat (500) @(posedge clk);
+    idle_start_ns = $realtime;
+    check_quiet(8_000, "workload idle window");
+    idle_end_ns = $realtime;
+
+    check_set_rate(counters, "workload");
+    check(last_stream.constant_blocks >= 2, $sformatf("workload: %0d blocks of constant samples, expected 2 or more",
+                                                      last_stream.constant_blocks));
+    check(set_cycles_of(counters) <= 1006.0, "workload: more than 1,006 cycles per output set");
+
+    figure_real("set_cycles", set_cycles_of(counters));
+    figure_real("lane_busy_pct", counters.run_cycles == 0 ? 0.0 :
+                100.0 * real'(counters.lane_busy) / real'(counters.run_cycles));
+    print_loss_figures(counters);
+    figure_real("load_start_ns", load_start_ns);
+    figure_real("load_end_ns", load_end_ns);
+    figure_real("idle_start_ns", idle_start_ns);
+    figure_real("idle_end_ns", idle_end_ns);
+    note("workload checked: stream beat for beat and every decoded sample against the model, counters against the bench's own counts, set rate against the strobes, constant blocks in three words, a quiet idle window");
+  endtask
+
+  // Drain of 64 pre-trigger samples per channel while the DMA holds m_axis_tready low
+  task automatic test_drain64();
+    counters_t counters;
+    int hold_sets;
+
+    watchdog_cycles = 130_000;
+    capture_case("drain64", 20_000, counters);
+    hold_sets = int'(case_cfg[CFG_HOLD_LIST + 1] - case_cfg[CFG_HOLD_LIST]);
+    check(u_sink.longest_refusal >= (hold_sets - 2) * STALL_WINDOW,
+          $sformatf("drain64: a beat waited at most %0d cycles in a hold-off of %0d sets", u_sink.longest_refusal,
+                    hold_sets));
+    print_loss_figures(counters);
+    figure_int("holdoff_cycles", u_sink.longest_refusal);
+    note($sformatf("drain64 checked: a hold-off of %0d sets from the trigger set, %0d cycles with a beat waiting, zero loss in the counters and the stream, stalls within four cycles, every beat and sample against the model",
+                   hold_sets, u_sink.longest_refusal));
+  endtask
+
+  // Strobes exactly 15 cycles apart, and a trigger in the first sets with a 192-sample history
+  task automatic test_gap15();
+    counters_t counters;
+    watchdog_cycles = 90_000;
+    capture_case("gap15", 20_000, counters);
+    check(strobe_gap_mean == 15.0, "gap15: the case does not hold 15-cycle gaps");
+    check_set_rate(counters, "gap15");
+    check(last_stream.first_set < 0, "gap15: the pre-trigger history does not reach before the start");
+    print_loss_figures(counters);
+    note("gap15 checked: 15-cycle strobe gaps, all sixteen channels sample by sample, zeros before the start, a 192-sample drain, a capture ended by its block count");
+  endtask
+
+  // Strobes a little fast, 15.6 cycles on average: the schedule must follow the input
+  task automatic test_fast();
+    counters_t counters;
+    watchdog_cycles = 90_000;
+    capture_case("fast", 20_000, counters);
+    check_set_rate(counters, "fast");
+    print_loss_figures(counters);
+    figure_real("fast_set_cycles", set_cycles_of(counters));
+    note("fast checked: 15.6-cycle mean strobe gap, the set rate following the input, zero loss, every beat and sample against the model");
+  endtask
+
+  // Drain of 192 pre-trigger samples from a ring of real samples
+  task automatic test_drain192();
+    counters_t counters;
+    watchdog_cycles = 230_000;
+    capture_case("drain192", 20_000, counters);
+    check(last_stream.first_set > 0, "drain192: the pre-trigger history reaches before the start");
+    print_loss_figures(counters);
+    note("drain192 checked: 192 pre-trigger samples from a full ring, 15-cycle strobe gaps, stalls within four cycles, zero loss, every beat and sample against the model");
+  endtask
+
+  // A hold-off beyond the bound: a whole block dropped, counted and marked
+  task automatic test_overrun();
+    counters_t counters;
+    watchdog_cycles = 340_000;
+    capture_case("overrun", 40_000, counters);
+    check(last_stream.missing_blocks >= 1, "overrun: no block was dropped");
+    check(last_stream.loss_headers == CHANNELS * last_stream.gap_count,
+          $sformatf("overrun: %0d headers carry L after %0d gaps", last_stream.loss_headers, last_stream.gap_count));
+    figure_real("peak_stall_pct", 100.0 * real'(counters.stall_peak) / real'(STALL_WINDOW));
+    figure_int("longest_stall_cycles", counters.stall_longest);
+    figure_int("overrun_lost_samples", counters.lost_ring);
+    figure_int("overrun_dropped_blocks", last_stream.missing_blocks);
+    note("overrun checked: a hold-off from the trigger set to set 270, the dropped block absent from the stream and counted in LOST_RING, L in the next block of every channel, the rest against the model");
+  endtask
+
+  // Commands in each state, a stop in mid-capture with a beat waiting, and a start held by the flush
+  task automatic test_stop();
+    counters_t first_counters;
+    counters_t second_counters;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    bit done;
+    longint beats;
+    longint limit;
+    int first_end;
+
+    watchdog_cycles = 100_000;
+
+    // Commands while idle
+    reg_write(REG_CTRL, CTRL_TRIGGER);
+    reg_write(REG_CTRL, CTRL_STOP);
+    read_status(status);
+    check(status == 32'h0, $sformatf("stop: STATUS 0x%08h after TRIGGER and STOP in idle", status));
+    u_apb.access(1'b1, REG_CTRL, CTRL_START | CTRL_STOP, 1'b0, data, error, done);
+    check(done && error, "stop: START and STOP in one write not refused");
+    read_status(status);
+    check(status == 32'h0, $sformatf("stop: STATUS 0x%08h after a refused START and STOP", status));
+
+    // Stop during the start-up clear: held, then nothing to send
+    u_mod.halt();
+    beats = u_sink.beat_count;
+    reg_write(REG_CONFIG, config_word(1, 1'b1, 0));
+    reg_write(REG_CTRL, CTRL_START);
+    reg_write(REG_CTRL, CTRL_STOP);
+    reg_write(REG_CTRL, CTRL_START);
+    reg_write(REG_CTRL, CTRL_TRIGGER);
+    read_status(status);
+    check(int'(status[1:0]) == STATE_CLEARING && status[STATUS_STOP_PENDING] == 1'b1 &&
+          status[STATUS_START_PENDING] == 1'b0,
+          $sformatf("stop: STATUS 0x%08h after STOP, START and TRIGGER in the clear", status));
+    wait_for_state(STATE_IDLE, 3000, "the held stop");
+    read_status(status);
+    check(status[STATUS_FLUSH_DONE] == 1'b1 && status[STATUS_STOP_PENDING] == 1'b0 &&
+          status[STATUS_TRIGGERED] == 1'b0, $sformatf("stop: STATUS 0x%08h after the held stop", status));
+    check_quiet(200, "stop after the clear");
+    check(u_sink.beat_count == beats, "stop: a stop during the clear sent beats");
+
+    // First capture. The CONFIG written while it runs belongs to the next start.
+    load_case("stop");
+    set_count_seen = 0;
+    u_sink.random_percent = cfg_value(CFG_READY_PERCENT, 100);
+    begin_capture(cfg_value(CFG_PRETRIG, 0), 0, 1'b1);
+    read_status(status);
+    check(status[STATUS_ARMED] == 1'b1 && status[STATUS_TRIGGERED] == 1'b0 && status[STATUS_FLUSH_DONE] == 1'b0,
+          $sformatf("stop: STATUS 0x%08h at the start of the run", status));
+    reg_write(REG_CONFIG, config_word(2, 1'b1, 0));
+    reg_write(REG_CTRL, CTRL_START);
+    read_status(status);
+    check(int'(status[1:0]) == STATE_RUNNING && status[STATUS_START_PENDING] == 1'b0,
+          $sformatf("stop: STATUS 0x%08h after START while running", status));
+    case_trigger();
+    u_sink.hold_low = 1'b1;
+    wait_set_count(int'(case_cfg[CFG_STOP_SET]));
+    check(m_axis_tvalid === 1'b1, "stop: no beat waiting on tready at the stop");
+    request_stop();
+    read_status(status);
+    check(int'(status[1:0]) == STATE_FLUSHING, $sformatf("stop: STATE %0d with the output held, not flushing",
+                                                         status[1:0]));
+    read_counters(first_counters);
+    check_counters(first_counters, "stop");
+
+    // Triggers of both kinds are dropped in the flush
+    pulse_trig_in();
+    reg_write(REG_CTRL, CTRL_TRIGGER);
+
+    // Start during the flush: held and shown while the output waits
+    reg_write(REG_CTRL, CTRL_START);
+    read_status(status);
+    check(int'(status[1:0]) == STATE_FLUSHING && status[STATUS_START_PENDING] == 1'b1,
+          $sformatf("stop: STATUS 0x%08h after START in the flush", status));
+    reg_write(REG_CTRL, CTRL_STOP);
+    read_status(status);
+    check(int'(status[1:0]) == STATE_FLUSHING && status[STATUS_START_PENDING] == 1'b0,
+          $sformatf("stop: STATUS 0x%08h after STOP cancelled the held start", status));
+    reg_write(REG_CTRL, CTRL_START);
+    repeat (3000) @(posedge clk);
+    read_status(status);
+    check(int'(status[1:0]) == STATE_FLUSHING && status[STATUS_START_PENDING] == 1'b1 && m_axis_tvalid === 1'b1,
+          $sformatf("stop: STATUS 0x%08h 3,000 cycles into the held flush", status));
+    u_mod.halt();
+    u_sink.hold_low = 1'b0;
+    u_sink.random_percent = 70;
+
+    // The held start begins the clear once the output is empty
+    limit = cycle + 30_000;
+    do begin
+      read_status(status);
+    end while (int'(status[1:0]) == STATE_FLUSHING && cycle < limit);
+    first_end = u_sink.beat_data.size();
+    check(int'(status[1:0]) == STATE_CLEARING && status[STATUS_START_PENDING] == 1'b0 &&
+          status[STATUS_FLUSH_DONE] == 1'b0, $sformatf("stop: STATUS 0x%08h after the flush with a held start", status));
+    check(m_axis_tvalid !== 1'b1 && u_sink.beat_count % BURST_BEATS == 0,
+          $sformatf("stop: the clear began with %0d beats sent and tvalid %b", u_sink.beat_count, m_axis_tvalid));
+    check_capture("stop", 0, first_end, first_counters);
+    check(last_stream.short_count > 0, "stop: the first capture has no short block");
+
+    // Second capture, from the held start, with the CONFIG written during the first
+    load_case("stop2");
+    set_count_seen = 0;
+    wait_for_state(STATE_RUNNING, 3000, "the clear of the held start");
+    begin_running();
+    u_sink.random_percent = cfg_value(CFG_READY_PERCENT, 100);
+    case_trigger();
+    wait_set_count(int'(case_cfg[CFG_STOP_SET]));
+    stop_capture(20_000);
+    read_counters(second_counters);
+    check_counters(second_counters, "stop2");
+    check_capture("stop2", first_end, u_sink.beat_data.size(), second_counters);
+    print_loss_figures(first_counters);
+    note("stop checked: commands in idle, in the clear, while running and in the flush, a stop with a beat waiting, the short block against SET_COUNT and the model, the padded burst with tlast, a start held by the flush and shown in STATUS, CONFIG taken at the next start, a clean second capture");
+  endtask
+
+  // Triggers at several points of an output set, and the software trigger
+  task automatic test_midset();
+    counters_t counters;
+    watchdog_cycles = 90_000;
+    for (int capture = 0; capture < 4; capture++) begin
+      capture_case($sformatf("midset%0d", capture), 20_000, counters);
+    end
+    print_loss_figures(counters);
+    note("midset checked: four captures with triggers 0, 350, 600 and 850 cycles after set 2 completes and pre-trigger lengths 0 to 3, one trigger set for all channels, the software trigger, trig_in ignored with TRIG_EN low and after the first trigger");
+  endtask
+
+  // Register file rules: reset values, refused accesses, read-back
+  task automatic check_registers();
+    logic [31:0] data;
+    bit error;
+    bit done;
+
+    reg_read(REG_ID, data);
+    check(data == ID_VALUE, $sformatf("ID reads 0x%08h", data));
+    u_apb.access(1'b0, 12'h038, 32'h0, 1'b0, data, error, done);
+    check(done && error && data == 32'h0, "a read of an unmapped offset is not refused with 0");
+    u_apb.access(1'b0, 12'h00E, 32'h0, 1'b0, data, error, done);
+    check(done && error && data == 32'h0, "a misaligned read is not refused with 0");
+    u_apb.access(1'b1, REG_ID, 32'h1234_5678, 1'b0, data, error, done);
+    check(done && error, "a write to ID is not refused");
+    u_apb.access(1'b1, REG_SET_COUNT, 32'h1, 1'b0, data, error, done);
+    check(done && error, "a write to SET_COUNT is not refused");
+    u_apb.access(1'b1, REG_CONFIG, 32'h0005_0009, 1'b0, data, error, done);
+    check(done && error, "a write to a reserved CONFIG bit is not refused");
+    u_apb.access(1'b1, REG_CTRL, 32'h0000_0008, 1'b0, data, error, done);
+    check(done && error, "a write to a reserved CTRL bit is not refused");
+    reg_read(REG_CONFIG, data);
+    check(data == 32'h0, $sformatf("CONFIG reads 0x%08h after refused writes", data));
+    u_apb.access(1'b1, REG_CONFIG, 32'hABCD_0006, 1'b0, data, error, done);
+    check(done && !error && data == 32'h0, "a CONFIG write is refused or answers with data");
+    reg_read(REG_CONFIG, data);
+    check(data == 32'hABCD_0006, $sformatf("CONFIG reads 0x%08h, written 0xABCD0006", data));
+    u_apb.access(1'b0, REG_CTRL, 32'h0, 1'b0, data, error, done);
+    check(done && !error && data == 32'h0, "a CTRL read is refused or not 0");
+    reg_write(REG_CONFIG, 32'h0);
+  endtask
+
+  // An access that starts in the first cycle after a reset ends. It must wait for the side that
+  // was reset, then read expected. Like the captures, it runs in a process of its own.
+  string first_label;
+  logic [11:0] first_address;
+  logic [31:0] first_expected;
+  logic [31:0] first_mask;
+  bit first_after_core;
+  bit first_after_apb;
+  int first_issued = 0;
+  int first_served = 0;
+
+  task automatic first_access(string label, logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
+                              bit after_core, bit after_apb);
+    first_label = label;
+    first_address = address;
+    first_expected = expected;
+    first_mask = mask;
+    first_after_core = after_core;
+    first_after_apb = after_apb;
+    first_issued++;
+    wait (first_served == first_issued);
+  endtask
+
+  initial begin : first_access_process
+    logic [31:0] data;
+    bit error;
+    bit done;
+    real done_ns;
+    real core_ready_ns;
+    real apb_ready_ns;
+    forever begin
+      wait (first_issued != first_served);
+      core_ready_ns = 0.0;
+      apb_ready_ns = 0.0;
+      fork
+        begin
+          u_apb.access(1'b0, first_address, 32'h0, 1'b1, data, error, done);
+          done_ns = $realtime;
+        end
+        begin
+          if (first_after_core) begin
+            repeat (3) @(posedge clk);
+            core_ready_ns = $realtime;
+          end
+        end
+        begin
+          if (first_after_apb) begin
+            repeat (3) @(posedge pclk);
+            apb_ready_ns = $realtime;
+          end
+        end
+      join
+      check(done && !error, $sformatf("%s: first access after the reset not completed", first_label));
+      check((data & first_mask) == first_expected,
+            $sformatf("%s: first access after the reset reads 0x%08h from 0x%03h, expected 0x%08h", first_label,
+                      data, first_address, first_expected));
+      check(done_ns > core_ready_ns && done_ns > apb_ready_ns,
+            $sformatf("%s: first access answered at %0.1f ns, before the reset release (%0.1f, %0.1f)", first_label,
+                      done_ns, core_ready_ns, apb_ready_ns));
+      first_served++;
+    end
+  end
+
+  // rst_n while a capture is sending: the burst is cut, and the next capture starts clean
+  task automatic core_reset_in_traffic();
+    counters_t counters;
+    logic [31:0] data;
+    longint limit;
+
+    load_case("resets");
+    begin_capture(1, 0, 1'b1);
+    u_sink.random_percent = 30;
+    reg_write(REG_CTRL, CTRL_TRIGGER);
+    limit = cycle + 20_000;
+    while ((u_sink.beat_count < 20 || m_axis_tvalid !== 1'b1) && cycle < limit) begin
+      @(posedge clk);
+    end
+    check(u_sink.beat_count >= 20 && m_axis_tvalid === 1'b1, "resets: no burst in progress for the clk reset");
+    #(1.9);
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    u_mod.halt();
+    u_mod.idle_strobes = 1'b1;
+    first_access("rst_n in mid-burst", REG_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b0);
+    read_counters(counters);
+    check(counters.set_count == 0 && counters.run_cycles == 0 && counters.lane_busy == 0 &&
+          counters.lost_ring == 0 && counters.set_last == 0, "resets: counters not 0 after rst_n");
+    reg_read(REG_CONFIG, data);
+    check(data == 32'h0, $sformatf("resets: CONFIG 0x%08h after rst_n", data));
+
+    // The next capture starts from a clean core and a new burst
+    capture_case("resets", 20_000, counters);
+    print_loss_figures(counters);
+  endtask
+
+  // rst_n alone, asserted in clk cycle offset of a register transfer to the clk side
+  task automatic core_reset_sweep(int offset, int transfer_cycles);
+    logic [31:0] data;
+    logic [31:0] target;
+    bit error;
+    bit done;
+    bit write;
+    real done_ns;
+    real rise_ns;
+
+    begin_capture(0, 0, 1'b0);
+    repeat (10 + (offset * 7) % 13) @(posedge clk);
+    write = (offset % 2 == 0);
+    target = config_word(offset % 4, 1'b0, 100 + offset);
+    fork
+      begin
+        u_apb.access(write, write ? REG_CONFIG : REG_RUN_CYCLES, target, 1'b0, data, error, done);
+        done_ns = $realtime;
+      end
+      begin
+        @(posedge pclk);
+        repeat (offset) @(posedge clk);
+        #(2.3);
+        rst_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        rise_ns = $realtime;
+      end
+    join
+    u_mod.halt();
+    u_mod.idle_strobes = 1'b1;
+    check(done && !error, $sformatf("rst_n at offset %0d: the transfer did not complete", offset));
+    if (write) begin
+      reg_read(REG_CONFIG, data);
+      check(data == (done_ns < rise_ns ? 32'h0 : target),
+            $sformatf("rst_n at offset %0d: CONFIG 0x%08h after a write answered %s the reset ended", offset, data,
+                      done_ns < rise_ns ? "before" : "after"));
+    end else begin
+      check(done_ns < rise_ns ? data != 32'h0 : data == 32'h0,
+            $sformatf("rst_n at offset %0d: RUN_CYCLES read %0d, answered %s the reset ended", offset, data,
+                      done_ns < rise_ns ? "before" : "after"));
+    end
+    reg_read(REG_STATUS, data);
+    check(data == 32'h0, $sformatf("rst_n at offset %0d: STATUS 0x%08h after the reset", offset, data));
+
+    // A reset on an idle bus, and an access in its first cycle after
+    reg_write(REG_CONFIG, target);
+    #(3.3 + 0.7 * (offset % 5));
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    first_access($sformatf("rst_n on an idle bus, sweep %0d", offset), REG_CONFIG, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b0);
+  endtask
+
+  // presetn alone, asserted in a pclk cycle of a transfer while the clk side runs on
+  logic [31:0] apb_sweep_config = 32'h0;
+  longint apb_sweep_run_cycles = 0;
+
+  task automatic apb_reset_sweep(int offset, real phase_ns);
+    logic [31:0] data;
+    logic [31:0] target;
+    bit error;
+    bit done;
+
+    target = config_word(offset % 4, 1'b0, 200 + offset);
+    fork
+      begin
+        u_apb.access(1'b1, REG_CONFIG, target, 1'b0, data, error, done);
+      end
+      begin
+        @(posedge pclk);
+        repeat (offset) @(posedge pclk);
+        #(phase_ns);
+        presetn = 1'b0;
+        #(APB_RESET_NS);
+        presetn = 1'b1;
+      end
+    join
+    first_access($sformatf("presetn at offset %0d", offset), REG_STATUS, 32'(STATE_RUNNING), 32'h3, 1'b0, 1'b1);
+    reg_read(REG_CONFIG, data);
+    if (done) begin
+      check(data == target, $sformatf("presetn at offset %0d: CONFIG 0x%08h after a completed write", offset, data));
+    end else begin
+      check(data == target || data == apb_sweep_config,
+            $sformatf("presetn at offset %0d: CONFIG 0x%08h, neither old 0x%08h nor new 0x%08h", offset, data,
+                      apb_sweep_config, target));
+    end
+    apb_sweep_config = data;
+    reg_read(REG_RUN_CYCLES, data);
+    check(longint'(data) > apb_sweep_run_cycles, $sformatf("presetn at offset %0d: the run did not go on", offset));
+    apb_sweep_run_cycles = data;
+  endtask
+
+  // Both resets at their minimum lengths, in either order, from clk cycle offset of a transfer
+  task automatic both_reset_sweep(int offset);
+    logic [31:0] data;
+    logic [31:0] target;
+    bit error;
+    bit done;
+
+    begin_capture(0, 0, 1'b0);
+    repeat (10 + (offset * 5) % 11) @(posedge clk);
+    target = config_word(offset % 4, 1'b0, 300 + offset);
+    fork
+      begin
+        u_apb.access(1'b1, REG_CONFIG, target, 1'b0, data, error, done);
+      end
+      begin
+        @(posedge pclk);
+        repeat (offset) @(posedge clk);
+        #(1.1);
+        if (offset % 2 == 0) begin
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          #(APB_RESET_NS);
+          presetn = 1'b1;
+          #(CORE_RESET_NS - APB_RESET_NS);
+          rst_n = 1'b1;
+        end else begin
+          presetn = 1'b0;
+          #(20.0);
+          rst_n = 1'b0;
+          #(APB_RESET_NS - 20.0);
+          presetn = 1'b1;
+          #(CORE_RESET_NS - APB_RESET_NS + 20.0);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    u_mod.halt();
+    u_mod.idle_strobes = 1'b1;
+    first_access($sformatf("both resets at offset %0d", offset), REG_CONFIG, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b1);
+    reg_read(REG_STATUS, data);
+    check(data == 32'h0, $sformatf("both resets at offset %0d: STATUS 0x%08h", offset, data));
+  endtask
+
+  task automatic test_resets();
+    int step;
+    longint start;
+    int transfer_cycles;
+    int transfer_pclk;
+    logic [31:0] data;
+    real phases [3] = '{3.1, 17.9, 31.3};
+
+    if (!$value$plusargs("sweep_step=%d", step)) begin
+      step = 1;
+    end
+    watchdog_cycles = 200_000;
+    load_case("resets");
+    check_registers();
+
+    // Length of one register transfer with the core running
+    begin_capture(0, 0, 1'b0);
+    @(posedge pclk);
+    start = cycle;
+    reg_read(REG_RUN_CYCLES, data);
+    transfer_cycles = int'(cycle - start);
+    transfer_pclk = int'(real'(transfer_cycles) * clk_period_ns / PCLK_PERIOD_NS) + 1;
+    note($sformatf("a register read takes %0d clk cycles (%0d pclk cycles)", transfer_cycles, transfer_pclk));
+
+    // presetn alone, the run goes on
+    apb_sweep_config = 32'h0;
+    apb_sweep_run_cycles = 0;
+    for (int offset = 0; offset <= transfer_pclk + 1; offset++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        apb_reset_sweep(offset, phases[phase]);
+      end
+    end
+    stop_capture(20_000);
+
+    core_reset_in_traffic();
+    for (int offset = 0; offset <= transfer_cycles + 3; offset += step) begin
+      core_reset_sweep(offset, transfer_cycles);
+    end
+    for (int offset = 0; offset <= transfer_cycles + 3; offset += step) begin
+      both_reset_sweep(offset);
+    end
+    note($sformatf("resets checked: presetn alone at %0d points, rst_n alone and both together at every %0d of %0d clk cycles of a transfer, rst_n in mid-burst, first accesses after each reset, ports quiet in reset",
+                   3 * (transfer_pclk + 2), step, transfer_cycles + 4));
+  endtask
+
+  // Initial reset, both domains, longer than either minimum
+  task automatic initial_reset();
+    logic [31:0] value;
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(CORE_RESET_NS + 43.1);
+    presetn = 1'b1;
+    #(13.7);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    u_mod.idle_strobes = 1'b1;
+    reg_read(REG_ID, value);
+    check(value == ID_VALUE, $sformatf("ID reads 0x%08h after reset", value));
+    reg_read(REG_STATUS, value);
+    check(value == 32'h0, $sformatf("STATUS reads 0x%08h after reset", value));
+    reg_read(REG_CONFIG, value);
+    check(value == 32'h0, $sformatf("CONFIG reads 0x%08h after reset", value));
+  endtask
+
+  initial begin : main
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("watchdog=%d", watchdog_override)) begin
+      watchdog_override = 0;
+    end
+    u_sink.seed(seed);
+    note($sformatf("test %s, clk period %0.3f ns, seed %0d", test_name, clk_period_ns, seed));
+    initial_reset();
+    case (test_name)
+      "workload": test_workload();
+      "drain64": test_drain64();
+      "gap15": test_gap15();
+      "fast": test_fast();
+      "drain192": test_drain192();
+      "overrun": test_overrun();
+      "stop": test_stop();
+      "midset": test_midset();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
