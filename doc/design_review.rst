@@ -1,0 +1,109 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A
+second reading of the plan added cases 9 to 13. Each row gives the failing case, its severity, the fix that is now
+in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
+:doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The shared comb reads channel c at cycle e0 + c. A strobe 15 cycles after e0 updates the integrators while
+       channel 15 is still read, so about 28% of its samples take one extra input bit.
+     - serious
+     - Every eighth strobe copies the sixteen last-integrator values into a snapshot, and the comb works only from
+       that copy (:doc:`spec/datapath`).
+     - ``gap15`` (strobes exactly 15 cycles apart, every channel compared with the model)
+   * - 2
+     - After a start, stages 1 to 3 read history words that were never written, and an early trigger drains ring
+       words that were never written. Gate-level runs fill memories at random, so outputs differ from the model.
+     - serious
+     - Every start writes zeros to both history macros and both ring banks and clears the CIC, its buffer and the
+       sequencer before the CIC gate opens. The model starts from the same zeros.
+     - ``gap15`` and ``midset`` (trigger in the first sets after a start); gate-level runs from random and
+       all-ones memories (sign-off)
+   * - 3
+     - A stop in mid-capture leaves an open block and a part-filled burst, so either the capture clock stays on in
+       idle or the data leaves ahead of the next run.
+     - serious
+     - A stop is a flush. The open block is coded with its true length, the burst is padded to 512 beats with a
+       fill block and ``tlast``, and only then does the core fall idle (:doc:`spec/capture`).
+     - ``stop``
+   * - 4
+     - The capture gate stays on while a beat waits for ``m_axis_tready``, so about 1,400 flops keep toggling and
+       the idle power reaches about 24% of full load.
+     - serious
+     - The capture gate opens only while capture work can progress, and the AXI4-Stream slice has its own gate.
+     - ``stop`` (a beat waiting after the stop), idle power script
+   * - 5
+     - A fixed 1,006-cycle frame drifts 0.14 cycle per set against the 1,005.86-cycle average and overruns the
+       one-set CIC buffer after 550 to 790 sets. A run-to-completion order loses a set even without a stall.
+     - moderate
+     - Eight segments per output set, each started by the CIC's set-ready flag, of at most 81 history-port cycles,
+       leaving about 44 cycles of each segment for a stall (:doc:`spec/schedule`).
+     - ``fast`` (strobe every 15.6 cycles on average, zero lost samples); ``workload`` (set_cycles)
+   * - 6
+     - With 256 entries per channel and writes going on after the trigger, a 256-sample pre-trigger history is
+       overwritten before two read passes can finish.
+     - moderate
+     - The pre-trigger length is set in whole 64-sample blocks up to 192, blocks drain oldest first, and
+       prediction restarts in every block.
+     - ``drain192``
+   * - 7
+     - With ``m_axis_tready`` held low the ring overwrites unread samples about 256 sets after the trigger, and
+       no counter shows it.
+     - moderate
+     - A block is protected from its first write until it is coded. Samples that would overwrite it are dropped,
+       counted in ``LOST_RING`` and flagged in the next block header. The specification gives the longest hold-off
+       that loses nothing.
+     - ``overrun``
+   * - 8
+     - The bench cannot look inside the design and no port carries stall, busy or set timing, so the throughput
+       and stall figures cannot be measured.
+     - moderate
+     - Status counters in the ``clk`` domain (sets and their cycles, lane busy, stall peak and longest stall,
+       lost samples), read over APB (:doc:`interface`).
+     - ``workload`` and ``drain64`` print their figures from these registers
+   * - 9
+     - A channel at a steady DC level of half scale has second-order residuals of 0, so the first pass picks
+       parameter 0 and the first sample, coded as a zero-order residual, needs over two million unary bits.
+     - serious
+     - The first two samples of each block are sent verbatim, outside the Rice code, and the parameter is chosen
+       from the other 62 residuals. An escape code caps every codeword at 42 bits.
+     - ``workload`` (channels 5 and 10 at a steady DC level)
+   * - 10
+     - The lanes finish their channels' stage-3 outputs about 250 cycles apart, so a trigger in mid-set would start
+       some channels one sample later than others.
+     - serious
+     - The trigger point is one output-set number for all channels, applied after that set's last ring write
+       (:doc:`spec/capture`).
+     - ``midset`` (triggers 0, 350, 600 and 850 cycles after a set completes)
+   * - 11
+     - With ``m_axis_tready`` held low the write pointer can wrap into a block while the compressor codes it, so
+       the block mixes old and new samples and is sent as good data.
+     - serious
+     - Same protection as case 7: a block cannot be overwritten before all its channel blocks are coded.
+     - ``overrun``
+   * - 12
+     - After a stop, reading the last FIFO word empties the FIFO and closes the capture gate before the read
+       register loads the word. The slice gate closes when ``tvalid`` falls while a word is still on its way.
+     - serious
+     - The capture gate stays on while a FIFO read is in flight. The slice gate stays on while the FIFO is not
+       empty or a read word has not been loaded.
+     - ``stop``
+   * - 13
+     - A start written during a flush would clear the ring while blocks of the first capture still wait, so the end
+       of that capture is lost without a mark.
+     - moderate
+     - A start that arrives during a flush is held until the flush is done and shows as ``START_PENDING`` in the
+       status register (:doc:`spec/control`).
+     - ``stop`` (start written during the flush, ``m_axis_tready`` low)
