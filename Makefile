@@ -1,4 +1,4 @@
-# Build of acq_core from RTL to placed layout
+# Build of acq_core from RTL to GDS, its sign-off and its hand-off views
 
 FLOW ?= build/flow
 NUM_CORES ?= 8
@@ -7,12 +7,18 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 STD_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SLOW_LIBS = $(STD_SLOW_LIB) $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export PDK_ROOT ?= /opt/pdk
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SLOW_LIBS = $(STD_SLOW_LIB) $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci synth floorplan place eq check-floorplan test-checks figures clean FORCE
+.PHONY: all ci synth floorplan place cts grt route final eq check-floorplan test-checks figures clean FORCE \
+  signoff own-checks clock-report scan-shift topmetal2 utilization idle-power handoff
 all: place check-floorplan
 
 include tools/flow.mk
@@ -21,8 +27,12 @@ include tools/flow.mk
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(FLOW)/synth/acq_core.v flow/config.mk flow/floorplan.py flow/tracks.tcl \
   flow/route_layers.tcl flow/scan_insert.tcl flow/rows.tcl flow/pdn.tcl tools/flow.mk
-PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl flow/export.tcl \
+PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/place_repair.tcl flow/export.tcl \
   flow/report_placed.tcl
+CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/cts_repair.tcl flow/report_stage.tcl
+GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/grt_finish.tcl flow/report_stage.tcl
+ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/report_stage.tcl
+FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/route.mk
 EQ_INPUTS = $(RTL_FILES) $(FLOW)/placed/acq_core.v scripts/drop_scan_outputs.py tools/flow.mk
 
 # Content stamps
@@ -34,18 +44,39 @@ define content_stamp
 	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
 endef
 
+# A stage that runs again removes the results of the stages after it, so it
+# drops their stamps too, or make would count the removed files as current.
+after_floorplan = place cts grt route final
+after_place = cts grt route final
+after_cts = grt route final
+after_grt = route final
+after_route = final
+drop_stamps = rm -f $(addprefix $(FLOW)/stamps/,$(after_$1))
+
 $(FLOW)/stamps/synth: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS))
 $(FLOW)/stamps/floorplan: FORCE | $(FLOW)/synth/acq_core.v
 	$(call content_stamp,$@,$(FLOORPLAN_INPUTS))
 $(FLOW)/stamps/place: FORCE | $(ORFS_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$@,$(PLACE_INPUTS))
+$(FLOW)/stamps/cts: FORCE | $(ORFS_RESULTS)/3_place.odb
+	$(call content_stamp,$@,$(CTS_INPUTS))
+$(FLOW)/stamps/grt: FORCE | $(ORFS_RESULTS)/4_cts.odb
+	$(call content_stamp,$@,$(GRT_INPUTS))
+$(FLOW)/stamps/route: FORCE | $(ORFS_RESULTS)/5_1_grt.odb
+	$(call content_stamp,$@,$(ROUTE_INPUTS))
+$(FLOW)/stamps/final: FORCE | $(ORFS_RESULTS)/5_route.odb
+	$(call content_stamp,$@,$(FINAL_INPUTS))
 $(FLOW)/stamps/eq: FORCE | $(ORFS_RESULTS)/3_place.odb
 	$(call content_stamp,$@,$(EQ_INPUTS))
 
 synth: $(FLOW)/synth/acq_core.v
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.odb
+cts: $(ORFS_RESULTS)/4_cts.odb
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+route: $(ORFS_RESULTS)/5_route.odb
+final: $(ORFS_RESULTS)/6_final.gds
 eq: $(FLOW)/eq/passed
 
 # Floorplan and scan targets, held against the placed DEF
@@ -53,15 +84,105 @@ check-floorplan: $(ORFS_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/placed/acq_core.def \
 	  --floorplan $(FLOW)/floorplan/floorplan.json --config flow/config.mk --lef $(FLOORPLAN_LEFS)
 
-# The check must reject a hand-made bad placement.
+# The checks must reject hand-made bad layouts.
 test-checks:
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --lef $(FLOORPLAN_LEFS)
+	$(PYTHON) scripts/check_topmetal2.py --self-test
 
-# Picture of the placed layout for the documents, cut to 64 colours to stay small
-figures: $(ORFS_RESULTS)/3_place.odb
+# Parasitics of the final layout at each corner
+FINAL = $(ORFS_RESULTS)/6_final
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CORNERS = slow typ fast
+LIBS_slow = $(SLOW_LIBS)
+LIBS_typ = $(TYP_LIBS)
+LIBS_fast = $(FAST_LIBS)
+C_SCALE_slow = 1.12
+C_SCALE_typ = 1
+C_SCALE_fast = 0.88
+$(FLOW)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
+	mkdir -p $(dir $@)
+	cd $(dir $@) && LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) RULES=$(RCX_RULES) SPEF=$(abspath $@) \
+	  C_SCALE=$(C_SCALE_$*) $(TIMER) $(abspath flow/extract.tcl) > extract_$*.log 2>&1 || { tail -20 extract_$*.log; exit 1; }
+
+# Sign-off: every check of the sign-off tool, then the project's own checks.
+# Both run to the end, and a failure in either fails the target. A whole run
+# records its figures with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
+signoff: $(FINAL).gds
+	status=0; \
+	signoff run signoff/acq_core.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+CHECKS = $(FLOW)/checks
+own-checks: clock-report scan-shift topmetal2 utilization idle-power
+
+# Insertion and skew of every clock branch and SRAM, in each mode at each corner:
+# at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps
+# before and 50 ps after the registers that capture its read data.
+clock-report: $(foreach c,$(CORNERS),$(FLOW)/final/acq_core_$(c).spef)
+	mkdir -p $(CHECKS)
+	@status=0; \
+	$(foreach mode,func shift,$(foreach c,$(CORNERS), \
+	  LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$(FLOW)/final/acq_core_$(c).spef \
+	    SDC=constraints/$(mode).sdc MODE=$(mode) CORNER=$(c) MAX_SKEW=0.15 OFFSET="-0.3 0.05" \
+	    $(TIMER) scripts/clock_report.tcl > $(CHECKS)/clock_$(mode)_$(c).log 2>&1 || status=1; \
+	  grep -E "^($(mode) |clock_report)" $(CHECKS)/clock_$(mode)_$(c).log;)) \
+	exit $$status
+
+scan-shift: $(FINAL).gds
+	SCAN_DIR=$(abspath $(CHECKS))/scan $(SCAN_SHIFT) $(FINAL).v
+
+topmetal2: $(FINAL).gds
+	$(PYTHON) scripts/check_topmetal2.py $(FINAL).gds
+
+utilization: $(FINAL).gds
+	$(PYTHON) scripts/final_utilization.py --def $(FINAL).def --floorplan $(FLOW)/floorplan/floorplan.json --lef $(LEFS)
+
+# Standard-cell power at the typical corner, stopped against full load (at most
+# 15%), both flushed and with a beat waiting
+idle-power: $(FLOW)/final/acq_core_typ.spef
+	LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" SDC=$(abspath constraints/func.sdc) \
+	  $(PYTHON) scripts/idle_power.py --netlist $(FINAL).v --def $(FINAL).def --spef $(FLOW)/final/acq_core_typ.spef \
+	  --out $(CHECKS)/power --sim $(POWER_SIM) --timer "$(TIMER)"
+
+# Hand-off views: GDS, abstract LEF, Liberty and SPEF at the slow and fast
+# corners, netlist and constraints of each mode
+HANDOFF = build/handoff
+HANDOFF_VIEWS = acq_core.gds acq_core.lef acq_core.v acq_core_slow.lib acq_core_fast.lib \
+  acq_core_slow.spef acq_core_fast.spef acq_core_func.sdc acq_core_shift.sdc
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+$(HANDOFF)/acq_core.gds: $(FINAL).gds
+	mkdir -p $(HANDOFF) && cp $< $@
+$(HANDOFF)/acq_core.v: $(FINAL).gds
+	mkdir -p $(HANDOFF) && cp $(FINAL).v $@
+$(HANDOFF)/acq_core_%.spef: $(FLOW)/final/acq_core_%.spef
+	mkdir -p $(HANDOFF) && cp $< $@
+$(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	cd $(HANDOFF) && VIEW=lef LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) OUT=acq_core.lef \
+	  $(TIMER) $(abspath flow/handoff.tcl) > lef.log 2>&1 || { tail -20 lef.log; exit 1; }
+$(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	cd $(HANDOFF) && VIEW=lib CORNER=$* LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
+	  SPEF=$(abspath $<) SDC=$(abspath constraints/func.sdc) OUT=acq_core_$*.lib \
+	  $(TIMER) $(abspath flow/handoff.tcl) > lib_$*.log 2>&1 || { tail -20 lib_$*.log; exit 1; }
+$(HANDOFF)/acq_core_%.sdc: $(FLOW)/final/acq_core_typ.spef flow/handoff.tcl constraints/%.sdc
+	mkdir -p $(HANDOFF)
+	cd $(HANDOFF) && VIEW=sdc LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
+	  SPEF=$(abspath $<) SDC=$(abspath constraints/$*.sdc) OUT=acq_core_$*.sdc \
+	  $(TIMER) $(abspath flow/handoff.tcl) > sdc_$*.log 2>&1 || { tail -20 sdc_$*.log; exit 1; }
+
+# Pictures of the placed and the routed layout for the documents, cut to 64
+# colours to stay small
+figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW)/placed/acq_core.def \
 	  PNG=$(FLOW)/placed/placement.png WIDTH=900 openroad -exit scripts/layout_picture.tcl
 	convert $(FLOW)/placed/placement.png -colors 64 -strip PNG8:doc/figures/placement.png
+	mkdir -p $(FLOW)/final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL).def \
+	  PNG=$(FLOW)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
+	convert $(FLOW)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout.png
 
 # Checks of every landing: the flow through placement with its own checks,
 # equivalence, and sign-off's checks of the sources and the bench

@@ -18,12 +18,16 @@ SRAM_512 = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_1024 = RM_IHPSG13_1P_1024x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_512).lef $(PLATFORM_DIR)/lef/$(SRAM_1024).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_512).gds $(PLATFORM_DIR)/gds/$(SRAM_1024).gds
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib \
-                              $(PLATFORM_DIR)/lib/$(SRAM_1024)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
-                              $(PLATFORM_DIR)/lib/$(SRAM_1024)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib \
-                             $(PLATFORM_DIR)/lib/$(SRAM_1024)_typ_1p20V_25C.lib
+# The platform's copies of the SRAM Liberty give the read data's capacitance
+# limit in farads where the unit is pF, so repair buffers every read pin. The
+# kit's own files are the same with the limit right (0.064 pF).
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_slow_1p08V_125C.lib \
+                              $(SRAM_LIB_DIR)/$(SRAM_1024)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_fast_1p32V_m55C.lib \
+                              $(SRAM_LIB_DIR)/$(SRAM_1024)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_typ_1p20V_25C.lib \
+                             $(SRAM_LIB_DIR)/$(SRAM_1024)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan
@@ -48,11 +52,11 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACQ_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ACQ_FLOW_DIR)/drop_guides.tcl
 export POST_DETAIL_PLACE_TCL = $(ACQ_FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Finishing
-# Decap cells break the kit's rule M1.b, so the rows get plain fill only.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# The platform's metal fill also draws on TopMetal2, which belongs to the chip.
-export USE_FILL = 0
+# Clock tree, routing and finishing
+# These live in their own file, so that a change there restarts the build at
+# the clock tree and not at the floorplan.
+include $(ACQ_FLOW_DIR)/route.mk

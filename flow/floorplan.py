@@ -8,6 +8,9 @@ import re
 from pathlib import Path
 
 UTILIZATION = 0.53
+# The outline was frozen with the RTL, from the first full synthesis (532,624 um2
+# of cells). A netlist whose area would round to another die stops the flow.
+FROZEN_DIE = (2095.20, 1398.60)
 ASPECT = 1.5
 # Core offset from the die edge, on the site and row grids that the rows snap to
 MARGIN_X = 10.08
@@ -17,7 +20,24 @@ ROW_HEIGHT = 3.78
 HALO = 20.0
 # Guides are sized at this density of the synthesized area, which leaves room
 # for the scan flops (+30% each), repair and the broadcast buffers.
-GUIDE_DENSITY = 0.4
+GUIDE_DENSITY = 0.5
+# The sequencer drives the broadcast to all four lanes and both address buses,
+# so its guide is sparser, and two rows between guides keep their edges from
+# packing against each other.
+SEQUENCER_DENSITY = 0.35
+CHANNEL = 2 * ROW_HEIGHT
+# Each macro's wrapper (its read register, input registers and the ties of
+# its test pins) stands in a strip of rows in front of the macro's pins, where
+# the placer would otherwise push it aside for the lanes.
+PIN_ROWS = 6
+# The placer keeps other cells out of a guide, and after flat synthesis only
+# registers carry their unit's name. A cell without a name of its own joins a
+# flattened unit's guide when every named neighbour it has belongs to that unit
+# (a few rounds take in chains of such cells). Nets wider than a cluster, such
+# as resets, scan enable and broadcasts, are not counted as neighbours.
+FLAT_UNITS = ("u_cic", "u_seq")
+ADOPT_ROUNDS = 4
+ADOPT_WIDEST = 12
 
 # Macros by the path that ends in u_macro, with the side their pins face
 MACROS = {
@@ -36,7 +56,7 @@ PIN_SIDES = [
 ]
 
 
-GUIDE_PROC = """proc ::guide {name pattern boxes} {
+GUIDE_PROC = """proc ::guide {name pattern boxes {members {}}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -50,6 +70,11 @@ GUIDE_PROC = """proc ::guide {name pattern boxes} {
     if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $group addInst $inst
     }
+  }
+  # The floorplan step removes synthesis buffers, so some members are gone.
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {$inst ne "NULL"} { $group addInst $inst }
   }
 }
 """
@@ -95,6 +120,54 @@ def read_netlist(path):
                 cells.append((cell.group(1), cell.group(2).lstrip("\\")))
         modules[name] = (ports, cells)
     return modules
+
+
+def read_connections(path, top):
+    """Instances of the top module with their masters, and each one's neighbours over narrow nets."""
+    text = Path(path).read_text()
+    body = re.search(rf"^module {re.escape(top)}\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M).group(1)
+    masters, nets = {}, {}
+    for cell in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", body, re.S | re.M):
+        master, name = cell.group(1), cell.group(2).lstrip("\\")
+        if master in ("module", "assign", "input", "output", "wire"):
+            continue
+        masters[name] = master
+        connected = re.sub(r"\.\w+\s*\(", "(", cell.group(3))
+        for net in re.findall(r"\\\S+|[A-Za-z_][\w$']*(?:\s*\[\d+\])?", connected):
+            nets.setdefault(net.replace(" ", ""), set()).add(name)
+    neighbours = {}
+    for members in nets.values():
+        if len(members) <= ADOPT_WIDEST:
+            for name in members:
+                neighbours.setdefault(name, set()).update(members - {name})
+    return masters, neighbours
+
+
+def adopt(masters, neighbours, modules):
+    """Unnamed cells that belong to one flattened unit, as {instance: unit}."""
+    def unit_of(name):
+        if masters[name] in modules:
+            return name
+        parts = re.split(r"[./]", name, maxsplit=1)
+        return parts[0] if len(parts) > 1 else None
+
+    adopted = {}
+    for _ in range(ADOPT_ROUNDS):
+        joined = {}
+        for name in masters:
+            if not name.startswith("_") or name in adopted:
+                continue
+            votes = set()
+            for other in neighbours.get(name, ()):
+                if other.startswith("_"):
+                    if other in adopted:
+                        votes.add(adopted[other])
+                else:
+                    votes.add(unit_of(other))
+            if len(votes) == 1 and next(iter(votes)) in FLAT_UNITS:
+                joined[name] = next(iter(votes))
+        adopted.update(joined)
+    return adopted
 
 
 def group_of(path):
@@ -154,6 +227,17 @@ def main():
     macro_area = sum(sizes[m][0] * sizes[m][1] for m in macros.values())
 
     core_width, core_height = outline(cell_area, macro_area)
+    if (round(core_width + 2 * MARGIN_X, 2), round(core_height + 2 * MARGIN_Y, 2)) != FROZEN_DIE:
+        raise SystemExit(f"floorplan: {cell_area:.0f} um2 of cells ask for a die of "
+                         f"{core_width + 2 * MARGIN_X:.2f} x {core_height + 2 * MARGIN_Y:.2f} um, "
+                         f"but the outline was frozen at {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+
+    # Unnamed logic of the flattened units, which their guides take in
+    masters, neighbours = read_connections(args.netlist, args.top)
+    adopted = adopt(masters, neighbours, modules)
+    guided_area = dict(areas)
+    for name, unit in adopted.items():
+        guided_area[unit] += sizes[masters[name]][0] * sizes[masters[name]][1]
     x0, y0 = MARGIN_X, MARGIN_Y
     x1, y1 = round(x0 + core_width, 3), round(y0 + core_height, 3)
     die = (0.0, 0.0, round(x1 + MARGIN_X, 3), round(y1 + MARGIN_Y, 3))
@@ -184,12 +268,24 @@ def main():
             y = y0 + height["u_out/u_fifo"] + band_height
         place[unit] = (round(x, 3), round(y, 3), orient)
 
+    # Wrapper strips, on the side that the pins face
+    guides = {}
+    pin_depth = PIN_ROWS * ROW_HEIGHT
+    for unit, path in found.items():
+        x, y, orient = place[unit]
+        if orient == "MX":
+            top = y + height[unit] + HALO
+            box = (x, top, x + width[unit], top + pin_depth)
+        else:
+            box = (x, y - HALO - pin_depth, x + width[unit], y - HALO)
+        wrapper = unit.replace("/", ".") if unit.startswith("u_hist") else path.rsplit(".", 1)[0]
+        guides[wrapper] = box
+
     # Data-flow guides in the west column
     west_width = width["u_hist0"]
-    lane_bottom = place["u_hist0"][1] + height["u_hist0"] + HALO
-    lane_top = place["u_hist1"][1] - HALO
+    lane_bottom = place["u_hist0"][1] + height["u_hist0"] + HALO + pin_depth
+    lane_top = place["u_hist1"][1] - HALO - pin_depth
     half = west_width / 2
-    guides = {}
     lane_heights = []
     for lane in range(4):
         area = areas.get(f"u_lane{lane}", 0.0)
@@ -208,22 +304,28 @@ def main():
 
     # The sequencer drives the history address pins, 388 um in from the macro origin.
     address_x = x0 + 388.44
-    middle_bottom, middle_top = lane_bottom + lane_height, lane_top - lane_height
-    sequencer_area = areas.get("u_seq", 0.0) + areas.get("u_coef", 0.0)
-    sequencer_side = max(60.0, math.sqrt(sequencer_area / GUIDE_DENSITY))
+    middle_bottom, middle_top = lane_bottom + lane_height + CHANNEL, lane_top - lane_height - CHANNEL
+    sequencer_area = guided_area.get("u_seq", 0.0)
+    sequencer_side = max(60.0, math.sqrt(sequencer_area / SEQUENCER_DENSITY))
     middle_y = (middle_bottom + middle_top) / 2
     guides["u_seq"] = (address_x - sequencer_side / 2, middle_y - sequencer_side / 2,
                        address_x + sequencer_side / 2, middle_y + sequencer_side / 2)
-    # The CIC fills the rest of the middle band, on both sides of the sequencer.
+    # The CIC fills the rest of the middle band, all round the sequencer, and
+    # reaches into the centre strip as far as its area needs.
     seq_box = guides["u_seq"]
-    guides["u_cic"] = [(x0, middle_bottom, seq_box[0] - ROW_HEIGHT, middle_top),
-                       (seq_box[2] + ROW_HEIGHT, middle_bottom, x0 + west_width, middle_top)]
-    cic_room = (west_width - (seq_box[2] - seq_box[0]) - 2 * ROW_HEIGHT) * (middle_top - middle_bottom)
-    if areas.get("u_cic", 0.0) > GUIDE_DENSITY * cic_room:
-        raise SystemExit(f"floorplan: the CIC needs more than the {cic_room:.0f} um2 of the middle band")
+    left, right = seq_box[0] - CHANNEL, seq_box[2] + CHANNEL
+    strip = (x0 + west_width + HALO, east_x - HALO)
+    cic_room = west_width * (middle_top - middle_bottom) - (right - left) * (seq_box[3] - seq_box[1] + 2 * CHANNEL)
+    reach = snap(max(0.0, guided_area["u_cic"] / GUIDE_DENSITY - cic_room) / (middle_top - middle_bottom),
+                 SITE_WIDTH, up=True)
+    if reach > (strip[1] - strip[0]) / 2:
+        raise SystemExit(f"floorplan: the CIC would take {reach:.1f} um of the centre strip")
+    guides["u_cic"] = [(x0, middle_bottom, left, middle_top),
+                       (right, middle_bottom, x0 + west_width + reach, middle_top),
+                       (left, middle_bottom, right, seq_box[1] - CHANNEL),
+                       (left, seq_box[3] + CHANNEL, right, middle_top)]
 
     # Root clock gates in the centre strip, under the clock pin
-    strip = (x0 + west_width + HALO, east_x - HALO)
     centre = (x0 + x1) / 2
     guides["u_gate"] = (centre - 60.0, y1 - 20 * ROW_HEIGHT, centre + 60.0, y1 - 4 * ROW_HEIGHT)
 
@@ -240,7 +342,10 @@ def main():
             pattern = "u_gate_*" if unit == "u_gate" else f"{unit}[./]*"
             listed = " ".join("{" + " ".join(f"{v:.2f}" for v in box) + "}"
                               for box in (boxes if isinstance(boxes, list) else [boxes]))
-            tcl.write(f"::guide {unit}_guide {{{pattern}}} {{{listed}}}\n")
+            members = sorted(name for name, owner in adopted.items() if owner == unit)
+            lines = [" ".join(members[at:at + 8]) for at in range(0, len(members), 8)]
+            extra = " {\n  " + "\n  ".join(lines) + "\n}" if members else ""
+            tcl.write(f"::guide {unit}_guide {{{pattern}}} {{{listed}}}{extra}\n")
 
     # Pins
     ports = modules[args.top][0]
@@ -289,6 +394,8 @@ def main():
         "centre_strip_um": [round(v, 2) for v in strip],
         "east_band_um": round(band_height, 2),
         "unit_area_um2": {k: round(v, 1) for k, v in sorted(areas.items())},
+        "guided_area_um2": {k: round(guided_area[k], 1) for k in FLAT_UNITS},
+        "adopted_cells": {k: sum(1 for owner in adopted.values() if owner == k) for k in FLAT_UNITS},
         "macros": {found[u]: list(place[u]) for u in MACROS},
         "guides": {k: [[round(v, 2) for v in box] for box in (b if isinstance(b, list) else [b])]
                    for k, b in guides.items()},

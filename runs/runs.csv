@@ -2,3 +2,15 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 synthesis_first,synthesis,0.07,0,,,,532624,estimate of the layout; cells 33427
 placement_first_try,global placement,,,,0.097,,,detailed placement failed on 172 sequencer cells
 placement_first,detailed placement,1.050,0,-0.612,0.095,,640781,ideal clocks after setup repair; -0.157 ns before it
+route_first,global route,0.304,0,-0.029,24900,,,guides of named cells only; overflow in tracks on 12473 gcell edges
+route_wrapper_strips,global route,0.893,0,0.018,30859,,,read registers guided in front of the SRAM pins; west column still overfull
+route_adopted_logic,global route,1.219,0,0.078,10,,,unnamed logic of the CIC and sequencer in their guides
+route_channels,global route,1.352,0,0.104,5,,,sparser sequencer guide and two-row channels between guides
+route_metal5,global route,0.995,0,0.049,3,,,Metal5 kept back 20% instead of 30%
+route_full_reroute,global route,,,,13,,,all nets routed again after repair; stopped by the overflow check
+route_repair_at_tree,global route,0.396,0,-0.074,858,,,repair moved from global routes to after the tree; CIC guide round the sequencer
+route_guides_dropped,detailed route,1.272,0,0.053,0,0,,guides removed after global placement; sign-off setup 1.277 hold 0.040
+final_hold_margin_0.10,final,1.272,0,0.019,0,0,664520,RTL of f02ae07; sign-off slack at the fast corner
+final_hold_margin_0.15,final,1.266,0,0.047,0,0,664520,sign-off slack; 570 hold buffers
+signoff_first,sign-off,1.266,0,0.047,0,0,664520,whole sign-off: 28 passed; coverage (bench reset run) and record failed; DRC and LVS clean
+make_signoff_clean,sign-off,1.266,0,0.047,0,0,664520,make signoff from a clean copy: 28 passed; own checks pass but idle power with a beat waiting (33.7%)

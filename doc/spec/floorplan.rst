@@ -37,7 +37,10 @@ move it. We solve :math:`(1.5H - 2 \cdot 10.08)(H - 2 \cdot 11.34) = A_{core}`
 for the die height :math:`H` and round the core up to whole sites and rows,
 which is why the utilization ends a little under 53%. The macro area is exact
 (784.48 x 191.34 um and 784.48 x 336.46 um), so a later RTL only moves the cell
-area term. Scan flops and repair buffers bring the placed utilization to 56.7%.
+area term. Scan flops and repair buffers bring the placed utilization to 56.7%,
+and the clock tree and hold buffers to 57.5% at the final layout. The outline
+is frozen with the RTL: ``flow/floorplan.py`` stops if a later netlist's area
+would round to another die.
 
 Macros
 ------
@@ -73,34 +76,61 @@ the wrong memory. The channels follow from the sizes:
 Placement guides
 ----------------
 
-Guides are inclusive regions: their members must stay inside, and other cells
-may use the room that is left. The members are the cells that carry the unit's
-name, which is the whole lane for the kept lane hierarchy and mostly the
-registers for the flattened units. Each guide holds its members' synthesized
-area at 40% density, which leaves room for the scan flops (a scan flop is about
-30% larger) and for the unnamed logic and repair buffers that settle around
-them.
+Guides are placement regions that hold a unit's cells during global
+placement. The placer keeps every other cell out of a guide, so the guides
+together leave no room in the west column for cells of no guide, and they are
+removed right after global placement (``flow/drop_guides.tcl``). Legalization,
+repair, the clock tree and hold fixing then put their cells wherever the rows
+have room, next to their loads.
 
-========== ================================= ==========================================
-Guide      Box (um)                          Reason
-========== ================================= ==========================================
-u_lane0    10.08-402.32 x 222.68-449.48      over H0's low half-word, which is lane 0's
-u_lane1    402.32-794.56 x 222.68-449.48     over H0's high half-word
-u_lane2    10.08-402.32 x 949.12-1175.92     under H1's low half-word
-u_lane3    402.32-794.56 x 949.12-1175.92    under H1's high half-word
-u_seq      335.19-461.85 x 635.97-762.63     midway between the history macros, centred
-                                             on their address pins (388.44 um from the
-                                             macro origin)
-u_cic      the rest of the middle band, on   beside the modulator pins, feeding the
-           both sides of the sequencer       sequencer's set buffer
-u_gate_*   987.60-1107.60 x 1311.66-1372.14  the four root clock gates under the clock pin
-========== ================================= ==========================================
+A guide's members are the cells that carry the unit's name. That is the whole
+lane for the kept lane hierarchy, but only the registers of a flattened unit,
+whose gates have names like ``_18648_``. ``flow/floorplan.py`` therefore hands
+the unnamed logic of the CIC and the sequencer to their guides as well. A cell
+joins a unit when every named cell on its nets belongs to that unit, over four
+rounds so that chains of gates come along, and nets of more than 12 pins
+(resets, ``scan_en``, the broadcast) do not count. This takes 9,171 cells into
+the CIC and 913 into the sequencer, and it brings the CIC from 113,360 um2 of
+registers to 198,557 um2.
+
+Each guide holds its members' synthesized area at 50% density, which leaves
+room for the scan flops (a scan flop is about 30% larger), and two rows of
+channel separate neighbouring guides.
+
+========================== ================================== =============================================
+Guide                      Box (um)                           Reason
+========================== ================================== =============================================
+``u_hist0``                10.08-794.56 x 222.68-245.36       the wrapper's input and read registers and
+                                                              the ties of the test pins, in six rows right
+                                                              in front of H0's pins
+``u_hist1``                10.08-794.56 x 1153.24-1175.92     the same in front of H1's pins
+``u_ring.u_bank1.u_sram``  1300.32-2084.80 x 1008.12-1030.80  R1's read register and ties, in band A
+``u_ring.u_bank0.u_sram``  1300.32-2084.80 x 814.97-837.65    R0's read register and ties, in band A
+``u_out.u_fifo``           1300.32-2084.80 x 222.68-245.36    the FIFO's read register and ties, in band B
+``u_lane0``                10.08-402.32 x 245.36-426.80       over H0's low half-word, which is lane 0's
+``u_lane1``                402.32-794.56 x 245.36-426.80      over H0's high half-word
+``u_lane2``                10.08-402.32 x 971.80-1153.24      under H1's low half-word
+``u_lane3``                402.32-794.56 x 971.80-1153.24     under H1's high half-word
+``u_seq``                  297.01-500.03 x 597.79-800.81      midway between the history macros, centred
+                                                              on their address pins (388.44 um from the
+                                                              macro origin)
+``u_cic``                  10.08-849.76 x 434.36-964.24,      beside the modulator pins, feeding the
+                           round the sequencer's guide        sequencer's set buffer
+``u_gate_*``               987.60-1107.60 x 1311.66-1372.14   the four root clock gates under the clock pin
+========================== ================================== =============================================
 
 A lane is 35,100 um2 after synthesis, so a half-column guide (392.24 um wide) is
-35,100 / (0.4 x 392.24) = 224 um tall, rounded up to 226.8 um of rows. The
-sequencer guide is a 126.7 um square and holds the coefficient ROM too. A first
-try at 50% density, with the CIC guide laid over the sequencer's, left 172
-sequencer cells without a legal site.
+35,100 / (0.5 x 392.24) = 179 um tall, rounded up to 181.44 um of rows. The
+sequencer drives the broadcast to all four lanes and both address buses, so its
+guide is sized at 35% density, a 203 um square. The middle band of the west
+column is 530 um tall and holds 368,000 um2 of rows around the sequencer, where
+the CIC needs 198,557 / 0.5 = 397,000 um2, so the CIC reaches 55.2 um over the
+column's edge into the centre strip.
+
+An earlier version guided only the named cells, at 40% density, with no
+wrapper strips. The unnamed half of the CIC and every cell of the history
+wrappers were then pushed out of the column and piled up along its east edge,
+and global routing overflowed on 12,473 gcell edges (``runs/route_first.rst``).
 
 Pins
 ----
@@ -112,7 +142,7 @@ ones on Metal3.
 ========= ====================================================== =======================
 Edge      Ports                                                  Span (um)
 ========= ====================================================== =======================
-west      ``mod_data``, ``mod_valid``                            y 449.48 to 949.12
+west      ``mod_data``, ``mod_valid``                            y 426.80 to 971.80
 east      ``trig_in``                                            y 814.97 to 1030.80
 east      ``m_axis_*``                                           y 222.68 to 438.51
 north     ``clk``                                                x 1042.60 to 1052.60
@@ -167,36 +197,87 @@ netlist) the cells draw 9.1 mA and the SRAMs 3.9 mA. Spread over about
   0.37 mA along 1,376 um. Fed at one end only it would drop 1.3 mV; the chip's
   TopMetal2 straps cross it every few tens of um, which leaves a few uV.
 
-OpenROAD's grid analysis, fed on all TopMetal1 pins as sign-off feeds a block,
-agrees away from the clock root: the worst cell drops 1.1 mV (0.09%) and the
-worst SRAM supply 0.4 mV. The worst node overall is 10.2 mV (0.85%) on VDD and
-3.2 mV (0.27%) on VSS, at the root clock gates. Before the clock tree each gate
-drives its whole clock net alone, so the whole switching power of that net is
-charged to one cell; after the tree it spreads over the clock buffers. The block
-stays well inside its 1.5%, and sign-off measures it again with the workload's
-activity on the routed layout.
+On the routed layout the flow's own grid analysis, fed on every TopMetal1 pin
+as sign-off feeds a block, finds a worst drop of 1.35 mV (0.11%) on VDD and
+3.85 mV (0.32%) on VSS. The block stays well inside its 1.5%, and sign-off
+measures it again with the workload's activity.
 
 Clocks
 ------
 
 ``clk`` enters at the middle of the north edge, directly over the guide of the
 four root clock gates (``u_gate_lane``, ``u_gate_cic``, ``u_gate_cap``,
-``u_gate_slice``). From there each gated clock forms a trunk to its own area:
+``u_gate_slice``). The gates hang on the first levels of the ``clk`` tree, and
+from each gate its own tree runs as a trunk to its area. ``pclk`` has a small
+tree of its own.
 
-============= ================================================ ===============================
-Clock         Loads                                            Area
-============= ================================================ ===============================
-``clk``       control, synchronizers, counters, trigger input  centre strip, top
-``lane_clk``  lanes, sequencer, both history macros            west column
-``cic_clk``   CIC                                              west column, middle band
-``cap_clk``   ring and its banks, compressor, packer, FIFO     centre strip and east column
-``slice_clk`` AXI4-Stream register slice                       band B
-``pclk``      APB registers                                    centre strip, top
-============= ================================================ ===============================
+============= ================================================ =============================== ===========
+Clock         Loads                                            Area                            Tree cells
+============= ================================================ =============================== ===========
+``clk``       control, synchronizers, counters, trigger input  centre strip, top               103
+``lane_clk``  lanes, sequencer, both history macros            west column                     247
+``cic_clk``   CIC                                              west column, middle band        368
+``cap_clk``   ring and its banks, compressor, packer, FIFO     centre strip and east column    277
+``slice_clk`` AXI4-Stream register slice                       band B                          24
+``pclk``      APB registers                                    centre strip, top               17
+============= ================================================ =============================== ===========
 
-The Liberty fanout limit of 8 holds on the clock tree too, and the constraints
-repeat it (``set_max_fanout 8``). The tree is built after placement and is not
-part of this floorplan.
+The tree is built with clusters of at most eight sinks, because the Liberty
+fanout limit of 8 binds clock nets too (the constraints repeat it with
+``set_max_fanout 8``). The root gates may not be
+copied, so each gated clock keeps its one gate. The tree builder balances the
+gated branches against the free registers, so the free ``clk`` registers wait
+for the gated trees at the end of a longer trunk. The skew limit given to the
+tree builder is 250 ps.
+
+A macro's clock pin is a single sink that the tree reaches through fewer
+levels than the registers beside it, so the SRAMs come out clocked a little
+earlier than the registers that capture their read data. That gives read time
+and makes hold at the SRAM inputs easier, and we accept it up to 300 ps. An
+SRAM clocked more than 50 ps after its capture registers, or more than 300 ps
+before them, fails the clock report, as does a branch with more than 150 ps of
+skew between its registers.
+
+Insertion and skew on the routed layout at the slow corner (1.08 V, 125 C),
+late arrivals with the 5% derate, in functional mode (shift mode reads the
+same, since only the periods differ):
+
+============= ======== =============== ========
+Branch        Sinks    Insertion (ns)  Skew (ns)
+============= ======== =============== ========
+``clk``       461      2.024-2.051     0.027
+``cic_clk``   2,314    2.047-2.082     0.035
+``lane_clk``  1,285    2.028-2.123     0.095
+``cap_clk``   1,307    2.022-2.096     0.074
+``slice_clk`` 141      2.041-2.050     0.009
+``pclk``      88       0.321-0.334     0.012
+============= ======== =============== ========
+
+=================================== ============== ==================== ==========
+SRAM                                Clock pin (ns) Capture mean (ns)    Offset (ns)
+=================================== ============== ==================== ==========
+``u_hist0.u_sram.u_macro``          1.871          2.093                -0.222
+``u_hist1.u_sram.u_macro``          1.857          2.073                -0.216
+``u_ring.u_bank0.u_sram.u_macro``   2.052          2.067                -0.015
+``u_ring.u_bank1.u_sram.u_macro``   1.996          2.067                -0.071
+``u_out.u_fifo.u_macro``            1.860          2.034                -0.174
+=================================== ============== ==================== ==========
+
+At the fast corner (1.32 V, -40 C) the insertion is 0.83 to 0.91 ns, the
+largest branch skew 41 ps and the SRAM offsets -11 to -92 ps.
+``scripts/clock_report.tcl`` gives these figures for every mode and corner.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, which exists
+only once the tree is built, so the flow's own repair after the tree is
+replaced by ``flow/cts_repair.tcl``. It reads the constraints again with
+``clock_tree_built`` set, then repairs slew and load, setup, and hold at both
+corners with a margin of 0.15 ns. The SRAM inputs need up to 0.64 ns of hold at
+the fast corner, and with a margin of 0.1 ns the extracted hold came out at
+19 ps on sign-off's wires (``runs/hold_margin.rst``). Global routing repairs
+hold once more on its own wires, and nothing else.
 
 Scan
 ----
@@ -213,13 +294,43 @@ flop, so no chain ends on a synchronizer's first stage.
 Chains    Clock     Flops each
 ========= ========= ===============
 0 to 6    ``clk``   786 to 787
-7         ``pclk``  85
+7         ``pclk``  88
 ========= ========= ===============
 
-The stitching also builds the ``scan_en`` tree bottom-up: its 5,597 loads (the
+The stitching also builds the ``scan_en`` tree bottom-up: its 5,600 loads (the
 flops and the four clock gates) are cut in the same serpentine order into groups
 of eight, each under an ``sg13g2_buf_4`` at the group's centre, and the buffers
 are grouped the same way up to the port (801 buffers).
+
+Routing
+-------
+
+Signals use Metal2 to TopMetal1. Global routing keeps back 65% of Metal2, 50% of
+Metal3, 15% of Metal4, 20% of Metal5 and 30% of TopMetal1 for the detailed
+router (``flow/route_layers.tcl``). Metal2 is crowded by cell pins, and Metal5
+carries the horizontal straps. The flow adds no repair of its own on the global
+routes, because the router's repair there buffered about a thousand nets
+against crosstalk and overflowed the routes around them. ``flow/grt_finish.tcl``
+repairs hold on the global routes and then stops the build if any gcell edge
+is over capacity, so detailed routing starts only from routes without
+overflow.
+
+.. figure:: ../figures/layout.png
+   :width: 100%
+
+   Routed layout: signal and clock wiring over the cells, supply grid and fill
+   hidden.
+
+Antennas are repaired after global and after detailed routing. Fill is plain
+filler cells, because decap cells break the kit's rule M1.b, and no metal fill
+is drawn, because the platform's fill also draws on TopMetal2.
+
+================================ ======================
+Global routing usage             16.8%, no overflow
+Wire after detailed routing      1,808,885 um
+Router violations                0
+Antenna violations               0 (2 repaired after global routing)
+================================ ======================
 
 Checks
 ------
@@ -228,4 +339,32 @@ Checks
 the outline and starting utilization, macro orientation and keep-outs, pin
 sides, the scan chains (count, clock root, ends) and the routing layers.
 ``make test-checks`` runs it on the hand-made cases in ``tests/cases/floorplan``,
-where each ``bad_*`` case must fail on its own check.
+where each ``bad_*`` case must fail on its own check, and runs the TopMetal2
+check on a layout with two wide TopMetal2 lines 3 um apart.
+
+``make signoff`` rebuilds the layout, runs every sign-off check and then the
+checks that sign-off does not make, each on the final layout:
+
+================= ============================================================
+Target            Check
+================= ============================================================
+``clock-report``  insertion and skew of every branch and SRAM, each mode and
+                  corner, with the limits above
+``scan-shift``    random bits shifted through every chain of the final netlist
+                  in the simulator; each chain must return them after exactly
+                  its length, and the chains must hold every scan flop
+``topmetal2``     no shape on TopMetal2 in the GDS, and 5 um between wide
+                  TopMetal2 lines side by side over 50 um (with no TopMetal2,
+                  this rule has nothing to judge)
+``utilization``   cells and macros over the core at the final layout, at most
+                  75%, in the frozen outline
+``idle-power``    standard-cell power at the typical corner, with the
+                  parasitics of the final layout, over the workload's two
+                  stopped windows (flushed, and with a beat waiting on
+                  ``m_axis_tready``) against its load window, at most 15% each
+================= ============================================================
+
+Each was seen to fail once on a bad input: the clock report on the placed
+layout without a tree, the scan shift on a netlist with one scan input cut, the
+TopMetal2 check in its self-test, the utilization check without the macros'
+LEF, and the power check on a netlist with the root gates held open.
