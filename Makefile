@@ -18,7 +18,7 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 .DELETE_ON_ERROR:
 
 .PHONY: all ci synth floorplan place cts grt route final eq check-floorplan test-checks figures clean FORCE \
-  signoff own-checks clock-report scan-shift topmetal2 utilization idle-power handoff
+  signoff own-checks clock-report scan-shift topmetal2 utilization idle-power handoff model-checks early
 all: place check-floorplan
 
 include tools/flow.mk
@@ -109,6 +109,7 @@ $(FLOW)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
 # records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL).gds
+	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/acq_core.sources.toml --check
 	status=0; \
 	signoff run signoff/acq_core.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -184,10 +185,20 @@ figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
 	  PNG=$(FLOW)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
 	convert $(FLOW)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout.png
 
-# Checks of every landing: the flow through placement with its own checks,
-# equivalence, and sign-off's checks of the sources and the bench
-ci: test-checks place check-floorplan eq
-	signoff run signoff/acq_core.toml --only lock,design,bench
+# Checks of every landing: the generators and models, the flow through
+# placement with its own checks, equivalence, sign-off's early checks on the
+# placed DEF, and sign-off's checks of the sources, bench, coverage and mutants
+model-checks:
+	$(PYTHON) scripts/gen_coef.py --check
+	$(PYTHON) -m model.filters --selftest
+	$(PYTHON) -m model.capture --selftest
+	$(PYTHON) scripts/gen_cases.py --check
+
+early: $(ORFS_RESULTS)/3_place.odb
+	signoff run signoff/acq_core.toml --early $(FLOW)/placed/acq_core.def
+
+ci: model-checks test-checks place check-floorplan eq early
+	signoff run signoff/acq_core.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
 
 clean:
 	rm -rf $(FLOW)

@@ -1,4 +1,4 @@
-include = "signoff/acq_core.limits.toml"
+include = ["signoff/acq_core.limits.toml", "signoff/acq_core.sources.toml"]
 design = "design.json"
 
 [files]
