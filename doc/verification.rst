@@ -15,7 +15,7 @@ file                           contents
 =============================  =========================================================================================
 ``tb/acq_core_tb.sv``          top module: clocks, resets, the ``dut`` instance, capture control, the tests, the report
 ``tb/acq_tb_apb.sv``           APB requester (one transfer at a time) and the APB port rules
-``tb/acq_tb_modulator.sv``     plays a strobe file on ``mod_data`` and ``mod_valid``, or random strobes while idle
+``tb/acq_tb_modulator.sv``     plays a strobe file on ``mod_data`` and ``mod_valid``, or free-running random strobes
 ``tb/acq_tb_axis_sink.sv``     the DMA side of the stream: ``m_axis_tready`` pattern, beat log and handshake rules
 ``tb/acq_tb_stream_pkg.sv``    stream decoder and checker, written from :doc:`interface` (Output stream)
 ``tb/acq_tb_pkg.sv``           error counting, ``FIGURE`` lines
@@ -37,6 +37,7 @@ A capture starts with a ``CONFIG`` write and a ``START`` write. The bench polls 
 running and only then plays the strobe file from its first strobe, because the model's set 0 is the first output set
 after the start-up clear. While the core is idle the modulator driver strobes random data every 16 or 17 cycles, and
 between strobes ``mod_data`` always carries random bits, so a CIC that samples without ``mod_valid`` shows up at once.
+The free-running strobes can also be given a fixed gap, which the ``fast`` run sets below the port's minimum.
 
 The trigger, the ``m_axis_tready`` hold-offs and the stop are placed by ``SET_COUNT``, as the model expects. Output
 set ``s - 1`` completes with CIC set ``8s + 7``, after strobe ``64s + 63`` (:doc:`spec/schedule`). The bench starts
@@ -72,11 +73,19 @@ The port rules are checked in every cycle once reset has acted:
   ``m_axis_tlast`` is high on beat 511 of every burst and on no other, counting from 0 after a reset of ``clk``.
 * ``m_axis_tvalid`` is low while ``rst_n`` is asserted and until the third ``clk`` edge after it rises, and it is
   never unknown after reset.
-* ``apb_pready`` comes only in an access phase, never while ``presetn`` is asserted, and never while the ``clk``
-  side is in reset. :doc:`spec/control` (Minimum lengths) allows an acknowledge that was already in the ``pclk``
-  synchronizer to complete a transfer in the first two ``pclk`` cycles of a ``clk`` reset, so the last check starts
-  three ``pclk`` cycles after ``rst_n`` falls.
+* ``apb_pready`` comes only in an access phase and never while ``presetn`` is asserted.
+* ``apb_pready`` is low from the moment ``rst_n`` falls until both halves of the register handshake are out of
+  reset, which is the third ``clk`` edge and the third ``pclk`` edge after ``rst_n`` rises. There is no grace period.
+  The value is judged 0.5 ns after ``rst_n`` falls and 0.5 ns after every ``pclk`` edge, so the fourth ``pclk``
+  edge is the first that may raise it. The very first reset of a run is judged only from its first ``pclk`` edge,
+  because from a random start its synchronizers may already be low and give the APB registers no reset edge to act
+  on.
 * A transfer that gets no ``apb_pready`` within 400 ``pclk`` cycles is an error.
+* An access that begins as a reset pin rises (``presetn``, or ``rst_n``, which also resets the ``pclk`` half) is
+  answered at the eighth ``pclk`` edge after the rise or later. The ``pclk`` side acts first at the fourth edge,
+  and the handshake of :doc:`spec/control` then takes at least three wait states (two ``clk`` synchronizer stages,
+  the copy and the answer take under one ``pclk`` period, then two ``pclk`` synchronizer stages and the ready
+  register). All accesses after resets in the runs were answered at the eighth edge or later.
 
 The status counters are checked against the bench's own counts:
 
@@ -89,6 +98,31 @@ The status counters are checked against the bench's own counts:
   2 cycles of 64 mean strobe gaps.
 * ``STALL_CYCLES``, ``STALL_PEAK`` and ``STALL_LONGEST`` are 0, because stage-3 results come about 250 cycles apart
   and the stall flag does not rise in normal operation (:doc:`spec/capture`, Bank access).
+* Every counter reads 0 after the first reset of the run, which from a random start also catches a counter without
+  a reset, and after the ``rst_n`` pulses of ``resets`` and ``fast``.
+
+Every start-up clear must take 1,024 to 1,070 cycles, counted from the answer to the ``START`` write to the
+``STATUS`` read that sees the running state. The clear itself lasts 1,025 cycles, set by the 1,024 words of a ring
+bank, and the count adds at most one read of about 30 cycles. All clears in the runs counted 1,039 or 1,040.
+
+When the lanes are made to fall behind the CIC (the second part of ``fast``), every CIC set of the run must either
+start a segment or count 16 in ``LOST_CIC``. ``LOST_CIC`` must then be above 0 and a multiple of 16, and with ``N``
+CIC sets from the strobes given and ``L`` = ``LOST_CIC`` / 16, ``LANE_BUSY`` must lie within the schedule's count
+for ``N - L - 2`` to ``N - L`` segments and ``SET_COUNT`` must follow from the same segments (output set ``q``
+completes in segment ``8q + 15``). One set may still wait in the buffer at the stop, and the last segment may be cut
+short, which is where the range comes from. Thirty further short runs with strobes 3 cycles apart (a CIC set every
+24 cycles, most of them lost) are stopped one cycle later each time, so that some stop falls in the cycle of a loss.
+``LOST_CIC`` must stay a multiple of 16 and at most 16 per CIC set. A loss that is still visible in the stopped CIC
+must be counted once, not in every idle cycle that follows.
+
+Two captures hold a beat on purpose. In ``waiting`` (workload run) the same beat must be offered in every cycle of
+the wait window and none taken, and afterwards the last beat of the capture is held alone in the register slice with
+the FIFO empty. ``STATUS`` must then still read flushing with ``FLUSH_DONE`` low, because the flush is done only
+once the slice is empty. In ``protect`` (overrun run) a hold-off of 70 sets from the trigger, inside the 120-set
+bound, must lose nothing. Its blocks 0 and 1 take 749 stream words, more than the FIFO, the slice and the packer
+hold together (515), so coding stops inside block 1. When the ring decides about block 4, block 0 (same ring region)
+is coded while blocks 1 and 2 (other regions) still wait. The bench checks the 515-word condition from the decoded
+stream.
 
 A watchdog ends every run with ``BENCH FAIL`` when the test's cycle limit is reached (``+watchdog=N`` sets another
 limit). Each error prints an ``ERROR`` line (the first 40 in full), and the last line is ``BENCH PASS`` only when
@@ -111,35 +145,45 @@ Each run is one ``+test=NAME`` entry of the bench's list in ``design.json``.
      - Sustained acquisition: trigger at set 64 with one pre-trigger block, capture until the stop at set 134,
        then 8,000 cycles stopped with both clocks running. Sixteen different inputs, among them steady DC at
        +half scale (channel 5, the pattern 1110) and -half scale (channel 10), silence, both full-scale patterns,
-       random bits and a step. Prints the throughput, loss and power-window figures.
-     - design review 5, 8 and 9; every stream rule
-     - 147,872
+       random bits and a step. Then a second capture (case ``waiting``) with ``m_axis_tready`` held low from its
+       start: trigger at set 127 with two pre-trigger blocks of busy inputs (866 stream words, more than the FIFO
+       holds) and a stop at set 130. From 3,000 cycles after the stop, 8,000 cycles are spent stopped with the same
+       beat waiting in every cycle. Then ``m_axis_tready`` returns, the last beat is held once more, alone, and the
+       whole capture is checked. Prints the throughput, loss and power-window figures.
+     - design review 4, 5, 8 and 9; every stream rule
+     - 297,057
    * - ``drain64``
      - Drain of 64 pre-trigger samples per channel from real data, with ``m_axis_tready`` held low from the
        trigger set for 30 sets (29,032 cycles with a beat waiting), stop at set 100.
      - requirement's second measured result; design review 8
-     - 107,426
+     - 107,698
    * - ``gap15``
      - Strobes exactly 15 cycles apart, trigger at set 3 with 192 pre-trigger samples, so the history reaches back
        to set -188, and one post-trigger block; the capture ends by its block count.
      - design review 1, 2 and 6
-     - 72,703
+     - 72,975
    * - ``fast``
      - Strobe gaps of 15 and 16 cycles, 15.6 on average, trigger at set 2, one post-trigger block. The set period
-       must follow the input (998.4 cycles) with nothing lost.
-     - design review 5
-     - 74,767
+       must follow the input (998.4 cycles) with nothing lost. Then a run of 6,000 cycles with strobes 7 cycles
+       apart, against the port's minimum of 15. A CIC set comes every 56 cycles while eight segments need 508
+       cycles, so the lanes fall behind, and the sets that are overwritten must be counted (15 of 107). An
+       ``rst_n`` pulse must clear ``LOST_CIC``. Then thirty short runs with strobes 3 cycles apart, each stopped one
+       cycle later than the one before.
+     - design review 5; :doc:`spec/datapath` (Set buffer)
+     - 129,218
    * - ``drain192``
      - Drain of 192 pre-trigger samples per channel from a ring full of real samples (trigger at set 192),
        strobes 15 cycles apart, stop at set 212.
      - design review 6
-     - 208,312
+     - 208,584
    * - ``overrun``
      - ``m_axis_tready`` held low from the trigger set (3, with 192 pre-trigger samples) to set 270, far beyond the
        120-set bound. Block 7 must be dropped, counted in ``LOST_RING`` (1,024) and marked by ``L`` in block 8,
-       and every other block must arrive intact. Stop at set 328.
-     - design review 7 and 11
-     - 318,833
+       and every other block must arrive intact. Stop at set 328. Then a second capture (case ``protect``): three
+       pre-trigger blocks of busy inputs, trigger at set 150, ``m_axis_tready`` held low from the trigger set for
+       70 sets, stop at set 226. Nothing may be dropped.
+     - design review 7 and 11; :doc:`spec/capture` (Overwrite protection and loss)
+     - 557,436
    * - ``stop``
      - Commands in every state: ``TRIGGER`` and ``STOP`` in idle, ``START`` with ``STOP`` in one write, ``STOP``,
        ``START`` and ``TRIGGER`` during the clear, ``START`` while running, triggers during the flush. Then a
@@ -148,28 +192,30 @@ Each run is one ``+test=NAME`` entry of the bench's list in ``design.json``.
        ``m_axis_tready`` returns, and the short block, the padded burst and ``tlast`` must follow before the held
        clear begins. A second capture then runs with the ``CONFIG`` written during the first.
      - design review 3, 4, 12 and 13; :doc:`spec/control` (Commands that meet a state)
-     - 65,869
+     - 66,141
    * - ``midset``
      - Four captures with triggers at set 3, 0, 350, 600 and 850 cycles after set 2 completed, with 0 to 3
        pre-trigger blocks, stopped at set 9. The third uses the software trigger, with ``TRIG_EN`` low so that the
        ``trig_in`` edge before it must be ignored.
      - design review 2 and 10
-     - 65,725
+     - 66,021
    * - ``resets``
      - Register rules (``ID``, refused accesses, read-back). ``presetn`` alone at its minimum length in each
        ``pclk`` cycle of a transfer, at three phases, while a run goes on. ``rst_n`` alone in mid-burst and a clean
        capture after it. ``rst_n`` alone and both resets together, at their minimum lengths and in either order, in
-       each ``clk`` cycle of a transfer (29 offsets). After every reset, an access in its first cycle.
+       each ``clk`` cycle of a transfer (29 offsets), with a ``CONFIG`` write, a ``START`` write or a read in
+       flight. After every reset, an access in its first cycle.
      - :doc:`spec/control` (Resets); requirements on resets
-     - 93,169
+     - 98,442
    * - ``resets`` from a random start
      - The same with every third offset, from a random state of every register and memory (below).
      - judging no output before reset
-     - 46,310
+     - 48,613
 
-The cycle counts are those of the RTL. All ten runs together take about 4 s of simulation (Verilator 5.046, RTL
-with the kit's SRAM models compiled with ``-DFUNCTIONAL``), and the synthesized netlist passes the same runs from
-three random starts and from all ones.
+The cycle counts are those of the RTL. All ten runs together take 7 to 8 s of simulation in sign-off's bench check
+on a loaded machine (Verilator 5.046, RTL with the kit's SRAM models compiled with ``-DFUNCTIONAL``), well inside
+the 40 s allowed. The longest run, ``overrun``, takes 2 to 3 s. The synthesized netlist passed the earlier form of
+the same runs from three random starts and from all ones. The present form has not been run on a netlist yet.
 
 Figures
 ~~~~~~~
@@ -187,22 +233,43 @@ figure                                run       value     rule
 ``overrun_lost_samples``              overrun   1,024     one block of 16 channels
 ``load_start_ns``, ``load_end_ns``    workload            trigger to stop, the loaded window for the power estimate
 ``idle_start_ns``, ``idle_end_ns``    workload            8,000 cycles stopped, from 500 cycles after ``FLUSH_DONE``
+``wait_start_ns``, ``wait_end_ns``    workload            8,000 cycles stopped with a beat waiting on
+                                                          ``m_axis_tready``, from 3,000 cycles after the stop
 ====================================  ========  ========  =========================================================
+
+The wait window is the stopped state of design review 4. Acquisition has stopped, the FIFO is full, blocks still
+wait uncoded behind it and the register slice holds a beat that the DMA refuses. Nothing can move until
+``m_axis_tready`` returns, so the window shows which gated clocks the core keeps running while it waits. The
+first beat of the capture is offered soon after the trigger, about 6,000 cycles before the window opens, and the
+bench checks that a beat is offered in every cycle of the window, that it does not change and that none is taken.
 
 Resets
 ~~~~~~
 
 The transfer that the resets are swept across is a register access to the ``clk`` side, 25 ``clk`` cycles (7
-``pclk`` cycles) long with the core running. For ``rst_n`` alone, a write of ``CONFIG`` or a read of ``RUN_CYCLES``
-is started and ``rst_n`` falls 2.3 ns after the ``clk`` edge that is 0 to 28 cycles after the setup phase began.
-A write answered before ``rst_n`` rises must have been undone (``CONFIG`` reads 0), one answered later must have
-taken effect once. A read answered later must return the reset value 0, one answered earlier the running count.
-``STATUS`` must read 0 afterwards. Then ``rst_n`` is pulsed again on an idle bus and a read of ``CONFIG`` starts in
-the very cycle it rises. It must read 0 and not be answered before the third ``clk`` edge.
+``pclk`` cycles) long with the core running. For ``rst_n`` alone, ``rst_n`` falls 2.3 ns after the ``clk`` edge
+that is 0 to 28 cycles after the setup phase began, and the transfer is a ``CONFIG`` write (offsets 0, 4, 8 and
+so on), a ``START`` write (offsets 2, 6, 10 and so on) or a read of ``RUN_CYCLES`` (odd offsets). A transfer that
+completed before ``rst_n`` fell has been undone by the reset: ``CONFIG`` reads 0, ``STATUS`` reads 0, and a read
+returned the running count. Any other transfer is still in flight when ``rst_n`` falls, and the requester keeps
+``apb_psel`` and ``apb_penable`` high through the reset. It must be answered only after ``rst_n`` has risen (the
+port rule above places this more tightly), and then as a new transfer:
+
+* a ``CONFIG`` write has taken effect, so ``CONFIG`` reads the written value,
+* a ``START`` write has been carried out after the reset, so ``STATUS.STATE`` is clearing or running (the bench
+  then stops that run),
+* a read returns the reset value 0.
+
+Of the 29 offsets, 22 put the transfer in flight (6 ``CONFIG`` writes, 5 ``START`` writes and 11 reads), and the run
+fails if any of the three kinds is missing. A write carried out twice after the reset would look the same as one
+carried out once for both registers, so "exactly once" rests on the single ``apb_pready`` per transfer and on the
+effect being there after the reset. Then ``rst_n`` is pulsed again on an idle bus and a read of ``CONFIG`` starts
+in the very cycle it rises. It must read 0 and not be answered before the third ``clk`` edge and the third
+``pclk`` edge.
 
 For ``presetn`` alone, the reset falls 3.1, 17.9 or 31.3 ns after each ``pclk`` edge of a ``CONFIG`` write. The
 requester holds its request while ``presetn`` is low, then drops it, and starts a read of ``STATUS`` at once. That
-read must wait for the third ``pclk`` edge and find the core still running, ``CONFIG`` must hold the old or the new
+read must be answered at the eighth ``pclk`` edge or later (port rules above) and find the core still running, ``CONFIG`` must hold the old or the new
 value (the new one if the write had completed), and ``RUN_CYCLES`` must still be counting. Both resets together are
 swept like ``rst_n``, with both falling at once or ``presetn`` 20 ns first, and the first access afterwards must
 read the ``clk`` reset values.
@@ -219,18 +286,34 @@ own random start is listed in ``tools/README.rst``, and the bench runs there unc
 Results
 -------
 
-Nine runs pass in both simulators, with identical counters and cycle counts. The random-start run fails at seed 7:
-the immediate assertion at ``rtl/acq_cic.sv`` line 215 fires at 4,229 ns, as the first ``START`` of the run is
-served and the start-up clear begins. Seeds 1 to 6 and 8 to 12 pass. The fault is in the design, and the run stays
-in the list until it is mended.
+All ten runs pass in Verilator, the random-start run included, which also passes from seeds 1 to 12. The same ten
+runs pass in the four-state simulator on the RTL (``tools/README.rst``), with the same cycle counts. The
+random-start run, which earlier stopped at an assertion of the CIC at seed 7, now passes.
 
-Sign-off's coverage check, run on the nine passing runs, found 98.7% of the RTL's lines and 97.4% of its branches
-reached. Its mutant check caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Of the survivors,
-one sits in the window counter of ``STALL_PEAK``, which no run can move because the stall flag never rises, and one
-holds the FIFO macro enabled, which changes only power.
+Sign-off's coverage check reached 99.3% of the RTL's lines and 98.1% of its branches. Its mutant check was run on
+three draws:
 
-To see the bench fail, we ran the workload on two faulty copies of the core in a scratch folder. Each wraps the real
-core and changes one thing at its ports:
+=====  ======================  ==========================  ====================================================
+draw   all modules             control logic               survivors
+=====  ======================  ==========================  ====================================================
+1      27 of 30 (2 proved      19 of 20 (1 proved          2, 20, 25 (all), 92 (control)
+       equivalent)             equivalent)
+2      29 of 30                16 of 20 (1 set aside)      4 (all), 102, 107, 109, 110 (control)
+3      27 of 30 (2 proved      15 of 20 (2 proved          12, 17, 18 (all), 95, 98, 102, 103, 105 (control)
+       equivalent)             equivalent)
+=====  ======================  ==========================  ====================================================
+
+Draw 1 is sign-off's default, and draws 2 and 3 are ``--seed 2`` and ``--seed 3``. The checks added for these draws
+caught seven mutants that had survived: 106 of draw 1 (sets taken without their segment, by ``fast``), 97 and 108
+of draw 2 (flush done with a beat in the slice, a queued block of another region taken as blocking, by the
+workload's held last beat and by ``protect``), and 15, 90, 108 and 109 of draw 3 (the APB reset synchronizer
+bypassed, a history clear that ends 500 cycles late, ``LOST_CIC`` without a reset, a loss counted in every cycle
+while the CIC is stopped). Before them, draw 3 failed the control bar with 13 of 20. In draw 2, sign-off now sets
+mutant 100 aside (codes taken in any packer state) and draws 110 in its place. The survivors that remain are
+explained under Weaknesses.
+
+To see the bench fail, we ran it on faulty copies of the core in a scratch folder. Each either wraps the real core
+and changes one thing at its ports, or changes one line of a copy of the RTL:
 
 =====================================================  ==============================================================
 fault                                                  outcome
@@ -240,14 +323,92 @@ bit 17 of beat 300 flipped                             ``BENCH FAIL``, 36 errors
 ``SET_COUNT`` reads one high                           ``BENCH FAIL``, 11 errors, first: ``SET_COUNT`` reached 64
                                                        before its last set could complete
 a 50,000-cycle watchdog on ``drain64``                 ``BENCH FAIL``, the watchdog
+``rst_n`` no longer resets the ``pclk`` half of the    ``resets``: ``BENCH FAIL``, 101 errors, first: the access
+handshake (the earlier design)                         after ``rst_n`` in mid-burst answered at ``pclk`` edge 6.
+                                                       Also ``apb_pready`` high 72.7 ns after ``rst_n`` fell,
+                                                       transfers in flight answered in the reset, a ``CONFIG``
+                                                       write lost and a ``START`` not carried out.
+``LOST_CIC`` always reads 0                            ``fast``: 33 errors, first: ``LOST_CIC`` 0 after 107 CIC sets
+                                                       56 cycles apart
+a beat refused for 2,000 cycles is withdrawn           workload: the beat dropped before it was taken, and no beat
+                                                       offered in the 8,000 cycles of the wait window
+flush done while the slice still holds a beat          workload: ``STATUS`` 0x60 with 1,023 of 1,024 beats taken and
+                                                       the last one held
+queue entry 1 always taken as blocking the region      ``overrun``: beat 1,613 of ``protect`` is a fill header, the
+                                                       model sends block 4
+``LOST_CIC`` counts a loss in every stopped cycle      ``fast``: stop sweep runs 24 and 25, ``LOST_CIC`` 2,432 after
+                                                       123 strobes
 =====================================================  ==============================================================
 
-Not covered
------------
+Sign-off's own mutants showed the other new checks failing: the first access after ``presetn`` answered at the
+fifth ``pclk`` edge (draw 3, mutant 15), counters not all 0 after the first reset (draw 3, mutant 108), and a
+start-up clear of 1,533 cycles (draw 3, mutant 90).
 
-* The stall flag never rises, because no run can make two stage-3 results arrive within four cycles. The freeze of
-  the lanes, the stall window arithmetic of ``STALL_PEAK`` and ``STALL_LONGEST`` are only seen at zero, and no run
-  loses a CIC set (``LOST_CIC`` is always 0).
+Weaknesses
+----------
+
+Each surviving mutant was traced to the behaviour it would change. For most of them no input sequence can show a
+difference at the ports. Mutant 12 of draw 3 needs one particular sum in about 10\ :sup:`5`, mutant 110 of draw 2
+a stop served in one particular cycle, and for mutant 4 of draw 2 and 105 of draw 3 we have not found the case.
+
+============  ================================  ===========================================================================
+draw, no.     mutant                            why no run catches it
+============  ================================  ===========================================================================
+1, 2          ``rtl/acq_pack.sv`` 76, FIFO      The changed compare differs only at a level of 520 words, and the FIFO holds
+              level bit 3 stuck at 0            at most 512.
+1, 20         ``rtl/acq_out.sv`` 75, FIFO       The macro also reads in cycles with no read issued. Nothing takes those
+              macro enable stuck at 1           words, so only power changes.
+1, 25         ``rtl/acq_comp.sv`` 340, bit 29   The bit is set only for a Rice parameter of 29 or more, and the parameter
+              of the code mask stuck at 0       rule never gives more than 25.
+1, 92         ``rtl/acq_ctrl.sv`` 407, window   The window length matters only when stall cycles fall into it, and the stall
+              counter of ``STALL_PEAK``         flag never rises (below).
+2, 4          ``rtl/acq_ring.sv`` 154, block    No run shows a difference, ``protect`` and ``waiting`` included, where three
+              queue tail, head bit 1 stuck      blocks are queued at once. We have not found from the specification which
+                                                case would.
+2, 102        ``rtl/acq_ring.sv`` 49, bank      The bank goes on writing zeros in the last cycle of the clear, into a word
+              clear writes after done           that is already zero.
+2, 107        ``rtl/acq_core.sv`` 165, gates    Every gate then runs outside reset, which costs power and would only show in
+              forced open outside reset         a stall. In reset the gated registers are reset asynchronously anyway. A
+              instead of in it                  copy with this change also passed the random-start run at seeds 1 to 8,
+                                                and with both resets low from time 0.
+2, 109        ``rtl/acq_ring_bank.sv`` 45,      Reads then go first outside a drain too. A write waits one cycle at most,
+              read granted over waiting writes  and a write buffer never holds two pairs, so nothing shows.
+2, 110        ``rtl/acq_ring_bank.sv`` 60,      By our reading a single slot-3 pair still in bank 1's write buffer is no
+              slot-3 pair pending, first term   longer seen as pending. It waits there a few cycles at most, and the
+              stuck at 0                        compressor reads slot 3's channels thousands of cycles after their block
+                                                completes, so only a stop served within those few cycles of a slot-3 take
+                                                could show it. The bench cannot aim at that cycle.
+3, 12         ``rtl/acq_lane.sv`` 46, bit 0 of  CIC samples have ten zero low bits, so only stages 2 and 3 are hit. There the
+              lane 1's low partial product      sum is a few units of 2\ :sup:`-19` low, which changes an output only when
+                                                the sum lies within those units of a rounding step, about once in 10\ :sup:`5`
+                                                outputs, and lane 1 gives about 1,600 such outputs in the workload.
+3, 17         ``rtl/acq_core.sv`` 183, capture  Power only. This is design review 4's case, and the wait window of the
+              gate enable stuck at 1            workload is where the idle power estimate can show it.
+3, 18         ``rtl/acq_sync.sv`` 11, APB       The minimum reset lengths keep the acknowledge low for two ``pclk`` edges
+              acknowledge synchronizer not      before the ``pclk`` side leaves reset, so the stage holds 0 by then anyway.
+              reset
+3, 95         ``rtl/acq_comp.sv`` 272, sum      The compressor clears it at the start of every block, so its reset value is
+              carry not reset                   never used.
+3, 98         ``rtl/acq_ring.sv`` 347, stall    The stall flag never rises.
+              flag stuck at 0
+3, 102        ``rtl/acq_ring_bank.sv`` 73,      The head pointer of a write buffer matters only when it holds two pairs,
+              head of bank 0's write buffer     which the stall reasoning below excludes.
+              held
+3, 103        ``rtl/acq_comp.sv`` 91,           By our reading the clear then leaves one read marked valid in the cycle
+              compressor read valid set by the  after it. No block can be in coding then, and the compressor clears its
+              clear                             sums at the next block start, so no run shows it.
+3, 105        ``rtl/acq_pack.sv`` 92, packer    No run shows a difference, queued blocks included. We have not found from
+              index loaded in the wrong state   the specification which case would.
+============  ================================  ===========================================================================
+
+Other gaps:
+
+* The stall flag never rises, because no run can make two stage-3 results arrive within four cycles. They come one
+  per long segment, so not even the strobes of ``fast`` that break the port's rule bring them closer. The freeze of
+  the lanes, the stall window arithmetic of ``STALL_PEAK`` and ``STALL_LONGEST``, and a write buffer with two pairs
+  are only seen at zero.
+* The sets of ``fast`` that are lost or taken late are checked only by their counts. Their samples are not
+  compared, because the model refuses strobe gaps below 15 cycles.
 * Only one ring loss is run: one dropped block, with the stop after the marked block. A stop inside a dropped block,
   two dropped blocks in a row and a hold-off of exactly the 120-set bound are not run.
 * ``POST_BLOCKS`` is only 0 or 1. The wrap of the sequence number (65,536 blocks) and of the set field
@@ -258,5 +419,5 @@ Not covered
   bench cannot see the cycle in which the core serves a write.
 * ``scan_en`` and ``test_mode`` stay 0. Scan shift has its own script.
 * ``clk`` and ``pclk`` run only at their nominal periods.
-* Idle power is not measured here. The workload run only supplies the activity and the windows.
+* Idle power is not measured here. The workload run only supplies the activity and the three windows.
 * Coverage and mutants are measured by sign-off, not by the bench.

@@ -161,8 +161,10 @@ module acq_core_tb;
     end
   end
 
-  // Core reset tracking. The clk side is out of reset three edges after rst_n rises.
+  // Core reset tracking. rst_n resets both halves of the register handshake: the clk side leaves
+  // reset on the third clk edge after rst_n rises, the pclk side on the third pclk edge.
   int core_release_edges = 3;
+  int apb_core_release_edges = 4;
   real core_reset_fall_ns = 0.0;
 
   always @(posedge clk or negedge rst_n) begin
@@ -173,18 +175,44 @@ module acq_core_tb;
     end
   end
 
+  always @(posedge pclk or negedge rst_n) begin
+    if (rst_n !== 1'b1) begin
+      apb_core_release_edges <= 0;
+    end else if (apb_core_release_edges < 4) begin
+      apb_core_release_edges <= apb_core_release_edges + 1;
+    end
+  end
+
   always @(negedge rst_n) begin
     core_reset_fall_ns = $realtime;
   end
 
-  // No APB answer while the clk side is in reset. An acknowledge that was already in the pclk
-  // synchronizer may still raise apb_pready in the first two pclk cycles of the reset, and the
-  // requester sees it at the edge after, so the check starts three pclk cycles into the reset.
+  // From a random start the first reset finds its synchronizers low already and gives the APB
+  // registers no reset edge, so it has acted only at the first pclk edge inside it.
+  bit core_reset_acted = 1'b0;
+
   always @(posedge pclk) begin
-    if ((rst_n !== 1'b1 || core_release_edges < 3) && presetn === 1'b1 &&
-        $realtime - core_reset_fall_ns > 3.0 * PCLK_PERIOD_NS + 1.0) begin
-      check(apb_pready !== 1'b1, $sformatf("apb_pready high %0.1f ns after rst_n fell, clk side in reset",
-                                           $realtime - core_reset_fall_ns));
+    if (rst_n !== 1'b1) begin
+      core_reset_acted <= 1'b1;
+    end
+  end
+
+  // No APB answer from the moment rst_n falls until both halves are out of reset. The value is
+  // judged just after every pclk edge and just after rst_n falls. A value set at the third pclk edge
+  // after the rise still comes from a register in reset, so the fourth edge is the first that may
+  // raise apb_pready.
+  function automatic bit core_reset_window();
+    return rst_n !== 1'b1 || core_release_edges < 3 || apb_core_release_edges < 4;
+  endfunction
+
+  initial begin : core_reset_pready
+    forever begin
+      @(posedge pclk or negedge rst_n);
+      #(0.5);
+      if (core_reset_acted && core_reset_window()) begin
+        check(apb_pready !== 1'b1, $sformatf("apb_pready high %0.1f ns after rst_n fell, before both halves left reset",
+                                             $realtime - core_reset_fall_ns));
+      end
     end
   end
 
@@ -350,6 +378,11 @@ module acq_core_tb;
   // Acquisition control
   longint run_seen_cycle = 0;
 
+  // The clear lasts 1,025 cycles, set by the 1,024 words of a ring bank. The bench counts from the
+  // answer to its START write to the STATUS read that sees the running state, which adds at most one
+  // read of about 30 cycles.
+  localparam int CLEAR_CYCLES_MAX = 1070;
+
   task automatic begin_capture(int pretrig, int post_blocks, bit trigger_enable);
     logic [31:0] status;
     longint start;
@@ -363,7 +396,9 @@ module acq_core_tb;
     wait_for_state(STATE_RUNNING, 3000, "the start-up clear");
     begin_running();
     clear_cycles = cycle - start;
-    check(clear_cycles >= 1024, $sformatf("the start-up clear ended after only %0d cycles", clear_cycles));
+    check(clear_cycles >= 1024 && clear_cycles <= CLEAR_CYCLES_MAX,
+          $sformatf("the start-up clear took %0d cycles as the bench sees it, not 1,024 to %0d", clear_cycles,
+                    CLEAR_CYCLES_MAX));
   endtask
 
   // The first strobe of the case comes in the running state
@@ -646,10 +681,13 @@ module acq_core_tb;
   // Sustained acquisition: throughput, every sample, and the windows for the power estimate
   task automatic test_workload();
     counters_t counters;
+    counters_t wait_counters;
     real idle_start_ns;
     real idle_end_ns;
+    real wait_start_ns;
+    real wait_end_ns;
 
-    watchdog_cycles = 170_000;
+    watchdog_cycles = 330_000;
     capture_case("workload", 20_000, counters);
 
     // Stopped acquisition with both clocks running and the modulator strobing
@@ -663,6 +701,9 @@ module acq_core_tb;
                                                       last_stream.constant_blocks));
     check(set_cycles_of(counters) <= 1006.0, "workload: more than 1,006 cycles per output set");
 
+    // Stopped with a beat waiting on m_axis_tready, behind a full FIFO
+    wait_for_beat(wait_counters, wait_start_ns, wait_end_ns);
+
     figure_real("set_cycles", set_cycles_of(counters));
     figure_real("lane_busy_pct", counters.run_cycles == 0 ? 0.0 :
                 100.0 * real'(counters.lane_busy) / real'(counters.run_cycles));
@@ -671,7 +712,76 @@ module acq_core_tb;
     figure_real("load_end_ns", load_end_ns);
     figure_real("idle_start_ns", idle_start_ns);
     figure_real("idle_end_ns", idle_end_ns);
-    note("workload checked: stream beat for beat and every decoded sample against the model, counters against the bench's own counts, set rate against the strobes, constant blocks in three words, a quiet idle window");
+    figure_real("wait_start_ns", wait_start_ns);
+    figure_real("wait_end_ns", wait_end_ns);
+    note("workload checked: stream beat for beat and every decoded sample against the model, counters against the bench's own counts, set rate against the strobes, constant blocks in three words, a quiet idle window, a window stopped with a beat waiting, and the held capture complete afterwards");
+  endtask
+
+  // A capture held on m_axis_tready from its start and stopped while its two pre-trigger blocks,
+  // more than the FIFO holds, are still being sent. The window opens once the flush can make no more
+  // progress, and the same beat must wait on the port throughout. Afterwards the last beat of the
+  // capture is held once more, alone in the slice.
+  localparam int WAIT_SETTLE_CYCLES = 3_000;
+  localparam int WAIT_WINDOW_CYCLES = 8_000;
+
+  task automatic wait_for_beat(output counters_t counters, output real start_ns, output real end_ns);
+    logic [31:0] status;
+    longint beats;
+    int first_beat;
+    int offered;
+    longint last_beat;
+    longint limit;
+
+    load_case("waiting");
+    set_count_seen = 0;
+    first_beat = u_sink.beat_data.size();
+    u_sink.hold_low = 1'b1;
+    begin_capture(cfg_value(CFG_PRETRIG, 0), 0, 1'b1);
+    case_trigger();
+    wait_set_count(int'(case_cfg[CFG_STOP_SET]));
+    request_stop();
+    u_mod.halt();
+    u_mod.idle_strobes = 1'b1;
+    repeat (WAIT_SETTLE_CYCLES) @(posedge clk);
+    read_status(status);
+    check(int'(status[1:0]) == STATE_FLUSHING && m_axis_tvalid === 1'b1,
+          $sformatf("waiting: STATUS 0x%08h and tvalid %b with the output held after the stop", status, m_axis_tvalid));
+
+    beats = u_sink.beat_count;
+    offered = 0;
+    start_ns = $realtime;
+    repeat (WAIT_WINDOW_CYCLES) begin
+      @(posedge clk);
+      if (m_axis_tvalid === 1'b1) begin
+        offered++;
+      end
+    end
+    end_ns = $realtime;
+    check(offered == WAIT_WINDOW_CYCLES && u_sink.beat_count == beats,
+          $sformatf("waiting: a beat offered in %0d of %0d window cycles, %0d beats taken", offered,
+                    WAIT_WINDOW_CYCLES, u_sink.beat_count - beats));
+
+    // The last beat alone in the slice, with the FIFO empty: the flush is not done until it is taken
+    last_beat = first_beat + longint'(case_cfg[CFG_BEATS]) - 1;
+    u_sink.hold_at_beat = last_beat;
+    u_sink.hold_low = 1'b0;
+    limit = cycle + 20_000;
+    while (u_sink.beat_count < last_beat && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (50) @(posedge clk);
+    read_status(status);
+    check(u_sink.beat_count == last_beat && m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 &&
+          int'(status[1:0]) == STATE_FLUSHING && status[STATUS_FLUSH_DONE] == 1'b0,
+          $sformatf("waiting: STATUS 0x%08h with %0d of %0d beats taken and the last one held (tvalid %b, tlast %b)",
+                    status, u_sink.beat_count - first_beat, case_cfg[CFG_BEATS], m_axis_tvalid, m_axis_tlast));
+    u_sink.hold_at_beat = -1;
+    finish_stop(20_000);
+    read_counters(counters);
+    check_counters(counters, "waiting");
+    check_capture("waiting", first_beat, u_sink.beat_data.size(), counters);
+    check(u_sink.longest_refusal >= WAIT_SETTLE_CYCLES + WAIT_WINDOW_CYCLES,
+          $sformatf("waiting: the longest wait of a beat is %0d cycles", u_sink.longest_refusal));
   endtask
 
   // Drain of 64 pre-trigger samples per channel while the DMA holds m_axis_tready low
@@ -706,12 +816,117 @@ module acq_core_tb;
   // Strobes a little fast, 15.6 cycles on average: the schedule must follow the input
   task automatic test_fast();
     counters_t counters;
-    watchdog_cycles = 90_000;
+    watchdog_cycles = 170_000;
     capture_case("fast", 20_000, counters);
     check_set_rate(counters, "fast");
     print_loss_figures(counters);
     figure_real("fast_set_cycles", set_cycles_of(counters));
-    note("fast checked: 15.6-cycle mean strobe gap, the set rate following the input, zero loss, every beat and sample against the model");
+    lanes_behind();
+    stops_across_losses();
+    note("fast checked: 15.6-cycle mean strobe gap, the set rate following the input, zero loss, every beat and sample against the model, then strobes 7 cycles apart with every CIC set either taken by the lanes or counted in LOST_CIC, LOST_CIC cleared by rst_n, and stops swept across the losses of strobes 3 cycles apart");
+  endtask
+
+  // Strobes 7 cycles apart, against the port's minimum of 15. A CIC set then comes every 56 cycles,
+  // and the lanes need 508 cycles for eight segments against 448, so they fall behind and some sets
+  // are overwritten in the set buffer. Every CIC set of the run must either start a segment or count
+  // 16 in LOST_CIC, and none may be taken without its segment.
+  localparam int FAST_GAP = 7;
+  localparam int FAST_RUN_CYCLES = 6_000;
+
+  task automatic lanes_behind();
+    counters_t counters;
+    longint first_strobe;
+    longint strobes;
+    longint cic_low;
+    longint cic_high;
+    longint lost_sets;
+    longint taken_low;
+    longint taken_high;
+
+    u_mod.halt();
+    reg_write(REG_CONFIG, config_word(0, 1'b0, 0));
+    reg_write(REG_CTRL, CTRL_START);
+    wait_for_state(STATE_RUNNING, 3000, "the start-up clear");
+    run_seen_cycle = cycle;
+    first_strobe = u_mod.strobes_sent;
+    u_mod.idle_gap = FAST_GAP;
+    u_mod.idle_strobes = 1'b1;
+    repeat (FAST_RUN_CYCLES) @(posedge clk);
+    strobes = u_mod.strobes_sent - first_strobe;
+    request_stop();
+    finish_stop(20_000);
+    u_mod.idle_gap = 0;
+    read_counters(counters);
+
+    // The stop is served within about 30 cycles of its request, so up to five more strobes count,
+    // and one set may still wait in the buffer when the lanes stop.
+    cic_low = strobes / 8;
+    cic_high = (strobes + 5) / 8;
+    lost_sets = counters.lost_cic / 16;
+    taken_low = cic_low - lost_sets - 1;
+    taken_high = cic_high - lost_sets;
+    check(counters.lost_cic > 0 && counters.lost_cic % 16 == 0,
+          $sformatf("lanes behind: LOST_CIC %0d after %0d CIC sets 56 cycles apart", counters.lost_cic, cic_low));
+    check(counters.lane_busy >= busy_after(taken_low - 1) && counters.lane_busy <= busy_after(taken_high),
+          $sformatf("lanes behind: LANE_BUSY %0d for %0d to %0d sets taken (%0d CIC sets, %0d lost), the schedule gives %0d to %0d",
+                    counters.lane_busy, taken_low, taken_high, cic_low, lost_sets, busy_after(taken_low - 1),
+                    busy_after(taken_high)));
+    check(counters.set_count >= (taken_low - 9) / 8 && counters.set_count <= (taken_high - 8) / 8,
+          $sformatf("lanes behind: SET_COUNT %0d after %0d to %0d segments", counters.set_count, taken_low, taken_high));
+    check(counters.stall_cycles == 0 && counters.lost_ring == 0,
+          $sformatf("lanes behind: STALL_CYCLES %0d, LOST_RING %0d", counters.stall_cycles, counters.lost_ring));
+    check(counters.run_cycles >= stop_cycle - run_seen_cycle && counters.run_cycles <= stop_cycle - run_seen_cycle + 400,
+          $sformatf("lanes behind: RUN_CYCLES %0d, the bench saw %0d running cycles", counters.run_cycles,
+                    stop_cycle - run_seen_cycle));
+    note($sformatf("lanes behind: %0d strobes %0d cycles apart, %0d CIC sets, %0d lost, %0d output sets", strobes,
+                   FAST_GAP, cic_low, lost_sets, counters.set_count));
+
+    // rst_n at its minimum length clears LOST_CIC with the other counters
+    #(3.7);
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    first_access("rst_n after the lost sets", REG_LOST_CIC, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b1);
+    check_counters_clear("after rst_n with sets lost");
+  endtask
+
+  // Stops swept across the loss events. With strobes 3 cycles apart a CIC set comes every 24 cycles
+  // and most are overwritten, and the stop of each short run comes one cycle later than the last. A
+  // loss in the cycle in which the CIC clock stops stays visible in the stopped CIC and must still be
+  // counted once, not in every idle cycle after it.
+  localparam int STOP_SWEEP_RUNS = 30;
+  localparam int STOP_SWEEP_GAP = 3;
+
+  task automatic stops_across_losses();
+    logic [31:0] lost;
+    longint first_strobe;
+    longint strobes;
+    longint lost_total;
+
+    lost_total = 0;
+    for (int run = 0; run < STOP_SWEEP_RUNS; run++) begin
+      u_mod.halt();
+      reg_write(REG_CTRL, CTRL_START);
+      wait_for_state(STATE_RUNNING, 3000, "the start-up clear");
+      first_strobe = u_mod.strobes_sent;
+      u_mod.idle_gap = STOP_SWEEP_GAP;
+      u_mod.idle_strobes = 1'b1;
+      repeat (300 + run) @(posedge clk);
+      request_stop();
+      wait_for_state(STATE_IDLE, 3000, "the stop");
+      u_mod.halt();
+      strobes = u_mod.strobes_sent - first_strobe;
+      repeat (100) @(posedge clk);
+      reg_read(REG_LOST_CIC, lost);
+      check(lost > 0 && lost % 16 == 0 && longint'(lost) <= 16 * (strobes / 8),
+            $sformatf("stop sweep %0d: LOST_CIC %0d after %0d strobes %0d cycles apart", run, lost, strobes,
+                      STOP_SWEEP_GAP));
+      lost_total += longint'(lost) / 16;
+    end
+    u_mod.idle_gap = 0;
+    u_mod.idle_strobes = 1'b1;
+    note($sformatf("stop sweep: %0d runs with strobes %0d cycles apart, %0d sets lost in all", STOP_SWEEP_RUNS,
+                   STOP_SWEEP_GAP, lost_total));
   endtask
 
   // Drain of 192 pre-trigger samples from a ring of real samples
@@ -727,7 +942,8 @@ module acq_core_tb;
   // A hold-off beyond the bound: a whole block dropped, counted and marked
   task automatic test_overrun();
     counters_t counters;
-    watchdog_cycles = 340_000;
+    int early_words;
+    watchdog_cycles = 600_000;
     capture_case("overrun", 40_000, counters);
     check(last_stream.missing_blocks >= 1, "overrun: no block was dropped");
     check(last_stream.loss_headers == CHANNELS * last_stream.gap_count,
@@ -736,7 +952,24 @@ module acq_core_tb;
     figure_int("longest_stall_cycles", counters.stall_longest);
     figure_int("overrun_lost_samples", counters.lost_ring);
     figure_int("overrun_dropped_blocks", last_stream.missing_blocks);
-    note("overrun checked: a hold-off from the trigger set to set 270, the dropped block absent from the stream and counted in LOST_RING, L in the next block of every channel, the rest against the model");
+
+    // A hold-off inside the bound while blocks of other ring regions wait: nothing may be dropped.
+    // Blocks 0 and 1 must take more words than the FIFO, the slice and the packer hold (515), so that
+    // coding stops inside block 1, and blocks 1 and 2 still wait when the ring decides about block 4.
+    u_sink.longest_refusal = 0;
+    capture_case("protect", 40_000, counters);
+    early_words = 0;
+    foreach (last_stream.blocks[b]) begin
+      if (last_stream.blocks[b].sequence_number <= 1) begin
+        early_words += last_stream.blocks[b].words;
+      end
+    end
+    check(early_words > 515, $sformatf("protect: blocks 0 and 1 take only %0d words", early_words));
+    check(last_stream.missing_blocks == 0 && counters.lost_ring == 0 && u_sink.longest_refusal >= 68 * STALL_WINDOW,
+          $sformatf("protect: %0d blocks dropped, LOST_RING %0d, longest wait %0d cycles", last_stream.missing_blocks,
+                    counters.lost_ring, u_sink.longest_refusal));
+    note($sformatf("overrun checked: a hold-off from the trigger set to set 270, the dropped block absent from the stream and counted in LOST_RING, L in the next block of every channel, the rest against the model; then a 70-set hold-off from the trigger with blocks 0 and 1 at %0d words and nothing dropped",
+                   early_words));
   endtask
 
   // Commands in each state, a stop in mid-capture with a beat waiting, and a start held by the flush
@@ -909,6 +1142,7 @@ module acq_core_tb;
   bit first_after_apb;
   int first_issued = 0;
   int first_served = 0;
+  longint first_edges_min = 1000;
 
   task automatic first_access(string label, logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
                               bit after_core, bit after_apb);
@@ -922,6 +1156,16 @@ module acq_core_tb;
     wait (first_served == first_issued);
   endtask
 
+  // The pclk side acts first at the fourth pclk edge after its reset pin rises, and the handshake
+  // then needs at least three wait states, so the answer is sampled at the eighth edge at the earliest.
+  localparam int FIRST_ANSWER_EDGES = 8;
+
+  longint pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges <= pclk_edges + 1;
+  end
+
   initial begin : first_access_process
     logic [31:0] data;
     bit error;
@@ -929,14 +1173,18 @@ module acq_core_tb;
     real done_ns;
     real core_ready_ns;
     real apb_ready_ns;
+    longint start_edge;
+    longint answer_edges;
     forever begin
       wait (first_issued != first_served);
       core_ready_ns = 0.0;
       apb_ready_ns = 0.0;
+      start_edge = pclk_edges;
       fork
         begin
           u_apb.access(1'b0, first_address, 32'h0, 1'b1, data, error, done);
           done_ns = $realtime;
+          answer_edges = pclk_edges - start_edge;
         end
         begin
           if (first_after_core) begin
@@ -958,6 +1206,12 @@ module acq_core_tb;
       check(done_ns > core_ready_ns && done_ns > apb_ready_ns,
             $sformatf("%s: first access answered at %0.1f ns, before the reset release (%0.1f, %0.1f)", first_label,
                       done_ns, core_ready_ns, apb_ready_ns));
+      if (first_after_apb) begin
+        check(answer_edges >= FIRST_ANSWER_EDGES,
+              $sformatf("%s: first access answered at pclk edge %0d after the reset, before edge %0d", first_label,
+                        answer_edges, FIRST_ANSWER_EDGES));
+        first_edges_min = answer_edges < first_edges_min ? answer_edges : first_edges_min;
+      end
       first_served++;
     end
   end
@@ -983,7 +1237,7 @@ module acq_core_tb;
     rst_n = 1'b1;
     u_mod.halt();
     u_mod.idle_strobes = 1'b1;
-    first_access("rst_n in mid-burst", REG_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b0);
+    first_access("rst_n in mid-burst", REG_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b1);
     read_counters(counters);
     check(counters.set_count == 0 && counters.run_cycles == 0 && counters.lane_busy == 0 &&
           counters.lost_ring == 0 && counters.set_last == 0, "resets: counters not 0 after rst_n");
@@ -995,30 +1249,50 @@ module acq_core_tb;
     print_loss_figures(counters);
   endtask
 
-  // rst_n alone, asserted in clk cycle offset of a register transfer to the clk side
+  // Transfers in flight at a core reset: CONFIG writes, START writes, reads
+  int reset_in_flight [3] = '{0, 0, 0};
+
+  // rst_n alone, asserted in clk cycle offset of a register transfer to the clk side. The transfer
+  // is a CONFIG write, a START write or a RUN_CYCLES read. One still in flight when rst_n falls must
+  // wait for both halves to leave reset and then be served as a new transfer, so a write takes
+  // effect after the reset and a read returns the reset value.
   task automatic core_reset_sweep(int offset, int transfer_cycles);
     logic [31:0] data;
     logic [31:0] target;
+    logic [11:0] address;
     bit error;
     bit done;
     bit write;
+    bit in_flight;
+    string answered;
     real done_ns;
+    real fall_ns;
     real rise_ns;
 
     begin_capture(0, 0, 1'b0);
     repeat (10 + (offset * 7) % 13) @(posedge clk);
     write = (offset % 2 == 0);
-    target = config_word(offset % 4, 1'b0, 100 + offset);
+    if (!write) begin
+      address = REG_RUN_CYCLES;
+      target = 32'h0;
+    end else if (offset % 4 == 0) begin
+      address = REG_CONFIG;
+      target = config_word(offset % 4, 1'b1, 100 + offset);
+    end else begin
+      address = REG_CTRL;
+      target = CTRL_START;
+    end
     fork
       begin
-        u_apb.access(write, write ? REG_CONFIG : REG_RUN_CYCLES, target, 1'b0, data, error, done);
-        done_ns = $realtime;
+        u_apb.access(write, address, target, 1'b0, data, error, done);
+        done_ns = u_apb.answer_ns;
       end
       begin
         @(posedge pclk);
         repeat (offset) @(posedge clk);
         #(2.3);
         rst_n = 1'b0;
+        fall_ns = $realtime;
         #(CORE_RESET_NS);
         rst_n = 1'b1;
         rise_ns = $realtime;
@@ -1026,27 +1300,42 @@ module acq_core_tb;
     join
     u_mod.halt();
     u_mod.idle_strobes = 1'b1;
+    in_flight = done_ns > fall_ns;
+    answered = "before";
+    if (in_flight) begin
+      answered = "after";
+      reset_in_flight[address == REG_CONFIG ? 0 : address == REG_CTRL ? 1 : 2]++;
+    end
     check(done && !error, $sformatf("rst_n at offset %0d: the transfer did not complete", offset));
-    if (write) begin
+    check(!in_flight || done_ns > rise_ns,
+          $sformatf("rst_n at offset %0d: a transfer in flight answered at %0.1f ns, in the reset from %0.1f to %0.1f ns",
+                    offset, done_ns, fall_ns, rise_ns));
+    if (address == REG_CONFIG) begin
       reg_read(REG_CONFIG, data);
-      check(data == (done_ns < rise_ns ? 32'h0 : target),
-            $sformatf("rst_n at offset %0d: CONFIG 0x%08h after a write answered %s the reset ended", offset, data,
-                      done_ns < rise_ns ? "before" : "after"));
-    end else begin
-      check(done_ns < rise_ns ? data != 32'h0 : data == 32'h0,
-            $sformatf("rst_n at offset %0d: RUN_CYCLES read %0d, answered %s the reset ended", offset, data,
-                      done_ns < rise_ns ? "before" : "after"));
+      check(data == (in_flight ? target : 32'h0),
+            $sformatf("rst_n at offset %0d: CONFIG 0x%08h after a write answered %s rst_n fell", offset, data,
+                      answered));
+    end else if (address == REG_RUN_CYCLES) begin
+      check(in_flight ? data == 32'h0 : data != 32'h0,
+            $sformatf("rst_n at offset %0d: RUN_CYCLES read %0d, answered %s rst_n fell", offset, data, answered));
     end
     reg_read(REG_STATUS, data);
-    check(data == 32'h0, $sformatf("rst_n at offset %0d: STATUS 0x%08h after the reset", offset, data));
+    if (address == REG_CTRL && in_flight) begin
+      check(int'(data[1:0]) == STATE_CLEARING || int'(data[1:0]) == STATE_RUNNING,
+            $sformatf("rst_n at offset %0d: STATUS 0x%08h, the START in flight was not carried out after the reset",
+                      offset, data));
+      stop_capture(20_000);
+    end else begin
+      check(data == 32'h0, $sformatf("rst_n at offset %0d: STATUS 0x%08h after the reset", offset, data));
+    end
 
     // A reset on an idle bus, and an access in its first cycle after
-    reg_write(REG_CONFIG, target);
+    reg_write(REG_CONFIG, config_word(offset % 4, 1'b0, 100 + offset));
     #(3.3 + 0.7 * (offset % 5));
     rst_n = 1'b0;
     #(CORE_RESET_NS);
     rst_n = 1'b1;
-    first_access($sformatf("rst_n on an idle bus, sweep %0d", offset), REG_CONFIG, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b0);
+    first_access($sformatf("rst_n on an idle bus, sweep %0d", offset), REG_CONFIG, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b1);
   endtask
 
   // presetn alone, asserted in a pclk cycle of a transfer while the clk side runs on
@@ -1172,8 +1461,12 @@ module acq_core_tb;
     for (int offset = 0; offset <= transfer_cycles + 3; offset += step) begin
       both_reset_sweep(offset);
     end
-    note($sformatf("resets checked: presetn alone at %0d points, rst_n alone and both together at every %0d of %0d clk cycles of a transfer, rst_n in mid-burst, first accesses after each reset, ports quiet in reset",
-                   3 * (transfer_pclk + 2), step, transfer_cycles + 4));
+    check(reset_in_flight[0] > 0 && reset_in_flight[1] > 0 && reset_in_flight[2] > 0,
+          $sformatf("resets: in flight at rst_n were %0d CONFIG writes, %0d START writes and %0d reads, not each kind",
+                    reset_in_flight[0], reset_in_flight[1], reset_in_flight[2]));
+    note($sformatf("resets checked: presetn alone at %0d points, rst_n alone and both together at every %0d of %0d clk cycles of a transfer (in flight at rst_n: %0d CONFIG writes, %0d START writes, %0d reads, each served once after the reset), rst_n in mid-burst, first accesses after each reset (answered from pclk edge %0d on), ports quiet in reset",
+                   3 * (transfer_pclk + 2), step, transfer_cycles + 4, reset_in_flight[0], reset_in_flight[1],
+                   reset_in_flight[2], first_edges_min));
   endtask
 
   // Initial reset, both domains, longer than either minimum
@@ -1194,6 +1487,17 @@ module acq_core_tb;
     check(value == 32'h0, $sformatf("STATUS reads 0x%08h after reset", value));
     reg_read(REG_CONFIG, value);
     check(value == 32'h0, $sformatf("CONFIG reads 0x%08h after reset", value));
+    check_counters_clear("after the first reset");
+  endtask
+
+  // Every status counter reads 0 after rst_n
+  task automatic check_counters_clear(string label);
+    counters_t counters;
+    read_counters(counters);
+    check(counters.set_count == 0 && counters.set_first == 0 && counters.set_last == 0 && counters.run_cycles == 0 &&
+          counters.lane_busy == 0 && counters.stall_cycles == 0 && counters.stall_peak == 0 &&
+          counters.stall_longest == 0 && counters.lost_cic == 0 && counters.lost_ring == 0,
+          $sformatf("status counters not all 0 %s", label));
   endtask
 
   initial begin : main

@@ -50,6 +50,7 @@ module acq_tb_apb
   logic [31:0] answer_data;
   bit answer_error;
   bit answer_done;
+  real answer_ns = 0.0;
   int issued = 0;
   int served = 0;
 
@@ -106,6 +107,7 @@ module acq_tb_apb
           break;
         end
         if (pready === 1'b1) begin
+          answer_ns = $realtime;
           answer_data = prdata;
           answer_error = (pslverr === 1'b1);
           answer_done = 1'b1;

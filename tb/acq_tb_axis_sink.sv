@@ -15,8 +15,10 @@ module acq_tb_axis_sink
   localparam int BURST_BEATS = 512;
 
   // Ready pattern: hold_low forces tready low, otherwise tready is high on random_percent of the
-  // cycles (100 gives a DMA that is always ready).
+  // cycles (100 gives a DMA that is always ready). With hold_at_beat set, tready also falls once that
+  // many beats have been taken, so the beat of that number waits.
   bit hold_low = 1'b0;
+  longint hold_at_beat = -1;
   int random_percent = 100;
   logic [31:0] lfsr = 32'h1234_5678;
 
@@ -48,7 +50,9 @@ module acq_tb_axis_sink
   endfunction
 
   always @(posedge clk) begin
+    bit taking;
     lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    taking = rst_n === 1'b1 && tvalid === 1'b1 && tready === 1'b1;
 
     // Outputs are judged only once reset has acted
     if (rst_n !== 1'b1) begin
@@ -61,7 +65,7 @@ module acq_tb_axis_sink
     end
 
     // Ready pattern
-    if (hold_low) begin
+    if (hold_low || (hold_at_beat >= 0 && beat_count + longint'(taking) >= hold_at_beat)) begin
       tready <= 1'b0;
     end else if (random_percent >= 100) begin
       tready <= 1'b1;

@@ -16,9 +16,13 @@ module acq_tb_modulator
   logic [31:0] strobes [MAX_STROBES];
   int strobe_total = 0;
 
-  // Playing the file from strobe 0, or free-running strobes of random data while the core is idle
+  // Playing the file from strobe 0, or free-running strobes of random data while the core is idle.
+  // A free-running gap of 0 means 16 or 17 cycles at random. A gap below 15 breaks the port's rule on
+  // purpose, so that the lanes fall behind the CIC.
   bit playing = 1'b0;
   bit idle_strobes = 1'b0;
+  int idle_gap = 0;
+  longint strobes_sent = 0;
   int play_epoch = 0;
   int started_epoch = 0;
   int next_strobe = 0;
@@ -67,6 +71,9 @@ module acq_tb_modulator
   // mod_data carries random bits between strobes, so that a sample taken without mod_valid shows up.
   always @(posedge clk) begin
     lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    if (mod_valid === 1'b1) begin
+      strobes_sent <= strobes_sent + 1;
+    end
     if (play_epoch != started_epoch) begin
       started_epoch <= play_epoch;
       next_strobe <= 0;
@@ -80,7 +87,7 @@ module acq_tb_modulator
     end else if (idle_strobes && countdown == 0) begin
       mod_valid <= 1'b1;
       mod_data <= lfsr[15:0];
-      countdown <= 15 + int'(lfsr[16]);
+      countdown <= idle_gap > 0 ? idle_gap - 1 : 15 + int'(lfsr[16]);
     end else begin
       mod_valid <= 1'b0;
       mod_data <= lfsr[31:16];

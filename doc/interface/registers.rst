@@ -16,8 +16,7 @@ one more, because the slave first waits until the previous acknowledge is seen l
 number of wait states.
 
 ``apb_pready`` is high for exactly one cycle per transfer, in the access phase. It is low while ``presetn`` is
-asserted. It is also low while the ``clk`` side is in reset, except that a transfer which the ``clk`` side served
-just before ``rst_n`` fell can still complete in the first three ``pclk`` cycles of that reset.
+asserted, and from the moment ``rst_n`` falls until both halves of the handshake are out of reset.
 
 ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle with ``apb_pready`` high. A transfer is refused with
 ``apb_pslverr`` high when:

@@ -158,9 +158,13 @@ pin            clock       synchronizer            resets                       
 =============  ==========  ======================  ====================================  ==================
 ``rst_n``      ``clk``     ``u_rst_core``          ``acq_ctrl``, every gated unit,       160 ns
                            (``core_rst_n``)        the ``clk`` synchronizers
+``rst_n``      ``pclk``    ``u_rst_apb_core``      ``acq_regs`` and the ``pclk``         (same pulse)
+                                                   synchronizer
 ``presetn``    ``pclk``    ``u_rst_apb``           ``acq_regs`` and the ``pclk``         40 ns
-                           (``apb_rst_n``)         synchronizer
+                                                   synchronizer
 =============  ==========  ======================  ====================================  ==================
+
+``acq_regs`` is reset by ``apb_rst_n``, the AND of the two ``pclk`` synchronizers' outputs, so either pin resets it.
 
 Each reset is asserted asynchronously and released on the third rising edge of its clock after the pin rises.
 Both clocks must run during and after a reset, because the releases and the handshake need their edges. Memories
