@@ -370,6 +370,17 @@ module acq_comp (
     end
   end
 
-  assign comp_busy = (state != IDLE) | ~pipe_empty | c_valid | code_valid;
+  // Capture gate term
+  // A waiting state counts only while it holds for the present inputs, so the gate never closes in the cycle
+  // that the packer starts us or lets the second pass go.
+  logic waiting;
+
+  assign waiting = ((state == IDLE) & ~start) | ((state == PARAMETER) & ~go) | ((state == SECOND) & ~room);
+  assign comp_busy = ~waiting | ~pipe_empty | c_valid | code_valid;
+
+  // Without a busy term nothing here may change, or a closed gate would lose the step.
+  assert property (@(posedge clk) disable iff (!rst_n) ~comp_busy & ~clear |=> $stable(state) & $stable(index) &
+                   $stable(rice_parameter) & $stable(scaled_sum) & $stable({sum_high, sum_low, sum_carry}) &
+                   ~a_valid & ~code_valid);
 
 endmodule

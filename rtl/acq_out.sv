@@ -135,8 +135,16 @@ module acq_out (
   logic fifo_empty;
 
   assign fifo_empty = (fifo_level == 10'd0);
+
+  // The units drop their busy terms only in states that FIFO room or another unit's step must end. With the
+  // FIFO too full for the second pass and the slice full, the capture gate therefore closes, and a read that
+  // the slice has room for opens it again.
   assign cap_busy = ring_busy | comp_busy | pack_busy | (~fifo_empty & slice_room) | read_sent | read_loaded;
   assign slice_busy = m_axis_tvalid | skid_valid | ~fifo_empty | read_sent | read_loaded;
   assign flush_done = flushing & pack_finished & fifo_empty & ~read_sent & ~read_loaded & ~m_axis_tvalid & ~skid_valid;
+
+  // Without a busy term the FIFO side may not change, or a closed gate would lose the step.
+  assert property (@(posedge clk) disable iff (!rst_n) ~cap_busy & ~clear |=> $stable(fifo_level) &
+                   $stable(write_pointer) & $stable(read_pointer) & ~read_sent & ~read_loaded);
 
 endmodule

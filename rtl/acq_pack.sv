@@ -242,6 +242,23 @@ module acq_pack (
   end
 
   assign pack_finished = (state == DONE);
-  assign pack_busy = ((state != IDLE) & (state != DONE)) | placing | word_valid | ((state == IDLE) & capture_over);
+
+  // Capture gate term
+  // The header waits here for FIFO room and the fill for a free word. The codes wait for the compressor, whose
+  // own term covers a code in flight.
+  logic waiting;
+  logic fill_waiting;
+
+  assign fill_waiting = ((state == FILL_HEADER) | (state == FILL)) & ~fill_step & (burst_position != 9'd0);
+  assign waiting = ((state == IDLE) & ~block_ready & ~capture_over) |
+                   ((state == HEADER) & ~comp_room) |
+                   (state == CODE) |
+                   fill_waiting |
+                   (state == DONE);
+  assign pack_busy = ~waiting | placing | word_valid;
+
+  // Without a busy term nothing here may change, or a closed gate would lose the step.
+  assert property (@(posedge clk) disable iff (!rst_n) ~pack_busy & ~code_valid & ~clear |=> $stable(state) &
+                   $stable(channel) & $stable(fill) & $stable(accumulator) & ~placing & ~word_valid);
 
 endmodule

@@ -342,7 +342,16 @@ module acq_ring (
 
   // A block is handed out only after the last set's slot-3 entries are in the banks.
   assign block_ready = (queue_count != 3'd0) & ~tail0 & ~tail1;
-  assign ring_busy = pending0 | pending1 | (queue_count != 3'd0);
+
+  // Capture gate term
+  // Only the write buffers move on their own. The block queue changes with a stage-3 result, the stop or the
+  // packer's block_done, and the packer keeps the gate open for a queued block that it can take.
+  assign ring_busy = pending0 | pending1;
+
+  // Without a busy term or an outside event nothing here may change, or a closed gate would lose the step.
+  assert property (@(posedge clk) disable iff (!rst_n) ~ring_busy & ~clear & ~run & ~flush & ~block_done |=>
+                   $stable(set_count) & $stable(queue_count) & $stable(queue_head) & $stable(writing_done) &
+                   $stable(flushing) & $stable(short_pending) & ~pending0 & ~pending1 & ~stall);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -177,24 +177,44 @@ Clock gate terms
 
 ``acq_ctrl`` opens the capture gate for ``clear``, ``run`` and ``flush``, and otherwise on ``cap_busy``. The slice
 gate opens for ``run`` and otherwise on ``slice_busy``. Both terms are combinational from registers of this part.
-A FIFO read issued in cycle ``c`` loads the FIFO read register at edge ``c+2``, and the slice takes the word at edge
-``c+3``. The terms keep the needed edges running:
 
-==============  =========================================================================================
-term            high when any of these hold
-==============  =========================================================================================
-``cap_busy``    a bank's write buffer holds a pair; a block waits in the queue; the compressor or its
-                pipeline is not idle; the packer is working on a block, has bits on their way to a word or a
-                word for the FIFO; the capture has ended or been stopped and the packer has not finished
-                padding; the FIFO is not empty and the slice has room (words in the slice plus reads in
-                flight fewer than two); a FIFO read is in flight (issued at the last edge, or its word in the
-                FIFO read register)
-``slice_busy``  the slice holds a word; the FIFO is not empty; a FIFO read is in flight
-==============  =========================================================================================
+``cap_busy`` must be high whenever some register on the capture clock would change at the next edge, and it
+falls as soon as the whole capture side only waits for FIFO room. Each unit gives a busy term of its own, which
+falls only in a waiting state with nothing left in its pipeline. A unit leaves a waiting state only when FIFO room
+appears or on a step of another unit, whose own term is high in that cycle. A FIFO read issued in cycle ``c``
+loads the FIFO read register at edge ``c+2``, and the slice takes the word at edge ``c+3``, so ``acq_out`` adds
+the read terms:
 
-With a beat waiting and ``m_axis_tready`` low after a stop, ``cap_busy`` falls as soon as the slice is full or the
-FIFO is empty, and only the slice stays clocked. When ``m_axis_tready`` returns, the slice gains room and
-``cap_busy`` reopens the capture gate.
+==================  ===========================================================================================
+term                low only when all of these hold
+==================  ===========================================================================================
+``ring_busy``       both write buffers are empty
+``comp_busy``       no read in flight and no sample, residual or code in the pipeline, and the compressor is
+                    idle with no ``start``, has its parameter and no ``go``, or is in the second pass with fewer
+                    than 16 words free in the FIFO
+``pack_busy``       no piece being placed and no word for the FIFO, and the packer is idle with no block ready
+                    and the capture not over, holds a header with fewer than 16 words free, waits for the
+                    codes of a block, is padding a burst with the FIFO full, or is done
+``cap_busy``        the three terms above are low, the FIFO is empty or the slice has no room (words in the
+                    slice plus reads in flight two or more), and no FIFO read is in flight
+``slice_busy``      the slice holds no word, the FIFO is empty and no FIFO read is in flight
+==================  ===========================================================================================
+
+The block queue is not a term of its own. It changes only with a stage-3 result, a stop or the packer's
+``block_done``, and a block that the packer can take keeps ``pack_busy`` high. Everything that needs no FIFO room
+keeps the gate open until it is done: the first pass and the parameter search, the ring's write buffers, codes
+still in the compressor pipeline, a word being placed, the first block start after a queue entry, and fill words
+while the FIFO is not full. Only the second pass and the header wait for room, and the fill for a free word.
+
+For example, a stop with ``m_axis_tready`` held low and two blocks queued goes on coding until the FIFO holds 497
+words. The compressor then waits in its second pass, the packer waits for its codes, the slice holds two words and
+``cap_busy`` falls, so only the slice stays clocked. When ``m_axis_tready`` returns, the slice gains room, the read
+term reopens the capture gate, and the second pass resumes once the FIFO holds fewer than 496 words.
+
+Each unit asserts that its registers hold at the next edge whenever its term is low, outside ``clear`` and the
+steps that other units start (a code for the packer, and ``run``, ``flush`` and ``block_done`` for the ring). The
+gate is open for other reasons in most such cycles, so a simulation with assertions enabled checks the waiting
+states all through a run.
 
 Outputs to control
 ------------------
