@@ -98,6 +98,14 @@ The two modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` and ``scan
 25 MHz, every gate is forced on and the reset synchronizers are bypassed. :doc:`spec/control` gives the resets,
 their minimum lengths and the control sequences.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c42bf7a``, and the outline is fixed from its synthesis: a die of 2095.20 x 1398.60 um
+(2,930,347 um2) with a core of 2075.04 x 1375.92 um, a 3:2 rectangle at 52.9% starting utilization. After the
+freeze, an RTL change needs a reason from a report, a review finding or a failing test, and
+``flow/floorplan.py`` stops if a later netlist's area would round to another die.
+
 Chapters
 --------
 
