@@ -3,7 +3,8 @@ Design review findings
 
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A
-second reading of the plan added cases 9 to 13. Each row gives the failing case, its severity, the fix that is now
+second reading of the plan added cases 9 to 13, and cases 14 to 16 were found while the specification was written
+and the first runs were read. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -107,3 +108,24 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
      - A start that arrives during a flush is held until the flush is done and shows as ``START_PENDING`` in the
        status register (:doc:`spec/control`).
      - ``stop`` (start written during the flush, ``m_axis_tready`` low)
+   * - 14
+     - At a 40 kHz passband edge the two outer taps of the 79-tap stage quantize to zero, so the stage would have
+       39 non-zero taps and the schedule's 41-tap budget would no longer match the filter.
+     - minor
+     - The passband edge is 42 kHz, which keeps all 41 taps and still covers the 40 kHz analysis band
+       (:doc:`spec/datapath`).
+     - ``scripts/gen_coef.py --check`` and the model's self-test, both in CI
+   * - 15
+     - A transfer that the ``clk`` side had served just before ``rst_n`` fell could still complete on APB during the
+       reset, so a port accepted a transfer while the registers behind it were in reset.
+     - moderate
+     - ``rst_n`` also resets the ``pclk`` half of the handshake through its own synchronizer, so ``apb_pready``
+       stays low until both halves are out of reset and the transfer is served again afterwards.
+     - ``resets`` (``rst_n`` swept across a write, a start and a read in flight)
+   * - 16
+     - Stopped with a beat waiting, the capture gate stayed open because the ring, compressor and packer counted as
+       busy while they only waited for FIFO room: 33.7% of full-load cell power against 15%.
+     - serious
+     - Each unit's busy term now falls in its waiting states, and the FIFO read term reopens the gate when
+       ``m_axis_tready`` returns (:doc:`spec/capture`). Measured 12.7% afterwards.
+     - ``workload`` (stopped window with a beat waiting), ``make idle-power``
