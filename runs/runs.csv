@@ -15,3 +15,4 @@ final_hold_margin_0.15,final,1.266,0,0.047,0,0,664520,sign-off slack; 570 hold b
 signoff_first,sign-off,1.266,0,0.047,0,0,664520,whole sign-off: 28 passed; coverage (bench reset run) and record failed; DRC and LVS clean
 make_signoff_clean,sign-off,1.266,0,0.047,0,0,664520,make signoff from a clean copy: 28 passed; own checks pass but idle power with a beat waiting (33.7%)
 final_capture_gate,final,1.209,0,0.056,0,0,,idle power with a beat waiting 12.7%; flushed 8.4%
+signoff_final,signoff,1.209,0,0.036,0,0,662519,SIGNOFF PASS; idle 8.4%, beat waiting 12.7%; drop 0.03%
