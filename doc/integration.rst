@@ -45,16 +45,17 @@ pitch of 60 um per pair across the whole height. The chip grid joins them from h
 every TopMetal2 strap of each net must cross the block's TopMetal1 straps at a pitch of at most 200 um.
 
 The specification allows 3% of static drop per rail, and this is shared between the levels, because their drops add.
-We keep 1.5% for the block and leave 1.5% for the chip grid down to the block's pins. Sign-off measured 0.04% on the
-workload run with the block fed on its TopMetal1 pins (``runs/signoff_first.rst``). Power on that workload is
-43.06 mW at the typical corner, of which the SRAMs draw 7.64 mW.
+We keep 1.5% for the block and leave 1.5% for the chip grid down to the block's pins. Sign-off measured 0.03% on the
+workload run, fed at the crossings of TopMetal2 straps every 200 um with the TopMetal1 pins
+(``runs/signoff_final.rst``). Power on that workload is 42.95 mW at the typical corner, of which the SRAMs draw
+7.64 mW.
 
 Clocks and resets
 -----------------
 
 ``clk`` (103 MHz) and ``pclk`` (25 MHz) are unrelated and may come from different sources. The insertion delay from
-the pins to the registers is 2.02 to 2.12 ns for ``clk`` and 0.32 to 0.33 ns for ``pclk`` at the slow corner, and
-0.83 to 0.91 ns for ``clk`` at the fast corner. The Liberty views carry them, so the chip clock tree can balance the
+the pins to the registers is 2.13 to 2.35 ns for ``clk`` and 0.35 to 0.36 ns for ``pclk`` at the slow corner, and
+0.88 to 0.96 ns for ``clk`` at the fast corner (``runs/signoff_final.rst``). The Liberty views carry them, so the chip clock tree can balance the
 block against its neighbours.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released inside the block through its own synchronizers.

@@ -199,8 +199,10 @@ netlist) the cells draw 9.1 mA and the SRAMs 3.9 mA. Spread over about
 
 On the routed layout the flow's own grid analysis, fed on every TopMetal1 pin
 as sign-off feeds a block, finds a worst drop of 1.35 mV (0.11%) on VDD and
-3.85 mV (0.32%) on VSS. The block stays well inside its 1.5%, and sign-off
-measures it again with the workload's activity.
+3.85 mV (0.32%) on VSS. The block stays well inside its 1.5%. Sign-off, with
+the workload's activity and fed only where the chip's TopMetal2 straps cross the
+pins every 200 um (``doc/integration.rst``), measures 0.36 mV (0.03%)
+(``runs/signoff_final.rst``).
 
 Clocks
 ------
@@ -238,33 +240,32 @@ SRAM clocked more than 50 ps after its capture registers, or more than 300 ps
 before them, fails the clock report, as does a branch with more than 150 ps of
 skew between its registers.
 
-Insertion and skew on the routed layout at the slow corner (1.08 V, 125 C),
-late arrivals with the 5% derate, in functional mode (shift mode reads the
-same, since only the periods differ):
+Insertion and skew on the routed layout of ``runs/signoff_final.rst`` at the slow corner (1.08 V, 125 C), late
+arrivals with the 5% derate, in functional mode (shift mode reads the same, since only the periods differ):
 
 ============= ======== =============== ========
 Branch        Sinks    Insertion (ns)  Skew (ns)
 ============= ======== =============== ========
-``clk``       461      2.024-2.051     0.027
-``cic_clk``   2,314    2.047-2.082     0.035
-``lane_clk``  1,285    2.028-2.123     0.095
-``cap_clk``   1,307    2.022-2.096     0.074
-``slice_clk`` 141      2.041-2.050     0.009
-``pclk``      88       0.321-0.334     0.012
+``clk``       461      2.214-2.299     0.085
+``cic_clk``   2,314    2.239-2.353     0.114
+``lane_clk``  1,285    2.226-2.316     0.090
+``cap_clk``   1,307    2.132-2.263     0.131
+``slice_clk`` 141      2.231-2.273     0.042
+``pclk``      88       0.347-0.358     0.011
 ============= ======== =============== ========
 
 =================================== ============== ==================== ==========
 SRAM                                Clock pin (ns) Capture mean (ns)    Offset (ns)
 =================================== ============== ==================== ==========
-``u_hist0.u_sram.u_macro``          1.871          2.093                -0.222
-``u_hist1.u_sram.u_macro``          1.857          2.073                -0.216
-``u_ring.u_bank0.u_sram.u_macro``   2.052          2.067                -0.015
-``u_ring.u_bank1.u_sram.u_macro``   1.996          2.067                -0.071
-``u_out.u_fifo.u_macro``            1.860          2.034                -0.174
+``u_hist0.u_sram.u_macro``          2.097          2.280                -0.184
+``u_hist1.u_sram.u_macro``          2.065          2.277                -0.213
+``u_ring.u_bank0.u_sram.u_macro``   2.173          2.194                -0.021
+``u_ring.u_bank1.u_sram.u_macro``   1.996          2.212                -0.215
+``u_out.u_fifo.u_macro``            2.040          2.234                -0.194
 =================================== ============== ==================== ==========
 
-At the fast corner (1.32 V, -40 C) the insertion is 0.83 to 0.91 ns, the
-largest branch skew 41 ps and the SRAM offsets -11 to -92 ps.
+At the fast corner (1.32 V, -40 C) the insertion is 0.88 to 0.96 ns, the
+largest branch skew 42 ps and the SRAM offsets -8 to -87 ps.
 ``scripts/clock_report.tcl`` gives these figures for every mode and corner.
 
 Repair after the tree
