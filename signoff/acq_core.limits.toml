@@ -87,3 +87,9 @@ max = 1006
 [[goal]]
 figure = "bench_max_lost_samples"
 max = 0
+
+# Outline, fixed at RTL freeze: 2095.20 x 1398.60 um, a 3:2 die at 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 2930347
