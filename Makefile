@@ -111,7 +111,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL).gds
 	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/acq_core.sources.toml --check
 	status=0; \
-	signoff run signoff/acq_core.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/acq_core.toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -1,10 +1,13 @@
 include = ["signoff/acq_core.limits.toml", "signoff/acq_core.sources.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/acq_core.v"
-def = "build/flow/results/ihp-sg13g2/acq_core/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/acq_core/base/6_final.gds"
+synth = "$flow/synth/acq_core.v"
+def = "$flow/results/ihp-sg13g2/acq_core/base/6_final.def"
+gds = "$flow/results/ihp-sg13g2/acq_core/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
