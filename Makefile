@@ -116,7 +116,7 @@ signoff: $(FINAL).gds
 	exit $$status
 
 CHECKS = $(FLOW)/checks
-own-checks: clock-report scan-shift topmetal2 utilization idle-power
+own-checks: clock-report scan-shift topmetal2 utilization idle-power stall-bench
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
 # at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps
@@ -136,6 +136,17 @@ scan-shift: $(FINAL).gds
 
 topmetal2: $(FINAL).gds
 	$(PYTHON) scripts/check_topmetal2.py $(FINAL).gds
+
+# Stall benches: the ring alone, and the core with the stall flag forced
+.PHONY: stall-bench assert-bench
+STALL_BENCH ?= tools/stall_bench.sh
+stall-bench:
+	STALL_DIR=$(abspath $(CHECKS))/stall $(STALL_BENCH)
+
+# Every run of the top-level bench with the RTL's assertions on
+ASSERT_BENCH ?= tools/assert_bench.sh
+assert-bench:
+	ASSERT_DIR=$(abspath $(CHECKS))/assert $(ASSERT_BENCH)
 
 utilization: $(FINAL).gds
 	$(PYTHON) scripts/final_utilization.py --def $(FINAL).def --floorplan $(FLOW)/floorplan/floorplan.json --lef $(LEFS)
@@ -197,7 +208,7 @@ model-checks:
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/acq_core.toml --early $(FLOW)/placed/acq_core.def
 
-ci: model-checks test-checks place check-floorplan eq early
+ci: model-checks test-checks stall-bench assert-bench place check-floorplan eq early
 	signoff run signoff/acq_core.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
 
 clean:

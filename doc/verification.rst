@@ -21,6 +21,9 @@ file                           contents
 ``tb/acq_tb_pkg.sv``           error counting, ``FIGURE`` lines
 ``tests/cases/NAME.json``      case descriptions: modulator inputs, strobe gaps, trigger, holds and stop
 ``tests/cases/NAME.*.hex``     vectors generated from them by ``scripts/gen_cases.py``
+``tb/acq_stall_tb.sv``         wraps ``acq_core_tb`` and forces the stall flag (Stall benches, below)
+``tb/acq_ring_tb.sv``          ``acq_ring`` alone, against a model of the bank port
+``tests/faults/NAME.patch``    faults planted in a copy of the RTL, which the own benches must catch
 =============================  =========================================================================================
 
 After any change to a case description, ``python3 scripts/gen_cases.py`` rewrites the vectors, and
@@ -97,7 +100,8 @@ The status counters are checked against the bench's own counts:
   more than the strobes given. The mean set period, (``SET_LAST`` - ``SET_FIRST``) / (``SET_COUNT`` - 1), lies within
   2 cycles of 64 mean strobe gaps.
 * ``STALL_CYCLES``, ``STALL_PEAK`` and ``STALL_LONGEST`` are 0, because stage-3 results come about 250 cycles apart
-  and the stall flag does not rise in normal operation (:doc:`spec/capture`, Bank access).
+  and the stall flag does not rise in normal operation (:doc:`spec/capture`, Bank access). Only the forced-stall
+  bench below gives the bench other expected values.
 * Every counter reads 0 after the first reset of the run, which from a random start also catches a counter without
   a reset, and after the ``rst_n`` pulses of ``resets`` and ``fast``.
 
@@ -181,9 +185,12 @@ Each run is one ``+test=NAME`` entry of the bench's list in ``design.json``.
        120-set bound. Block 7 must be dropped, counted in ``LOST_RING`` (1,024) and marked by ``L`` in block 8,
        and every other block must arrive intact. Stop at set 328. Then a second capture (case ``protect``): three
        pre-trigger blocks of busy inputs, trigger at set 150, ``m_axis_tready`` held low from the trigger set for
-       70 sets, stop at set 226. Nothing may be dropped.
-     - design review 7 and 11; :doc:`spec/capture` (Overwrite protection and loss)
-     - 557,436
+       70 sets, stop at set 226. Nothing may be dropped. Then a third capture (case ``dropstop``) like the first,
+       with the hold-off to set 330, so that blocks 7 and 8 are both dropped, and the stop at set 336 inside block
+       8. Nothing after block 6 may be sent, no block may be short, and ``LOST_RING`` must count block 7 and the
+       12 sets of block 8 before the stop (1,216 samples).
+     - design review 7 and 11; :doc:`spec/capture` (Overwrite protection and loss, Stop)
+     - 892,126
    * - ``stop``
      - Commands in every state: ``TRIGGER`` and ``STOP`` in idle, ``START`` with ``STOP`` in one write, ``STOP``,
        ``START`` and ``TRIGGER`` during the clear, ``START`` while running, triggers during the flush. Then a
@@ -212,10 +219,11 @@ Each run is one ``+test=NAME`` entry of the bench's list in ``design.json``.
      - judging no output before reset
      - 48,613
 
-The cycle counts are those of the RTL. All ten runs together take 7 to 8 s of simulation in sign-off's bench check
-on a loaded machine (Verilator 5.046, RTL with the kit's SRAM models compiled with ``-DFUNCTIONAL``), well inside
-the 40 s allowed. The longest run, ``overrun``, takes 2 to 3 s. The synthesized netlist passed the earlier form of
-the same runs from three random starts and from all ones. The present form has not been run on a netlist yet.
+The cycle counts are those of the RTL. All ten runs together took 5.0 s of simulation in sign-off's bench check
+(``signoff run --only design,bench,coverage``) on a loaded machine (Verilator 5.046, RTL with the kit's SRAM models
+compiled with ``-DFUNCTIONAL``), well inside the 40 s allowed. The longest run, ``overrun``, took 2.2 s. The
+synthesized netlist passed the earlier form of the same runs from three random starts and from all ones. The present
+form has not been run on a netlist yet.
 
 Figures
 ~~~~~~~
@@ -231,6 +239,7 @@ figure                                run       value     rule
 ``holdoff_cycles``                    drain64   29,032    longest wait of a beat on ``m_axis_tready``
 ``fast_set_cycles``                   fast      998.46    64 x 15.6 = 998.4
 ``overrun_lost_samples``              overrun   1,024     one block of 16 channels
+``dropstop_lost_samples``             overrun   1,216     block 7 and 12 sets of block 8, 16 channels each
 ``load_start_ns``, ``load_end_ns``    workload            trigger to stop, the loaded window for the power estimate
 ``idle_start_ns``, ``idle_end_ns``    workload            8,000 cycles stopped, from 500 cycles after ``FLUSH_DONE``
 ``wait_start_ns``, ``wait_end_ns``    workload            8,000 cycles stopped with a beat waiting on
@@ -280,15 +289,106 @@ Random start state
 Verilator randomizes every variable without an initializer, registers and memories of the design included, when a
 run gets ``+verilator+rand+reset+2``, and ``+verilator+seed+N`` picks the pattern. The random-start run is
 ``+test=resets +sweep_step=3 +verilator+rand+reset+2 +verilator+seed+7``. The bench gives its own variables
-initial values and asserts both resets 1 ns into the run, before it judges any output. The four-state simulator's
-own random start is listed in ``tools/README.rst``, and the bench runs there unchanged.
+initial values and asserts both resets 1 ns into the run, before it judges any output. In the four-state simulator
+the assertion step below gives the same run the simulator's own random start of ``dut``, with the same seed, and
+the bench runs there unchanged.
+
+Stall benches
+-------------
+
+The stall flag does not rise in any run of the list, so two benches of our own make it rise. Both reach inside
+the design, which sign-off's bench may not do. ``make stall-bench`` runs them in the four-state simulator
+(``tools/stall_bench.sh``) in about 2 s, as a step of ``make ci`` and of the own checks of ``make signoff``. It ends
+with ``STALL BENCH PASS`` or with ``STALL BENCH FAIL`` and the runs that failed, and exits nonzero on any miss.
+
+Ring alone
+~~~~~~~~~~
+
+``acq_ring_tb`` drives ``acq_ring`` alone and stands in for the sequencer and the control. It offers stage-3
+results and holds each one until the ring takes it, with ``lane_en`` low while ``stall`` is high, and it reads the
+banks as the compressor does, in at most every other cycle. A model of the bank port, written from
+:doc:`spec/capture` (Bank access), follows every cycle. It predicts each read grant and the pairs in both write
+buffers, so the stall flag must be high after exactly those edges at which a buffer holds two pairs. A pair taken
+into a buffer that already holds two is an error. After a trigger with one pre-trigger block the bench never
+takes that block, so the drain lasts to the end and reads keep priority. The bench then runs:
+
+* two results 1 to 6 cycles apart, with reads of bank 0 in every other cycle, in both phases of the reads,
+* 600 results, three in four of them back to back, against reads of random banks,
+* a read-back of every word written, against the model's copy of the banks, which shows that no result was
+  refused or lost.
+
+Two results 1 or 2 cycles apart raised the stall in both read phases, 3 cycles apart in one of them, and 4 to 6
+cycles apart in neither, which agrees with a buffer that empties in at most four cycles during a drain.
+
+====  =======  =================  ============  =======  ===========  ============
+seed  results  offers held by     stall cycles  longest  stall rises  words read
+               the stall                                              back
+====  =======  =================  ============  =======  ===========  ============
+1     652      389                500           2        497          1,312
+2     652      358                478           2        475          1,312
+====  =======  =================  ============  =======  ===========  ============
+
+Every rise came during the drain and fell again, and the buffers never held more than two pairs.
+
+Forced stall in the core
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``acq_stall_tb`` wraps ``acq_core_tb`` and runs its ``stall`` test, one capture of case ``stall`` (one pre-trigger
+block, trigger at set 64, stop at set 96). While the core is running, it forces the net between the ring and the
+control high in bursts of 1 to 4 cycles, seeded by ``+seed``. A burst starts at a random cycle, and one start in
+three is aimed at a stage-3 result. One burst in three is followed by another after 0, 1 or 2 free cycles, and a
+gap of 0 joins the two into one longer stall. Between bursts the net is forced low and it is released when the
+run ends, because a simulator may merge the net with the ring's register, which would then keep a released value
+until its gated clock loads it again. The ring's own flag must stay low all through the capture.
+
+The random bursts are held to 24 stall cycles in any 126 and 40 in any 1,006, inside the margin of
+:doc:`spec/schedule` (Stall margin), so that no CIC set is lost. Windows 20 and 70 of ``STALL_PEAK`` (counted from
+the first running cycle) are probes. Each gets 4 stall cycles at either end and 44 between them, and no other stall
+within 150 cycles of its ends, so ``STALL_PEAK`` must read 52. A window that started one cycle early or late would
+miss one end of a probe and read 48.
+
+The checks are these:
+
+* Every check of ``acq_core_tb`` still holds: every beat and decoded sample equals the model, ``LOST_CIC`` and
+  ``LOST_RING`` are 0, and ``LANE_BUSY``, ``SET_COUNT`` and the set rate lie within their bounds.
+* ``STALL_CYCLES``, ``STALL_PEAK`` and ``STALL_LONGEST`` read over APB equal the counts of the forced pattern: the
+  running cycles with the flag high, the most of them in one of the consecutive 1,006-cycle windows, and the
+  longest unbroken run.
+* At every edge after a cycle with the flag high, neither the lane clock nor the clock pin of either history
+  macro rises, and every register of the four lanes, the sequencer's outputs and step state, and the pin
+  registers and read data of both macros keep their values. At every edge after a running cycle with the flag
+  low, these clocks rise once.
+* The bursts must have started at least once on a stage-3 result, a set take, a history write, a first tap and a
+  last tap, and the frozen edges while running must equal the forced cycles.
+
+====  ======  ============  ============  ==========  =======  =========================================
+seed  bursts  back to back  stall cycles  peak        longest  bursts starting on a stage-3 result, set
+              (joined)                                         take, history write, first tap, last tap
+====  ======  ============  ============  ==========  =======  =========================================
+1     1,537   287 (102)     3,552         52 (5.17%)  11       103, 11, 78, 46, 45
+2     1,572   318 (104)     3,587         52          10       78, 11, 88, 51, 61
+3     1,581   288 (94)      3,576         52          10       102, 9, 74, 41, 60
+====  ======  ============  ============  ==========  =======  =========================================
+
+Every run passed with nothing lost and every sample equal to the model. The same bench also passed in Verilator
+with seed 1, in a copy of the project that listed it as an extra bench of sign-off's coverage check (below).
+
+Assertions
+----------
+
+Sign-off's bench check builds the bench without the RTL's assertions. ``make assert-bench``
+(``tools/assert_bench.sh``, a step of ``make ci``) builds the same top and files that ``design.json`` lists in the
+four-state simulator, which keeps assertions on, and runs every run of the list with the same plusargs and
+``+period_ns``. The random-start run gets the simulator's own random start of ``dut`` with the same seed. A run
+fails on a failed assertion, on a simulator error, or when its last line is not ``BENCH PASS``, and the step ends
+with ``ASSERT BENCH PASS`` or ``ASSERT BENCH FAIL``. All ten runs passed with assertions on, in 7.9 s.
 
 Results
 -------
 
 All ten runs pass in Verilator, the random-start run included, which also passes from seeds 1 to 12. The same ten
-runs pass in the four-state simulator on the RTL (``tools/README.rst``), with the same cycle counts. The
-random-start run, which earlier stopped at an assertion of the CIC at seed 7, now passes.
+runs pass in the four-state simulator on the RTL with assertions on (``make assert-bench``), with the same cycle
+counts. The random-start run, which earlier stopped at an assertion of the CIC at seed 7, now passes.
 
 Sign-off's coverage check reached 99.3% of the RTL's lines and 98.1% of its branches. Its mutant check was run on
 three draws:
@@ -303,14 +403,16 @@ draw   all modules             control logic               survivors
        equivalent)             equivalent)
 =====  ======================  ==========================  ====================================================
 
-Draw 1 is sign-off's default, and draws 2 and 3 are ``--seed 2`` and ``--seed 3``. The checks added for these draws
-caught seven mutants that had survived: 106 of draw 1 (sets taken without their segment, by ``fast``), 97 and 108
-of draw 2 (flush done with a beat in the slice, a queued block of another region taken as blocking, by the
-workload's held last beat and by ``protect``), and 15, 90, 108 and 109 of draw 3 (the APB reset synchronizer
-bypassed, a history clear that ends 500 cycles late, ``LOST_CIC`` without a reset, a loss counted in every cycle
-while the CIC is stopped). Before them, draw 3 failed the control bar with 13 of 20. In draw 2, sign-off now sets
-mutant 100 aside (codes taken in any packer state) and draws 110 in its place. The survivors that remain are
-explained under Weaknesses.
+Draw 1 is sign-off's default, and draws 2 and 3 are ``--seed 2`` and ``--seed 3``. Draw 1 was run again after the
+``dropstop`` capture and the stall benches were added (``signoff run --only lock,design,bench,coverage,mutants``),
+with the same result, since sign-off's mutant check counts only the bench of ``design.json``. Draws 2 and 3 were not
+run again. The checks added for these draws caught seven mutants that had survived: 106 of draw 1 (sets taken
+without their segment, by ``fast``), 97 and 108 of draw 2 (flush done with a beat in the slice, a queued block of
+another region taken as blocking, by the workload's held last beat and by ``protect``), and 15, 90, 108 and 109 of
+draw 3 (the APB reset synchronizer bypassed, a history clear that ends 500 cycles late, ``LOST_CIC`` without a
+reset, a loss counted in every cycle while the CIC is stopped). Before them, draw 3 failed the control bar with 13
+of 20. In draw 2, sign-off now sets mutant 100 aside (codes taken in any packer state) and draws 110 in its place.
+The survivors that remain are explained under Weaknesses.
 
 To see the bench fail, we ran it on faulty copies of the core in a scratch folder. Each either wraps the real core
 and changes one thing at its ports, or changes one line of a copy of the RTL:
@@ -340,6 +442,26 @@ queue entry 1 always taken as blocking the region      ``overrun``: beat 1,613 o
                                                        123 strobes
 =====================================================  ==============================================================
 
+The own benches were run the same way on a copy of the project with one patch from ``tests/faults`` applied. Each
+patch is also a ``[[fault]]`` entry of ``signoff/acq_core.toml``, with the make target and the text it must print,
+and the clean copy passed both targets.
+
+==========================  =====================  ================================================================
+fault                       target                 outcome
+==========================  =====================  ================================================================
+``stall_flag_stuck_low``    ``make stall-bench``   The ring's flag never rises. Ring bench, both seeds: stall 0 in
+                                                   cycle 1159 with two pairs in each buffer, then a failed
+                                                   assertion of ``acq_ring_bank`` on a third pair. The core runs
+                                                   pass, because they force the flag.
+``stall_window_length``     ``make stall-bench``   ``STALL_PEAK`` windows of 1,007 cycles. Core bench, every seed:
+                                                   ``STALL_PEAK`` 48 where 52 is expected, with ``STALL_CYCLES``
+                                                   and ``STALL_LONGEST`` right.
+``stall_no_freeze``         ``make stall-bench``   The flag no longer stops the lane clock. Core bench, every seed:
+                                                   lane and macro clock edges at the edge after the flag.
+``assertion_condition``     ``make assert-bench``  An assertion of ``acq_ring`` (line 352) asks for the flag high
+                                                   while the capture side rests. All ten runs fail at it.
+==========================  =====================  ================================================================
+
 Sign-off's own mutants showed the other new checks failing: the first access after ``presetn`` answered at the
 fifth ``pclk`` edge (draw 3, mutant 15), counters not all 0 after the first reset (draw 3, mutant 108), and a
 start-up clear of 1,533 cycles (draw 3, mutant 90).
@@ -361,7 +483,9 @@ draw, no.     mutant                            why no run catches it
 1, 25         ``rtl/acq_comp.sv`` 340, bit 29   The bit is set only for a Rice parameter of 29 or more, and the parameter
               of the code mask stuck at 0       rule never gives more than 25.
 1, 92         ``rtl/acq_ctrl.sv`` 407, window   The window length matters only when stall cycles fall into it, and the stall
-              counter of ``STALL_PEAK``         flag never rises (below).
+              counter of ``STALL_PEAK``         flag never rises in sign-off's bench. The forced-stall bench catches the
+                                                same change made by hand (``STALL_PEAK`` 11 for 52), but sign-off does
+                                                not count that bench (Other gaps).
 2, 4          ``rtl/acq_ring.sv`` 154, block    No run shows a difference, ``protect`` and ``waiting`` included, where three
               queue tail, head bit 1 stuck      blocks are queued at once. We have not found from the specification which
                                                 case would.
@@ -389,11 +513,11 @@ draw, no.     mutant                            why no run catches it
               reset
 3, 95         ``rtl/acq_comp.sv`` 272, sum      The compressor clears it at the start of every block, so its reset value is
               carry not reset                   never used.
-3, 98         ``rtl/acq_ring.sv`` 347, stall    The stall flag never rises.
-              flag stuck at 0
+3, 98         ``rtl/acq_ring.sv`` 347, stall    The stall flag never rises in sign-off's bench. The ring bench catches it
+              flag stuck at 0                   (fault ``stall_flag_stuck_low``), but sign-off does not count that bench.
 3, 102        ``rtl/acq_ring_bank.sv`` 73,      The head pointer of a write buffer matters only when it holds two pairs,
-              head of bank 0's write buffer     which the stall reasoning below excludes.
-              held
+              head of bank 0's write buffer     which never happens in sign-off's bench. The ring bench caught the same
+              held                              change made by hand in both banks, with words of bank 0 read back wrong.
 3, 103        ``rtl/acq_comp.sv`` 91,           By our reading the clear then leaves one read marked valid in the cycle
               compressor read valid set by the  after it. No block can be in coding then, and the compressor clears its
               clear                             sums at the next block start, so no run shows it.
@@ -403,17 +527,29 @@ draw, no.     mutant                            why no run catches it
 
 Other gaps:
 
-* The stall flag never rises, because no run can make two stage-3 results arrive within four cycles. They come one
-  per long segment, so not even the strobes of ``fast`` that break the port's rule bring them closer. The freeze of
-  the lanes, the stall window arithmetic of ``STALL_PEAK`` and ``STALL_LONGEST``, and a write buffer with two pairs
-  are only seen at zero.
+* In sign-off's bench the stall flag never rises, because no run can make two stage-3 results arrive within four
+  cycles. They come one per long segment, so not even the strobes of ``fast`` that break the port's rule bring them
+  closer. The stall benches cover the flag, the freeze and the stall counters, but sign-off's coverage and mutant
+  checks do not count them. The mutant check builds every extra bench on the mutated design as Yosys writes it,
+  where the nets and registers that the stall benches force and compare have no names (in a copy of the project
+  with the forced-stall bench listed as an extra bench, that build stopped at ``bench.dut.run``). Its coverage run
+  there passed and would have lifted coverage to 100% of lines and 99.3% of branches.
+* In the whole core the flag is only forced. A stall that the ring raises itself is run only in the ring bench.
 * The sets of ``fast`` that are lost or taken late are checked only by their counts. Their samples are not
   compared, because the model refuses strobe gaps below 15 cycles.
-* Only one ring loss is run: one dropped block, with the stop after the marked block. A stop inside a dropped block,
-  two dropped blocks in a row and a hold-off of exactly the 120-set bound are not run.
+* Two ring losses are run: one dropped block followed by a marked block (``overrun``), and two dropped blocks in a
+  row with the stop inside the second (``dropstop``). Two dropped blocks followed by a written block with ``L`` are
+  not run, because the first block that the ring can drop is block 7 at set 260, so that capture needs about 394
+  sets, beyond the 22,000 strobes that the model accepts for a case. A hold-off of exactly the 120-set bound is not
+  run either.
 * ``POST_BLOCKS`` is only 0 or 1. The wrap of the sequence number (65,536 blocks) and of the set field
   (2\ :sup:`24` sets) is not reached.
-* No input reaches stage-3 saturation.
+* No input at the ports can saturate stage 3, so no run does. The largest stage-3 output that any bit pattern
+  gives is the CIC's full scale of 2\ :sup:`22` times 1.901, the sum of the magnitudes of the chain's response from
+  a modulator bit to the stage-3 output. That is 7,973,084, or 95.0% of 2\ :sup:`23` - 1, which we confirmed by
+  running the pattern through the model. Stages 1 and 2 reach at most 1.203 and 1.438 times full scale. The
+  saturation rule itself is checked only by the model's self-test. A lane bench that loads full-scale samples into
+  the history would reach it in the RTL, and we have not written one.
 * A trigger in the very cycle of a slot-3 take, ``STOP`` and a trigger in one cycle, ``TRIGGER`` and a ``trig_in``
   edge in one cycle, and a ``CONFIG`` write served in the cycle a held start begins are not aimed at, because the
   bench cannot see the cycle in which the core serves a write.

@@ -68,3 +68,29 @@ reason = "held stable while the acknowledge is up; loaded in pclk only after u_r
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Planted faults of the stall path and of the assertion step
+
+[[fault]]
+name = "stall_flag_stuck_low"
+patch = "tests/faults/stall_flag_stuck_low.patch"
+command = "make stall-bench"
+says = "ring: stall 0 in cycle"
+
+[[fault]]
+name = "stall_window_length"
+patch = "tests/faults/stall_window_length.patch"
+command = "make stall-bench"
+says = "STALL_PEAK 48"
+
+[[fault]]
+name = "stall_no_freeze"
+patch = "tests/faults/stall_no_freeze.patch"
+command = "make stall-bench"
+says = "clock edges at the edge after the flag"
+
+[[fault]]
+name = "assertion_condition"
+patch = "tests/faults/assertion_condition.patch"
+command = "make assert-bench"
+says = "an assertion of the RTL failed"

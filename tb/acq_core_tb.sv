@@ -360,6 +360,8 @@ module acq_core_tb;
     return stream;
   endfunction
 
+  acq_tb_stream last_stream;
+
   // Decode the beats of one capture, compare them with the model's stream and its settings
   function automatic void check_capture(string label, int first_beat, int last_beat, counters_t counters);
     acq_tb_stream stream;
@@ -372,8 +374,6 @@ module acq_core_tb;
     stream.compare_model(counters.lost_ring, counters.set_count);
     last_stream = stream;
   endfunction
-
-  acq_tb_stream last_stream;
 
   // Acquisition control
   longint run_seen_cycle = 0;
@@ -576,6 +576,11 @@ module acq_core_tb;
   endtask
 
 
+  // Stall counters of the running capture
+  longint stall_cycles_expected = 0;
+  longint stall_peak_expected = 0;
+  longint stall_longest_expected = 0;
+
   // Counter checks that hold in every run
   task automatic check_counters(counters_t counters, string label);
     longint run_low;
@@ -602,10 +607,13 @@ module acq_core_tb;
           $sformatf("%s: LANE_BUSY %0d after %0d CIC sets, the schedule gives %0d to %0d", label, counters.lane_busy,
                     stop_strobes / 8, busy_after(stop_strobes / 8 - 1), busy_after(stop_strobes / 8 + 1)));
 
-    // Stage-3 results come about 250 cycles apart, so the stall flag never rises in these runs
-    check(counters.stall_cycles == 0 && counters.stall_peak == 0 && counters.stall_longest == 0,
-          $sformatf("%s: stall counters %0d, %0d, %0d where the schedule leaves no stall", label,
-                    counters.stall_cycles, counters.stall_peak, counters.stall_longest));
+    // Stage-3 results come about 250 cycles apart, so the stall flag never rises on its own. Only a bench
+    // that forces the flag sets other expected values.
+    check(counters.stall_cycles == stall_cycles_expected && counters.stall_peak == stall_peak_expected &&
+          counters.stall_longest == stall_longest_expected,
+          $sformatf("%s: STALL_CYCLES %0d, STALL_PEAK %0d, STALL_LONGEST %0d, expected %0d, %0d, %0d", label,
+                    counters.stall_cycles, counters.stall_peak, counters.stall_longest, stall_cycles_expected,
+                    stall_peak_expected, stall_longest_expected));
     check(counters.lost_cic == 0, $sformatf("%s: LOST_CIC is %0d", label, counters.lost_cic));
   endtask
 
@@ -943,7 +951,7 @@ module acq_core_tb;
   task automatic test_overrun();
     counters_t counters;
     int early_words;
-    watchdog_cycles = 600_000;
+    watchdog_cycles = 950_000;
     capture_case("overrun", 40_000, counters);
     check(last_stream.missing_blocks >= 1, "overrun: no block was dropped");
     check(last_stream.loss_headers == CHANNELS * last_stream.gap_count,
@@ -968,8 +976,18 @@ module acq_core_tb;
     check(last_stream.missing_blocks == 0 && counters.lost_ring == 0 && u_sink.longest_refusal >= 68 * STALL_WINDOW,
           $sformatf("protect: %0d blocks dropped, LOST_RING %0d, longest wait %0d cycles", last_stream.missing_blocks,
                     counters.lost_ring, u_sink.longest_refusal));
-    note($sformatf("overrun checked: a hold-off from the trigger set to set 270, the dropped block absent from the stream and counted in LOST_RING, L in the next block of every channel, the rest against the model; then a 70-set hold-off from the trigger with blocks 0 and 1 at %0d words and nothing dropped",
-                   early_words));
+
+    // Two blocks dropped in a row, the second cut by the stop: nothing after block 6 is sent, no block
+    // is short, and LOST_RING counts block 7 whole and the sets of block 8 before the stop.
+    capture_case("dropstop", 40_000, counters);
+    check(last_stream.dropped_at_end == 2 && last_stream.missing_blocks == 0 && last_stream.short_count == -1 &&
+          counters.lost_ring > BLOCK_SAMPLES * CHANNELS && counters.lost_ring < 2 * BLOCK_SAMPLES * CHANNELS,
+          $sformatf("dropstop: %0d blocks dropped at the end, %0d missing, short block %0d, LOST_RING %0d",
+                    last_stream.dropped_at_end, last_stream.missing_blocks, last_stream.short_count,
+                    counters.lost_ring));
+    figure_int("dropstop_lost_samples", counters.lost_ring);
+    note($sformatf("overrun checked: a hold-off from the trigger set to set 270, the dropped block absent from the stream and counted in LOST_RING, L in the next block of every channel, the rest against the model; then a 70-set hold-off from the trigger with blocks 0 and 1 at %0d words and nothing dropped; then blocks 7 and 8 dropped in a row with the stop inside block 8, %0d samples lost",
+                   early_words, counters.lost_ring));
   endtask
 
   // Commands in each state, a stop in mid-capture with a beat waiting, and a start held by the flush
@@ -1099,6 +1117,17 @@ module acq_core_tb;
     end
     print_loss_figures(counters);
     note("midset checked: four captures with triggers 0, 350, 600 and 850 cycles after set 2 completes and pre-trigger lengths 0 to 3, one trigger set for all channels, the software trigger, trig_in ignored with TRIG_EN low and after the first trigger");
+  endtask
+
+  // One capture with a drain. acq_stall_tb runs it with the stall flag forced, and alone it runs without stalls.
+  task automatic test_stall();
+    counters_t counters;
+    watchdog_cycles = 130_000;
+    capture_case("stall", 20_000, counters);
+    check_set_rate(counters, "stall");
+    print_loss_figures(counters);
+    note($sformatf("stall checked: every beat and sample against the model, zero loss, STALL_CYCLES %0d, STALL_PEAK %0d and STALL_LONGEST %0d as expected",
+                   counters.stall_cycles, counters.stall_peak, counters.stall_longest));
   endtask
 
   // Register file rules: reset values, refused accesses, read-back
@@ -1524,6 +1553,7 @@ module acq_core_tb;
       "stop": test_stop();
       "midset": test_midset();
       "resets": test_resets();
+      "stall": test_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

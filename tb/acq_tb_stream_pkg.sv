@@ -18,6 +18,7 @@ package acq_tb_stream_pkg;
   localparam int CFG_POST_BLOCKS = 'h04;
   localparam int CFG_STOP_SET = 'h05;
   localparam int CFG_FIRST_SET = 'h06;
+  localparam int CFG_LAST_SET = 'h07;
   localparam int CFG_BEATS = 'h08;
   localparam int CFG_BLOCKS = 'h09;
   localparam int CFG_DROPPED = 'h0B;
@@ -73,6 +74,7 @@ package acq_tb_stream_pkg;
     int first_set = 0;
     int block_indices = 0;
     int missing_blocks = 0;
+    int dropped_at_end = 0;
     int gap_count = 0;
     int loss_headers = 0;
     int short_count = -1;
@@ -382,6 +384,8 @@ package acq_tb_stream_pkg;
     function automatic void compare_model(longint lost_ring, longint set_count);
       int count;
       int mismatches;
+      int trailing_sets;
+      int trailing_blocks;
 
       count = words.size();
       mismatches = 0;
@@ -407,11 +411,24 @@ package acq_tb_stream_pkg;
       end
       check(blocks.size() == int'(settings[CFG_BLOCKS]),
             $sformatf("%s: %0d data blocks, expected %0d", label, blocks.size(), settings[CFG_BLOCKS]));
-      check(missing_blocks == int'(settings[CFG_DROPPED]),
-            $sformatf("%s: %0d blocks missing, expected %0d", label, missing_blocks, settings[CFG_DROPPED]));
-      check(lost_ring == longint'(settings[CFG_LOST]) && lost_ring == longint'(BLOCK_SAMPLES * CHANNELS * missing_blocks),
-            $sformatf("%s: LOST_RING %0d for %0d missing blocks, the model counts %0d", label, lost_ring,
-                      missing_blocks, settings[CFG_LOST]));
+
+      // Blocks dropped after the last block sent leave no gap in the stream. Their sets run from the end
+      // of that block to the last set of the capture, so a stop inside a dropped block loses only the
+      // sets completed before it.
+      trailing_sets = 0;
+      if (blocks.size() > 0 && settings[CFG_LAST_SET] != NONE) begin
+        trailing_sets = int'(settings[CFG_LAST_SET]) - (first_set + BLOCK_SAMPLES * (blocks[blocks.size() - 1].sequence_number + 1)) + 1;
+        trailing_sets = trailing_sets < 0 ? 0 : trailing_sets;
+      end
+      trailing_blocks = (trailing_sets + BLOCK_SAMPLES - 1) / BLOCK_SAMPLES;
+      dropped_at_end = trailing_blocks;
+      check(missing_blocks + trailing_blocks == int'(settings[CFG_DROPPED]),
+            $sformatf("%s: %0d blocks missing and %0d dropped after the last one sent, expected %0d in all", label,
+                      missing_blocks, trailing_blocks, settings[CFG_DROPPED]));
+      check(lost_ring == longint'(settings[CFG_LOST]) &&
+            lost_ring == longint'(BLOCK_SAMPLES * CHANNELS * missing_blocks + CHANNELS * trailing_sets),
+            $sformatf("%s: LOST_RING %0d for %0d missing blocks and %0d sets dropped at the end, the model counts %0d",
+                      label, lost_ring, missing_blocks, trailing_sets, settings[CFG_LOST]));
       check(short_count == (settings[CFG_SHORT] == 0 ? -1 : int'(settings[CFG_SHORT])),
             $sformatf("%s: short block of %0d samples, expected %0d", label, short_count, settings[CFG_SHORT]));
       if (short_count > 0) begin
