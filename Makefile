@@ -159,10 +159,13 @@ idle-power: $(FLOW)/final/acq_core_typ.spef
 	  --out $(CHECKS)/power --sim $(POWER_SIM) --timer "$(TIMER)"
 
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF at the slow and fast
-# corners, netlist and constraints of each mode
-HANDOFF = build/handoff
-HANDOFF_VIEWS = acq_core.gds acq_core.lef acq_core.v acq_core_slow.lib acq_core_fast.lib \
-  acq_core_slow.spef acq_core_fast.spef acq_core_func.sdc acq_core_shift.sdc
+# corners, netlist and constraints of each mode, all from the final layout
+HANDOFF = $(FLOW)/handoff
+HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = acq_core.gds acq_core.lef acq_core.v $(foreach c,$(HANDOFF_CORNERS),acq_core_$(c).lib acq_core_$(c).spef) \
+  $(foreach m,$(HANDOFF_MODES),acq_core_$(m).sdc)
+.PHONY: check-handoff handoff-readback
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 $(HANDOFF)/acq_core.gds: $(FINAL).gds
 	mkdir -p $(HANDOFF) && cp $< $@
@@ -174,16 +177,50 @@ $(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=lef LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) OUT=acq_core.lef \
 	  $(TIMER) $(abspath flow/handoff.tcl) > lef.log 2>&1 || { tail -20 lef.log; exit 1; }
-$(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl
+	grep -E "^handoff" $(HANDOFF)/lef.log
+
+# Each corner's model is written in a session of its own, or the fast one
+# takes the slow clock-to-output times. Its constraints leave scan_en and
+# test_mode free, as the flow's do, so that they get arcs too.
+$(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=lib CORNER=$* LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
-	  SPEF=$(abspath $<) SDC=$(abspath constraints/func.sdc) OUT=acq_core_$*.lib \
+	  SPEF=$(abspath $<) SDC=$(abspath constraints/flow.sdc) OUT=acq_core_$*.lib \
 	  $(TIMER) $(abspath flow/handoff.tcl) > lib_$*.log 2>&1 || { tail -20 lib_$*.log; exit 1; }
-$(HANDOFF)/acq_core_%.sdc: $(FLOW)/final/acq_core_typ.spef flow/handoff.tcl constraints/%.sdc
+	grep -E "^handoff" $(HANDOFF)/lib_$*.log
+$(HANDOFF)/acq_core_%.sdc: $(FLOW)/final/acq_core_typ.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=sdc LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
 	  SPEF=$(abspath $<) SDC=$(abspath constraints/$*.sdc) OUT=acq_core_$*.sdc \
 	  $(TIMER) $(abspath flow/handoff.tcl) > sdc_$*.log 2>&1 || { tail -20 sdc_$*.log; exit 1; }
+
+# Every view read back and held to the floorplan, the layout and the port
+# budgets
+check-handoff: handoff
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF) --def $(FINAL).def --cell-lef $(FLOORPLAN_LEFS) \
+	  --floorplan $(FLOW)/floorplan/floorplan.json --limits signoff/acq_core.limits.toml \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+# The views read back in a small chip top and timed across the boundary at
+# each corner, against the block's own timing of the same ports. SIGNOFF_OUT
+# names a sign-off run of this layout whose slack figures join the comparison.
+READBACK = $(FLOW)/readback
+READBACK_PORTS = mod_data[0] mod_valid trig_in m_axis_tready apb_psel apb_penable apb_paddr[0] apb_pwdata[0] \
+  m_axis_tdata[0] m_axis_tvalid m_axis_tlast apb_prdata[0] apb_pready
+SIGNOFF_OUT ?=
+handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(FLOW)/final/acq_core_$(c).spef)
+	mkdir -p $(READBACK)
+	status=0; \
+	$(foreach c,$(HANDOFF_CORNERS), \
+	  (cd $(READBACK) && CORNER=$(c) LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" HANDOFF=$(abspath $(HANDOFF)) \
+	    NETLIST=$(abspath tests/handoff/chip_top.v) PORTS="$(READBACK_PORTS)" \
+	    $(TIMER) $(abspath scripts/readback_chip.tcl) > chip_$(c).log 2>&1) || status=1; \
+	  (cd $(READBACK) && CORNER=$(c) LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
+	    SPEF=$(abspath $(FLOW)/final/acq_core_$(c).spef) SDC=$(abspath constraints/func.sdc) PORTS="$(READBACK_PORTS)" \
+	    $(TIMER) $(abspath scripts/readback_block.tcl) > block_$(c).log 2>&1) || status=1;) \
+	[ $$status = 0 ] || { tail -5 $(READBACK)/*.log; exit 1; }
+	$(PYTHON) scripts/readback_compare.py --dir $(READBACK) --sdc $(HANDOFF)/acq_core_func.sdc \
+	  --corners $(HANDOFF_CORNERS) --ports $(READBACK_PORTS) $(if $(SIGNOFF_OUT),--signoff $(SIGNOFF_OUT))
 
 # Pictures of the placed and the routed layout for the documents, cut to 64
 # colours to stay small

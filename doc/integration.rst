@@ -1,71 +1,179 @@
 Integration notes
 =================
 
-``acq_core`` is delivered as a hard macro of 2095.20 x 1398.60 um (2.93 mm2) that uses Metal1 to TopMetal1 and leaves
-TopMetal2 to the chip. This page lists what the chip needs to know to place, supply, clock, constrain and test it.
-The ports and registers are in :doc:`interface`, the floorplan and grid in :doc:`spec/floorplan`.
+``acq_core`` is delivered as a hard macro of 2095.20 x 1398.60 um (2.93 mm2). It uses Metal1 to TopMetal1 and
+leaves TopMetal2 to the chip. The ports and registers are specified in :doc:`interface`, and the floorplan and grid
+in :doc:`spec/floorplan`. Figures below come from the routed layout of ``runs/signoff_final.rst`` unless another
+run is named, and the hand-off views were read back in a chip top in ``runs/handoff_readback.rst``.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` from the routed database.
+``make handoff`` writes every view from the final routed database into the ``handoff`` folder of the build folder
+(``build/flow/handoff/`` by default), and ``make check-handoff`` checks them against the layout, the floorplan and
+the port budgets.
 
 =========================  =======================================================================================
 view                       contents
 =========================  =======================================================================================
 ``acq_core.gds``           layout, with the five SRAM macros and the standard cells merged in
 ``acq_core.lef``           abstract: outline, signal pins on Metal2 and Metal3, supply pins on TopMetal1,
-                           obstructions on Metal1 to TopMetal1
+                           obstructions on Metal1 to TopMetal1, antenna areas of every signal pin
 ``acq_core_slow.lib``      timing model at 1.08 V, 125 C, from the extracted layout
 ``acq_core_fast.lib``      timing model at 1.32 V, -40 C, from the extracted layout
 ``acq_core.v``             final netlist, with scan
 ``acq_core_slow.spef``,    parasitics at the slow and fast corners
 ``acq_core_fast.spef``
-``acq_core_func.sdc``,     constraints of the two modes
+``acq_core_func.sdc``,     constraints of the two modes, as the block was signed off
 ``acq_core_shift.sdc``
 =========================  =======================================================================================
 
-The Liberty views are written one corner per session from constraints without the input driving cell, so that the
-fast view carries the fast clock-to-output times.
+Each Liberty view is written in a session of its own, without the input driving cell, so the fast view carries the
+fast clock-to-output times and no arc counts a driver twice. The models are written with ``scan_en`` and
+``test_mode`` free, so that these two inputs get setup and hold arcs too.
 
-Placement and pins
-------------------
+Placement
+---------
 
-The modulator pins are on the west edge, the AXI4-Stream and trigger pins on the east edge, the APB, clock and reset
-pins on the north edge and the test pins on the south edge, as :doc:`spec/floorplan` (Pins) gives them. The
-analog front end must sit beside the west edge, because the modulator inputs have only 3.4 ns of input delay, and the
-DMA may sit across the die, since the AXI4-Stream pins have 5.3 ns each way. Nothing of the chip may be drawn over the
-macro on Metal1 to TopMetal1.
+The macro is placed in R0, because the pin sides follow the chip floorplan: the modulator pins face west, towards
+the analog front end, the AXI4-Stream and trigger pins face east, towards the DMA, the APB, clock and reset pins are
+on the north edge and the test pins on the south edge. The LEF gives no symmetry.
 
-Power
------
+The block obstructs Metal1 to TopMetal1 over its whole outline, so the chip may place and route nothing inside it
+on those layers. We suggest a halo of 20 um free of chip cells, the same halo that the block keeps round its own
+SRAMs, so that the chip router can reach the 188 signal pins on the edges.
 
-The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, offered as vertical TopMetal1 straps 4 um wide at a
-pitch of 60 um per pair across the whole height. The chip grid joins them from horizontal TopMetal2 straps, and
-every TopMetal2 strap of each net must cross the block's TopMetal1 straps at a pitch of at most 200 um.
+TopMetal2 over the block belongs to the chip. Its supply straps must keep the kit's wide-metal rule TM2.bR, which
+asks for 5 um between two TopMetal2 lines where one of them is wider than 5 um and they run side by side for more
+than 50 um.
 
-The specification allows 3% of static drop per rail, and this is shared between the levels, because their drops add.
-We keep 1.5% for the block and leave 1.5% for the chip grid down to the block's pins. Sign-off measured 0.03% on the
-workload run, fed at the crossings of TopMetal2 straps every 200 um with the TopMetal1 pins
-(``runs/signoff_final.rst``). Power on that workload is 42.95 mW at the typical corner, of which the SRAMs draw
-7.64 mW.
+Supply
+------
 
-Clocks and resets
------------------
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. They are offered as vertical TopMetal1 straps 4 um wide
+across the whole height, one ``VDD`` and one ``VSS`` strap in every 60 um (34 ``VDD`` and 35 ``VSS`` straps). The
+chip joins them from horizontal TopMetal2 straps, and each net must have a TopMetal2 strap crossing its TopMetal1
+pins at least every 200 um of height, with vias at every crossing. The block's drop was measured with exactly
+that feed.
 
-``clk`` (103 MHz) and ``pclk`` (25 MHz) are unrelated and may come from different sources. The insertion delay from
-the pins to the registers is 2.13 to 2.35 ns for ``clk`` and 0.35 to 0.36 ns for ``pclk`` at the slow corner, and
-0.88 to 0.96 ns for ``clk`` at the fast corner (``runs/signoff_final.rst``). The Liberty views carry them, so the chip clock tree can balance the
-block against its neighbours.
+The specification allows 3% of static drop per rail for chip and block together, because their drops add. Each
+level gets half of it: 1.5% (18 mV) inside the block, and 1.5% for the chip grid down to the block's TopMetal1
+pins. Sign-off measured 0.36 mV (0.03%) inside the block on the workload run.
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released inside the block through its own synchronizers.
-``rst_n`` must stay low for at least 160 ns and ``presetn`` for at least 40 ns, and both clocks must run during a
-reset and after it (:doc:`spec/control`, Resets).
+On that workload the block draws 42.95 mW at the typical corner, about 36 mA from 1.2 V, of which the SRAMs take
+7.64 mW. The SRAM share and the drop are estimates, because the SRAMs enter them only through the kit's Liberty
+power and abstract views (see Estimates).
 
-Test
+Clocks
+------
+
+``clk`` (103 MHz) enters at x = 1043 um on the north edge and ``pclk`` (25 MHz) beside it on the same edge. The
+two clocks are unrelated and may come from different sources. Both must run during a reset and after it.
+
+The chip should balance its own tree to the mean arrival at the block's registers, which is also the point that the
+port budgets count from. The Liberty views carry the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin. The shift mode has the same tree and the same insertion, because
+only the periods differ.
+
+=========  ======  ==========================  ============  ===========================
+clock      corner  mean arrival at registers   late range    widest branch skew
+=========  ======  ==========================  ============  ===========================
+``clk``    slow    2.12 ns                     2.13-2.35 ns  131 ps (``cap_clk``)
+``clk``    fast    0.88 ns                     0.88-0.96 ns  42 ps (``cic_clk``)
+``pclk``   slow    0.29 ns                     0.35-0.36 ns  11 ps
+``pclk``   fast    0.13 ns                     0.15-0.16 ns  7 ps
+=========  ======  ==========================  ============  ===========================
+
+The late range holds the 5% derate, and the mean lies midway between early and late arrivals, as sign-off counts
+it. Across all the ``clk`` branches the registers spread over 221 ps at the slow corner, and sign-off reads a clock
+skew of 207 ps.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released inside the block through its own
+synchronizers, on the third rising edge of their clock after the pin rises.
+
+===========  ==============  ===============
+pin          clocks          minimum length
+===========  ==============  ===============
+``rst_n``    ``clk``,        160 ns
+             ``pclk``
+``presetn``  ``pclk``        40 ns
+===========  ==============  ===============
+
+Both pins are timed to one period of their clock (9.71 ns for ``rst_n`` and 40 ns for ``presetn``), and have no
+hold requirement. The Liberty views give them recovery arcs as setup arcs only. :doc:`spec/control` (Resets) says
+what each reset clears.
+
+Scan
 ----
 
-In functional use ``scan_en`` and ``test_mode`` must be held at 0. For scan shift both are 1, both clocks run at
-25 MHz, every root clock gate is forced open and the resets come straight from their pins. Chains 0 to 6 (786 or
-787 flops each) shift on ``clk`` and chain 7 (88 flops) on ``pclk``. The SRAMs are not in the chains and have no
-BIST connection: their BIST ports are tied off inside the block.
+In functional use ``scan_en`` and ``test_mode`` must be held at 0. For scan shift both are 1 and both clocks run at
+25 MHz. ``test_mode`` forces every root clock gate open and takes the resets straight from their pins.
+
+========  ================  ========  ================  ================
+chains    clock             flops     input             output
+========  ================  ========  ================  ================
+0 to 6    ``clk``           786-787   ``scan_in[6:0]``  ``scan_out[6:0]``
+7         ``pclk``          88        ``scan_in[7]``    ``scan_out[7]``
+========  ================  ========  ================  ================
+
+The chains hold all 5,596 flops (``make scan-shift`` in ``runs/signoff_final.rst``). The SRAMs are not in the
+chains and have no BIST connection, because their BIST ports are tied off inside the block.
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the registers (see Clocks), with each input driven by an
+``sg13g2_buf_4`` and each output loaded with 20 fF.
+
+===========================  ==============  =============  ==============
+ports                        clock           input delay    output delay
+===========================  ==============  =============  ==============
+``mod_data``, ``mod_valid``  clk             3.4 ns
+``trig_in``                  clk             4.4 ns
+``m_axis_*``                 clk             5.3 ns         5.3 ns
+``apb_*``                    pclk            16 ns          16 ns
+``scan_*``                   clk or pclk     40% of period  40% of period
+all ports in ``shift``       both at 40 ns   16 ns          16 ns
+===========================  ==============  =============  ==============
+
+The least input and output delay is 0 ns everywhere. The Liberty models meet every budget at both corners
+(``make check-handoff``). In the chip top of ``runs/handoff_readback.rst`` they give the block's own slack within
+3% of the period, with one bias that the chip must allow for: at the inputs the models are optimistic for hold by
+up to 0.26 ns at the slow corner and 0.11 ns at the fast one, because their check arcs carry no on-chip variation
+of the block's inner clock and data paths. A chip that meets hold on an input by less than that margin must be
+timed flat with the netlist and SPEF.
+
+Antenna
+-------
+
+Every input pin is protected inside the block, so the chip needs no diode of its own at our pins. Before global
+routing, an ``sg13g2_antennanp`` diode is placed beside the first gate of each input net (``flow/antenna_diodes.tcl``)
+and routed to it, within 10 um of that gate. Whatever wire the chip joins to an input pin therefore reaches a gate
+that already has 2.0154 um2 of diffusion on its net. The gate area behind one input pin is 0.181 um2 on most pins,
+where an input buffer takes the signal, and ranges from 0.109 um2 (delay cells on the modulator inputs) to 1.934 um2
+(``scan_en``). With the diode in place the kit's rules for protected gates apply to the chip's wire: a metal ratio of
+20,000 and a via ratio of 500, that is at least 2,180 um2 of metal and 54 um2 of via cuts on any input net. Outputs
+are driven by standard cells, whose drain diffusion protects the chip's wire in the same way. In
+``runs/antenna_protection.rst`` the stricter antenna deck finds no gate of the block at or over half its limit.
+
+SRAM delay pins
+---------------
+
+The kit's datasheet of each SRAM asks for ``A_DLY`` to be tied to 1. Both wrappers (``rtl/acq_sram_512x64.sv``
+and ``rtl/acq_sram_1024x64.sv``) tie it to ``1'b1``, and in the final netlist a tie-high cell drives ``A_DLY`` of
+all five macros. These single-port macros have no ``B_DLY``. The macros' timing models ignore the pin, so only the
+netlist shows it.
+
+Estimates
+---------
+
+The SRAMs come as the kit's Liberty views and abstracts, with no extracted layout of their own. These figures
+rest on those views and are estimates:
+
+* the SRAMs' share of the workload power (7.64 mW) and with it the block's supply current,
+* the static drop, because the abstracts carry the SRAMs' supply pins and not their inner grid.
+
+The SRAM timing comes from the kit's views at the slow and fast corners, so it is no estimate in this sense.
