@@ -141,9 +141,11 @@ all ports in ``shift``       both at 40 ns   16 ns          16 ns
 
 The least input and output delay is 0 ns everywhere. The Liberty models meet every budget at both corners
 (``make check-handoff``). In the chip top of ``runs/handoff_readback.rst`` they give the block's own slack within
-3% of the period, with one bias that the chip must allow for: at the inputs the models are optimistic for hold by
-up to 0.26 ns at the slow corner and 0.11 ns at the fast one, because their check arcs carry no on-chip variation
-of the block's inner clock and data paths. A chip that meets hold on an input by less than that margin must be
+3% of the period. The input check arcs carry the block's 5% derates and, on the clock side, 5% more in place of
+the derate of the register that the budgets count from, so at every input they are at most 4 ps less tight than
+the block's own timing. The clock-to-output arcs are plain delays that the chip derates itself. Counted from the
+mean arrival they read the outputs up to 0.15 ns better than the block's own timing for setup and 0.05 ns for hold
+at the slow corner (0.06 and 0.02 ns at the fast one), so a chip that meets an output by less than that must be
 timed flat with the netlist and SPEF.
 
 Antenna

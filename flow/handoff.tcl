@@ -103,4 +103,32 @@ if {$::env(VIEW) eq "sdc"} {
 foreach clock {clk pclk} {
   puts [format "handoff lib %s: %s mean arrival %.3f ns" $::env(CORNER) $clock [mean_clock_arrival $clock]]
 }
+
+# Own slack of every port at its budget, for the check against the model
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk}} {
+    continue
+  }
+  foreach check {setup hold} delay {max min} {
+    if {[get_property $port direction] eq "input"} {
+      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+    } else {
+      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+    }
+    foreach end $ends {
+      puts [format "own %s: %s %s slack %.4f" $::env(CORNER) $name $check [sta::time_sta_ui [$end slack]]]
+    }
+  }
+}
+
+# Derates of the clock paths doubled for the model
+# Our own timing launches an input from a reference register whose clock is
+# derated early for hold and late for setup, while the chip counts the budget
+# from the plain mean arrival. The model's check arcs take the derates of the
+# capturing clock, so another 5% there stands in for the reference's own.
+set_timing_derate -early -clock -cell_delay 0.90
+set_timing_derate -late -clock -cell_delay 1.10
+set_timing_derate -early -clock -net_delay 0.90
+set_timing_derate -late -clock -net_delay 1.10
 write_timing_model -library_name acq_core_$::env(CORNER) $::env(OUT)

@@ -72,17 +72,83 @@ ports                          corner  sign-off slack            setup          
                                fast    +23.429 / +0.179          +0.014          -0.012
 =============================  ======  ========================  ==============  ==============
 
-``readback_compare: PASS, 52 figures, 0 outside 3% of the clock period``. Setup agrees within 0.8% of the period
-everywhere. The one bias that matters is hold at the inputs: the models show up to 0.26 ns more hold slack than the
-block at the slow corner and 0.11 ns at the fast one. The block's own timing derates its inner clock and data paths
-by 5% each way, while the models' check arcs carry no such variation and the chip's derate does not reach them.
-The fast corner decides hold, and there the block itself has 86 ps at ``mod_valid``, so a chip that trusts the
-model on an input's hold must keep 0.11 ns beyond it. ``doc/integration.rst`` says so.
+``readback_compare: PASS, 52 figures, 0 outside 3% of the clock period``. These are the first models. The inputs
+showed up to 0.26 ns more hold slack than the block at the slow corner and 0.11 ns at the fast one, which the
+next section traces and mends.
 
 The block's own timing and sign-off agree on the inputs within 37 ps. At the ``clk`` outputs sign-off gives
 0.15 to 0.17 ns more slack at the slow corner (0.07 ns at the fast one) for setup and hold alike. We have not
 traced this; credit for the clock path that the launching register shares with the reference register would
 explain both signs.
+
+Input models against our own timing
+-----------------------------------
+
+We took the hold of ``mod_valid`` at the slow corner apart, term by term, in the model's own session (no driver on
+the pins, no slew at them) and in the block's timing with ``constraints/func.sdc``. The model's hold arc is the
+capturing register's clock latency, derated late, plus its hold time, less the data path from the pin, derated
+early: 2.269 - 0.220 - 0.290 = 1.759 ns, the arc's value at zero slew. Written without the derates the same arc is
+0.166 ns lower, so the arcs do carry the block's variation on the inner clock and data paths. The clock-to-output
+and clock-tree arcs are plain delays whatever the derates, and the chip derates them itself.
+
+What the arcs lack is the launch. Our own timing launches an input from the reference register of
+``at_mean_arrival``, whose clock is derated as well: early at 2.052 ns for hold where the mean is 2.160, and late
+at 2.268 ns for setup. The chip counts the budget from the plain mean, so the first models read every input
+about 5% of the insertion better for both checks. The 0.248 ns of the first read-back splits into:
+
+==========================================================  ========
+term (``mod_valid``, slow, hold)                            ns
+==========================================================  ========
+reference register's clock, early derate (2.160 - 2.052)    0.108
+chip's ``sg13g2_buf_4`` against the SDC's driving cell      0.099
+block's mean counted with a driver on ``clk``, slews        0.041
+==========================================================  ========
+
+Only the first is a fault of the model. The chip's buffer is fed by a register and loaded by a wire, so it is
+0.099 ns slower than the driving cell of the SDC, which has no input slew. That helps hold and costs setup, and it
+hid the same 0.1 ns at the inputs' setup, which had read 60 ps pessimistic. The third is the read-back's mean,
+taken from the block's timing with the clock port driven; the models and the chip have no driver there.
+
+``flow/handoff.tcl`` now derates the clock paths by another 5% each way before it writes a model. The check arcs
+then carry the reference register's variation too, through the capturing register's clock. It leaves the
+delay arcs unchanged. Before that, it times every port at its budget and writes the slacks into ``lib_CORNER.log``.
+``scripts/check_handoff.py`` reads each model at zero slew and the specification's 20 fF, applies the SDC's
+derates to the delay arcs as a chip would, and compares the slack of every port with those figures. An input that
+reads more than 15 ps better fails. Rebuilt on this layout without rerunning a layout stage::
+
+  make -o $PWD/build/ho/results/ihp-sg13g2/acq_core/base/6_final.gds FLOW=build/ho NUM_CORES=4 \
+    handoff check-handoff handoff-readback SIGNOFF_OUT=build/ho-signoff
+
+The ``-o`` is needed because the checkout's layout scripts had changed since this layout was built. Worst model
+slack less our own, over all ports (ns):
+
+===========  ======  ============  ===========
+ports        corner  first models  now
+===========  ======  ============  ===========
+inputs,      slow    +0.107        +0.004
+hold         fast    +0.043        +0.001
+inputs,      slow    +0.106        +0.003
+setup        fast    +0.044        +0.002
+outputs,     slow    +0.051        +0.051
+hold         fast    +0.022        +0.022
+outputs,     slow    +0.148        +0.148
+setup        fast    +0.062        +0.062
+===========  ======  ============  ===========
+
+The check failed on the first models with 108 faults, among them::
+
+  check_handoff FAIL lib slow: mod_valid: the model reads hold slack +0.314 ns, 107 ps better than our own +0.207 ns
+  check_handoff FAIL lib fast: mod_valid: the model reads hold slack +0.106 ns, 43 ps better than our own +0.063 ns
+
+and passes on the new ones (``check_handoff: PASS (0 faults)``). In the chip top the inputs' hold difference
+fell from 0.26 to 0.15 ns at slow and from 0.11 to 0.07 ns at fast, and the inputs' setup now reads 0.16 to
+0.18 ns pessimistic at slow. What is left there are the second and third terms above. The outputs did not change
+(``readback_compare: PASS, 52 figures, 0 outside 3% of the clock period``).
+
+The outputs keep the same bias, because one clock-to-output table serves both checks and the reference's derate
+would have to move it up for setup and down for hold. The check shows their worst figures and does not hold them.
+A chip that derates its own tree, balanced to our insertion, counts this variation itself, and then the added
+derate on the inputs is counted twice, by 0.11 ns at slow.
 
 Not checked
 -----------
@@ -95,3 +161,5 @@ Not checked
 * Exceptions with ``-to`` or ``-through``, which the model writer leaves out. These are the clock crossings inside
   the block, and leaving them out can only make a model tighter.
 * The cause of the 0.15 ns between sign-off and the block's own timing at the outputs.
+* A model that holds the outputs for both setup and hold. The larger setup figure at ``scan_out[1]`` (0.148 ns)
+  was not traced.

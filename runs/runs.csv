@@ -17,3 +17,4 @@ make_signoff_clean,sign-off,1.266,0,0.047,0,0,664520,make signoff from a clean c
 final_capture_gate,final,1.209,0,0.056,0,0,,idle power with a beat waiting 12.7%; flushed 8.4%
 signoff_final,signoff,1.209,0,0.036,0,0,662519,SIGNOFF PASS; idle 8.4%, beat waiting 12.7%; drop 0.03%
 handoff_readback,hand-off,1.209,0,0.036,,,,views of 541b6a3 read back in a chip top; models within 3% of the period of the block; input hold 0.26 ns optimistic at slow and 0.11 at fast
+handoff_models_derated,hand-off,1.209,0,0.036,,,,models rewritten on the layout of 541b6a3 in build/ho with the clock paths derated twice in the model session; input arcs within 4 ps of the block at both corners (were 107 ps at slow and 44 at fast); outputs up to 148 ps better for setup and 51 for hold at slow still open

@@ -22,6 +22,9 @@ MODE_CASE = {"func": "0", "shift": "1"}
 SLEW_NS = 0.1
 LOAD_PF = 0.020
 TOLERANCE = 0.002
+# A model may read a port's slack this much better than our own timing of it
+# at the same corner, with no driver on the pin and no slew at it.
+OPTIMISM_NS = 0.015
 
 
 class Report:
@@ -464,6 +467,56 @@ def check_liberty(report, path, corner, ports, sdc, limits, arrival):
     return groups
 
 
+def check_optimism(report, path, corner, ports, sdc, arrival, own):
+    """Each port's slack as the chip reads it from the model against our own at the same budget."""
+    view = f"lib {corner}"
+    _, templates, _, pins = liberty_pins(path)
+    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+             "input_net_transition": 0.0, "total_output_net_capacitance": LOAD_PF}
+    early = sdc["derate"].get("-early", 1.0)
+    late = sdc["derate"].get("-late", 1.0)
+    worst = {}
+    compared = 0
+    for name, direction in sorted(ports.items()):
+        related = sdc["port_clock"].get(name)
+        if related is None or name not in pins or (name, "max") not in sdc["delays"]:
+            continue
+        period, setup_uncertainty, hold_uncertainty = sdc["clocks"][related]
+        low, high = sdc["delays"][(name, "min")], sdc["delays"][(name, "max")]
+        pin = pins[name]
+        model = {}
+        if direction == "input":
+            setups = arc_values(pin, templates, related, {"setup_rising"}, {"rise_constraint", "fall_constraint"}, point)
+            holds = arc_values(pin, templates, related, {"hold_rising"}, {"rise_constraint", "fall_constraint"}, point)
+            if setups:
+                model["setup"] = period - setup_uncertainty - max(setups) - (arrival[related] + high)
+            if holds:
+                model["hold"] = (arrival[related] + low) - (max(holds) + hold_uncertainty)
+        else:
+            lates = arc_values(pin, templates, related, {"rising_edge"}, {"cell_rise", "cell_fall"}, point)
+            if lates:
+                model["setup"] = period + arrival[related] - high - setup_uncertainty - late * max(lates)
+                model["hold"] = early * min(lates) - (arrival[related] - low + hold_uncertainty)
+        for check in ("setup", "hold"):
+            if (name, check) not in own:
+                continue
+            if not report.check(check in model, view, f"{name}: no {check} arc to compare with our own slack"):
+                continue
+            compared += 1
+            excess = model[check] - own[(name, check)]
+            # Outputs are shown, not held: a clock-to-output table serves both
+            # checks, so it cannot carry the reference's derate both ways.
+            report.check(excess <= OPTIMISM_NS or direction == "output", view, f"{name}: the model reads {check} slack {model[check]:+.3f} ns, "
+                                                     f"{1000 * excess:.0f} ps better than our own {own[(name, check)]:+.3f} ns")
+            key = (direction, check)
+            if key not in worst or excess > worst[key][0]:
+                worst[key] = (excess, name)
+    report.check(compared > 0, view, "no port slack to compare with the model")
+    for (direction, check), (excess, name) in sorted(worst.items()):
+        held = "" if direction == "input" else ", not held"
+        report.note(view, f"{direction} {check}: the model at most {1000 * excess:+.0f} ps against our own timing ({name}){held}")
+
+
 # SDC
 
 def parse_sdc(path):
@@ -474,6 +527,7 @@ def parse_sdc(path):
     cases = {}
     asynchronous = set()
     derates = set()
+    derate = {}
     for line in text.splitlines():
         if line.startswith("create_clock"):
             name = re.search(r"-name (\S+)", line).group(1)
@@ -495,7 +549,9 @@ def parse_sdc(path):
             asynchronous.update(re.findall(r"get_ports \{(\S+)\}", line))
         elif line.startswith("set_timing_derate"):
             derates.add(line.split()[1])
-    return {"clocks": clocks, "port_clock": port_clock, "delays": delays, "cases": cases, "async": asynchronous, "derates": derates}
+            derate[line.split()[1]] = float(line.split()[-1])
+    return {"clocks": clocks, "port_clock": port_clock, "delays": delays, "cases": cases, "async": asynchronous, "derates": derates,
+            "derate": derate}
 
 
 def check_sdc(report, path, mode, ports, limits):
@@ -589,8 +645,11 @@ def main():
         log = (folder / f"lib_{corner}.log").read_text()
         arrival = {clock: float(value) for clock, value in re.findall(r"^handoff lib \w+: (\w+) mean arrival ([\d.]+) ns", log, re.M)}
         report.check(set(arrival) == set(sdcs["func"]["clocks"]), f"lib {corner}", f"mean arrivals {arrival} in lib_{corner}.log")
+        own = {(name, check): float(value) for name, check, value in
+               re.findall(rf"^own {corner}: (\S+) (setup|hold) slack (\S+)$", log, re.M)}
         if set(arrival) == set(sdcs["func"]["clocks"]):
             check_liberty(report, folder / f"acq_core_{corner}.lib", corner, ports, sdcs["func"], limits, arrival)
+            check_optimism(report, folder / f"acq_core_{corner}.lib", corner, ports, sdcs["func"], arrival, own)
         check_spef(report, folder / f"acq_core_{corner}.spef", corner, ports)
 
     for failure in report.failures:
