@@ -4,7 +4,14 @@
 # The tree builder takes CTS_ARGS in place of the single settings, so the
 # cluster size of 8 (the Liberty fanout limit) is repeated here. The root clock
 # gates keep their names, so the tree may not copy them.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 150 -no_gate_clones -max_skew 0.25
+# A fixed distance between buffers put a repeater every 150 um and made the
+# tree 26 levels deep, so the builder now picks its own spacing (8 levels).
+# Its skew limit includes a reserve for routing, and at 100 ps it is met
+# rather than reached. With leaf clusters wider than 60 um the shallower tree
+# left one or two Metal2 gcell edges over capacity after global routing. Only
+# the root net gets the wide spacing rule, to keep the long upper nets of this
+# tree off extra tracks.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.10 -apply_ndr root_only
 
 # Port budgets follow the built tree, so the flow's own repair after the tree
 # is replaced by a hook that reads the constraints again first.

@@ -18,3 +18,7 @@ final_capture_gate,final,1.209,0,0.056,0,0,,idle power with a beat waiting 12.7%
 signoff_final,signoff,1.209,0,0.036,0,0,662519,SIGNOFF PASS; idle 8.4%, beat waiting 12.7%; drop 0.03%
 handoff_readback,hand-off,1.209,0,0.036,,,,views of 541b6a3 read back in a chip top; models within 3% of the period of the block; input hold 0.26 ns optimistic at slow and 0.11 at fast
 handoff_models_derated,hand-off,1.209,0,0.036,,,,models rewritten on the layout of 541b6a3 in build/ho with the clock paths derated twice in the model session; input arcs within 4 ps of the block at both corners (were 107 ps at slow and 44 at fast); outputs up to 148 ps better for setup and 51 for hold at slow still open
+clock_first_rebuilt,sign-off,1.266,0,0.047,0,,,layout of 61c2558 rebuilt; sign-off clocks and slack only; skew 0.100 port skew 0.049; tree 18-25 levels; 575 hold buffers
+clock_signed_off_read,sign-off,1.209,0,0.036,0,,,signed-off layout read again; skew 0.207 port skew 0.111; tree 20-26 levels and 2.1 ns; 537 hold buffers
+clock_own_spacing,global route,,,,2,,,builder's own buffer spacing and a 100 ps skew limit; 8 levels; stopped by the overflow check in six builds (SRAM clocks early; wide spacing rule on half the levels or the root or none)
+clock_leaf_60um,final,1.367,0,0.035,0,,,leaf clusters within 60 um and SRAM clocks one stage early; sign-off clocks and slack only; skew 0.134 port skew 0.093; 473 hold buffers; clock report fails on the antenna diodes at clk and pclk

@@ -30,7 +30,8 @@ set gates {u_gate_cic.u_cell cic_clk u_gate_lane.u_cell lane_clk u_gate_cap.u_ce
 
 # Sinks by branch
 # The tree is walked from each root through its buffers and inverters. A root
-# clock gate starts a branch of its own; every other load is a sink.
+# clock gate starts a branch of its own; every other load but an antenna
+# diode is a sink.
 proc walk {net branch} {
   global sinks gates cells
   foreach iterm [$net getITerms] {
@@ -39,6 +40,8 @@ proc walk {net branch} {
     set master [$inst getMaster]
     if {[dict exists $gates [$inst getName]]} {
       walk [[$inst findITerm GCLK] getNet] [dict get $gates [$inst getName]]
+    } elseif {[regexp {^sg13g2_antenna} [$master getName]]} {
+      continue
     } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
       dict incr cells $branch
       foreach out [$inst getITerms] {

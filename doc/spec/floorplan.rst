@@ -209,9 +209,11 @@ Clocks
 
 ``clk`` enters at the middle of the north edge, directly over the guide of the
 four root clock gates (``u_gate_lane``, ``u_gate_cic``, ``u_gate_cap``,
-``u_gate_slice``). The gates hang on the first levels of the ``clk`` tree, and
-from each gate its own tree runs as a trunk to its area. ``pclk`` has a small
-tree of its own.
+``u_gate_slice``). The tree builder moves each gate from there to the middle of
+its branch, so ``u_gate_cic`` and ``u_gate_lane`` end up in the west column,
+``u_gate_cap`` in the centre strip and ``u_gate_slice`` in band B. The gates
+hang two levels below the clock pin (``u_gate_slice`` four), and from each gate
+its own tree fans out over its area. ``pclk`` has a small tree of its own.
 
 ============= ================================================ =============================== ===========
 Clock         Loads                                            Area                            Tree cells
@@ -226,15 +228,23 @@ Clock         Loads                                            Area             
 
 The tree is built with clusters of at most eight sinks, because the Liberty
 fanout limit of 8 binds clock nets too (the constraints repeat it with
-``set_max_fanout 8``). The root gates may not be
-copied, so each gated clock keeps its one gate. The tree builder balances the
-gated branches against the free registers, so the free ``clk`` registers wait
-for the gated trees at the end of a longer trunk. The skew limit given to the
-tree builder is 250 ps.
+``set_max_fanout 8``), and each cluster spans at most 60 um. The root gates may
+not be copied, so each gated clock keeps its one gate. The tree builder picks
+its own distance between buffers, which gives a tree of 8 levels and about
+1.4 ns of insertion at the slow corner. A fixed distance of 150 um made the
+tree 26 levels deep with 2.1 ns of insertion, and its spread after routing then
+moved by 100 ps between two layouts that differed only a little
+(``runs/clock_tree.rst``). The skew limit given to the tree builder is 100 ps,
+a reserve for routing included. Only the root net gets the wide spacing rule.
 
-A macro's clock pin is a single sink that the tree reaches through fewer
-levels than the registers beside it, so the SRAMs come out clocked a little
-earlier than the registers that capture their read data. That gives read time
+The tree builder balances the gated branches against the free registers only
+coarsely. The free ``clk`` registers come out earliest and the CIC latest,
+which sets the skew that sign-off reads across the whole clock.
+
+The tree gives each SRAM clock pin a leaf buffer of its own, which only delays
+it to the arrival of the registers beside it. ``flow/cts_repair.tcl`` removes
+that buffer and joins the pin to the net that fed it, so each SRAM is clocked
+one stage before the registers that capture its read data. That gives read time
 and makes hold at the SRAM inputs easier, and we accept it up to 300 ps. An
 SRAM clocked more than 50 ps after its capture registers, or more than 300 ps
 before them, fails the clock report, as does a branch with more than 150 ps of
@@ -273,8 +283,9 @@ Repair after the tree
 
 Port budgets count from the mean clock arrival at the registers, which exists
 only once the tree is built, so the flow's own repair after the tree is
-replaced by ``flow/cts_repair.tcl``. It reads the constraints again with
-``clock_tree_built`` set, then repairs slew and load, setup, and hold at both
+replaced by ``flow/cts_repair.tcl``. After moving the SRAM clock pins, it
+reads the constraints again with ``clock_tree_built`` set, then repairs slew
+and load, setup, and hold at both
 corners with a margin of 0.15 ns. The SRAM inputs need up to 0.64 ns of hold at
 the fast corner, and with a margin of 0.1 ns the extracted hold came out at
 19 ps on sign-off's wires (``runs/hold_margin.rst``). Global routing repairs
