@@ -17,7 +17,7 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci synth floorplan place cts grt route final eq check-floorplan test-checks figures clean FORCE \
+.PHONY: all ci synth floorplan place cts grt route eco final eq check-floorplan test-checks figures clean FORCE \
   signoff own-checks clock-report scan-shift topmetal2 utilization idle-power handoff model-checks early
 all: place check-floorplan
 
@@ -32,6 +32,9 @@ PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_gu
 CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/cts_repair.tcl flow/report_stage.tcl
 GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/grt_finish.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/report_stage.tcl
+ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl \
+  $(wildcard constraints/*.sdc)
+ECO_DIR = $(abspath $(FLOW))/eco
 FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/route.mk
 EQ_INPUTS = $(RTL_FILES) $(FLOW)/placed/acq_core.v scripts/drop_scan_outputs.py tools/flow.mk
 
@@ -46,11 +49,12 @@ endef
 
 # A stage that runs again removes the results of the stages after it, so it
 # drops their stamps too, or make would count the removed files as current.
-after_floorplan = place cts grt route final
-after_place = cts grt route final
-after_cts = grt route final
-after_grt = route final
-after_route = final
+after_floorplan = place cts grt route eco final
+after_place = cts grt route eco final
+after_cts = grt route eco final
+after_grt = route eco final
+after_route = eco final
+after_eco = final
 drop_stamps = rm -f $(addprefix $(FLOW)/stamps/,$(after_$1))
 
 $(FLOW)/stamps/synth: FORCE
@@ -65,6 +69,8 @@ $(FLOW)/stamps/grt: FORCE | $(ORFS_RESULTS)/4_cts.odb
 	$(call content_stamp,$@,$(GRT_INPUTS))
 $(FLOW)/stamps/route: FORCE | $(ORFS_RESULTS)/5_1_grt.odb
 	$(call content_stamp,$@,$(ROUTE_INPUTS))
+$(FLOW)/stamps/eco: FORCE | $(FLOW)/route/routed.odb
+	$(call content_stamp,$@,$(ECO_INPUTS))
 $(FLOW)/stamps/final: FORCE | $(ORFS_RESULTS)/5_route.odb
 	$(call content_stamp,$@,$(FINAL_INPUTS))
 $(FLOW)/stamps/eq: FORCE | $(ORFS_RESULTS)/3_place.odb
@@ -75,7 +81,8 @@ floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.odb
 cts: $(ORFS_RESULTS)/4_cts.odb
 grt: $(ORFS_RESULTS)/5_1_grt.odb
-route: $(ORFS_RESULTS)/5_route.odb
+route: $(FLOW)/route/routed.odb
+eco: $(ORFS_RESULTS)/5_route.odb
 final: $(ORFS_RESULTS)/6_final.gds
 eq: $(FLOW)/eq/passed
 
