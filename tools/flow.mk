@@ -94,13 +94,33 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(FLOW)/stamps/grt
 	grep -E "^grt" $(FLOW)/grt/timing.log
 
 # Detailed routing with antenna repair, then fill cells
-$(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/route
+# The routed database stays in the route folder. The flow's 5_route.odb is
+# written by the hold repair after it.
+$(FLOW)/route/routed.odb: $(FLOW)/stamps/route
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_* && rm -rf $(FLOW)/route
 	$(call drop_stamps,route)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	mkdir -p $(FLOW)/route
-	cd $(FLOW)/route && ODB=$(ORFS_RESULTS)/5_route.odb STAGE=route $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_3_fillcell.odb $@
+	cd $(FLOW)/route && ODB=$(abspath $@) STAGE=route $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
 	grep -E "^route" $(FLOW)/route/timing.log
+
+# Hold repair on the routed layout, extracted at the slow and fast corners
+$(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/eco
+	rm -f $@ $(ORFS_RESULTS)/6_* && rm -rf $(ECO_DIR)
+	$(call drop_stamps,eco)
+	mkdir -p $(ECO_DIR)
+	cd $(ECO_DIR) && ODB=$(abspath $(FLOW))/route/routed.odb $(PNR_EXE) -exit $(abspath flow/export.tcl) > export.log 2>&1 \
+	  || { tail -20 export.log; exit 1; }
+	$(foreach c,slow fast,cd $(ECO_DIR) && LEFS="$(LEFS)" DEF=$(ECO_DIR)/acq_core.def RULES=$(RCX_RULES) SPEF=$(ECO_DIR)/routed_$(c).spef \
+	  C_SCALE=$(C_SCALE_$(c)) $(TIMER) $(abspath flow/extract.tcl) > extract_$(c).log 2>&1 || { tail -20 extract_$(c).log; exit 1; };)
+	cd $(ECO_DIR) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ODB=$(abspath $(FLOW))/route/routed.odb SDC=$(abspath constraints/flow.sdc) \
+	  SPEF_SLOW=$(ECO_DIR)/routed_slow.spef SPEF_FAST=$(ECO_DIR)/routed_fast.spef DRC_REPORT=$(ECO_DIR)/drc.rpt OUT=$@ \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/eco_hold.tcl) > eco.log 2>&1 || { tail -20 eco.log; exit 1; }
+	grep -E "^eco" $(ECO_DIR)/eco.log
+	cd $(ECO_DIR) && ODB=$@ STAGE=eco $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
+	grep -E "^eco" $(ECO_DIR)/timing.log
 
 # Final database, DEF, netlist and GDS
 $(ORFS_RESULTS)/6_final.gds: $(FLOW)/stamps/final
