@@ -24,3 +24,4 @@ clock_own_spacing,global route,,,,2,,,builder's own buffer spacing and a 100 ps 
 clock_leaf_60um,final,1.367,0,0.035,0,,,leaf clusters within 60 um and SRAM clocks one stage early; sign-off clocks and slack only; skew 0.134 port skew 0.093; 473 hold buffers; clock report fails on the antenna diodes at clk and pclk
 hold_eco_before,final,1.356,0,0.017,0,0,665598,routed database of build/eco taken through the final stage without the ECO; sign-off slack clocks electrical; skew 0.098 port skew 0.054; 471 hold cells
 hold_eco,final,1.356,0,0.082,0,0,665614,hold ECO on the extracted routed layout (margin 0.08 ns; ends under it only): 1 buffer and 2 cells resized; 6 nets rerouted; stage 7 s; sign-off slack clocks electrical antenna routing; clock report passes
+clock_free_registers,final,1.356,0,0.082,0,,,free clk registers held back by two trunk buffers one size down (sg13g2_buf_8 to buf_4); sign-off clocks and slack only; skew 0.098 port skew 0.054; hold includes the routed hold repair (3 cells); 472 hold buffers

@@ -237,9 +237,19 @@ moved by 100 ps between two layouts that differed only a little
 (``runs/clock_tree.rst``). The skew limit given to the tree builder is 100 ps,
 a reserve for routing included. Only the root net gets the wide spacing rule.
 
-The tree builder balances the gated branches against the free registers only
-coarsely. The free ``clk`` registers come out earliest and the CIC latest,
-which sets the skew that sign-off reads across the whole clock.
+The free ``clk`` registers sit at the top of the centre strip, close to the
+clock pin, and have no gate in their path. The tree builder makes up for the
+gate delay with wire, on a trunk that runs from the middle of the die to the
+south-east and back north to them. It times that trunk on the placement
+estimate, but routed on Metal4 and Metal5 the trunk is about 75 ps faster, so
+the free registers would come out earliest at the slow corner.
+``flow/cts_repair.tcl`` finds the last tree buffer whose loads are all free
+registers and takes the buffers right below it one size down (two
+``sg13g2_buf_8`` become ``sg13g2_buf_4``). That adds about 65 ps at the slow
+corner and 20 ps at the fast one as cell delay, which the routed layout keeps,
+and puts the free registers in the middle of the gated branches. The skew
+across the whole clock is then the spread of the gated branches themselves,
+from the earliest ``cap_clk`` register to the latest one in the CIC.
 
 The tree gives each SRAM clock pin a leaf buffer of its own, which only delays
 it to the arrival of the registers beside it. ``flow/cts_repair.tcl`` removes
