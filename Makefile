@@ -18,7 +18,8 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 .DELETE_ON_ERROR:
 
 .PHONY: all ci synth floorplan place cts grt route eco final eq check-floorplan test-checks figures clean FORCE \
-  signoff own-checks clock-report scan-shift topmetal2 utilization idle-power handoff model-checks early
+  signoff own-checks clock-report scan-shift topmetal2 utilization idle-power handoff model-checks early \
+  antenna-strict
 all: place check-floorplan
 
 include tools/flow.mk
@@ -30,7 +31,7 @@ FLOORPLAN_INPUTS = $(FLOW)/synth/acq_core.v flow/config.mk flow/floorplan.py flo
 PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/place_repair.tcl flow/export.tcl \
   flow/report_placed.tcl
 CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/cts_repair.tcl flow/report_stage.tcl
-GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/grt_finish.tcl flow/report_stage.tcl
+GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/report_stage.tcl
 ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl \
   $(wildcard constraints/*.sdc)
@@ -95,6 +96,7 @@ check-floorplan: $(ORFS_RESULTS)/3_place.odb
 test-checks:
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --lef $(FLOORPLAN_LEFS)
 	$(PYTHON) scripts/check_topmetal2.py --self-test
+	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
 
 # Parasitics of the final layout at each corner
 FINAL = $(ORFS_RESULTS)/6_final
@@ -123,7 +125,7 @@ signoff: $(FINAL).gds
 	exit $$status
 
 CHECKS = $(FLOW)/checks
-own-checks: clock-report scan-shift topmetal2 utilization idle-power stall-bench
+own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
 # at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps
@@ -154,6 +156,13 @@ stall-bench:
 ASSERT_BENCH ?= tools/assert_bench.sh
 assert-bench:
 	ASSERT_DIR=$(abspath $(CHECKS))/assert $(ASSERT_BENCH)
+
+# Gate antennas under a stricter copy of the kit's deck, which counts diffusion
+# only where it joins a net at or below each layer. The deck spends about
+# 7 minutes on one thread, whatever the thread count.
+antenna-strict: $(FINAL).gds
+	$(PYTHON) scripts/check_antenna.py --gds $(FINAL).gds --top acq_core --out $(CHECKS)/antenna \
+	  --threads $(NUM_CORES) --def $(FINAL).def --lef $(FLOORPLAN_LEFS)
 
 utilization: $(FINAL).gds
 	$(PYTHON) scripts/final_utilization.py --def $(FINAL).def --floorplan $(FLOW)/floorplan/floorplan.json --lef $(LEFS)

@@ -155,11 +155,12 @@ Every input pin is protected inside the block, so the chip needs no diode of its
 routing, an ``sg13g2_antennanp`` diode is placed beside the first gate of each input net (``flow/antenna_diodes.tcl``)
 and routed to it, within 10 um of that gate. Whatever wire the chip joins to an input pin therefore reaches a gate
 that already has 2.0154 um2 of diffusion on its net. The gate area behind one input pin is 0.181 um2 on most pins,
-where an input buffer takes the signal, and ranges from 0.109 um2 (delay cells on the modulator inputs) to 1.934 um2
+where an input buffer takes the signal, and ranges from 0.109 um2 (delay cells on most modulator inputs) to 1.934 um2
 (``scan_en``). With the diode in place the kit's rules for protected gates apply to the chip's wire: a metal ratio of
 20,000 and a via ratio of 500, that is at least 2,180 um2 of metal and 54 um2 of via cuts on any input net. Outputs
-are driven by standard cells, whose drain diffusion protects the chip's wire in the same way. In
-``runs/antenna_protection.rst`` the stricter antenna deck finds no gate of the block at or over half its limit.
+are driven by standard cells, whose drain diffusion protects the chip's wire in the same way. On the layout of
+``runs/antenna_protection.rst`` the stricter antenna deck finds no marker, and no input gate at half its limit or
+more.
 
 SRAM delay pins
 ---------------

@@ -28,6 +28,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # no limit asks for, and overflowed the routes around them, so the repair
 # after the clock tree is the last one.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(ACQ_FLOW_DIR)/antenna_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ACQ_FLOW_DIR)/grt_finish.tcl
 
 # Finishing

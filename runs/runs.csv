@@ -22,6 +22,9 @@ clock_first_rebuilt,sign-off,1.266,0,0.047,0,,,layout of 61c2558 rebuilt; sign-o
 clock_signed_off_read,sign-off,1.209,0,0.036,0,,,signed-off layout read again; skew 0.207 port skew 0.111; tree 20-26 levels and 2.1 ns; 537 hold buffers
 clock_own_spacing,global route,,,,2,,,builder's own buffer spacing and a 100 ps skew limit; 8 levels; stopped by the overflow check in six builds (SRAM clocks early; wide spacing rule on half the levels or the root or none)
 clock_leaf_60um,final,1.367,0,0.035,0,,,leaf clusters within 60 um and SRAM clocks one stage early; sign-off clocks and slack only; skew 0.134 port skew 0.093; 473 hold buffers; clock report fails on the antenna diodes at clk and pclk
+antenna_strict_before,final,1.209,0,0.036,0,0,662519,layout of signoff_final under the stricter antenna deck: 0 markers; highest ratio 199.8 of 200
+antenna_diodes,final,1.213,0,0.031,0,0,664281,336 diodes (80 inputs; 256 SRAM read data); stricter deck 0 markers with highest ratio 195.1; sign-off slack and DRC
 hold_eco_before,final,1.356,0,0.017,0,0,665598,routed database of build/eco taken through the final stage without the ECO; sign-off slack clocks electrical; skew 0.098 port skew 0.054; 471 hold cells
 hold_eco,final,1.356,0,0.082,0,0,665614,hold ECO on the extracted routed layout (margin 0.08 ns; ends under it only): 1 buffer and 2 cells resized; 6 nets rerouted; stage 7 s; sign-off slack clocks electrical antenna routing; clock report passes
 clock_free_registers,final,1.356,0,0.082,0,,,free clk registers held back by two trunk buffers one size down (sg13g2_buf_8 to buf_4); sign-off clocks and slack only; skew 0.098 port skew 0.054; hold includes the routed hold repair (3 cells); 472 hold buffers
+antenna_diodes_new_tree,final,1.367,0,0.035,0,,665500,337 diodes on the tree of f8db87f; stricter deck 0 markers with highest ratio 199.7; sign-off slack clocks routing antenna; clock report passes
