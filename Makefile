@@ -113,19 +113,22 @@ $(FLOW)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
 	cd $(dir $@) && LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) RULES=$(RCX_RULES) SPEF=$(abspath $@) \
 	  C_SCALE=$(C_SCALE_$*) $(TIMER) $(abspath flow/extract.tcl) > extract_$*.log 2>&1 || { tail -20 extract_$*.log; exit 1; }
 
-# Sign-off: every check of the sign-off tool, then the project's own checks.
-# Both run to the end, and a failure in either fails the target. A whole run
-# records its figures with SIGNOFF_FLAGS=--record.
+# Sign-off: every check of the sign-off tool and the project's own checks, side
+# by side. Both run to the end, and a failure in either fails the target. A
+# whole run records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL).gds
 	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/acq_core.sources.toml --check
+	mkdir -p $(CHECKS)
 	status=0; \
+	$(MAKE) -k own-checks > $(CHECKS)/own-checks.log 2>&1 & own=$$!; \
 	signoff run signoff/acq_core.toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$own || status=1; \
+	grep -v "^\[" $(CHECKS)/own-checks.log; \
 	exit $$status
 
 CHECKS = $(FLOW)/checks
-own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench
+own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench check-handoff
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
 # at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps

@@ -3,8 +3,9 @@ Design review findings
 
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A
-second reading of the plan added cases 9 to 13, and cases 14 to 16 were found while the specification was written
-and the first runs were read. Each row gives the failing case, its severity, the fix that is now
+second reading of the plan added cases 9 to 13, cases 14 to 16 were found while the specification was written
+and the first runs were read, and cases 17 to 21 (C1, A1 and V1 to V3) came from a reading of the signed-off
+layout and benches. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -129,3 +130,41 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
      - Each unit's busy term now falls in its waiting states, and the FIFO read term reopens the gate when
        ``m_axis_tready`` returns (:doc:`spec/capture`). Measured 12.7% afterwards.
      - ``workload`` (stopped window with a beat waiting), ``make idle-power``
+   * - 17 (C1)
+     - Sign-off clock skew doubled from 0.100 to 0.207 ns between two layouts of nearly the same RTL, port skew rose
+       to 0.111 ns and fast-corner hold fell to +0.036 ns. The tree was 26 levels deep (2.1 ns), so its spread after
+       routing was left to chance within the builder's 250 ps limit.
+     - serious
+     - The builder picks its own buffer distance with a 100 ps limit that it meets (8 levels, 1.4 ns), the SRAM
+       clock pins hang one stage early, the free ``clk`` registers are held back by one buffer size, and an eco
+       stage repairs hold on the routed, extracted layout (:doc:`spec/floorplan`).
+     - ``runs/clock_tree.rst``, ``runs/hold_eco.rst``, sign-off ``clocks`` and ``slack``, ``make clock-report``
+   * - 18 (A1)
+     - The hand-off abstract gives the chip no antenna figures at our pins, and four input cells already stood at 126
+       to 187 of the ratio limit of 200 from the block's own wire, so chip wire on those pins could break the rule.
+       The kit's deck as shipped counts a driver that only a higher metal joins.
+     - serious
+     - A diode sits beside every sink of each input port and each gate on an SRAM read-data net, and the LEF states
+       the pins' antenna areas. A stricter copy of the kit's deck runs in ``make signoff`` and allows no marker.
+     - ``runs/antenna_protection.rst``, ``make antenna-strict``, ``make check-handoff``
+   * - 19 (V1)
+     - The stall never rises in normal operation, so the lane freeze, the history macros' freeze and the
+       ``STALL_PEAK`` and ``STALL_LONGEST`` arithmetic were only seen at zero.
+     - moderate
+     - None in the design. A bench of the ring alone raises the stall from two pairs in four cycles, and a bench of
+       the core forces the flag in bursts of 1 to 4 cycles and checks the freeze, the outputs and the counters.
+     - ``make stall-bench`` (CI and ``make signoff``), faults ``stall_flag_stuck_low``, ``stall_window_length``
+       and ``stall_no_freeze``
+   * - 20 (V2)
+     - Sign-off's bench build runs without the RTL's assertions, so they ran only in the four-state and scratch
+       simulations.
+     - moderate
+     - Every run of the top-level bench also runs in the four-state simulator with assertions on, in CI.
+     - ``make assert-bench``, fault ``assertion_condition``
+   * - 21 (V3)
+     - Three cases were unreached: stage-3 saturation, two dropped ring blocks in a row and a stop inside a dropped
+       block.
+     - minor
+     - The ``overrun`` run now drops two blocks in a row and stops inside the second. Stage-3 saturation cannot be
+       reached from the ports, since the largest stage-3 output is 95% of full scale (:doc:`verification`).
+     - ``overrun`` (``dropstop`` capture); saturation listed as unreached
