@@ -28,3 +28,4 @@ hold_eco_before,final,1.356,0,0.017,0,0,665598,routed database of build/eco take
 hold_eco,final,1.356,0,0.082,0,0,665614,hold ECO on the extracted routed layout (margin 0.08 ns; ends under it only): 1 buffer and 2 cells resized; 6 nets rerouted; stage 7 s; sign-off slack clocks electrical antenna routing; clock report passes
 clock_free_registers,final,1.356,0,0.082,0,,,free clk registers held back by two trunk buffers one size down (sg13g2_buf_8 to buf_4); sign-off clocks and slack only; skew 0.098 port skew 0.054; hold includes the routed hold repair (3 cells); 472 hold buffers
 antenna_diodes_new_tree,final,1.367,0,0.035,0,,665500,337 diodes on the tree of f8db87f; stricter deck 0 markers with highest ratio 199.7; sign-off slack clocks routing antenna; clock report passes
+signoff_closure,signoff,1.356,0,0.082,0,0,665614,SIGNOFF PASS (30); skew 0.098 port skew 0.054; 337 diodes; strict antenna deck 0 markers; idle 7.8%, beat waiting 12.6%

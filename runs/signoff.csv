@@ -1,4 +1,5 @@
 name,figure,value
+acq_core,bench_dropstop_lost_samples,1216
 acq_core,bench_fast_set_cycles,998.46
 acq_core,bench_holdoff_cycles,29032
 acq_core,bench_idle_end_ns,1.43848e+06
@@ -14,16 +15,16 @@ acq_core,bench_peak_stall_pct,0
 acq_core,bench_set_cycles,1005.83
 acq_core,bench_wait_end_ns,2.83695e+06
 acq_core,bench_wait_start_ns,2.75927e+06
-acq_core,cell_area_um2,662519
+acq_core,cell_area_um2,665614
 acq_core,core_area_um2,2.85509e+06
 acq_core,die_area_um2,2.93035e+06
-acq_core,excepted_endpoints,424
+acq_core,excepted_endpoints,428
 acq_core,exceptions,11
-acq_core,hold_slack_ns,0.035541
+acq_core,hold_slack_ns,0.081912
 acq_core,max_delays_ns,49.71
 acq_core,period_ns,9.71
-acq_core,power_mw,42.9458
-acq_core,setup_slack_ns,1.20901
+acq_core,power_mw,43.2728
+acq_core,setup_slack_ns,1.35555
 acq_core,synth_cells,33386
-acq_core,timed_endpoints,25807
-acq_core,wire_length_um,1.80539e+06
+acq_core,timed_endpoints,25809
+acq_core,wire_length_um,1.80842e+06
