@@ -60,8 +60,8 @@ The specification allows 3% of static drop per rail for chip and block together,
 level gets half of it: 1.5% (18 mV) inside the block, and 1.5% for the chip grid down to the block's TopMetal1
 pins. Sign-off measured 0.36 mV (0.03%) inside the block on the workload run.
 
-On that workload the block draws 42.95 mW at the typical corner, about 36 mA from 1.2 V, of which the SRAMs take
-7.64 mW. The SRAM share and the drop are estimates, because the SRAMs enter them only through the kit's Liberty
+On that workload the block draws 43.27 mW at the typical corner, about 36 mA from 1.2 V, of which the SRAMs take
+7.65 mW. The SRAM share and the drop are estimates, because the SRAMs enter them only through the kit's Liberty
 power and abstract views (see Estimates).
 
 Clocks
@@ -78,15 +78,15 @@ only the periods differ.
 =========  ======  ==========================  ============  ===========================
 clock      corner  mean arrival at registers   late range    widest branch skew
 =========  ======  ==========================  ============  ===========================
-``clk``    slow    2.12 ns                     2.13-2.35 ns  131 ps (``cap_clk``)
-``clk``    fast    0.88 ns                     0.88-0.96 ns  42 ps (``cic_clk``)
-``pclk``   slow    0.29 ns                     0.35-0.36 ns  11 ps
-``pclk``   fast    0.13 ns                     0.15-0.16 ns  7 ps
+``clk``    slow    1.43 ns                     1.45-1.56 ns  54 ps (``cap_clk``)
+``clk``    fast    0.61 ns                     0.62-0.67 ns  30 ps (``lane_clk``)
+``pclk``   slow    0.37 ns                     0.39-0.40 ns  7 ps
+``pclk``   fast    0.16 ns                     0.16-0.17 ns  5 ps
 =========  ======  ==========================  ============  ===========================
 
 The late range holds the 5% derate, and the mean lies midway between early and late arrivals, as sign-off counts
-it. Across all the ``clk`` branches the registers spread over 221 ps at the slow corner, and sign-off reads a clock
-skew of 207 ps.
+it. Across all the ``clk`` branches the registers spread over 101 ps at the slow corner, and sign-off reads a clock
+skew of 98 ps and a port skew of 54 ps.
 
 Resets
 ------

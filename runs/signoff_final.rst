@@ -1,8 +1,9 @@
 Sign-off after the closure work
 ===============================
 
-``make signoff SIGNOFF_FLAGS=--record`` rebuilt the design from commit ``a3a9790`` (RTL frozen at ``c42bf7a``) to
-GDS and ran every check of the sign-off tool with the project's own checks beside it. It is the first whole run on
+``make final`` rebuilt the design from synthesis to GDS at commit ``a3a9790`` (RTL frozen at ``c42bf7a``), and
+``make signoff SIGNOFF_FLAGS=--record`` then ran every check of the sign-off tool with the project's own checks
+beside it. It is the first whole run on
 the shallower clock tree (``runs/clock_tree.rst``), the antenna diodes (``runs/antenna_protection.rst``), the hold
 eco stage (``runs/hold_eco.rst``), the stall benches and the hand-off check. The flow took under a minute on eight
 threads, sign-off 27 minutes (DRC alone 18), and the own checks about 20 minutes beside it.

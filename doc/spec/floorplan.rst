@@ -38,7 +38,7 @@ for the die height :math:`H` and round the core up to whole sites and rows,
 which is why the utilization ends a little under 53%. The macro area is exact
 (784.48 x 191.34 um and 784.48 x 336.46 um), so a later RTL only moves the cell
 area term. Scan flops and repair buffers bring the placed utilization to 56.7%,
-and the clock tree and hold buffers to 57.5% at the final layout. The outline
+and the clock tree and hold buffers to 57.6% at the final layout. The outline
 is frozen with the RTL: ``flow/floorplan.py`` stops if a later netlist's area
 would round to another die.
 
@@ -266,26 +266,27 @@ arrivals with the 5% derate, in functional mode (shift mode reads the same, sinc
 ============= ======== =============== ========
 Branch        Sinks    Insertion (ns)  Skew (ns)
 ============= ======== =============== ========
-``clk``       461      2.214-2.299     0.085
-``cic_clk``   2,314    2.239-2.353     0.114
-``lane_clk``  1,285    2.226-2.316     0.090
-``cap_clk``   1,307    2.132-2.263     0.131
-``slice_clk`` 141      2.231-2.273     0.042
-``pclk``      88       0.347-0.358     0.011
+``clk``       461      1.477-1.512     0.035
+``cic_clk``   2,314    1.508-1.555     0.047
+``lane_clk``  1,285    1.474-1.522     0.048
+``cap_clk``   1,307    1.454-1.508     0.054
+``slice_clk`` 141      1.489-1.523     0.034
+``pclk``      88       0.391-0.398     0.007
 ============= ======== =============== ========
 
 =================================== ============== ==================== ==========
 SRAM                                Clock pin (ns) Capture mean (ns)    Offset (ns)
 =================================== ============== ==================== ==========
-``u_hist0.u_sram.u_macro``          2.097          2.280                -0.184
-``u_hist1.u_sram.u_macro``          2.065          2.277                -0.213
-``u_ring.u_bank0.u_sram.u_macro``   2.173          2.194                -0.021
-``u_ring.u_bank1.u_sram.u_macro``   1.996          2.212                -0.215
-``u_out.u_fifo.u_macro``            2.040          2.234                -0.194
+``u_hist0.u_sram.u_macro``          1.332          1.508                -0.176
+``u_hist1.u_sram.u_macro``          1.336          1.516                -0.179
+``u_ring.u_bank0.u_sram.u_macro``   1.322          1.494                -0.172
+``u_ring.u_bank1.u_sram.u_macro``   1.326          1.481                -0.155
+``u_out.u_fifo.u_macro``            1.324          1.484                -0.160
 =================================== ============== ==================== ==========
 
-At the fast corner (1.32 V, -40 C) the insertion is 0.88 to 0.96 ns, the
-largest branch skew 42 ps and the SRAM offsets -8 to -87 ps.
+At the fast corner (1.32 V, -40 C) the insertion is 0.62 to 0.67 ns, the
+largest branch skew 30 ps and the SRAM offsets -62 to -80 ps. Sign-off reads a
+clock skew of 0.098 ns and a port skew of 0.054 ns at the slow corner.
 ``scripts/clock_report.tcl`` gives these figures for every mode and corner.
 
 Repair after the tree
@@ -299,7 +300,10 @@ and load, setup, and hold at both
 corners with a margin of 0.15 ns. The SRAM inputs need up to 0.64 ns of hold at
 the fast corner, and with a margin of 0.1 ns the extracted hold came out at
 19 ps on sign-off's wires (``runs/hold_margin.rst``). Global routing repairs
-hold once more on its own wires, and nothing else.
+hold once more on its own wires, and nothing else. The routed wire on a few
+SRAM data inputs still costs up to 0.1 ns more than these estimates, so the
+eco stage (``flow/eco_hold.tcl``) extracts the routed layout at the slow and
+fast corners and repairs the ends under 0.08 ns (``runs/hold_eco.rst``).
 
 Scan
 ----
