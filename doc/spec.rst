@@ -106,6 +106,12 @@ The RTL is frozen at commit ``c42bf7a``, and the outline is fixed from its synth
 freeze, an RTL change needs a reason from a report, a review finding or a failing test, and
 ``flow/floorplan.py`` stops if a later netlist's area would round to another die.
 
+Release
+-------
+
+Release 1.0 is commit ``a5101c0``. It was rebuilt from a clean build folder and signed off as a release
+(``runs/release_1_0.rst``), and ``make signoff`` rebuilds it from that commit.
+
 Chapters
 --------
 

@@ -150,11 +150,48 @@ would have to move it up for setup and down for hold. The check shows their wors
 A chip that derates its own tree, balanced to our insertion, counts this variation itself, and then the added
 derate on the inputs is counted twice, by 0.11 ns at slow.
 
+On the signed-off layout
+------------------------
+
+After the clock tree, antenna and hold work the views were written again from the layout of
+``runs/signoff_final.rst`` (commit ``a3a9790``) in ``build/flow``, checked inside ``make signoff``, and read back
+with ``make handoff-readback SIGNOFF_OUT=build/signoff/acq_core``::
+
+  check_handoff lef: antenna areas match the layout; 80 of 80 inputs carry diode area (81 diodes on port nets)
+  check_handoff gds: 2095.20 x 1398.60 um, nothing on TopMetal2, 190 pins placed as the LEF states
+  check_handoff lib slow: input hold: the model at most +1 ps against our own timing (scan_in[2])
+  check_handoff lib slow: output hold: the model at most +34 ps against our own timing (m_axis_tdata[38]), not held
+  check_handoff lib slow: output setup: the model at most +131 ps against our own timing (scan_out[1]), not held
+  check_handoff lib fast: output setup: the model at most +56 ps against our own timing (scan_out[1]), not held
+  check_handoff: PASS (0 faults)
+  readback_compare: PASS, 52 figures, 0 outside 3% of the clock period
+
+Model less block in the chip top, worst of each group (ns):
+
+=============================  ======  ==============  ==============
+ports                          corner  setup           hold
+=============================  ======  ==============  ==============
+``mod_*``, ``trig_in``,        slow    -0.218          +0.201
+``m_axis_tready``              fast    -0.089          +0.080
+``apb_*`` inputs               slow    -0.260          +0.255
+                               fast    -0.098          +0.095
+``m_axis_*`` outputs           slow    +0.112          -0.037
+                               fast    +0.038          -0.006
+``apb_*`` outputs              slow    +0.164          -0.114
+                               fast    +0.056          -0.037
+=============================  ======  ==============  ==============
+
+Every input now reads as much more hold slack in the chip top as it reads less setup slack, which is the mark of
+the chip's own driver (the second and third terms above) and not of the model. The like-for-like comparison of
+``check_handoff.py``, with no driver and no slew, puts every input within 2 ps of the block's own timing. We did not
+split the 0.20 ns at the slow corner again term by term on this layout. The outputs keep their bias, now 0.13 ns
+for setup and 0.03 ns for hold at the slow corner.
+
 Not checked
 -----------
 
-* The antenna figures with diodes. The layout has none, so the LEF states gate areas on the inputs and no diode
-  area. The check compares every figure with the DEF and will do the same once the diodes are in.
+* The antenna figures with diodes on the first layout, which had none. On the signed-off layout the LEF states the
+  diode area of all 80 inputs, and the check compares every figure with the DEF.
 * The macro in a placed and routed chip: no chip floorplan, tree, routing or DRC was run, and the SPEF was not read
   in a flat chip timing.
 * The ``shift`` mode across the boundary, and the resets, which the read-back leaves unconstrained.

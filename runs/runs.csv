@@ -29,3 +29,5 @@ hold_eco,final,1.356,0,0.082,0,0,665614,hold ECO on the extracted routed layout 
 clock_free_registers,final,1.356,0,0.082,0,,,free clk registers held back by two trunk buffers one size down (sg13g2_buf_8 to buf_4); sign-off clocks and slack only; skew 0.098 port skew 0.054; hold includes the routed hold repair (3 cells); 472 hold buffers
 antenna_diodes_new_tree,final,1.367,0,0.035,0,,665500,337 diodes on the tree of f8db87f; stricter deck 0 markers with highest ratio 199.7; sign-off slack clocks routing antenna; clock report passes
 signoff_closure,signoff,1.356,0,0.082,0,0,665614,SIGNOFF PASS (30); skew 0.098 port skew 0.054; 337 diodes; strict antenna deck 0 markers; idle 7.8%, beat waiting 12.6%
+handoff_readback_final,hand-off,1.356,0,0.082,,,,views of a3a9790 (signed-off layout) checked and read back; inputs within 2 ps of the block like for like; chip top within 3% of the period; output setup bias 0.13 ns at slow still open
+release_1_0,signoff,1.356,0,0.082,0,0,665614,make clean; make signoff SIGNOFF_FLAGS=--release on a5101c0: SIGNOFF PASS (31) with record compared; own checks pass; 14 min 24 s
