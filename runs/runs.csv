@@ -31,3 +31,4 @@ antenna_diodes_new_tree,final,1.367,0,0.035,0,,665500,337 diodes on the tree of 
 signoff_closure,signoff,1.356,0,0.082,0,0,665614,SIGNOFF PASS (30); skew 0.098 port skew 0.054; 337 diodes; strict antenna deck 0 markers; idle 7.8%, beat waiting 12.6%
 handoff_readback_final,hand-off,1.356,0,0.082,,,,views of a3a9790 (signed-off layout) checked and read back; inputs within 2 ps of the block like for like; chip top within 3% of the period; output setup bias 0.13 ns at slow still open
 release_1_0,signoff,1.356,0,0.082,0,0,665614,make clean; make signoff SIGNOFF_FLAGS=--release on a5101c0: SIGNOFF PASS (31) with record compared; own checks pass; 14 min 24 s
+signoff_clean_record,signoff,1.356,0,0.082,0,0,665614,make clean; make signoff --record on 021a5b3 (release sources): SIGNOFF PASS (30); same figures; 18 min 43 s

@@ -8,7 +8,11 @@ the shallower clock tree (``runs/clock_tree.rst``), the antenna diodes (``runs/a
 eco stage (``runs/hold_eco.rst``), the stall benches and the hand-off check. The flow took under a minute on eight
 threads, sign-off 27 minutes (DRC alone 18), and the own checks about 20 minutes beside it.
 
-Sign-off report, shortened::
+After the release commit, ``make clean`` and ``make signoff SIGNOFF_FLAGS=--record`` ran once more at commit
+``021a5b3``, whose sources equal those of release 1.0 (``a5101c0``). It ended SIGNOFF PASS (30 passed) with every
+own check passing after 18 minutes 43 seconds, and wrote ``runs/signoff.csv`` again with the same figures.
+
+Sign-off report of the first run, shortened::
 
   PASS  slack        42 of 42 items passed, 57 s
   PASS  clocks       16 of 16 items passed, 97 s
