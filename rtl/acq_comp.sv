@@ -7,6 +7,7 @@
 module acq_comp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
 
   input  logic        start,

@@ -127,6 +127,7 @@ module acq_core (
   acq_ctrl u_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .reg_req         (reg_req),
     .reg_addr        (reg_addr),
     .reg_write       (reg_write),
@@ -196,6 +197,7 @@ module acq_core (
   acq_cic u_cic (
     .clk       (cic_clk),
     .rst_n     (core_rst_n),
+    .test_enable (scan_en),
     .clear     (clear),
     .mod_data  (mod_data),
     .mod_valid (mod_valid),
@@ -215,6 +217,7 @@ module acq_core (
   logic               hist_sample;
   logic               hist_result;
   logic signed [19:0] lane_coefficient;
+  logic               lane_tap;
   logic               lane_first;
   logic               lane_last;
   logic [95:0]        lane_history;
@@ -233,6 +236,7 @@ module acq_core (
     .hist_sample     (hist_sample),
     .hist_result     (hist_result),
     .coefficient     (lane_coefficient),
+    .tap             (lane_tap),
     .first           (lane_first),
     .last            (lane_last),
     .s3_valid        (s3_valid),
@@ -246,8 +250,10 @@ module acq_core (
   acq_lane u_lane0 (
     .clk         (lane_clk),
     .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .history     (lane_history[23:0]),
     .coefficient (lane_coefficient),
+    .tap         (lane_tap),
     .first       (lane_first),
     .last        (lane_last),
     .result      (s3_data[23:0])
@@ -256,8 +262,10 @@ module acq_core (
   acq_lane u_lane1 (
     .clk         (lane_clk),
     .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .history     (lane_history[47:24]),
     .coefficient (lane_coefficient),
+    .tap         (lane_tap),
     .first       (lane_first),
     .last        (lane_last),
     .result      (s3_data[47:24])
@@ -266,8 +274,10 @@ module acq_core (
   acq_lane u_lane2 (
     .clk         (lane_clk),
     .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .history     (lane_history[71:48]),
     .coefficient (lane_coefficient),
+    .tap         (lane_tap),
     .first       (lane_first),
     .last        (lane_last),
     .result      (s3_data[71:48])
@@ -276,8 +286,10 @@ module acq_core (
   acq_lane u_lane3 (
     .clk         (lane_clk),
     .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .history     (lane_history[95:72]),
     .coefficient (lane_coefficient),
+    .tap         (lane_tap),
     .first       (lane_first),
     .last        (lane_last),
     .result      (s3_data[95:72])
@@ -356,6 +368,7 @@ module acq_core (
   acq_ring u_ring (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .clear           (clear),
     .run             (run),
     .lane_en         (lane_en),
@@ -389,6 +402,7 @@ module acq_core (
   acq_comp u_comp (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .clear           (clear),
     .start           (comp_start),
     .channel         (comp_channel),
@@ -414,6 +428,7 @@ module acq_core (
   acq_pack u_pack (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .clear           (clear),
     .cfg_pretrig     (cfg_pretrig),
     .first_set       (first_set),
@@ -447,6 +462,7 @@ module acq_core (
     .clk             (cap_clk),
     .slice_clk       (slice_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .clear           (clear),
     .word_valid      (word_valid),
     .word            (word),

@@ -8,6 +8,7 @@
 module acq_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        reg_req,
   input  logic [11:0] reg_addr,

@@ -8,6 +8,7 @@ module acq_out (
   input  logic        clk,
   input  logic        slice_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
 
   input  logic        word_valid,

@@ -6,6 +6,7 @@
 module acq_pack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic [1:0]  cfg_pretrig,
   input  logic [23:0] first_set,

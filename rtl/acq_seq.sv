@@ -23,6 +23,7 @@ module acq_seq
   output logic               hist_sample,
   output logic               hist_result,
   output logic signed [19:0] coefficient,
+  output logic               tap,
   output logic               first,
   output logic               last,
   output logic               s3_valid,
@@ -124,6 +125,7 @@ module acq_seq
 
   logic [1:0] stage_pipe [3];
   logic [5:0] index_pipe [3];
+  logic [2:0] tap_pipe;
   logic [2:0] first_pipe;
   logic [2:0] last_pipe;
   logic [7:0] output_pipe;
@@ -375,25 +377,31 @@ module acq_seq
   // lane pipeline as well
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tap_pipe    <= '0;
       first_pipe  <= '0;
       last_pipe   <= '0;
       output_pipe <= '0;
+      tap         <= 1'b0;
       first       <= 1'b0;
       last        <= 1'b0;
       s3_valid    <= 1'b0;
       set_done    <= 1'b0;
     end else if (clear) begin
+      tap_pipe    <= '0;
       first_pipe  <= '0;
       last_pipe   <= '0;
       output_pipe <= '0;
+      tap         <= 1'b0;
       first       <= 1'b0;
       last        <= 1'b0;
       s3_valid    <= 1'b0;
       set_done    <= 1'b0;
     end else begin
+      tap_pipe    <= {tap_pipe[1:0], issue_tap};
       first_pipe  <= {first_pipe[1:0], issue_first && issue_tap};
       last_pipe   <= {last_pipe[1:0], issue_last && issue_tap};
       output_pipe <= {output_pipe[6:0], issue_output};
+      tap         <= tap_pipe[2];
       first       <= first_pipe[2];
       last        <= last_pipe[2];
       s3_valid    <= output_pipe[7];

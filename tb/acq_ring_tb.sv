@@ -41,6 +41,7 @@ module acq_ring_tb;
   acq_ring dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .clear           (clear),
     .run             (run),
     .lane_en         (lane_en),
