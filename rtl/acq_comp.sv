@@ -110,16 +110,15 @@ module acq_comp (
   end
 
   // Control
+  logic search_done;
+
+  assign search_done = (block_count < 7'd3) | ((scaled_sum[30:6] == 25'd0) & (scaled_sum[5:0] < residuals));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      block_channel  <= 4'd0;
-      block_position <= 8'd0;
-      block_count    <= 7'd0;
-      index          <= 7'd0;
-      gap            <= 1'b0;
-      scaled_sum     <= 31'd0;
-      rice_parameter <= 5'd0;
+      state <= IDLE;
+      index <= 7'd0;
+      gap   <= 1'b0;
     end else if (clear) begin
       state <= IDLE;
       gap   <= 1'b0;
@@ -128,11 +127,8 @@ module acq_comp (
       case (state)
         IDLE: begin
           if (start) begin
-            state          <= FIRST;
-            block_channel  <= channel;
-            block_position <= position;
-            block_count    <= count;
-            index          <= 7'd0;
+            state <= FIRST;
+            index <= 7'd0;
           end
         end
         FIRST: begin
@@ -145,17 +141,12 @@ module acq_comp (
         end
         SETTLE: begin
           if (pipe_empty) begin
-            state          <= SEARCH;
-            rice_parameter <= 5'd0;
-            scaled_sum     <= {sum_high, sum_low[15:1]};
+            state <= SEARCH;
           end
         end
         SEARCH: begin
-          if ((block_count < 7'd3) | ((scaled_sum[30:6] == 25'd0) & (scaled_sum[5:0] < residuals))) begin
+          if (search_done) begin
             state <= PARAMETER;
-          end else begin
-            scaled_sum     <= {1'b0, scaled_sum[30:1]};
-            rice_parameter <= rice_parameter + 5'd1;
           end
         end
         PARAMETER: begin
@@ -181,6 +172,64 @@ module acq_comp (
     end
   end
 
+  // Block registers
+  logic block_load;
+  logic block_clk;
+
+  assign block_load = ~clear & (state == IDLE) & start;
+
+  acq_clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (block_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_channel  <= 4'd0;
+      block_position <= 8'd0;
+      block_count    <= 7'd0;
+    end else begin
+      block_channel  <= channel;
+      block_position <= position;
+      block_count    <= count;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(block_channel));
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(block_position));
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(block_count));
+
+  // Parameter search
+  logic search_load;
+  logic search_clk;
+
+  assign search_load = ~clear & (((state == SETTLE) & pipe_empty) | ((state == SEARCH) & ~search_done));
+
+  acq_clock_gate u_gate_search (
+    .clk         (clk),
+    .enable      (search_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_sum     <= 31'd0;
+      rice_parameter <= 5'd0;
+    end else if (state == SETTLE) begin
+      scaled_sum     <= {sum_high, sum_low[15:1]};
+      rice_parameter <= 5'd0;
+    end else begin
+      scaled_sum     <= {1'b0, scaled_sum[30:1]};
+      rice_parameter <= rice_parameter + 5'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !search_load |=> $stable(scaled_sum));
+  assert property (@(posedge clk) disable iff (!rst_n) !search_load |=> $stable(rice_parameter));
+
   // Sample select after the two bank registers
   logic        x_valid;
   logic        x_first;
@@ -201,6 +250,7 @@ module acq_comp (
     end
   end
 
+  // The sample, residual, zigzag and code registers load in every cycle, so they stay on the capture clock.
   always_ff @(posedge clk) begin
     x        <= b_half ? bank_word[55:32] : bank_word[23:0];
     x_first  <= b_first;
@@ -233,11 +283,28 @@ module acq_comp (
     r_first  <= x_first;
     r_last   <= x_last;
     r_second <= x_second;
-    if (x_valid) begin
-      prediction <= $signed({x[23], x, 1'b0}) - $signed({{2{previous[23]}}, previous});
-      previous   <= x;
-    end
   end
+
+  // Predictor
+  logic predictor_load;
+  logic predictor_clk;
+
+  assign predictor_load = x_valid;
+
+  acq_clock_gate u_gate_predictor (
+    .clk         (clk),
+    .enable      (predictor_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (predictor_clk)
+  );
+
+  always_ff @(posedge predictor_clk) begin
+    prediction <= $signed({x[23], x, 1'b0}) - $signed({{2{previous[23]}}, previous});
+    previous   <= x;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !predictor_load |=> $stable(prediction));
+  assert property (@(posedge clk) disable iff (!rst_n) !predictor_load |=> $stable(previous));
 
   // Zigzag map
   logic        u_valid;
@@ -267,10 +334,23 @@ module acq_comp (
   end
 
   // First-pass sum, split in two halves with the carry registered between them
+  logic sum_load;
+  logic sum_clk;
 
   assign summing = u_valid & ~u_second & ~u_verbatim;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The last branch below is taken in every cycle without a summand, but it only changes the sum while a
+  // carry is left, so sum_carry stands for it in the enable.
+  assign sum_load = clear | start | summing | sum_carry;
+
+  acq_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_low   <= 16'd0;
       sum_high  <= 16'd0;
@@ -287,6 +367,12 @@ module acq_comp (
       sum_carry <= 1'b0;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !sum_load |=> $stable(sum_low));
+  assert property (@(posedge clk) disable iff (!rst_n) !sum_load |=> $stable(sum_high));
+  assert property (@(posedge clk) disable iff (!rst_n) !sum_load |=> $stable(sum_carry));
+  assert property (@(posedge clk) disable iff (!rst_n) clear | start |-> sum_load);
+  assert property (@(posedge clk) disable iff (!rst_n) summing |-> sum_load);
 
   assign pipe_empty = ~a_valid & ~b_valid & ~x_valid & ~r_valid & ~u_valid & ~sum_carry;
 

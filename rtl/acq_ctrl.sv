@@ -87,14 +87,31 @@ module acq_ctrl (
 
   assign request_copy = request_seen & ~reg_ack & ~request_taken;
 
+  // Request copy
+  logic host_load;
+  logic host_clk;
+
+  assign host_load = request_copy;
+
+  // This gate and the answer's stay closed in reset. Their registers have no reset to take, and an open
+  // gate would load them at the edge that ends the reset.
+  acq_clock_gate u_gate_host (
+    .clk         (clk),
+    .enable      (host_load),
+    .test_enable (test_enable),
+    .gated_clk   (host_clk)
+  );
+
   // The copy needs no reset, because it is read only in the cycle after it is loaded.
-  always_ff @(posedge clk) begin
-    if (request_copy) begin
-      host_addr  <= reg_addr;
-      host_write <= reg_write;
-      host_wdata <= reg_wdata;
-    end
+  always_ff @(posedge host_clk) begin
+    host_addr  <= reg_addr;
+    host_write <= reg_write;
+    host_wdata <= reg_wdata;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !host_load |=> $stable(host_addr));
+  assert property (@(posedge clk) disable iff (!rst_n) !host_load |=> $stable(host_write));
+  assert property (@(posedge clk) disable iff (!rst_n) !host_load |=> $stable(host_wdata));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,18 +162,33 @@ module acq_ctrl (
   logic [1:0]  config_pretrig;
   logic        config_trig_enable;
   logic [15:0] config_post_blocks;
+  logic        config_load;
+  logic        config_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign config_load = config_write;
+
+  acq_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_pretrig     <= 2'd0;
       config_trig_enable <= 1'b0;
       config_post_blocks <= 16'd0;
-    end else if (config_write) begin
+    end else begin
       config_pretrig     <= host_wdata[1:0];
       config_trig_enable <= host_wdata[2];
       config_post_blocks <= host_wdata[31:16];
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_pretrig));
+  assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_trig_enable));
+  assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_post_blocks));
 
   // Control state
   logic [1:0] state;
@@ -234,15 +266,30 @@ module acq_ctrl (
   assign run   = state[0] & state[1];
 
   // Parameters of the run
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic parameters_load;
+  logic parameters_clk;
+
+  assign parameters_load = begin_clear;
+
+  acq_clock_gate u_gate_parameters (
+    .clk         (clk),
+    .enable      (parameters_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (parameters_clk)
+  );
+
+  always_ff @(posedge parameters_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_pretrig     <= 2'd0;
       cfg_post_blocks <= 16'd0;
-    end else if (begin_clear) begin
+    end else begin
       cfg_pretrig     <= config_pretrig;
       cfg_post_blocks <= config_post_blocks;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !parameters_load |=> $stable(cfg_pretrig));
+  assert property (@(posedge clk) disable iff (!rst_n) !parameters_load |=> $stable(cfg_post_blocks));
 
   // Trigger
   logic trig_sample;
@@ -341,53 +388,182 @@ module acq_ctrl (
   assign lost_cic_sum     = {1'b0, lost_cic} + 33'd16;
   assign lost_ring_sum    = {1'b0, lost_ring} + {30'd0, ring_lost_tick};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sets, and the run cycle of the first and last
+  logic sets_load;
+  logic sets_clk;
+
+  assign sets_load = counter_clear | (set_tick & ~set_count_sum[32]);
+
+  acq_clock_gate u_gate_sets (
+    .clk         (clk),
+    .enable      (sets_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sets_clk)
+  );
+
+  always_ff @(posedge sets_clk or negedge rst_n) begin
     if (!rst_n) begin
-      set_count        <= 32'd0;
-      set_first        <= 32'd0;
-      set_last         <= 32'd0;
-      run_cycles       <= 32'd0;
-      lane_busy_cycles <= 32'd0;
-      stall_cycles     <= 32'd0;
-      lost_cic         <= 32'd0;
-      lost_ring        <= 32'd0;
+      set_count <= 32'd0;
+      set_first <= 32'd0;
+      set_last  <= 32'd0;
     end else if (counter_clear) begin
-      set_count        <= 32'd0;
-      set_first        <= 32'd0;
-      set_last         <= 32'd0;
-      run_cycles       <= 32'd0;
-      lane_busy_cycles <= 32'd0;
-      stall_cycles     <= 32'd0;
-      lost_cic         <= 32'd0;
-      lost_ring        <= 32'd0;
+      set_count <= 32'd0;
+      set_first <= 32'd0;
+      set_last  <= 32'd0;
     end else begin
-      if (set_tick & ~set_count_sum[32]) begin
-        set_count <= set_count_sum[31:0];
-        set_last  <= run_cycles;
-        if (set_count == 32'd0) begin
-          set_first <= run_cycles;
-        end
-      end
-      if (run_tick & ~run_cycles_sum[32]) begin
-        run_cycles <= run_cycles_sum[31:0];
-      end
-      if (busy_tick & ~lane_busy_sum[32]) begin
-        lane_busy_cycles <= lane_busy_sum[31:0];
-      end
-      if (stall_tick & ~stall_cycles_sum[32]) begin
-        stall_cycles <= stall_cycles_sum[31:0];
-      end
-      if (cic_lost_tick & ~lost_cic_sum[32]) begin
-        lost_cic <= lost_cic_sum[31:0];
-      end
-      if (~lost_ring_sum[32]) begin
-        lost_ring <= lost_ring_sum[31:0];
+      set_count <= set_count_sum[31:0];
+      set_last  <= run_cycles;
+      if (set_count == 32'd0) begin
+        set_first <= run_cycles;
       end
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) !sets_load |=> $stable(set_count));
+  assert property (@(posedge clk) disable iff (!rst_n) !sets_load |=> $stable(set_first));
+  assert property (@(posedge clk) disable iff (!rst_n) !sets_load |=> $stable(set_last));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> sets_load);
+  assert property (@(posedge clk) disable iff (!rst_n) set_tick & ~set_count_sum[32] |-> sets_load);
+
+  // Running cycles
+  logic run_cycles_load;
+  logic run_cycles_clk;
+
+  assign run_cycles_load = counter_clear | (run_tick & ~run_cycles_sum[32]);
+
+  acq_clock_gate u_gate_run_cycles (
+    .clk         (clk),
+    .enable      (run_cycles_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (run_cycles_clk)
+  );
+
+  always_ff @(posedge run_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_cycles <= 32'd0;
+    end else if (counter_clear) begin
+      run_cycles <= 32'd0;
+    end else begin
+      run_cycles <= run_cycles_sum[31:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !run_cycles_load |=> $stable(run_cycles));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> run_cycles_load);
+  assert property (@(posedge clk) disable iff (!rst_n) run_tick & ~run_cycles_sum[32] |-> run_cycles_load);
+
+  // Lane busy cycles
+  logic lane_busy_cycles_load;
+  logic lane_busy_cycles_clk;
+
+  assign lane_busy_cycles_load = counter_clear | (busy_tick & ~lane_busy_sum[32]);
+
+  acq_clock_gate u_gate_lane_busy_cycles (
+    .clk         (clk),
+    .enable      (lane_busy_cycles_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (lane_busy_cycles_clk)
+  );
+
+  always_ff @(posedge lane_busy_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_busy_cycles <= 32'd0;
+    end else if (counter_clear) begin
+      lane_busy_cycles <= 32'd0;
+    end else begin
+      lane_busy_cycles <= lane_busy_sum[31:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !lane_busy_cycles_load |=> $stable(lane_busy_cycles));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> lane_busy_cycles_load);
+  assert property (@(posedge clk) disable iff (!rst_n) busy_tick & ~lane_busy_sum[32] |-> lane_busy_cycles_load);
+
+  // Stall cycles
+  logic stall_cycles_load;
+  logic stall_cycles_clk;
+
+  assign stall_cycles_load = counter_clear | (stall_tick & ~stall_cycles_sum[32]);
+
+  acq_clock_gate u_gate_stall_cycles (
+    .clk         (clk),
+    .enable      (stall_cycles_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (stall_cycles_clk)
+  );
+
+  always_ff @(posedge stall_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_cycles <= 32'd0;
+    end else if (counter_clear) begin
+      stall_cycles <= 32'd0;
+    end else begin
+      stall_cycles <= stall_cycles_sum[31:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !stall_cycles_load |=> $stable(stall_cycles));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> stall_cycles_load);
+  assert property (@(posedge clk) disable iff (!rst_n) stall_tick & ~stall_cycles_sum[32] |-> stall_cycles_load);
+
+  // Samples lost in the CIC
+  logic lost_cic_load;
+  logic lost_cic_clk;
+
+  assign lost_cic_load = counter_clear | (cic_lost_tick & ~lost_cic_sum[32]);
+
+  acq_clock_gate u_gate_lost_cic (
+    .clk         (clk),
+    .enable      (lost_cic_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (lost_cic_clk)
+  );
+
+  always_ff @(posedge lost_cic_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_cic <= 32'd0;
+    end else if (counter_clear) begin
+      lost_cic <= 32'd0;
+    end else begin
+      lost_cic <= lost_cic_sum[31:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !lost_cic_load |=> $stable(lost_cic));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> lost_cic_load);
+  assert property (@(posedge clk) disable iff (!rst_n) cic_lost_tick & ~lost_cic_sum[32] |-> lost_cic_load);
+
+  // Samples lost in the ring
+  // The sum is written in every cycle, but it changes only when the tick is not zero.
+  logic lost_ring_load;
+  logic lost_ring_clk;
+
+  assign lost_ring_load = counter_clear | ((|ring_lost_tick) & ~lost_ring_sum[32]);
+
+  acq_clock_gate u_gate_lost_ring (
+    .clk         (clk),
+    .enable      (lost_ring_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (lost_ring_clk)
+  );
+
+  always_ff @(posedge lost_ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_ring <= 32'd0;
+    end else if (counter_clear) begin
+      lost_ring <= 32'd0;
+    end else begin
+      lost_ring <= lost_ring_sum[31:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !lost_ring_load |=> $stable(lost_ring));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> lost_ring_load);
+  assert property (@(posedge clk) disable iff (!rst_n) ~lost_ring_sum[32] & (|ring_lost_tick) |-> lost_ring_load);
+
   // Stall peak over consecutive windows of 1,006 running cycles
   logic [9:0]  window_position;
+  logic        window_start;
   logic [10:0] window_stalls;
   logic [10:0] window_stalls_next;
   logic [10:0] stall_peak;
@@ -395,40 +571,110 @@ module acq_ctrl (
   logic [15:0] stall_length_next;
   logic [15:0] stall_longest;
 
-  assign window_stalls_next = ((window_position == 10'd0) ? 11'd0 : window_stalls) + {10'd0, stall_tick};
+  assign window_start = (window_position == 10'd0);
+  assign window_stalls_next = (window_start ? 11'd0 : window_stalls) + {10'd0, stall_tick};
   assign stall_length_next = (stall_length == 16'hFFFF) ? stall_length : stall_length + 16'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Window position
+  logic window_load;
+  logic window_clk;
+
+  assign window_load = counter_clear | run_tick;
+
+  acq_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (window_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_position <= 10'd0;
-      window_stalls   <= 11'd0;
-      stall_peak      <= 11'd0;
-      stall_length    <= 16'd0;
-      stall_longest   <= 16'd0;
     end else if (counter_clear) begin
       window_position <= 10'd0;
-      window_stalls   <= 11'd0;
-      stall_peak      <= 11'd0;
-      stall_length    <= 16'd0;
-      stall_longest   <= 16'd0;
     end else begin
-      if (run_tick) begin
-        window_position <= (window_position == WINDOW_LAST) ? 10'd0 : window_position + 10'd1;
-        window_stalls   <= window_stalls_next;
-        if (window_stalls_next > stall_peak) begin
-          stall_peak <= window_stalls_next;
-        end
-      end
-      if (stall_tick) begin
-        stall_length <= stall_length_next;
-        if (stall_length_next > stall_longest) begin
-          stall_longest <= stall_length_next;
-        end
-      end else begin
-        stall_length <= 16'd0;
+      window_position <= (window_position == WINDOW_LAST) ? 10'd0 : window_position + 10'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !window_load |=> $stable(window_position));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> window_load);
+  assert property (@(posedge clk) disable iff (!rst_n) run_tick |-> window_load);
+
+  // Window stalls and peak
+  // Every running cycle writes the window count, but its value changes only on a stall tick or at the
+  // start of a window, and the peak never lies below it. The gate opens in those cycles alone.
+  logic peak_load;
+  logic peak_clk;
+
+  assign peak_load = counter_clear | (run_tick & (stall_tick | window_start));
+
+  acq_clock_gate u_gate_peak (
+    .clk         (clk),
+    .enable      (peak_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_stalls <= 11'd0;
+      stall_peak    <= 11'd0;
+    end else if (counter_clear) begin
+      window_stalls <= 11'd0;
+      stall_peak    <= 11'd0;
+    end else begin
+      window_stalls <= window_stalls_next;
+      if (window_stalls_next > stall_peak) begin
+        stall_peak <= window_stalls_next;
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !peak_load |=> $stable(window_stalls));
+  assert property (@(posedge clk) disable iff (!rst_n) !peak_load |=> $stable(stall_peak));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> peak_load);
+  assert property (@(posedge clk) disable iff (!rst_n) run_tick & (window_stalls_next != window_stalls) |-> peak_load);
+  assert property (@(posedge clk) disable iff (!rst_n) run_tick & (window_stalls_next > stall_peak) |-> peak_load);
+
+  // Stall length and the longest
+  // The length returns to zero in the first cycle without a stall tick, so the gate stays open while it is
+  // not zero. Without that term, two stalls with a short gap between them would count as one.
+  logic stall_length_load;
+  logic stall_length_clk;
+
+  assign stall_length_load = counter_clear | stall_tick | (stall_length != 16'd0);
+
+  acq_clock_gate u_gate_stall_length (
+    .clk         (clk),
+    .enable      (stall_length_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (stall_length_clk)
+  );
+
+  always_ff @(posedge stall_length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_length  <= 16'd0;
+      stall_longest <= 16'd0;
+    end else if (counter_clear) begin
+      stall_length  <= 16'd0;
+      stall_longest <= 16'd0;
+    end else if (stall_tick) begin
+      stall_length <= stall_length_next;
+      if (stall_length_next > stall_longest) begin
+        stall_longest <= stall_length_next;
+      end
+    end else begin
+      stall_length <= 16'd0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !stall_length_load |=> $stable(stall_length));
+  assert property (@(posedge clk) disable iff (!rst_n) !stall_length_load |=> $stable(stall_longest));
+  assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> stall_length_load);
+  assert property (@(posedge clk) disable iff (!rst_n) stall_tick |-> stall_length_load);
+  assert property (@(posedge clk) disable iff (!rst_n) stall_length != 16'd0 |-> stall_length_load);
 
   // Read value
   logic [1:0]  state_code;
@@ -458,12 +704,25 @@ module acq_ctrl (
   end
 
   // Answer, held while the acknowledge is up. No reset, for the same reason as the request copy.
-  always_ff @(posedge clk) begin
-    if (request_taken) begin
-      reg_rdata <= (host_write | refused) ? 32'd0 : read_value;
-      reg_error <= refused;
-    end
+  logic answer_load;
+  logic answer_clk;
+
+  assign answer_load = request_taken;
+
+  acq_clock_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    reg_rdata <= (host_write | refused) ? 32'd0 : read_value;
+    reg_error <= refused;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !answer_load |=> $stable(reg_rdata));
+  assert property (@(posedge clk) disable iff (!rst_n) !answer_load |=> $stable(reg_error));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

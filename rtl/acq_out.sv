@@ -47,29 +47,53 @@ module acq_out (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_sent   <= 1'b0;
+      read_loaded <= 1'b0;
+    end else if (clear) begin
+      read_sent   <= 1'b0;
+      read_loaded <= 1'b0;
+    end else begin
+      read_sent   <= read_issue;
+      read_loaded <= read_sent;
+    end
+  end
+
+  // Pointers and level
+  logic fifo_load;
+  logic fifo_clk;
+
+  assign fifo_load = clear | word_valid | read_issue;
+
+  acq_clock_gate u_gate_fifo (
+    .clk         (clk),
+    .enable      (fifo_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_pointer <= 9'd0;
       read_pointer  <= 9'd0;
       fifo_level    <= 10'd0;
-      read_sent     <= 1'b0;
-      read_loaded   <= 1'b0;
     end else if (clear) begin
       write_pointer <= 9'd0;
       read_pointer  <= 9'd0;
       fifo_level    <= 10'd0;
-      read_sent     <= 1'b0;
-      read_loaded   <= 1'b0;
+    end else if (word_valid) begin
+      write_pointer <= write_pointer + 9'd1;
+      fifo_level    <= fifo_level + 10'd1;
     end else begin
-      read_sent   <= read_issue;
-      read_loaded <= read_sent;
-      if (word_valid) begin
-        write_pointer <= write_pointer + 9'd1;
-        fifo_level    <= fifo_level + 10'd1;
-      end else if (read_issue) begin
-        read_pointer <= read_pointer + 9'd1;
-        fifo_level   <= fifo_level - 10'd1;
-      end
+      read_pointer <= read_pointer + 9'd1;
+      fifo_level   <= fifo_level - 10'd1;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !fifo_load |=> $stable(write_pointer));
+  assert property (@(posedge clk) disable iff (!rst_n) !fifo_load |=> $stable(read_pointer));
+  assert property (@(posedge clk) disable iff (!rst_n) !fifo_load |=> $stable(fifo_level));
+  assert property (@(posedge clk) disable iff (!rst_n) clear |-> fifo_load);
+  assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> fifo_load);
 
   acq_sram_512x64 u_fifo (
     .clk        (clk),
@@ -94,43 +118,82 @@ module acq_out (
   always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tdata  <= 64'd0;
-      m_axis_tlast  <= 1'b0;
       skid_valid    <= 1'b0;
-      skid_data     <= 64'd0;
-      skid_last     <= 1'b0;
-      load_count    <= 9'd0;
-    end else begin
-      if (read_loaded) begin
-        load_count <= load_count + 9'd1;
-      end
+    end else if (pop) begin
+      m_axis_tvalid <= skid_valid | read_loaded;
+      skid_valid    <= skid_valid & read_loaded;
+    end else if (read_loaded & ~m_axis_tvalid) begin
+      m_axis_tvalid <= 1'b1;
+    end else if (read_loaded) begin
+      skid_valid <= 1'b1;
+    end
+  end
 
-      if (pop) begin
-        if (skid_valid) begin
-          m_axis_tdata <= skid_data;
-          m_axis_tlast <= skid_last;
-        end else begin
-          m_axis_tdata <= fifo_data;
-          m_axis_tlast <= load_last;
-        end
-        m_axis_tvalid <= skid_valid | read_loaded;
-        skid_valid    <= skid_valid & read_loaded;
-      end else if (read_loaded & ~m_axis_tvalid) begin
-        m_axis_tdata  <= fifo_data;
-        m_axis_tlast  <= load_last;
-        m_axis_tvalid <= 1'b1;
-      end else if (read_loaded) begin
-        skid_valid <= 1'b1;
-      end
+  // Output beat
+  // The enable takes m_axis_tready through pop, so the word is not clocked while a beat waits for the DMA.
+  logic beat_load;
+  logic beat_clk;
+
+  assign beat_load = pop | (read_loaded & ~m_axis_tvalid);
+
+  acq_clock_gate u_gate_beat (
+    .clk         (slice_clk),
+    .enable      (beat_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tdata <= 64'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (pop & skid_valid) begin
+      m_axis_tdata <= skid_data;
+      m_axis_tlast <= skid_last;
+    end else begin
+      m_axis_tdata <= fifo_data;
+      m_axis_tlast <= load_last;
+    end
+  end
+
+  assert property (@(posedge slice_clk) disable iff (!rst_n) !beat_load |=> $stable(m_axis_tdata));
+  assert property (@(posedge slice_clk) disable iff (!rst_n) !beat_load |=> $stable(m_axis_tlast));
+  assert property (@(posedge slice_clk) disable iff (!rst_n) pop & skid_valid |-> beat_load);
+
+  // Arriving word
+  logic arrival_load;
+  logic arrival_clk;
+
+  assign arrival_load = read_loaded;
+
+  acq_clock_gate u_gate_arrival (
+    .clk         (slice_clk),
+    .enable      (arrival_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data  <= 64'd0;
+      skid_last  <= 1'b0;
+      load_count <= 9'd0;
+    end else begin
+      load_count <= load_count + 9'd1;
 
       // The skid register loads without looking at m_axis_tready, which keeps the
       // ready input on the valid and data-select paths only.
-      if (read_loaded & m_axis_tvalid) begin
+      if (m_axis_tvalid) begin
         skid_data <= fifo_data;
         skid_last <= load_last;
       end
     end
   end
+
+  assert property (@(posedge slice_clk) disable iff (!rst_n) !arrival_load |=> $stable(skid_data));
+  assert property (@(posedge slice_clk) disable iff (!rst_n) !arrival_load |=> $stable(skid_last));
+  assert property (@(posedge slice_clk) disable iff (!rst_n) !arrival_load |=> $stable(load_count));
+  assert property (@(posedge slice_clk) disable iff (!rst_n) m_axis_tvalid & read_loaded |-> arrival_load);
 
   // Gate terms and stop status
   logic fifo_empty;

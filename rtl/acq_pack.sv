@@ -78,26 +78,16 @@ module acq_pack (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      channel       <= 4'd0;
-      index         <= 16'd0;
-      count         <= 7'd0;
-      loss          <= 1'b0;
-      trigger_block <= 1'b0;
-      block_set     <= 24'd0;
+      state   <= IDLE;
+      channel <= 4'd0;
     end else if (clear) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
           if (block_ready) begin
-            state         <= START;
-            channel       <= 4'd0;
-            index         <= block_index[15:0];
-            count         <= block_count;
-            loss          <= block_loss;
-            trigger_block <= (block_index == {16'd0, cfg_pretrig});
-            block_set     <= {first_set[23:6] + block_index, first_set[5:0]};
+            state   <= START;
+            channel <= 4'd0;
           end else if (capture_over) begin
             state <= FILL_HEADER;
           end
@@ -144,6 +134,41 @@ module acq_pack (
       endcase
     end
   end
+
+  // Block registers
+  logic block_load;
+  logic block_clk;
+
+  assign block_load = ~clear & (state == IDLE) & block_ready;
+
+  acq_clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (block_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index         <= 16'd0;
+      count         <= 7'd0;
+      loss          <= 1'b0;
+      trigger_block <= 1'b0;
+      block_set     <= 24'd0;
+    end else begin
+      index         <= block_index[15:0];
+      count         <= block_count;
+      loss          <= block_loss;
+      trigger_block <= (block_index == {16'd0, cfg_pretrig});
+      block_set     <= {first_set[23:6] + block_index, first_set[5:0]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(index));
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(count));
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(loss));
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(trigger_block));
+  assert property (@(posedge clk) disable iff (!rst_n) !block_load |=> $stable(block_set));
 
   // Header word
   logic [63:0] header;
@@ -203,6 +228,7 @@ module acq_pack (
     end
   end
 
+  // These load in every cycle, so they stay on the capture clock.
   always_ff @(posedge clk) begin
     place_piece  <= piece;
     place_rotate <= 6'd0 - total[5:0];
@@ -223,24 +249,65 @@ module acq_pack (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic accumulator_load;
+  logic accumulator_clk;
+
+  assign accumulator_load = clear | placing;
+
+  acq_clock_gate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (accumulator_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= 64'd0;
-      word        <= 64'd0;
-      word_valid  <= 1'b0;
     end else if (clear) begin
       accumulator <= 64'd0;
-      word_valid  <= 1'b0;
+    end else if (place_word) begin
+      accumulator <= rotated & ~keep_mask;
     end else begin
-      word_valid <= placing & place_word;
-      if (placing & place_word) begin
-        word        <= accumulator | (rotated & keep_mask);
-        accumulator <= rotated & ~keep_mask;
-      end else if (placing) begin
-        accumulator <= accumulator | (rotated & keep_mask);
-      end
+      accumulator <= accumulator | (rotated & keep_mask);
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !accumulator_load |=> $stable(accumulator));
+  assert property (@(posedge clk) disable iff (!rst_n) clear |-> accumulator_load);
+
+  // Output word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (clear) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= placing & place_word;
+    end
+  end
+
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = ~clear & placing & place_word;
+
+  acq_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 64'd0;
+    end else begin
+      word <= accumulator | (rotated & keep_mask);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !word_load |=> $stable(word));
 
   assign pack_finished = (state == DONE);
 

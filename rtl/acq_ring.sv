@@ -164,7 +164,6 @@ module acq_ring (
       set_count       <= 24'd0;
       open_block      <= 18'd0;
       block_sets      <= 6'd0;
-      first_set       <= 24'd0;
       triggered       <= 1'b0;
       trigger_pending <= 1'b0;
       open_accept     <= 1'b0;
@@ -208,7 +207,6 @@ module acq_ring (
 
       if (set_end & trigger_now) begin
         triggered      <= 1'b1;
-        first_set      <= {first_block_set, set_count[5:0] + 6'd1};
         open_block     <= {16'd0, cfg_pretrig};
         block_sets     <= 6'd0;
         open_accept    <= 1'b1;
@@ -258,16 +256,45 @@ module acq_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Queue entries and the first set
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = ~clear & ((set_end & trigger_now & ~flush_now) | queue_push);
+
+  acq_clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (queue_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_set <= 24'd0;
+    end else if (set_end & trigger_now & ~flush_now & ~clear) begin
+      first_set <= {first_block_set, set_count[5:0] + 6'd1};
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
     if (set_end & trigger_now & ~flush_now & ~clear) begin
       for (int i = 0; i < 4; i++) begin
         queue_index[i] <= 18'(i);
         queue_loss[i]  <= 1'b0;
       end
-    end else if (queue_push & ~clear) begin
+    end else begin
       queue_index[queue_tail] <= queue_push_index;
       queue_loss[queue_tail]  <= open_loss;
     end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_load |=> $stable(first_set));
+  assert property (@(posedge clk) disable iff (!rst_n) set_end & trigger_now & ~flush_now & ~clear |-> queue_load);
+
+  for (genvar i = 0; i < 4; i++) begin : g_queue_hold
+    assert property (@(posedge clk) disable iff (!rst_n) !queue_load |=> $stable(queue_index[i]));
+    assert property (@(posedge clk) disable iff (!rst_n) !queue_load |=> $stable(queue_loss[i]));
   end
 
   assign block_index = queue_index[queue_head];
@@ -300,6 +327,7 @@ module acq_ring (
   acq_ring_bank u_bank0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .clear         (clear),
     .clear_write   (clear_write),
     .clear_address (clear_address),
@@ -321,6 +349,7 @@ module acq_ring (
   acq_ring_bank u_bank1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .clear         (clear),
     .clear_write   (clear_write),
     .clear_address (clear_address),

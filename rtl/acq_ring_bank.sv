@@ -6,6 +6,7 @@
 module acq_ring_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        clear_write,
   input  logic [9:0]  clear_address,
@@ -82,13 +83,31 @@ module acq_ring_bank (
   // The stall flag keeps a third pair out.
   assert property (@(posedge clk) disable iff (!rst_n) !(push & (pairs == 2'd2) & ~pop));
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      pair_slot[tail]     <= push_slot;
-      pair_position[tail] <= push_position;
-      pair_low[tail]      <= push_low;
-      pair_high[tail]     <= push_high;
-    end
+  // Pair writes
+  logic buffer_load;
+  logic buffer_clk;
+
+  assign buffer_load = push;
+
+  acq_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (buffer_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    pair_slot[tail]     <= push_slot;
+    pair_position[tail] <= push_position;
+    pair_low[tail]      <= push_low;
+    pair_high[tail]     <= push_high;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer_hold
+    assert property (@(posedge clk) disable iff (!rst_n) !buffer_load |=> $stable(pair_slot[i]));
+    assert property (@(posedge clk) disable iff (!rst_n) !buffer_load |=> $stable(pair_position[i]));
+    assert property (@(posedge clk) disable iff (!rst_n) !buffer_load |=> $stable(pair_low[i]));
+    assert property (@(posedge clk) disable iff (!rst_n) !buffer_load |=> $stable(pair_high[i]));
   end
 
   // Port
