@@ -22,7 +22,7 @@ models="-DFUNCTIONAL
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
 
 # acq_ring alone
-for file in rtl/acq_sram_1024x64.sv rtl/acq_ring_bank.sv rtl/acq_ring.sv tb/acq_tb_pkg.sv tb/acq_ring_tb.sv; do
+for file in rtl/acq_clock_gate.sv rtl/acq_sram_1024x64.sv rtl/acq_ring_bank.sv rtl/acq_ring.sv tb/acq_tb_pkg.sv tb/acq_ring_tb.sv; do
   echo "$root/$file" >> "$out/ring.f"
 done
 echo "$models" >> "$out/ring.f"
