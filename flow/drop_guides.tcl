@@ -9,3 +9,4 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+source $::env(ACQ_FLOW_DIR)/place_gates.tcl

@@ -5,6 +5,7 @@
 # are legalized and their nets routed again.
 estimate_parasitics -global_routing
 global_route -start_incremental
+source $::env(ACQ_FLOW_DIR)/free_branch.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect

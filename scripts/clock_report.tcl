@@ -29,9 +29,9 @@ lassign $::env(OFFSET) earliest latest
 set gates {u_gate_cic.u_cell cic_clk u_gate_lane.u_cell lane_clk u_gate_cap.u_cell cap_clk u_gate_slice.u_cell slice_clk}
 
 # Sinks by branch
-# The tree is walked from each root through its buffers and inverters. A root
-# clock gate starts a branch of its own; every other load but an antenna
-# diode is a sink.
+# The tree is walked from each root through its buffers, inverters and
+# register-level clock gates. A root clock gate starts a branch of its own;
+# every other load but an antenna diode is a sink.
 proc walk {net branch} {
   global sinks gates cells
   foreach iterm [$net getITerms] {
@@ -40,6 +40,9 @@ proc walk {net branch} {
     set master [$inst getMaster]
     if {[dict exists $gates [$inst getName]]} {
       walk [[$inst findITerm GCLK] getNet] [dict get $gates [$inst getName]]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      dict incr cells $branch
+      walk [[$inst findITerm GCLK] getNet] $branch
     } elseif {[regexp {^sg13g2_antenna} [$master getName]]} {
       continue
     } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {

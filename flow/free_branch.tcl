@@ -1,0 +1,113 @@
+# Free clk registers held back to the gated branches
+# The tree builder delays the free clk registers to the gated branches with a
+# long trunk, timed on the placement estimate. Routed on Metal4 and Metal5 the
+# trunk came out faster, so in release 1.0 these registers were early at the
+# slow corner by about 75 ps. The gap is measured here on global routes of
+# the built tree, and where the free registers are early by more than half a
+# buffer step, the buffers right below the last one that feeds only the free
+# part are taken one size down, which adds about 65 ps as cell delay.
+# The register-level gates of the free part count as its sinks, and the four
+# root gates start the gated branches.
+set ::root_gates {u_gate_cic.u_cell u_gate_lane.u_cell u_gate_cap.u_cell u_gate_slice.u_cell}
+
+proc is_root_gate {inst} {
+  expr {[lsearch -exact $::root_gates [$inst getName]] >= 0}
+}
+
+# Registers and free-part gates below a net, and the other sinks
+proc clock_cone {net} {
+  set registers 0
+  set others 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_antenna} [$master getName]]} continue
+    if {[regexp {^sg13g2_buf_} [$master getName]]} {
+      lassign [clock_cone [[$inst findITerm X] getNet]] below elsewhere
+      incr registers $below
+      incr others $elsewhere
+    } elseif {[$master isBlock] || [is_root_gate $inst]} {
+      incr others
+    } else {
+      incr registers
+    }
+  }
+  list $registers $others
+}
+
+# Register clock pins below a net, through buffers and register-level gates
+proc register_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_antenna} [$master getName]] || [$master isBlock]} continue
+    if {[regexp {^sg13g2_buf_} [$master getName]]} {
+      lappend pins {*}[register_pins [[$inst findITerm X] getNet]]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      if {![is_root_gate $inst]} { lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet]] }
+    } else {
+      lappend pins [$inst getName]/[[$pin getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set ::block [ord::get_db_block]
+set net [$::block findNet clk]
+set free_registers [lindex [clock_cone $net] 0]
+set free_root ""
+while {$free_root eq ""} {
+  set next ""
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    lassign [clock_cone [[$inst findITerm X] getNet]] registers others
+    if {$registers == $free_registers} {
+      set next $inst
+      if {$others == 0} { set free_root $inst }
+    }
+  }
+  if {$next eq ""} { error "free_branch: no buffer of the clk tree feeds all $free_registers free sinks" }
+  set net [[$next findITerm X] getNet]
+}
+
+# Gap between the free and the gated registers on the global routes
+set ::free_pins [register_pins [$::block findNet clk]]
+set ::gated_pins {}
+foreach gate $::root_gates {
+  lappend ::gated_pins {*}[register_pins [[[$::block findInst $gate] findITerm GCLK] getNet]]
+}
+proc report_gap {when} {
+  set free [mean_arrival $::free_pins]
+  set gated [mean_arrival $::gated_pins]
+  puts [format "free_branch: %s, free registers %.3f ns (%d), gated registers %.3f ns (%d), gap %+.3f ns" \
+    $when $free [llength $::free_pins] $gated [llength $::gated_pins] [expr {$gated - $free}]]
+  expr {$gated - $free}
+}
+set gap [report_gap "global routes"]
+
+set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+if {$gap > 0.033} {
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set buffer [$pin getInst]
+    set master [[$buffer getMaster] getName]
+    if {![dict exists $weaker $master]} { error "free_branch: [$buffer getName] ($master) below [$free_root getName] is no buffer with a weaker size" }
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $weaker $master]]
+    puts "free_branch: [$buffer getName] below [$free_root getName] ($free_registers free sinks) from $master to [dict get $weaker $master]"
+  }
+  estimate_parasitics -global_routing
+  report_gap "after sizing"
+}
+
