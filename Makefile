@@ -28,10 +28,10 @@ include tools/flow.mk
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(FLOW)/synth/acq_core.v flow/config.mk flow/floorplan.py flow/tracks.tcl \
   flow/route_layers.tcl flow/scan_insert.tcl flow/rows.tcl flow/pdn.tcl tools/flow.mk
-PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/place_repair.tcl flow/export.tcl \
+PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/place_gates.tcl flow/place_repair.tcl flow/export.tcl \
   flow/report_placed.tcl
 CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/cts_repair.tcl flow/report_stage.tcl
-GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/report_stage.tcl
+GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/free_branch.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/report_stage.tcl
 ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl \
   $(wildcard constraints/*.sdc)
@@ -200,13 +200,18 @@ $(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
 
 # Each corner's model is written in a session of its own, or the fast one
 # takes the slow clock-to-output times. Its constraints leave scan_en and
-# test_mode free, as the flow's do, so that they get arcs too.
-$(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
+# test_mode free, as the flow's do, so that they get arcs too. The slow
+# model's outputs are then moved to our own setup timing and the fast one's
+# to our own hold timing.
+$(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc) \
+  scripts/shift_output_arcs.py scripts/check_handoff.py $(HANDOFF)/acq_core_func.sdc
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=lib CORNER=$* LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
-	  SPEF=$(abspath $<) SDC=$(abspath constraints/flow.sdc) OUT=acq_core_$*.lib \
+	  SPEF=$(abspath $<) SDC=$(abspath constraints/flow.sdc) OUT=lib_$*.written \
 	  $(TIMER) $(abspath flow/handoff.tcl) > lib_$*.log 2>&1 || { tail -20 lib_$*.log; exit 1; }
-	grep -E "^handoff" $(HANDOFF)/lib_$*.log
+	$(PYTHON) scripts/shift_output_arcs.py --corner $* --lib $(HANDOFF)/lib_$*.written --log $(HANDOFF)/lib_$*.log \
+	  --sdc $(HANDOFF)/acq_core_func.sdc --out $@ > $(HANDOFF)/arcs_$*.log || { tail -20 $(HANDOFF)/arcs_$*.log; exit 1; }
+	grep -hE "^handoff" $(HANDOFF)/lib_$*.log $(HANDOFF)/arcs_$*.log
 $(HANDOFF)/acq_core_%.sdc: $(FLOW)/final/acq_core_typ.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=sdc LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \

@@ -19,8 +19,8 @@ view                       contents
 ``acq_core.gds``           layout, with the five SRAM macros and the standard cells merged in
 ``acq_core.lef``           abstract: outline, signal pins on Metal2 and Metal3, supply pins on TopMetal1,
                            obstructions on Metal1 to TopMetal1, antenna areas of every signal pin
-``acq_core_slow.lib``      timing model at 1.08 V, 125 C, from the extracted layout
-``acq_core_fast.lib``      timing model at 1.32 V, -40 C, from the extracted layout
+``acq_core_slow.lib``      timing model for setup at 1.08 V, 125 C, from the extracted layout
+``acq_core_fast.lib``      timing model for hold at 1.32 V, -40 C, from the extracted layout
 ``acq_core.v``             final netlist, with scan
 ``acq_core_slow.spef``,    parasitics at the slow and fast corners
 ``acq_core_fast.spef``
@@ -141,12 +141,27 @@ all ports in ``shift``       both at 40 ns   16 ns          16 ns
 
 The least input and output delay is 0 ns everywhere. The Liberty models meet every budget at both corners
 (``make check-handoff``). In the chip top of ``runs/handoff_readback.rst`` they give the block's own slack within
-3% of the period. The input check arcs carry the block's 5% derates and, on the clock side, 5% more in place of
-the derate of the register that the budgets count from, so at every input they are at most 4 ps less tight than
-the block's own timing. The clock-to-output arcs are plain delays that the chip derates itself. Counted from the
-mean arrival they read the outputs up to 0.15 ns better than the block's own timing for setup and 0.05 ns for hold
-at the slow corner (0.06 and 0.02 ns at the fast one), so a chip that meets an output by less than that must be
-timed flat with the netlist and SPEF.
+3% of the period.
+
+Time setup with the slow model and hold with the fast one. For that check every port of the model reads within
+2 ps of the block's own timing, counted from the mean arrival with no driver and no slew at the pin, and
+``make check-handoff`` fails otherwise. The input check arcs carry the block's 5% derates and, on the clock side,
+5% more in place of the derate of the register that the budgets count from. Inputs have separate setup and hold
+arcs and read within 2 ps in the other check as well. An output has one clock-to-output delay for both checks,
+which the chip derates itself. The flow moves each output's table until the model reads the block's own slack for
+the model's check (``runs/handoff_per_check.rst``), and the other check then reads the outputs better than the
+block's own timing by up to these figures:
+
+=========  ===========  ================  ===============  ================
+model      other check  ``m_axis_*``      ``apb_*``        ``scan_out``
+=========  ===========  ================  ===============  ================
+slow       hold         0.075 ns          0.003 ns         0.085 ns
+fast       setup        0.036 ns          0.011 ns         0.040 ns
+=========  ===========  ================  ===============  ================
+
+These figures come from the release 1.0 layout and will be measured again on the 1.1 layout. A chip that checks
+hold at the slow corner or setup at the fast corner, and meets an output there by less than its figure, must time
+that path flat with the netlist and SPEF.
 
 Antenna
 -------

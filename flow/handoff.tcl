@@ -131,4 +131,7 @@ set_timing_derate -early -clock -cell_delay 0.90
 set_timing_derate -late -clock -cell_delay 1.10
 set_timing_derate -early -clock -net_delay 0.90
 set_timing_derate -late -clock -net_delay 1.10
+
+# The clock-to-output arcs stay plain delays here. The Makefile then moves each
+# output's arcs to the own slack above for the check this corner is used for.
 write_timing_model -library_name acq_core_$::env(CORNER) $::env(OUT)

@@ -22,9 +22,15 @@ MODE_CASE = {"func": "0", "shift": "1"}
 SLEW_NS = 0.1
 LOAD_PF = 0.020
 TOLERANCE = 0.002
-# A model may read a port's slack this much better than our own timing of it
-# at the same corner, with no driver on the pin and no slew at it.
-OPTIMISM_NS = 0.015
+# The chip takes the slow model for setup and the fast one for hold. There a
+# model may read a port's slack this much better than our own timing of it at
+# the same corner, with no driver on the pin and no slew at it.
+MODEL_CHECK = {"slow": "setup", "fast": "hold"}
+OPTIMISM_NS = 0.002
+# Inputs have arcs of their own for each check, so they are held in the other
+# check too, more loosely. Outputs there are only shown, because one
+# clock-to-output table serves both checks.
+INPUT_RESIDUAL_NS = 0.015
 
 
 class Report:
@@ -467,9 +473,15 @@ def check_liberty(report, path, corner, ports, sdc, limits, arrival):
     return groups
 
 
+def port_group(name, direction):
+    prefix = re.match(r"m_axis_|[a-z]+_", name)
+    return f"{prefix.group(0) if prefix else name}* {direction}s"
+
+
 def check_optimism(report, path, corner, ports, sdc, arrival, own):
     """Each port's slack as the chip reads it from the model against our own at the same budget."""
     view = f"lib {corner}"
+    held = MODEL_CHECK[corner]
     _, templates, _, pins = liberty_pins(path)
     point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
              "input_net_transition": 0.0, "total_output_net_capacitance": LOAD_PF}
@@ -504,17 +516,30 @@ def check_optimism(report, path, corner, ports, sdc, arrival, own):
                 continue
             compared += 1
             excess = model[check] - own[(name, check)]
-            # Outputs are shown, not held: a clock-to-output table serves both
-            # checks, so it cannot carry the reference's derate both ways.
-            report.check(excess <= OPTIMISM_NS or direction == "output", view, f"{name}: the model reads {check} slack {model[check]:+.3f} ns, "
-                                                     f"{1000 * excess:.0f} ps better than our own {own[(name, check)]:+.3f} ns")
-            key = (direction, check)
+            if check == held:
+                limit = OPTIMISM_NS
+            elif direction == "input":
+                limit = INPUT_RESIDUAL_NS
+            else:
+                limit = None
+            report.check(limit is None or excess <= limit, view, f"{name}: the model reads {check} slack {model[check]:+.3f} ns, "
+                                                                  f"{1000 * excess:.0f} ps better than our own {own[(name, check)]:+.3f} ns")
+            key = (port_group(name, direction), check)
             if key not in worst or excess > worst[key][0]:
                 worst[key] = (excess, name)
     report.check(compared > 0, view, "no port slack to compare with the model")
-    for (direction, check), (excess, name) in sorted(worst.items()):
-        held = "" if direction == "input" else ", not held"
-        report.note(view, f"{direction} {check}: the model at most {1000 * excess:+.0f} ps against our own timing ({name}){held}")
+
+    # Worst model less own of each group, the other check as a residual
+    other = "hold" if held == "setup" else "setup"
+    report.note(view, f"held for {held} to at most {1000 * OPTIMISM_NS:.0f} ps better than our own timing; {other} is the residual")
+    for group in sorted({group for group, _ in worst}):
+        figures = []
+        for check in (held, other):
+            if (group, check) in worst:
+                excess, name = worst[(group, check)]
+                label = check if check == held else f"{check} residual"
+                figures.append(f"{label} {round(1000 * excess):+d} ps ({name})")
+        report.note(view, f"{group}, model less own: {', '.join(figures)}")
 
 
 # SDC

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Moves the clock-to-output arcs of a hand-off model to our own timing of each output."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from check_handoff import LOAD_PF, MODEL_CHECK, arc_values, liberty_pins, parse_sdc
+
+ARC_TYPES = {"rising_edge", "falling_edge"}
+ARC_TABLES = {"cell_rise", "cell_fall"}
+
+
+def number(value):
+    text = f"{value:.5f}".rstrip("0").rstrip(".")
+    return "0" if text == "-0" else text
+
+
+def shifts_of(lib, log, sdc, corner):
+    """Shift in ns of every output's arcs, so that the model reads our own slack for the corner's check."""
+    check = MODEL_CHECK[corner]
+    arrival = {clock: float(value) for clock, value in re.findall(r"^handoff lib \w+: (\w+) mean arrival ([\d.]+) ns", log, re.M)}
+    own = {(name, kind): float(value) for name, kind, value in
+           re.findall(rf"^own {corner}: (\S+) (setup|hold) slack (\S+)$", log, re.M)}
+    if not arrival or not own:
+        raise ValueError(f"no mean arrivals or own slacks of {corner} in the log")
+    _, templates, _, pins = liberty_pins(lib)
+    point = {"input_net_transition": 0.0, "total_output_net_capacitance": LOAD_PF}
+    early = sdc["derate"].get("-early", 1.0)
+    late = sdc["derate"].get("-late", 1.0)
+    shifts = {}
+    for name, pin in sorted(pins.items()):
+        if pin[2].get("direction") != "output":
+            continue
+        related = sdc["port_clock"].get(name)
+        if related is None:
+            raise ValueError(f"{name}: no clock in the constraints")
+        if (name, check) not in own:
+            raise ValueError(f"{name}: no own {check} slack in the log")
+        period, setup_uncertainty, hold_uncertainty = sdc["clocks"][related]
+        low, high = sdc["delays"][(name, "min")], sdc["delays"][(name, "max")]
+        arcs = arc_values(pin, templates, related, ARC_TYPES, ARC_TABLES, point)
+        if not arcs:
+            raise ValueError(f"{name}: no clock-to-output arc from {related}")
+
+        # Our own timing launches from a late-derated clock and counts the
+        # budget from a reference register whose clock is derated too, while
+        # the model's one clock-to-output table is a plain delay counted from
+        # the mean arrival. We move each output's arcs by its own difference for
+        # the check that the chip uses this corner for, over the chip's derate.
+        if check == "setup":
+            model = period + arrival[related] - high - setup_uncertainty - late * max(arcs)
+            shifts[name] = (related, (model - own[(name, check)]) / late)
+        else:
+            model = early * min(arcs) - (arrival[related] - low + hold_uncertainty)
+            shifts[name] = (related, -(model - own[(name, check)]) / early)
+    return check, shifts
+
+
+def shifted(text, shifts):
+    """The Liberty text with the delay tables of each output's clock arcs moved by its shift."""
+    lines = text.split("\n")
+    result = []
+    pin = None
+    pin_depth = 0
+    timing = None
+    depth = 0
+    moved = set()
+    for line in lines:
+        opening = re.match(r'\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', line)
+        if opening and pin is None:
+            pin = opening.group(1)
+            pin_depth = depth
+        if pin in shifts and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            timing = []
+            timing_depth = depth
+        depth += line.count("{") - line.count("}")
+        if timing is None:
+            result.append(line)
+        else:
+            timing.append(line)
+            if depth == timing_depth:
+                result.extend(move_timing(timing, *shifts[pin], pin, moved))
+                timing = None
+        if pin is not None and depth == pin_depth:
+            pin = None
+    missing = set(shifts) - moved
+    if missing:
+        raise ValueError(f"no clock-to-output table moved on {sorted(missing)[:5]}")
+    return "\n".join(result)
+
+
+def move_timing(lines, related, shift, pin, moved):
+    body = "\n".join(lines)
+    attributes = dict(re.findall(r'^\s*(related_pin|timing_type)\s*:\s*"?([^";]+)"?\s*;', body, re.M))
+    if attributes.get("related_pin") != related or attributes.get("timing_type") not in ARC_TYPES:
+        return lines
+    result = []
+    table = False
+    values = False
+    for line in lines:
+        if re.match(rf"\s*({'|'.join(ARC_TABLES)})\s*\(", line):
+            table = True
+        if table and re.match(r"\s*values\s*\(", line):
+            values = True
+        if values:
+            line = re.sub(r'"([^"]*)"', lambda match: '"' + ",".join(number(float(v) + shift) for v in match.group(1).split(",")) + '"',
+                          line)
+            moved.add(pin)
+            if ");" in line:
+                values = False
+        if table and line.strip() == "}":
+            table = False
+        result.append(line)
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", required=True, choices=sorted(MODEL_CHECK))
+    parser.add_argument("--lib", required=True, help="model as the timer wrote it")
+    parser.add_argument("--log", required=True, help="log of the model's session, with the own slack of every port")
+    parser.add_argument("--sdc", required=True, help="hand-off constraints of the functional mode")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    text = Path(args.lib).read_text()
+    check, shifts = shifts_of(args.lib, Path(args.log).read_text(), parse_sdc(args.sdc), args.corner)
+    for name, (_, shift) in shifts.items():
+        print(f"shift {args.corner}: {name} {check} {shift:+.4f} ns")
+    note = (f"/* Clock-to-output arcs are moved to the block's own {check} timing of each output at this corner, "
+            f"so this model is for {check} checks. */")
+    text = re.sub(r"^(library\s*\([^)]*\)\s*\{)$", lambda match: f"{match.group(1)}\n  {note}", shifted(text, shifts), count=1, flags=re.M)
+    Path(args.out).write_text(text)
+
+    values = sorted(shift for _, shift in shifts.values())
+    largest = max(shifts, key=lambda name: abs(shifts[name][1]))
+    print(f"handoff lib {args.corner}: {len(shifts)} outputs moved to our own {check} timing, by {values[0]:+.3f} to "
+          f"{values[-1]:+.3f} ns (largest at {largest})")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError) as error:
+        print(f"shift_output_arcs: FAIL, cannot run: {error}")
+        sys.exit(1)
