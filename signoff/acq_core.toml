@@ -69,6 +69,13 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
+# Release 1.1: workload power of the register-level clock gates, the
+# specification's target for this release
+
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
 # Planted faults of the stall path and of the assertion step
 
 [[fault]]
@@ -92,5 +99,11 @@ says = "clock edges at the edge after the flag"
 [[fault]]
 name = "assertion_condition"
 patch = "tests/faults/assertion_condition.patch"
+command = "make assert-bench"
+says = "an assertion of the RTL failed"
+
+[[fault]]
+name = "gate_counter_clear"
+patch = "tests/faults/gate_counter_clear.patch"
 command = "make assert-bench"
 says = "an assertion of the RTL failed"
