@@ -8,9 +8,11 @@ import re
 from pathlib import Path
 
 UTILIZATION = 0.53
-# The outline was frozen with the RTL, from the first full synthesis (532,624 um2
-# of cells). A netlist whose area would round to another die stops the flow.
-FROZEN_DIE = (2095.20, 1398.60)
+# The outline is frozen with the RTL of release 1.1 (commit e5479d7), from its
+# synthesis (502,269 um2 of cells; release 1.0 had 532,624 um2 and a die of
+# 2095.20 x 1398.60 um). A netlist whose area would round to another die stops
+# the flow.
+FROZEN_DIE = (2074.08, 1383.48)
 ASPECT = 1.5
 # Core offset from the die edge, on the site and row grids that the rows snap to
 MARGIN_X = 10.08

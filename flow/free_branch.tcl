@@ -14,6 +14,17 @@ proc is_root_gate {inst} {
   expr {[lsearch -exact $::root_gates [$inst getName]] >= 0}
 }
 
+# Buffers and inverters of the tree pass the clock on
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getNet] }
+  }
+}
+
 # Registers and free-part gates below a net, and the other sinks
 proc clock_cone {net} {
   set registers 0
@@ -23,8 +34,8 @@ proc clock_cone {net} {
     set inst [$pin getInst]
     set master [$inst getMaster]
     if {[regexp {^sg13g2_antenna} [$master getName]]} continue
-    if {[regexp {^sg13g2_buf_} [$master getName]]} {
-      lassign [clock_cone [[$inst findITerm X] getNet]] below elsewhere
+    if {[is_repeater $inst]} {
+      lassign [clock_cone [output_net $inst]] below elsewhere
       incr registers $below
       incr others $elsewhere
     } elseif {[$master isBlock] || [is_root_gate $inst]} {
@@ -44,8 +55,8 @@ proc register_pins {net} {
     set inst [$pin getInst]
     set master [$inst getMaster]
     if {[regexp {^sg13g2_antenna} [$master getName]] || [$master isBlock]} continue
-    if {[regexp {^sg13g2_buf_} [$master getName]]} {
-      lappend pins {*}[register_pins [[$inst findITerm X] getNet]]
+    if {[is_repeater $inst]} {
+      lappend pins {*}[register_pins [output_net $inst]]
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
       if {![is_root_gate $inst]} { lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet]] }
     } else {
@@ -71,15 +82,15 @@ while {$free_root eq ""} {
   set next ""
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {![$pin isInputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-    lassign [clock_cone [[$inst findITerm X] getNet]] registers others
+    if {![$pin isInputSignal] || ![is_repeater $inst]} continue
+    lassign [clock_cone [output_net $inst]] registers others
     if {$registers == $free_registers} {
       set next $inst
       if {$others == 0} { set free_root $inst }
     }
   }
   if {$next eq ""} { error "free_branch: no buffer of the clk tree feeds all $free_registers free sinks" }
-  set net [[$next findITerm X] getNet]
+  set net [output_net $next]
 }
 
 # Gap between the free and the gated registers on the global routes
@@ -97,7 +108,8 @@ proc report_gap {when} {
 }
 set gap [report_gap "global routes"]
 
-set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2
+  sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_2}
 if {$gap > 0.033} {
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue

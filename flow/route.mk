@@ -6,12 +6,15 @@
 # gates keep their names, so the tree may not copy them.
 # A fixed distance between buffers put a repeater every 150 um and made the
 # tree 26 levels deep, so the builder now picks its own spacing (8 levels).
-# Its skew limit includes a reserve for routing, and at 100 ps it is met
-# rather than reached. With leaf clusters wider than 60 um the shallower tree
-# left one or two Metal2 gcell edges over capacity after global routing. Only
+# Its skew limit includes a reserve for routing. With the register-level gates
+# of release 1.1 a limit of 100 ps left 84 ps in the tree and 136 ps after
+# routing, so the limit is now 50 ps, which the builder meets with inverter
+# pairs (64 ps in the tree, 99 ps after routing). With leaf clusters wider
+# than 60 um the shallower tree left one or two Metal2 gcell edges over
+# capacity after global routing. Only
 # the root net gets the wide spacing rule, to keep the long upper nets of this
 # tree off extra tracks.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.10 -apply_ndr root_only
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.05 -apply_ndr root_only
 
 # Port budgets follow the built tree, so the flow's own repair after the tree
 # is replaced by a hook that reads the constraints again first.
