@@ -118,7 +118,7 @@ def classify_buffers(cells):
         outputs = [name for name, pin in cell["pins"].items() if pin["direction"] == "output"]
         if len(inputs) == 1 and len(outputs) == 1:
             function = (cell["pins"][outputs[0]]["function"] or "").replace(" ", "")
-            if function in (inputs[0], f"!{inputs[0]}", f"{inputs[0]}'", f"({inputs[0]})", f"(!{inputs[0]})"):
+            if function in (inputs[0], f"!{inputs[0]}", f"{inputs[0]}'", f"({inputs[0]})", f"(!{inputs[0]})", f"!({inputs[0]})"):
                 cell["kind"] = "buffer"
 
 
