@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it: a
 floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A
 second reading of the plan added cases 9 to 13, cases 14 to 16 were found while the specification was written
 and the first runs were read, and cases 17 to 21 (C1, A1 and V1 to V3) came from a reading of the signed-off
-layout and benches. Each row gives the failing case, its severity, the fix that is now
+layout and benches. Cases 22 to 26 (P1 to P5) are the review of the release 1.1 plan for register-level clock
+gates. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -168,3 +169,47 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
      - The ``overrun`` run now drops two blocks in a row and stops inside the second. Stage-3 saturation cannot be
        reached from the ports, since the largest stage-3 output is 95% of full scale (:doc:`verification`).
      - ``overrun`` (``dropstop`` capture); saturation listed as unreached
+   * - 22 (P1)
+     - CIC enables miss loads. ``bits`` loads ``mod_data`` at the edge that raises ``strobe``, so gating it with
+       ``strobe`` adds the previous strobe's word. The snapshot loads when no comb stage is active, so "comb
+       active" never opens it. Gating ``set_ready`` with the set buffer starts a second segment on the same set.
+     - serious
+     - Each enable is the OR of every load condition of its group. ``bits``, ``strobe``, ``set_ready``,
+       ``cic_lost`` and the phase counters stay on the CIC root branch. The snapshot gate opens on its load or when
+       stage 0 or 3 works, the integrator gates on an accepted strobe or ``clear`` (:doc:`spec/clock_gates`).
+     - Every run of the locked bench, bit-exact to the model; hold and load assertions of every gate in
+       ``make assert-bench`` and sign-off's bench check
+   * - 23 (P2)
+     - Free ``clk`` enables miss loads. ``stall_length`` loads zero in every cycle without a stall tick, so
+       gated on the tick, stalls of 3 and 4 cycles with a gap of 2 read ``STALL_LONGEST`` 7, not 4. Counters also
+       load on ``counter_clear``, and ``cfg_*`` load at ``begin_clear``, not on a register write.
+     - serious
+     - The enables include ``counter_clear``, a stall length that is not yet zero and ``begin_clear``. The
+       counter gates also drop the tick of a counter that has stopped at its top value.
+     - ``make stall-bench`` (back-to-back forced stalls), the ``stop`` run (second capture), assertions, fault
+       ``gate_counter_clear``
+   * - 24 (P3)
+     - Removing the hold multiplexers breaks the frozen outline: 30,355 um2 of cells go, the floorplan generator
+       stops unless the outline rounds to 2095.20 x 1398.60 um, and the floorplan check needs a starting
+       utilization of at least 0.52.
+     - serious
+     - Release 1.1 has its own RTL freeze (``e5479d7``) and derives its outline again at 53% from its own area:
+       2074.08 x 1383.48 um, with the macros and pins on the same edges in the same order.
+     - Trial synthesis (``runs/clock_gates.rst``), ``make check-floorplan`` in CI, sign-off's die-area goal
+   * - 25 (P4)
+     - The idle bar was computed on the wrong base. The idle script reads 26.5 mW at full load, not sign-off's
+       35.6 mW of cells, so at 30 mW the bar falls to about 2.0 mW against 2.07 mW idle and 3.34 mW with a beat
+       waiting.
+     - serious
+     - The bar is read from the script's own figures (``runs/power_baseline.rst`` gives the cause of the two
+       measures). The configuration, counter and handshake copies of the free part and the AXI4-Stream slice's beat
+       register are gated.
+     - ``make idle-power`` on the 1.1 layout (both windows)
+   * - 26 (P5)
+     - The step that holds back the free ``clk`` registers looks for the one buffer that feeds only free
+       registers. A gate among them breaks that, and its size step was fitted to the 1.0 branch gap.
+     - serious
+     - The step counts the free part's gates as free sinks and moves to global routing, where it reads the gap
+       between the free and the gated registers on the routes before it sizes anything (``flow/free_branch.tcl``).
+       The tree's skew limit went from 100 to 50 ps to keep the clock skew.
+     - The ``free_branch`` line of every flow run, sign-off's ``clocks`` check, clock skew and port skew

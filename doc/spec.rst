@@ -94,6 +94,21 @@ capture         start-up clear or run or capture work pending        ring, compr
 slice           run or output words pending                          AXI4-Stream register slice
 ==============  ===================================================  ==========================================
 
+Below the root gates, and on the free part of ``clk``, 56 register-level gates clock groups of registers that
+load together, only in the cycles in which they load (:doc:`spec/clock_gates`). They cut the workload power from
+43.27 mW in release 1.0 to 24.67 mW, and the clock tree from 9.72 to 5.36 mW.
+
+==============  =====  ===================================================================================
+branch          gates  groups
+==============  =====  ===================================================================================
+CIC             10     integrator stages, comb stages, snapshot, set buffer
+lane            20     each lane's operand, multiply, product, accumulate and result stages
+capture         12     ring trigger queue and write buffers, compressor and packer data, FIFO pointers
+slice           2      the beat register and the skid register
+free ``clk``    13     configuration, run parameters, status counters, stall window and length,
+                       host copy, answer
+==============  =====  ===================================================================================
+
 The two modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` and ``scan_en`` high) both clocks run at
 25 MHz, every gate is forced on and the reset synchronizers are bypassed. :doc:`spec/control` gives the resets,
 their minimum lengths and the control sequences.
@@ -101,16 +116,19 @@ their minimum lengths and the control sequences.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c42bf7a``, and the outline is fixed from its synthesis: a die of 2095.20 x 1398.60 um
-(2,930,347 um2) with a core of 2075.04 x 1375.92 um, a 3:2 rectangle at 52.9% starting utilization. After the
+The RTL of release 1.1 is frozen at commit ``e5479d7``, and the outline is derived again from its synthesis
+(502,269 um2 of cells): a die of 2074.08 x 1383.48 um (2,869,448 um2) with a core of 2053.92 x 1360.80 um, a 3:2
+rectangle at 53.0% starting utilization, with the macros and pins on the same edges and in the same order as
+before. Release 1.0 was frozen at ``c42bf7a`` with a die of 2095.20 x 1398.60 um (532,624 um2 of cells). After the
 freeze, an RTL change needs a reason from a report, a review finding or a failing test, and
 ``flow/floorplan.py`` stops if a later netlist's area would round to another die.
 
 Release
 -------
 
-Release 1.0 is commit ``a5101c0``. It was rebuilt from a clean build folder and signed off as a release
-(``runs/release_1_0.rst``), and ``make signoff`` rebuilds it from that commit.
+Release 1.0 is commit ``a5101c0`` (tag ``v1.0``). It was rebuilt from a clean build folder and signed off as a
+release (``runs/release_1_0.rst``), and ``make signoff`` rebuilds it from that commit. Release 1.1 adds the
+register-level clock gates and is recorded in ``runs/release_1_1.rst``.
 
 Chapters
 --------
@@ -122,4 +140,5 @@ Chapters
    spec/schedule
    spec/capture
    spec/control
+   spec/clock_gates
    spec/floorplan

@@ -383,6 +383,27 @@ four-state simulator, which keeps assertions on, and runs every run of the list 
 fails on a failed assertion, on a simulator error, or when its last line is not ``BENCH PASS``, and the step ends
 with ``ASSERT BENCH PASS`` or ``ASSERT BENCH FAIL``. All ten runs passed with assertions on, in 7.9 s.
 
+Clock gate assertions
+~~~~~~~~~~~~~~~~~~~~~
+
+Each register-level gate of release 1.1 has a hold assertion for every register behind it (the register equals
+its value of the previous cycle after a cycle in which the gate's enable, reset term included, was low; compared
+with ``===`` because registers without a reset are unknown until their first load), and a load assertion for
+every condition still written in its group's ``always`` block (the condition implies the enable). The hold
+assertions first failed at the edge that ends a reset: the gate was open in reset and the attempt started with the
+current value of the reset, so the antecedent now carries the reset term. All ten runs pass with them in
+``make assert-bench``.
+
+The gates replace the hold multiplexers, so a gate forced open would load its registers in cycles where they
+held before, and the ten runs are not run with gates forced open. The load assertions take that role. The planted
+fault ``gate_counter_clear`` removes ``counter_clear`` from the enable of ``RUN_CYCLES`` alone and keeps the
+body's clear branch. With it every run of ``make assert-bench`` fails at the load assertion
+(``counter_clear |-> run_cycles_load``), five runs of the locked bench fail on their own at the second capture
+(``RUN_CYCLES 267873``, where the bench saw 131,888 to 132,288), and sign-off's bench check failed on the same
+assertion in the run that tried it. A copy of release 1.0's ``acq_ctrl`` run in lock step beside the gated one
+over all ten runs and three stall seeds matched in every register and output in every cycle (a scratch run, not a
+committed test).
+
 Results
 -------
 
@@ -460,6 +481,8 @@ fault                       target                 outcome
                                                    lane and macro clock edges at the edge after the flag.
 ``assertion_condition``     ``make assert-bench``  An assertion of ``acq_ring`` (line 352) asks for the flag high
                                                    while the capture side rests. All ten runs fail at it.
+``gate_counter_clear``      ``make assert-bench``  The gate of ``RUN_CYCLES`` no longer opens for ``counter_clear``.
+                                                   All ten runs fail at the load assertion of that gate.
 ==========================  =====================  ================================================================
 
 Sign-off's own mutants showed the other new checks failing: the first access after ``presetn`` answered at the

@@ -32,3 +32,10 @@ signoff_closure,signoff,1.356,0,0.082,0,0,665614,SIGNOFF PASS (30); skew 0.098 p
 handoff_readback_final,hand-off,1.356,0,0.082,,,,views of a3a9790 (signed-off layout) checked and read back; inputs within 2 ps of the block like for like; chip top within 3% of the period; output setup bias 0.13 ns at slow still open
 release_1_0,signoff,1.356,0,0.082,0,0,665614,make clean; make signoff SIGNOFF_FLAGS=--release on a5101c0: SIGNOFF PASS (31) with record compared; own checks pass; 14 min 24 s
 signoff_clean_record,signoff,1.356,0,0.082,0,0,665614,make clean; make signoff --record on 021a5b3 (release sources): SIGNOFF PASS (30); same figures; 18 min 43 s
+power_baseline_1_0,signoff,1.356,0,0.082,0,0,665614,release 1.0 power split: flops 23.46 mW; tree 9.72; SRAM 7.65 (estimate); other 2.45; idle script 26.5 mW at full load against 35.6 by its timer's flop clock-pin model
+clock_gates_trial_synthesis,synthesis,0.18,0,,,,502269,1.1 RTL freeze e5479d7; 29580 cells; 30355 um2 fewer cells; die 2074.08 x 1383.48 at 53%
+clock_gates_root_moved,final,1.326,0,0.073,0,,,root gates moved to load centroids (since fixed); power 24.07 mW; skew 0.157 port skew 0.080
+clock_gates_skew_100,final,1.353,0,0.073,0,,,build/f2: tree limit 100 ps; power 23.97 mW; skew 0.136 port skew 0.082; idle 4.2% wait 7.7%
+clock_gates_skew_50,final,1.401,0,0.073,0,,,build/fA: tree limit 50 ps; power 24.67 mW; skew 0.099 port skew 0.045; chosen
+clock_gates_cluster_40,final,1.358,0,0.077,0,,,50 ps limit with 40 um leaf clusters; power 24.60 mW; skew 0.119 port skew 0.059
+handoff_per_check,hand-off,1.356,0,0.082,,,,1.0 layout; slow Liberty for setup and fast for hold; outputs 0.131 ns better for setup at slow before and 0.000 after

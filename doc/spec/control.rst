@@ -3,7 +3,8 @@ Control, clocks and resets
 
 Control is split between two modules. ``acq_regs`` runs on ``pclk`` and is only the APB slave and its half of the
 handshake. ``acq_ctrl`` runs on the free-running ``clk`` and holds everything else: the registers, the control state
-machine, the trigger input, the enables of the four root clock gates and the status counters. Keeping the registers
+machine, the trigger input, the enables of the four root clock gates and the status counters, most of them behind
+register-level gates of their own. Keeping the registers
 on the ``clk`` side means that a reset of ``pclk`` alone loses no configuration and does not disturb a running
 acquisition.
 
@@ -121,14 +122,16 @@ Idle power
 
 In the idle state with nothing left to send, all four enables are low. Only the free-running part of ``clk``
 (``acq_ctrl``, the synchronizers and the trigger input register) and the ``pclk`` domain (``acq_regs``) are
-clocked. The register slice keeps its clock while a beat waits for ``m_axis_tready``, and the capture gate stays
-closed then unless the FIFO has a word for the slice.
+clocked, and inside the free part only the 23 registers that no register-level gate covers see every edge
+(:doc:`clock_gates`). The register slice keeps its root clock while a beat waits for ``m_axis_tready``, but the
+gate of the beat register stays shut then, and the capture gate stays closed unless the FIFO has a word for the
+slice.
 
 Modes
 ~~~~~
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz.
-``scan_en`` drives the test enable of all four gates, so every gated clock runs during shift, and ``test_mode``
+``scan_en`` drives the test enable of every gate, root and register-level, so every gated clock runs during shift, and ``test_mode``
 takes each reset straight from its pin, past the reset synchronizers.
 
 Register handshake
