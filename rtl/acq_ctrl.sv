@@ -637,6 +637,7 @@ module acq_ctrl (
   assert property (@(posedge clk) disable iff (!rst_n) counter_clear |-> peak_load);
   assert property (@(posedge clk) disable iff (!rst_n) run_tick & (window_stalls_next != window_stalls) |-> peak_load);
   assert property (@(posedge clk) disable iff (!rst_n) run_tick & (window_stalls_next > stall_peak) |-> peak_load);
+  assert property (@(posedge clk) disable iff (!rst_n) peak_load |-> (counter_clear | stall_tick | window_start));
 
   // Stall length and the longest
   // The length returns to zero in the first cycle without a stall tick, so the gate stays open while it is

@@ -418,6 +418,11 @@ module acq_seq
     end
   end
 
+  // The tap strobe opens the lanes' stage gates, so it must mark taps only
+  for (genvar i = 0; i < 3; i++) begin : g_tap_check
+    assert property (@(posedge clk) disable iff (!rst_n) tap_pipe[i] |-> (stage_pipe[i] != 2'd0));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_slot <= 2'd0;
