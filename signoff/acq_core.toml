@@ -107,3 +107,18 @@ name = "gate_counter_clear"
 patch = "tests/faults/gate_counter_clear.patch"
 command = "make assert-bench"
 says = "an assertion of the RTL failed"
+
+# Planted faults of the register-level gates that change power only, which the
+# bench cannot see and the RTL's assertions catch
+
+[[fault]]
+name = "tap_strobe_stuck"
+patch = "tests/faults/tap_strobe_stuck.patch"
+command = "make assert-bench"
+says = "an assertion of the RTL failed"
+
+[[fault]]
+name = "peak_gate_wide"
+patch = "tests/faults/peak_gate_wide.patch"
+command = "make assert-bench"
+says = "an assertion of the RTL failed"
