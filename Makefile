@@ -204,12 +204,12 @@ $(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
 # model's outputs are then moved to our own setup timing and the fast one's
 # to our own hold timing.
 $(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc) \
-  scripts/shift_output_arcs.py scripts/check_handoff.py $(HANDOFF)/acq_core_func.sdc
+  scripts/shift_port_arcs.py scripts/check_handoff.py $(HANDOFF)/acq_core_func.sdc
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=lib CORNER=$* LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
 	  SPEF=$(abspath $<) SDC=$(abspath constraints/flow.sdc) OUT=lib_$*.written \
 	  $(TIMER) $(abspath flow/handoff.tcl) > lib_$*.log 2>&1 || { tail -20 lib_$*.log; exit 1; }
-	$(PYTHON) scripts/shift_output_arcs.py --corner $* --lib $(HANDOFF)/lib_$*.written --log $(HANDOFF)/lib_$*.log \
+	$(PYTHON) scripts/shift_port_arcs.py --corner $* --lib $(HANDOFF)/lib_$*.written --log $(HANDOFF)/lib_$*.log \
 	  --sdc $(HANDOFF)/acq_core_func.sdc --out $@ > $(HANDOFF)/arcs_$*.log || { tail -20 $(HANDOFF)/arcs_$*.log; exit 1; }
 	grep -hE "^handoff" $(HANDOFF)/lib_$*.log $(HANDOFF)/arcs_$*.log
 $(HANDOFF)/acq_core_%.sdc: $(FLOW)/final/acq_core_typ.spef flow/handoff.tcl $(wildcard constraints/*.sdc)

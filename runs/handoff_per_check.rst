@@ -31,7 +31,7 @@ only, because their setup and hold arcs are separate tables.
 Fix
 ---
 
-``scripts/shift_output_arcs.py`` now runs in the rule of ``acq_core_%.lib`` after the model session. For every
+``scripts/shift_port_arcs.py`` now runs in the rule of ``acq_core_%.lib`` after the model session. For every
 output it reads the arcs at zero clock slew and the specification's 20 fF and computes the slack that a chip reads
 from them, with the derates of the hand-off constraints, as ``check_handoff.py`` does. It compares that with the
 port's own slack from the same session (the ``own CORNER`` lines of ``lib_CORNER.log``) for the corner's check,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Moves the clock-to-output arcs of a hand-off model to our own timing of each output."""
+"""Moves the port arcs of a hand-off model to our own timing of each port, for the check of its corner."""
 
 import argparse
 import re
@@ -10,6 +10,8 @@ from check_handoff import LOAD_PF, MODEL_CHECK, arc_values, liberty_pins, parse_
 
 ARC_TYPES = {"rising_edge", "falling_edge"}
 ARC_TABLES = {"cell_rise", "cell_fall"}
+CHECK_TYPES = {"setup": {"setup_rising"}, "hold": {"hold_rising"}}
+CHECK_TABLES = {"rise_constraint", "fall_constraint"}
 
 
 def number(value):
@@ -29,11 +31,29 @@ def shifts_of(lib, log, sdc, corner):
     point = {"input_net_transition": 0.0, "total_output_net_capacitance": LOAD_PF}
     early = sdc["derate"].get("-early", 1.0)
     late = sdc["derate"].get("-late", 1.0)
+    check_point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
     shifts = {}
     for name, pin in sorted(pins.items()):
-        if pin[2].get("direction") != "output":
-            continue
+        direction = pin[2].get("direction")
         related = sdc["port_clock"].get(name)
+        if direction == "input":
+            # An input's check arc is moved by its own difference too. An input
+            # without such an arc (the asynchronous reset, the clocks) stays.
+            if related is None or (name, check) not in own or (name, "max") not in sdc["delays"]:
+                continue
+            period, setup_uncertainty, hold_uncertainty = sdc["clocks"][related]
+            low, high = sdc["delays"][(name, "min")], sdc["delays"][(name, "max")]
+            arcs = arc_values(pin, templates, related, CHECK_TYPES[check], CHECK_TABLES, check_point)
+            if not arcs:
+                continue
+            if check == "setup":
+                model = period - setup_uncertainty - max(arcs) - (arrival[related] + high)
+            else:
+                model = (arrival[related] + low) - (max(arcs) + hold_uncertainty)
+            shifts[name] = (related, model - own[(name, check)], CHECK_TYPES[check], CHECK_TABLES)
+            continue
+        if direction != "output":
+            continue
         if related is None:
             raise ValueError(f"{name}: no clock in the constraints")
         if (name, check) not in own:
@@ -51,10 +71,10 @@ def shifts_of(lib, log, sdc, corner):
         # the check that the chip uses this corner for, over the chip's derate.
         if check == "setup":
             model = period + arrival[related] - high - setup_uncertainty - late * max(arcs)
-            shifts[name] = (related, (model - own[(name, check)]) / late)
+            shifts[name] = (related, (model - own[(name, check)]) / late, ARC_TYPES, ARC_TABLES)
         else:
             model = early * min(arcs) - (arrival[related] - low + hold_uncertainty)
-            shifts[name] = (related, -(model - own[(name, check)]) / early)
+            shifts[name] = (related, -(model - own[(name, check)]) / early, ARC_TYPES, ARC_TABLES)
     return check, shifts
 
 
@@ -87,20 +107,20 @@ def shifted(text, shifts):
             pin = None
     missing = set(shifts) - moved
     if missing:
-        raise ValueError(f"no clock-to-output table moved on {sorted(missing)[:5]}")
+        raise ValueError(f"no arc table moved on {sorted(missing)[:5]}")
     return "\n".join(result)
 
 
-def move_timing(lines, related, shift, pin, moved):
+def move_timing(lines, related, shift, types, tables, pin, moved):
     body = "\n".join(lines)
     attributes = dict(re.findall(r'^\s*(related_pin|timing_type)\s*:\s*"?([^";]+)"?\s*;', body, re.M))
-    if attributes.get("related_pin") != related or attributes.get("timing_type") not in ARC_TYPES:
+    if attributes.get("related_pin") != related or attributes.get("timing_type") not in types:
         return lines
     result = []
     table = False
     values = False
     for line in lines:
-        if re.match(rf"\s*({'|'.join(ARC_TABLES)})\s*\(", line):
+        if re.match(rf"\s*({'|'.join(tables)})\s*\(", line):
             table = True
         if table and re.match(r"\s*values\s*\(", line):
             values = True
@@ -127,17 +147,21 @@ def main():
 
     text = Path(args.lib).read_text()
     check, shifts = shifts_of(args.lib, Path(args.log).read_text(), parse_sdc(args.sdc), args.corner)
-    for name, (_, shift) in shifts.items():
+    for name, (_, shift, _, _) in shifts.items():
         print(f"shift {args.corner}: {name} {check} {shift:+.4f} ns")
-    note = (f"/* Clock-to-output arcs are moved to the block's own {check} timing of each output at this corner, "
-            f"so this model is for {check} checks. */")
+    note = (f"/* Clock-to-output arcs and input {check} arcs are moved to the block's own {check} timing of each port "
+            f"at this corner, so this model is for {check} checks. */")
     text = re.sub(r"^(library\s*\([^)]*\)\s*\{)$", lambda match: f"{match.group(1)}\n  {note}", shifted(text, shifts), count=1, flags=re.M)
     Path(args.out).write_text(text)
 
-    values = sorted(shift for _, shift in shifts.values())
-    largest = max(shifts, key=lambda name: abs(shifts[name][1]))
-    print(f"handoff lib {args.corner}: {len(shifts)} outputs moved to our own {check} timing, by {values[0]:+.3f} to "
-          f"{values[-1]:+.3f} ns (largest at {largest})")
+    for kind, types in (("outputs", ARC_TYPES), ("inputs", CHECK_TYPES[check])):
+        names = [name for name, entry in shifts.items() if entry[2] == types]
+        if not names:
+            raise ValueError(f"no {kind} moved")
+        values = sorted(shifts[name][1] for name in names)
+        largest = max(names, key=lambda name: abs(shifts[name][1]))
+        print(f"handoff lib {args.corner}: {len(names)} {kind} moved to our own {check} timing, by {values[0]:+.3f} to "
+              f"{values[-1]:+.3f} ns (largest at {largest})")
     return 0
 
 
@@ -145,5 +169,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, ValueError, KeyError) as error:
-        print(f"shift_output_arcs: FAIL, cannot run: {error}")
+        print(f"shift_port_arcs: FAIL, cannot run: {error}")
         sys.exit(1)
