@@ -15,16 +15,16 @@ acq_core,bench_peak_stall_pct,0
 acq_core,bench_set_cycles,1005.83
 acq_core,bench_wait_end_ns,2.83695e+06
 acq_core,bench_wait_start_ns,2.75927e+06
-acq_core,cell_area_um2,665614
-acq_core,core_area_um2,2.85509e+06
-acq_core,die_area_um2,2.93035e+06
+acq_core,cell_area_um2,648430
+acq_core,core_area_um2,2.79497e+06
+acq_core,die_area_um2,2.86945e+06
 acq_core,excepted_endpoints,428
 acq_core,exceptions,11
-acq_core,hold_slack_ns,0.081912
+acq_core,hold_slack_ns,0.073389
 acq_core,max_delays_ns,49.71
 acq_core,period_ns,9.71
-acq_core,power_mw,43.2728
-acq_core,setup_slack_ns,1.35555
-acq_core,synth_cells,33386
-acq_core,timed_endpoints,25809
-acq_core,wire_length_um,1.80842e+06
+acq_core,power_mw,24.6703
+acq_core,setup_slack_ns,1.40079
+acq_core,synth_cells,29575
+acq_core,timed_endpoints,26017
+acq_core,wire_length_um,1.68229e+06
