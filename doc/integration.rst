@@ -1,10 +1,12 @@
 Integration notes
 =================
 
-``acq_core`` is delivered as a hard macro of 2095.20 x 1398.60 um (2.93 mm2). It uses Metal1 to TopMetal1 and
+``acq_core`` is delivered as a hard macro of 2074.08 x 1383.48 um (2.87 mm2) in release 1.1 (2095.20 x
+1398.60 um in release 1.0, with the pins on the same edges in the same order). It uses Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip. The ports and registers are specified in :doc:`interface`, and the floorplan and grid
-in :doc:`spec/floorplan`. Figures below come from the routed layout of ``runs/signoff_final.rst`` unless another
-run is named, and the hand-off views were read back in a chip top in ``runs/handoff_readback.rst``.
+in :doc:`spec/floorplan`. Figures below come from the routed layout of the release 1.1 sign-off record
+(``runs/release_1_1.rst``) unless another run is named, and the hand-off views were read back in a chip top as in
+``runs/handoff_readback.rst``.
 
 Views
 -----
@@ -51,23 +53,24 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. They are offered as vertical TopMetal1 straps 4 um wide
-across the whole height, one ``VDD`` and one ``VSS`` strap in every 60 um (34 ``VDD`` and 35 ``VSS`` straps). The
+across the whole height, one ``VDD`` and one ``VSS`` strap in every 60 um (34 of each). The
 chip joins them from horizontal TopMetal2 straps, and each net must have a TopMetal2 strap crossing its TopMetal1
 pins at least every 200 um of height, with vias at every crossing. The block's drop was measured with exactly
 that feed.
 
 The specification allows 3% of static drop per rail for chip and block together, because their drops add. Each
 level gets half of it: 1.5% (18 mV) inside the block, and 1.5% for the chip grid down to the block's TopMetal1
-pins. Sign-off measured 0.36 mV (0.03%) inside the block on the workload run.
+pins. Sign-off measured 0.30 mV (0.03%) inside the block on the workload run.
 
-On that workload the block draws 43.27 mW at the typical corner, about 36 mA from 1.2 V, of which the SRAMs take
-7.65 mW. The SRAM share and the drop are estimates, because the SRAMs enter them only through the kit's Liberty
+On that workload the block draws 24.67 mW at the typical corner, about 21 mA from 1.2 V, of which the SRAMs take
+7.65 mW (43.27 mW in release 1.0, before the register-level clock gates). The SRAM share and the drop are
+estimates, because the SRAMs enter them only through the kit's Liberty
 power and abstract views (see Estimates).
 
 Clocks
 ------
 
-``clk`` (103 MHz) enters at x = 1043 um on the north edge and ``pclk`` (25 MHz) beside it on the same edge. The
+``clk`` (103 MHz) enters at x = 1032 um on the north edge and ``pclk`` (25 MHz) beside it on the same edge. The
 two clocks are unrelated and may come from different sources. Both must run during a reset and after it.
 
 The chip should balance its own tree to the mean arrival at the block's registers, which is also the point that the
@@ -78,15 +81,16 @@ only the periods differ.
 =========  ======  ==========================  ============  ===========================
 clock      corner  mean arrival at registers   late range    widest branch skew
 =========  ======  ==========================  ============  ===========================
-``clk``    slow    1.43 ns                     1.45-1.56 ns  54 ps (``cap_clk``)
-``clk``    fast    0.61 ns                     0.62-0.67 ns  30 ps (``lane_clk``)
-``pclk``   slow    0.37 ns                     0.39-0.40 ns  7 ps
-``pclk``   fast    0.16 ns                     0.16-0.17 ns  5 ps
+``clk``    slow    1.96 ns                     2.02-2.13 ns  93 ps (``cic_clk``)
+``clk``    fast    0.85 ns                     0.86-0.93 ns  55 ps (``cic_clk``)
+``pclk``   slow    0.34 ns                     0.36-0.36 ns  7 ps
+``pclk``   fast    0.15 ns                     0.15-0.16 ns  7 ps
 =========  ======  ==========================  ============  ===========================
 
 The late range holds the 5% derate, and the mean lies midway between early and late arrivals, as sign-off counts
-it. Across all the ``clk`` branches the registers spread over 101 ps at the slow corner, and sign-off reads a clock
-skew of 98 ps and a port skew of 54 ps.
+it. Across all the ``clk`` branches the registers spread over 107 ps at the slow corner, and sign-off reads a clock
+skew of 99 ps and a port skew of 45 ps. The register-level clock gates of release 1.1 made the tree deeper (1.96
+against 1.43 ns), so a chip that balanced its tree to release 1.0 must balance it again.
 
 Resets
 ------
@@ -110,16 +114,17 @@ Scan
 ----
 
 In functional use ``scan_en`` and ``test_mode`` must be held at 0. For scan shift both are 1 and both clocks run at
-25 MHz. ``test_mode`` forces every root clock gate open and takes the resets straight from their pins.
+25 MHz. ``scan_en`` opens every clock gate, root and register-level, and ``test_mode`` takes the resets straight from
+their pins.
 
 ========  ================  ========  ================  ================
 chains    clock             flops     input             output
 ========  ================  ========  ================  ================
-0 to 6    ``clk``           786-787   ``scan_in[6:0]``  ``scan_out[6:0]``
+0 to 6    ``clk``           789-790   ``scan_in[6:0]``  ``scan_out[6:0]``
 7         ``pclk``          88        ``scan_in[7]``    ``scan_out[7]``
 ========  ================  ========  ================  ================
 
-The chains hold all 5,596 flops (``make scan-shift`` in ``runs/signoff_final.rst``). The SRAMs are not in the
+The chains hold all 5,612 flops (``make scan-shift`` in the release 1.1 sign-off). The SRAMs are not in the
 chains and have no BIST connection, because their BIST ports are tied off inside the block.
 
 Port timing
@@ -147,19 +152,21 @@ Time setup with the slow model and hold with the fast one. For that check every 
 2 ps of the block's own timing, counted from the mean arrival with no driver and no slew at the pin, and
 ``make check-handoff`` fails otherwise. The input check arcs carry the block's 5% derates and, on the clock side,
 5% more in place of the derate of the register that the budgets count from. Inputs have separate setup and hold
-arcs and read within 2 ps in the other check as well. An output has one clock-to-output delay for both checks,
-which the chip derates itself. The flow moves each output's table until the model reads the block's own slack for
-the model's check (``runs/handoff_per_check.rst``), and the other check then reads the outputs better than the
-block's own timing by up to these figures:
+arcs. The flow moves each input's arc for the model's check, and each output's clock-to-output table, until the
+model reads the block's own slack for that check (``runs/handoff_per_check.rst``). Inputs then read within 15 ps
+in the other check (12 ps at ``scan_en``, whose loads are the clock gates). An output has one clock-to-output delay
+for both checks, which the chip derates itself, so the other check reads the outputs better than the block's own
+timing by up to these figures:
 
 =========  ===========  ================  ===============  ================
 model      other check  ``m_axis_*``      ``apb_*``        ``scan_out``
 =========  ===========  ================  ===============  ================
-slow       hold         0.075 ns          0.003 ns         0.085 ns
-fast       setup        0.036 ns          0.011 ns         0.040 ns
+slow       hold         0.137 ns          0.016 ns         0.142 ns
+fast       setup        0.063 ns          0.008 ns         0.067 ns
 =========  ===========  ================  ===============  ================
 
-These figures come from the release 1.0 layout and will be measured again on the 1.1 layout. A chip that checks
+These figures come from ``make check-handoff`` on the release 1.1 layout (0.075, 0.003 and 0.085 ns at slow on
+release 1.0). A chip that checks
 hold at the slow corner or setup at the fast corner, and meets an output there by less than its figure, must time
 that path flat with the netlist and SPEF.
 
