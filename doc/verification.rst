@@ -435,6 +435,16 @@ reset, a loss counted in every cycle while the CIC is stopped). Before them, dra
 of 20. In draw 2, sign-off now sets mutant 100 aside (codes taken in any packer state) and draws 110 in its place.
 The survivors that remain are explained under Weaknesses.
 
+On the RTL of release 1.1 the default draw kills 26 of 30 in all modules and 19 of 20 in the control logic
+(sign-off record run of release 1.1). Survivors 4, 26 and 27 are the changes of 1.0's 2, 25 and 20 (FIFO level
+bit 3, code mask bit 29, FIFO macro enable). Survivors 3 (``u_seq.tap_pipe[1]`` stuck at 1) and 100 (the event
+term of ``u_ctrl.peak_load`` stuck at 1) are new, and both only open a register-level gate in more cycles, where
+the registers behind it load the values that they already hold, so they change power and nothing at a port. The
+RTL now asserts that the tap strobe marks taps only and that the peak gate opens only for a clear, a stall tick or
+a window start. Sign-off's mutant check runs its mutated design without the RTL's assertions, so the two still
+survive there. The same two changes planted by hand (faults ``tap_strobe_stuck`` and ``peak_gate_wide``) fail
+all ten runs of ``make assert-bench`` at those assertions. Draws 2 and 3 were not run on release 1.1.
+
 To see the bench fail, we ran it on faulty copies of the core in a scratch folder. Each either wraps the real core
 and changes one thing at its ports, or changes one line of a copy of the RTL:
 
@@ -483,6 +493,10 @@ fault                       target                 outcome
                                                    while the capture side rests. All ten runs fail at it.
 ``gate_counter_clear``      ``make assert-bench``  The gate of ``RUN_CYCLES`` no longer opens for ``counter_clear``.
                                                    All ten runs fail at the load assertion of that gate.
+``tap_strobe_stuck``        ``make assert-bench``  The tap strobe to the lanes is high in every cycle. All ten runs
+                                                   fail at the sequencer's tap assertion.
+``peak_gate_wide``          ``make assert-bench``  The stall window's gate opens in every running cycle. All ten
+                                                   runs fail at that gate's event assertion.
 ==========================  =====================  ================================================================
 
 Sign-off's own mutants showed the other new checks failing: the first access after ``presetn`` answered at the
