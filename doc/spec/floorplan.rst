@@ -19,28 +19,29 @@ Outline
 
 The outline is a 3:2 rectangle sized for 53% starting utilization, counted as
 ``initialize_floorplan -utilization`` counts it: standard cells and macros over
-the core. With the first synthesis of the full RTL:
+the core. With the synthesis of the release 1.1 RTL (release 1.0 in brackets):
 
-================================== ===============
-Standard cells after synthesis     532,624 um2
+================================== =======================================================
+Standard cells after synthesis     502,269 um2 (532,624 um2)
 Macros (3 x 512x64, 2 x 1024x64)   978,200 um2
-Core at 53%                        2,850,600 um2
+Core at 53%                        2,793,300 um2 (2,850,600 um2)
 Core inset (sides / top, bottom)   10.08 um / 11.34 um
-Die                                2095.20 x 1398.60 um
-Core                               2075.04 x 1375.92 um
-Starting utilization               52.9%
-================================== ===============
+Die                                2074.08 x 1383.48 um (2095.20 x 1398.60 um)
+Core                               2053.92 x 1360.80 um (2075.04 x 1375.92 um)
+Starting utilization               53.0% (52.9%)
+================================== =======================================================
 
 The core inset is 21 sites on the sides and three rows at the top and bottom, so
 the core starts on the site and row grids and ``initialize_floorplan`` does not
 move it. We solve :math:`(1.5H - 2 \cdot 10.08)(H - 2 \cdot 11.34) = A_{core}`
 for the die height :math:`H` and round the core up to whole sites and rows,
-which is why the utilization ends a little under 53%. The macro area is exact
+which is why the utilization ends a hair under 53%. The macro area is exact
 (784.48 x 191.34 um and 784.48 x 336.46 um), so a later RTL only moves the cell
-area term. Scan flops and repair buffers bring the placed utilization to 56.7%,
-and the clock tree and hold buffers to 57.6% at the final layout. The outline
+area term. Scan flops and repair buffers bring the placed utilization to 56.8%,
+and the clock tree and hold buffers to 58.2% at the final layout. The outline
 is frozen with the RTL: ``flow/floorplan.py`` stops if a later netlist's area
-would round to another die.
+would round to another die. Release 1.1's register-level clock gates took the
+hold multiplexers out, so it has its own freeze and outline.
 
 Macros
 ------
@@ -52,26 +53,26 @@ keeps a 20 um halo, which ``flow/rows.tcl`` cuts out of the rows.
 ================================= ======= ================== =========== ===================
 Instance                          Macro   Origin (um)        Orientation Pins face
 ================================= ======= ================== =========== ===================
-``u_hist1.u_sram.u_macro``        512x64  (10.08, 1195.92)   R0          down, lanes 2 and 3
+``u_hist1.u_sram.u_macro``        512x64  (10.08, 1180.80)   R0          down, lanes 2 and 3
 ``u_hist0.u_sram.u_macro``        512x64  (10.08, 11.34)     MX          up, lanes 0 and 1
-``u_ring.u_bank1.u_sram.u_macro`` 1024x64 (1300.32, 1050.80) R0          down, band A
-``u_ring.u_bank0.u_sram.u_macro`` 1024x64 (1300.32, 458.51)  MX          up, band A
-``u_out.u_fifo.u_macro``          512x64  (1300.32, 11.34)   MX          up, band B
+``u_ring.u_bank1.u_sram.u_macro`` 1024x64 (1279.20, 1035.68) R0          down, band A
+``u_ring.u_bank0.u_sram.u_macro`` 1024x64 (1279.20, 450.95)  MX          up, band A
+``u_out.u_fifo.u_macro``          512x64  (1279.20, 11.34)   MX          up, band B
 ================================= ======= ================== =========== ===================
 
 The macros are found by a name query on the path that ends in ``u_macro``, so a
 renamed wrapper instance stops the floorplan with an error instead of placing
 the wrong memory. The channels follow from the sizes:
 
-* Centre strip: 1300.32 - 794.56 = 505.76 um between the columns, 465.76 um of
+* Centre strip: 1279.20 - 794.56 = 484.64 um between the columns, 444.64 um of
   rows after both halos. It holds the control, the APB side, the ring write
   buffers, the compressor and the packer.
 * East bands: the east column stacks 336.46 + 336.46 + 191.34 = 864.26 um of
-  macros, which leaves (1375.92 - 864.26) / 2 = 255.83 um for each of band A
-  (between the ring banks) and band B (between R0 and the FIFO), 215.83 um of
+  macros, which leaves (1360.80 - 864.26) / 2 = 248.27 um for each of band A
+  (between the ring banks) and band B (between R0 and the FIFO), 208.27 um of
   rows after the halos. Band A takes the ring read registers and the bank mux,
   band B the FIFO read register and the AXI4-Stream slice.
-* West column: 1375.92 - 2 x 191.34 = 993.24 um between the history macros.
+* West column: 1360.80 - 2 x 191.34 = 978.12 um between the history macros.
 
 Placement guides
 ----------------
@@ -89,9 +90,10 @@ whose gates have names like ``_18648_``. ``flow/floorplan.py`` therefore hands
 the unnamed logic of the CIC and the sequencer to their guides as well. A cell
 joins a unit when every named cell on its nets belongs to that unit, over four
 rounds so that chains of gates come along, and nets of more than 12 pins
-(resets, ``scan_en``, the broadcast) do not count. This takes 9,171 cells into
-the CIC and 913 into the sequencer, and it brings the CIC from 113,360 um2 of
-registers to 198,557 um2.
+(resets, ``scan_en``, the broadcast) do not count. In release 1.1 this takes
+6,547 cells into the CIC and 831 into the sequencer, and it brings the CIC from
+113,669 um2 of registers to 176,300 um2 (9,171 cells and 198,557 um2 in release
+1.0, before the gates took the CIC's hold multiplexers out).
 
 Each guide holds its members' synthesized area at 50% density, which leaves
 room for the scan flops (a scan flop is about 30% larger), and two rows of
@@ -103,29 +105,30 @@ Guide                      Box (um)                           Reason
 ``u_hist0``                10.08-794.56 x 222.68-245.36       the wrapper's input and read registers and
                                                               the ties of the test pins, in six rows right
                                                               in front of H0's pins
-``u_hist1``                10.08-794.56 x 1153.24-1175.92     the same in front of H1's pins
-``u_ring.u_bank1.u_sram``  1300.32-2084.80 x 1008.12-1030.80  R1's read register and ties, in band A
-``u_ring.u_bank0.u_sram``  1300.32-2084.80 x 814.97-837.65    R0's read register and ties, in band A
-``u_out.u_fifo``           1300.32-2084.80 x 222.68-245.36    the FIFO's read register and ties, in band B
+``u_hist1``                10.08-794.56 x 1138.12-1160.80     the same in front of H1's pins
+``u_ring.u_bank1.u_sram``  1279.20-2063.68 x 993.00-1015.68   R1's read register and ties, in band A
+``u_ring.u_bank0.u_sram``  1279.20-2063.68 x 807.41-830.09    R0's read register and ties, in band A
+``u_out.u_fifo``           1279.20-2063.68 x 222.68-245.36    the FIFO's read register and ties, in band B
 ``u_lane0``                10.08-402.32 x 245.36-426.80       over H0's low half-word, which is lane 0's
 ``u_lane1``                402.32-794.56 x 245.36-426.80      over H0's high half-word
-``u_lane2``                10.08-402.32 x 971.80-1153.24      under H1's low half-word
-``u_lane3``                402.32-794.56 x 971.80-1153.24     under H1's high half-word
-``u_seq``                  297.01-500.03 x 597.79-800.81      midway between the history macros, centred
+``u_lane2``                10.08-402.32 x 956.68-1138.12      under H1's low half-word
+``u_lane3``                402.32-794.56 x 956.68-1138.12     under H1's high half-word
+``u_seq``                  298.73-498.31 x 591.95-791.53      midway between the history macros, centred
                                                               on their address pins (388.44 um from the
                                                               macro origin)
-``u_cic``                  10.08-849.76 x 434.36-964.24,      beside the modulator pins, feeding the
+``u_cic``                  10.08-794.56 x 434.36-949.12,      beside the modulator pins, feeding the
                            round the sequencer's guide        sequencer's set buffer
-``u_gate_*``               987.60-1107.60 x 1311.66-1372.14   the four root clock gates under the clock pin
+``u_gate_*``               977.04-1097.04 x 1296.54-1357.02   the four root clock gates under the clock pin
 ========================== ================================== =============================================
 
-A lane is 35,100 um2 after synthesis, so a half-column guide (392.24 um wide) is
-35,100 / (0.5 x 392.24) = 179 um tall, rounded up to 181.44 um of rows. The
+A lane is 35,300 um2 after synthesis, so a half-column guide (392.24 um wide) is
+35,300 / (0.5 x 392.24) = 180 um tall, rounded up to 181.44 um of rows. The
 sequencer drives the broadcast to all four lanes and both address buses, so its
-guide is sized at 35% density, a 203 um square. The middle band of the west
-column is 530 um tall and holds 368,000 um2 of rows around the sequencer, where
-the CIC needs 198,557 / 0.5 = 397,000 um2, so the CIC reaches 55.2 um over the
-column's edge into the centre strip.
+guide is sized at 35% density, a 200 um square. The middle band of the west
+column is 515 um tall and holds about 362,000 um2 of rows around the sequencer,
+where the CIC needs 176,300 / 0.5 = 352,600 um2, so since release 1.1 the CIC
+fits inside the column (in release 1.0 it reached 55.2 um into the centre
+strip).
 
 An earlier version guided only the named cells, at 40% density, with no
 wrapper strips. The unnamed half of the CIC and every cell of the history
@@ -201,8 +204,10 @@ On the routed layout the flow's own grid analysis, fed on every TopMetal1 pin
 as sign-off feeds a block, finds a worst drop of 1.35 mV (0.11%) on VDD and
 3.85 mV (0.32%) on VSS. The block stays well inside its 1.5%. Sign-off, with
 the workload's activity and fed only where the chip's TopMetal2 straps cross the
-pins every 200 um (``doc/integration.rst``), measures 0.36 mV (0.03%)
-(``runs/signoff_final.rst``).
+pins every 200 um (``doc/integration.rst``), measured 0.36 mV (0.03%) on
+release 1.0 (``runs/signoff_final.rst``) and 0.30 mV (0.03%) on release 1.1,
+whose register-level gates cut the workload current by 43%. The flow's own
+analysis above was not run again on release 1.1.
 
 Clocks
 ------
@@ -218,38 +223,44 @@ its own tree fans out over its area. ``pclk`` has a small tree of its own.
 ============= ================================================ =============================== ===========
 Clock         Loads                                            Area                            Tree cells
 ============= ================================================ =============================== ===========
-``clk``       control, synchronizers, counters, trigger input  centre strip, top               103
-``lane_clk``  lanes, sequencer, both history macros            west column                     247
-``cic_clk``   CIC                                              west column, middle band        368
-``cap_clk``   ring and its banks, compressor, packer, FIFO     centre strip and east column    277
-``slice_clk`` AXI4-Stream register slice                       band B                          24
-``pclk``      APB registers                                    centre strip, top               17
+``clk``       control, synchronizers, counters, trigger input  centre strip, top               229
+``lane_clk``  lanes, sequencer, both history macros            west column                     451
+``cic_clk``   CIC                                              west column, middle band        843
+``cap_clk``   ring and its banks, compressor, packer, FIFO     centre strip and east column    409
+``slice_clk`` AXI4-Stream register slice                       band B                          43
+``pclk``      APB registers                                    centre strip, top               19
 ============= ================================================ =============================== ===========
+
+Below the root gates, and on the free part of ``clk``, 56 register-level gates clock the groups of
+:doc:`clock_gates`. ``flow/place_gates.tcl`` moves each of them to the centroid of its registers after global
+placement, and the tree builder hangs the gate on its branch and builds a small tree below it. The tree cells
+above count each branch's buffers and inverters, those below its register-level gates included.
 
 The tree is built with clusters of at most eight sinks, because the Liberty
 fanout limit of 8 binds clock nets too (the constraints repeat it with
 ``set_max_fanout 8``), and each cluster spans at most 60 um. The root gates may
 not be copied, so each gated clock keeps its one gate. The tree builder picks
-its own distance between buffers, which gives a tree of 8 levels and about
-1.4 ns of insertion at the slow corner. A fixed distance of 150 um made the
-tree 26 levels deep with 2.1 ns of insertion, and its spread after routing then
-moved by 100 ps between two layouts that differed only a little
-(``runs/clock_tree.rst``). The skew limit given to the tree builder is 100 ps,
-a reserve for routing included. Only the root net gets the wide spacing rule.
+its own distance between buffers. A fixed distance of 150 um made the release
+1.0 tree 26 levels deep with 2.1 ns of insertion, and its spread after routing
+then moved by 100 ps between two layouts that differed only a little
+(``runs/clock_tree.rst``). The register-level gates add a level that the
+builder balances against the rest only coarsely, so its skew limit is 50 ps
+(100 ps in release 1.0), a reserve for routing included. It meets that with
+inverter pairs and about 2.0 ns of insertion at the slow corner, and stops at
+64 ps of its own skew (``runs/clock_gates.rst``). Only the root net gets the
+wide spacing rule.
 
 The free ``clk`` registers sit at the top of the centre strip, close to the
-clock pin, and have no gate in their path. The tree builder makes up for the
-gate delay with wire, on a trunk that runs from the middle of the die to the
-south-east and back north to them. It times that trunk on the placement
-estimate, but routed on Metal4 and Metal5 the trunk is about 75 ps faster, so
-the free registers would come out earliest at the slow corner.
-``flow/cts_repair.tcl`` finds the last tree buffer whose loads are all free
-registers and takes the buffers right below it one size down (two
-``sg13g2_buf_8`` become ``sg13g2_buf_4``). That adds about 65 ps at the slow
-corner and 20 ps at the fast one as cell delay, which the routed layout keeps,
-and puts the free registers in the middle of the gated branches. The skew
-across the whole clock is then the spread of the gated branches themselves,
-from the earliest ``cap_clk`` register to the latest one in the CIC.
+clock pin, and have no root gate in their path. The tree builder makes up for
+the root gates' delay with wire, and it times that wire on the placement
+estimate. In release 1.0 the routed trunk came out about 75 ps faster, and the
+free registers were the earliest at the slow corner. ``flow/free_branch.tcl``
+runs at global routing: it counts the free part's register-level gates among
+the free sinks, finds the last tree cell whose loads are all free, reads the
+mean arrival of the free and of the gated registers on the global routes, and
+where the free ones are early by more than 33 ps takes the cells right below
+that one a size down (about 65 ps at the slow corner). In release 1.1 the gap
+was +3 ps, so nothing was sized.
 
 The tree gives each SRAM clock pin a leaf buffer of its own, which only delays
 it to the arrival of the registers beside it. ``flow/cts_repair.tcl`` removes
@@ -260,33 +271,33 @@ SRAM clocked more than 50 ps after its capture registers, or more than 300 ps
 before them, fails the clock report, as does a branch with more than 150 ps of
 skew between its registers.
 
-Insertion and skew on the routed layout of ``runs/signoff_final.rst`` at the slow corner (1.08 V, 125 C), late
-arrivals with the 5% derate, in functional mode (shift mode reads the same, since only the periods differ):
+Insertion and skew on the routed layout of the release 1.1 sign-off record at the slow corner (1.08 V, 125 C),
+late arrivals with the 5% derate, in functional mode (shift mode reads the same, since only the periods differ):
 
 ============= ======== =============== ========
 Branch        Sinks    Insertion (ns)  Skew (ns)
 ============= ======== =============== ========
-``clk``       461      1.477-1.512     0.035
-``cic_clk``   2,314    1.508-1.555     0.047
-``lane_clk``  1,285    1.474-1.522     0.048
-``cap_clk``   1,307    1.454-1.508     0.054
-``slice_clk`` 141      1.489-1.523     0.034
-``pclk``      88       0.391-0.398     0.007
+``clk``       461      2.052-2.118     0.066
+``cic_clk``   2,314    2.036-2.129     0.093
+``lane_clk``  1,301    2.022-2.104     0.081
+``cap_clk``   1,307    2.030-2.110     0.080
+``slice_clk`` 141      2.034-2.059     0.025
+``pclk``      88       0.357-0.364     0.007
 ============= ======== =============== ========
 
 =================================== ============== ==================== ==========
 SRAM                                Clock pin (ns) Capture mean (ns)    Offset (ns)
 =================================== ============== ==================== ==========
-``u_hist0.u_sram.u_macro``          1.332          1.508                -0.176
-``u_hist1.u_sram.u_macro``          1.336          1.516                -0.179
-``u_ring.u_bank0.u_sram.u_macro``   1.322          1.494                -0.172
-``u_ring.u_bank1.u_sram.u_macro``   1.326          1.481                -0.155
-``u_out.u_fifo.u_macro``            1.324          1.484                -0.160
+``u_hist0.u_sram.u_macro``          1.897          2.059                -0.162
+``u_hist1.u_sram.u_macro``          1.914          2.082                -0.168
+``u_ring.u_bank0.u_sram.u_macro``   1.908          2.061                -0.153
+``u_ring.u_bank1.u_sram.u_macro``   1.909          2.047                -0.138
+``u_out.u_fifo.u_macro``            1.918          2.075                -0.158
 =================================== ============== ==================== ==========
 
-At the fast corner (1.32 V, -40 C) the insertion is 0.62 to 0.67 ns, the
-largest branch skew 30 ps and the SRAM offsets -62 to -80 ps. Sign-off reads a
-clock skew of 0.098 ns and a port skew of 0.054 ns at the slow corner.
+At the fast corner (1.32 V, -40 C) the insertion is 0.86 to 0.93 ns, the
+largest branch skew 55 ps and the SRAM offsets -60 to -70 ps. Sign-off reads a
+clock skew of 0.099 ns and a port skew of 0.045 ns at the slow corner.
 ``scripts/clock_report.tcl`` gives these figures for every mode and corner.
 
 Repair after the tree
