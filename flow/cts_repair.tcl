@@ -4,7 +4,10 @@
 # The tree gives each SRAM clock pin a leaf buffer of its own, which only
 # delays it to the registers' arrival. Without it the SRAM is clocked one
 # stage early, which gives the read data more time and the write inputs more
-# hold, so the buffer is removed and the pin joins the net that fed it.
+# hold, so the buffer is removed and the pin joins the net that fed it. A pin
+# behind an inverter or a shared leaf stays where it is, since taking that
+# cell out would invert or move other sinks; the clock report still holds its
+# offset from the capture registers.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -18,7 +21,8 @@ foreach macro $macros {
     if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
   }
   if {$loads != 1 || $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-    error "cts_repair: [$macro getName]/A_CLK is not alone behind a leaf buffer"
+    puts "cts_repair: [$macro getName]/A_CLK is not alone behind a leaf buffer and stays on [$leaf getName]"
+    continue
   }
   set feed [[$driver findITerm A] getNet]
   $clock_pin disconnect

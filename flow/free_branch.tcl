@@ -75,23 +75,6 @@ proc mean_arrival {pins} {
 }
 
 set ::block [ord::get_db_block]
-set net [$::block findNet clk]
-set free_registers [lindex [clock_cone $net] 0]
-set free_root ""
-while {$free_root eq ""} {
-  set next ""
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {![$pin isInputSignal] || ![is_repeater $inst]} continue
-    lassign [clock_cone [output_net $inst]] registers others
-    if {$registers == $free_registers} {
-      set next $inst
-      if {$others == 0} { set free_root $inst }
-    }
-  }
-  if {$next eq ""} { error "free_branch: no buffer of the clk tree feeds all $free_registers free sinks" }
-  set net [output_net $next]
-}
 
 # Gap between the free and the gated registers on the global routes
 set ::free_pins [register_pins [$::block findNet clk]]
@@ -111,6 +94,24 @@ set gap [report_gap "global routes"]
 set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2
   sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_2}
 if {$gap > 0.033} {
+  set net [$::block findNet clk]
+  set free_registers [lindex [clock_cone $net] 0]
+  set free_root ""
+  while {$free_root eq ""} {
+    set next ""
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![is_repeater $inst]} continue
+      lassign [clock_cone [output_net $inst]] registers others
+      if {$registers == $free_registers} {
+        set next $inst
+        if {$others == 0} { set free_root $inst }
+      }
+    }
+    if {$next eq ""} { error "free_branch: no buffer of the clk tree feeds all $free_registers free sinks" }
+    set net [output_net $next]
+  }
+
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set buffer [$pin getInst]

@@ -256,16 +256,18 @@ the root gates' delay with wire, and it times that wire on the placement
 estimate. In release 1.0 the routed trunk came out about 75 ps faster, and the
 free registers were the earliest at the slow corner. ``flow/free_branch.tcl``
 runs at global routing: it counts the free part's register-level gates among
-the free sinks, finds the last tree cell whose loads are all free, reads the
-mean arrival of the free and of the gated registers on the global routes, and
-where the free ones are early by more than 33 ps takes the cells right below
-that one a size down (about 65 ps at the slow corner). In release 1.1 the gap
-was +3 ps, so nothing was sized.
+the free sinks and reads the mean arrival of the free and of the gated
+registers on the global routes. Only where the free ones are early by more
+than 33 ps does it find the last tree cell whose loads are all free and take
+the cells right below that one a size down (about 65 ps at the slow corner).
+In release 1.1 the gap was +3 ps, so nothing was sized.
 
 The tree gives each SRAM clock pin a leaf buffer of its own, which only delays
 it to the arrival of the registers beside it. ``flow/cts_repair.tcl`` removes
 that buffer and joins the pin to the net that fed it, so each SRAM is clocked
-one stage before the registers that capture its read data. That gives read time
+one stage before the registers that capture its read data. A pin that the tree
+hangs behind an inverter or a shared leaf instead stays where it is, clocked
+with its capture registers. That gives read time
 and makes hold at the SRAM inputs easier, and we accept it up to 300 ps. An
 SRAM clocked more than 50 ps after its capture registers, or more than 300 ps
 before them, fails the clock report, as does a branch with more than 150 ps of
