@@ -71,6 +71,36 @@ nothing was sized::
   free_branch: global routes, free registers 1.627 ns (461), gated registers 1.655 ns (5063), gap +0.028 ns
   free_branch: global routes, free registers 1.996 ns (461), gated registers 1.999 ns (5063), gap +0.003 ns
 
+Power after each group
+----------------------
+
+The groups went in as three steps of RTL, and each step was laid out and measured again (in worktrees of their
+own, with the outline that each netlist asks for and the 50 ps tree): sign-off's power check, and the idle-power
+script's three windows.
+
+=================================  ==========  ==========  ==========  ==========  ==========  ===========
+RTL                                sign-off    tree and    idle       flushed     beat        clock skew
+                                   (mW)        gates (mW)  script     (ratio)     waiting     (ns)
+                                                           load (mW)              (ratio)
+=================================  ==========  ==========  ==========  ==========  ==========  ===========
+release 1.0                        43.27       9.72        26.545      7.8%        12.6%       0.098
+CIC and lane gates (30)            30.36       6.11        16.953      12.5%       19.0%       0.133
+and control gates (13 more)        28.85       6.24        16.233      4.4%        11.5%       0.088
+and capture and slice gates (13)   24.67       5.36        13.557      6.0%        9.4%        0.099
+=================================  ==========  ==========  ==========  ==========  ==========  ===========
+
+The first step cut the load power by a third and left the stopped windows where they were, so the window with a
+beat waiting rose to 19.0% of full load, over the bar, as finding P4 foresaw. The control gates took the free part
+from 458 clocked flops to 23 and brought both windows under the bar, and the gates of the capture side and the
+stream's beat register took the workload to 24.67 mW. The last row is the release layout. The clock skew of each
+step is that layout's own, so it scatters by a few tens of ps.
+
+These builds also found two places where the flow stopped on trees that it did not need to change: an SRAM clock
+pin behind an inverter of the 50 ps tree (both intermediate steps), and a free part whose sinks no single tree cell
+fed (the second step). ``d24496d`` leaves such an SRAM pin where it is and looks for the free branch's root only
+when it has to size it. The first intermediate build ran with a scratch copy of the first change, the second with
+the committed one, and on the release RTL the final DEF is byte for byte the same as before.
+
 Idle windows
 ------------
 
