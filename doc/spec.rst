@@ -128,7 +128,7 @@ Release
 
 Release 1.0 is commit ``a5101c0`` (tag ``v1.0``). It was rebuilt from a clean build folder and signed off as a
 release (``runs/release_1_0.rst``), and ``make signoff`` rebuilds it from that commit. Release 1.1 is commit
-``61ca59c`` (tag ``v1.1``). It adds the register-level clock gates, and it was rebuilt from a fresh clone and signed
+``c023416`` (tag ``v1.1``). It adds the register-level clock gates, and it was rebuilt from a fresh clone and signed
 off as a release in the same way (``runs/release_1_1.rst``).
 
 Chapters

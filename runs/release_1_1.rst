@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``acq_core`` is commit ``61ca59c`` (tag ``v1.1``). It adds 56 register-level clock gates
+Release 1.1 of ``acq_core`` is commit ``c023416`` (tag ``v1.1``). It adds 56 register-level clock gates
 (``doc/spec/clock_gates.rst``), and its RTL is frozen at ``e5479d7``: the later RTL commit ``33d491c`` adds two
 assertions only, and synthesis writes the same netlist byte for byte. The die is 2074.08 x 1383.48 um.
 
@@ -25,29 +25,34 @@ arcs by their own difference as it already did for the outputs (``runs/handoff_p
 Release run
 -----------
 
-From a fresh clone of ``61ca59c`` in a folder of its own, with an empty build folder, we ran::
+From a fresh clone of ``c023416`` in a folder of its own, with an empty build folder, we ran::
 
   make signoff SIGNOFF_FLAGS=--release
 
 It rebuilt the design from RTL to GDS, ran sign-off as a release with the project's own checks beside it, and
-ended with exit status 0 after 18 minutes 30 seconds on eight threads. The record check compared 31 figures with
+ended with exit status 0 after 15 minutes 55 seconds on eight threads. The record check compared 31 figures with
 ``runs/signoff.csv``. The report states ``release: true`` and no check not run, and nothing stands in
 ``signoff/pending`` or ``tb/pending``.
 
+The same command on a fresh clone of ``61ca59c`` had passed in the same way (18 minutes 30 seconds). Between the
+two commits ``d24496d`` changed the flow's SRAM pin move and free-branch step so that they no longer stop on trees
+that they need not change (``runs/clock_gates.rst``), and both runs wrote the same final DEF byte for byte, so the
+figures below are those of both.
+
 Sign-off report, shortened::
 
-  PASS  lock         3 of 3 items passed, 1 s
-  PASS  bench        14 of 14 items passed, 71 s
-  PASS  slack        42 of 42 items passed, 86 s
-  PASS  clocks       16 of 16 items passed, 141 s
-  PASS  gatesim      20 of 20 items passed, 238 s
-  PASS  mutants      2 of 2 items passed, 314 s
-  PASS  routing      6 of 6 items passed, 350 s
-  PASS  lvs          11 of 11 items passed, 535 s
-  PASS  drc          3 of 3 items passed, 548 s
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  bench        14 of 14 items passed, 43 s
+  PASS  slack        42 of 42 items passed, 58 s
+  PASS  clocks       16 of 16 items passed, 102 s
+  PASS  gatesim      20 of 20 items passed, 186 s
+  PASS  mutants      2 of 2 items passed, 254 s
+  PASS  routing      6 of 6 items passed, 255 s
+  PASS  lvs          11 of 11 items passed, 450 s
+  PASS  drc          3 of 3 items passed, 459 s
           note: the kit's extra rules were not run: this is a release of over 10,000 cells
   PASS  goals        4 of 4 items passed, 0 s
-  PASS  faults       7 of 7 items passed, 80 s
+  PASS  faults       7 of 7 items passed, 70 s
   PASS  record       31 of 31 items passed, 0 s
   SIGNOFF PASS acq_core: 31 passed; not applicable: frozen, rebuilt, levels
 

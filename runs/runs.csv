@@ -40,6 +40,7 @@ clock_gates_skew_50,final,1.401,0,0.073,0,,,build/fA: tree limit 50 ps; power 24
 clock_gates_cluster_40,final,1.358,0,0.077,0,,,50 ps limit with 40 um leaf clusters; power 24.60 mW; skew 0.119 port skew 0.059
 handoff_per_check,hand-off,1.356,0,0.082,,,,1.0 layout; slow Liberty for setup and fast for hold; outputs 0.131 ns better for setup at slow before and 0.000 after
 signoff_record_1_1,signoff,1.401,0,0.073,0,0,648430,make clean; make signoff --record on 51cd61b: SIGNOFF PASS (30) with extra DRC rules; 24.67 mW; skew 0.099 port skew 0.045; check-handoff failed on scan_en setup arc (mended in 100b456); about 20 min
-release_1_1,signoff,1.401,0,0.073,0,0,648430,fresh clone of 61ca59c; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31) with record compared; own checks pass; idle 6.0% wait 9.4%; 18 min 30 s
+release_1_1_first,signoff,1.401,0,0.073,0,0,648430,fresh clone of 61ca59c; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31) with record compared; own checks pass; idle 6.0% wait 9.4%; 18 min 30 s
 clock_gates_step_cic_lanes,final,1.321,0,0.084,0,,,RTL 721dcb1 (CIC and lane gates) with 50 ps tree; 30.36 mW; idle script load 16.953 mW; idle 12.5%; wait 19.0% (over 15%); skew 0.133
 clock_gates_step_control,final,1.209,0,0.072,0,,,RTL 721dcb1 plus gated acq_ctrl; 28.85 mW; load 16.233 mW; idle 4.4%; wait 11.5%; skew 0.088; found the free-branch stop fixed in d24496d
+release_1_1_final,signoff,1.401,0,0.073,0,0,648430,fresh clone of c023416; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31) with record compared; own checks pass; final DEF identical to the 61ca59c release run; 15 min 55 s
