@@ -95,8 +95,9 @@ What they save
 --------------
 
 Flop power by unit and the clock tree, sign-off's power check at the typical corner over the workload's load
-window. Release 1.0 is its sign-off record run (``runs/power_baseline.rst``). Release 1.1 is the layout of commit
-``d85754f`` (``runs/clock_gates.rst``).
+window. Release 1.0 is its sign-off record run (``runs/power_baseline.rst``) and release 1.1 its release run
+(``runs/release_1_1.rst``), whose per-instance list ``scripts/power_groups.py`` sums. How each step of gates moved
+these figures is in ``runs/clock_gates.rst``.
 
 ======================  ==========  ==========
 part                    1.0 (mW)    1.1 (mW)
