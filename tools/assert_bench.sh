@@ -1,11 +1,12 @@
 #!/bin/sh
 # Every run of the top-level bench in Poppy, with the RTL's assertions on
-# Usage: tools/assert_bench.sh   (run folder build/assert-bench, or ASSERT_DIR)
+# Usage: tools/assert_bench.sh   (run folder build/assert-bench, or ASSERT_DIR; sources from SOURCES)
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${ASSERT_DIR:-$root/build/assert-bench}
+sources=${SOURCES:-.}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 rm -rf "$out"
@@ -13,10 +14,10 @@ mkdir -p "$out"
 
 # Bench files, top and runs from design.json. Each run gets +period_ns of the first clock last, as
 # sign-off's bench check gives it.
-python3 - "$root" "$out" <<'EOF' || { echo "ASSERT BENCH FAIL: design.json not read"; exit 1; }
+python3 - "$root" "$out" "$sources" <<'EOF' || { echo "ASSERT BENCH FAIL: design.json not read"; exit 1; }
 import json, os, sys
-root, out = sys.argv[1], sys.argv[2]
-design = json.load(open(os.path.join(root, "design.json")))
+root, out, sources = sys.argv[1:4]
+design = json.load(open(os.path.join(root, sources, "design.json")))
 bench = design["bench"]
 with open(os.path.join(out, "files.f"), "w") as handle:
     for name in design["files"] + bench["files"]:

@@ -131,3 +131,63 @@ $(ORFS_RESULTS)/6_final.gds: $(FLOW)/stamps/final
 TIMER = $(PNR_EXE) -threads $(NUM_CORES) -exit
 SCAN_SHIFT = tools/scan_shift.sh
 POWER_SIM = tools/power_sim.sh
+
+# Release 1.2: synthesis of the patched copy, the reference of the ECO's
+# equivalence and of its bench's netlist runs
+$(FLOW)/stamps/r12-synth: FORCE | $(R12_SRC)/design.json
+	$(call content_stamp,$@,$(R12_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc))
+$(R12)/synth/acq_core.v: $(FLOW)/stamps/r12-synth
+	rm -rf $(R12)/synth && mkdir -p $(R12)/synth
+	NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl $(R12)/synth constraints/flow.sdc $(R12_RTL_FILES) \
+	  > $(R12)/synth/synth.log 2>&1 || { tail -20 $(R12)/synth/synth.log; exit 1; }
+
+# The ECO on the database that the 1.1 final stage reads, then the flow's
+# final report and GDS as a variant of their own. The start database is kept
+# as DEF for sign-off's comparison.
+R12_ECO_DIR = $(abspath $(R12))/eco
+R12_ECO_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/eco_trig_fall.tcl flow/export.tcl flow/report_stage.tcl \
+  $(wildcard constraints/*.sdc)
+$(FLOW)/stamps/r12-eco: FORCE | $(ORFS_RESULTS)/5_route.odb
+	$(call content_stamp,$@,$(R12_ECO_INPUTS))
+$(R12_RESULTS)/6_1_fill.odb: $(FLOW)/stamps/r12-eco
+	rm -rf $(R12_RESULTS) $(R12_ECO_DIR) && mkdir -p $(R12_RESULTS) $(R12_ECO_DIR)
+	cd $(R12_ECO_DIR) && ODB=$(ORFS_RESULTS)/5_route.odb $(PNR_EXE) -exit $(abspath flow/export.tcl) > export.log 2>&1 \
+	  || { tail -20 export.log; exit 1; }
+	mv $(R12_ECO_DIR)/acq_core.def $(R12_ECO_DIR)/start.def && rm $(R12_ECO_DIR)/acq_core.v
+	cd $(R12_ECO_DIR) && ODB=$(ORFS_RESULTS)/5_route.odb OUT=$(R12_ECO_DIR)/eco.odb DRC_REPORT=$(R12_ECO_DIR)/drc.rpt \
+	  CHANGES=$(R12_ECO_DIR)/changes.txt $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/eco_trig_fall.tcl) \
+	  > eco.log 2>&1 || { tail -20 eco.log; exit 1; }
+	grep -E "^eco" $(R12_ECO_DIR)/eco.log
+	cd $(R12_ECO_DIR) && ODB=$(R12_ECO_DIR)/eco.odb STAGE=r12 $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
+	grep -E "^r12" $(R12_ECO_DIR)/timing.log
+	for f in 5_route.sdc 6_1_fill.sdc; do cp $(ORFS_RESULTS)/5_route.sdc $(R12_RESULTS)/$$f; done
+	cp $(R12_ECO_DIR)/eco.odb $@
+$(R12_RESULTS)/6_final.gds: $(R12_RESULTS)/6_1_fill.odb
+	rm -f $(R12_RESULTS)/6_final* $(R12_RESULTS)/6_1_merged.gds $(FLOW)/objects/ihp-sg13g2/acq_core/r12/klayout*.lyt
+	$(ORFS) FLOW_VARIANT=r12 do-6_final.sdc do-6_report do-gds
+
+# Equivalence of the ECO's netlist with the patched RTL
+R12_EQ_DIR = $(realpath $(FLOW))/r12/eq
+.PHONY: eq-eco
+eq-eco: $(R12_RESULTS)/6_final.gds $(R12)/synth/acq_core.v
+	rm -rf $(R12_EQ_DIR) && mkdir -p $(R12_EQ_DIR)/in
+	gatesyn ref --top acq_core --lib $(STD_SLOW_LIB) $(foreach m,$(SRAM_MACROS),--lib $(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+	  --remove-port scan_out -o $(R12_EQ_DIR)/in/ref.v --findings $(R12_EQ_DIR)/findings.txt $(R12_RTL_FILES) > $(R12_EQ_DIR)/ref.log 2>&1
+	$(PYTHON) scripts/drop_scan_outputs.py $(R12_RESULTS)/6_final.v $(R12_EQ_DIR)/in/final.v
+	cp -r $(R12)/synth/stages $(R12_EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'acq_core'"; \
+	  echo "verilog_design2_top: 'acq_core'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 3600"; } > $(R12_EQ_DIR)/job.yaml
+	cd $(R12_EQ_DIR) && eqcheck --config job.yaml > eq.log 2>&1; status=$$?; tail -3 eq.log; exit $$status

@@ -14,7 +14,7 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
 # Bench files as the design description lists them
-bench=$(cd "$root" && python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
+bench=$(cd "$root" && python3 -c "import json; d = json.load(open('${SOURCES:-.}/design.json')); print(' '.join(d['bench']['files']))")
 
 if [ $# -ge 4 ]; then
   window="$root/scripts/power_window.sv --top power_window +dump_from_ns=$3 +dump_to_ns=$4 +dump_file=$out/window.vcd"

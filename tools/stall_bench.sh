@@ -1,11 +1,12 @@
 #!/bin/sh
 # Stall benches in Poppy: acq_ring alone, then the core with the stall flag forced
-# Usage: tools/stall_bench.sh   (run folder build/stall-bench, or STALL_DIR)
+# Usage: tools/stall_bench.sh   (run folder build/stall-bench, or STALL_DIR; sources from SOURCES)
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${STALL_DIR:-$root/build/stall-bench}
+sources=${SOURCES:-.}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 ring_seeds="1 2"
 core_seeds="1 2 3"
@@ -23,18 +24,18 @@ models="-DFUNCTIONAL
 
 # acq_ring alone
 for file in rtl/acq_clock_gate.sv rtl/acq_sram_1024x64.sv rtl/acq_ring_bank.sv rtl/acq_ring.sv tb/acq_tb_pkg.sv tb/acq_ring_tb.sv; do
-  echo "$root/$file" >> "$out/ring.f"
+  echo "$root/$sources/$file" >> "$out/ring.f"
 done
 echo "$models" >> "$out/ring.f"
 
 # The core: design.json's RTL and bench files, then the forcing bench around them
-python3 - "$root/design.json" "$root" >> "$out/core.f" <<'EOF' || { echo "STALL BENCH FAIL: design.json not read"; exit 1; }
+python3 - "$root/$sources/design.json" "$root" >> "$out/core.f" <<'EOF' || { echo "STALL BENCH FAIL: design.json not read"; exit 1; }
 import json, sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"] + design["bench"]["files"]:
     print(f"{sys.argv[2]}/{name}")
 EOF
-echo "$root/tb/acq_stall_tb.sv" >> "$out/core.f"
+echo "$root/$sources/tb/acq_stall_tb.sv" >> "$out/core.f"
 echo "$models" >> "$out/core.f"
 
 for file in $(grep -v '^-' "$out/ring.f" "$out/core.f" | cut -d: -f2); do
