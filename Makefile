@@ -22,6 +22,18 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
   antenna-strict
 all: place check-floorplan
 
+# Release 1.2 sources
+# The 1.2 change (CONFIG.TRIG_FALL) is a patch to a copy of the 1.1 sources,
+# whose design description then names the copy's files. The 1.1 bench and
+# cases stay as they are, and the new cases of the patched bench are in
+# eco/cases.
+R12 = $(FLOW)/r12
+R12_SRC = $(R12)/src
+R12_PATCH = eco/trig_fall.patch
+R12_COPIED = $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard model/*.py)) scripts/gen_cases.py design.json
+R12_RTL_FILES = $(addprefix $(R12_SRC)/,$(RTL_FILES))
+R12_RESULTS = $(abspath $(FLOW))/results/ihp-sg13g2/acq_core/r12
+
 include tools/flow.mk
 
 # Stage inputs
@@ -98,8 +110,36 @@ test-checks:
 	$(PYTHON) scripts/check_topmetal2.py --self-test
 	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
 
-# Parasitics of the final layout at each corner
+# Release 1.2: the patched copy, its synthesis and the ECO
+.PHONY: r12-src r12-synth r12-eco r12-final
+r12-src: $(R12_SRC)/design.json
+r12-synth: $(R12)/synth/acq_core.v
+r12-eco: $(R12_RESULTS)/6_1_fill.odb
+r12-final: $(R12_RESULTS)/6_final.gds
+
+$(FLOW)/stamps/r12-src: FORCE
+	$(call content_stamp,$@,$(R12_COPIED) $(R12_PATCH))
+$(R12_SRC)/design.json: $(FLOW)/stamps/r12-src
+	rm -rf $(R12_SRC) && mkdir -p $(R12_SRC)
+	tar cf - $(R12_COPIED) | tar xf - -C $(R12_SRC)
+	cd $(R12_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(R12_PATCH))
+	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(R12_SRC)/\1/#' $@
+
+# Layout under check: the 1.2 ECO, or release 1.1 with VARIANT=base
+VARIANT ?= r12
+ifeq ($(VARIANT),base)
+LAYOUT = $(FLOW)
 FINAL = $(ORFS_RESULTS)/6_final
+SOURCES = .
+SIGNOFF_CONFIG = signoff/acq_core.toml
+else
+LAYOUT = $(R12)
+FINAL = $(R12_RESULTS)/6_final
+SOURCES = $(R12_SRC)
+SIGNOFF_CONFIG = signoff/acq_core_eco.toml
+endif
+
+# Parasitics of the final layout at each corner
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CORNERS = slow typ fast
 LIBS_slow = $(SLOW_LIBS)
@@ -108,7 +148,7 @@ LIBS_fast = $(FAST_LIBS)
 C_SCALE_slow = 1.12
 C_SCALE_typ = 1
 C_SCALE_fast = 0.88
-$(FLOW)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
+$(LAYOUT)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
 	mkdir -p $(dir $@)
 	cd $(dir $@) && LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) RULES=$(RCX_RULES) SPEF=$(abspath $@) \
 	  C_SCALE=$(C_SCALE_$*) $(TIMER) $(abspath flow/extract.tcl) > extract_$*.log 2>&1 || { tail -20 extract_$*.log; exit 1; }
@@ -117,27 +157,27 @@ $(FLOW)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
 # by side. Both run to the end, and a failure in either fails the target. A
 # whole run records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL).gds
+signoff: $(FINAL).gds $(SOURCES)/design.json
 	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/acq_core.sources.toml --check
 	mkdir -p $(CHECKS)
 	status=0; \
 	$(MAKE) -k own-checks > $(CHECKS)/own-checks.log 2>&1 & own=$$!; \
-	signoff run signoff/acq_core.toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	grep -v "^\[" $(CHECKS)/own-checks.log; \
 	exit $$status
 
-CHECKS = $(FLOW)/checks
+CHECKS = $(LAYOUT)/checks
 own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench check-handoff
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
 # at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps
 # before and 50 ps after the registers that capture its read data.
-clock-report: $(foreach c,$(CORNERS),$(FLOW)/final/acq_core_$(c).spef)
+clock-report: $(foreach c,$(CORNERS),$(LAYOUT)/final/acq_core_$(c).spef)
 	mkdir -p $(CHECKS)
 	@status=0; \
 	$(foreach mode,func shift,$(foreach c,$(CORNERS), \
-	  LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$(FLOW)/final/acq_core_$(c).spef \
+	  LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$(LAYOUT)/final/acq_core_$(c).spef \
 	    SDC=constraints/$(mode).sdc MODE=$(mode) CORNER=$(c) MAX_SKEW=0.15 OFFSET="-0.3 0.05" \
 	    $(TIMER) scripts/clock_report.tcl > $(CHECKS)/clock_$(mode)_$(c).log 2>&1 || status=1; \
 	  grep -E "^($(mode) |clock_report)" $(CHECKS)/clock_$(mode)_$(c).log;)) \
@@ -152,13 +192,13 @@ topmetal2: $(FINAL).gds
 # Stall benches: the ring alone, and the core with the stall flag forced
 .PHONY: stall-bench assert-bench
 STALL_BENCH ?= tools/stall_bench.sh
-stall-bench:
-	STALL_DIR=$(abspath $(CHECKS))/stall $(STALL_BENCH)
+stall-bench: $(SOURCES)/design.json
+	STALL_DIR=$(abspath $(CHECKS))/stall SOURCES=$(SOURCES) $(STALL_BENCH)
 
 # Every run of the top-level bench with the RTL's assertions on
 ASSERT_BENCH ?= tools/assert_bench.sh
-assert-bench:
-	ASSERT_DIR=$(abspath $(CHECKS))/assert $(ASSERT_BENCH)
+assert-bench: $(SOURCES)/design.json
+	ASSERT_DIR=$(abspath $(CHECKS))/assert SOURCES=$(SOURCES) $(ASSERT_BENCH)
 
 # Gate antennas under a stricter copy of the kit's deck, which counts diffusion
 # only where it joins a net at or below each layer. The deck spends about
@@ -172,14 +212,14 @@ utilization: $(FINAL).gds
 
 # Standard-cell power at the typical corner, stopped against full load (at most
 # 15%), both flushed and with a beat waiting
-idle-power: $(FLOW)/final/acq_core_typ.spef
-	LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" SDC=$(abspath constraints/func.sdc) \
-	  $(PYTHON) scripts/idle_power.py --netlist $(FINAL).v --def $(FINAL).def --spef $(FLOW)/final/acq_core_typ.spef \
+idle-power: $(LAYOUT)/final/acq_core_typ.spef $(SOURCES)/design.json
+	LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" SDC=$(abspath constraints/func.sdc) SOURCES=$(SOURCES) \
+	  $(PYTHON) scripts/idle_power.py --netlist $(FINAL).v --def $(FINAL).def --spef $(LAYOUT)/final/acq_core_typ.spef \
 	  --out $(CHECKS)/power --sim $(POWER_SIM) --timer "$(TIMER)"
 
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF at the slow and fast
 # corners, netlist and constraints of each mode, all from the final layout
-HANDOFF = $(FLOW)/handoff
+HANDOFF = $(LAYOUT)/handoff
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = acq_core.gds acq_core.lef acq_core.v $(foreach c,$(HANDOFF_CORNERS),acq_core_$(c).lib acq_core_$(c).spef) \
@@ -190,7 +230,7 @@ $(HANDOFF)/acq_core.gds: $(FINAL).gds
 	mkdir -p $(HANDOFF) && cp $< $@
 $(HANDOFF)/acq_core.v: $(FINAL).gds
 	mkdir -p $(HANDOFF) && cp $(FINAL).v $@
-$(HANDOFF)/acq_core_%.spef: $(FLOW)/final/acq_core_%.spef
+$(HANDOFF)/acq_core_%.spef: $(LAYOUT)/final/acq_core_%.spef
 	mkdir -p $(HANDOFF) && cp $< $@
 $(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
 	mkdir -p $(HANDOFF)
@@ -203,7 +243,7 @@ $(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
 # test_mode free, as the flow's do, so that they get arcs too. The slow
 # model's outputs are then moved to our own setup timing and the fast one's
 # to our own hold timing.
-$(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc) \
+$(HANDOFF)/acq_core_%.lib: $(LAYOUT)/final/acq_core_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc) \
   scripts/shift_port_arcs.py scripts/check_handoff.py $(HANDOFF)/acq_core_func.sdc
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=lib CORNER=$* LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
@@ -212,7 +252,7 @@ $(HANDOFF)/acq_core_%.lib: $(FLOW)/final/acq_core_%.spef flow/handoff.tcl $(wild
 	$(PYTHON) scripts/shift_port_arcs.py --corner $* --lib $(HANDOFF)/lib_$*.written --log $(HANDOFF)/lib_$*.log \
 	  --sdc $(HANDOFF)/acq_core_func.sdc --out $@ > $(HANDOFF)/arcs_$*.log || { tail -20 $(HANDOFF)/arcs_$*.log; exit 1; }
 	grep -hE "^handoff" $(HANDOFF)/lib_$*.log $(HANDOFF)/arcs_$*.log
-$(HANDOFF)/acq_core_%.sdc: $(FLOW)/final/acq_core_typ.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
+$(HANDOFF)/acq_core_%.sdc: $(LAYOUT)/final/acq_core_typ.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=sdc LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
 	  SPEF=$(abspath $<) SDC=$(abspath constraints/$*.sdc) OUT=acq_core_$*.sdc \
@@ -228,11 +268,11 @@ check-handoff: handoff
 # The views read back in a small chip top and timed across the boundary at
 # each corner, against the block's own timing of the same ports. SIGNOFF_OUT
 # names a sign-off run of this layout whose slack figures join the comparison.
-READBACK = $(FLOW)/readback
+READBACK = $(LAYOUT)/readback
 READBACK_PORTS = mod_data[0] mod_valid trig_in m_axis_tready apb_psel apb_penable apb_paddr[0] apb_pwdata[0] \
   m_axis_tdata[0] m_axis_tvalid m_axis_tlast apb_prdata[0] apb_pready
 SIGNOFF_OUT ?=
-handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(FLOW)/final/acq_core_$(c).spef)
+handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(LAYOUT)/final/acq_core_$(c).spef)
 	mkdir -p $(READBACK)
 	status=0; \
 	$(foreach c,$(HANDOFF_CORNERS), \
@@ -240,7 +280,7 @@ handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(FLOW)/final/acq_core_
 	    NETLIST=$(abspath tests/handoff/chip_top.v) PORTS="$(READBACK_PORTS)" \
 	    $(TIMER) $(abspath scripts/readback_chip.tcl) > chip_$(c).log 2>&1) || status=1; \
 	  (cd $(READBACK) && CORNER=$(c) LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
-	    SPEF=$(abspath $(FLOW)/final/acq_core_$(c).spef) SDC=$(abspath constraints/func.sdc) PORTS="$(READBACK_PORTS)" \
+	    SPEF=$(abspath $(LAYOUT)/final/acq_core_$(c).spef) SDC=$(abspath constraints/func.sdc) PORTS="$(READBACK_PORTS)" \
 	    $(TIMER) $(abspath scripts/readback_block.tcl) > block_$(c).log 2>&1) || status=1;) \
 	[ $$status = 0 ] || { tail -5 $(READBACK)/*.log; exit 1; }
 	$(PYTHON) scripts/readback_compare.py --dir $(READBACK) --sdc $(HANDOFF)/acq_core_func.sdc \
@@ -252,10 +292,10 @@ figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW)/placed/acq_core.def \
 	  PNG=$(FLOW)/placed/placement.png WIDTH=900 openroad -exit scripts/layout_picture.tcl
 	convert $(FLOW)/placed/placement.png -colors 64 -strip PNG8:doc/figures/placement.png
-	mkdir -p $(FLOW)/final
+	mkdir -p $(LAYOUT)/final
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL).def \
-	  PNG=$(FLOW)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
-	convert $(FLOW)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout.png
+	  PNG=$(LAYOUT)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
+	convert $(LAYOUT)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout.png
 
 # Checks of every landing: the generators and models, the flow through
 # placement with its own checks, equivalence, sign-off's early checks on the
@@ -269,8 +309,9 @@ model-checks:
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/acq_core.toml --early $(FLOW)/placed/acq_core.def
 
-ci: model-checks test-checks stall-bench assert-bench place check-floorplan eq early
+ci: model-checks test-checks stall-bench assert-bench place check-floorplan eq early r12-src
 	signoff run signoff/acq_core.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
+	signoff run signoff/acq_core_eco.toml -D flow=$(FLOW) --only lock,design,bench,coverage,mutants --out $(R12)/signoff-ci
 
 clean:
 	rm -rf $(FLOW)
