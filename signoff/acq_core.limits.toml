@@ -88,8 +88,8 @@ max = 1006
 figure = "bench_max_lost_samples"
 max = 0
 
-# Outline, fixed at RTL freeze: 2095.20 x 1398.60 um, a 3:2 die at 53% starting utilization
+# Outline, fixed at the RTL freeze of release 1.1: 2074.08 x 1383.48 um, a 3:2 die at 53% starting utilization
 
 [[goal]]
 figure = "die_area_um2"
-max = 2930347
+max = 2869449
