@@ -1,19 +1,40 @@
 Integration notes
 =================
 
-``acq_core`` is delivered as a hard macro of 2074.08 x 1383.48 um (2.87 mm2) in release 1.1 (2095.20 x
+``acq_core`` is delivered as a hard macro of 2074.08 x 1383.48 um (2.87 mm2) in releases 1.1 and 1.2 (2095.20 x
 1398.60 um in release 1.0, with the pins on the same edges in the same order). It uses Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip. The ports and registers are specified in :doc:`interface`, and the floorplan and grid
-in :doc:`spec/floorplan`. Figures below come from the routed layout of the release 1.1 sign-off record
-(``runs/release_1_1.rst``) unless another run is named, and the hand-off views were read back in a chip top as in
+in :doc:`spec/floorplan`.
+
+The timing, power and other figures of release 1.2 have not been measured yet. Every figure in these notes is
+therefore release 1.1's, from the routed layout of the release 1.1 sign-off record (``runs/release_1_1.rst``)
+unless another run is named, and the 1.1 hand-off views were read back in a chip top as in
 ``runs/handoff_readback.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 lets ``trig_in`` trigger on its falling edge. Bit 3 of ``CONFIG`` is the new field ``TRIG_FALL``, with
+0 (the reset value) selecting the rising edge as before and 1 the falling edge, and ``ID`` reads ``0x4B46_0102``.
+Release 1.1 reads ``0x4B46_0100`` and refuses a write that sets bit 3, so a driver for both releases checks the
+minor version in ``ID`` before it sets the field. The trigger latency, the ports, the stream, the status counters,
+the clock gates and the supply are the same as in release 1.1.
+
+Release 1.2 is built as a functional ECO on the routed 1.1 layout. The 1.1 RTL and layout are kept as they are,
+and the change is a patch (``eco/trig_fall.patch``) that the build applies to a copy of the sources. An ECO
+script (``flow/eco_trig_fall.tcl``) then adds nine cells to the routed 1.1 database: the ``TRIG_FALL`` scan
+register on the clock gate of the configuration group, two XOR gates of the edge select at the trigger sample
+registers, two gates of the reserved-bit refusal, and four gates of the read data for ``ID`` bit 1 and ``CONFIG``
+bit 3. The new cells take the place of filler cells. Pins, pin order and outline are unchanged and every 1.1 cell
+keeps its placement, so the 1.2 views drop into a floorplan made for 1.1.
 
 Views
 -----
 
-``make handoff`` writes every view from the final routed database into the ``handoff`` folder of the build folder
-(``build/flow/handoff/`` by default), and ``make check-handoff`` checks them against the layout, the floorplan and
-the port budgets.
+``make handoff`` writes every view of release 1.2 from the final routed database of the ECO into
+``build/flow/r12/handoff/`` (with the default build folder), and ``make check-handoff`` checks them against the
+layout, the floorplan and the port budgets. With ``VARIANT=base`` both targets work on the release 1.1 layout and
+its views in ``build/flow/handoff/``.
 
 =========================  =======================================================================================
 view                       contents
@@ -60,12 +81,11 @@ that feed.
 
 The specification allows 3% of static drop per rail for chip and block together, because their drops add. Each
 level gets half of it: 1.5% (18 mV) inside the block, and 1.5% for the chip grid down to the block's TopMetal1
-pins. Sign-off measured 0.30 mV (0.03%) inside the block on the workload run.
+pins. Sign-off of release 1.1 measured 0.30 mV (0.03%) inside the block on the workload run.
 
-On that workload the block draws 24.67 mW at the typical corner, about 21 mA from 1.2 V, of which the SRAMs take
-7.65 mW (43.27 mW in release 1.0, before the register-level clock gates). The SRAM share and the drop are
-estimates, because the SRAMs enter them only through the kit's Liberty
-power and abstract views (see Estimates).
+On that workload the release 1.1 block draws 24.67 mW at the typical corner, about 21 mA from 1.2 V, of which the
+SRAMs take 7.65 mW (43.27 mW in release 1.0, before the register-level clock gates). The SRAM share and the drop are
+estimates, because the SRAMs enter them only through the kit's Liberty power and abstract views (see Estimates).
 
 Clocks
 ------
@@ -87,10 +107,11 @@ clock      corner  mean arrival at registers   late range    widest branch skew
 ``pclk``   fast    0.15 ns                     0.15-0.16 ns  7 ps
 =========  ======  ==========================  ============  ===========================
 
-The late range holds the 5% derate, and the mean lies midway between early and late arrivals, as sign-off counts
-it. Across all the ``clk`` branches the registers spread over 107 ps at the slow corner, and sign-off reads a clock
-skew of 99 ps and a port skew of 45 ps. The register-level clock gates of release 1.1 made the tree deeper (1.96
-against 1.43 ns), so a chip that balanced its tree to release 1.0 must balance it again.
+The figures are those of the release 1.1 layout. The late range holds the 5% derate, and the mean lies midway
+between early and late arrivals, as sign-off counts it. Across all the ``clk`` branches the registers spread over
+107 ps at the slow corner, and sign-off reads a clock skew of 99 ps and a port skew of 45 ps. The register-level
+clock gates of release 1.1 made the tree deeper (1.96 against 1.43 ns), so a chip that balanced its tree to release
+1.0 must balance it again.
 
 Resets
 ------
@@ -124,8 +145,10 @@ chains    clock             flops     input             output
 7         ``pclk``          88        ``scan_in[7]``    ``scan_out[7]``
 ========  ================  ========  ================  ================
 
-The chains hold all 5,612 flops (``make scan-shift`` in the release 1.1 sign-off). The SRAMs are not in the
-chains and have no BIST connection, because their BIST ports are tied off inside the block.
+In release 1.1 the chains hold all 5,612 flops (``make scan-shift`` in its sign-off). Release 1.2 adds the
+``TRIG_FALL`` register to one of the shortest ``clk`` chains, so the chain lengths still differ by one flop at most,
+but scan patterns made for release 1.1 do not fit release 1.2. The SRAMs are not in the chains and have no BIST
+connection, because their BIST ports are tied off inside the block.
 
 Port timing
 -----------

@@ -23,7 +23,8 @@ asserted, and from the moment ``rst_n`` falls until both halves of the handshake
 
 * ``apb_paddr[1:0]`` is not 0, or the offset is not in the table below,
 * a write goes to a read-only register,
-* a write sets a reserved bit (this keeps those bits free for a later version),
+* a write sets a reserved bit (bits 31:3 of ``CTRL`` or bits 15:4 of ``CONFIG``), which keeps those bits free for a
+  later version,
 * a write to ``CTRL`` sets ``START`` and ``STOP`` together.
 
 A refused write changes nothing, and a refused read returns 0. A write's answer carries ``apb_prdata`` = 0.
@@ -35,7 +36,7 @@ Register map
 =======  =================  ======  ===============  =========================================================
 offset   name               access  reset value      content
 =======  =================  ======  ===============  =========================================================
-0x000    ``ID``             R       ``0x4B46_0100``  identification and version
+0x000    ``ID``             R       ``0x4B46_0102``  identification and version
 0x004    ``CTRL``           W       (reads 0)        commands
 0x008    ``CONFIG``         RW      0                pre-trigger length, post-trigger blocks, trigger input
 0x00C    ``STATUS``         R       0                control state and flags
@@ -51,8 +52,8 @@ offset   name               access  reset value      content
 0x034    ``LOST_RING``      R       0                samples lost to ring overwrite and block protection
 =======  =================  ======  ===============  =========================================================
 
-``ID`` holds ``0x4B46`` ("KF") in bits 31:16, the major version (1) in bits 15:8 and the minor version (0) in bits
-7:0.
+``ID`` holds ``0x4B46`` ("KF") in bits 31:16, the major version (1) in bits 15:8 and the minor version (2) in bits
+7:0. Software can read the minor version to learn whether ``CONFIG.TRIG_FALL`` exists.
 
 ``CTRL``, write only. Each command bit acts when written as 1, and writing 0 does nothing. Reads return 0 without
 an error.
@@ -72,13 +73,17 @@ bit   name         command
 bits   name             meaning
 =====  ===============  ===========================================================================================
 1:0    ``PRETRIG``      pre-trigger length in 64-sample blocks (0, 64, 128 or 192 samples per channel)
-2      ``TRIG_EN``      1 lets a rising edge of ``trig_in`` trigger
-15:3   reserved
+2      ``TRIG_EN``      1 lets an edge of ``trig_in`` trigger
+3      ``TRIG_FALL``    the edge of ``trig_in`` that triggers: 0 rising, 1 falling
+15:4   reserved
 31:16  ``POST_BLOCKS``  blocks per channel captured after the trigger, 0 captures until stop
 =====  ===============  ===========================================================================================
 
-``PRETRIG`` and ``POST_BLOCKS`` are copied into the core when the start-up clear begins and hold for the whole run,
-so a write during a run takes effect at the next start. ``TRIG_EN`` acts at once.
+Every field resets to 0, so after reset a rising edge is selected and ``trig_in`` is ignored. ``PRETRIG`` and
+``POST_BLOCKS`` are copied into the core when the start-up clear begins and hold for the whole run, so a write
+during a run takes effect at the next start. ``TRIG_EN`` and ``TRIG_FALL`` act at once, also during a run.
+:doc:`spec/control` (Changing the edge) gives the cycle from which a new value counts, and what happens when a write
+of ``TRIG_FALL`` meets an edge of ``trig_in``. A write that sets any of bits 15:4 is refused and changes no field.
 
 ``STATUS``, read only.
 
@@ -144,5 +149,17 @@ Concurrent requests
 No register is written by both APB and the core. The core updates only read-only registers, and APB writes to
 those are refused. A read is served in one ``clk`` cycle and returns the value held at the start of that cycle, so
 a counter that increments in the same cycle reads as before the increment. Two registers read in separate
-transfers come from different cycles. The outcome of each command in each state, and of commands that meet in one
-cycle, is given in :doc:`spec/control`.
+transfers come from different cycles. The outcome of each command in each state, of commands that meet in one
+cycle, and of a ``TRIG_FALL`` write that meets an edge of ``trig_in``, is given in :doc:`spec/control`.
+
+Release 1.1
+~~~~~~~~~~~
+
+The registers above are those of release 1.2. Release 1.1 has no edge select and differs in two points only:
+
+* ``ID`` reads ``0x4B46_0100`` (minor version 0),
+* bit 3 of ``CONFIG`` is reserved, so a write that sets it is refused and the bit reads 0, and a rising edge of
+  ``trig_in`` is the only edge that triggers.
+
+Ports, the stream, the other registers and the counters are the same in both releases. Software that must run on
+both reads ``ID`` first and sets ``TRIG_FALL`` only when the minor version is 2 or more.

@@ -91,6 +91,9 @@ Each counter gate also drops its tick once the counter has stopped at its top va
 held the counter in release 1.0. Only 23 flops of ``acq_ctrl`` stay on the free ``clk`` (synchronizers, state,
 flags and event ticks).
 
+The table gives release 1.1. In release 1.2 ``u_gate_config`` also clocks the ``TRIG_FALL`` register, 20 flops in
+all, which the ECO put on the same clock leaf as ``TRIG_EN``.
+
 What they save
 --------------
 

@@ -49,7 +49,7 @@ command             idle               clearing                     running     
                                        then one running cycle
                                        (not armed) and a flush
 ``TRIGGER``         dropped            dropped                      forwarded if armed     dropped
-``trig_in`` edge    dropped            dropped                      forwarded if armed     dropped
+``trig_in`` event   dropped            dropped                      forwarded if armed     dropped
                                                                     and ``TRIG_EN``
 ==================  =================  ===========================  =====================  =====================
 
@@ -67,7 +67,7 @@ Where events meet in one cycle:
 * ``START`` and ``STOP`` in one write is refused with ``apb_pslverr``.
 * A stop, written or held, wins over a trigger of either source in the same cycle. The trigger is dropped, so
   ``trigger`` is only ever high while ``run`` is.
-* ``TRIGGER`` and a ``trig_in`` edge in the same cycle give one trigger.
+* ``TRIGGER`` and a ``trig_in`` event in the same cycle give one trigger.
 * A ``CONFIG`` write served in the cycle in which a held start begins the clear is not copied into that run. It
   stays in ``CONFIG`` for the next start.
 * A ``STOP`` served in the cycle of ``flush_done`` cancels a held start, and the state goes idle.
@@ -75,15 +75,51 @@ Where events meet in one cycle:
 Trigger
 -------
 
-``trig_in`` is a ``clk``-domain input with a 4.4 ns input delay. It is registered at the pin, and a rising edge is
-a low sample followed by a high one, so each level must last at least one cycle to be seen. When ``trig_in`` is
-first sampled high at clock edge k, the one-cycle ``trigger`` pulse is high from edge k+1 to edge k+2, provided
-the core is running and armed and ``CONFIG.TRIG_EN`` is 1. A software trigger is high in the cycle after the one
-that serves its write.
+``trig_in`` is a ``clk``-domain input with a 4.4 ns input delay. It is registered at the pin (``trig_sample``) and
+once more (``trig_previous``), and ``CONFIG.TRIG_FALL`` selects which edge of it is an event:
+
+.. code-block:: text
+
+   event = (trig_sample ^ TRIG_FALL) & ~(trig_previous ^ TRIG_FALL)
+
+With ``TRIG_FALL`` at 0, its reset value, the event is a low sample followed by a high one (a rising edge, as in
+release 1.1). With ``TRIG_FALL`` at 1 it is a high sample followed by a low one. Either way each level must last
+at least one cycle to be seen. When ``trig_in`` is first sampled at its new level at clock edge k, the one-cycle
+``trigger`` pulse is high from edge k+1 to edge k+2, provided the core is running and armed and ``CONFIG.TRIG_EN``
+is 1. A software trigger is high in the cycle after the one that serves its write.
 
 The trigger is armed when the running state begins and disarms when a trigger is forwarded, so a run takes at
 most one trigger. ``STATUS.ARMED`` and ``STATUS.TRIGGERED`` show both flags. Another capture needs a stop and a
 new start.
+
+Changing the edge
+~~~~~~~~~~~~~~~~~
+
+``TRIG_FALL`` acts at once, like ``TRIG_EN``. The cycle that carries out a ``CONFIG`` write ends with the edge that
+loads ``CONFIG`` and raises ``reg_ack`` (Register handshake), and the new value counts from the cycle after that
+edge. The select is applied to both samples in the same cycle, so a change of ``TRIG_FALL`` while ``trig_in`` is
+steady never makes an event, because the two samples are equal and the formula gives 0 for either value. Each change
+of ``trig_in`` is judged in exactly one cycle, the one after the edge at which ``trig_sample`` first holds the new
+level, and under the ``TRIG_FALL`` value held in that cycle. It therefore makes at most one event.
+
+When the write and a change of ``trig_in`` fall in the same cycle, both reach their registers at the same edge, and
+the change is judged under the new value. Take a running, armed core with ``TRIG_EN`` and ``TRIG_FALL`` both at 1.
+``trig_in`` rises in the cycle that carries out a write of ``TRIG_FALL`` = 0, so at edge k ``trig_sample`` goes high
+and ``CONFIG`` loads the new value. In the cycle after edge k, ``trig_sample`` is 1, ``trig_previous`` is 0 and
+``TRIG_FALL`` is 0, which gives
+
+.. code-block:: text
+
+   event = (1 ^ 0) & ~(0 ^ 0) = 1 & 1 = 1
+
+The rising edge triggers, with ``trigger`` high from edge k+1 to k+2 as usual. If ``trig_in`` had risen one cycle
+earlier, the same write would come too late. That edge is then judged in the cycle before edge k, under
+``TRIG_FALL`` = 1, and gives no event, and from edge k on both samples are high.
+
+Written the other way, from ``TRIG_FALL`` = 0 to 1 in the cycle in which ``trig_in`` rises, the cycle after edge k
+gives (1 ^ 1) & ~(0 ^ 1) = 0, and the next one gives 0 with both samples high. That rising edge is lost, and the
+next event is the following fall of ``trig_in``. Had ``trig_in`` risen one cycle earlier, the edge would have been
+judged under ``TRIG_FALL`` = 0 and triggered at edge k.
 
 Clock gates
 -----------
