@@ -306,10 +306,19 @@ model-checks:
 	$(PYTHON) -m model.capture --selftest
 	$(PYTHON) scripts/gen_cases.py --check
 
+# The patched generator and model of release 1.2 write eco/cases and must
+# still write the 1.1 cases byte for byte.
+.PHONY: r12-model-checks r12-cases
+r12-model-checks: $(R12_SRC)/design.json
+	cd $(R12_SRC) && $(PYTHON) -m model.filters --selftest && $(PYTHON) -m model.capture --selftest
+	$(PYTHON) $(R12_SRC)/scripts/gen_cases.py --check --cases tests/cases --cases eco/cases
+r12-cases: $(R12_SRC)/design.json
+	$(PYTHON) $(R12_SRC)/scripts/gen_cases.py --cases eco/cases
+
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/acq_core.toml --early $(FLOW)/placed/acq_core.def
 
-ci: model-checks test-checks stall-bench assert-bench place check-floorplan eq early r12-src
+ci: model-checks r12-model-checks test-checks stall-bench assert-bench place check-floorplan eq early
 	signoff run signoff/acq_core.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
 	signoff run signoff/acq_core_eco.toml -D flow=$(FLOW) --only lock,design,bench,coverage,mutants --out $(R12)/signoff-ci
 
