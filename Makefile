@@ -168,7 +168,7 @@ signoff: $(FINAL).gds $(SOURCES)/design.json
 	exit $$status
 
 CHECKS = $(LAYOUT)/checks
-own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench check-handoff
+own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench check-handoff
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
 # at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps

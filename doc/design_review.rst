@@ -6,7 +6,8 @@ floorplan, timing budgets across boundaries and corners, clock and power plans, 
 second reading of the plan added cases 9 to 13, cases 14 to 16 were found while the specification was written
 and the first runs were read, and cases 17 to 21 (C1, A1 and V1 to V3) came from a reading of the signed-off
 layout and benches. Cases 22 to 26 (P1 to P5) are the review of the release 1.1 plan for register-level clock
-gates. Each row gives the failing case, its severity, the fix that is now
+gates, and cases 27 to 31 (E1 to E5) the review of the release 1.2 plan, which makes ``CONFIG.TRIG_FALL`` an ECO
+on the routed 1.1 layout. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -213,3 +214,43 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
        between the free and the gated registers on the routes before it sizes anything (``flow/free_branch.tcl``).
        The tree's skew limit went from 100 to 50 ps to keep the clock skew.
      - The ``free_branch`` line of every flow run, sign-off's ``clocks`` check, clock skew and port skew
+   * - 27 (E1)
+     - The routed database before fill comes before the 1.1 hold repair. Routing and fill run as one stage, the
+       hold repair takes the fill out, repairs hold, fills again and writes the database that the final stage
+       reads. An ECO on the unfilled routed database would lack the hold cells (+0.017 ns of fast hold against
+       +0.050), and a frozen placement would count them as removed.
+     - serious
+     - The ECO opens ``5_route.odb``, the database that the final stage reads, and takes out only the fill runs
+       where its nine cells go (18 fill cells, listed in ``runs/eco_1_2.rst``). The same file, written as DEF, is
+       the ``[frozen]`` start.
+     - Sign-off of the ECO: ``frozen`` (placement 0 changes) and ``slack`` (hold at the fast corner in both modes)
+   * - 28 (E2)
+     - The project's own checks run the locked 1.1 bench. The idle-power, assertion and stall benches read the
+       root design description, so on the ECO netlist every reset check fails on ``ID`` and idle power goes
+       unmeasured, and new cases written into the copy are never found, because the bench reads cases relative to
+       the project root.
+     - serious
+     - Every own check of the ECO takes the patched copy's design description and bench (``SOURCES``). The new
+       cases are in ``eco/cases``, where the patched bench reads them from the project root.
+     - ``make signoff`` on the ECO layout: idle power, assertion and stall benches on 1.2
+   * - 29 (E3)
+     - The new flop's scan enable could be a ninth load on a full ``scan_en`` leaf, against the fanout limit of 8.
+     - serious
+     - The script counts the loads of every net that the patch loads and stops over 8. The scan enable comes from
+       the nearest ``scan_en`` net with a load to spare (7 to 8 loads), the clock from ``TRIG_EN``'s leaf (3 to
+       4) and the reset from ``TRIG_EN``'s reset net (6 to 7). The flop joins a 789-flop chain, so the clk chains
+       are five of 789 and two of 790.
+     - Sign-off ``electrical`` on the ECO layout, ``make scan-shift``
+   * - 30 (E4)
+     - The router also moves neighbouring wires and clock trunks, so a ``nets_rerouted`` goal set from the patch
+       fails, and moved trunks could spend the 1 ps of clock skew margin.
+     - serious
+     - ``nets_rerouted`` is set from the trial ECO (33: 9 new nets, 19 with changed pins and 5 neighbours; no
+       clock net but the new flop's leaf). Clock skew and port skew are read again at every corner.
+     - The ECO's ``frozen``, ``clocks`` and ``goals``, ``runs/eco_1_2.rst``
+   * - 31 (E5)
+     - Twelve bench runs at most and ten in use, so five new edge runs would fail the design check.
+     - moderate
+     - The new checks are two runs (``edges``, ``edgewrite``) and the register checks of ``resets``, 12 runs in
+       16.4 s together.
+     - Sign-off ``design`` and ``bench`` on the ECO configuration

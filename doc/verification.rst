@@ -503,6 +503,69 @@ Sign-off's own mutants showed the other new checks failing: the first access aft
 fifth ``pclk`` edge (draw 3, mutant 15), counters not all 0 after the first reset (draw 3, mutant 108), and a
 start-up clear of 1,533 cycles (draw 3, mutant 90).
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds ``CONFIG.TRIG_FALL``. The locked bench of release 1.1 stays as it is, and its 1.2 form is the
+bench part of ``eco/trig_fall.patch``, which ``make r12-src`` applies to a copy of the sources together with the RTL
+change. In that copy the reset and register checks expect ``ID`` = ``0x4B46_0102``. The reserved-bit test of
+``CONFIG`` now sets each of bits 15:4 in turn and must be refused with ``CONFIG`` unchanged, while ``0x5432_0009``
+(bit 3 set) is accepted and read back, and the reset sweeps write ``TRIG_FALL`` before each idle-bus reset, so that
+its return to 0 after ``rst_n`` is checked. The cases of the two new runs are in ``eco/cases``, and the patched
+generator still writes the 1.1 cases byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12 14
+
+   * - run
+     - what it does
+     - case
+     - clk cycles
+   * - ``edges``
+     - Two captures, each compared with the model beat for beat. In the first (``TRIG_FALL`` = 1) a rising edge
+       at set 1 must be ignored, ``TRIG_FALL`` is changed to 0 and back while ``trig_in`` is held high with no
+       trigger and ``CONFIG`` read back each time, a falling edge at set 3 triggers, and edges two sets later are
+       ignored. In the second (``TRIG_FALL`` = 0) ``trig_in`` is raised while idle, its falling edge at set 1 is
+       ignored, ``TRIG_FALL`` is changed while it is held low with no trigger, and a rising edge at set 3 triggers.
+     - ``falling``, ``rising``
+     - 30,146
+   * - ``edgewrite``
+     - ``TRIG_FALL`` written in the cycle of a ``trig_in`` edge. The bench knows the edge W of ``clk`` that loads
+       ``CONFIG``, the fourth after the ``pclk`` edge that ends the setup phase (two synchronizer stages, one cycle
+       to copy the request and one to carry out the write). A change of ``trig_in`` sampled at W is judged under
+       the new value, and one sampled at W-1 under the old one. All eight combinations are run (0 to 1 and 1 to 0,
+       rising and falling, sampled at W and at W-1): four must give no trigger, checked in ``STATUS``, and four
+       trigger at set 2, each capture compared with the model.
+     - ``edgewrite``
+     - 46,661
+
+All twelve runs took 16.4 s together in sign-off's bench check on the patched copy, against 40 s allowed. The new
+checks were seen to fail on these faulty copies of the patched RTL, made in a scratch folder:
+
+===========================================================  ======================================================
+fault                                                        outcome
+===========================================================  ======================================================
+the 1.1 edge (``trig_sample & ~trig_previous``)              ``edges`` and ``edgewrite`` fail: ``STATUS``, a
+                                                             64-beat stream difference, the wrong trigger set
+the whole 1.1 ``acq_ctrl``                                   all twelve runs fail on ``ID``, ``edges`` also on the
+                                                             refusal and read-back of bit 3
+``TRIG_FALL`` acting one cycle late                          ``edgewrite`` trials sampled at W and their streams
+the write data used as the select one cycle early            ``edgewrite`` trials sampled at W-1
+the select on ``trig_sample`` alone                          ``edges``: a trigger while ``trig_in`` is held, and
+                                                             ``edgewrite``
+bit 4 not refused, bit 3 missing from the read-back, the     both ``resets`` runs (``edges`` too for the read-back)
+reset of ``TRIG_FALL`` removed
+``ID`` left at ``0x4B46_0100``                               all twelve runs
+a changed ``eco/cases`` settings file, ``cfg_trig_fall`` 2   ``gen_cases --check`` fails
+===========================================================  ======================================================
+
+Sign-off's coverage and mutant checks on the patched RTL (``signoff/acq_core_eco.toml``): 99.1% of lines and
+98.2% of branches. The default draw catches 26 of 30 in all modules and 19 of 20 in control logic. No mutant of that
+draw falls in the new logic, so the faults above stand in for it. The survivors are the same changes as those of
+release 1.1 listed under Results. The four-state simulator runs all twelve runs with assertions on (``make
+assert-bench``), and the X check and stall benches pass on the copy as well.
+
 Weaknesses
 ----------
 

@@ -505,6 +505,26 @@ detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 if {![file exists $::env(DRC_REPORT)] || [file size $::env(DRC_REPORT)] > 0} {
   error "eco_trig_fall: routing violations or no report, see $::env(DRC_REPORT)"
 }
+
+# Antennas of the rerouted nets, repaired and routed again while any remain
+set round 0
+while {[set violations [check_antennas]] > 0} {
+  if {[incr round] > 3} {
+    error "eco_trig_fall: $violations antenna violations after three repairs"
+  }
+  repair_antennas
+  detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+  if {[file size $::env(DRC_REPORT)] > 0} {
+    error "eco_trig_fall: routing violations after antenna repair, see $::env(DRC_REPORT)"
+  }
+}
+puts "eco: $round antenna repairs"
+
+# Fill of any row gap that legalization left, with the FILL_CELLS of flow/route.mk
+set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set cells [llength [$block getInsts]]
+filler_placement $fill_masters
+puts "eco: [expr {[llength [$block getInsts]] - $cells}] fill cells added"
 global_connect
 
 set handle [open $::env(CHANGES) w]
