@@ -131,11 +131,13 @@ ifeq ($(VARIANT),base)
 LAYOUT = $(FLOW)
 FINAL = $(ORFS_RESULTS)/6_final
 SOURCES = .
+SYNTH_NETLIST = $(FLOW)/synth/acq_core.v
 SIGNOFF_CONFIG = signoff/acq_core.toml
 else
 LAYOUT = $(R12)
 FINAL = $(R12_RESULTS)/6_final
 SOURCES = $(R12_SRC)
+SYNTH_NETLIST = $(R12)/synth/acq_core.v
 SIGNOFF_CONFIG = signoff/acq_core_eco.toml
 endif
 
@@ -157,7 +159,7 @@ $(LAYOUT)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
 # by side. Both run to the end, and a failure in either fails the target. A
 # whole run records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL).gds $(SOURCES)/design.json
+signoff: $(FINAL).gds $(SOURCES)/design.json $(SYNTH_NETLIST)
 	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/acq_core.sources.toml --check
 	mkdir -p $(CHECKS)
 	status=0; \
