@@ -6,10 +6,11 @@ Integration notes
 leaves TopMetal2 to the chip. The ports and registers are specified in :doc:`interface`, and the floorplan and grid
 in :doc:`spec/floorplan`.
 
-The timing, power and other figures of release 1.2 have not been measured yet. Every figure in these notes is
-therefore release 1.1's, from the routed layout of the release 1.1 sign-off record (``runs/release_1_1.rst``)
+Figures in these notes come from the routed layout of the release 1.1 sign-off record (``runs/release_1_1.rst``)
 unless another run is named, and the 1.1 hand-off views were read back in a chip top as in
-``runs/handoff_readback.rst``.
+``runs/handoff_readback.rst``. The release 1.2 sign-off (``runs/release_1_2.rst``) read the same timing, skew,
+power, drop and port figures on the ECO layout, and its views were read back in the same chip top within 3% of the
+clock period.
 
 Release 1.2
 -----------
@@ -146,8 +147,9 @@ chains    clock             flops     input             output
 ========  ================  ========  ================  ================
 
 In release 1.1 the chains hold all 5,612 flops (``make scan-shift`` in its sign-off). Release 1.2 adds the
-``TRIG_FALL`` register to one of the shortest ``clk`` chains, so the chain lengths still differ by one flop at most,
-but scan patterns made for release 1.1 do not fit release 1.2. The SRAMs are not in the chains and have no BIST
+``TRIG_FALL`` register to chain 5, one of the shortest ``clk`` chains, which then holds 790 flops, so the chain
+lengths still differ by one flop at most and all 5,613 flops shift (``make scan-shift`` in the 1.2 sign-off). Scan
+patterns made for release 1.1 do not fit release 1.2. The SRAMs are not in the chains and have no BIST
 connection, because their BIST ports are tied off inside the block.
 
 Port timing
@@ -221,7 +223,7 @@ Estimates
 The SRAMs come as the kit's Liberty views and abstracts, with no extracted layout of their own. These figures
 rest on those views and are estimates:
 
-* the SRAMs' share of the workload power (7.64 mW) and with it the block's supply current,
+* the SRAMs' share of the workload power (7.65 mW) and with it the block's supply current,
 * the static drop, because the abstracts carry the SRAMs' supply pins and not their inner grid.
 
 The SRAM timing comes from the kit's views at the slow and fast corners, so it is no estimate in this sense.
