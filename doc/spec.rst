@@ -123,13 +123,19 @@ before. Release 1.0 was frozen at ``c42bf7a`` with a die of 2095.20 x 1398.60 um
 freeze, an RTL change needs a reason from a report, a review finding or a failing test, and
 ``flow/floorplan.py`` stops if a later netlist's area would round to another die.
 
+Release 1.2 keeps that RTL. Its one change, ``CONFIG.TRIG_FALL`` (:doc:`spec/control`, Trigger), is a patch that
+the build applies to a copy of the sources (``eco/trig_fall.patch``) and a functional ECO on the routed 1.1 layout
+(``flow/eco_trig_fall.tcl``), so the 1.1 database, outline, pins and placement stay as they are.
+
 Release
 -------
 
 Release 1.0 is commit ``a5101c0`` (tag ``v1.0``). It was rebuilt from a clean build folder and signed off as a
 release (``runs/release_1_0.rst``), and ``make signoff`` rebuilds it from that commit. Release 1.1 is commit
 ``c023416`` (tag ``v1.1``). It adds the register-level clock gates, and it was rebuilt from a fresh clone and signed
-off as a release in the same way (``runs/release_1_1.rst``).
+off as a release in the same way (``runs/release_1_1.rst``). Release 1.2 is commit ``ac904e7`` (tag ``v1.2``). It
+adds the trigger edge select as an ECO, and ``make signoff`` builds 1.1, applies the ECO and signs off the ECO layout
+with its own configuration (``runs/release_1_2.rst``).
 
 Chapters
 --------

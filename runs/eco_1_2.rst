@@ -9,22 +9,22 @@ on its own, decides whether the patch is right, since no tool computes it.
 The patch
 ---------
 
-================================  =================  ===============================================================
-cell                              type               function
-================================  =================  ===============================================================
-``u_ctrl.config_trig_fall``       ``sdfrbpq_1``      ``TRIG_FALL``, loaded from ``host_wdata[3]`` on ``TRIG_EN``'s
-                                                     gated clock leaf, reset and scan enable
-``eco_gate_trig_sample_select``   ``xor2_1``         ``trig_sample ^ TRIG_FALL`` into the gate that formed the rise
-``eco_gate_trig_previous_select`` ``xor2_1``         ``trig_previous ^ TRIG_FALL`` into the same gate
-``eco_gate_reserved_low``         ``nor3_1``         ``~|host_wdata[6:4]``
-``eco_gate_reserved_config``      ``nand2_1``        ``|host_wdata[10:4]`` for the ``CONFIG`` branch of the refusal,
-                                                     which read ``|host_wdata[10:3]``, shared with ``CTRL``
-``eco_gate_read_word_zero``       ``nor4_1``         ``host_addr[5:2] == 0``, word 0 within a mapped read
-``eco_gate_read_id``              ``nor2b_1``        adds the ``ID`` select to read-data bit 1 (``0x4B46_0102``)
-``eco_gate_read_fall_select``     ``nand2_1``        ``CONFIG`` select (found at ``TRIG_EN``'s read term) and
-                                                     ``TRIG_FALL``
-``eco_gate_read_fall``            ``and2_1``         adds that term to read-data bit 3
-================================  =================  ===============================================================
+==================================  =================  ===============================================================
+cell                                type               function
+==================================  =================  ===============================================================
+``u_ctrl.config_trig_fall``         ``sdfrbpq_1``      ``TRIG_FALL``, loaded from ``host_wdata[3]`` on ``TRIG_EN``'s
+                                                       gated clock leaf, reset and scan enable
+``eco_gate_trig_sample_select``     ``xor2_1``         ``trig_sample ^ TRIG_FALL`` into the gate that formed the rise
+``eco_gate_trig_previous_select``   ``xor2_1``         ``trig_previous ^ TRIG_FALL`` into the same gate
+``eco_gate_reserved_low``           ``nor3_1``         ``~|host_wdata[6:4]``
+``eco_gate_reserved_config``        ``nand2_1``        ``|host_wdata[10:4]`` for the ``CONFIG`` branch of the refusal,
+                                                       which read ``|host_wdata[10:3]``, shared with ``CTRL``
+``eco_gate_read_word_zero``         ``nor4_1``         ``host_addr[5:2] == 0``, word 0 within a mapped read
+``eco_gate_read_id``                ``nor2b_1``        adds the ``ID`` select to read-data bit 1 (``0x4B46_0102``)
+``eco_gate_read_fall_select``       ``nand2_1``        ``CONFIG`` select (found at ``TRIG_EN``'s read term) and
+                                                       ``TRIG_FALL``
+``eco_gate_read_fall``              ``and2_1``         adds that term to read-data bit 3
+==================================  =================  ===============================================================
 
 Each new cell takes the place of a run of fill cells exactly as wide as itself, nearest to the cells it connects,
 so legalization with every 1.1 cell locked moved nothing (total displacement 0). These 18 fill cells were taken out,
@@ -79,5 +79,8 @@ hold-repair stage).
 Final ECO
 ---------
 
-The final ECO is the same script on the same start, built by ``make signoff`` from a clean build folder. Its figures
-are in ``runs/release_1_2.rst``.
+The final ECO is the same script with an antenna check and repair loop and a fill pass after routing
+(``7ac2ade``). On the trial's start it wrote the same final DEF byte for byte (0 antenna repairs, 0 fill cells
+added). The record run and the release run (``runs/release_1_2.rst``) built it from empty build folders, both again
+with the same final DEF, and sign-off read the trial's figures: 9 cells added, 0 moved, 33 nets rerouted, setup
++1.401 ns, hold +0.073 ns, clock skew 0.0987 ns, port skew 0.045 ns, 24.67 mW.

@@ -44,3 +44,7 @@ release_1_1_first,signoff,1.401,0,0.073,0,0,648430,fresh clone of 61ca59c; make 
 clock_gates_step_cic_lanes,final,1.321,0,0.084,0,,,RTL 721dcb1 (CIC and lane gates) with 50 ps tree; 30.36 mW; idle script load 16.953 mW; idle 12.5%; wait 19.0% (over 15%); skew 0.133
 clock_gates_step_control,final,1.209,0,0.072,0,,,RTL 721dcb1 plus gated acq_ctrl; 28.85 mW; load 16.233 mW; idle 4.4%; wait 11.5%; skew 0.088; found the free-branch stop fixed in d24496d
 release_1_1_final,signoff,1.401,0,0.073,0,0,648430,fresh clone of c023416; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS (31) with record compared; own checks pass; final DEF identical to the 61ca59c release run; 15 min 55 s
+eco_1_2_trial,final,1.401,0,0.073,0,0,648575,trial ECO of bbdbdfa on 1.1's 5_route.odb: 9 cells added; 0 moved; 33 nets rerouted (5 neighbours); equiv pass; clock skew 0.0987 port skew 0.045; same timing as 1.1
+eco_1_2_record_first,signoff,1.401,0,0.073,0,0,648575,make clean; make signoff --record on 7ac2ade: size; equiv and gatesim failed (patched copy not synthesized from a clean build); stopped; fixed in 20cb1a4
+eco_1_2_record,signoff,1.401,0,0.073,0,0,648575,make clean; make signoff SIGNOFF_FLAGS=--record on 20cb1a4: SIGNOFF PASS acq_core_eco (31) with extra DRC rules; own checks pass; 26 min 19 s
+release_1_2_final,signoff,1.401,0,0.073,0,0,648575,fresh clone of ac904e7; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core_eco (32) with record compared; own checks pass; ECO DEF identical to the record run; 22 min 28 s
