@@ -68,6 +68,14 @@ The fault ``eco_select_one_sample`` (the edge select on the sample register alon
 ECO fails ``equiv``. The hand-off views of the 1.2 layout were read back in the chip-side top
 (``make handoff-readback``) within 3% of the clock period at both corners (52 figures, on the record run's build).
 
+Release 1.1 alone
+-----------------
+
+On the same tree (``a4712c7``, the build folder of the record run) ``make signoff VARIANT=base`` signed off the 1.1
+layout with ``signoff/acq_core.toml``: SIGNOFF PASS acq_core, 31 passed with the kit's extra DRC rules and its 1.1
+record compared, in 25 minutes 41 seconds, with the own checks on the 1.1 sources (scan shift through 5,612 flops,
+ten bench runs with assertions, idle 6.0% and wait 9.4%) all passing.
+
 Figures
 -------
 

@@ -48,3 +48,4 @@ eco_1_2_trial,final,1.401,0,0.073,0,0,648575,trial ECO of bbdbdfa on 1.1's 5_rou
 eco_1_2_record_first,signoff,1.401,0,0.073,0,0,648575,make clean; make signoff --record on 7ac2ade: size; equiv and gatesim failed (patched copy not synthesized from a clean build); stopped; fixed in 20cb1a4
 eco_1_2_record,signoff,1.401,0,0.073,0,0,648575,make clean; make signoff SIGNOFF_FLAGS=--record on 20cb1a4: SIGNOFF PASS acq_core_eco (31) with extra DRC rules; own checks pass; 26 min 19 s
 release_1_2_final,signoff,1.401,0,0.073,0,0,648575,fresh clone of ac904e7; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core_eco (32) with record compared; own checks pass; ECO DEF identical to the record run; 22 min 28 s
+release_1_1_alone,signoff,1.401,0,0.073,0,0,648430,make signoff VARIANT=base on a4712c7: SIGNOFF PASS acq_core (31) with extra DRC rules and 1.1 record compared; own checks on the 1.1 sources pass; 25 min 41 s
