@@ -22,18 +22,6 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
   antenna-strict
 all: place check-floorplan
 
-# Release 1.2 sources
-# The 1.2 change (CONFIG.TRIG_FALL) is a patch to a copy of the 1.1 sources,
-# whose design description then names the copy's files. The 1.1 bench and
-# cases stay as they are, and the new cases of the patched bench are in
-# eco/cases.
-R12 = $(FLOW)/r12
-R12_SRC = $(R12)/src
-R12_PATCH = eco/trig_fall.patch
-R12_COPIED = $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard model/*.py)) scripts/gen_cases.py design.json
-R12_RTL_FILES = $(addprefix $(R12_SRC)/,$(RTL_FILES))
-R12_RESULTS = $(abspath $(FLOW))/results/ihp-sg13g2/acq_core/r12
-
 include tools/flow.mk
 
 # Stage inputs
@@ -110,36 +98,11 @@ test-checks:
 	$(PYTHON) scripts/check_topmetal2.py --self-test
 	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
 
-# Release 1.2: the patched copy, its synthesis and the ECO
-.PHONY: r12-src r12-synth r12-eco r12-final
-r12-src: $(R12_SRC)/design.json
-r12-synth: $(R12)/synth/acq_core.v
-r12-eco: $(R12_RESULTS)/6_1_fill.odb
-r12-final: $(R12_RESULTS)/6_final.gds
-
-$(FLOW)/stamps/r12-src: FORCE
-	$(call content_stamp,$@,$(R12_COPIED) $(R12_PATCH))
-$(R12_SRC)/design.json: $(FLOW)/stamps/r12-src
-	rm -rf $(R12_SRC) && mkdir -p $(R12_SRC)
-	tar cf - $(R12_COPIED) | tar xf - -C $(R12_SRC)
-	cd $(R12_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(R12_PATCH))
-	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(R12_SRC)/\1/#' $@
-
-# Layout under check: the 1.2 ECO, or release 1.1 with VARIANT=base
-VARIANT ?= r12
-ifeq ($(VARIANT),base)
 LAYOUT = $(FLOW)
 FINAL = $(ORFS_RESULTS)/6_final
 SOURCES = .
 SYNTH_NETLIST = $(FLOW)/synth/acq_core.v
 SIGNOFF_CONFIG = signoff/acq_core.toml
-else
-LAYOUT = $(R12)
-FINAL = $(R12_RESULTS)/6_final
-SOURCES = $(R12_SRC)
-SYNTH_NETLIST = $(R12)/synth/acq_core.v
-SIGNOFF_CONFIG = signoff/acq_core_eco.toml
-endif
 
 # Parasitics of the final layout at each corner
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -308,21 +271,11 @@ model-checks:
 	$(PYTHON) -m model.capture --selftest
 	$(PYTHON) scripts/gen_cases.py --check
 
-# The patched generator and model of release 1.2 write eco/cases and must
-# still write the 1.1 cases byte for byte.
-.PHONY: r12-model-checks r12-cases
-r12-model-checks: $(R12_SRC)/design.json
-	cd $(R12_SRC) && $(PYTHON) -m model.filters --selftest && $(PYTHON) -m model.capture --selftest
-	$(PYTHON) $(R12_SRC)/scripts/gen_cases.py --check --cases tests/cases --cases eco/cases
-r12-cases: $(R12_SRC)/design.json
-	$(PYTHON) $(R12_SRC)/scripts/gen_cases.py --cases eco/cases
-
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/acq_core.toml --early $(FLOW)/placed/acq_core.def
 
-ci: model-checks r12-model-checks test-checks stall-bench assert-bench place check-floorplan eq early
+ci: model-checks test-checks stall-bench assert-bench place check-floorplan eq early
 	signoff run signoff/acq_core.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
-	signoff run signoff/acq_core_eco.toml -D flow=$(FLOW) --only lock,design,bench,coverage,mutants --out $(R12)/signoff-ci
 
 clean:
 	rm -rf $(FLOW)

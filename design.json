@@ -72,7 +72,9 @@
       "+test=stop",
       "+test=midset",
       "+test=resets",
-      "+test=resets +sweep_step=3 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +sweep_step=3 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=edges",
+      "+test=edgewrite"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,6 +28,9 @@ key                  meaning
 ``trigger_set``      the trigger set, or null (default) for a run without a trigger
 ``cfg_pretrig``      pre-trigger blocks, 0 to 3 (default 0)
 ``cfg_post_blocks``  post-trigger blocks, 0 for a capture that runs until the stop (default 0)
+``cfg_trig_fall``    1 when a falling edge of ``trig_in`` triggers (release 1.2), 0 for a rising
+                     edge. The stream does not depend on it. A case without it triggers on the
+                     rising edge, and its settings file has no line for it.
 ``stop_set``         completed sets at the stop, or null (default) to stop after the capture has
                      ended by its block count
 ``tready_holds``     list of ``[a, b]``: ``m_axis_tready`` is low while ``a <= SET_COUNT < b``
@@ -105,6 +108,7 @@ address  content of ``NAME.cfg.hex``
 0x17     cycles from the first strobe by which the last beat should be out, an estimate from the
          slow timing bracket, 0 without a capture
 0x18     sum of the strobe gaps, in cycles
+0x19     ``cfg_trig_fall``, only in a case that gives it
 =======  =====================================================================================
 """
 
@@ -199,7 +203,8 @@ def strobe_gaps(gap, count, seed):
 def run_case(case):
     """Lines of every vector file of one case, without their first line, and a one-line summary."""
     unknown = set(case) - {"description", "seed", "strobes", "gap", "channels", "trigger_set", "cfg_pretrig",
-                           "cfg_post_blocks", "stop_set", "tready_holds", "dropped_blocks", "bench"}
+                           "cfg_post_blocks", "cfg_trig_fall", "stop_set", "tready_holds", "dropped_blocks",
+                           "bench"}
     if unknown:
         raise CaseFormatError(f"unknown keys {sorted(unknown)}")
     seed = int(case.get("seed", 1))
@@ -234,6 +239,9 @@ def run_case(case):
         dropped=case.get("dropped_blocks"))
     if not 0 <= settings.post_blocks <= 0xFFFF:
         raise CaseFormatError("cfg_post_blocks is a 16-bit number")
+    trig_fall = case.get("cfg_trig_fall")
+    if trig_fall is not None and trig_fall not in (0, 1):
+        raise CaseFormatError("cfg_trig_fall is 0 or 1")
     result = capture.capture(outputs, settings, margin=LATENCY_SETS)
 
     # The stream must decode to the blocks that were coded
@@ -274,6 +282,8 @@ def run_case(case):
     done = (result.done_time + LATENCY_SETS) * capture.CYCLES_PER_SET + capture.BURST_BEATS if result.blocks else 0
     cfg.append((int(done), "cycles from the first strobe to the last beat, an estimate"))
     cfg.append((sum(gaps), "strobe gap cycles"))
+    if trig_fall is not None:
+        cfg.append((trig_fall, "cfg_trig_fall"))
 
     lines = {
         "strobes": [f"{(gap << 16) | word:08x}" for gap, word in zip(gaps, words)],

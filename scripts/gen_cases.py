@@ -26,56 +26,63 @@ def generated_files(folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"), help="folder of the case descriptions")
+    parser.add_argument("--cases", action="append",
+                        help="folder of the case descriptions, may be repeated (default: tests/cases)")
     parser.add_argument("--check", action="store_true",
                         help="fail when a vector file differs from a fresh one, is missing or has no case")
     args = parser.parse_args()
 
-    folder = Path(args.cases)
-    descriptions = sorted(folder.glob("*.json"))
-    if not descriptions:
-        print(f"no case descriptions in {folder}", file=sys.stderr)
-        return 1
+    folders = [Path(folder) for folder in args.cases or [ROOT / "tests" / "cases"]]
+    descriptions = {folder: sorted(folder.glob("*.json")) for folder in folders}
+    for folder, found in descriptions.items():
+        if not found:
+            print(f"no case descriptions in {folder}", file=sys.stderr)
+            return 1
+    case_count = sum(len(found) for found in descriptions.values())
 
     began = time.monotonic()
-    fresh = {}
+    fresh = {folder: {} for folder in folders}
     failed = False
-    for description in descriptions:
-        try:
-            texts, summary = acq_model.generate(description, GENERATOR)
-        except (capture.CaseError, acq_model.CaseFormatError, KeyError, ValueError) as error:
-            print(f"{description.name}: {error}", file=sys.stderr)
-            failed = True
-            continue
-        fresh.update(texts)
-        print(f"{description.stem}: {summary}")
+    for folder in folders:
+        for description in descriptions[folder]:
+            try:
+                texts, summary = acq_model.generate(description, GENERATOR)
+            except (capture.CaseError, acq_model.CaseFormatError, KeyError, ValueError) as error:
+                print(f"{description.name}: {error}", file=sys.stderr)
+                failed = True
+                continue
+            fresh[folder].update(texts)
+            print(f"{description.stem}: {summary}")
     if failed:
         return 1
+    file_count = sum(len(texts) for texts in fresh.values())
 
     # Vector files
-    stale = [path for path in generated_files(folder) if path.name not in fresh]
+    stale = [path for folder in folders for path in generated_files(folder) if path.name not in fresh[folder]]
     if args.check:
         differing = []
-        for name, text in fresh.items():
-            path = folder / name
-            if not path.exists() or path.read_text() != text:
-                differing.append(name)
-        for name in differing:
-            print(f"{name}: differs from a fresh run or is missing", file=sys.stderr)
+        for folder in folders:
+            for name, text in fresh[folder].items():
+                path = folder / name
+                if not path.exists() or path.read_text() != text:
+                    differing.append(path)
+        for path in differing:
+            print(f"{path}: differs from a fresh run or is missing", file=sys.stderr)
         for path in stale:
-            print(f"{path.name}: no case description generates it", file=sys.stderr)
+            print(f"{path}: no case description generates it", file=sys.stderr)
         if differing or stale:
             print(f"gen_cases check FAILED: {len(differing)} differing, {len(stale)} stale", file=sys.stderr)
             return 1
-        print(f"gen_cases check passed: {len(fresh)} files of {len(descriptions)} cases in "
+        print(f"gen_cases check passed: {file_count} files of {case_count} cases in "
               f"{time.monotonic() - began:.1f} s")
         return 0
 
-    for name, text in fresh.items():
-        (folder / name).write_text(text)
+    for folder in folders:
+        for name, text in fresh[folder].items():
+            (folder / name).write_text(text)
     for path in stale:
         path.unlink()
-    print(f"wrote {len(fresh)} files of {len(descriptions)} cases, removed {len(stale)} stale, in "
+    print(f"wrote {file_count} files of {case_count} cases, removed {len(stale)} stale, in "
           f"{time.monotonic() - began:.1f} s")
     return 0
 

@@ -1,162 +1,0 @@
-# Release 1.2: CONFIG.TRIG_FALL as a functional ECO on the routed 1.1 layout
-include = ["signoff/acq_core.limits.toml", "signoff/acq_core.sources.toml"]
-name = "acq_core_eco"
-design = "$flow/r12/src/design.json"
-
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/r12/synth/acq_core.v"
-def = "$flow/results/ihp-sg13g2/acq_core/r12/6_final.def"
-gds = "$flow/results/ihp-sg13g2/acq_core/r12/6_final.gds"
-
-# The ECO starts from the database that the 1.1 final stage reads, after its
-# hold repair and fill. The new register is the one new clock sink.
-[frozen]
-start = "$flow/r12/eco/start.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ctrl.config_trig_fall$_DFF_PP0_"]
-reason = "u_ctrl.config_trig_fall is the one new register of the patch, a new sink on the clock leaf of the configuration group's gate"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Scan
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
-
-# Clock-domain crossings
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous resets, released through acq_reset_sync in their own clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so scan drives the resets straight from the pins"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.reg_req", "u_ctrl.reg_ack"]
-reason = "request and acknowledge of the four-phase register handshake, each through acq_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.reg_addr", "u_regs.reg_write", "u_regs.reg_wdata"]
-reason = "held stable while the request is up; loaded in clk only after u_ctrl.u_req_sync sees the request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl.reg_rdata", "u_ctrl.reg_error"]
-reason = "held stable while the acknowledge is up; loaded in pclk only after u_regs.u_ack_sync sees it"
-
-# Power window from the workload run
-
-[power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
-# Release 1.1's power target holds for the ECO, and the patch sets the
-# ECO's own size
-
-[[goal]]
-figure = "power_mw"
-max = 30.0
-
-# Nine cells: the TRIG_FALL register, two XORs of the edge select, two gates of
-# the reserved-bit refusal and four of the read data (ID bit 1, CONFIG bit 3)
-[[goal]]
-figure = "cells_added"
-min = 9
-max = 9
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The trial ECO changed 33 nets: the nine new ones, the 19 whose pins the patch
-# changed, and five neighbours that the router moved to make room
-# (u_regs.reg_req, u_ctrl.host_wdata[21], u_ctrl.ring_lost_tick[0], _01947_ and
-# net7149). No clock net moved but the leaf of the new register.
-[[goal]]
-figure = "nets_rerouted"
-max = 33
-
-# Planted faults of the stall path and of the assertion step
-
-[[fault]]
-name = "stall_flag_stuck_low"
-patch = "tests/faults/stall_flag_stuck_low.patch"
-command = "make stall-bench"
-says = "ring: stall 0 in cycle"
-
-[[fault]]
-name = "stall_window_length"
-patch = "tests/faults/stall_window_length.patch"
-command = "make stall-bench"
-says = "STALL_PEAK 48"
-
-[[fault]]
-name = "stall_no_freeze"
-patch = "tests/faults/stall_no_freeze.patch"
-command = "make stall-bench"
-says = "clock edges at the edge after the flag"
-
-[[fault]]
-name = "assertion_condition"
-patch = "tests/faults/assertion_condition.patch"
-command = "make assert-bench"
-says = "an assertion of the RTL failed"
-
-[[fault]]
-name = "gate_counter_clear"
-patch = "tests/faults/gate_counter_clear.patch"
-command = "make assert-bench"
-says = "an assertion of the RTL failed"
-
-# Planted faults of the register-level gates that change power only, which the
-# bench cannot see and the RTL's assertions catch
-
-[[fault]]
-name = "tap_strobe_stuck"
-patch = "tests/faults/tap_strobe_stuck.patch"
-command = "make assert-bench"
-says = "an assertion of the RTL failed"
-
-[[fault]]
-name = "peak_gate_wide"
-patch = "tests/faults/peak_gate_wide.patch"
-command = "make assert-bench"
-says = "an assertion of the RTL failed"
-
-# The wrong patch: the edge select on the sample register alone
-
-[[fault]]
-name = "eco_select_one_sample"
-patch = "tests/faults/eco_select_one_sample.patch"
-build = "make r12-final -o \"$PWD/build/flow/results/ihp-sg13g2/acq_core/base/5_route.odb\""
-needs = ["build/flow/results/ihp-sg13g2/acq_core/base/5_route.odb", "build/flow/results/ihp-sg13g2/acq_core/base/5_route.sdc"]
-fails = "equiv"
