@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of acq_core, sized from the synthesized netlist."""
+"""Floorplan of acq_core and its derivatives, sized from the synthesized netlist."""
 
 import argparse
 import json
@@ -8,17 +8,18 @@ import re
 from pathlib import Path
 
 UTILIZATION = 0.53
-# The outline is frozen with the RTL of release 1.1 (commit e5479d7), from its
-# synthesis (502,269 um2 of cells; release 1.0 had 532,624 um2 and a die of
-# 2095.20 x 1398.60 um). A netlist whose area would round to another die stops
-# the flow.
-FROZEN_DIE = (2074.08, 1383.48)
+# Dies fixed by statement, by top module. The standard core keeps the die of
+# release 1.1 (2074.08 x 1383.48 um), which is the chip's slot for it, so its
+# starting utilization is checked on that die instead of the die being derived.
+# A core that is not listed gets a 3:2 die derived from its area.
+FIXED_DIES = {
+    "acq_core": (2074.08, 1383.48),
+}
 ASPECT = 1.5
-# Core offset from the die edge, on the site and row grids that the rows snap to
-MARGIN_X = 10.08
-MARGIN_Y = 11.34
-SITE_WIDTH = 0.48
-ROW_HEIGHT = 3.78
+# Core offset from the die edge in sites and rows, so that the core starts on
+# the grids that the rows snap to
+MARGIN_SITES = 21
+MARGIN_ROWS = 3
 HALO = 20.0
 # Guides are sized at this density of the synthesized area, which leaves room
 # for the scan flops (+30% each), repair and the broadcast buffers.
@@ -27,7 +28,7 @@ GUIDE_DENSITY = 0.5
 # so its guide is sparser, and two rows between guides keep their edges from
 # packing against each other.
 SEQUENCER_DENSITY = 0.35
-CHANNEL = 2 * ROW_HEIGHT
+CHANNEL_ROWS = 2
 # Each macro's wrapper (its read register, input registers and the ties of
 # its test pins) stands in a strip of rows in front of the macro's pins, where
 # the placer would otherwise push it aside for the lanes.
@@ -41,14 +42,10 @@ FLAT_UNITS = ("u_cic", "u_seq")
 ADOPT_ROUNDS = 4
 ADOPT_WIDEST = 12
 
-# Macros by the path that ends in u_macro, with the side their pins face
-MACROS = {
-    "u_hist1": ("west", "top", "R0"),
-    "u_hist0": ("west", "bottom", "MX"),
-    "u_ring/u_bank1": ("east", "top", "R0"),
-    "u_ring/u_bank0": ("east", "middle", "MX"),
-    "u_out/u_fifo": ("east", "bottom", "MX"),
-}
+# Memory wrappers, by the path before u_macro
+HISTORY = ("u_hist1", "u_hist0")
+RING = ("u_ring.u_bank1", "u_ring.u_bank0")
+FIFO = "u_out.u_fifo"
 
 PIN_SIDES = [
     ("west", r"mod_.*"),
@@ -57,6 +54,11 @@ PIN_SIDES = [
     ("south", r"scan_.*|test_mode"),
 ]
 
+# A macro's signal pins lie on its bottom edge. Each orientation turns that
+# edge to the side named here.
+PINS_FACE = {"R0": "south", "MY": "south", "MX": "north", "R180": "north",
+             "R90": "east", "MYR90": "east", "R270": "west", "MXR90": "west"}
+TURNED = ("R90", "R270", "MXR90", "MYR90")
 
 GUIDE_PROC = """proc ::guide {name pattern boxes {members {}}} {
   set block [ord::get_db_block]
@@ -88,17 +90,46 @@ def snap(value, step, up=False):
     return round(count * step, 3)
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef(paths):
+    """Masters as {name: (width, height, class, {pin: [rect]})}."""
+    masters = {}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
-            kind = re.search(r"CLASS (\w+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)),
-                                         kind.group(1) if kind else "CORE")
-    return sizes
+            body = match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+)", body)
+            if not size:
+                continue
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                pins[pin.group(1)] = [tuple(float(v) for v in rect) for rect in re.findall(
+                    r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin.group(2))]
+            masters[match.group(1)] = (float(size.group(1)), float(size.group(2)),
+                                       kind.group(1) if kind else "CORE", pins)
+    return masters
+
+
+def cell_grid(masters):
+    """Site width and row height, from the core cells."""
+    cells = [m for m in masters.values() if m[2] == "CORE"]
+    row = min(m[1] for m in cells)
+    site = 0
+    for width, *_ in cells:
+        site = math.gcd(site, round(width * 1000))
+    return site / 1000, row
+
+
+def turn(orient, rect, width, height):
+    """A rect of a master in the placed macro, from the placed origin."""
+    x0, y0, x1, y1 = rect
+    corners = []
+    for x, y in ((x0, y0), (x1, y1)):
+        corners.append({"R0": (x, y), "R90": (height - y, x), "R180": (width - x, height - y),
+                        "R270": (y, width - x), "MX": (x, height - y), "MY": (width - x, y),
+                        "MXR90": (y, x), "MYR90": (height - y, width - x)}[orient])
+    (ax, ay), (bx, by) = corners
+    return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
 
 
 def read_netlist(path):
@@ -124,10 +155,29 @@ def read_netlist(path):
     return modules
 
 
-def read_connections(path, top):
-    """Instances of the top module with their masters, and each one's neighbours over narrow nets."""
+def core_module(modules, top, prefix):
+    """The module that holds the core's flattened cells, and the path to it.
+
+    A derivative wraps the core in an instance, which synthesis either flattens
+    into the top (names start with the prefix) or keeps as a module of its own.
+    """
+    name = prefix.rstrip("./")
+    for master, instance in modules[top][1]:
+        if name and instance == name and master in modules:
+            return master, f"{name}/"
+    return top, ""
+
+
+def relative(path, prefix):
+    """A path below the core's wrapper, with dots for every level."""
+    path = path.replace("/", ".") + "."
+    return path[len(prefix):-1] if prefix and path.startswith(prefix) else path[:-1]
+
+
+def read_connections(path, module):
+    """Instances of one module with their masters, and each one's neighbours over narrow nets."""
     text = Path(path).read_text()
-    body = re.search(rf"^module {re.escape(top)}\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M).group(1)
+    body = re.search(rf"^module {re.escape(module)}\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M).group(1)
     masters, nets = {}, {}
     for cell in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", body, re.S | re.M):
         master, name = cell.group(1), cell.group(2).lstrip("\\")
@@ -145,23 +195,26 @@ def read_connections(path, top):
     return masters, neighbours
 
 
-def adopt(masters, neighbours, modules):
+def adopt(masters, neighbours, modules, prefix):
     """Unnamed cells that belong to one flattened unit, as {instance: unit}."""
+    def unnamed(name):
+        return relative(name, prefix).startswith("_")
+
     def unit_of(name):
         if masters[name] in modules:
-            return name
-        parts = re.split(r"[./]", name, maxsplit=1)
+            return relative(name, prefix)
+        parts = re.split(r"[./]", relative(name, prefix), maxsplit=1)
         return parts[0] if len(parts) > 1 else None
 
     adopted = {}
     for _ in range(ADOPT_ROUNDS):
         joined = {}
         for name in masters:
-            if not name.startswith("_") or name in adopted:
+            if not unnamed(name) or name in adopted:
                 continue
             votes = set()
             for other in neighbours.get(name, ()):
-                if other.startswith("_"):
+                if unnamed(other):
                     if other in adopted:
                         votes.add(adopted[other])
                 else:
@@ -174,44 +227,63 @@ def adopt(masters, neighbours, modules):
 
 def group_of(path):
     """Top-level unit of a flattened or hierarchical instance path."""
-    parts = re.split(r"[./]", path, maxsplit=1)
+    parts = path.split(".", 1)
     return parts[0] if len(parts) > 1 else "glue"
 
 
-def unit_areas(modules, sizes, top):
+def unit_areas(modules, masters, top, prefix):
+    """Cell area by unit, and the macros as {wrapper path: (master, instance name)}."""
     areas = {}
     macros = {}
 
-    def walk(module, prefix, unit):
+    def walk(module, path_prefix, unit):
         for master, name in modules[module][1]:
-            path = f"{prefix}{name}"
+            path = f"{path_prefix}{name}"
+            inner = relative(path, prefix)
             if master in modules:
-                walk(master, path + "/", unit or path)
+                walk(master, path + "/", unit or inner or None)
                 continue
-            owner = unit or group_of(path)
-            if master in sizes:
-                width, height, kind = sizes[master]
-                if kind == "BLOCK":
-                    macros[path] = master
-                else:
-                    areas[owner] = areas.get(owner, 0.0) + width * height
-            else:
+            if master not in masters:
                 raise SystemExit(f"floorplan: no LEF size for {master} ({path})")
+            width, height, kind, _ = masters[master]
+            if kind == "BLOCK":
+                if not inner.endswith(".u_macro"):
+                    raise SystemExit(f"floorplan: macro {path} is not behind a wrapper")
+                macros[inner[:-len(".u_macro")]] = (master, path)
+            else:
+                owner = unit or group_of(inner)
+                areas[owner] = areas.get(owner, 0.0) + width * height
 
     walk(top, "", None)
     return areas, macros
 
 
-def outline(cell_area, macro_area):
+def derive_outline(cell_area, macro_area, site, row):
     core_area = (cell_area + macro_area) / UTILIZATION
+    margin_x, margin_y = MARGIN_SITES * site, MARGIN_ROWS * row
     # (ASPECT * H - 2mx)(H - 2my) = core area, with H the die height
     a = ASPECT
-    b = -2 * (MARGIN_X + ASPECT * MARGIN_Y)
-    c = 4 * MARGIN_X * MARGIN_Y - core_area
+    b = -2 * (margin_x + ASPECT * margin_y)
+    c = 4 * margin_x * margin_y - core_area
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap(ASPECT * die_height - 2 * MARGIN_X, SITE_WIDTH, up=True)
-    core_height = snap(die_height - 2 * MARGIN_Y, ROW_HEIGHT, up=True)
+    core_width = snap(ASPECT * die_height - 2 * margin_x, site, up=True)
+    core_height = snap(die_height - 2 * margin_y, row, up=True)
     return core_width, core_height
+
+
+def rounding_band(core_width, core_height, site, row):
+    """Starting utilizations that a derived die could give: rounding the core up
+    to whole rows and sites takes at most one row and one site column."""
+    step = (row * core_width + site * core_height) / (core_width * core_height)
+    return UTILIZATION - step, UTILIZATION + step
+
+
+def grid_straps(layer):
+    """Pitch, offset and width of the core grid's straps on a layer, from flow/pdn.tcl."""
+    text = (Path(__file__).parent / "pdn.tcl").read_text()
+    line = re.search(rf"^add_pdn_stripe -grid core -layer {layer} (.*)$", text, re.M).group(1)
+    values = dict(re.findall(r"-(\w+) ([\d.]+)", line))
+    return float(values["pitch"]), float(values["offset"]), float(values["width"])
 
 
 def main():
@@ -219,82 +291,149 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--top", default="acq_core")
+    parser.add_argument("--prefix", default="", help="instance path of the core inside the top, such as u_core.")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    prefix = args.prefix
 
-    sizes = read_lef_sizes(args.lef)
+    masters = read_lef(args.lef)
+    site, row = cell_grid(masters)
+    margin_x, margin_y = MARGIN_SITES * site, MARGIN_ROWS * row
+    channel = CHANNEL_ROWS * row
+    pin_depth = PIN_ROWS * row
+    pin_width = snap(pin_depth, site, up=True)
     modules = read_netlist(args.netlist)
-    areas, macros = unit_areas(modules, sizes, args.top)
+    if args.top not in modules:
+        raise SystemExit(f"floorplan: no module {args.top} in {args.netlist}")
+    areas, macros = unit_areas(modules, masters, args.top, prefix)
     cell_area = sum(areas.values())
-    macro_area = sum(sizes[m][0] * sizes[m][1] for m in macros.values())
+    macro_area = sum(masters[m][0] * masters[m][1] for m, _ in macros.values())
 
-    core_width, core_height = outline(cell_area, macro_area)
-    if (round(core_width + 2 * MARGIN_X, 2), round(core_height + 2 * MARGIN_Y, 2)) != FROZEN_DIE:
-        raise SystemExit(f"floorplan: {cell_area:.0f} um2 of cells ask for a die of "
-                         f"{core_width + 2 * MARGIN_X:.2f} x {core_height + 2 * MARGIN_Y:.2f} um, "
-                         f"but the outline was frozen at {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    # Outline
+    if args.top in FIXED_DIES:
+        die_width, die_height = FIXED_DIES[args.top]
+        core_width, core_height = round(die_width - 2 * margin_x, 3), round(die_height - 2 * margin_y, 3)
+    else:
+        core_width, core_height = derive_outline(cell_area, macro_area, site, row)
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    band = rounding_band(core_width, core_height, site, row)
+    if not band[0] <= utilization <= band[1]:
+        raise SystemExit(f"floorplan: {cell_area:.0f} um2 of cells give a starting utilization of "
+                         f"{100 * utilization:.2f}% on the fixed die of {args.top}, outside "
+                         f"{100 * band[0]:.2f}% to {100 * band[1]:.2f}%")
 
     # Unnamed logic of the flattened units, which their guides take in
-    masters, neighbours = read_connections(args.netlist, args.top)
-    adopted = adopt(masters, neighbours, modules)
+    module, module_path = core_module(modules, args.top, prefix)
+    cell_masters, neighbours = read_connections(args.netlist, module)
+    adopted = adopt(cell_masters, neighbours, modules, prefix)
+    adopted = {module_path + name: unit for name, unit in adopted.items()}
     guided_area = dict(areas)
     for name, unit in adopted.items():
-        guided_area[unit] += sizes[masters[name]][0] * sizes[masters[name]][1]
-    x0, y0 = MARGIN_X, MARGIN_Y
+        master = masters[cell_masters[name[len(module_path):]]]
+        guided_area[unit] += master[0] * master[1]
+    x0, y0 = margin_x, margin_y
     x1, y1 = round(x0 + core_width, 3), round(y0 + core_height, 3)
-    die = (0.0, 0.0, round(x1 + MARGIN_X, 3), round(y1 + MARGIN_Y, 3))
+    die = (0.0, 0.0, round(x1 + margin_x, 3), round(y1 + margin_y, 3))
 
-    # Macros
+    # Macros, each found under its memory wrapper
     found = {}
-    for unit in MACROS:
-        pattern = "[./]".join(re.escape(part) for part in unit.split("/"))
-        paths = [p for p in macros if re.fullmatch(rf"{pattern}[./].*u_macro", p)]
+    for unit in HISTORY + RING + (FIFO,):
+        paths = [path for path in macros if path == unit or path.startswith(unit + ".")]
         if len(paths) != 1:
-            raise SystemExit(f"floorplan: {len(paths)} macros found under {unit}: {paths}")
-        found[unit] = paths[0]
-    width = {unit: sizes[macros[found[unit]]][0] for unit in MACROS}
-    height = {unit: sizes[macros[found[unit]]][1] for unit in MACROS}
-    east_x = snap(x1 - max(width[u] for u in MACROS if MACROS[u][0] == "east"), SITE_WIDTH)
-    east_stack = sum(height[u] for u in MACROS if MACROS[u][0] == "east")
-    band_height = (core_height - east_stack) / 2
-    if band_height < 2 * HALO + 4 * ROW_HEIGHT:
-        raise SystemExit(f"floorplan: east bands of {band_height:.1f} um leave no rows")
-    place = {}
-    for unit, (column, row, orient) in MACROS.items():
-        x = x0 if column == "west" else east_x
-        if row == "top":
-            y = y1 - height[unit]
-        elif row == "bottom":
-            y = y0
+            raise SystemExit(f"floorplan: {len(paths)} macros under {prefix}{unit}: {paths}")
+        found[unit] = macros[paths[0]]
+    if len(macros) != len(found):
+        raise SystemExit(f"floorplan: {len(macros)} macros, of which {len(found)} are planned")
+    macros = found
+    width = {unit: masters[macros[unit][0]][0] for unit in macros}
+    height = {unit: masters[macros[unit][0]][1] for unit in macros}
+    west_width = max(width[u] for u in HISTORY)
+    east_x = snap(x1 - max(width[u] for u in RING + (FIFO,)), site)
+    strip = (x0 + west_width + HALO, east_x - HALO)
+    place = {
+        "u_hist1": (x0, y1 - height["u_hist1"], "R0"),
+        "u_hist0": (x0, y0, "MX"),
+        "u_ring.u_bank1": (east_x, y1 - height["u_ring.u_bank1"], "R0"),
+    }
+
+    # Band A between the ring banks takes both banks' wrapper strips. Where the
+    # east column also holds the FIFO with such bands, band B lies between R0
+    # and the FIFO. Otherwise the FIFO is turned to stand in the centre
+    # strip's south-east corner with its pins facing east, and band B lies
+    # under R0, beside the stream pins.
+    band_a_least = 2 * HALO + 2 * pin_depth + channel
+    stacked = (core_height - sum(height[u] for u in RING + (FIFO,))) / 2
+    if stacked >= band_a_least:
+        fifo_turned = False
+        band_a = band_b = stacked
+        place[FIFO] = (east_x, y0, "MX")
+        place["u_ring.u_bank0"] = (east_x, y0 + height[FIFO] + band_b, "MX")
+        stream_span = (y0 + height[FIFO] + HALO, place["u_ring.u_bank0"][1] - HALO)
+    else:
+        fifo_turned = True
+        # Both bands get the same height of rows: band A has a halo on each side,
+        # band B only under R0.
+        rows = snap((core_height - sum(height[u] for u in RING) - 3 * HALO) / 2, row)
+        band_b = HALO + rows
+        band_a = core_height - sum(height[u] for u in RING) - band_b
+        if band_a < band_a_least:
+            raise SystemExit(f"floorplan: band A of {band_a:.1f} um cannot hold the banks' wrapper strips")
+        place["u_ring.u_bank0"] = (east_x, y0 + band_b, "MX")
+        stream_span = (y0, place["u_ring.u_bank0"][1] - HALO)
+        # The FIFO's wrapper strip stands between its pins and the east column.
+        turned_width, turned_height = height[FIFO], width[FIFO]
+        fifo_x = snap(east_x - 2 * HALO - pin_width - turned_width, site)
+        # The turned macro's supply bars run across, so only the core grid's
+        # TopMetal1 straps cross them. VDD! covers just a band next to the pin
+        # edge (beside a few full bars), so the macro moves west, site by site,
+        # until a VDD strap lies inside that band.
+        pitch, offset, strap = grid_straps("TopMetal1")
+        short = [r for r in masters[macros[FIFO][0]][3]["VDD!"] if r[3] - r[1] < height[FIFO] - 1]
+        reach = (min(r[1] for r in short), max(r[3] for r in short))
+        for _ in range(int(pitch / site) + 1):
+            low, high = turn("R90", (0, reach[0], 1, reach[1]), width[FIFO], height[FIFO])[0::2]
+            first = x0 + offset + pitch * math.ceil((fifo_x + low + strap - x0 - offset) / pitch)
+            if first + strap <= fifo_x + high - strap:
+                break
+            fifo_x = round(fifo_x - site, 3)
         else:
-            y = y0 + height["u_out/u_fifo"] + band_height
-        place[unit] = (round(x, 3), round(y, 3), orient)
+            raise SystemExit("floorplan: no VDD strap crosses the turned FIFO's supply band")
+        if fifo_x - HALO - strip[0] < west_width / 2:
+            raise SystemExit(f"floorplan: the turned FIFO leaves {fifo_x - HALO - strip[0]:.1f} um of the centre strip")
+        place[FIFO] = (fifo_x, y0, "R90")
+    place = {unit: (round(x, 3), round(y, 3), orient) for unit, (x, y, orient) in place.items()}
+    boxes = {}
+    for unit, (x, y, orient) in place.items():
+        w, h = (height[unit], width[unit]) if orient in TURNED else (width[unit], height[unit])
+        boxes[unit] = (x, y, round(x + w, 3), round(y + h, 3))
 
     # Wrapper strips, on the side that the pins face
     guides = {}
-    pin_depth = PIN_ROWS * ROW_HEIGHT
-    for unit, path in found.items():
-        x, y, orient = place[unit]
-        if orient == "MX":
-            top = y + height[unit] + HALO
-            box = (x, top, x + width[unit], top + pin_depth)
+    for unit, (x, y, orient) in place.items():
+        bx0, by0, bx1, by1 = boxes[unit]
+        face = PINS_FACE[orient]
+        if face == "north":
+            box = (bx0, by1 + HALO, bx1, by1 + HALO + pin_depth)
+        elif face == "south":
+            box = (bx0, by0 - HALO - pin_depth, bx1, by0 - HALO)
+        elif face == "east":
+            box = (bx1 + HALO, by0, bx1 + HALO + pin_width, by1)
         else:
-            box = (x, y - HALO - pin_depth, x + width[unit], y - HALO)
-        wrapper = unit.replace("/", ".") if unit.startswith("u_hist") else path.rsplit(".", 1)[0]
+            box = (bx0 - HALO - pin_width, by0, bx0 - HALO, by1)
+        wrapper = unit if unit in HISTORY else relative(macros[unit][1], prefix).rsplit(".", 1)[0]
         guides[wrapper] = box
 
     # Data-flow guides in the west column
-    west_width = width["u_hist0"]
-    lane_bottom = place["u_hist0"][1] + height["u_hist0"] + HALO + pin_depth
-    lane_top = place["u_hist1"][1] - HALO - pin_depth
+    lane_bottom = boxes["u_hist0"][3] + HALO + pin_depth
+    lane_top = boxes["u_hist1"][1] - HALO - pin_depth
     half = west_width / 2
     lane_heights = []
     for lane in range(4):
         area = areas.get(f"u_lane{lane}", 0.0)
-        lane_heights.append(snap(area / (GUIDE_DENSITY * half), ROW_HEIGHT, up=True))
+        lane_heights.append(snap(area / (GUIDE_DENSITY * half), row, up=True))
     lane_height = max(lane_heights)
     middle = lane_top - lane_bottom - 2 * lane_height
-    if middle < 8 * ROW_HEIGHT:
+    if middle < 8 * row:
         raise SystemExit(f"floorplan: lanes of {lane_height:.1f} um leave {middle:.1f} um for the CIC")
     for lane in range(4):
         left = x0 + (half if lane % 2 else 0.0)
@@ -304,9 +443,12 @@ def main():
             box = (left, lane_top - lane_height, left + half, lane_top)
         guides[f"u_lane{lane}"] = box
 
-    # The sequencer drives the history address pins, 388 um in from the macro origin.
-    address_x = x0 + 388.44
-    middle_bottom, middle_top = lane_bottom + lane_height + CHANNEL, lane_top - lane_height - CHANNEL
+    # The sequencer drives the history address pins.
+    history_pins = masters[macros["u_hist0"][0]][3]
+    address = [(r[0] + r[2]) / 2 for name, rects in history_pins.items()
+               if name.startswith("A_ADDR[") for r in rects]
+    address_x = x0 + (min(address) + max(address)) / 2
+    middle_bottom, middle_top = lane_bottom + lane_height + channel, lane_top - lane_height - channel
     sequencer_area = guided_area.get("u_seq", 0.0)
     sequencer_side = max(60.0, math.sqrt(sequencer_area / SEQUENCER_DENSITY))
     middle_y = (middle_bottom + middle_top) / 2
@@ -315,35 +457,34 @@ def main():
     # The CIC fills the rest of the middle band, all round the sequencer, and
     # reaches into the centre strip as far as its area needs.
     seq_box = guides["u_seq"]
-    left, right = seq_box[0] - CHANNEL, seq_box[2] + CHANNEL
-    strip = (x0 + west_width + HALO, east_x - HALO)
-    cic_room = west_width * (middle_top - middle_bottom) - (right - left) * (seq_box[3] - seq_box[1] + 2 * CHANNEL)
+    left, right = seq_box[0] - channel, seq_box[2] + channel
+    cic_room = west_width * (middle_top - middle_bottom) - (right - left) * (seq_box[3] - seq_box[1] + 2 * channel)
     reach = snap(max(0.0, guided_area["u_cic"] / GUIDE_DENSITY - cic_room) / (middle_top - middle_bottom),
-                 SITE_WIDTH, up=True)
+                 site, up=True)
     if reach > (strip[1] - strip[0]) / 2:
         raise SystemExit(f"floorplan: the CIC would take {reach:.1f} um of the centre strip")
     guides["u_cic"] = [(x0, middle_bottom, left, middle_top),
                        (right, middle_bottom, x0 + west_width + reach, middle_top),
-                       (left, middle_bottom, right, seq_box[1] - CHANNEL),
-                       (left, seq_box[3] + CHANNEL, right, middle_top)]
+                       (left, middle_bottom, right, seq_box[1] - channel),
+                       (left, seq_box[3] + channel, right, middle_top)]
 
     # Root clock gates in the centre strip, under the clock pin
     centre = (x0 + x1) / 2
-    guides["u_gate"] = (centre - 60.0, y1 - 20 * ROW_HEIGHT, centre + 60.0, y1 - 4 * ROW_HEIGHT)
+    guides["u_gate"] = (centre - 60.0, y1 - 20 * row, centre + 60.0, y1 - 4 * row)
 
+    pattern_prefix = re.sub(r"[./]", "[./]", prefix)
     with open(Path(args.out) / "macros.tcl", "w") as tcl:
-        tcl.write("# Generated by flow/floorplan.py: macro placement and placement guides\n\n")
+        tcl.write(f"# Generated by flow/floorplan.py: macro placement and placement guides of {args.top}\n\n")
         tcl.write("# Macros\n")
-        for unit, path in found.items():
-            x, y, orient = place[unit]
-            tcl.write(f"place_macro -macro_name {{{path}}} "
+        for unit, (x, y, orient) in place.items():
+            tcl.write(f"place_macro -macro_name {{{macros[unit][1]}}} "
                       f"-location {{{x} {y}}} -orientation {orient} -exact\n")
         tcl.write("\n# Guides\n")
         tcl.write(GUIDE_PROC)
-        for unit, boxes in guides.items():
-            pattern = "u_gate_*" if unit == "u_gate" else f"{unit}[./]*"
+        for unit, boxes_of_unit in guides.items():
+            pattern = f"{pattern_prefix}u_gate_*" if unit == "u_gate" else f"{pattern_prefix}{re.sub('[.]', '[./]', unit)}[./]*"
             listed = " ".join("{" + " ".join(f"{v:.2f}" for v in box) + "}"
-                              for box in (boxes if isinstance(boxes, list) else [boxes]))
+                              for box in (boxes_of_unit if isinstance(boxes_of_unit, list) else [boxes_of_unit]))
             members = sorted(name for name, owner in adopted.items() if owner == unit)
             lines = [" ".join(members[at:at + 8]) for at in range(0, len(members), 8)]
             extra = " {\n  " + "\n  ".join(lines) + "\n}" if members else ""
@@ -351,14 +492,13 @@ def main():
 
     # Pins
     ports = modules[args.top][0]
+    fifo_box = boxes[FIFO]
     spans = {
         "west": ("left", lane_bottom + lane_height, lane_top - lane_height),
-        "east_trigger": ("right", place["u_ring/u_bank0"][1] + height["u_ring/u_bank0"] + HALO,
-                         place["u_ring/u_bank1"][1] - HALO),
-        "east_stream": ("right", place["u_out/u_fifo"][1] + height["u_out/u_fifo"] + HALO,
-                        place["u_ring/u_bank0"][1] - HALO),
+        "east_trigger": ("right", boxes["u_ring.u_bank0"][3] + HALO, boxes["u_ring.u_bank1"][1] - HALO),
+        "east_stream": ("right",) + stream_span,
         "north": ("top", strip[0], strip[1]),
-        "south": ("bottom", strip[0], strip[1]),
+        "south": ("bottom", strip[0], fifo_box[0] - HALO if fifo_turned else strip[1]),
     }
     sides = {}
     for port in ports:
@@ -368,7 +508,7 @@ def main():
             raise SystemExit(f"floorplan: port {port} has no side")
         sides[port] = side
     with open(Path(args.out) / "pins.tcl", "w") as tcl:
-        tcl.write("# Generated by flow/floorplan.py: pin sides\n\n")
+        tcl.write(f"# Generated by flow/floorplan.py: pin sides of {args.top}\n\n")
         groups = {
             "west": [p for p in ports if sides[p] == "west"],
             "east_trigger": [p for p in ports if p == "trig_in"],
@@ -383,30 +523,36 @@ def main():
         tcl.write(f"set_io_pin_constraint -region top:{centre - 5:.2f}-{centre + 5:.2f} -pin_names {{clk}}\n")
 
     with open(Path(args.out) / "outline.mk", "w") as make:
-        make.write("# Generated by flow/floorplan.py: outline of acq_core\n")
+        make.write(f"# Generated by flow/floorplan.py: outline of {args.top}\n")
         make.write(f"export DIE_AREA = {' '.join(f'{v:.3f}' for v in die)}\n")
         make.write(f"export CORE_AREA = {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}\n")
 
     summary = {
+        "top": args.top,
+        "prefix": prefix,
+        "die_fixed": args.top in FIXED_DIES,
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
-        "utilization": round((cell_area + macro_area) / (core_width * core_height), 4),
+        "utilization": round(utilization, 4),
+        "utilization_band": [round(v, 4) for v in band],
         "die_um": [die[2], die[3]],
         "core_um": [x0, y0, x1, y1],
         "centre_strip_um": [round(v, 2) for v in strip],
-        "east_band_um": round(band_height, 2),
+        "bands_um": {"A": round(band_a, 2), "B": round(band_b, 2)},
         "unit_area_um2": {k: round(v, 1) for k, v in sorted(areas.items())},
         "guided_area_um2": {k: round(guided_area[k], 1) for k in FLAT_UNITS},
         "adopted_cells": {k: sum(1 for owner in adopted.values() if owner == k) for k in FLAT_UNITS},
-        "macros": {found[u]: list(place[u]) for u in MACROS},
+        "macros": {macros[u][1]: list(place[u]) + [PINS_FACE[place[u][2]]] for u in place},
         "guides": {k: [[round(v, 2) for v in box] for box in (b if isinstance(b, list) else [b])]
                    for k, b in guides.items()},
+        "pin_spans": {k: [v[0], round(v[1], 2), round(v[2], 2)] for k, v in spans.items()},
         "pin_sides": sides,
         "halo_um": HALO,
     }
     (Path(args.out) / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
-    print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"die {die[2]:.2f} x {die[3]:.2f} um, utilization {summary['utilization']:.3f}")
+    print(f"floorplan: {args.top}, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"die {die[2]:.2f} x {die[3]:.2f} um{' (fixed)' if args.top in FIXED_DIES else ''}, "
+          f"utilization {100 * utilization:.2f}%")
 
 
 if __name__ == "__main__":
