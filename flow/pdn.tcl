@@ -25,7 +25,15 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # The macros' supplies are Metal4 bars along their height, and VDD! covers only
 # the 39 um next to the pin edge (beside four full-height bars), so Metal5 straps
 # every 10 um cross every bar of each net.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -orient {R0 R180 MX MY} -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Turned SRAMs
+# A turned macro's Metal4 bars run across, parallel to the Metal5 straps. Its
+# grid therefore draws no straps, so that the core's TopMetal1 straps run on
+# over it, and each bar joins every strap of its net that crosses it through a
+# via stack. The floorplan puts a VDD strap over the band of short VDD! bars.
+define_pdn_grid -name sram_turned -macro -cells {RM_IHPSG13_1P_.*} -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
