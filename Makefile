@@ -1,11 +1,37 @@
-# Build of acq_core from RTL to GDS, its sign-off and its hand-off views
+# Build of acq_core and acq_core_deep from RTL to GDS, their sign-off and hand-off views
 
-FLOW ?= build/flow
+# Cores
+# One build serves both cores. Stage targets act on CORE (the standard core by
+# default); signoff and ci act on both unless CORE is given.
+CORES = acq_core acq_core_deep
+CORE ?= acq_core
+ifeq ($(CORE),acq_core)
+RING_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+DESIGN_JSON = design.json
+PREFIX =
+else ifeq ($(CORE),acq_core_deep)
+RING_MACRO = RM_IHPSG13_1P_2048x64_c2_bm_bist
+DESIGN_JSON = design_deep.json
+PREFIX = u_core.
+FIGURE_SUFFIX = _deep
+else
+$(error CORE must be one of $(CORES))
+endif
+ifeq ($(origin CORE),command line)
+SELECTED_CORES = $(CORE)
+else
+SELECTED_CORES = $(CORES)
+endif
+
+FLOW = build/$(CORE)
 NUM_CORES ?= 8
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
-RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+ifeq ($(RTL_FILES),)
+$(error $(DESIGN_JSON) lists no RTL files)
+endif
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist $(RING_MACRO)
 STD_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export PDK_ROOT ?= /opt/pdk
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -26,7 +52,7 @@ include tools/flow.mk
 
 # Stage inputs
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = $(FLOW)/synth/acq_core.v flow/config.mk flow/floorplan.py flow/tracks.tcl \
+FLOORPLAN_INPUTS = $(FLOW)/synth/$(CORE).v flow/config.mk flow/floorplan.py flow/tracks.tcl \
   flow/route_layers.tcl flow/scan_insert.tcl flow/rows.tcl flow/pdn.tcl tools/flow.mk
 PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/place_gates.tcl flow/place_repair.tcl flow/export.tcl \
   flow/report_placed.tcl
@@ -37,7 +63,7 @@ ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/export.tcl flow/ext
   $(wildcard constraints/*.sdc)
 ECO_DIR = $(abspath $(FLOW))/eco
 FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/route.mk
-EQ_INPUTS = $(RTL_FILES) $(FLOW)/placed/acq_core.v scripts/drop_scan_outputs.py tools/flow.mk
+EQ_INPUTS = $(RTL_FILES) $(FLOW)/placed/$(CORE).v scripts/drop_scan_outputs.py tools/flow.mk
 
 # Content stamps
 # A stage runs again only when the content of its inputs changes, so each
@@ -60,7 +86,7 @@ drop_stamps = rm -f $(addprefix $(FLOW)/stamps/,$(after_$1))
 
 $(FLOW)/stamps/synth: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS))
-$(FLOW)/stamps/floorplan: FORCE | $(FLOW)/synth/acq_core.v
+$(FLOW)/stamps/floorplan: FORCE | $(FLOW)/synth/$(CORE).v
 	$(call content_stamp,$@,$(FLOORPLAN_INPUTS))
 $(FLOW)/stamps/place: FORCE | $(ORFS_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$@,$(PLACE_INPUTS))
@@ -77,7 +103,7 @@ $(FLOW)/stamps/final: FORCE | $(ORFS_RESULTS)/5_route.odb
 $(FLOW)/stamps/eq: FORCE | $(ORFS_RESULTS)/3_place.odb
 	$(call content_stamp,$@,$(EQ_INPUTS))
 
-synth: $(FLOW)/synth/acq_core.v
+synth: $(FLOW)/synth/$(CORE).v
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(ORFS_RESULTS)/3_place.odb
 cts: $(ORFS_RESULTS)/4_cts.odb
@@ -89,7 +115,7 @@ eq: $(FLOW)/eq/passed
 
 # Floorplan and scan targets, held against the placed DEF
 check-floorplan: $(ORFS_RESULTS)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/placed/acq_core.def \
+	$(PYTHON) scripts/check_floorplan.py --top $(CORE) --prefix "$(PREFIX)" --def $(FLOW)/placed/$(CORE).def \
 	  --floorplan $(FLOW)/floorplan/floorplan.json --config flow/config.mk --lef $(FLOORPLAN_LEFS)
 
 # The checks must reject hand-made bad layouts.
@@ -100,9 +126,8 @@ test-checks:
 
 LAYOUT = $(FLOW)
 FINAL = $(ORFS_RESULTS)/6_final
-SOURCES = .
-SYNTH_NETLIST = $(FLOW)/synth/acq_core.v
-SIGNOFF_CONFIG = signoff/acq_core.toml
+SYNTH_NETLIST = $(FLOW)/synth/$(CORE).v
+SIGNOFF_CONFIG = signoff/$(CORE).toml
 
 # Parasitics of the final layout at each corner
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -113,17 +138,22 @@ LIBS_fast = $(FAST_LIBS)
 C_SCALE_slow = 1.12
 C_SCALE_typ = 1
 C_SCALE_fast = 0.88
-$(LAYOUT)/final/acq_core_%.spef: $(FINAL).gds flow/extract.tcl
+$(LAYOUT)/final/$(CORE)_%.spef: $(FINAL).gds flow/extract.tcl
 	mkdir -p $(dir $@)
 	cd $(dir $@) && LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) RULES=$(RCX_RULES) SPEF=$(abspath $@) \
 	  C_SCALE=$(C_SCALE_$*) $(TIMER) $(abspath flow/extract.tcl) > extract_$*.log 2>&1 || { tail -20 extract_$*.log; exit 1; }
 
 # Sign-off: every check of the sign-off tool and the project's own checks, side
 # by side. Both run to the end, and a failure in either fails the target. A
-# whole run records its figures with SIGNOFF_FLAGS=--record.
+# whole run records its figures with SIGNOFF_FLAGS=--record. Without CORE,
+# both cores are signed off, one after the other.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL).gds $(SOURCES)/design.json $(SYNTH_NETLIST)
-	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/acq_core.sources.toml --check
+.PHONY: signoff-core ci-core
+signoff: $(addprefix signoff-,$(SELECTED_CORES))
+signoff-%: FORCE
+	$(MAKE) --no-print-directory CORE=$* signoff-core
+signoff-core: $(FINAL).gds $(DESIGN_JSON) $(SYNTH_NETLIST)
+	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/$(CORE).sources.toml --check
 	mkdir -p $(CHECKS)
 	status=0; \
 	$(MAKE) -k own-checks > $(CHECKS)/own-checks.log 2>&1 & own=$$!; \
@@ -138,18 +168,18 @@ own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-str
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
 # at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps
 # before and 50 ps after the registers that capture its read data.
-clock-report: $(foreach c,$(CORNERS),$(LAYOUT)/final/acq_core_$(c).spef)
+clock-report: $(foreach c,$(CORNERS),$(LAYOUT)/final/$(CORE)_$(c).spef)
 	mkdir -p $(CHECKS)
 	@status=0; \
 	$(foreach mode,func shift,$(foreach c,$(CORNERS), \
-	  LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$(LAYOUT)/final/acq_core_$(c).spef \
-	    SDC=constraints/$(mode).sdc MODE=$(mode) CORNER=$(c) MAX_SKEW=0.15 OFFSET="-0.3 0.05" \
+	  LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$(LAYOUT)/final/$(CORE)_$(c).spef \
+	    SDC=constraints/$(mode).sdc MODE=$(mode) CORNER=$(c) PREFIX=$(PREFIX) MAX_SKEW=0.15 OFFSET="-0.3 0.05" \
 	    $(TIMER) scripts/clock_report.tcl > $(CHECKS)/clock_$(mode)_$(c).log 2>&1 || status=1; \
 	  grep -E "^($(mode) |clock_report)" $(CHECKS)/clock_$(mode)_$(c).log;)) \
 	exit $$status
 
 scan-shift: $(FINAL).gds
-	SCAN_DIR=$(abspath $(CHECKS))/scan $(SCAN_SHIFT) $(FINAL).v
+	SCAN_DIR=$(abspath $(CHECKS))/scan SCAN_TOP=$(CORE) $(SCAN_SHIFT) $(FINAL).v
 
 topmetal2: $(FINAL).gds
 	$(PYTHON) scripts/check_topmetal2.py $(FINAL).gds
@@ -157,19 +187,19 @@ topmetal2: $(FINAL).gds
 # Stall benches: the ring alone, and the core with the stall flag forced
 .PHONY: stall-bench assert-bench
 STALL_BENCH ?= tools/stall_bench.sh
-stall-bench: $(SOURCES)/design.json
-	STALL_DIR=$(abspath $(CHECKS))/stall SOURCES=$(SOURCES) $(STALL_BENCH)
+stall-bench: $(DESIGN_JSON)
+	STALL_DIR=$(abspath $(CHECKS))/stall DESIGN_JSON=$(DESIGN_JSON) $(STALL_BENCH)
 
 # Every run of the top-level bench with the RTL's assertions on
 ASSERT_BENCH ?= tools/assert_bench.sh
-assert-bench: $(SOURCES)/design.json
-	ASSERT_DIR=$(abspath $(CHECKS))/assert SOURCES=$(SOURCES) $(ASSERT_BENCH)
+assert-bench: $(DESIGN_JSON)
+	ASSERT_DIR=$(abspath $(CHECKS))/assert DESIGN_JSON=$(DESIGN_JSON) $(ASSERT_BENCH)
 
 # Gate antennas under a stricter copy of the kit's deck, which counts diffusion
 # only where it joins a net at or below each layer. The deck spends about
 # 7 minutes on one thread, whatever the thread count.
 antenna-strict: $(FINAL).gds
-	$(PYTHON) scripts/check_antenna.py --gds $(FINAL).gds --top acq_core --out $(CHECKS)/antenna \
+	$(PYTHON) scripts/check_antenna.py --gds $(FINAL).gds --top $(CORE) --out $(CHECKS)/antenna \
 	  --threads $(NUM_CORES) --def $(FINAL).def --lef $(FLOORPLAN_LEFS)
 
 utilization: $(FINAL).gds
@@ -177,9 +207,9 @@ utilization: $(FINAL).gds
 
 # Standard-cell power at the typical corner, stopped against full load (at most
 # 15%), both flushed and with a beat waiting
-idle-power: $(LAYOUT)/final/acq_core_typ.spef $(SOURCES)/design.json
-	LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" SDC=$(abspath constraints/func.sdc) SOURCES=$(SOURCES) \
-	  $(PYTHON) scripts/idle_power.py --netlist $(FINAL).v --def $(FINAL).def --spef $(LAYOUT)/final/acq_core_typ.spef \
+idle-power: $(LAYOUT)/final/$(CORE)_typ.spef $(DESIGN_JSON)
+	LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" SDC=$(abspath constraints/func.sdc) DESIGN_JSON=$(DESIGN_JSON) \
+	  $(PYTHON) scripts/idle_power.py --netlist $(FINAL).v --def $(FINAL).def --spef $(LAYOUT)/final/$(CORE)_typ.spef \
 	  --out $(CHECKS)/power --sim $(POWER_SIM) --timer "$(TIMER)"
 
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF at the slow and fast
@@ -187,19 +217,19 @@ idle-power: $(LAYOUT)/final/acq_core_typ.spef $(SOURCES)/design.json
 HANDOFF = $(LAYOUT)/handoff
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = acq_core.gds acq_core.lef acq_core.v $(foreach c,$(HANDOFF_CORNERS),acq_core_$(c).lib acq_core_$(c).spef) \
-  $(foreach m,$(HANDOFF_MODES),acq_core_$(m).sdc)
+HANDOFF_VIEWS = $(CORE).gds $(CORE).lef $(CORE).v $(foreach c,$(HANDOFF_CORNERS),$(CORE)_$(c).lib $(CORE)_$(c).spef) \
+  $(foreach m,$(HANDOFF_MODES),$(CORE)_$(m).sdc)
 .PHONY: check-handoff handoff-readback
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-$(HANDOFF)/acq_core.gds: $(FINAL).gds
+$(HANDOFF)/$(CORE).gds: $(FINAL).gds
 	mkdir -p $(HANDOFF) && cp $< $@
-$(HANDOFF)/acq_core.v: $(FINAL).gds
+$(HANDOFF)/$(CORE).v: $(FINAL).gds
 	mkdir -p $(HANDOFF) && cp $(FINAL).v $@
-$(HANDOFF)/acq_core_%.spef: $(LAYOUT)/final/acq_core_%.spef
+$(HANDOFF)/$(CORE)_%.spef: $(LAYOUT)/final/$(CORE)_%.spef
 	mkdir -p $(HANDOFF) && cp $< $@
-$(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
+$(HANDOFF)/$(CORE).lef: $(FINAL).gds flow/handoff.tcl
 	mkdir -p $(HANDOFF)
-	cd $(HANDOFF) && VIEW=lef LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) OUT=acq_core.lef \
+	cd $(HANDOFF) && VIEW=lef LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) OUT=$(CORE).lef \
 	  $(TIMER) $(abspath flow/handoff.tcl) > lef.log 2>&1 || { tail -20 lef.log; exit 1; }
 	grep -E "^handoff" $(HANDOFF)/lef.log
 
@@ -208,27 +238,27 @@ $(HANDOFF)/acq_core.lef: $(FINAL).gds flow/handoff.tcl
 # test_mode free, as the flow's do, so that they get arcs too. The slow
 # model's outputs are then moved to our own setup timing and the fast one's
 # to our own hold timing.
-$(HANDOFF)/acq_core_%.lib: $(LAYOUT)/final/acq_core_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc) \
-  scripts/shift_port_arcs.py scripts/check_handoff.py $(HANDOFF)/acq_core_func.sdc
+$(HANDOFF)/$(CORE)_%.lib: $(LAYOUT)/final/$(CORE)_%.spef flow/handoff.tcl $(wildcard constraints/*.sdc) \
+  scripts/shift_port_arcs.py scripts/check_handoff.py $(HANDOFF)/$(CORE)_func.sdc
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=lib CORNER=$* LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
 	  SPEF=$(abspath $<) SDC=$(abspath constraints/flow.sdc) OUT=lib_$*.written \
 	  $(TIMER) $(abspath flow/handoff.tcl) > lib_$*.log 2>&1 || { tail -20 lib_$*.log; exit 1; }
 	$(PYTHON) scripts/shift_port_arcs.py --corner $* --lib $(HANDOFF)/lib_$*.written --log $(HANDOFF)/lib_$*.log \
-	  --sdc $(HANDOFF)/acq_core_func.sdc --out $@ > $(HANDOFF)/arcs_$*.log || { tail -20 $(HANDOFF)/arcs_$*.log; exit 1; }
+	  --sdc $(HANDOFF)/$(CORE)_func.sdc --out $@ > $(HANDOFF)/arcs_$*.log || { tail -20 $(HANDOFF)/arcs_$*.log; exit 1; }
 	grep -hE "^handoff" $(HANDOFF)/lib_$*.log $(HANDOFF)/arcs_$*.log
-$(HANDOFF)/acq_core_%.sdc: $(LAYOUT)/final/acq_core_typ.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
+$(HANDOFF)/$(CORE)_%.sdc: $(LAYOUT)/final/$(CORE)_typ.spef flow/handoff.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF)
 	cd $(HANDOFF) && VIEW=sdc LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
-	  SPEF=$(abspath $<) SDC=$(abspath constraints/$*.sdc) OUT=acq_core_$*.sdc \
+	  SPEF=$(abspath $<) SDC=$(abspath constraints/$*.sdc) OUT=$(CORE)_$*.sdc \
 	  $(TIMER) $(abspath flow/handoff.tcl) > sdc_$*.log 2>&1 || { tail -20 sdc_$*.log; exit 1; }
 
 # Every view read back and held to the floorplan, the layout and the port
 # budgets
 check-handoff: handoff
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF) --def $(FINAL).def --cell-lef $(FLOORPLAN_LEFS) \
-	  --floorplan $(FLOW)/floorplan/floorplan.json --limits signoff/acq_core.limits.toml \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+	  --floorplan $(FLOW)/floorplan/floorplan.json --limits signoff/$(CORE).limits.toml \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --top $(CORE)
 
 # The views read back in a small chip top and timed across the boundary at
 # each corner, against the block's own timing of the same ports. SIGNOFF_OUT
@@ -237,7 +267,7 @@ READBACK = $(LAYOUT)/readback
 READBACK_PORTS = mod_data[0] mod_valid trig_in m_axis_tready apb_psel apb_penable apb_paddr[0] apb_pwdata[0] \
   m_axis_tdata[0] m_axis_tvalid m_axis_tlast apb_prdata[0] apb_pready
 SIGNOFF_OUT ?=
-handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(LAYOUT)/final/acq_core_$(c).spef)
+handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(LAYOUT)/final/$(CORE)_$(c).spef)
 	mkdir -p $(READBACK)
 	status=0; \
 	$(foreach c,$(HANDOFF_CORNERS), \
@@ -245,22 +275,22 @@ handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(LAYOUT)/final/acq_cor
 	    NETLIST=$(abspath tests/handoff/chip_top.v) PORTS="$(READBACK_PORTS)" \
 	    $(TIMER) $(abspath scripts/readback_chip.tcl) > chip_$(c).log 2>&1) || status=1; \
 	  (cd $(READBACK) && CORNER=$(c) LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
-	    SPEF=$(abspath $(LAYOUT)/final/acq_core_$(c).spef) SDC=$(abspath constraints/func.sdc) PORTS="$(READBACK_PORTS)" \
+	    SPEF=$(abspath $(LAYOUT)/final/$(CORE)_$(c).spef) SDC=$(abspath constraints/func.sdc) PORTS="$(READBACK_PORTS)" \
 	    $(TIMER) $(abspath scripts/readback_block.tcl) > block_$(c).log 2>&1) || status=1;) \
 	[ $$status = 0 ] || { tail -5 $(READBACK)/*.log; exit 1; }
-	$(PYTHON) scripts/readback_compare.py --dir $(READBACK) --sdc $(HANDOFF)/acq_core_func.sdc \
+	$(PYTHON) scripts/readback_compare.py --dir $(READBACK) --sdc $(HANDOFF)/$(CORE)_func.sdc \
 	  --corners $(HANDOFF_CORNERS) --ports $(READBACK_PORTS) $(if $(SIGNOFF_OUT),--signoff $(SIGNOFF_OUT))
 
 # Pictures of the placed and the routed layout for the documents, cut to 64
 # colours to stay small
 figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW)/placed/acq_core.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW)/placed/$(CORE).def \
 	  PNG=$(FLOW)/placed/placement.png WIDTH=900 openroad -exit scripts/layout_picture.tcl
-	convert $(FLOW)/placed/placement.png -colors 64 -strip PNG8:doc/figures/placement.png
+	convert $(FLOW)/placed/placement.png -colors 64 -strip PNG8:doc/figures/placement$(FIGURE_SUFFIX).png
 	mkdir -p $(LAYOUT)/final
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL).def \
 	  PNG=$(LAYOUT)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
-	convert $(LAYOUT)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout.png
+	convert $(LAYOUT)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout$(FIGURE_SUFFIX).png
 
 # Checks of every landing: the generators and models, the flow through
 # placement with its own checks, equivalence, sign-off's early checks on the
@@ -272,10 +302,14 @@ model-checks:
 	$(PYTHON) scripts/gen_cases.py --check
 
 early: $(ORFS_RESULTS)/3_place.odb
-	signoff run signoff/acq_core.toml --early $(FLOW)/placed/acq_core.def
+	signoff run signoff/$(CORE).toml --early $(FLOW)/placed/$(CORE).def
 
-ci: model-checks test-checks stall-bench assert-bench place check-floorplan eq early
-	signoff run signoff/acq_core.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
+# Without CORE, ci runs the checks of each core in turn.
+ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES))
+ci-%: FORCE
+	$(MAKE) --no-print-directory CORE=$* ci-core
+ci-core: stall-bench assert-bench place check-floorplan eq early
+	signoff run signoff/$(CORE).toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
 
 clean:
-	rm -rf $(FLOW)
+	rm -rf $(addprefix build/,$(CORES))

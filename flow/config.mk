@@ -1,33 +1,38 @@
-# Flow settings of acq_core on IHP SG13G2, by stage
+# Flow settings of acq_core and acq_core_deep on IHP SG13G2, by stage
 
-export DESIGN_NAME = acq_core
-export DESIGN_NICKNAME = acq_core
+# The Makefile names the core (ACQ_TOP), its ring macro and the instance
+# prefix of its logic (empty for acq_core, u_core. for acq_core_deep).
+ACQ_TOP ?= acq_core
+ACQ_RING_MACRO ?= RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ACQ_PREFIX ?=
+export DESIGN_NAME = $(ACQ_TOP)
+export DESIGN_NICKNAME = $(ACQ_TOP)
 export PLATFORM = ihp-sg13g2
 
 ACQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-ACQ_BUILD ?= $(ACQ_ROOT)/build/flow
+ACQ_BUILD ?= $(ACQ_ROOT)/build/$(ACQ_TOP)
 export WORK_HOME = $(ACQ_BUILD)
 export ACQ_FLOW_DIR = $(ACQ_ROOT)/flow
 
 # The flow copies SDC_FILE into its results, so this file only sources
 # constraints/flow.sdc, which finds its neighbours from its own folder.
-export SDC_FILE = $(ACQ_BUILD)/acq_core.sdc
+export SDC_FILE = $(ACQ_BUILD)/$(ACQ_TOP).sdc
 
 # Memories
 SRAM_512 = RM_IHPSG13_1P_512x64_c2_bm_bist
-SRAM_1024 = RM_IHPSG13_1P_1024x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_512).lef $(PLATFORM_DIR)/lef/$(SRAM_1024).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_512).gds $(PLATFORM_DIR)/gds/$(SRAM_1024).gds
+SRAM_RING = $(ACQ_RING_MACRO)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_512).lef $(PLATFORM_DIR)/lef/$(SRAM_RING).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_512).gds $(PLATFORM_DIR)/gds/$(SRAM_RING).gds
 # The platform's copies of the SRAM Liberty give the read data's capacitance
 # limit in farads where the unit is pF, so repair buffers every read pin. The
 # kit's own files are the same with the limit right (0.064 pF).
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_slow_1p08V_125C.lib \
-                              $(SRAM_LIB_DIR)/$(SRAM_1024)_slow_1p08V_125C.lib
+                              $(SRAM_LIB_DIR)/$(SRAM_RING)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_fast_1p32V_m55C.lib \
-                              $(SRAM_LIB_DIR)/$(SRAM_1024)_fast_1p32V_m55C.lib
+                              $(SRAM_LIB_DIR)/$(SRAM_RING)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_typ_1p20V_25C.lib \
-                             $(SRAM_LIB_DIR)/$(SRAM_1024)_typ_1p20V_25C.lib
+                             $(SRAM_LIB_DIR)/$(SRAM_RING)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan

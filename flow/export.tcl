@@ -1,4 +1,5 @@
 # Placed layout as DEF and netlist, for the floorplan check, pictures and equivalence
 read_db $::env(ODB)
-write_def acq_core.def
-write_verilog acq_core.v
+set top [[ord::get_db_block] getName]
+write_def $top.def
+write_verilog $top.v

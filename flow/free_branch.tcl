@@ -8,7 +8,7 @@
 # part are taken one size down, which adds about 65 ps as cell delay.
 # The register-level gates of the free part count as its sinks, and the four
 # root gates start the gated branches.
-set ::root_gates {u_gate_cic.u_cell u_gate_lane.u_cell u_gate_cap.u_cell u_gate_slice.u_cell}
+set ::root_gates [lmap gate {u_gate_cic u_gate_lane u_gate_cap u_gate_slice} {string cat $::env(ACQ_PREFIX) $gate .u_cell}]
 
 proc is_root_gate {inst} {
   expr {[lsearch -exact $::root_gates [$inst getName]] >= 0}

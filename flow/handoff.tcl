@@ -134,4 +134,4 @@ set_timing_derate -late -clock -net_delay 1.10
 
 # The clock-to-output arcs stay plain delays here. The Makefile then moves each
 # output's arcs to the own slack above for the check this corner is used for.
-write_timing_model -library_name acq_core_$::env(CORNER) $::env(OUT)
+write_timing_model -library_name [[ord::get_db_block] getName]_$::env(CORNER) $::env(OUT)

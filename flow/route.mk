@@ -1,4 +1,4 @@
-# Flow settings of acq_core from the clock tree to the GDS, by stage
+# Flow settings of both cores from the clock tree to the GDS, by stage
 
 # Clock tree
 # The tree builder takes CTS_ARGS in place of the single settings, so the

@@ -17,6 +17,8 @@ SIDE_LAYER = {"north": "Metal2", "south": "Metal2", "east": "Metal3", "west": "M
 CORNER_VOLTAGE = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
 CORNER_C_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 MODE_CASE = {"func": "0", "shift": "1"}
+# Top of the views, set from --top
+TOP = "acq_core"
 # Model tables are read at these points: a clock and data slew of 0.1 ns and
 # the specification's 20 fF load.
 SLEW_NS = 0.1
@@ -50,9 +52,9 @@ class Report:
 
 def netlist_ports(path):
     text = Path(path).read_text()
-    module = re.search(r"module\s+acq_core\s*\((.*?)\);(.*?)endmodule", text, re.S)
+    module = re.search(rf"module\s+{TOP}\s*\((.*?)\);(.*?)endmodule", text, re.S)
     if not module:
-        raise ValueError(f"{path}: no module acq_core")
+        raise ValueError(f"{path}: no module {TOP}")
     ports = {}
     for direction, width, names in re.findall(r"^\s*(input|output)\s+(?:wire\s+)?(\[\d+:\d+\])?\s*([^;]+);", module.group(2), re.M):
         for name in (n.strip() for n in names.split(",")):
@@ -174,9 +176,9 @@ def def_port_nets(path, ports):
 def check_lef(report, lef_path, ports, def_path, cell_lefs, sides):
     view = "lef"
     macros = parse_lef_macros(lef_path)
-    if not report.check("acq_core" in macros, view, "no MACRO acq_core"):
+    if not report.check(TOP in macros, view, f"no MACRO {TOP}"):
         return None
-    macro = macros["acq_core"]
+    macro = macros[TOP]
     die, masters, connections = def_port_nets(def_path, ports)
     report.check(macro["class"] == "BLOCK", view, f"CLASS {macro['class']}, not BLOCK")
     report.check(macro["size"] and all(abs(a - b) < 0.001 for a, b in zip(macro["size"], die)), view,
@@ -257,9 +259,9 @@ def check_gds(report, gds_path, macro):
     layout = db.Layout()
     layout.read(str(gds_path))
     tops = [cell.name for cell in layout.top_cells()]
-    if not report.check(tops == ["acq_core"], view, f"top cells {tops}, not acq_core alone"):
+    if not report.check(tops == [TOP], view, f"top cells {tops}, not {TOP} alone"):
         return
-    top = layout.cell("acq_core")
+    top = layout.cell(TOP)
     box = top.dbbox()
     width, height = macro["size"]
     report.check(abs(box.left) < 0.001 and abs(box.bottom) < 0.001 and abs(box.right - width) < 0.001 and abs(box.top - height) < 0.001,
@@ -406,8 +408,8 @@ def spec_budget(limits, port, clock_period, key):
 def check_liberty(report, path, corner, ports, sdc, limits, arrival):
     view = f"lib {corner}"
     library, templates, cells, pins = liberty_pins(path)
-    report.check(library[1] == f"acq_core_{corner}", view, f"library {library[1]}")
-    report.check([c[1] for c in cells] == ["acq_core"], view, f"cells {[c[1] for c in cells]}")
+    report.check(library[1] == f"{TOP}_{corner}", view, f"library {library[1]}")
+    report.check([c[1] for c in cells] == [TOP], view, f"cells {[c[1] for c in cells]}")
     voltage = float(library[2].get("nom_voltage", "nan"))
     report.check(abs(voltage - CORNER_VOLTAGE[corner]) < 0.001, view, f"nom_voltage {voltage}")
     report.check(set(ports) <= set(pins), view, f"pins missing: {sorted(set(ports) - set(pins))[:5]}")
@@ -629,7 +631,7 @@ def check_spef(report, path, corner, ports):
                 names[words[0]] = words[1]
             elif section == "*PORTS":
                 port_names.add(names.get(words[0], words[0]).replace("\\", ""))
-    report.check(header.get("*DESIGN") == ['"acq_core"'], view, f"design {header.get('*DESIGN')}")
+    report.check(header.get("*DESIGN") == [f'"{TOP}"'], view, f"design {header.get('*DESIGN')}")
     scale = float(header.get("*C_UNIT", ["nan"])[0])
     report.check(abs(scale - CORNER_C_SCALE[corner]) < 1e-6, view, f"capacitance unit {scale}, the corner takes {CORNER_C_SCALE[corner]}")
     report.check(set(ports) <= port_names, view, f"ports missing: {sorted(set(ports) - port_names)[:5]}")
@@ -646,7 +648,10 @@ def main():
     parser.add_argument("--limits", required=True, help="the specification's limits")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--top", default="acq_core", help="top cell of the views")
     args = parser.parse_args()
+    global TOP
+    TOP = args.top
 
     import json
     report = Report()
@@ -656,16 +661,16 @@ def main():
     if isinstance(sides, str):
         sides = json.loads(sides.replace("'", '"'))
 
-    ports, modules, netlist = netlist_ports(folder / "acq_core.v")
-    report.check(modules == ["acq_core"], "netlist", f"modules {modules}, not acq_core alone")
+    ports, modules, netlist = netlist_ports(folder / f"{TOP}.v")
+    report.check(modules == [TOP], "netlist", f"modules {modules}, not {TOP} alone")
     sram_count = len(re.findall(r"^\s*RM_IHPSG13_1P_\w+\s", netlist, re.M))
     report.check(sram_count == 5, "netlist", f"{sram_count} SRAM instances, not 5")
     report.note("netlist", f"{len(ports)} ports, {sram_count} SRAMs")
 
-    macro = check_lef(report, folder / "acq_core.lef", ports, args.def_path, args.cell_lef, sides)
+    macro = check_lef(report, folder / f"{TOP}.lef", ports, args.def_path, args.cell_lef, sides)
     if macro:
-        check_gds(report, folder / "acq_core.gds", macro)
-    sdcs = {mode: check_sdc(report, folder / f"acq_core_{mode}.sdc", mode, ports, limits) for mode in args.modes}
+        check_gds(report, folder / f"{TOP}.gds", macro)
+    sdcs = {mode: check_sdc(report, folder / f"{TOP}_{mode}.sdc", mode, ports, limits) for mode in args.modes}
     for corner in args.corners:
         log = (folder / f"lib_{corner}.log").read_text()
         arrival = {clock: float(value) for clock, value in re.findall(r"^handoff lib \w+: (\w+) mean arrival ([\d.]+) ns", log, re.M)}
@@ -673,9 +678,9 @@ def main():
         own = {(name, check): float(value) for name, check, value in
                re.findall(rf"^own {corner}: (\S+) (setup|hold) slack (\S+)$", log, re.M)}
         if set(arrival) == set(sdcs["func"]["clocks"]):
-            check_liberty(report, folder / f"acq_core_{corner}.lib", corner, ports, sdcs["func"], limits, arrival)
-            check_optimism(report, folder / f"acq_core_{corner}.lib", corner, ports, sdcs["func"], arrival, own)
-        check_spef(report, folder / f"acq_core_{corner}.spef", corner, ports)
+            check_liberty(report, folder / f"{TOP}_{corner}.lib", corner, ports, sdcs["func"], limits, arrival)
+            check_optimism(report, folder / f"{TOP}_{corner}.lib", corner, ports, sdcs["func"], arrival, own)
+        check_spef(report, folder / f"{TOP}_{corner}.spef", corner, ports)
 
     for failure in report.failures:
         print(f"check_handoff FAIL {failure}")

@@ -1,4 +1,4 @@
-# Clock insertion and skew of acq_core, by branch, in one mode at one corner
+# Clock insertion and skew of one core, by branch, in one mode at one corner
 # Reads LIBS, ODB or DEF (with LEFS), SDC, and SPEF if the layout is routed;
 # writes one line per branch and per SRAM, and fails past MAX_SKEW or OFFSET.
 
@@ -26,7 +26,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set max_skew $::env(MAX_SKEW)
 lassign $::env(OFFSET) earliest latest
-set gates {u_gate_cic.u_cell cic_clk u_gate_lane.u_cell lane_clk u_gate_cap.u_cell cap_clk u_gate_slice.u_cell slice_clk}
+# Root gates, under the core's instance prefix (PREFIX)
+set prefix [expr {[info exists ::env(PREFIX)] ? $::env(PREFIX) : ""}]
+set gates {}
+foreach {gate branch} {u_gate_cic cic_clk u_gate_lane lane_clk u_gate_cap cap_clk u_gate_slice slice_clk} {
+  lappend gates $prefix$gate.u_cell $branch
+}
 
 # Sinks by branch
 # The tree is walked from each root through its buffers, inverters and

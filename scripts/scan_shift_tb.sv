@@ -1,5 +1,10 @@
-// Scan shift through every chain of a gate-level acq_core
+// Scan shift through every chain of a gate-level core
 `timescale 1ns/1ps
+
+// The core's module, acq_core unless the build names another
+`ifndef SCAN_TOP
+`define SCAN_TOP acq_core
+`endif
 
 module scan_shift_tb;
   localparam int CHAINS = 8;
@@ -14,7 +19,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] seen [CYCLES];
 
   // Shift mode: test_mode and scan_en high, resets released, data inputs quiet
-  acq_core dut (
+  `SCAN_TOP dut (
     .clk(clk), .rst_n(1'b1), .pclk(pclk), .presetn(1'b1),
     .mod_data(16'h0), .mod_valid(1'b0), .trig_in(1'b0),
     .m_axis_tdata(), .m_axis_tvalid(), .m_axis_tlast(), .m_axis_tready(1'b0),

@@ -2,7 +2,7 @@ include = ["signoff/acq_core.limits.toml", "signoff/acq_core.sources.toml"]
 design = "design.json"
 
 [vars]
-flow = "build/flow"
+flow = "build/acq_core"
 
 [files]
 synth = "$flow/synth/acq_core.v"

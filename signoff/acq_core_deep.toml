@@ -1,0 +1,76 @@
+include = ["signoff/acq_core_deep.limits.toml", "signoff/acq_core_deep.sources.toml"]
+design = "design_deep.json"
+
+[vars]
+flow = "build/acq_core_deep"
+
+[files]
+synth = "$flow/synth/acq_core_deep.v"
+def = "$flow/results/ihp-sg13g2/acq_core_deep/base/6_final.def"
+gds = "$flow/results/ihp-sg13g2/acq_core_deep/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through acq_reset_sync in their own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan drives the resets straight from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.reg_req", "u_core.u_ctrl.reg_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through acq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.reg_addr", "u_core.u_regs.reg_write", "u_core.u_regs.reg_wdata"]
+reason = "held stable while the request is up; loaded in clk only after u_ctrl.u_req_sync sees the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ctrl.reg_rdata", "u_core.u_ctrl.reg_error"]
+reason = "held stable while the acknowledge is up; loaded in pclk only after u_regs.u_ack_sync sees it"
+
+# Power window from the workload run
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# Workload power, the specification's target for both cores
+
+[[goal]]
+figure = "power_mw"
+max = 30.0
