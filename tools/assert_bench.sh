@@ -1,23 +1,23 @@
 #!/bin/sh
 # Every run of the top-level bench in Poppy, with the RTL's assertions on
-# Usage: tools/assert_bench.sh   (run folder build/assert-bench, or ASSERT_DIR; sources from SOURCES)
+# Usage: tools/assert_bench.sh   (run folder build/assert-bench, or ASSERT_DIR; runs from DESIGN_JSON, default design.json)
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${ASSERT_DIR:-$root/build/assert-bench}
-sources=${SOURCES:-.}
+design_json=${DESIGN_JSON:-design.json}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 rm -rf "$out"
 mkdir -p "$out"
 
-# Bench files, top and runs from design.json. Each run gets +period_ns of the first clock last, as
+# Bench files, defines, top and runs from the design description. Each run gets +period_ns of the first clock last, as
 # sign-off's bench check gives it.
-python3 - "$root" "$out" "$sources" <<'EOF' || { echo "ASSERT BENCH FAIL: design.json not read"; exit 1; }
+python3 - "$root" "$out" "$design_json" <<'EOF' || { echo "ASSERT BENCH FAIL: $design_json not read"; exit 1; }
 import json, os, sys
-root, out, sources = sys.argv[1:4]
-design = json.load(open(os.path.join(root, sources, "design.json")))
+root, out, design_json = sys.argv[1:4]
+design = json.load(open(os.path.join(root, design_json)))
 bench = design["bench"]
 with open(os.path.join(out, "files.f"), "w") as handle:
     for name in design["files"] + bench["files"]:
@@ -25,6 +25,11 @@ with open(os.path.join(out, "files.f"), "w") as handle:
         if not os.path.isfile(path):
             sys.exit(f"missing {name}")
         handle.write(path + "\n")
+    defines = bench.get("defines") or []
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" if value is not None else name for name, value in defines.items()]
+    for define in defines:
+        handle.write(f"-D{define}\n")
 with open(os.path.join(out, "settings"), "w") as handle:
     handle.write(f"{bench['top']} {bench.get('timescale') or '1ns/1ps'} {design['clocks'][0]['period_ns']}\n")
 with open(os.path.join(out, "runs"), "w") as handle:
@@ -38,11 +43,12 @@ cat >> "$out/files.f" <<EOF
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
 EOF
 read top timescale period < "$out/settings"
 runs=$(wc -l < "$out/runs")
 if [ "$runs" -eq 0 ]; then
-  echo "ASSERT BENCH FAIL: design.json lists no runs"
+  echo "ASSERT BENCH FAIL: $design_json lists no runs"
   exit 1
 fi
 

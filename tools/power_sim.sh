@@ -13,8 +13,14 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 mkdir -p "$out"
 
-# Bench files as the design description lists them
-bench=$(cd "$root" && python3 -c "import json; d = json.load(open('${SOURCES:-.}/design.json')); print(' '.join(d['bench']['files']))")
+# Bench files and defines as the design description (DESIGN_JSON, default design.json) lists them
+bench=$(cd "$root" && python3 -c "
+import json
+bench = json.load(open('${DESIGN_JSON:-design.json}'))['bench']
+defines = bench.get('defines') or []
+if isinstance(defines, dict):
+    defines = [f'{name}={value}' if value is not None else name for name, value in defines.items()]
+print(' '.join(bench['files'] + ['-D' + define for define in defines]))")
 
 if [ $# -ge 4 ]; then
   window="$root/scripts/power_window.sv --top power_window +dump_from_ns=$3 +dump_to_ns=$4 +dump_file=$out/window.vcd"
@@ -32,6 +38,7 @@ poppy sim "$netlist" -DFUNCTIONAL \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
   $bench --top acq_core_tb $window +test=workload \
   -nospecify --seed 1 --threads 4 --build-threads 4 --cache "$out/cache" > "$log" 2>&1
 status=$?

@@ -20,7 +20,8 @@ poppy sim "$netlist" -DFUNCTIONAL \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-  "$root/scripts/scan_shift_tb.sv" --top scan_shift_tb +flops="$flops" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
+  -DSCAN_TOP=${SCAN_TOP:-acq_core} "$root/scripts/scan_shift_tb.sv" --top scan_shift_tb +flops="$flops" \
   -nospecify --seed 1 --threads 4 --build-threads 4 > scan.log 2>&1
 status=$?
 

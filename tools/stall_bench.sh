@@ -1,12 +1,12 @@
 #!/bin/sh
 # Stall benches in Poppy: acq_ring alone, then the core with the stall flag forced
-# Usage: tools/stall_bench.sh   (run folder build/stall-bench, or STALL_DIR; sources from SOURCES)
+# Usage: tools/stall_bench.sh   (run folder build/stall-bench, or STALL_DIR; core from DESIGN_JSON, default design.json)
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${STALL_DIR:-$root/build/stall-bench}
-sources=${SOURCES:-.}
+design_json=${DESIGN_JSON:-design.json}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 ring_seeds="1 2"
 core_seeds="1 2 3"
@@ -20,22 +20,28 @@ models="-DFUNCTIONAL
 -v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
--v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
+-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
 
 # acq_ring alone
 for file in rtl/acq_clock_gate.sv rtl/acq_sram_1024x64.sv rtl/acq_ring_bank.sv rtl/acq_ring.sv tb/acq_tb_pkg.sv tb/acq_ring_tb.sv; do
-  echo "$root/$sources/$file" >> "$out/ring.f"
+  echo "$root/$file" >> "$out/ring.f"
 done
 echo "$models" >> "$out/ring.f"
 
-# The core: design.json's RTL and bench files, then the forcing bench around them
-python3 - "$root/$sources/design.json" "$root" >> "$out/core.f" <<'EOF' || { echo "STALL BENCH FAIL: design.json not read"; exit 1; }
+# The core: the design description's RTL, bench files and defines, then the forcing bench around them
+python3 - "$root/$design_json" "$root" >> "$out/core.f" <<'EOF' || { echo "STALL BENCH FAIL: $design_json not read"; exit 1; }
 import json, sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"] + design["bench"]["files"]:
     print(f"{sys.argv[2]}/{name}")
+defines = design["bench"].get("defines") or []
+if isinstance(defines, dict):
+    defines = [f"{name}={value}" if value is not None else name for name, value in defines.items()]
+for define in defines:
+    print(f"-D{define}")
 EOF
-echo "$root/$sources/tb/acq_stall_tb.sv" >> "$out/core.f"
+echo "$root/tb/acq_stall_tb.sv" >> "$out/core.f"
 echo "$models" >> "$out/core.f"
 
 for file in $(grep -v '^-' "$out/ring.f" "$out/core.f" | cut -d: -f2); do

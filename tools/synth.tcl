@@ -1,4 +1,4 @@
-# Synthesis of acq_core at the slow corner
+# Synthesis of one core (TOP, with the SRAM macros in MACROS) at the slow corner
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set platform $::env(PLATFORM_DIR)
@@ -8,12 +8,14 @@ set_thread_count $threads
 # Libraries
 # The standard cells come first, because the first file sets the units.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $::env(MACROS) {
+  read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Structure
@@ -23,14 +25,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top acq_core {*}$rtl_files
+set top $::env(TOP)
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The root clock gates are barred cells, so they are held by name.
-set_dont_touch [get_cells {u_gate_cic.u_cell u_gate_lane.u_cell u_gate_cap.u_cell u_gate_slice.u_cell}]
+set prefix [expr {[info exists ::env(PREFIX)] ? $::env(PREFIX) : ""}]
+set_dont_touch [get_cells [lmap gate {u_gate_cic u_gate_lane u_gate_cap u_gate_slice} {string cat $prefix $gate .u_cell}]]
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $out_dir/acq_core.v
+write_netlist $out_dir/$top.v
