@@ -3,8 +3,13 @@
 // The first pass sums the zigzag-mapped second-order residuals of samples 2 and up, and a search of one step per
 // cycle then finds the smallest k with m * 2^(k+1) above that sum. The second pass, started once the packer has
 // written the header, emits samples 0 and 1 verbatim and every later residual as a Rice code with a 16-ones escape.
-// Reads go out at most every other cycle, so the bank always has a free slot for a buffered write.
-module acq_comp (
+// Reads go out at most every other cycle, so the bank always has a free slot for a buffered write. The deep ring's
+// banks answer in two cycles, and their read registers here load at the second edge after the read.
+module acq_comp #(
+  parameter int RING_DEPTH = 256,
+  localparam int POSITION_BITS = $clog2(RING_DEPTH),
+  localparam int ADDRESS_BITS = POSITION_BITS + 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -12,7 +17,7 @@ module acq_comp (
 
   input  logic        start,
   input  logic [3:0]  channel,
-  input  logic [7:0]  position,
+  input  logic [POSITION_BITS-1:0] position,
   input  logic [6:0]  count,
   output logic        parameter_ready,
   output logic [4:0]  rice_parameter,
@@ -21,7 +26,7 @@ module acq_comp (
 
   output logic        read_request,
   output logic        read_bank,
-  output logic [9:0]  read_address,
+  output logic [ADDRESS_BITS-1:0] read_address,
   input  logic        read_grant,
   input  logic [63:0] bank0_data,
   input  logic [63:0] bank1_data,
@@ -49,7 +54,7 @@ module acq_comp (
   logic        sum_carry;
   logic        summing;
   logic [3:0]  block_channel;
-  logic [7:0]  block_position;
+  logic [POSITION_BITS-1:0] block_position;
   logic [6:0]  block_count;
   logic [6:0]  index;
   logic        gap;
@@ -60,20 +65,21 @@ module acq_comp (
   logic       reading;
   logic       granted;
   logic       final_read;
-  logic [7:0] read_position;
+  logic [POSITION_BITS-1:0] read_position;
   logic       pipe_empty;
 
   assign reading = ((state == FIRST) | ((state == SECOND) & room)) & ~gap;
   assign read_request = reading;
   assign read_bank = block_channel[3];
-  assign read_position = block_position + {1'b0, index};
-  assign read_address = {block_channel[2:0], read_position[7:1]};
+  assign read_position = block_position + POSITION_BITS'(index);
+  assign read_address = {block_channel[2:0], read_position[POSITION_BITS-1:1]};
   assign granted = reading & read_grant;
   assign final_read = (index == block_count - 7'd1);
   assign parameter_ready = (state == PARAMETER);
   assign residuals = block_count[5:0] - 6'd2;
 
-  // Tags of reads in flight: A at the macro, B in the bank read register
+  // Tags of reads in flight: A at the macro, B in the bank read register, and L for the read that the bank read
+  // register takes at the next edge
   logic a_valid;
   logic a_half;
   logic a_first;
@@ -84,6 +90,12 @@ module acq_comp (
   logic b_first;
   logic b_last;
   logic b_second;
+  logic l_valid;
+  logic l_half;
+  logic l_first;
+  logic l_last;
+  logic l_second;
+  logic settle_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +106,7 @@ module acq_comp (
       b_valid <= 1'b0;
     end else begin
       a_valid <= granted;
-      b_valid <= a_valid;
+      b_valid <= l_valid;
     end
   end
 
@@ -103,10 +115,98 @@ module acq_comp (
     a_first  <= (index < 7'd2);
     a_last   <= final_read;
     a_second <= (state == SECOND);
-    b_half   <= a_half;
-    b_first  <= a_first;
-    b_last   <= a_last;
-    b_second <= a_second;
+    b_half   <= l_half;
+    b_first  <= l_first;
+    b_last   <= l_last;
+    b_second <= l_second;
+  end
+
+  // Bank read registers
+  logic [63:0] bank0_read_word;
+  logic [63:0] bank1_read_word;
+
+  if (RING_DEPTH == 512) begin : g_two_cycle
+    // W holds the tags while the macro output settles, one cycle after A
+    logic w_valid;
+    logic w_half;
+    logic w_first;
+    logic w_last;
+    logic w_second;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        w_valid <= 1'b0;
+      end else if (clear) begin
+        w_valid <= 1'b0;
+      end else begin
+        w_valid <= a_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      w_half   <= a_half;
+      w_first  <= a_first;
+      w_last   <= a_last;
+      w_second <= a_second;
+    end
+
+    assign l_valid = w_valid;
+    assign l_half = w_half;
+    assign l_first = w_first;
+    assign l_last = w_last;
+    assign l_second = w_second;
+    assign settle_empty = ~w_valid;
+
+    // These registers take the macro output on a two-cycle path from the bank's clock pin. They load only at the
+    // second edge after a read of their own bank, since the output is not settled at the first.
+    logic bank0_load;
+    logic bank1_load;
+    logic bank0_clk;
+    logic bank1_clk;
+
+    assign bank0_load = w_valid & ~block_channel[3];
+    assign bank1_load = w_valid & block_channel[3];
+
+    acq_clock_gate u_gate_bank0 (
+      .clk         (clk),
+      .enable      (bank0_load | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (bank0_clk)
+    );
+
+    acq_clock_gate u_gate_bank1 (
+      .clk         (clk),
+      .enable      (bank1_load | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (bank1_clk)
+    );
+
+    always_ff @(posedge bank0_clk) begin
+      bank0_read_word <= bank0_data;
+    end
+
+    always_ff @(posedge bank1_clk) begin
+      bank1_read_word <= bank1_data;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !bank0_load |=> $stable(bank0_read_word));
+    assert property (@(posedge clk) disable iff (!rst_n) !bank1_load |=> $stable(bank1_read_word));
+
+    // A read of a bank loads that bank's register at the second edge after it, unless a clear comes between,
+    // and nothing else loads it.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     bank0_load == ($past(granted & ~read_bank, 2) & ~$past(clear)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     bank1_load == ($past(granted & read_bank, 2) & ~$past(clear)));
+  end else begin : g_one_cycle
+    assign l_valid = a_valid;
+    assign l_half = a_half;
+    assign l_first = a_first;
+    assign l_last = a_last;
+    assign l_second = a_second;
+    assign settle_empty = 1'b1;
+    assign bank0_read_word = bank0_data;
+    assign bank1_read_word = bank1_data;
   end
 
   // Control
@@ -188,7 +288,7 @@ module acq_comp (
   always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_channel  <= 4'd0;
-      block_position <= 8'd0;
+      block_position <= '0;
       block_count    <= 7'd0;
     end else begin
       block_channel  <= channel;
@@ -230,7 +330,7 @@ module acq_comp (
   assert property (@(posedge clk) disable iff (!rst_n) !search_load |=> $stable(scaled_sum));
   assert property (@(posedge clk) disable iff (!rst_n) !search_load |=> $stable(rice_parameter));
 
-  // Sample select after the two bank registers
+  // Sample select after the two bank read registers
   logic        x_valid;
   logic        x_first;
   logic        x_last;
@@ -238,7 +338,7 @@ module acq_comp (
   logic [23:0] x;
   logic [63:0] bank_word;
 
-  assign bank_word = block_channel[3] ? bank1_data : bank0_data;
+  assign bank_word = block_channel[3] ? bank1_read_word : bank0_read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,7 +474,7 @@ module acq_comp (
   assert property (@(posedge clk) disable iff (!rst_n) clear | start |-> sum_load);
   assert property (@(posedge clk) disable iff (!rst_n) summing |-> sum_load);
 
-  assign pipe_empty = ~a_valid & ~b_valid & ~x_valid & ~r_valid & ~u_valid & ~sum_carry;
+  assign pipe_empty = ~a_valid & settle_empty & ~b_valid & ~x_valid & ~r_valid & ~u_valid & ~sum_carry;
 
   // Quotient and escape test
   logic        c_valid;

@@ -1,10 +1,12 @@
 // Acquisition core: sixteen sigma-delta channels to compressed AXI4-Stream bursts
 //
 // The CIC and the four filter lanes turn the modulator streams into 24-bit samples at
-// 102.4 kS/s, the ring keeps the last 256 of each channel, and on a trigger the compressor
-// and packer send Rice-coded blocks in 4 KiB bursts. Four root clock gates stop the CIC, the
-// lanes, the capture side and the output slice when they have nothing to do.
-module acq_core (
+// 102.4 kS/s, the ring keeps the last RING_DEPTH (256 or 512) of each channel, and on a trigger
+// the compressor and packer send Rice-coded blocks in 4 KiB bursts. Four root clock gates stop the
+// CIC, the lanes, the capture side and the output slice when they have nothing to do.
+module acq_core #(
+  parameter int RING_DEPTH = 256
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pclk,
@@ -29,6 +31,14 @@ module acq_core (
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
+
+  if ((RING_DEPTH != 256) && (RING_DEPTH != 512)) begin : g_depth_unsupported
+    $fatal(1, "acq_core: RING_DEPTH = %0d, but the ring takes 256 or 512 samples per channel", RING_DEPTH);
+  end
+
+  localparam int PRETRIG_BITS = $clog2(RING_DEPTH / 64);
+  localparam int POSITION_BITS = $clog2(RING_DEPTH);
+  localparam int ADDRESS_BITS = POSITION_BITS + 2;
 
   // Cross-unit nets
   logic         set_ready;
@@ -66,7 +76,7 @@ module acq_core (
   logic        run;
   logic        flush;
   logic        trigger;
-  logic [1:0]  cfg_pretrig;
+  logic [PRETRIG_BITS-1:0] cfg_pretrig;
   logic [15:0] cfg_post_blocks;
   logic        cic_en;
   logic        lane_en;
@@ -124,7 +134,9 @@ module acq_core (
     .reg_error   (reg_error)
   );
 
-  acq_ctrl u_ctrl (
+  acq_ctrl #(
+    .RING_DEPTH (RING_DEPTH)
+  ) u_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
@@ -331,7 +343,7 @@ module acq_core (
 
   logic        ring_read_request;
   logic        ring_read_bank;
-  logic [9:0]  ring_read_address;
+  logic [ADDRESS_BITS-1:0] ring_read_address;
   logic        ring_read_grant;
   logic [63:0] bank0_data;
   logic [63:0] bank1_data;
@@ -346,7 +358,7 @@ module acq_core (
 
   logic        comp_start;
   logic [3:0]  comp_channel;
-  logic [7:0]  comp_position;
+  logic [POSITION_BITS-1:0] comp_position;
   logic [6:0]  comp_count;
   logic        parameter_ready;
   logic [4:0]  rice_parameter;
@@ -365,7 +377,9 @@ module acq_core (
   logic        pack_finished;
   logic        pack_busy;
 
-  acq_ring u_ring (
+  acq_ring #(
+    .RING_DEPTH (RING_DEPTH)
+  ) u_ring (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
@@ -399,7 +413,9 @@ module acq_core (
     .ring_busy       (ring_busy)
   );
 
-  acq_comp u_comp (
+  acq_comp #(
+    .RING_DEPTH (RING_DEPTH)
+  ) u_comp (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
@@ -425,7 +441,9 @@ module acq_core (
     .comp_busy       (comp_busy)
   );
 
-  acq_pack u_pack (
+  acq_pack #(
+    .RING_DEPTH (RING_DEPTH)
+  ) u_pack (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),

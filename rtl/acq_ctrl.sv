@@ -5,7 +5,10 @@
 // A four-state machine (idle, clearing, running, flushing) drives clear, run and flush, and the enables
 // of the four root clock gates follow from it. The status counters take an event of a gated unit only in
 // a cycle in which that unit's gate is enabled, one cycle after it happened.
-module acq_ctrl (
+module acq_ctrl #(
+  parameter int RING_DEPTH = 256,
+  localparam int PRETRIG_BITS = $clog2(RING_DEPTH / 64)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -24,7 +27,7 @@ module acq_ctrl (
   output logic        run,
   output logic        flush,
   output logic        trigger,
-  output logic [1:0]  cfg_pretrig,
+  output logic [PRETRIG_BITS-1:0] cfg_pretrig,
   output logic [15:0] cfg_post_blocks,
 
   output logic        cic_en,
@@ -60,7 +63,9 @@ module acq_ctrl (
   localparam logic [9:0] ADDR_LOST_CIC      = 10'd12;
   localparam logic [9:0] ADDR_LOST_RING     = 10'd13;
 
-  localparam logic [31:0] IDENTITY = 32'h4B46_0102;
+  // The deep ring sets bit 7 of the minor version and takes PRETRIG_HIGH in CONFIG bit 4.
+  localparam logic [31:0] IDENTITY = (RING_DEPTH == 512) ? 32'h4B46_0182 : 32'h4B46_0102;
+  localparam int CONFIG_RESERVED = (RING_DEPTH == 512) ? 5 : 4;
 
   // Gray order, so that clear or run is state[0] alone
   localparam logic [1:0] STATE_IDLE     = 2'b00;
@@ -140,7 +145,7 @@ module acq_ctrl (
     if (word == ADDR_CTRL) begin
       reserved_set = |host_wdata[31:3];
     end else if (word == ADDR_CONFIG) begin
-      reserved_set = |host_wdata[15:4];
+      reserved_set = |host_wdata[15:CONFIG_RESERVED];
     end
   end
 
@@ -159,7 +164,9 @@ module acq_ctrl (
   assign config_write    = write_ok & (word == ADDR_CONFIG);
 
   // Configuration
-  logic [1:0]  config_pretrig;
+  logic [PRETRIG_BITS-1:0] config_pretrig;
+  logic [PRETRIG_BITS-1:0] pretrig_field;
+  logic                    pretrig_high;
   logic        config_trig_enable;
   logic        config_trig_fall;
   logic [15:0] config_post_blocks;
@@ -167,6 +174,14 @@ module acq_ctrl (
   logic        config_clk;
 
   assign config_load = config_write;
+
+  if (PRETRIG_BITS == 3) begin : g_pretrig_high
+    assign pretrig_field = {host_wdata[4], host_wdata[1:0]};
+    assign pretrig_high  = config_pretrig[2];
+  end else begin : g_pretrig
+    assign pretrig_field = host_wdata[1:0];
+    assign pretrig_high  = 1'b0;
+  end
 
   acq_clock_gate u_gate_config (
     .clk         (clk),
@@ -177,12 +192,12 @@ module acq_ctrl (
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_pretrig     <= 2'd0;
+      config_pretrig     <= '0;
       config_trig_enable <= 1'b0;
       config_trig_fall   <= 1'b0;
       config_post_blocks <= 16'd0;
     end else begin
-      config_pretrig     <= host_wdata[1:0];
+      config_pretrig     <= pretrig_field;
       config_trig_enable <= host_wdata[2];
       config_trig_fall   <= host_wdata[3];
       config_post_blocks <= host_wdata[31:16];
@@ -284,7 +299,7 @@ module acq_ctrl (
 
   always_ff @(posedge parameters_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_pretrig     <= 2'd0;
+      cfg_pretrig     <= '0;
       cfg_post_blocks <= 16'd0;
     end else begin
       cfg_pretrig     <= config_pretrig;
@@ -693,7 +708,8 @@ module acq_ctrl (
   always_comb begin
     case (word)
       ADDR_ID:            read_value = IDENTITY;
-      ADDR_CONFIG:        read_value = {config_post_blocks, 12'd0, config_trig_fall, config_trig_enable, config_pretrig};
+      ADDR_CONFIG:        read_value = {config_post_blocks, 11'd0, pretrig_high, config_trig_fall, config_trig_enable,
+                                        config_pretrig[1:0]};
       ADDR_STATUS:        read_value = status;
       ADDR_SET_COUNT:     read_value = set_count;
       ADDR_SET_FIRST:     read_value = set_first;

@@ -3,12 +3,16 @@
 // For every block from the ring we code channels 0 to 15 in turn: start the compressor, write the header once its
 // parameter is known, append its codes most significant bit first and pad the last word. When the capture is over
 // the open 4 KiB burst is closed with a fill header and zero words up to beat 511.
-module acq_pack (
+module acq_pack #(
+  parameter int RING_DEPTH = 256,
+  localparam int PRETRIG_BITS = $clog2(RING_DEPTH / 64),
+  localparam int POSITION_BITS = $clog2(RING_DEPTH)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        clear,
-  input  logic [1:0]  cfg_pretrig,
+  input  logic [PRETRIG_BITS-1:0] cfg_pretrig,
   input  logic [23:0] first_set,
 
   input  logic        block_ready,
@@ -20,7 +24,7 @@ module acq_pack (
 
   output logic        comp_start,
   output logic [3:0]  comp_channel,
-  output logic [7:0]  comp_position,
+  output logic [POSITION_BITS-1:0] comp_position,
   output logic [6:0]  comp_count,
   input  logic        parameter_ready,
   input  logic [4:0]  rice_parameter,
@@ -64,7 +68,7 @@ module acq_pack (
   assign comp_room = (fifo_level < 10'd496);
   assign comp_start = (state == START);
   assign comp_channel = channel;
-  assign comp_position = block_set[7:0];
+  assign comp_position = block_set[POSITION_BITS-1:0];
   assign comp_count = count;
   assign comp_go = (state == EMIT);
   assign block_done = (state == PAD) & (channel == 4'd15);
@@ -159,7 +163,7 @@ module acq_pack (
       index         <= block_index[15:0];
       count         <= block_count;
       loss          <= block_loss;
-      trigger_block <= (block_index == {16'd0, cfg_pretrig});
+      trigger_block <= (block_index == 18'(cfg_pretrig));
       block_set     <= {first_set[23:6] + block_index, first_set[5:0]};
     end
   end

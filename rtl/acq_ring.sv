@@ -1,10 +1,15 @@
-// Ring of the last 256 output sets of every channel, and the block bookkeeping of a capture.
+// Ring of the last RING_DEPTH output sets of every channel, and the block bookkeeping of a capture.
 //
 // One set counter gives every channel of a set the same ring position, and a trigger fixes the trigger set at the
 // next completed set. From then on the capture is cut into 64-set blocks, which are queued for the packer once
 // written. A block whose ring positions still hold an uncoded block is dropped for every channel and counted, and
 // the next written block carries the loss flag.
-module acq_ring (
+module acq_ring #(
+  parameter int RING_DEPTH = 256,
+  localparam int REGION_BITS = $clog2(RING_DEPTH / 64),
+  localparam int POSITION_BITS = $clog2(RING_DEPTH),
+  localparam int ADDRESS_BITS = POSITION_BITS + 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -13,7 +18,7 @@ module acq_ring (
   input  logic        lane_en,
   input  logic        trigger,
   input  logic        flush,
-  input  logic [1:0]  cfg_pretrig,
+  input  logic [REGION_BITS-1:0] cfg_pretrig,
   input  logic [15:0] cfg_post_blocks,
 
   input  logic        s3_valid,
@@ -27,7 +32,7 @@ module acq_ring (
 
   input  logic        read_request,
   input  logic        read_bank,
-  input  logic [9:0]  read_address,
+  input  logic [ADDRESS_BITS-1:0] read_address,
   output logic        read_grant,
   output logic [63:0] bank0_data,
   output logic [63:0] bank1_data,
@@ -42,24 +47,26 @@ module acq_ring (
   output logic        ring_busy
 );
 
+  localparam int REGIONS = RING_DEPTH / 64;
+
   // Start-up clear
-  logic       triggered;
-  logic [9:0] clear_address;
-  logic       clear_write;
+  logic                    triggered;
+  logic [ADDRESS_BITS-1:0] clear_address;
+  logic                    clear_write;
 
   assign clear_write = clear & ~ring_clear_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_address   <= 10'd0;
+      clear_address   <= '0;
       ring_clear_done <= 1'b0;
     end else if (clear_write) begin
-      clear_address <= clear_address + 10'd1;
-      if (clear_address == 10'd1023) begin
+      clear_address <= clear_address + 1'b1;
+      if (&clear_address) begin
         ring_clear_done <= 1'b1;
       end
     end else if (!clear) begin
-      clear_address   <= 10'd0;
+      clear_address   <= '0;
       ring_clear_done <= 1'b0;
     end
   end
@@ -77,15 +84,15 @@ module acq_ring (
   logic        short_pending;
   logic [5:0]  short_count;
 
-  // Block queue
-  logic [17:0] queue_index [4];
-  logic        queue_loss  [4];
-  logic [1:0]  queue_head;
-  logic [2:0]  queue_count;
-  logic [1:0]  queue_tail;
-  logic [3:0]  queue_valid;
-  logic        queue_push;
-  logic [17:0] queue_push_index;
+  // Block queue, one entry per ring region of 64 sets
+  logic [17:0]            queue_index [REGIONS];
+  logic                   queue_loss  [REGIONS];
+  logic [REGION_BITS-1:0] queue_head;
+  logic [REGION_BITS:0]   queue_count;
+  logic [REGION_BITS-1:0] queue_tail;
+  logic [REGIONS-1:0]     queue_valid;
+  logic                   queue_push;
+  logic [17:0]            queue_push_index;
 
   // Results taken this cycle
   logic        take;
@@ -94,7 +101,7 @@ module acq_ring (
   logic        writes_on;
   logic        push;
   logic        dropping;
-  logic [1:0]  next_region;
+  logic [REGION_BITS-1:0] next_region;
   logic        block_end;
   logic        capture_end;
   logic        region_free;
@@ -109,7 +116,7 @@ module acq_ring (
     if (!rst_n) begin
       base_block <= 18'd0;
     end else begin
-      base_block <= set_count[23:6] - {16'd0, cfg_pretrig};
+      base_block <= set_count[23:6] - 18'(cfg_pretrig);
     end
   end
 
@@ -120,7 +127,7 @@ module acq_ring (
     if (!rst_n) begin
       final_block <= 18'd0;
     end else begin
-      final_block <= {16'd0, cfg_pretrig} + {2'd0, cfg_post_blocks} - 18'd1;
+      final_block <= 18'(cfg_pretrig) + {2'd0, cfg_post_blocks} - 18'd1;
     end
   end
 
@@ -133,26 +140,27 @@ module acq_ring (
   assign flush_now = flush & ~clear;
 
   assign block_end = set_end & triggered & ~writing_done & (block_sets == 6'd63);
-  assign next_region = open_block[1:0] + 2'd1;
+  assign next_region = open_block[REGION_BITS-1:0] + 1'b1;
   assign capture_end = (cfg_post_blocks != 16'd0) & (open_block == final_block);
 
   // A queue entry popped in this cycle no longer holds its region.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      queue_valid[i] = ({1'b0, 2'(i - int'(queue_head))} < queue_count) & ~(block_done & (2'(i) == queue_head));
+    for (int i = 0; i < REGIONS; i++) begin
+      queue_valid[i] = ({1'b0, REGION_BITS'(i - int'(queue_head))} < queue_count) &
+                       ~(block_done & (REGION_BITS'(i) == queue_head));
     end
   end
 
   always_comb begin
     region_free = 1'b1;
-    for (int i = 0; i < 4; i++) begin
-      if (queue_valid[i] & (queue_index[i][1:0] == next_region)) begin
+    for (int i = 0; i < REGIONS; i++) begin
+      if (queue_valid[i] & (queue_index[i][REGION_BITS-1:0] == next_region)) begin
         region_free = 1'b0;
       end
     end
   end
 
-  assign queue_tail = queue_head + queue_count[1:0];
+  assign queue_tail = queue_head + queue_count[REGION_BITS-1:0];
   logic short_push;
 
   assign short_push = flush_now & triggered & ~writing_done & open_accept & (block_sets != 6'd0);
@@ -207,7 +215,7 @@ module acq_ring (
 
       if (set_end & trigger_now) begin
         triggered      <= 1'b1;
-        open_block     <= {16'd0, cfg_pretrig};
+        open_block     <= 18'(cfg_pretrig);
         block_sets     <= 6'd0;
         open_accept    <= 1'b1;
         open_loss      <= 1'b0;
@@ -236,22 +244,22 @@ module acq_ring (
   // Queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head  <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head  <= '0;
+      queue_count <= '0;
     end else if (clear) begin
-      queue_head  <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head  <= '0;
+      queue_count <= '0;
     end else if (set_end & trigger_now & ~flush_now) begin
-      queue_head  <= 2'd0;
+      queue_head  <= '0;
       queue_count <= {1'b0, cfg_pretrig};
     end else begin
       if (block_done) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 1'b1;
       end
       if (queue_push & ~block_done) begin
-        queue_count <= queue_count + 3'd1;
+        queue_count <= queue_count + 1'b1;
       end else if (block_done & ~queue_push) begin
-        queue_count <= queue_count - 3'd1;
+        queue_count <= queue_count - 1'b1;
       end
     end
   end
@@ -279,7 +287,7 @@ module acq_ring (
 
   always_ff @(posedge queue_clk) begin
     if (set_end & trigger_now & ~flush_now & ~clear) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < REGIONS; i++) begin
         queue_index[i] <= 18'(i);
         queue_loss[i]  <= 1'b0;
       end
@@ -292,15 +300,15 @@ module acq_ring (
   assert property (@(posedge clk) disable iff (!rst_n) !queue_load |=> $stable(first_set));
   assert property (@(posedge clk) disable iff (!rst_n) set_end & trigger_now & ~flush_now & ~clear |-> queue_load);
 
-  for (genvar i = 0; i < 4; i++) begin : g_queue_hold
+  for (genvar i = 0; i < REGIONS; i++) begin : g_queue_hold
     assert property (@(posedge clk) disable iff (!rst_n) !queue_load |=> $stable(queue_index[i]));
     assert property (@(posedge clk) disable iff (!rst_n) !queue_load |=> $stable(queue_loss[i]));
   end
 
   assign block_index = queue_index[queue_head];
   assign block_loss = queue_loss[queue_head];
-  assign block_count = (short_pending & (queue_count == 3'd1)) ? {1'b0, short_count} : 7'd64;
-  assign capture_over = writing_done & (queue_count == 3'd0);
+  assign block_count = (short_pending & (queue_count == 1)) ? {1'b0, short_count} : 7'd64;
+  assign capture_over = writing_done & (queue_count == 0);
 
   // Loss count
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,9 +330,11 @@ module acq_ring (
   logic        tail0;
   logic        tail1;
 
-  assign read_first = (queue_count != 3'd0) & (block_index < {16'd0, cfg_pretrig});
+  assign read_first = (queue_count != 0) & (block_index < 18'(cfg_pretrig));
 
-  acq_ring_bank u_bank0 (
+  acq_ring_bank #(
+    .RING_DEPTH (RING_DEPTH)
+  ) u_bank0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
@@ -333,7 +343,7 @@ module acq_ring (
     .clear_address (clear_address),
     .push          (push),
     .push_slot     (s3_slot),
-    .push_position (set_count[7:0]),
+    .push_position (set_count[POSITION_BITS-1:0]),
     .push_low      (s3_data[23:0]),
     .push_high     (s3_data[47:24]),
     .read_request  (read_request & ~read_bank),
@@ -346,7 +356,9 @@ module acq_ring (
     .tail_pending  (tail0)
   );
 
-  acq_ring_bank u_bank1 (
+  acq_ring_bank #(
+    .RING_DEPTH (RING_DEPTH)
+  ) u_bank1 (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
@@ -355,7 +367,7 @@ module acq_ring (
     .clear_address (clear_address),
     .push          (push),
     .push_slot     (s3_slot),
-    .push_position (set_count[7:0]),
+    .push_position (set_count[POSITION_BITS-1:0]),
     .push_low      (s3_data[71:48]),
     .push_high     (s3_data[95:72]),
     .read_request  (read_request & read_bank),
@@ -371,7 +383,7 @@ module acq_ring (
   assign read_grant = grant0 | grant1;
 
   // A block is handed out only after the last set's slot-3 entries are in the banks.
-  assign block_ready = (queue_count != 3'd0) & ~tail0 & ~tail1;
+  assign block_ready = (queue_count != 0) & ~tail0 & ~tail1;
 
   // Capture gate term
   // Only the write buffers move on their own. The block queue changes with a stage-3 result, the stop or the

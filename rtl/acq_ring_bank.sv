@@ -1,25 +1,29 @@
-// One ring bank: its write buffer, the port arbiter and the 1024x64 macro.
+// One ring bank: its write buffer, the port arbiter and the 1024x64 macro, or the 2048x64 macro of the deep ring.
 //
 // Stage-3 results arrive as pairs (lanes 2b and 2b+1 of one slot) and wait in a buffer of two pairs. The port
 // serves the start-up clear, a compressor read or one buffered entry per cycle. A read goes first while
 // read_first is high (pre-trigger drain), and a waiting write goes first otherwise.
-module acq_ring_bank (
+module acq_ring_bank #(
+  parameter int RING_DEPTH = 256,
+  localparam int POSITION_BITS = $clog2(RING_DEPTH),
+  localparam int ADDRESS_BITS = POSITION_BITS + 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        clear,
   input  logic        clear_write,
-  input  logic [9:0]  clear_address,
+  input  logic [ADDRESS_BITS-1:0] clear_address,
 
   input  logic        push,
   input  logic [1:0]  push_slot,
-  input  logic [7:0]  push_position,
+  input  logic [POSITION_BITS-1:0] push_position,
   input  logic [23:0] push_low,
   input  logic [23:0] push_high,
 
   input  logic        read_request,
   input  logic        read_first,
-  input  logic [9:0]  read_address,
+  input  logic [ADDRESS_BITS-1:0] read_address,
   output logic        read_grant,
   output logic [63:0] read_data,
 
@@ -30,7 +34,7 @@ module acq_ring_bank (
 
   // Pair buffer
   logic [1:0]  pair_slot     [2];
-  logic [7:0]  pair_position [2];
+  logic [POSITION_BITS-1:0] pair_position [2];
   logic [23:0] pair_low      [2];
   logic [23:0] pair_high     [2];
   logic        head;
@@ -112,16 +116,16 @@ module acq_ring_bank (
 
   // Port
   logic [31:0] entry;
-  logic [9:0]  write_address;
+  logic [ADDRESS_BITS-1:0] write_address;
   logic        enable;
   logic        write;
-  logic [9:0]  address;
+  logic [ADDRESS_BITS-1:0] address;
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
   // Status byte 0x01 marks a written sample; the clear leaves 0x00.
   assign entry = {8'h01, (second ? pair_high[head] : pair_low[head])};
-  assign write_address = {second, pair_slot[head], pair_position[head][7:1]};
+  assign write_address = {second, pair_slot[head], pair_position[head][POSITION_BITS-1:1]};
 
   assign enable = clear_write | read_grant | write_go;
   assign write = clear_write | write_go;
@@ -129,14 +133,36 @@ module acq_ring_bank (
   assign write_data = clear ? 64'd0 : {entry, entry};
   assign write_mask = (clear | ~pair_position[head][0]) ? {{32{clear}}, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
 
-  acq_sram_1024x64 u_sram (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write),
-    .address    (address),
-    .write_data (write_data),
-    .write_mask (write_mask),
-    .read_data  (read_data)
-  );
+  if (RING_DEPTH == 512) begin : g_deep
+    acq_sram_2048x64 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .write_mask (write_mask),
+      .read_data  (read_data)
+    );
+
+    // Two-cycle read
+    // The macro's output is taken two edges after the read, so the edge in between must not read again. A write
+    // may use it, because the macro holds its output through a write with A_REN low.
+    logic reading;
+
+    assign reading = enable & ~write;
+
+    assert property (@(posedge clk) disable iff (!rst_n) reading |=> ~reading);
+    assert property (@(posedge clk) disable iff (!rst_n) $past(reading, 2) |-> $stable(read_data));
+  end else begin : g_standard
+    acq_sram_1024x64 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .write_mask (write_mask),
+      .read_data  (read_data)
+    );
+  end
 
 endmodule

@@ -1,0 +1,35 @@
+// 2048x64 single-port SRAM, read data straight from the macro pins
+module acq_sram_2048x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [10:0] address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  // The access time exceeds the period, so there is no read register here. The compressor's read registers take
+  // the output two edges after the read, on a two-cycle path.
+  // A_DLY high as the datasheet asks, BIST port tied off
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (11'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
