@@ -35,5 +35,14 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # grid therefore draws no straps, so that the core's TopMetal1 straps run on
 # over it, and each bar joins every strap of its net that crosses it through a
 # via stack. The floorplan puts a VDD strap over the band of short VDD! bars.
-define_pdn_grid -name sram_turned -macro -cells {RM_IHPSG13_1P_.*} -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
-add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
+# The grid takes its instances as patterns, so each name is anchored.
+set turned {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    lappend turned "^[string map {. \\.} [$inst getName]]\$"
+  }
+}
+if {[llength $turned] > 0} {
+  define_pdn_grid -name sram_turned -macro -instances $turned -grid_over_boundary
+  add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
+}
