@@ -1,27 +1,42 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed acq_core DEF."""
+"""Floorplan and scan check of a placed core's DEF."""
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
 
 HALO_UM = 20.0
 UTILIZATION = 0.53
+# Dies fixed by statement, by top module; any other die is derived in 3:2.
+FIXED_DIES = {
+    "acq_core": (2074.08, 1383.48),
+}
 PLACED_UTILIZATION_MAX = 0.75
 ASPECT = 1.5
 TOP_LAYER = "TopMetal1"
 FORBIDDEN_LAYERS = ("TopMetal2",)
 CLOCK_CHAINS = {"clk": list(range(7)), "pclk": [7]}
 
-# Macro paths (before u_macro), the plan's orientation, and where the pins face
-MACROS = {
-    "u_hist1": ("R0", "down"),
-    "u_hist0": ("MX", "up"),
-    "u_ring.u_bank1": ("R0", "down"),
-    "u_ring.u_bank0": ("MX", "up"),
-    "u_out.u_fifo": ("MX", "up"),
+# Macro paths below the core's prefix (before u_macro), each with the plan's
+# orientation and the side that its pins face
+PLANS = {
+    "acq_core": {
+        "u_hist1": ("R0", "south"),
+        "u_hist0": ("MX", "north"),
+        "u_ring.u_bank1": ("R0", "south"),
+        "u_ring.u_bank0": ("MX", "north"),
+        "u_out.u_fifo": ("MX", "north"),
+    },
+    "acq_core_deep": {
+        "u_hist1": ("R0", "south"),
+        "u_hist0": ("MX", "north"),
+        "u_ring.u_bank1": ("R0", "south"),
+        "u_ring.u_bank0": ("MX", "north"),
+        "u_out.u_fifo": ("R90", "east"),
+    },
 }
 
 PIN_SIDES = [
@@ -31,7 +46,12 @@ PIN_SIDES = [
     ("south", r"scan_.*|test_mode"),
 ]
 
-DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+TURNED = ("R90", "R270", "MXR90", "MYR90")
+# Where each orientation turns a macro's south edge
+SOUTH_TO = {"R0": "south", "MY": "south", "MX": "north", "R180": "north",
+            "R90": "east", "MYR90": "east", "R270": "west", "MXR90": "west"}
+OPPOSITE = {"south": "north", "north": "south", "east": "west", "west": "east"}
 
 
 class Failures:
@@ -47,7 +67,8 @@ class Failures:
 
 
 def read_lef(paths):
-    """{master: (width, height, class, {pin: direction})}."""
+    """{master: (width, height, class, {pin: direction}, edge)}, with the edge that
+    a block's signal pins lie on."""
     masters = {}
     for path in paths:
         text = Path(path).read_text()
@@ -57,9 +78,24 @@ def read_lef(paths):
             kind = re.search(r"CLASS (\w+)", body)
             pins = {pin: direction for pin, direction in
                     re.findall(r"PIN (\S+)\s+DIRECTION (\w+)", body)}
-            masters[match.group(1)] = (float(size.group(1)), float(size.group(2)),
-                                       kind.group(1) if kind else "CORE", pins)
+            width, height = float(size.group(1)), float(size.group(2))
+            edge = None
+            if kind and kind.group(1) == "BLOCK":
+                lows = [float(y) for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M)
+                        if "USE POWER" not in pin.group(2) and "USE GROUND" not in pin.group(2)
+                        for y in re.findall(r"RECT\s+[\d.]+\s+([\d.]+)", pin.group(2))]
+                edge = "south" if lows and max(lows) < 1.0 else "north" if lows and min(lows) > height - 1.0 else None
+            masters[match.group(1)] = (width, height, kind.group(1) if kind else "CORE", pins, edge)
     return masters
+
+
+def cell_grid(masters):
+    """Site width and row height, from the core cells."""
+    cells = [m for m in masters.values() if m[2] == "CORE"]
+    site = 0
+    for width, *_ in cells:
+        site = math.gcd(site, round(width * 1000))
+    return site / 1000, min(m[1] for m in cells)
 
 
 def sections(text):
@@ -103,7 +139,9 @@ def read_def(path):
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
     routing_layers = set(re.findall(r"(?:ROUTED|NEW|RECT|POLYGON) (\w+)",
                                     parts.get("NETS", "") + parts.get("SPECIALNETS", "")))
-    return {"die": die, "components": components, "pins": pins, "nets": nets, "layers": routing_layers}
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    return {"name": design.group(1) if design else None, "die": die, "components": components,
+            "pins": pins, "nets": nets, "layers": routing_layers}
 
 
 def side_of(point, die, tolerance=1.0):
@@ -123,22 +161,35 @@ def side_of(point, die, tolerance=1.0):
 def macro_box(entry, masters):
     master, x, y, orient, _ = entry
     width, height = masters[master][:2]
-    if DEF_ORIENT.get(orient, orient) in ("R90", "R270", "MX90", "MY90"):
+    if DEF_ORIENT.get(orient, orient) in TURNED:
         width, height = height, width
     return (x, y, x + width, y + height)
 
 
-def check_outline(design, plan, result):
+def check_outline(design, masters, plan, top, result):
+    """A fixed die must be its statement's, a derived one 3:2. Rounding a derived
+    core up to whole rows and sites costs at most one row and one site column,
+    so its starting utilization lies that step under 53%, and a fixed die may
+    lie that step either side."""
     x0, y0, x1, y1 = design["die"]
-    ratio = (x1 - x0) / (y1 - y0)
-    if abs(ratio - ASPECT) > 0.01 * ASPECT:
-        result.fail("outline", f"die {x1 - x0:.2f} x {y1 - y0:.2f} um is {ratio:.3f}:1, not 3:2")
+    fixed = FIXED_DIES.get(top)
+    if fixed:
+        if (round(x1 - x0, 2), round(y1 - y0, 2)) != fixed:
+            result.fail("outline", f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, fixed at {fixed[0]} x {fixed[1]} um")
+    else:
+        ratio = (x1 - x0) / (y1 - y0)
+        if abs(ratio - ASPECT) > 0.01 * ASPECT:
+            result.fail("outline", f"die {x1 - x0:.2f} x {y1 - y0:.2f} um is {ratio:.3f}:1, not 3:2")
     cx0, cy0, cx1, cy1 = plan["core_um"]
-    core = (cx1 - cx0) * (cy1 - cy0)
-    start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core
-    if not UTILIZATION - 0.01 <= start <= UTILIZATION + 0.002:
-        result.fail("utilization", f"starting utilization {start:.3f}, planned {UTILIZATION}")
-    return core
+    width, height = cx1 - cx0, cy1 - cy0
+    site, row = cell_grid(masters)
+    step = (row * width + site * height) / (width * height)
+    low, high = UTILIZATION - step, UTILIZATION + (step if fixed else 0.0)
+    start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (width * height)
+    if not low - 1e-4 <= start <= high + 1e-4:
+        result.fail("utilization", f"starting utilization {100 * start:.2f}%, outside {100 * low:.2f}% "
+                    f"to {100 * high:.2f}% for a {'fixed' if fixed else 'derived'} die")
+    return width * height
 
 
 def check_utilization(design, masters, core, result):
@@ -147,7 +198,7 @@ def check_utilization(design, masters, core, result):
         if master not in masters:
             result.fail("cells", f"{name} has master {master} without a LEF view")
             continue
-        width, height, kind, _ = masters[master]
+        width, height = masters[master][:2]
         if not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             area += width * height
     placed = area / core
@@ -156,17 +207,23 @@ def check_utilization(design, masters, core, result):
         result.fail("utilization", f"placed utilization {placed:.3f} over {PLACED_UTILIZATION_MAX}")
 
 
-def check_macros(design, masters, plan, result):
+def check_macros(design, masters, plan, top, prefix, result):
     cx0, cy0, cx1, cy1 = plan["core_um"]
-    boxes = {}
-    for unit, (orient, facing) in MACROS.items():
-        names = [n for n, e in design["components"].items()
-                 if masters.get(e[0], (0, 0, ""))[2] == "BLOCK" and re.fullmatch(
-                     re.escape(unit) + r"[./].*u_macro", n)]
+    planned = PLANS.get(top)
+    if planned is None:
+        result.fail("macros", f"no macro plan for {top}")
+        return {}
+    blocks = {n for n, e in design["components"].items() if masters.get(e[0], (0, 0, ""))[2] == "BLOCK"}
+    start = re.escape(prefix).replace(r"\.", "[./]") if prefix else ""
+    boxes, faces = {}, {}
+    for unit, (orient, facing) in planned.items():
+        pattern = start + re.escape(unit).replace(r"\.", "[./]") + r"[./].*u_macro"
+        names = [n for n in blocks if re.fullmatch(pattern, n)]
         if len(names) != 1:
-            result.fail("macros", f"{len(names)} macros under {unit}")
+            result.fail("macros", f"{len(names)} macros under {prefix}{unit}")
             continue
         name = names[0]
+        blocks.discard(name)
         entry = design["components"][name]
         if entry[4] not in ("FIXED", "FIRM", "PLACED"):
             result.fail("macros", f"{name} is not placed")
@@ -174,24 +231,44 @@ def check_macros(design, masters, plan, result):
         box = macro_box(entry, masters)
         boxes[name] = box
         actual = DEF_ORIENT.get(entry[3], entry[3])
-        if actual != orient:
-            result.fail("orientation", f"{name} is {actual}, the plan has {orient} (pins facing {facing})")
-        # IHP SRAM pins lie on the macro's bottom edge; MX turns them to the top.
-        pin_edge = box[1] if actual in ("R0", "MY") else box[3]
-        room = pin_edge - cy0 if pin_edge == box[1] else cy1 - pin_edge
-        if room < 2 * HALO_UM:
-            result.fail("orientation", f"{name} has its pins {room:.1f} um from the core edge, facing no logic")
+        edge = masters[entry[0]][4]
+        face = SOUTH_TO[actual] if edge == "south" else OPPOSITE[SOUTH_TO[actual]] if edge == "north" else None
+        faces[name] = face
+        if actual != orient or face != facing:
+            result.fail("orientation", f"{name} is {actual} with its pins facing {face}, "
+                        f"the plan has {orient} facing {facing}")
         if box[0] < cx0 - 0.01 or box[1] < cy0 - 0.01 or box[2] > cx1 + 0.01 or box[3] > cy1 + 0.01:
             result.fail("macros", f"{name} lies outside the core")
-        flush_x = min(abs(box[0] - cx0), abs(box[2] - cx1))
-        if flush_x > 0.5:
-            result.fail("macros", f"{name} is {flush_x:.2f} um from the core's side edge, not flush")
+        flush = min(abs(box[0] - cx0), abs(box[2] - cx1), abs(box[1] - cy0), abs(box[3] - cy1))
+        if flush > 0.5:
+            result.fail("macros", f"{name} is {flush:.2f} um from the nearest core edge, not flush")
+    for name in sorted(blocks):
+        result.fail("macros", f"{name} is not in the plan of {top}")
     names = list(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
             a, b = boxes[first], boxes[second]
             if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
                 result.fail("macros", f"{first} overlaps {second}")
+    # Logic in front of the pins: room to the core edge or to the next macro
+    for name, box in boxes.items():
+        face = faces[name]
+        if face is None:
+            result.fail("orientation", f"{name} has no pin edge in its LEF")
+            continue
+        axis = 0 if face in ("east", "west") else 1
+        ahead = face in ("east", "north")
+        edge = box[axis + 2] if ahead else box[axis]
+        room = (cx1 if axis == 0 else cy1) - edge if ahead else edge - (cx0 if axis == 0 else cy0)
+        for other, obox in boxes.items():
+            across = 1 - axis
+            if other == name or not (obox[across] < box[across + 2] and box[across] < obox[across + 2]):
+                continue
+            gap = obox[axis] - edge if ahead else edge - obox[axis + 2]
+            if gap >= -0.01:
+                room = min(room, gap)
+        if room < 2 * HALO_UM:
+            result.fail("orientation", f"{name} has its pins {room:.1f} um from the next edge or macro, facing no logic")
     return boxes
 
 
@@ -355,20 +432,27 @@ def check_scan(design, masters, result):
         result.fail("scan", f"{len(unrooted)} scan enables do not reach scan_en, such as {unrooted[0]}")
 
 
-def run(def_path, plan_path, config_path, lefs):
+def run(def_path, plan_path, config_path, lefs, top=None, prefix=None):
     # Exit status 2 means an input could not be read, so the check never passes silently.
     result = Failures()
     try:
         masters = read_lef(lefs)
         design = read_def(def_path)
+        # A macro without a LEF among those given is read from their folder, so
+        # that one list serves the cases of both cores.
+        missing = {entry[0] for entry in design["components"].values()} - set(masters)
+        nearby = [Path(lefs[-1]).parent / f"{master}.lef" for master in sorted(missing)]
+        masters.update(read_lef([path for path in nearby if path.exists()]))
         plan = json.loads(Path(plan_path).read_text())
         config = Path(config_path).read_text()
     except (OSError, ValueError, AttributeError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2, []
-    core = check_outline(design, plan, result)
+    top = top or design["name"]
+    prefix = plan.get("prefix", "") if prefix is None else prefix
+    core = check_outline(design, masters, plan, top, result)
     check_utilization(design, masters, core, result)
-    boxes = check_macros(design, masters, plan, result)
+    boxes = check_macros(design, masters, plan, top, prefix, result)
     check_halo(design, masters, boxes, result)
     check_pins(design, result)
     check_layers(design, config, result)
@@ -377,7 +461,9 @@ def run(def_path, plan_path, config_path, lefs):
 
 
 def self_test(folder, lefs):
-    """Each case must end as its name says: good_* passes, bad_* fails with the named check."""
+    """Each case must end as its name says: good_* passes, bad_CHECK[.VARIANT] fails
+    with the named check. A case reads the plan CASE.json, or else TOP.json for
+    the top that its DEF names."""
     folder = Path(folder)
     cases = sorted(folder.glob("*.def"))
     if not cases:
@@ -385,8 +471,12 @@ def self_test(folder, lefs):
         return 2
     ok = True
     for case in cases:
-        status, lines = run(case, folder / "floorplan.json", folder / "config.mk", lefs)
-        expected = case.stem.split("_", 1)
+        plan = case.with_suffix(".json")
+        if not plan.exists():
+            design = re.search(r"^DESIGN (\S+) ;", case.read_text(), re.M)
+            plan = folder / f"{design.group(1) if design else 'none'}.json"
+        status, lines = run(case, plan, folder / "config.mk", lefs)
+        expected = case.stem.split(".")[0].split("_", 1)
         if expected[0] == "good":
             passed = status == 0
         else:
@@ -401,6 +491,8 @@ def self_test(folder, lefs):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", help="top module; the DEF's design by default")
+    parser.add_argument("--prefix", help="instance path of the core inside the top; the plan's by default")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--floorplan")
     parser.add_argument("--config")
@@ -411,7 +503,7 @@ def main():
         return self_test(args.self_test, args.lef)
     if not (args.def_path and args.floorplan and args.config):
         parser.error("--def, --floorplan and --config are needed")
-    status, lines = run(args.def_path, args.floorplan, args.config, args.lef)
+    status, lines = run(args.def_path, args.floorplan, args.config, args.lef, args.top, args.prefix)
     for line in lines:
         print(line)
     print("check_floorplan: " + ("PASS" if status == 0 else "FAIL"))

@@ -4,13 +4,13 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN acq_core ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2016000 1345680 ) ;
+DIEAREA ( 0 0 ) ( 2074080 1383480 ) ;
 COMPONENTS 15 ;
-    - u_hist1.u_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 1143000 ) N ;
+    - u_hist1.u_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 1180800 ) N ;
     - u_hist0.u_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 11340 ) N ;
-    - u_ring.u_bank1.u_sram.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1221120 997880 ) N ;
-    - u_ring.u_bank0.u_sram.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1221120 432050 ) FS ;
-    - u_out.u_fifo.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1221120 11340 ) FS ;
+    - u_ring.u_bank1.u_sram.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1279200 1035680 ) N ;
+    - u_ring.u_bank0.u_sram.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1279200 450950 ) FS ;
+    - u_out.u_fifo.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1279200 11340 ) FS ;
     - u_gate_lane.u_cell sg13g2_slgcp_1 + PLACED ( 1000320 1270080 ) N ;
     - scan_en_buf sg13g2_buf_4 + PLACED ( 1000320 600480 ) N ;
     - flop0 sg13g2_sdfrbpq_1 + PLACED ( 900000 650340 ) N ;
@@ -90,15 +90,15 @@ PINS 23 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 1008000 1345320 ) N ;
+        + PLACED ( 1037040 1383120 ) N ;
     - pclk + NET pclk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 900000 1345320 ) N ;
+        + PLACED ( 900000 1383120 ) N ;
     - apb_psel + NET apb_psel + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 920160 1345320 ) N ;
+        + PLACED ( 920160 1383120 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
@@ -110,11 +110,11 @@ PINS 23 ;
     - m_axis_tvalid + NET m_axis_tvalid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 2015640 300300 ) N ;
+        + PLACED ( 2073720 300300 ) N ;
     - trig_in + NET trig_in + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 2015640 880320 ) N ;
+        + PLACED ( 2073720 880320 ) N ;
 END PINS
 NETS 21 ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop0 SCD ) + USE SIGNAL ;
