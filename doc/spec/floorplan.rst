@@ -38,10 +38,20 @@ for the die height :math:`H` and round the core up to whole sites and rows,
 which is why the utilization ends a hair under 53%. The macro area is exact
 (784.48 x 191.34 um and 784.48 x 336.46 um), so a later RTL only moves the cell
 area term. Scan flops and repair buffers bring the placed utilization to 56.8%,
-and the clock tree and hold buffers to 58.2% at the final layout. The outline
-is frozen with the RTL: ``flow/floorplan.py`` stops if a later netlist's area
-would round to another die. Release 1.1's register-level clock gates took the
-hold multiplexers out, so it has its own freeze and outline.
+and the clock tree and hold buffers to 58.2% at the final layout.
+
+Since release 2.0 the die of ``acq_core`` is fixed at 2074.08 x 1383.48 um,
+which is the chip's slot for it, and is no longer derived. The 1.1 die held only
+for cell areas of about 501,600 to 502,300 um2, so any later RTL would otherwise
+move it. ``flow/floorplan.py`` keeps a table of fixed dies by top module, and
+for a core in that table it checks the starting utilization on the fixed die
+instead. The band it accepts is 53% plus or minus the rounding step of a
+derived die: rounding the core up costs at most one row and one site column,
+(3.78 x 2053.92 + 0.48 x 1360.80) / 2,794,974 = 0.30% of this core. A fixed die
+therefore passes where a derived one would lie within one rounding step of it,
+from 52.70% to 53.30%, or 494,700 to 511,600 um2 of cells. The release 2.0
+trunk synthesizes to 500,947 um2, which gives 52.92%. A die that is not fixed is
+still derived in 3:2 and must land between 53% less that step and 53%.
 
 Macros
 ------
@@ -50,19 +60,21 @@ IHP's SRAMs have every signal pin on their bottom edge, so each one is turned
 to face the logic that reads it. Every macro sits flush with two core edges and
 keeps a 20 um halo, which ``flow/rows.tcl`` cuts out of the rows.
 
-================================= ======= ================== =========== ===================
-Instance                          Macro   Origin (um)        Orientation Pins face
-================================= ======= ================== =========== ===================
-``u_hist1.u_sram.u_macro``        512x64  (10.08, 1180.80)   R0          down, lanes 2 and 3
-``u_hist0.u_sram.u_macro``        512x64  (10.08, 11.34)     MX          up, lanes 0 and 1
-``u_ring.u_bank1.u_sram.u_macro`` 1024x64 (1279.20, 1035.68) R0          down, band A
-``u_ring.u_bank0.u_sram.u_macro`` 1024x64 (1279.20, 450.95)  MX          up, band A
-``u_out.u_fifo.u_macro``          512x64  (1279.20, 11.34)   MX          up, band B
-================================= ======= ================== =========== ===================
+============================================ ======= ================== =========== ===================
+Instance                                     Macro   Origin (um)        Orientation Pins face
+============================================ ======= ================== =========== ===================
+``u_hist1.u_sram.u_macro``                   512x64  (10.08, 1180.80)   R0          down, lanes 2 and 3
+``u_hist0.u_sram.u_macro``                   512x64  (10.08, 11.34)     MX          up, lanes 0 and 1
+``u_ring.u_bank1.g_standard.u_sram.u_macro`` 1024x64 (1279.20, 1035.68) R0          down, band A
+``u_ring.u_bank0.g_standard.u_sram.u_macro`` 1024x64 (1279.20, 450.95)  MX          up, band A
+``u_out.u_fifo.u_macro``                     512x64  (1279.20, 11.34)   MX          up, band B
+============================================ ======= ================== =========== ===================
 
-The macros are found by a name query on the path that ends in ``u_macro``, so a
-renamed wrapper instance stops the floorplan with an error instead of placing
-the wrong memory. The channels follow from the sizes:
+Each macro is found by a query for the one instance of class BLOCK under its
+wrapper (``u_hist0``, ``u_ring.u_bank1`` and so on, after the core's instance
+prefix), and its size and pin positions come from its LEF. A renamed wrapper
+therefore stops the floorplan with an error instead of placing the wrong
+memory. The channels follow from the sizes:
 
 * Centre strip: 1279.20 - 794.56 = 484.64 um between the columns, 444.64 um of
   rows after both halos. It holds the control, the APB side, the ring write
@@ -106,16 +118,16 @@ Guide                      Box (um)                           Reason
                                                               the ties of the test pins, in six rows right
                                                               in front of H0's pins
 ``u_hist1``                10.08-794.56 x 1138.12-1160.80     the same in front of H1's pins
-``u_ring.u_bank1.u_sram``  1279.20-2063.68 x 993.00-1015.68   R1's read register and ties, in band A
-``u_ring.u_bank0.u_sram``  1279.20-2063.68 x 807.41-830.09    R0's read register and ties, in band A
+``u_ring.u_bank1.*``       1279.20-2063.68 x 993.00-1015.68   R1's read register and ties, in band A
+``u_ring.u_bank0.*``       1279.20-2063.68 x 807.41-830.09    R0's read register and ties, in band A
 ``u_out.u_fifo``           1279.20-2063.68 x 222.68-245.36    the FIFO's read register and ties, in band B
 ``u_lane0``                10.08-402.32 x 245.36-426.80       over H0's low half-word, which is lane 0's
 ``u_lane1``                402.32-794.56 x 245.36-426.80      over H0's high half-word
 ``u_lane2``                10.08-402.32 x 956.68-1138.12      under H1's low half-word
 ``u_lane3``                402.32-794.56 x 956.68-1138.12     under H1's high half-word
-``u_seq``                  298.73-498.31 x 591.95-791.53      midway between the history macros, centred
-                                                              on their address pins (388.44 um from the
-                                                              macro origin)
+``u_seq``                  300.89-502.02 x 591.17-792.31      midway between the history macros, centred
+                                                              on their address pins (391.38 um from the
+                                                              macro origin, from the LEF)
 ``u_cic``                  10.08-794.56 x 434.36-949.12,      beside the modulator pins, feeding the
                            round the sequencer's guide        sequencer's set buffer
 ``u_gate_*``               977.04-1097.04 x 1296.54-1357.02   the four root clock gates under the clock pin
@@ -145,9 +157,9 @@ ones on Metal3.
 ========= ====================================================== =======================
 Edge      Ports                                                  Span (um)
 ========= ====================================================== =======================
-west      ``mod_data``, ``mod_valid``                            y 426.80 to 971.80
-east      ``trig_in``                                            y 814.97 to 1030.80
-east      ``m_axis_*``                                           y 222.68 to 438.51
+west      ``mod_data``, ``mod_valid``                            y 426.80 to 956.68
+east      ``trig_in``                                            y 807.41 to 1015.68
+east      ``m_axis_*``                                           y 222.68 to 430.95
 north     ``clk``                                                x 1042.60 to 1052.60
 north     ``pclk``, ``rst_n``, ``presetn``, ``apb_*``            x 814.56 to 1280.32
 south     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  x 814.56 to 1280.32
@@ -370,6 +382,162 @@ Wire after detailed routing      1,808,885 um
 Router violations                0
 Antenna violations               0 (2 repaired after global routing)
 ================================ ======================
+
+Deep-memory core
+----------------
+
+``acq_core_deep`` is the same core behind the wrapper instance ``u_core``, with
+two 2048x64 ring banks (784.48 x 626.70 um each) in place of the 1024x64 ones.
+The same ``flow/floorplan.py`` lays it out: ``--top acq_core_deep --prefix
+u_core.`` makes every query look below ``u_core``, and the script derives the
+arrangement from the macro sizes that it reads from the LEFs. Its die is not in
+the table of fixed dies, so it is derived in 3:2 at 53% until the deep core's
+RTL freeze, when it joins that table.
+
+================================== =======================================================
+Standard cells after synthesis     509,943 um2
+Macros (3 x 512x64, 2 x 2048x64)   1,433,574 um2
+Core at 53%                        3,667,000 um2
+Die                                2372.64 x 1583.82 um
+Core                               2352.48 x 1561.14 um
+Starting utilization               52.92%
+================================== =======================================================
+
+Arrangement
+~~~~~~~~~~~
+
+The standard arrangement does not fit this outline. The east column would stack
+626.70 + 626.70 + 191.34 = 1444.74 um of macros in 1561.14 um, which leaves
+58.2 um for each band, while band A alone needs two halos, both banks' wrapper
+strips and a channel (40 + 2 x 22.68 + 7.56 = 92.92 um). The centre strip is
+2352.48 - 2 x 784.48 = 783.52 um wide, too narrow for the FIFO, which is
+784.48 um wide. The script therefore checks the east column first and, since
+the stack does not fit, turns the FIFO (R90) and stands it in the south-east
+corner of the centre strip with its pins facing east.
+
+The east column then holds R1 at the top edge with its pins down, band A, R0
+with its pins up, and band B under R0 along the bottom edge. That keeps the
+ring's data flow of the standard core: the write buffers in the centre strip
+feed both banks across band A, and the trigger pin enters band A. The deep
+banks' read registers sit in the compressor, because the bank read takes two
+cycles, so band A holds only the banks' input registers and ties. The FIFO
+faces east for the same reason as in the standard core: its read register is
+at its pins, and the AXI4-Stream slice is in band B beside the stream pins. Its
+wrapper strip stands in the channel between the FIFO and the east column,
+which opens into band B at the bottom. The packer reaches the FIFO's inputs
+round its north end, where the centre strip has its full width again.
+
+=============================================== ======= ================== =========== ==============================
+Instance                                        Macro   Origin (um)        Orientation Pins face
+=============================================== ======= ================== =========== ==============================
+``u_core.u_hist1.u_sram.u_macro``               512x64  (10.08, 1381.14)   R0          down, lanes 2 and 3
+``u_core.u_hist0.u_sram.u_macro``               512x64  (10.08, 11.34)     MX          up, lanes 0 and 1
+``u_core.u_ring.u_bank1.g_deep.u_sram.u_macro`` 2048x64 (1577.76, 945.78)  R0          down, band A
+``u_core.u_ring.u_bank0.g_deep.u_sram.u_macro`` 2048x64 (1577.76, 152.30)  MX          up, band A
+``u_core.u_out.u_fifo.u_macro``                 512x64  (1313.28, 11.34)   R90         east, its channel and band B
+=============================================== ======= ================== =========== ==============================
+
+The turned FIFO is flush with the bottom edge only. Note that ``place_macro``
+takes the lower left corner of the turned outline (191.34 x 784.48 um) as its
+location.
+
+Bands and channels
+~~~~~~~~~~~~~~~~~~
+
+* Bands: the two banks leave 1561.14 - 2 x 626.70 = 307.74 um in the east
+  column. Both bands get the same height of rows, (307.74 - 3 x 20) / 2 rounded
+  down to 32 rows (120.96 um). Band B is then 140.96 um (one halo, under R0) and
+  band A 166.78 um (a halo on each side), 126.78 um of rows.
+* FIFO channel: the FIFO's right edge stands two halos and one wrapper strip
+  (six rows' depth, 23.04 um in whole sites) west of the east column, at
+  x = 1577.76 - 40 - 23.04 - 191.34 = 1323.36 um. It is then moved 10.08 um
+  further west so that a VDD strap of the grid crosses its short VDD! bars (see
+  below), which leaves a channel of 73.14 um.
+* Centre strip: 743.20 um of rows above the FIFO (y from 815.82 um), and
+  478.72 um beside it, from the west column's halo to the FIFO's.
+* West column: 1561.14 - 2 x 191.34 = 1178.46 um between the history macros,
+  200 um more than in the standard core, so the CIC's middle band is taller.
+
+Guides and pins
+~~~~~~~~~~~~~~~
+
+Each guide is the standard core's, found with the prefix and derived the same
+way. The lanes keep their 181.44 um of rows, the sequencer its 35% density, and
+the CIC fits inside the column.
+
+========================== ================================== =============================================
+Guide                      Box (um)                           Reason
+========================== ================================== =============================================
+``u_hist0``                10.08-794.56 x 222.68-245.36       in front of H0's pins
+``u_hist1``                10.08-794.56 x 1338.46-1361.14     in front of H1's pins
+``u_ring.u_bank1.*``       1577.76-2362.24 x 903.10-925.78    R1's input registers and ties, in band A
+``u_ring.u_bank0.*``       1577.76-2362.24 x 799.00-821.68    R0's input registers and ties, in band A
+``u_out.u_fifo``           1524.62-1547.66 x 11.34-795.82     the FIFO's ties, in its channel
+``u_lane0``, ``u_lane1``   y 245.36-426.80                    over H0, one half-word each
+``u_lane2``, ``u_lane3``   y 1157.02-1338.46                  under H1, one half-word each
+``u_seq``                  298.66-504.25 x 689.11-894.71      on the history address pins
+``u_cic``                  10.08-794.56 x 434.36-1149.46,     beside the modulator pins
+                           round the sequencer's guide
+``u_gate_*``               1126.32-1246.32 x 1496.88-1557.36  under the clock pin
+========================== ================================== =============================================
+
+========= ====================================================== =======================
+Edge      Ports                                                  Span (um)
+========= ====================================================== =======================
+west      ``mod_data``, ``mod_valid``                            y 426.80 to 1157.02
+east      ``trig_in``                                            y 799.00 to 925.78
+east      ``m_axis_*``                                           y 11.34 to 132.30
+north     ``clk``                                                x 1181.32 to 1191.32
+north     ``pclk``, ``rst_n``, ``presetn``, ``apb_*``            x 814.56 to 1557.76
+south     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  x 814.56 to 1293.28
+========= ====================================================== =======================
+
+The stream span is band B, and the south span ends a halo short of the FIFO.
+
+Power grid of the turned FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Turned, the FIFO's Metal4 supply bars run across, parallel to the Metal5
+straps, so the SRAM grid's Metal5 straps would lie along them and join only the
+bars that they happen to cover (about a quarter of them in a trial). The only
+layer above Metal4 that runs up is TopMetal1. ``flow/pdn.tcl`` finds the turned
+macros by their orientation and gives them a grid of their own that draws no
+straps. The core's TopMetal1 straps (4 um wide, every 60 um for each net) then
+run on over the macro, and each bar joins every strap of its net that crosses
+it through a via stack. A grid that drew its own TopMetal1 straps would not do,
+because the core's straps are then cut away round the macro and the macro's
+straps are left unconnected.
+
+Every VSS! and VDDARRAY! bar and the four full-length VDD! bars cross several
+straps. The other VDD! bars cover only the 38.8 um next to the pin edge, which a
+60 um pitch does not always cross, so ``flow/floorplan.py`` reads the strap
+pitch, offset and width from ``flow/pdn.tcl`` and moves the FIFO west, a site
+at a time, until a VDD strap lies inside that band with a strap's width to
+spare. On the placed layout of each core every supply bar of every SRAM carries
+vias (68 VDD!, 64 VDDARRAY! and 68 VSS! bars each), and the flow's grid check
+finds every shape of VDD and VSS connected.
+
+Placed results
+~~~~~~~~~~~~~~
+
+Both cores were taken through global placement (four threads each):
+
+================================ ================== ==================
+Figure                           ``acq_core``       ``acq_core_deep``
+================================ ================== ==================
+Die (um)                         2074.08 x 1383.48  2372.64 x 1583.82
+Starting utilization             52.92%             52.92%
+Placed utilization               56.8%              55.9%
+Placed setup WNS, slow corner    +1.274 ns          -0.522 ns
+Floorplan check                  pass               pass
+================================ ================== ==================
+
+The deep core's 96 failing endpoints are all read registers of the ring banks
+in the compressor. The 2048x64 macro's clock-to-output alone is 9.48 ns there,
+against 9.42 ns of the period after uncertainty, and the constraints do not yet
+declare the two-cycle bank read. With that multicycle path added for a trial,
+the deep core's worst path is a lane's multiplier at +0.333 ns, and no path
+through the FIFO, the slice or band A comes within 0.5 ns.
 
 Checks
 ------
