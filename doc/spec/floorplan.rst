@@ -520,7 +520,8 @@ finds every shape of VDD and VSS connected.
 Placed results
 ~~~~~~~~~~~~~~
 
-Both cores were taken through global placement (four threads each):
+Both cores were taken through global placement, and on through the clock tree
+to global routing (four threads each):
 
 ================================ ================== ==================
 Figure                           ``acq_core``       ``acq_core_deep``
@@ -530,6 +531,9 @@ Starting utilization             52.92%             52.92%
 Placed utilization               56.8%              55.9%
 Placed setup WNS, slow corner    +1.274 ns          -0.522 ns
 Floorplan check                  pass               pass
+Global routing usage             16.1%, no overflow 14.4%, no overflow
+Global routing setup WNS, slow   +1.385 ns          -0.453 ns
+Global routing hold WNS, fast    +0.130 ns          +0.148 ns
 ================================ ================== ==================
 
 The deep core's 96 failing endpoints are all read registers of the ring banks
