@@ -120,7 +120,8 @@ check-floorplan: $(ORFS_RESULTS)/3_place.odb
 
 # The checks must reject hand-made bad layouts.
 test-checks:
-	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --lef $(FLOORPLAN_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,512x64 1024x64 2048x64,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 	$(PYTHON) scripts/check_topmetal2.py --self-test
 	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
 

@@ -38,11 +38,12 @@ report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fano
 report_checks -path_delay min -group_path_count 3 -digits 3 > worst_hold.txt
 
 # Worst setup path per unit and per clock, as "unit clock slack failing start end"
+set prefix [expr {[info exists ::env(ACQ_PREFIX)] ? $::env(ACQ_PREFIX) : ""}]
 set worst {}
 set failing {}
 foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 1e9] {
   set endpoint [get_full_name [get_property $end endpoint]]
-  set unit [lindex [split $endpoint "./"] 0]
+  set unit [lindex [split [string range $endpoint [string length $prefix] end] "./"] 0]
   if {$unit eq $endpoint} { set unit ports }
   set capture [get_property $end endpoint_clock]
   set clock [expr {$capture eq "" ? "none" : [get_name $capture]}]

@@ -2,8 +2,9 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+foreach macro {512x64 1024x64 2048x64} {
+  read_lef $platform/lef/RM_IHPSG13_1P_${macro}_c2_bm_bist.lef
+}
 read_def $::env(DEF)
 
 # Signal and clock wiring over the cells; the supply grid and the fill would hide it.
