@@ -36,10 +36,10 @@ $(ORFS_RESULTS)/3_place.odb: $(FLOW)/stamps/place
 	$(ORFS) place
 	mkdir -p $(FLOW)/placed
 	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb $(PNR_EXE) -exit $(abspath flow/export.tcl) > export.log 2>&1
-	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb ACQ_SDC=$(abspath constraints/shift.sdc) REPORTS=0 \
+	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb ACQ_SDC=$(abspath constraints/shift.sdc) REPORTS=0 ACQ_PREFIX=$(PREFIX) \
 	  LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/report_placed.tcl) \
 	  > shift.log 2>&1 || { tail -20 shift.log; exit 1; }
-	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb ACQ_SDC=$(abspath constraints/func.sdc) REPORTS=1 \
+	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb ACQ_SDC=$(abspath constraints/func.sdc) REPORTS=1 ACQ_PREFIX=$(PREFIX) \
 	  LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/report_placed.tcl) \
 	  > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
 	grep -E "^placed" $(FLOW)/placed/timing.log
