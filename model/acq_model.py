@@ -18,7 +18,8 @@ key                  meaning
 ``seed``             integer, default 1. Seeds the random stimuli and gaps that carry no seed.
 ``strobes``          number of modulator strobes, one output set per 64. A run should stay near
                      9,600 strobes (150,000 cycles). Up to 22,000 are accepted, because the ring
-                     can drop a block only from about set 270 on.
+                     can drop a block only from about set 270 on, and 44,000 with a ring depth of
+                     512, which can drop one only from about set 530 on.
 ``gap``              cycles from one strobe to the next, 15 to 255. An integer for a fixed gap,
                      ``{"pattern": [16, 15, 16]}`` repeated, or ``{"mean": 15.6}`` for gaps of
                      15 and 16 spread evenly to that mean, at random with ``"seed"``. Default
@@ -26,7 +27,9 @@ key                  meaning
 ``channels``         a list of 16 stimuli, or an object with a ``"default"`` stimulus and
                      stimuli for single channels under keys ``"0"`` to ``"15"``
 ``trigger_set``      the trigger set, or null (default) for a run without a trigger
-``cfg_pretrig``      pre-trigger blocks, 0 to 3 (default 0)
+``ring_depth``       samples per channel in the ring: 256 (default) for a case of ``acq_core``,
+                     512 for a case of ``acq_core_deep``
+``cfg_pretrig``      pre-trigger blocks, 0 to 3 (default 0), or 0 to 7 with a ring depth of 512
 ``cfg_post_blocks``  post-trigger blocks, 0 for a capture that runs until the stop (default 0)
 ``cfg_trig_fall``    1 when a falling edge of ``trig_in`` triggers (release 1.2), 0 for a rising
                      edge. The stream does not depend on it. A case without it triggers on the
@@ -109,6 +112,7 @@ address  content of ``NAME.cfg.hex``
          slow timing bracket, 0 without a capture
 0x18     sum of the strobe gaps, in cycles
 0x19     ``cfg_trig_fall``, only in a case that gives it
+0x1A     ``ring_depth``, only in a case that gives it
 =======  =====================================================================================
 """
 
@@ -122,8 +126,8 @@ from . import capture, filters
 
 CHANNELS = filters.CHANNELS
 STROBES_PER_SET = 64
-MAX_STROBES = 22_000
-MAX_GAP_CYCLES = 340_000
+MAX_STROBES = {256: 22_000, 512: 44_000}
+MAX_GAP_CYCLES = {256: 340_000, 512: 700_000}
 SHORT_RUN_CYCLES = 155_000
 MAX_HOLDS = 4
 LATENCY_SETS = 2
@@ -204,16 +208,20 @@ def run_case(case):
     """Lines of every vector file of one case, without their first line, and a one-line summary."""
     unknown = set(case) - {"description", "seed", "strobes", "gap", "channels", "trigger_set", "cfg_pretrig",
                            "cfg_post_blocks", "cfg_trig_fall", "stop_set", "tready_holds", "dropped_blocks",
-                           "bench"}
+                           "ring_depth", "bench"}
     if unknown:
         raise CaseFormatError(f"unknown keys {sorted(unknown)}")
+    depth = case.get("ring_depth")
+    ring_depth = 256 if depth is None else depth
+    if ring_depth not in capture.RING_DEPTHS:
+        raise CaseFormatError("ring_depth is 256 or 512")
     seed = int(case.get("seed", 1))
     count = int(case["strobes"])
-    if not STROBES_PER_SET <= count <= MAX_STROBES:
-        raise CaseFormatError(f"strobes must be 64 to {MAX_STROBES}")
+    if not STROBES_PER_SET <= count <= MAX_STROBES[ring_depth]:
+        raise CaseFormatError(f"strobes must be 64 to {MAX_STROBES[ring_depth]}")
     gaps = strobe_gaps(case.get("gap", {"mean": 15.716}), count, seed)
-    if sum(gaps) > MAX_GAP_CYCLES:
-        raise CaseFormatError(f"the strobes take {sum(gaps)} cycles, more than {MAX_GAP_CYCLES}")
+    if sum(gaps) > MAX_GAP_CYCLES[ring_depth]:
+        raise CaseFormatError(f"the strobes take {sum(gaps)} cycles, more than {MAX_GAP_CYCLES[ring_depth]}")
 
     # Modulator words and stage-3 output sets
     stimuli = channel_stimuli(case["channels"])
@@ -236,7 +244,8 @@ def run_case(case):
         post_blocks=int(case.get("cfg_post_blocks", 0)),
         stop=case.get("stop_set"),
         holds=holds,
-        dropped=case.get("dropped_blocks"))
+        dropped=case.get("dropped_blocks"),
+        ring_depth=ring_depth)
     if not 0 <= settings.post_blocks <= 0xFFFF:
         raise CaseFormatError("cfg_post_blocks is a 16-bit number")
     trig_fall = case.get("cfg_trig_fall")
@@ -282,8 +291,10 @@ def run_case(case):
     done = (result.done_time + LATENCY_SETS) * capture.CYCLES_PER_SET + capture.BURST_BEATS if result.blocks else 0
     cfg.append((int(done), "cycles from the first strobe to the last beat, an estimate"))
     cfg.append((sum(gaps), "strobe gap cycles"))
-    if trig_fall is not None:
-        cfg.append((trig_fall, "cfg_trig_fall"))
+    if trig_fall is not None or depth is not None:
+        cfg.append((NONE if trig_fall is None else trig_fall, "cfg_trig_fall"))
+    if depth is not None:
+        cfg.append((depth, "ring_depth"))
 
     lines = {
         "strobes": [f"{(gap << 16) | word:08x}" for gap, word in zip(gaps, words)],
@@ -295,7 +306,8 @@ def run_case(case):
         lines["cfg"].append("@20")
         lines["cfg"].extend(f"{value & NONE:08x} // {name}" for name, value in bench.items())
     long_run = " (long run)" if sum(gaps) > SHORT_RUN_CYCLES else ""
-    summary = (f"{count} strobes{long_run}, {sum(gaps)} cycles, {sets} sets, {len(result.words)} beats, "
+    ring = "" if depth is None else f"ring of {depth}, "
+    summary = (f"{ring}{count} strobes{long_run}, {sum(gaps)} cycles, {sets} sets, {len(result.words)} beats, "
                f"{len(result.blocks)} blocks, dropped {result.dropped}, lost {result.lost_samples}")
     return lines, summary
 

@@ -14,8 +14,7 @@ from dataclasses import dataclass, field
 
 CHANNELS = 16
 BLOCK_SAMPLES = 64
-RING_DEPTH = 256
-RING_REGIONS = RING_DEPTH // BLOCK_SAMPLES
+RING_DEPTHS = (256, 512)
 SAMPLE_BITS = 24
 WORD_BITS = 64
 BURST_BEATS = 512
@@ -280,19 +279,20 @@ def decode(words, start_beat=0, last=None, complete=True):
 # Ring
 
 class Ring:
-    """Both banks as one array of 16 channels x 256 entries of (status, sample).
+    """Both banks as one array of 16 channels x ``depth`` entries of (status, sample).
 
-    One set counter serves every channel, so set s of every channel sits at position s mod 256.
+    One set counter serves every channel, so set s of every channel sits at position s mod depth.
     ``writer`` is a model-only record of the set held by each entry, used to catch a block that
     is overwritten while it is being coded.
     """
 
-    def __init__(self):
-        self.entries = [[(0, 0)] * RING_DEPTH for _ in range(CHANNELS)]
-        self.writer = [[None] * RING_DEPTH for _ in range(CHANNELS)]
+    def __init__(self, depth):
+        self.depth = depth
+        self.entries = [[(0, 0)] * depth for _ in range(CHANNELS)]
+        self.writer = [[None] * depth for _ in range(CHANNELS)]
 
     def write(self, set_number, samples):
-        position = set_number % RING_DEPTH
+        position = set_number % self.depth
         for channel in range(CHANNELS):
             self.entries[channel][position] = (1, samples[channel])
             self.writer[channel][position] = set_number
@@ -300,7 +300,7 @@ class Ring:
     def read(self, channel, first_set, count):
         samples = []
         for set_number in range(first_set, first_set + count):
-            position = set_number % RING_DEPTH
+            position = set_number % self.depth
             held = self.writer[channel][position]
             # Sets before the start are the zeros of the start-up clear.
             expected = set_number if set_number >= 0 else None
@@ -319,7 +319,8 @@ class CaptureSettings:
 
     ``stop`` is the number of completed sets when the flush arrives, so set ``stop - 1`` is the last
     complete one. ``holds`` are intervals [a, b) of completed sets in which m_axis_tready is low.
-    ``dropped``, when given, replaces the predicted list of dropped block indices.
+    ``dropped``, when given, replaces the predicted list of dropped block indices. ``ring_depth``
+    is 256 samples per channel in acq_core and 512 in acq_core_deep.
     """
     trigger_set: int = None
     pretrig: int = 0
@@ -327,6 +328,11 @@ class CaptureSettings:
     stop: int = None
     holds: list = field(default_factory=list)
     dropped: list = None
+    ring_depth: int = 256
+
+    @property
+    def regions(self):
+        return self.ring_depth // BLOCK_SAMPLES
 
 
 @dataclass
@@ -367,8 +373,10 @@ def plan_blocks(settings):
     trigger = settings.trigger_set
     if trigger is None:
         return [], None
-    if not 0 <= settings.pretrig <= 3:
-        raise CaseError("the pre-trigger length is 0 to 3 blocks")
+    if settings.ring_depth not in RING_DEPTHS:
+        raise CaseError(f"the ring holds 256 or 512 samples per channel, not {settings.ring_depth}")
+    if not 0 <= settings.pretrig < settings.regions:
+        raise CaseError(f"the pre-trigger length is 0 to {settings.regions - 1} blocks")
     first = trigger - BLOCK_SAMPLES * settings.pretrig + 1
     stop = settings.stop
     if stop is not None and stop <= trigger:
@@ -402,7 +410,7 @@ def hold_at(time, holds):
     return None
 
 
-def schedule(plan, sizes, holds, scenario, forced=None):
+def schedule(plan, sizes, holds, scenario, regions, forced=None):
     """Coding times and dropped blocks under one timing bracket.
 
     The coder takes channel blocks in order, each once it is ready and the one before is done.
@@ -420,17 +428,17 @@ def schedule(plan, sizes, holds, scenario, forced=None):
     written = []
     disputed = []
     for block in plan:
-        if block.index >= RING_REGIONS:
+        if block.index >= regions:
             decision = block.first_set + scenario["decision"]
             occupant = next((index for index in reversed(written)
-                             if (block.index - index) % RING_REGIONS == 0), None)
+                             if (block.index - index) % regions == 0), None)
             if forced is not None:
                 drop = block.index in forced
             else:
                 drop = occupant is not None and finish[occupant] > decision
             if drop:
                 dropped.append(block.index)
-                if block.index - RING_REGIONS in dropped:
+                if block.index - regions in dropped:
                     disputed.append(block.index)
                 continue
         for channel in range(CHANNELS):
@@ -477,14 +485,15 @@ def capture(outputs, settings, margin=0):
 
     # Dropped blocks, the same under both brackets with the holds moved by HOLD_SLACK sets
     forced = None if settings.dropped is None else sorted(settings.dropped)
-    dropped, finish, disputed = schedule(plan, sizes, settings.holds, SCENARIOS["slow"], forced)
+    regions = settings.regions
+    dropped, finish, disputed = schedule(plan, sizes, settings.holds, SCENARIOS["slow"], regions, forced)
     if forced is not None:
-        if any(index < RING_REGIONS or index not in sizes for index in forced):
-            raise CaseError(f"only blocks 4 and later of the capture can be dropped, not {forced}")
+        if any(index < regions or index not in sizes for index in forced):
+            raise CaseError(f"only blocks {regions} and later of the capture can be dropped, not {forced}")
     else:
         for name, shift in (("slow", HOLD_SLACK), ("fast", -HOLD_SLACK)):
             moved = [(start + shift, end + shift) for start, end in settings.holds]
-            other = schedule(plan, sizes, moved, SCENARIOS[name])[0]
+            other = schedule(plan, sizes, moved, SCENARIOS[name], regions)[0]
             if other != dropped:
                 raise CaseError(f"dropped blocks depend on cycle timing: {other} or {dropped}; "
                                 "move the hold-off or its end")
@@ -493,7 +502,7 @@ def capture(outputs, settings, margin=0):
                             "protection rule is not settled")
 
     # Replay set by set through the ring: writes at mid-set, reads when coding starts and ends
-    ring = Ring()
+    ring = Ring(settings.ring_depth)
     by_index = {block.index: block for block in plan}
     last_capture_set = plan[-1].first_set + plan[-1].count - 1 if plan else None
     events = []
@@ -653,6 +662,22 @@ def _capture_checks(check):
     try:
         capture(noisy, CaptureSettings(trigger_set=200, pretrig=3, post_blocks=4, holds=[(200, 325)]))
         check(False, "a hold-off that ends at the decision point is refused")
+    except CaseError:
+        check(True, "")
+
+    # The same in a ring of 512: block j shares its positions with block j - 8
+    deep_noise = [[generator.randint(-(1 << 23), (1 << 23) - 1) for _ in range(760)] for _ in range(CHANNELS)]
+    deep = capture(deep_noise, CaptureSettings(trigger_set=500, pretrig=7, post_blocks=4, holds=[(500, 650)],
+                                               ring_depth=512))
+    check(deep.dropped == [9], f"deep ring: a long hold-off drops block 9 (dropped {deep.dropped})")
+    marked = sorted({b.sequence for b in deep.blocks if b.loss})
+    check(marked == [10], f"deep ring: block 10 carries L (marked {marked})")
+    bound = capture(deep_noise, CaptureSettings(trigger_set=500, pretrig=7, post_blocks=4, holds=[(500, 620)],
+                                                ring_depth=512))
+    check(bound.dropped == [] and bound.lost_samples == 0, "deep ring: a hold-off of 120 sets at P = 7 loses nothing")
+    try:
+        capture(deep_noise, CaptureSettings(trigger_set=500, pretrig=8, post_blocks=1, ring_depth=512))
+        check(False, "deep ring: a pre-trigger length of 8 blocks is refused")
     except CaseError:
         check(True, "")
 

@@ -27,12 +27,14 @@ def generated_files(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", action="append",
-                        help="folder of the case descriptions, may be repeated (default: tests/cases)")
+                        help="folder of the case descriptions, may be repeated "
+                             "(default: tests/cases and tests/cases/deep)")
     parser.add_argument("--check", action="store_true",
                         help="fail when a vector file differs from a fresh one, is missing or has no case")
     args = parser.parse_args()
 
-    folders = [Path(folder) for folder in args.cases or [ROOT / "tests" / "cases"]]
+    cases = ROOT / "tests" / "cases"
+    folders = [Path(folder) for folder in args.cases or [cases, cases / "deep"]]
     descriptions = {folder: sorted(folder.glob("*.json")) for folder in folders}
     for folder, found in descriptions.items():
         if not found:
