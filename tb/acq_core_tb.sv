@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of acq_core
+// Self-checking top-level testbench of acq_core, and of acq_core_deep with ACQ_CORE_DEEP defined
 `timescale 1ns/1ps
 
 module acq_core_tb;
@@ -21,7 +21,18 @@ module acq_core_tb;
   localparam logic [11:0] REG_LOST_CIC = 12'h030;
   localparam logic [11:0] REG_LOST_RING = 12'h034;
 
+  // The two cores differ in ring depth, ID and the cases they run
+`ifdef ACQ_CORE_DEEP
+  localparam int RING_DEPTH = 512;
+  localparam logic [31:0] ID_VALUE = 32'h4B46_0182;
+  localparam string CASE_FOLDER = "tests/cases/deep/";
+`else
+  localparam int RING_DEPTH = 256;
   localparam logic [31:0] ID_VALUE = 32'h4B46_0102;
+  localparam string CASE_FOLDER = "tests/cases/";
+`endif
+  localparam int RING_BLOCKS = RING_DEPTH / BLOCK_SAMPLES;
+  localparam int BANK_WORDS = 4 * RING_DEPTH;
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] CTRL_STOP = 32'h2;
   localparam logic [31:0] CTRL_TRIGGER = 32'h4;
@@ -42,7 +53,7 @@ module acq_core_tb;
   localparam real APB_RESET_NS = 40.0;
   localparam int STALL_WINDOW = 1006;
   localparam int STROBES_PER_SET = 64;
-  localparam int MAX_SETS = 512;
+  localparam int MAX_SETS = 1024;
 
   // Bench outputs driven from procedures change this long after a clock edge
   localparam real DRIVE_DELAY = 1.0;
@@ -71,7 +82,11 @@ module acq_core_tb;
   logic [7:0]  scan_in = 8'h00;
   logic [7:0]  scan_out;
 
+`ifdef ACQ_CORE_DEEP
+  acq_core_deep dut (
+`else
   acq_core dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -239,9 +254,10 @@ module acq_core_tb;
     u_apb.read(address, data);
   endtask
 
+  // PRETRIG_HIGH (bit 4) carries bit 2 of the pre-trigger length, which only the deep core has
   function automatic logic [31:0] config_word(int pretrig, bit trigger_enable, int post_blocks,
                                               bit trigger_fall = 1'b0);
-    return {16'(post_blocks), 12'h0, trigger_fall, trigger_enable, 2'(pretrig)};
+    return {16'(post_blocks), 11'h0, 1'(pretrig >> 2), trigger_fall, trigger_enable, 2'(pretrig)};
   endfunction
 
   task automatic read_status(output logic [31:0] status);
@@ -302,7 +318,7 @@ module acq_core_tb;
 
   // Case data, written from the case descriptions by the model: strobes for the modulator, the
   // model's output sets, the expected stream and the case settings, from tests/cases.
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_BEATS = 8192;
 
   string case_name = "";
   logic [31:0] case_cfg [64];
@@ -311,7 +327,7 @@ module acq_core_tb;
   int expected_sets = 0;
   real strobe_gap_mean = 0.0;
 
-  task automatic load_case(string name, string folder = "tests/cases/");
+  task automatic load_case(string name, string folder = CASE_FOLDER);
     case_name = name;
     for (int i = 0; i < 64; i++) begin
       case_cfg[i] = NONE;
@@ -330,6 +346,9 @@ module acq_core_tb;
     check(case_cfg[CFG_STROBES] == u_mod.strobe_total && expected_sets > 0 && expected_sets <= MAX_SETS &&
           case_cfg[CFG_BEATS] <= MAX_BEATS && expected_words[expected_sets * CHANNELS - 1][31] == 1'b0,
           $sformatf("case %s: vector files do not agree with its settings", name));
+    check(cfg_value(CFG_RING_DEPTH, 256) == RING_DEPTH,
+          $sformatf("case %s is written for a ring of %0d samples, the core has %0d", name,
+                    cfg_value(CFG_RING_DEPTH, 256), RING_DEPTH));
     strobe_gap_mean = real'(case_cfg[CFG_GAP_SUM]) / real'(u_mod.strobe_total);
     note($sformatf("case %s: %0d strobes (mean gap %0.3f cycles), %0d output sets, %0d expected beats", name,
                    u_mod.strobe_total, strobe_gap_mean, expected_sets, case_cfg[CFG_BEATS]));
@@ -379,10 +398,10 @@ module acq_core_tb;
   // Acquisition control
   longint run_seen_cycle = 0;
 
-  // The clear lasts 1,025 cycles, set by the 1,024 words of a ring bank. The bench counts from the
-  // answer to its START write to the STATUS read that sees the running state, which adds at most one
-  // read of about 30 cycles.
-  localparam int CLEAR_CYCLES_MAX = 1070;
+  // The clear lasts one cycle more than a ring bank has words (1,024, or 2,048 in the deep core). The
+  // bench counts from the answer to its START write to the STATUS read that sees the running state,
+  // which adds at most one read of about 30 cycles.
+  localparam int CLEAR_CYCLES_MAX = BANK_WORDS + 46;
 
   task automatic begin_capture(int pretrig, int post_blocks, bit trigger_enable, bit trigger_fall = 1'b0);
     logic [31:0] status;
@@ -397,9 +416,9 @@ module acq_core_tb;
     wait_for_state(STATE_RUNNING, 3000, "the start-up clear");
     begin_running();
     clear_cycles = cycle - start;
-    check(clear_cycles >= 1024 && clear_cycles <= CLEAR_CYCLES_MAX,
-          $sformatf("the start-up clear took %0d cycles as the bench sees it, not 1,024 to %0d", clear_cycles,
-                    CLEAR_CYCLES_MAX));
+    check(clear_cycles >= BANK_WORDS && clear_cycles <= CLEAR_CYCLES_MAX,
+          $sformatf("the start-up clear took %0d cycles as the bench sees it, not %0d to %0d", clear_cycles,
+                    BANK_WORDS, CLEAR_CYCLES_MAX));
   endtask
 
   // The first strobe of the case comes in the running state
@@ -819,7 +838,8 @@ module acq_core_tb;
     check_set_rate(counters, "gap15");
     check(last_stream.first_set < 0, "gap15: the pre-trigger history does not reach before the start");
     print_loss_figures(counters);
-    note("gap15 checked: 15-cycle strobe gaps, all sixteen channels sample by sample, zeros before the start, a 192-sample drain, a capture ended by its block count");
+    note($sformatf("gap15 checked: 15-cycle strobe gaps, all sixteen channels sample by sample, zeros before the start, a %0d-sample drain, a capture ended by its block count",
+                   BLOCK_SAMPLES * cfg_value(CFG_PRETRIG, 0)));
   endtask
 
   // Strobes a little fast, 15.6 cycles on average: the schedule must follow the input
@@ -991,6 +1011,74 @@ module acq_core_tb;
                    early_words, counters.lost_ring));
   endtask
 
+  // Longest hold-off from the trigger set without loss. Block RING_BLOCKS + 1 is the first that needs
+  // its region's previous block (block 1) coded, and the specification keeps 8 sets in hand.
+  function automatic int holdoff_bound(int pretrig);
+    return BLOCK_SAMPLES * (RING_BLOCKS + 1 - pretrig) - 8;
+  endfunction
+
+  // Drain of 448 pre-trigger samples from a ring that has wrapped, with m_axis_tready held low from the
+  // trigger set for the longest hold-off without loss at seven blocks
+  task automatic test_drain448();
+    counters_t counters;
+    int hold_sets;
+
+    watchdog_cycles = 720_000;
+    capture_case("drain448", 40_000, counters);
+    hold_sets = int'(case_cfg[CFG_HOLD_LIST + 1] - case_cfg[CFG_HOLD_LIST]);
+    check(cfg_value(CFG_PRETRIG, 0) == RING_BLOCKS - 1 && last_stream.first_set > 0 &&
+          cfg_value(CFG_TRIGGER_SET, 0) >= RING_DEPTH,
+          $sformatf("drain448: %0d pre-trigger blocks from set %0d, not the longest history of a wrapped ring",
+                    cfg_value(CFG_PRETRIG, 0), last_stream.first_set));
+    check(hold_sets == holdoff_bound(cfg_value(CFG_PRETRIG, 0)),
+          $sformatf("drain448: a hold-off of %0d sets, the bound is %0d", hold_sets,
+                    holdoff_bound(cfg_value(CFG_PRETRIG, 0))));
+    check(u_sink.longest_refusal >= (hold_sets - 2) * STALL_WINDOW,
+          $sformatf("drain448: a beat waited at most %0d cycles in a hold-off of %0d sets", u_sink.longest_refusal,
+                    hold_sets));
+    check(last_stream.block_indices == RING_BLOCKS + 2 && last_stream.missing_blocks == 0,
+          $sformatf("drain448: %0d block indices sent and %0d missing, the capture reaches block %0d",
+                    last_stream.block_indices, last_stream.missing_blocks, RING_BLOCKS + 1));
+    print_loss_figures(counters);
+    figure_int("drain448_holdoff_cycles", u_sink.longest_refusal);
+    note($sformatf("drain448 checked: %0d pre-trigger samples per channel from sets %0d to %0d of a wrapped ring, a hold-off of %0d sets from the trigger set with a beat waiting %0d cycles, block %0d written after it, zero loss in the counters and the stream, every beat and sample against the model",
+                   BLOCK_SAMPLES * cfg_value(CFG_PRETRIG, 0), last_stream.first_set, last_stream.trigger_set, hold_sets,
+                   u_sink.longest_refusal, RING_BLOCKS + 1));
+  endtask
+
+  // A hold-off past the bound of seven pre-trigger blocks, whose dropped block and L marks must be the model's
+  task automatic test_holdoff();
+    counters_t counters;
+    int hold_sets;
+    int marked_block;
+
+    watchdog_cycles = 720_000;
+    capture_case("holdoff", 40_000, counters);
+    hold_sets = int'(case_cfg[CFG_HOLD_LIST + 1] - case_cfg[CFG_HOLD_LIST]);
+    check(hold_sets > holdoff_bound(cfg_value(CFG_PRETRIG, 0)),
+          $sformatf("holdoff: a hold-off of %0d sets with %0d pre-trigger blocks is not past the bound of %0d", hold_sets,
+                    cfg_value(CFG_PRETRIG, 0), holdoff_bound(cfg_value(CFG_PRETRIG, 0))));
+    check(last_stream.missing_blocks == int'(case_cfg[CFG_DROPPED]) && last_stream.missing_blocks >= 1 &&
+          last_stream.dropped_at_end == 0,
+          $sformatf("holdoff: %0d blocks missing from the stream and %0d dropped at its end, the model drops %0d",
+                    last_stream.missing_blocks, last_stream.dropped_at_end, case_cfg[CFG_DROPPED]));
+    check(last_stream.loss_headers == CHANNELS * last_stream.gap_count,
+          $sformatf("holdoff: %0d headers carry L after %0d gaps", last_stream.loss_headers, last_stream.gap_count));
+    marked_block = -1;
+    foreach (last_stream.blocks[b]) begin
+      if (last_stream.blocks[b].loss && marked_block < 0) begin
+        marked_block = last_stream.blocks[b].sequence_number;
+      end
+    end
+    figure_real("peak_stall_pct", 100.0 * real'(counters.stall_peak) / real'(STALL_WINDOW));
+    figure_int("longest_stall_cycles", counters.stall_longest);
+    figure_int("holdoff_lost_samples", counters.lost_ring);
+    figure_int("holdoff_dropped_blocks", last_stream.missing_blocks);
+    figure_int("holdoff_loss_headers", last_stream.loss_headers);
+    note($sformatf("holdoff checked: a hold-off of %0d sets from the trigger set, %0d block dropped and counted in LOST_RING (%0d samples), L in all %0d headers of block %0d, the first after the gap, the stream beat for beat and every sample against the model",
+                   hold_sets, last_stream.missing_blocks, counters.lost_ring, last_stream.loss_headers, marked_block));
+  endtask
+
   // Commands in each state, a stop in mid-capture with a beat waiting, and a start held by the flush
   task automatic test_stop();
     counters_t first_counters;
@@ -1112,12 +1200,15 @@ module acq_core_tb;
   // Triggers at several points of an output set, and the software trigger
   task automatic test_midset();
     counters_t counters;
+    int lengths [4];
     watchdog_cycles = 90_000;
     for (int capture = 0; capture < 4; capture++) begin
       capture_case($sformatf("midset%0d", capture), 20_000, counters);
+      lengths[capture] = cfg_value(CFG_PRETRIG, 0);
     end
     print_loss_figures(counters);
-    note("midset checked: four captures with triggers 0, 350, 600 and 850 cycles after set 2 completes and pre-trigger lengths 0 to 3, one trigger set for all channels, the software trigger, trig_in ignored with TRIG_EN low and after the first trigger");
+    note($sformatf("midset checked: four captures with triggers 0, 350, 600 and 850 cycles after set 2 completes and pre-trigger lengths of %0d, %0d, %0d and %0d blocks, one trigger set for all channels, the software trigger, trig_in ignored with TRIG_EN low and after the first trigger",
+                   lengths[0], lengths[1], lengths[2], lengths[3]));
   endtask
 
   // One capture with a drain. acq_stall_tb runs it with the stall flag forced, and alone it runs without stalls.
@@ -1316,7 +1407,11 @@ module acq_core_tb;
     note("edgewrite checked: TRIG_FALL written in the clk cycle of a trig_in edge and one cycle after it, for both directions of each, four without a trigger and four captures triggered at the case's set and compared with the model");
   endtask
 
-  // Register file rules: reset values, refused accesses, read-back
+  // Register file rules: reset values, refused accesses, read-back. CONFIG bit 4 is PRETRIG_HIGH in
+  // the deep core and reserved in the standard one.
+  localparam int CONFIG_RESERVED_LOW = RING_DEPTH == 512 ? 5 : 4;
+  localparam logic [31:0] CONFIG_FULL = RING_DEPTH == 512 ? 32'h5432_0019 : 32'h5432_0009;
+
   task automatic check_registers();
     logic [31:0] data;
     bit error;
@@ -1332,18 +1427,18 @@ module acq_core_tb;
     check(done && error, "a write to ID is not refused");
     u_apb.access(1'b1, REG_SET_COUNT, 32'h1, 1'b0, data, error, done);
     check(done && error, "a write to SET_COUNT is not refused");
-    for (int bit_index = 4; bit_index < 16; bit_index++) begin
-      u_apb.access(1'b1, REG_CONFIG, 32'h0005_0009 | (32'h1 << bit_index), 1'b0, data, error, done);
+    for (int bit_index = CONFIG_RESERVED_LOW; bit_index < 16; bit_index++) begin
+      u_apb.access(1'b1, REG_CONFIG, (CONFIG_FULL & 32'h0000_FFFF) | (32'h1 << bit_index), 1'b0, data, error, done);
       check(done && error, $sformatf("a write to reserved CONFIG bit %0d is not refused", bit_index));
     end
     u_apb.access(1'b1, REG_CTRL, 32'h0000_0008, 1'b0, data, error, done);
     check(done && error, "a write to a reserved CTRL bit is not refused");
     reg_read(REG_CONFIG, data);
     check(data == 32'h0, $sformatf("CONFIG reads 0x%08h after refused writes", data));
-    u_apb.access(1'b1, REG_CONFIG, 32'h5432_0009, 1'b0, data, error, done);
+    u_apb.access(1'b1, REG_CONFIG, CONFIG_FULL, 1'b0, data, error, done);
     check(done && !error && data == 32'h0, "a CONFIG write with TRIG_FALL is refused or answers with data");
     reg_read(REG_CONFIG, data);
-    check(data == 32'h5432_0009, $sformatf("CONFIG reads 0x%08h, written 0x54320009", data));
+    check(data == CONFIG_FULL, $sformatf("CONFIG reads 0x%08h, written 0x%08h", data, CONFIG_FULL));
     u_apb.access(1'b1, REG_CONFIG, 32'hABCD_0006, 1'b0, data, error, done);
     check(done && !error && data == 32'h0, "a CONFIG write is refused or answers with data");
     reg_read(REG_CONFIG, data);
@@ -1742,6 +1837,8 @@ module acq_core_tb;
       "fast": test_fast();
       "drain192": test_drain192();
       "overrun": test_overrun();
+      "drain448": test_drain448();
+      "holdoff": test_holdoff();
       "stop": test_stop();
       "midset": test_midset();
       "resets": test_resets();

@@ -29,6 +29,7 @@ package acq_tb_stream_pkg;
   localparam int CFG_DONE_CYCLES = 'h17;
   localparam int CFG_GAP_SUM = 'h18;
   localparam int CFG_TRIG_FALL = 'h19;
+  localparam int CFG_RING_DEPTH = 'h1A;
   localparam int CFG_TRIGGER_DELAY = 'h20;
   localparam int CFG_READY_PERCENT = 'h21;
   localparam int CFG_SOFTWARE_TRIGGER = 'h22;
