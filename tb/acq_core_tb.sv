@@ -1033,7 +1033,7 @@ module acq_core_tb;
     check(hold_sets == holdoff_bound(cfg_value(CFG_PRETRIG, 0)),
           $sformatf("drain448: a hold-off of %0d sets, the bound is %0d", hold_sets,
                     holdoff_bound(cfg_value(CFG_PRETRIG, 0))));
-    check(u_sink.longest_refusal >= (hold_sets - 2) * STALL_WINDOW,
+    check(u_sink.longest_refusal >= (hold_sets - 2) * STROBES_PER_SET * strobe_gap_mean,
           $sformatf("drain448: a beat waited at most %0d cycles in a hold-off of %0d sets", u_sink.longest_refusal,
                     hold_sets));
     check(last_stream.block_indices == RING_BLOCKS + 2 && last_stream.missing_blocks == 0,
@@ -1201,9 +1201,9 @@ module acq_core_tb;
   task automatic test_midset();
     counters_t counters;
     int lengths [4];
-    watchdog_cycles = 90_000;
+    watchdog_cycles = 150_000;
     for (int capture = 0; capture < 4; capture++) begin
-      capture_case($sformatf("midset%0d", capture), 20_000, counters);
+      capture_case($sformatf("midset%0d", capture), 60_000, counters);
       lengths[capture] = cfg_value(CFG_PRETRIG, 0);
     end
     print_loss_figures(counters);
@@ -1560,8 +1560,9 @@ module acq_core_tb;
     reg_read(REG_CONFIG, data);
     check(data == 32'h0, $sformatf("resets: CONFIG 0x%08h after rst_n", data));
 
-    // The next capture starts from a clean core and a new burst
-    capture_case("resets", 20_000, counters);
+    // The next capture starts from a clean core and a new burst. Seven pre-trigger blocks in the deep
+    // core take about 40,000 cycles to code after the stop.
+    capture_case("resets", 60_000, counters);
     print_loss_figures(counters);
   endtask
 
@@ -1747,7 +1748,7 @@ module acq_core_tb;
     if (!$value$plusargs("sweep_step=%d", step)) begin
       step = 1;
     end
-    watchdog_cycles = 200_000;
+    watchdog_cycles = 300_000;
     load_case("resets");
     check_registers();
 

@@ -9,7 +9,7 @@ module acq_tb_modulator
   output logic        mod_valid
 );
 
-  localparam int MAX_STROBES = 32768;
+  localparam int MAX_STROBES = 65536;
 
   // Strobe file: one word per strobe, {gap to the next strobe in cycles, mod_data}. Entries that the
   // file does not reach keep bit 31, which marks the end.
