@@ -6,6 +6,10 @@ from outside. The core has two clocks, ``clk`` at 103 MHz and ``pclk`` at 25 MHz
 except the clocks and resets belongs to one of them. The description is that of release 1.2, and the end of
 Registers lists the two points in which release 1.1 differs.
 
+The deep-memory core ``acq_core_deep`` has exactly these ports, timing and stream. Its registers differ in ``ID``
+and in ``CONFIG`` bit 4, and its longer ring allows a longer pre-trigger history. The end of Registers lists those
+points.
+
 Ports
 -----
 

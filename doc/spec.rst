@@ -8,6 +8,11 @@ history and the samples that follow into Rice-coded blocks. The blocks leave on 
 bursts. Configuration and status use APB. The core is one hard macro in IHP SG13G2, closed at 103 MHz with five
 SRAM macros, and the chip has one instance of it.
 
+A derivative for instruments that need a longer pre-trigger history, ``acq_core_deep``, is built from the same RTL.
+It is a thin top module that instantiates ``acq_core`` with the parameter ``RING_DEPTH`` at 512 in place of 256, so
+it keeps 512 samples per channel in two 2048 x 64 ring banks and has the same ports. Everything below holds for both
+cores unless a table gives the two values, and the deep core's differences are collected under Deep-memory core.
+
 The port and register view is in :doc:`interface`. This document describes how the core works and derives its
 main sizes and margins. The chapters below are the detailed specification of each part.
 
@@ -29,7 +34,7 @@ unit                      what it does
 ``acq_lane`` x 4          One tap per cycle, 24 x 20 multiply, 48-bit accumulate, round and saturate
 ``acq_hist_mem`` x 2      One 512 x 64 history macro for two lanes
 ``acq_ring``              Write buffers, bank arbiter, pointers, trigger point, overwrite accounting, stall
-``acq_ring_bank`` x 2     One 1024 x 64 ring bank
+``acq_ring_bank`` x 2     One 1024 x 64 ring bank (2048 x 64 in the deep core)
 ``acq_comp``              Two passes over each 64-sample block, residuals and Rice code
 ``acq_pack``              Round-robin over channel blocks, headers, bit packing, 4 KiB bursts
 ``acq_out``               512 x 64 output FIFO and the AXI4-Stream register slice
@@ -70,6 +75,9 @@ instance            macro                               clock        use
 ``u_ring/u_bank1``  RM_IHPSG13_1P_1024x64_c2_bm_bist    capture      ring for channels 8 to 15
 ``u_out/u_fifo``    RM_IHPSG13_1P_512x64_c2_bm_bist     capture      output FIFO, one 4 KiB burst
 ==================  ==================================  ===========  ==============================================
+
+In the deep core both ring banks are RM_IHPSG13_1P_2048x64_c2_bm_bist behind ``acq_sram_2048x64``, and every
+instance path starts with the thin top's instance of ``acq_core``.
 
 Every macro sits behind a wrapper (``acq_sram_512x64``, ``acq_sram_1024x64``) that ties ``A_DLY`` high and the
 BIST port off, and registers the read data right at the pins with no logic in front. The slow-corner Liberty gives
@@ -123,9 +131,57 @@ before. Release 1.0 was frozen at ``c42bf7a`` with a die of 2095.20 x 1398.60 um
 freeze, an RTL change needs a reason from a report, a review finding or a failing test, and
 ``flow/floorplan.py`` stops if a later netlist's area would round to another die.
 
-Release 1.2 keeps that RTL. Its one change, ``CONFIG.TRIG_FALL`` (:doc:`spec/control`, Trigger), is a patch that
-the build applies to a copy of the sources (``eco/trig_fall.patch``) and a functional ECO on the routed 1.1 layout
-(``flow/eco_trig_fall.tcl``), so the 1.1 database, outline, pins and placement stay as they are.
+Release 1.2 kept that RTL. Its one change, ``CONFIG.TRIG_FALL`` (:doc:`spec/control`, Trigger), was a patch to a
+copy of the sources and a functional ECO on the routed 1.1 layout. Release 2.0 takes the change into the RTL, so the
+standard core is built from RTL again. Its die stays the 1.1 die of 2074.08 x 1383.48 um, which is the chip's slot
+for it and is fixed by that statement rather than derived again, and the floorplan script checks the starting
+utilization on that die (about 52.97%). The deep core gets its own die at its own RTL freeze.
+
+Deep-memory core
+----------------
+
+``acq_core_deep`` differs from ``acq_core`` only where the ring depth shows:
+
+==============================  =====================================  =====================================
+item                            ``acq_core``                           ``acq_core_deep``
+==============================  =====================================  =====================================
+``RING_DEPTH``                  256 samples per channel                512
+ring banks                      2 x 1024 x 64                          2 x 2048 x 64
+ring position of set ``s``      ``s mod 256``                          ``s mod 512``
+bank word address               ``{channel[2:0], p[7:1]}``, 10 bits    ``{channel[2:0], p[8:1]}``, 11 bits
+pre-trigger length              ``PRETRIG``, 0 to 3 blocks             ``{PRETRIG_HIGH, PRETRIG}``, 0 to 7
+reserved ``CONFIG`` bits        15:4                                   15:5
+``ID``                          ``0x4B46_0102``                        ``0x4B46_0182``
+block ``j`` shares positions    with block ``j-4``                     with block ``j-8``
+start-up clear                  1,024 words per bank, about 1,030      2,048 words per bank, about 2,054
+                                cycles                                 cycles
+longest hold-off without loss   120 sets at 3 pre-trigger blocks       120 sets at 7 pre-trigger blocks
+ring bank read                  one cycle                              two cycles
+==============================  =====================================  =====================================
+
+The stream format, the counters, the schedule, the clocks, resets and gates, and the ports are the same in both.
+:doc:`spec/capture` gives the ring, the bounds and the bank read for both depths, and :doc:`interface` the
+registers.
+
+The 2048 x 64 macro is too slow for a one-cycle read. Its slow-corner Liberty model gives a clock-to-output of
+8.88 to 9.29 ns at ``A_DOUT`` over the table's slews and loads (8.884 ns falling to 9.294 ns rising), and
+with the 5% late derate the access alone takes up to 1.05 x 9.29 = 9.75 ns, more than the 9.71 - 0.29 = 9.42 ns
+that a one-cycle path has before any wire or setup. The deep core therefore reads a bank in two cycles. A read
+that the bank samples at edge ``k`` loads the bank's read register at edge ``k+2`` and at no other edge, and the
+bank is not read at edge ``k+1``. The path from the macro's clock pin to its read register then has
+2 x 9.71 - 0.29 - 9.75 = 9.38 ns left for wire and setup, so the read registers may sit beside the compressor
+instead of at the pins, and the bank select still follows them. The constraints declare that path as two cycles
+for setup and one for hold, with the RTL's assertion below as the written reason. At the fast corner ``A_DOUT``
+moves 3.29 to 3.45 ns after the clock (3.13 ns after the 5% early derate), so the hold check at the launch edge is
+easily met.
+
+A write may use the bank at edge ``k+1``. The kit's Verilog model of RM_IHPSG13_1P_2048x64_c2_bm_bist (its
+functional view is the kit's common single-port behavioural model) loads its output register only at a clock edge
+with ``A_MEN`` and ``A_REN`` high: a read loads the addressed word, and a write with ``A_REN`` high loads the word
+as written. A write with ``A_REN`` low leaves ``A_DOUT`` as it was. Ring writes keep ``A_REN`` low, so
+``A_DOUT`` holds the read data from edge ``k+1`` to edge ``k+2`` while a write goes by. The RTL asserts that
+``A_DOUT`` is stable over that cycle and that the read register loads exactly at ``k+2``, and every bench run has
+the assertions on.
 
 Release
 -------

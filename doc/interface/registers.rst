@@ -23,8 +23,8 @@ asserted, and from the moment ``rst_n`` falls until both halves of the handshake
 
 * ``apb_paddr[1:0]`` is not 0, or the offset is not in the table below,
 * a write goes to a read-only register,
-* a write sets a reserved bit (bits 31:3 of ``CTRL`` or bits 15:4 of ``CONFIG``), which keeps those bits free for a
-  later version,
+* a write sets a reserved bit (bits 31:3 of ``CTRL``, or bits 15:4 of ``CONFIG``, 15:5 in ``acq_core_deep``), which
+  keeps those bits free for a later version,
 * a write to ``CTRL`` sets ``START`` and ``STOP`` together.
 
 A refused write changes nothing, and a refused read returns 0. A write's answer carries ``apb_prdata`` = 0.
@@ -36,7 +36,7 @@ Register map
 =======  =================  ======  ===============  =========================================================
 offset   name               access  reset value      content
 =======  =================  ======  ===============  =========================================================
-0x000    ``ID``             R       ``0x4B46_0102``  identification and version
+0x000    ``ID``             R       ``0x4B46_0102``  identification and version (``0x4B46_0182`` in ``acq_core_deep``)
 0x004    ``CTRL``           W       (reads 0)        commands
 0x008    ``CONFIG``         RW      0                pre-trigger length, post-trigger blocks, trigger input
 0x00C    ``STATUS``         R       0                control state and flags
@@ -53,7 +53,8 @@ offset   name               access  reset value      content
 =======  =================  ======  ===============  =========================================================
 
 ``ID`` holds ``0x4B46`` ("KF") in bits 31:16, the major version (1) in bits 15:8 and the minor version (2) in bits
-7:0. Software can read the minor version to learn whether ``CONFIG.TRIG_FALL`` exists.
+7:0. Software can read the minor version to learn whether ``CONFIG.TRIG_FALL`` exists. ``acq_core_deep`` reads
+``0x4B46_0182``, bit 7 set on top of minor version 2, so its minor field reads 130.
 
 ``CTRL``, write only. Each command bit acts when written as 1, and writing 0 does nothing. Reads return 0 without
 an error.
@@ -69,21 +70,25 @@ bit   name         command
 
 ``CONFIG``, read and write.
 
-=====  ===============  ===========================================================================================
-bits   name             meaning
-=====  ===============  ===========================================================================================
-1:0    ``PRETRIG``      pre-trigger length in 64-sample blocks (0, 64, 128 or 192 samples per channel)
-2      ``TRIG_EN``      1 lets an edge of ``trig_in`` trigger
-3      ``TRIG_FALL``    the edge of ``trig_in`` that triggers: 0 rising, 1 falling
-15:4   reserved
-31:16  ``POST_BLOCKS``  blocks per channel captured after the trigger, 0 captures until stop
-=====  ===============  ===========================================================================================
+=====  ================  ==========================================================================================
+bits   name              meaning
+=====  ================  ==========================================================================================
+1:0    ``PRETRIG``       pre-trigger length in 64-sample blocks (0, 64, 128 or 192 samples per channel)
+2      ``TRIG_EN``       1 lets an edge of ``trig_in`` trigger
+3      ``TRIG_FALL``     the edge of ``trig_in`` that triggers: 0 rising, 1 falling
+4      ``PRETRIG_HIGH``  ``acq_core_deep`` only: bit 2 of the pre-trigger length, which is then
+                         ``{PRETRIG_HIGH, PRETRIG}`` blocks, 0 to 7 (0 to 448 samples per channel). Reserved in
+                         ``acq_core``.
+15:5   reserved
+31:16  ``POST_BLOCKS``   blocks per channel captured after the trigger, 0 captures until stop
+=====  ================  ==========================================================================================
 
-Every field resets to 0, so after reset a rising edge is selected and ``trig_in`` is ignored. ``PRETRIG`` and
-``POST_BLOCKS`` are copied into the core when the start-up clear begins and hold for the whole run, so a write
-during a run takes effect at the next start. ``TRIG_EN`` and ``TRIG_FALL`` act at once, also during a run.
-:doc:`spec/control` (Changing the edge) gives the cycle from which a new value counts, and what happens when a write
-of ``TRIG_FALL`` meets an edge of ``trig_in``. A write that sets any of bits 15:4 is refused and changes no field.
+Every field resets to 0, so after reset a rising edge is selected and ``trig_in`` is ignored. ``PRETRIG``,
+``PRETRIG_HIGH`` and ``POST_BLOCKS`` are copied into the core when the start-up clear begins and hold for the whole
+run, so a write during a run takes effect at the next start. ``TRIG_EN`` and ``TRIG_FALL`` act at once, also during
+a run. :doc:`spec/control` (Changing the edge) gives the cycle from which a new value counts, and what happens when a
+write of ``TRIG_FALL`` meets an edge of ``trig_in``. A write that sets any reserved bit (15:4 in ``acq_core``, 15:5
+in ``acq_core_deep``) is refused and changes no field.
 
 ``STATUS``, read only.
 
@@ -163,3 +168,24 @@ The registers above are those of release 1.2. Release 1.1 has no edge select and
 
 Ports, the stream, the other registers and the counters are the same in both releases. Software that must run on
 both reads ``ID`` first and sets ``TRIG_FALL`` only when the minor version is 2 or more.
+
+Deep-memory core
+~~~~~~~~~~~~~~~~
+
+``acq_core_deep`` keeps 512 samples per channel in its ring, against 256. Its registers are those above, with
+three differences:
+
+* ``ID`` reads ``0x4B46_0182``. Bit 7 marks the deep core, and bits 6:0 with it still read 2, so the minor field
+  (130) is 2 or more and a driver written for release 1.2 sets ``TRIG_FALL`` as on the standard core. Every
+  setting of release 1.2 means the same on the deep core, so such a driver runs it as a standard core with up to
+  192 pre-trigger samples. A driver that knows bit 7 may set ``PRETRIG_HIGH``.
+* ``CONFIG`` bit 4 is ``PRETRIG_HIGH``, which reads back as written. A write that sets it on the standard core is
+  refused.
+* The reserved ``CONFIG`` bits are 15:5.
+
+The start-up clear writes 2,048 words per ring bank and takes about 2,054 cycles, so ``STATUS.STATE`` shows clearing
+for about twice as long. The longest hold-off of ``m_axis_tready`` without loss, counted from the trigger set, is
+``64 x (9 - P) - 8`` sets for a pre-trigger length of ``P`` blocks, 120 sets at 7 and 568 at 0
+(:doc:`spec/capture`, Overwrite protection and loss). A block of the capture shares its ring positions with the
+block eight before it, so a hold-off past the bound drops whole blocks from block 9 on, with ``L`` in the next block
+that is sent.

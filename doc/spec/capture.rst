@@ -1,7 +1,8 @@
 Capture: ring, compressor, packer and output
 ============================================
 
-The back half of the core keeps the last 256 output samples of every channel in a ring of two SRAM banks. When a
+The back half of the core keeps the last ``RING_DEPTH`` output samples of every channel in a ring of two SRAM banks,
+256 in ``acq_core`` and 512 in ``acq_core_deep``. When a
 trigger comes, it cuts the pre-trigger history and the samples that follow into blocks of 64 samples per channel,
 compresses each block with a Rice code and sends the blocks on the AXI4-Stream in 4 KiB bursts.
 :doc:`../interface/stream` gives the stream format. Everything here runs on the capture clock, except the AXI4-Stream
@@ -22,19 +23,22 @@ Ring
 ----
 
 Output sets are numbered from 0, the first set after the start, and every channel's sample of set ``s`` goes to
-ring position ``p = s mod 256``. One set counter serves all sixteen channels, so all channels of a set always sit at
-the same position. Channels 0 to 7 are in bank 0 and channels 8 to 15 in bank 1 (bank = channel[3]). Each 64-bit
-word holds two consecutive positions of one channel:
+ring position ``p = s mod RING_DEPTH``. One set counter serves all sixteen channels, so all channels of a set always
+sit at the same position. Channels 0 to 7 are in bank 0 and channels 8 to 15 in bank 1 (bank = channel[3]). Each
+64-bit word holds two consecutive positions of one channel:
 
 ==============  ======================================================================
 item            value
 ==============  ======================================================================
 bank            channel[3]
-word address    {channel[2:0], p[7:1]}, 10 bits
+word address    {channel[2:0], p[7:1]}, 10 bits, or {channel[2:0], p[8:1]}, 11 bits, in the deep core
 half            p[0]: even positions in bits 31:0, odd positions in bits 63:32
 entry           {status[7:0], sample[23:0]}
 status          bit 0 is 1 for a sample written since the start, bits 7:1 are 0
 ==============  ======================================================================
+
+A bank holds ``4 x RING_DEPTH`` words, 1,024 in the standard core and 2,048 in the deep core. The ring has
+``R = RING_DEPTH / 64`` block regions, 4 or 8, and a block of the capture always fills one whole region.
 
 A stage-3 result of slot ``t`` carries channels ``t``, ``4+t``, ``8+t`` and ``12+t``, so it gives each bank a pair of
 entries for two different words. The ring takes a result only in a cycle with ``s3_valid`` and ``lane_en`` high. A
@@ -46,7 +50,11 @@ Bank access
 
 Each bank has one port. In every cycle it serves at most one of the start-up clear, a compressor read or a write
 from the buffer. The compressor reads a bank in at most every other cycle, so a bank is free for a write in at least
-one cycle of every two. Between them:
+one cycle of every two. In the standard core the read data is in the bank's read register one edge after the bank
+samples the read. In the deep core it takes two: a read sampled at edge ``k`` loads the read register at edge
+``k+2`` and at no other edge, and the bank is not read at edge ``k+1``, where a write may go (:doc:`../spec`,
+Deep-memory core, gives the timing and the macro's behaviour). The compressor thus issues its reads at the same pace
+in both cores and only waits one cycle longer for each one's data. Between reads and writes:
 
 * During a drain of pre-trigger blocks (while the oldest block waiting to be coded is a pre-trigger block) a read
   goes first and the write waits.
@@ -66,7 +74,8 @@ The trigger set ``n_t`` is the first set whose slot-3 result is taken in the cyc
 later. Because it is one set number for all channels, every channel's capture starts and ends at the same set, and
 channels that the lanes finish at different times within a set are never shifted against each other.
 
-With ``P = cfg_pretrig`` (0 to 3) and ``N = cfg_post_blocks``, the capture is cut into blocks of 64 sets. Block
+With ``P = cfg_pretrig`` (0 to ``R - 1``, so 0 to 3, or 0 to 7 in the deep core) and ``N = cfg_post_blocks``, the
+capture is cut into blocks of 64 sets. Block
 ``j`` holds sets ``F0 + 64j`` to ``F0 + 64j + 63`` of every channel, where ``F0 = n_t - 64P + 1``. Blocks 0 to
 ``P-1`` are the pre-trigger history, which ends with the trigger set, and block ``P`` starts with set
 ``n_t + 1``. The capture ends after block ``P + N - 1``. With ``N`` = 0 it runs until the stop. For example, a
@@ -99,17 +108,19 @@ packer has passed ``c``, so the queue and the packer's channel number serve as t
 For each channel block the compressor reads the 64 samples once to choose ``k`` (first pass), the packer writes the
 header, and the compressor reads them again and codes them (second pass). One channel block takes about 300 cycles,
 and a block index of 16 channels about 4,800 cycles, or 4.8 sets. A drain of 192 pre-trigger samples (48 channel
-blocks) thus takes about 14,400 cycles, or 14.3 sets. The second pass waits whenever fewer than 16 words are free
+blocks) thus takes about 14,400 cycles, or 14.3 sets, and the deep core's drain of 448 (112 channel blocks) about
+33,600 cycles, or 33.4 sets. The second pass waits whenever fewer than 16 words are free
 in the FIFO, and then simply resumes.
 
 Overwrite protection and loss
 -----------------------------
 
-The ring positions of block ``j`` are also those of blocks ``j-4`` and ``j+4``. A block must never be overwritten
-before all sixteen of its channel blocks are coded, so the ring decides at the first set of every block of the
-capture, for all channels at once:
+The ring positions of block ``j`` are also those of blocks ``j-R`` and ``j+R``, that is ``j-4`` and ``j+4`` in the
+standard core and ``j-8`` and ``j+8`` in the deep core. A block must never be overwritten before all sixteen of its
+channel blocks are coded, so the ring decides at the first set of every block of the capture, for all channels at
+once:
 
-* If block ``j-4`` has been coded for every channel, or does not exist, block ``j`` is written.
+* If block ``j-R`` has been coded for every channel, or does not exist, block ``j`` is written.
 * Otherwise every sample of block ``j`` is dropped, for every channel, and each dropped sample counts in
   ``ring_lost`` (four per stage-3 result). Block ``j`` is not sent, and its sequence number is missing from the
   stream.
@@ -123,23 +134,28 @@ A hold-off of ``m_axis_tready`` fills the FIFO, after which the compressor waits
 parameter rule keeps the mean quotient below 2, so the 62 codes of a block take at most 1,674 bits and a channel
 block with its header at most 28 words. All sixteen channels of one block index thus take at most 448 words, which
 always fit in the FIFO. A hold-off that starts at the trigger still lets block 0 be coded in full, and the first
-block it can cost is block 5, which must wait for block 1. Block 5 starts ``320 - 64P`` sets after the trigger set.
-Once ``m_axis_tready`` returns, emptying the FIFO and coding the rest of block 1 take at most about 6 sets, and the
-bounds below keep 8:
+block it can cost is block ``R+1``, which must wait for block 1. Block ``R+1`` starts ``64(R+1) - 64P`` sets after
+the trigger set: ``320 - 64P`` in the standard core and ``576 - 64P`` in the deep core. Once ``m_axis_tready``
+returns, emptying the FIFO and coding the rest of block 1 take at most about 6 sets, and the bounds below keep 8,
+so the bound is ``64(R+1-P) - 8`` sets:
 
-====================  ==================================================================
-``cfg_pretrig``       longest hold-off without loss, counted from the trigger set
-====================  ==================================================================
-3                     120 sets (120,700 cycles, about 1.17 ms)
-2                     184 sets
-1                     248 sets
-0                     312 sets
-====================  ==================================================================
+====================  ==========================================  ==========================================
+``cfg_pretrig``       longest hold-off without loss, standard     longest hold-off without loss, deep core
+====================  ==========================================  ==========================================
+7                                                                 120 sets (120,700 cycles, about 1.17 ms)
+6                                                                 184 sets
+5                                                                 248 sets
+4                                                                 312 sets
+3                     120 sets (120,700 cycles, about 1.17 ms)    376 sets
+2                     184 sets                                    440 sets
+1                     248 sets                                    504 sets
+0                     312 sets                                    568 sets
+====================  ==========================================  ==========================================
 
-A hold-off of at most 120 sets loses nothing wherever it starts, because later in a capture fewer blocks are
-waiting. For a hold-off that starts at or before the trigger set and lasts past the first set of block ``j``, the
-outcome follows from ``W``, the number of stream words (headers included) of the written blocks 0 to ``j-4`` of
-all channels.
+The hold-offs count from the trigger set. A hold-off of at most 120 sets loses nothing wherever it starts, because
+later in a capture fewer blocks are waiting. For a hold-off that starts at or before the trigger set and lasts past
+the first set of block ``j``, the outcome follows from ``W``, the number of stream words (headers included) of the
+written blocks 0 to ``j-R`` of all channels.
 If ``W`` is at most 480, block ``j`` is written. If ``W`` is above 515 (FIFO, slice and packer word register),
 block ``j`` is dropped. The compressor stops issuing second-pass reads at 496 words in the FIFO, which decides the
 cases in between. A lost block costs 1,024 samples, and the capture goes on with the next block whose ring
@@ -166,10 +182,10 @@ FIFO.
 Start-up clear
 --------------
 
-While ``clear`` is high, the ring writes zeros to all 1,024 words of both banks, one word per cycle in each bank at
-the same time, and resets the set counter, write buffers, block queue, compressor, packer and FIFO pointers. It then
-holds ``ring_clear_done`` high until ``clear`` falls. It is first high 1,024 cycles after the first cycle with
-``clear`` high. Stage-3 results and triggers are ignored during the clear. The register slice and its beat counter
+While ``clear`` is high, the ring writes zeros to every word of both banks (1,024 each, or 2,048 in the deep core),
+one word per cycle in each bank at the same time, and resets the set counter, write buffers, block queue, compressor,
+packer and FIFO pointers. It then holds ``ring_clear_done`` high until ``clear`` falls. It is first high 1,024
+cycles (2,048 in the deep core) after the first cycle with ``clear`` high. Stage-3 results and triggers are ignored during the clear. The register slice and its beat counter
 are not touched, which is why the clear must follow ``flush_done``.
 
 Clock gate terms
@@ -199,6 +215,11 @@ term                low only when all of these hold
                     slice plus reads in flight two or more), and no FIFO read is in flight
 ``slice_busy``      the slice holds no word, the FIFO is empty and no FIFO read is in flight
 ==================  ===========================================================================================
+
+A compressor read is in flight from the cycle that issues it until the edge that loads its data into the read
+register, one edge later in the standard core and two in the deep core. In the deep core ``comp_busy`` therefore
+stays high over both cycles of every read, because the load at edge ``k+2`` must happen even when nothing else on
+the capture clock moves, and the read register is clocked by the capture gate like the rest of the compressor.
 
 The block queue is not a term of its own. It changes only with a stage-3 result, a stop or the packer's
 ``block_done``, and a block that the packer can take keeps ``pack_busy`` high. Everything that needs no FIFO room

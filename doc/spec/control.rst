@@ -25,7 +25,7 @@ flushing    0      0      open blocks coded with their true length, the open bur
 ==========  =====  =====  ===================================================================================
 
 A start leaves idle for clearing. The clear takes about 1,030 cycles, because each ring bank has 1,024 words to
-write. The history and ring sides each raise a done flag (``hist_clear_done``, ``ring_clear_done``) and hold it
+write, and about 2,054 cycles in the deep core, whose banks have 2,048. The history and ring sides each raise a done flag (``hist_clear_done``, ``ring_clear_done``) and hold it
 until ``clear`` falls. In the cycle after both are high, ``clear`` falls and ``run`` rises together, and the
 status counters have been zero since the clear began. ``PRETRIG`` and ``POST_BLOCKS`` are copied to
 ``cfg_pretrig`` and ``cfg_post_blocks`` as the clear begins.
