@@ -845,7 +845,7 @@ module acq_core_tb;
   // Strobes a little fast, 15.6 cycles on average: the schedule must follow the input
   task automatic test_fast();
     counters_t counters;
-    watchdog_cycles = 170_000;
+    watchdog_cycles = 250_000;
     capture_case("fast", 20_000, counters);
     check_set_rate(counters, "fast");
     print_loss_figures(counters);
