@@ -21,6 +21,7 @@ file                           contents
 ``tb/acq_tb_pkg.sv``           error counting, ``FIGURE`` lines
 ``tests/cases/NAME.json``      case descriptions: modulator inputs, strobe gaps, trigger, holds and stop
 ``tests/cases/NAME.*.hex``     vectors generated from them by ``scripts/gen_cases.py``
+``tests/cases/deep/``          the deep core's cases and vectors, each with ``ring_depth`` 512 (Deep-memory core, below)
 ``tb/acq_stall_tb.sv``         wraps ``acq_core_tb`` and forces the stall flag (Stall benches, below)
 ``tb/acq_ring_tb.sv``          ``acq_ring`` alone, against a model of the bank port
 ``tests/faults/NAME.patch``    faults planted in a copy of the RTL, which the own benches must catch
@@ -565,6 +566,72 @@ Sign-off's coverage and mutant checks on the patched RTL (``signoff/acq_core_eco
 draw falls in the new logic, so the faults above stand in for it. The survivors are the same changes as those of
 release 1.1 listed under Results. The four-state simulator runs all twelve runs with assertions on (``make
 assert-bench``), and the X check and stall benches pass on the copy as well.
+
+Deep-memory core
+----------------
+
+One bench serves both cores. ``design_deep.json`` gives its bench the define ``ACQ_CORE_DEEP``, which makes
+``dut`` an ``acq_core_deep`` and sets the bench's ring depth (512), the expected ``ID`` (``0x4B46_0182``) and the
+case folder (``tests/cases/deep``). The design stands once, as ``dut``, and no parameter is overridden. Every deep
+case gives ``ring_depth`` 512, which the model writes at address 0x1A of its settings file, and the bench fails a
+case whose depth is not its own, so a case always runs on the core it was written for. The model takes the depth as
+a parameter: block ``j`` is checked against block ``j-8``, and the dropped blocks, the ``L`` marks and
+``LOST_RING`` of a deep case follow from it. The model does not cover the start-up clear, whose length the bench
+checks in every start (2,048 to 2,094 cycles in the deep core, against 1,024 to 1,070).
+
+Where the depth shows, the deep list differs from the standard one:
+
+* The register checks expect ``ID`` = ``0x4B46_0182``, refuse a write of each of ``CONFIG`` bits 15:5 in turn with
+  ``CONFIG`` unchanged, and read back ``0x5432_0019`` with ``PRETRIG_HIGH`` set. On the standard core bit 4 is
+  among the refused bits.
+* Every ``CONFIG`` write carries bit 2 of the pre-trigger length in ``PRETRIG_HIGH``. ``gap15`` and the capture of
+  ``resets`` use seven pre-trigger blocks, so their history reaches about 445 sets before the start and reads ring
+  positions that only the clear has written. In ``resets`` from a random start this shows a clear that misses the
+  upper half of a bank. The four ``midset`` captures use 3 to 6 blocks, and ``fast`` uses three pre-trigger and two
+  post-trigger blocks, so that block 4 must be written although blocks 0 to 7 of the ring's regions have no
+  predecessor.
+* ``drain448`` and ``holdoff`` stand in place of ``drain192`` and ``overrun``.
+
+``drain448`` triggers at set 540 with seven pre-trigger blocks, so the history of sets 93 to 540 runs across ring
+position 511 in a ring that has wrapped. Sixteen sines of 36 to 45 kHz at 0.8 of full scale give channel blocks of
+27 words, 432 words per block index.
+``m_axis_tready`` is held low from the trigger set for 120 sets, exactly the bound at seven blocks, and the stop at
+set 676 falls in block 9, the first block that the hold-off puts at risk. Nothing may be lost: block 9 must be
+written, ``LOST_RING`` and ``LOST_CIC`` must be 0, and every beat must be the model's. The longest wait of a beat
+was 114,095 cycles, ``peak_stall_pct`` 0.00 and ``longest_stall_cycles`` 0. The model's two timing brackets agree
+for hold-offs of up to 121 sets and again from 129 sets on, where block 9 is dropped. Between them the decision at
+block 9's first set falls while block 1 is still being coded, so the generator refuses such a hold-off.
+
+``holdoff`` triggers at set 460 with seven pre-trigger blocks of similar sines and holds ``m_axis_tready`` low for
+150 sets, 30 past the bound. Blocks 0 and 1 take 861 words, more than the 515 that the FIFO, the slice and the
+packer hold, so block 1 is still waiting when block 9 begins at set 589, and block 9 is dropped. A hold-off just
+past the bound may drop nothing (121 sets in ``drain448``'s data), and a longer one can drop block 10 as well,
+which the model cannot settle for this data at 180 sets. We chose one dropped block, well clear of both. Block 10 finds block 2 coded and is written, and the
+stop at set 660 cuts it to 7 samples. The run must show exactly the model's loss: block 9 missing from the stream,
+``L`` in all 16 headers of block 10 and in no other, ``LOST_RING`` = 1,024, and every beat equal to the model's.
+
+==============  =======================================================  ==========  ========
+run             differs from the standard run                            clk cycles  time
+==============  =======================================================  ==========  ========
+``workload``    depth only (and the deep ``waiting`` case)               299,167     3.5 s
+``drain64``     depth only                                               108,736     1.3 s
+``gap15``       seven pre-trigger blocks                                 74,985      0.8 s
+``fast``        three pre-trigger and two post-trigger blocks            225,577     2.5 s
+``drain448``    in place of ``drain192``                                 676,295     8.4 s
+``holdoff``     in place of ``overrun``                                  639,064     7.9 s
+``stop``        depth only                                               69,329      0.8 s
+``midset``      3 to 6 pre-trigger blocks                                115,480     1.1 s
+``resets``      seven pre-trigger blocks after ``rst_n``, ``ID``,        191,290     2.3 s
+                ``PRETRIG_HIGH`` and bits 15:5
+``resets``,     the same from a random start                             99,809      1.2 s
+random start
+``edges``       depth only                                               32,350      0.3 s
+``edgewrite``   depth only                                               51,011      0.6 s
+==============  =======================================================  ==========  ========
+
+The times are walltimes of sign-off's bench check (Verilator 5.046) on a loaded machine. The twelve deep runs took
+30.9 s together, against 40 s allowed, and 21.7 s on a quieter machine. We timed the list on the first RTL of the
+deep core before its two long cases were fixed.
 
 Weaknesses
 ----------
