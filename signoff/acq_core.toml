@@ -76,6 +76,21 @@ to_ns = "load_end_ns"
 figure = "power_mw"
 max = 30.0
 
+# Clock tree and hold margins of the release targets: skew of the register
+# clock arrivals and of the port registers, and fast-corner hold in both modes
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.10
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.06
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 # Planted faults of the stall path and of the assertion step
 
 [[fault]]
