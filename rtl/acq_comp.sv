@@ -4,7 +4,8 @@
 // cycle then finds the smallest k with m * 2^(k+1) above that sum. The second pass, started once the packer has
 // written the header, emits samples 0 and 1 verbatim and every later residual as a Rice code with a 16-ones escape.
 // Reads go out at most every other cycle, so the bank always has a free slot for a buffered write. The deep ring's
-// banks answer in two cycles, and their read registers here load at the second edge after the read.
+// banks answer in two cycles: their read registers here load at the second edge after the read, and the edge between,
+// which this pacing already keeps free of reads, may carry a write.
 module acq_comp #(
   parameter int RING_DEPTH = 256,
   localparam int POSITION_BITS = $clog2(RING_DEPTH),
