@@ -42,7 +42,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 foreach bank {0 1} {
   set macro [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *u_bank${bank}.*]
   if {[llength $macro] == 0} continue
-  set read_word [get_cells *u_comp.g_two_cycle.bank${bank}_read_word*]
+  set read_word [get_cells *u_comp.bank${bank}_read_word*]
   # Read data of bank $bank, launched two edges before it is taken
   set_multicycle_path -setup 2 -from [get_pins -of_objects $macro -filter "name == A_CLK"] -to $read_word
   # Hold stays at the launch edge of the two-cycle read
