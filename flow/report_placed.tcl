@@ -43,7 +43,11 @@ set worst {}
 set failing {}
 foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 1e9] {
   set endpoint [get_full_name [get_property $end endpoint]]
-  set unit [lindex [split [string range $endpoint [string length $prefix] end] "./"] 0]
+  set local $endpoint
+  if {$prefix ne "" && [string first $prefix $endpoint] == 0} {
+    set local [string range $endpoint [string length $prefix] end]
+  }
+  set unit [lindex [split $local "./"] 0]
   if {$unit eq $endpoint} { set unit ports }
   set capture [get_property $end endpoint_clock]
   set clock [expr {$capture eq "" ? "none" : [get_name $capture]}]
