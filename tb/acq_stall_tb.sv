@@ -1,6 +1,13 @@
 // Top-level bench with the ring's stall flag forced from outside
 `timescale 1ns/1ps
 
+// Logic of the core under the bench's dut, one level down in acq_core_deep
+`ifdef ACQ_CORE_DEEP
+`define STALL_CORE bench.dut.u_core
+`else
+`define STALL_CORE bench.dut
+`endif
+
 module acq_stall_tb;
   import acq_tb_pkg::*;
 
@@ -111,9 +118,9 @@ module acq_stall_tb;
     forever begin
       @(posedge bench.clk);
       #(1.0);
-      if (bench.dut.run !== 1'b1) begin
+      if (`STALL_CORE.run !== 1'b1) begin
         if (holding) begin
-          release bench.dut.stall;
+          release `STALL_CORE.stall;
           holding = 1'b0;
           forced = 1'b0;
         end
@@ -146,7 +153,7 @@ module acq_stall_tb;
       end else if (remaining == 0) begin
         // Aim one start in three at a stage-3 result, the rest fall anywhere
         length = $urandom_range(4, 1);
-        if (($urandom_range(40) == 0 || (bench.dut.s3_valid === 1'b1 && $urandom_range(2) == 0)) && fits(length)) begin
+        if (($urandom_range(40) == 0 || (`STALL_CORE.s3_valid === 1'b1 && $urandom_range(2) == 0)) && fits(length)) begin
           remaining = length;
           count_burst();
         end
@@ -172,19 +179,19 @@ module acq_stall_tb;
 
   function automatic void count_burst();
     bursts++;
-    on_result += bench.dut.s3_valid === 1'b1;
-    on_take += bench.dut.set_take === 1'b1;
-    on_write += bench.dut.hist_write === 1'b1;
-    on_first += bench.dut.lane_first === 1'b1;
-    on_last += bench.dut.lane_last === 1'b1;
+    on_result += `STALL_CORE.s3_valid === 1'b1;
+    on_take += `STALL_CORE.set_take === 1'b1;
+    on_write += `STALL_CORE.hist_write === 1'b1;
+    on_first += `STALL_CORE.lane_first === 1'b1;
+    on_last += `STALL_CORE.lane_last === 1'b1;
   endfunction
 
   task automatic set_forced(bit value);
     if (!holding || value != forced) begin
       if (value) begin
-        force bench.dut.stall = 1'b1;
+        force `STALL_CORE.stall = 1'b1;
       end else begin
-        force bench.dut.stall = 1'b0;
+        force `STALL_CORE.stall = 1'b0;
       end
     end
     holding = 1'b1;
@@ -193,7 +200,7 @@ module acq_stall_tb;
 
   // Expected counters, from the pattern of each running cycle, taken mid-cycle
   always @(negedge bench.clk) begin
-    if (bench.dut.clear === 1'b1) begin
+    if (`STALL_CORE.clear === 1'b1) begin
       run_index = 0;
       stall_cycles = 0;
       stall_length = 0;
@@ -204,9 +211,9 @@ module acq_stall_tb;
       window_sum = 0;
       foreach (recent[i]) recent[i] = 1'b0;
       foreach (window_history[i]) window_history[i] = 1'b0;
-    end else if (bench.dut.run === 1'b1) begin
+    end else if (`STALL_CORE.run === 1'b1) begin
       // The forced net hides the ring's own flag, which must stay low in this capture
-      check(bench.dut.u_ring.full0 !== 1'b1 && bench.dut.u_ring.full1 !== 1'b1,
+      check(`STALL_CORE.u_ring.full0 !== 1'b1 && `STALL_CORE.u_ring.full1 !== 1'b1,
             $sformatf("stall: the ring's own stall flag would rise in running cycle %0d", run_index));
       recent_sum += int'(forced) - int'(recent[run_index % SEGMENT_SPAN]);
       recent[run_index % SEGMENT_SPAN] = forced;
@@ -240,43 +247,44 @@ module acq_stall_tb;
 
   // Freeze. Everything on the lane clock, taken mid-cycle: each lane's pipeline, the sequencer's
   // outputs and step state, and the pin registers and read data of both history macros.
-  wire [234:0] lane0_state = {bench.dut.u_lane0.sample, bench.dut.u_lane0.weight, bench.dut.u_lane0.partial_high,
-                              bench.dut.u_lane0.partial_low, bench.dut.u_lane0.product, bench.dut.u_lane0.accumulator,
-                              bench.dut.u_lane0.result, bench.dut.u_lane0.first_pipe, bench.dut.u_lane0.last_pipe};
-  wire [234:0] lane1_state = {bench.dut.u_lane1.sample, bench.dut.u_lane1.weight, bench.dut.u_lane1.partial_high,
-                              bench.dut.u_lane1.partial_low, bench.dut.u_lane1.product, bench.dut.u_lane1.accumulator,
-                              bench.dut.u_lane1.result, bench.dut.u_lane1.first_pipe, bench.dut.u_lane1.last_pipe};
-  wire [234:0] lane2_state = {bench.dut.u_lane2.sample, bench.dut.u_lane2.weight, bench.dut.u_lane2.partial_high,
-                              bench.dut.u_lane2.partial_low, bench.dut.u_lane2.product, bench.dut.u_lane2.accumulator,
-                              bench.dut.u_lane2.result, bench.dut.u_lane2.first_pipe, bench.dut.u_lane2.last_pipe};
-  wire [234:0] lane3_state = {bench.dut.u_lane3.sample, bench.dut.u_lane3.weight, bench.dut.u_lane3.partial_high,
-                              bench.dut.u_lane3.partial_low, bench.dut.u_lane3.product, bench.dut.u_lane3.accumulator,
-                              bench.dut.u_lane3.result, bench.dut.u_lane3.first_pipe, bench.dut.u_lane3.last_pipe};
-  wire [56:0] sequencer_state = {bench.dut.u_seq.active, bench.dut.u_seq.step, bench.dut.u_seq.segment,
-                                 bench.dut.u_seq.hist_address, bench.dut.u_seq.hist_enable, bench.dut.u_seq.hist_write,
-                                 bench.dut.u_seq.set_take, bench.dut.u_seq.first, bench.dut.u_seq.last,
-                                 bench.dut.u_seq.s3_valid, bench.dut.u_seq.s3_slot, bench.dut.u_seq.set_done,
-                                 bench.dut.u_seq.coefficient};
-  wire [194:0] hist0_state = {bench.dut.u_hist0.pin_enable, bench.dut.u_hist0.pin_write, bench.dut.u_hist0.pin_address,
-                              bench.dut.u_hist0.pin_low, bench.dut.u_hist0.pin_high, bench.dut.u_hist0.read_word,
-                              bench.dut.u_hist0.u_sram.macro_dout};
-  wire [194:0] hist1_state = {bench.dut.u_hist1.pin_enable, bench.dut.u_hist1.pin_write, bench.dut.u_hist1.pin_address,
-                              bench.dut.u_hist1.pin_low, bench.dut.u_hist1.pin_high, bench.dut.u_hist1.read_word,
-                              bench.dut.u_hist1.u_sram.macro_dout};
+  wire [234:0] lane0_state = {`STALL_CORE.u_lane0.sample, `STALL_CORE.u_lane0.weight, `STALL_CORE.u_lane0.partial_high,
+                              `STALL_CORE.u_lane0.partial_low, `STALL_CORE.u_lane0.product, `STALL_CORE.u_lane0.accumulator,
+                              `STALL_CORE.u_lane0.result, `STALL_CORE.u_lane0.first_pipe, `STALL_CORE.u_lane0.last_pipe};
+  wire [234:0] lane1_state = {`STALL_CORE.u_lane1.sample, `STALL_CORE.u_lane1.weight, `STALL_CORE.u_lane1.partial_high,
+                              `STALL_CORE.u_lane1.partial_low, `STALL_CORE.u_lane1.product, `STALL_CORE.u_lane1.accumulator,
+                              `STALL_CORE.u_lane1.result, `STALL_CORE.u_lane1.first_pipe, `STALL_CORE.u_lane1.last_pipe};
+  wire [234:0] lane2_state = {`STALL_CORE.u_lane2.sample, `STALL_CORE.u_lane2.weight, `STALL_CORE.u_lane2.partial_high,
+                              `STALL_CORE.u_lane2.partial_low, `STALL_CORE.u_lane2.product, `STALL_CORE.u_lane2.accumulator,
+                              `STALL_CORE.u_lane2.result, `STALL_CORE.u_lane2.first_pipe, `STALL_CORE.u_lane2.last_pipe};
+  wire [234:0] lane3_state = {`STALL_CORE.u_lane3.sample, `STALL_CORE.u_lane3.weight, `STALL_CORE.u_lane3.partial_high,
+                              `STALL_CORE.u_lane3.partial_low, `STALL_CORE.u_lane3.product, `STALL_CORE.u_lane3.accumulator,
+                              `STALL_CORE.u_lane3.result, `STALL_CORE.u_lane3.first_pipe, `STALL_CORE.u_lane3.last_pipe};
+  wire [56:0] sequencer_state = {`STALL_CORE.u_seq.active, `STALL_CORE.u_seq.step, `STALL_CORE.u_seq.segment,
+                                 `STALL_CORE.u_seq.hist_address, `STALL_CORE.u_seq.hist_enable, `STALL_CORE.u_seq.hist_write,
+                                 `STALL_CORE.u_seq.set_take, `STALL_CORE.u_seq.first, `STALL_CORE.u_seq.last,
+                                 `STALL_CORE.u_seq.s3_valid, `STALL_CORE.u_seq.s3_slot, `STALL_CORE.u_seq.set_done,
+                                 `STALL_CORE.u_seq.coefficient};
+  wire [194:0] hist0_state = {`STALL_CORE.u_hist0.pin_enable, `STALL_CORE.u_hist0.pin_write, `STALL_CORE.u_hist0.pin_address,
+                              `STALL_CORE.u_hist0.pin_low, `STALL_CORE.u_hist0.pin_high, `STALL_CORE.u_hist0.read_word,
+                              `STALL_CORE.u_hist0.u_sram.macro_dout};
+  wire [194:0] hist1_state = {`STALL_CORE.u_hist1.pin_enable, `STALL_CORE.u_hist1.pin_write, `STALL_CORE.u_hist1.pin_address,
+                              `STALL_CORE.u_hist1.pin_low, `STALL_CORE.u_hist1.pin_high, `STALL_CORE.u_hist1.read_word,
+                              `STALL_CORE.u_hist1.u_sram.macro_dout};
 
   // Rising edges of the lane clock and of each history macro's clock pin
   int lane_edges = 0;
   int hist0_edges = 0;
   int hist1_edges = 0;
 
-  always @(posedge bench.dut.lane_clk) lane_edges++;
-  always @(posedge bench.dut.u_hist0.u_sram.u_macro.A_CLK) hist0_edges++;
-  always @(posedge bench.dut.u_hist1.u_sram.u_macro.A_CLK) hist1_edges++;
+  always @(posedge `STALL_CORE.lane_clk) lane_edges++;
+  always @(posedge `STALL_CORE.u_hist0.u_sram.u_macro.A_CLK) hist0_edges++;
+  always @(posedge `STALL_CORE.u_hist1.u_sram.u_macro.A_CLK) hist1_edges++;
 
   logic [234:0] lane_before [4];
   logic [56:0] sequencer_before;
   logic [194:0] hist_before [2];
   bit stall_before = 1'b0;
+  bit run_before = 1'b0;
   bit enable_before = 1'b0;
   int edges_before [3];
   int frozen_edges = 0;
@@ -289,10 +297,11 @@ module acq_stall_tb;
   endfunction
 
   always @(negedge bench.clk) begin
-    if (bench.dut.core_rst_n === 1'b1 && bench.dut.test_mode === 1'b0) begin
+    if (`STALL_CORE.core_rst_n === 1'b1 && `STALL_CORE.test_mode === 1'b0) begin
       if (stall_before) begin
         frozen_edges++;
-        frozen_in_run += bench.dut.run === 1'b1;
+        // The forced cycle was counted while running, so its edge counts here even when run falls at it
+        frozen_in_run += run_before;
         if (lane_edges != edges_before[0] || hist0_edges != edges_before[1] || hist1_edges != edges_before[2]) begin
           freeze_error($sformatf("stall: clock edges at the edge after the flag (lanes %0d, history macros %0d and %0d)",
                                  lane_edges - edges_before[0], hist0_edges - edges_before[1],
@@ -317,8 +326,9 @@ module acq_stall_tb;
         end
       end
     end
-    stall_before = bench.dut.stall === 1'b1;
-    enable_before = bench.dut.stall === 1'b0 && (bench.dut.run === 1'b1 || bench.dut.clear === 1'b1);
+    stall_before = `STALL_CORE.stall === 1'b1;
+    run_before = `STALL_CORE.run === 1'b1;
+    enable_before = `STALL_CORE.stall === 1'b0 && (`STALL_CORE.run === 1'b1 || `STALL_CORE.clear === 1'b1);
     edges_before = '{lane_edges, hist0_edges, hist1_edges};
     lane_before = '{lane0_state, lane1_state, lane2_state, lane3_state};
     sequencer_before = sequencer_state;
