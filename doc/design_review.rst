@@ -6,8 +6,9 @@ floorplan, timing budgets across boundaries and corners, clock and power plans, 
 second reading of the plan added cases 9 to 13, cases 14 to 16 were found while the specification was written
 and the first runs were read, and cases 17 to 21 (C1, A1 and V1 to V3) came from a reading of the signed-off
 layout and benches. Cases 22 to 26 (P1 to P5) are the review of the release 1.1 plan for register-level clock
-gates, and cases 27 to 31 (E1 to E5) the review of the release 1.2 plan, which makes ``CONFIG.TRIG_FALL`` an ECO
-on the routed 1.1 layout. Each row gives the failing case, its severity, the fix that is now
+gates, cases 27 to 31 (E1 to E5) the review of the release 1.2 plan, which makes ``CONFIG.TRIG_FALL`` an ECO
+on the routed 1.1 layout, and cases 32 to 35 (D1 to D4) the review of the release 2.0 plan, which takes that change
+into the RTL and adds the deep-memory core ``acq_core_deep``. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -254,3 +255,38 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
      - The new checks are two runs (``edges``, ``edgewrite``) and the register checks of ``resets``, 12 runs in
        16.4 s together.
      - Sign-off ``design`` and ``bench`` on the ECO configuration
+   * - 32 (D1)
+     - The 1.1 die holds only for cell areas of about 501,615 to 502,310 um2, since its core width rounds up to
+       2053.92 um. A netlist of another area derives another die, the floorplan script stops, and CI's flow through
+       global placement fails on the first trunk landing.
+     - serious
+     - The standard die is fixed by statement at the 1.1 slot (2074.08 x 1383.48 um). For a fixed die the
+       floorplan script checks the starting utilization on it (53% within 0.30%, one row and one site column of
+       rounding) instead of deriving the die. Each core has its own entry (:doc:`spec/floorplan`).
+     - ``make place check-floorplan`` in CI for both cores, ``tests/cases/floorplan/bad_utilization``, sign-off
+       ``goals`` (die area)
+   * - 33 (D2)
+     - A new ``ID`` of ``0x4B46_0200`` reads minor version 0, so a 1.2 driver never sets ``TRIG_FALL``, and all
+       twelve 1.2 runs fail on ``ID``.
+     - serious
+     - The standard core keeps ``0x4B46_0102``. The deep core reads ``0x4B46_0182``, bit 7 on top of minor version
+       2, so a 1.2 driver runs it as a standard core (:doc:`interface/registers`).
+     - The twelve runs of ``design.json`` unchanged on the standard core, the register checks of ``resets`` in
+       ``design_deep.json``
+   * - 34 (D3)
+     - Twelve bench runs are allowed per bench and 1.2 has twelve, so the deep drain and the hold-off past the
+       bound would make fourteen. A 448-sample drain after the wrap alone takes about 0.67 million cycles.
+     - serious
+     - Each core has its own design description and list of twelve. The deep list puts ``drain448`` and
+       ``holdoff`` in place of ``drain192`` and ``overrun``, and was timed before its cases were fixed.
+     - Sign-off ``design`` and ``bench`` on both configurations
+   * - 35 (D4)
+     - With the standard arrangement a 3:2 deep core leaves 32 um for the two east bands, and the 781 um centre
+       strip cannot hold an unturned 784.48 um FIFO, so a 4:3 outline was the only fit, against the 3:2 rule.
+     - serious
+     - The deep core keeps 3:2. The floorplan turns the FIFO (R90, pins east) into the south-east corner of the
+       centre strip, with band B below bank 0, and the turned macro's supply bars are joined by the TopMetal1
+       straps that cross them (:doc:`spec/floorplan`).
+     - CI's floorplan check on the deep core (orientation included), sign-off ``placement``, ``routing``,
+       ``grid``, ``ir`` and the die-area goal of ``signoff/acq_core_deep.toml``
+

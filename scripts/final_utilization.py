@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of acq_core's final layout, within the outline frozen by the floorplan."""
+"""Utilization of a core's final layout, within the outline of its floorplan."""
 
 import argparse
 import json
@@ -38,7 +38,7 @@ def main():
     for master, *_ in design["components"].values():
         if master not in masters or master.startswith(PHYSICAL_ONLY):
             continue
-        width, height, kind, _ = masters[master]
+        width, height, kind = masters[master][:3]
         if kind == "BLOCK":
             macros += width * height
         else:
