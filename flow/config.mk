@@ -34,6 +34,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_fast_1p32V_m55C.lib \
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM_512)_typ_1p20V_25C.lib \
                              $(SRAM_LIB_DIR)/$(SRAM_RING)_typ_1p20V_25C.lib
 export CORNERS = slow fast
+export ACQ_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Floorplan
 # floorplan.py writes the outline, the macro placement and the pin sides

@@ -5,19 +5,19 @@
 # cluster size of 8 (the Liberty fanout limit) is repeated here. The root clock
 # gates keep their names, so the tree may not copy them.
 # A fixed distance between buffers put a repeater every 150 um and made the
-# tree 26 levels deep, so the builder now picks its own spacing (8 levels).
-# Its skew limit includes a reserve for routing. With the register-level gates
-# of release 1.1 a limit of 100 ps left 84 ps in the tree and 136 ps after
-# routing, so the limit is now 50 ps, which the builder meets with inverter
-# pairs (64 ps in the tree, 99 ps after routing). With leaf clusters wider
-# than 60 um the shallower tree left one or two Metal2 gcell edges over
-# capacity after global routing. Only
-# the root net gets the wide spacing rule, to keep the long upper nets of this
-# tree off extra tracks.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.05 -apply_ndr root_only
+# tree 26 levels deep, so the builder picks its own spacing (8 levels). Its
+# skew limit of 50 ps includes a reserve for routing.
+# The builder balances the tree on its own wire estimates. On the platform's
+# wire values the routed registers of release 2.0 spread by 0.17 ns where the
+# builder saw 61 ps, so pre_cts.tcl reads the kit's extraction rules first,
+# and leaf clusters of at most 40 um keep the Metal2 and Metal3 wire of each
+# leaf short (runs/clock_tree_2_0.rst). Only the root net gets the wide
+# spacing rule, to keep the long upper nets of this tree off extra tracks.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_gate_clones -max_skew 0.05 -apply_ndr root_only
 
 # Port budgets follow the built tree, so the flow's own repair after the tree
 # is replaced by a hook that reads the constraints again first.
+export PRE_CTS_TCL = $(ACQ_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACQ_FLOW_DIR)/cts_repair.tcl
 export ACQ_FLOW_SDC = $(ACQ_ROOT)/constraints/flow.sdc
