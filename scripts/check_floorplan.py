@@ -13,6 +13,7 @@ UTILIZATION = 0.53
 # Dies fixed by statement, by top module; any other die is derived in 3:2.
 FIXED_DIES = {
     "acq_core": (2074.08, 1383.48),
+    "acq_core_deep": (2372.64, 1583.82),
 }
 PLACED_UTILIZATION_MAX = 0.75
 ASPECT = 1.5

@@ -75,6 +75,13 @@ to_ns = "load_end_ns"
 figure = "power_mw"
 max = 30.0
 
+# Outline, fixed at the release 2.0 RTL freeze: 2372.64 x 1583.82 um, a 3:2 die
+# at 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 3757835
+
 # Clock tree and hold margins of the release targets: skew of the register
 # clock arrivals and of the port registers, and fast-corner hold in both modes
 
