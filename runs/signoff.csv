@@ -28,32 +28,3 @@ acq_core,setup_slack_ns,1.40079
 acq_core,synth_cells,29575
 acq_core,timed_endpoints,26017
 acq_core,wire_length_um,1.68229e+06
-acq_core_eco,bench_dropstop_lost_samples,1216
-acq_core_eco,bench_fast_set_cycles,998.46
-acq_core_eco,bench_holdoff_cycles,29032
-acq_core_eco,bench_idle_end_ns,1.43848e+06
-acq_core_eco,bench_idle_start_ns,1.3608e+06
-acq_core_eco,bench_lane_busy_pct,48.06
-acq_core_eco,bench_load_end_ns,1.33387e+06
-acq_core_eco,bench_load_start_ns,653388
-acq_core_eco,bench_longest_stall_cycles,0
-acq_core_eco,bench_lost_samples,0
-acq_core_eco,bench_overrun_dropped_blocks,1
-acq_core_eco,bench_overrun_lost_samples,1024
-acq_core_eco,bench_peak_stall_pct,0
-acq_core_eco,bench_set_cycles,1005.83
-acq_core_eco,bench_wait_end_ns,2.83695e+06
-acq_core_eco,bench_wait_start_ns,2.75927e+06
-acq_core_eco,cell_area_um2,648575
-acq_core_eco,core_area_um2,2.79497e+06
-acq_core_eco,die_area_um2,2.86945e+06
-acq_core_eco,excepted_endpoints,428
-acq_core_eco,exceptions,11
-acq_core_eco,hold_slack_ns,0.07339
-acq_core_eco,max_delays_ns,49.71
-acq_core_eco,period_ns,9.71
-acq_core_eco,power_mw,24.6705
-acq_core_eco,setup_slack_ns,1.40079
-acq_core_eco,synth_cells,29500
-acq_core_eco,timed_endpoints,26023
-acq_core_eco,wire_length_um,1.68364e+06
