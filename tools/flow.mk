@@ -4,7 +4,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE := $(shell command -v laypnr)
 ORFS_RESULTS = $(abspath $(FLOW))/results/ihp-sg13g2/$(CORE)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stages share files, so it runs one job at a time even
+# when both cores build side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) ACQ_BUILD=$(abspath $(FLOW)) NUM_CORES=$(NUM_CORES) \
   ACQ_TOP=$(CORE) ACQ_RING_MACRO=$(RING_MACRO) ACQ_PREFIX=$(PREFIX) \
   OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(FLOW)/synth/$(CORE).v \
@@ -133,23 +135,25 @@ TIMER = $(PNR_EXE) -threads $(NUM_CORES) -exit
 SCAN_SHIFT = tools/scan_shift.sh
 POWER_SIM = tools/power_sim.sh
 
-# Equivalence of the standard core's RTL with release 1.2's: the sources of
-# commit ac904e7 with its patch applied, as they built the 1.2 layout. Both
-# sides are references of the same form, so the proof needs no hints.
+# Equivalence of the standard core with release 1.2's RTL: the sources of
+# commit ac904e7 with its patch applied, as they built the 1.2 layout, against
+# the trunk's synthesized netlist. The checker takes no reference as its second
+# design, so the proof runs through that netlist, which make eq proves equal
+# to the trunk's RTL after placement.
 R12_COMMIT = ac904e7
 EQ12_DIR = $(realpath build)/eq-1.2
 .PHONY: eq-1.2
-eq-1.2:
+eq-1.2: $(FLOW)/synth/$(CORE).v
 	@test "$(CORE)" = acq_core || { echo "eq-1.2 compares the standard core only"; exit 1; }
 	rm -rf $(EQ12_DIR) && mkdir -p $(EQ12_DIR)/in $(EQ12_DIR)/r12
 	git archive $(R12_COMMIT) | tar xf - -C $(EQ12_DIR)/r12
 	cd $(EQ12_DIR)/r12 && patch -p1 --quiet --no-backup-if-mismatch < eco/trig_fall.patch
 	cd $(EQ12_DIR)/r12 && gatesyn ref --top acq_core --lib $(STD_SLOW_LIB) \
 	  $(foreach m,$(SRAM_MACROS),--lib $(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-	  -o $(EQ12_DIR)/in/release.v --findings $(EQ12_DIR)/release_findings.txt \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > $(EQ12_DIR)/release_ref.log 2>&1
-	gatesyn ref --top acq_core --lib $(STD_SLOW_LIB) $(foreach m,$(SRAM_MACROS),--lib $(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-	  -o $(EQ12_DIR)/in/trunk.v --findings $(EQ12_DIR)/trunk_findings.txt $(RTL_FILES) > $(EQ12_DIR)/trunk_ref.log 2>&1
+	  -o $(EQ12_DIR)/in/release.v --findings $(EQ12_DIR)/findings.txt \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > $(EQ12_DIR)/ref.log 2>&1
+	cp $(FLOW)/synth/$(CORE).v $(EQ12_DIR)/in/trunk.v
+	cp -r $(FLOW)/synth/stages $(EQ12_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/release.v', 'in/release.v.boxes']"; \
 	  echo "  - ['in/trunk.v', 'in/release.v.boxes']"; \
@@ -161,6 +165,7 @@ eq-1.2:
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 3600"; } > $(EQ12_DIR)/job.yaml
 	cd $(EQ12_DIR) && eqcheck --config job.yaml > eq.log 2>&1; status=$$?; tail -5 eq.log; exit $$status
