@@ -507,13 +507,12 @@ start-up clear of 1,533 cycles (draw 3, mutant 90).
 Release 1.2 bench
 -----------------
 
-Release 1.2 adds ``CONFIG.TRIG_FALL``. The locked bench of release 1.1 stays as it is, and its 1.2 form is the
-bench part of ``eco/trig_fall.patch``, which ``make r12-src`` applies to a copy of the sources together with the RTL
-change. In that copy the reset and register checks expect ``ID`` = ``0x4B46_0102``. The reserved-bit test of
-``CONFIG`` now sets each of bits 15:4 in turn and must be refused with ``CONFIG`` unchanged, while ``0x5432_0009``
-(bit 3 set) is accepted and read back, and the reset sweeps write ``TRIG_FALL`` before each idle-bus reset, so that
-its return to 0 after ``rst_n`` is checked. The cases of the two new runs are in ``eco/cases``, and the patched
-generator still writes the 1.1 cases byte for byte.
+Release 1.2 adds ``CONFIG.TRIG_FALL``. In release 1.2 the bench change was part of the ECO's patch to a copy of
+the sources. Since release 2.0 it is in ``tb/`` and the two new cases in ``tests/cases``, and the twelve runs below
+pass on the trunk's standard core unchanged in what they check. The reset and register checks expect ``ID`` =
+``0x4B46_0102``. The reserved-bit test of ``CONFIG`` sets each of bits 15:4 in turn and must be refused with
+``CONFIG`` unchanged, while ``0x5432_0009`` (bit 3 set) is accepted and read back, and the reset sweeps write
+``TRIG_FALL`` before each idle-bus reset, so that its return to 0 after ``rst_n`` is checked.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +540,8 @@ generator still writes the 1.1 cases byte for byte.
      - ``edgewrite``
      - 46,661
 
-All twelve runs took 16.4 s together in sign-off's bench check on the patched copy, against 40 s allowed. The new
-checks were seen to fail on these faulty copies of the patched RTL, made in a scratch folder:
+In release 1.2 all twelve runs took 16.4 s together in sign-off's bench check on the patched copy, against 40 s
+allowed. The new checks were seen to fail on these faulty copies of the patched RTL, made in a scratch folder:
 
 ===========================================================  ======================================================
 fault                                                        outcome
@@ -558,10 +557,10 @@ the select on ``trig_sample`` alone                          ``edges``: a trigge
 bit 4 not refused, bit 3 missing from the read-back, the     both ``resets`` runs (``edges`` too for the read-back)
 reset of ``TRIG_FALL`` removed
 ``ID`` left at ``0x4B46_0100``                               all twelve runs
-a changed ``eco/cases`` settings file, ``cfg_trig_fall`` 2   ``gen_cases --check`` fails
+a changed settings file of a 1.2 case, ``cfg_trig_fall`` 2    ``gen_cases --check`` fails
 ===========================================================  ======================================================
 
-Sign-off's coverage and mutant checks on the patched RTL (``signoff/acq_core_eco.toml``): 99.1% of lines and
+Sign-off's coverage and mutant checks on the 1.2 patched RTL (its configuration ``signoff/acq_core_eco.toml``): 99.1% of lines and
 98.2% of branches. The default draw catches 26 of 30 in all modules and 19 of 20 in control logic. No mutant of that
 draw falls in the new logic, so the faults above stand in for it. The survivors are the same changes as those of
 release 1.1 listed under Results. The four-state simulator runs all twelve runs with assertions on (``make
