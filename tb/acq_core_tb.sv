@@ -1046,37 +1046,51 @@ module acq_core_tb;
                    u_sink.longest_refusal, RING_BLOCKS + 1));
   endtask
 
-  // A hold-off past the bound of seven pre-trigger blocks, whose dropped block and L marks must be the model's
+  // Hold-offs past the bound of seven pre-trigger blocks, whose dropped blocks and L marks must be the model's.
+  // The two drops put the marked blocks 15 and 18 into entries 6 and 0 of the block queue, and the second
+  // capture, with no reset between, must find those marks cleared by its trigger.
   task automatic test_holdoff();
     counters_t counters;
     int hold_sets;
-    int marked_block;
+    int second_hold_sets;
+    string marked_blocks;
+    int dropped_blocks;
+    longint lost_ring;
 
-    watchdog_cycles = 720_000;
+    watchdog_cycles = 850_000;
     capture_case("holdoff", 40_000, counters);
     hold_sets = int'(case_cfg[CFG_HOLD_LIST + 1] - case_cfg[CFG_HOLD_LIST]);
+    second_hold_sets = int'(case_cfg[CFG_HOLD_LIST + 3] - case_cfg[CFG_HOLD_LIST + 2]);
     check(hold_sets > holdoff_bound(cfg_value(CFG_PRETRIG, 0)),
           $sformatf("holdoff: a hold-off of %0d sets with %0d pre-trigger blocks is not past the bound of %0d", hold_sets,
                     cfg_value(CFG_PRETRIG, 0), holdoff_bound(cfg_value(CFG_PRETRIG, 0))));
-    check(last_stream.missing_blocks == int'(case_cfg[CFG_DROPPED]) && last_stream.missing_blocks >= 1 &&
+    check(last_stream.missing_blocks == int'(case_cfg[CFG_DROPPED]) && last_stream.missing_blocks >= 2 &&
           last_stream.dropped_at_end == 0,
           $sformatf("holdoff: %0d blocks missing from the stream and %0d dropped at its end, the model drops %0d",
                     last_stream.missing_blocks, last_stream.dropped_at_end, case_cfg[CFG_DROPPED]));
-    check(last_stream.loss_headers == CHANNELS * last_stream.gap_count,
+    check(last_stream.gap_count >= 2 && last_stream.loss_headers == CHANNELS * last_stream.gap_count,
           $sformatf("holdoff: %0d headers carry L after %0d gaps", last_stream.loss_headers, last_stream.gap_count));
-    marked_block = -1;
     foreach (last_stream.blocks[b]) begin
-      if (last_stream.blocks[b].loss && marked_block < 0) begin
-        marked_block = last_stream.blocks[b].sequence_number;
+      if (last_stream.blocks[b].loss && last_stream.blocks[b].channel == 0) begin
+        marked_blocks = {marked_blocks, $sformatf(" %0d", last_stream.blocks[b].sequence_number)};
       end
     end
+    dropped_blocks = last_stream.missing_blocks;
+    lost_ring = counters.lost_ring;
     figure_real("peak_stall_pct", 100.0 * real'(counters.stall_peak) / real'(STALL_WINDOW));
     figure_int("longest_stall_cycles", counters.stall_longest);
     figure_int("holdoff_lost_samples", counters.lost_ring);
     figure_int("holdoff_dropped_blocks", last_stream.missing_blocks);
     figure_int("holdoff_loss_headers", last_stream.loss_headers);
-    note($sformatf("holdoff checked: a hold-off of %0d sets from the trigger set, %0d block dropped and counted in LOST_RING (%0d samples), L in all %0d headers of block %0d, the first after the gap, the stream beat for beat and every sample against the model",
-                   hold_sets, last_stream.missing_blocks, counters.lost_ring, last_stream.loss_headers, marked_block));
+
+    // Second capture
+    capture_case("holdoff2", 60_000, counters);
+    check(cfg_value(CFG_PRETRIG, 0) == RING_BLOCKS - 1 && last_stream.loss_headers == 0,
+          $sformatf("holdoff2: %0d headers carry L in a capture of %0d pre-trigger blocks without loss",
+                    last_stream.loss_headers, cfg_value(CFG_PRETRIG, 0)));
+    note($sformatf("holdoff checked: hold-offs of %0d and %0d sets, %0d blocks dropped and counted in LOST_RING (%0d samples), L in all headers of blocks%s, the first after each gap, the stream beat for beat and every sample against the model; then a capture of %0d pre-trigger blocks without a reset between, with no L",
+                   hold_sets, second_hold_sets, dropped_blocks,
+                   lost_ring, marked_blocks, cfg_value(CFG_PRETRIG, 0)));
   endtask
 
   // Commands in each state, a stop in mid-capture with a beat waiting, and a start held by the flush
