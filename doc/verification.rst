@@ -602,13 +602,27 @@ was 114,095 cycles, ``peak_stall_pct`` 0.00 and ``longest_stall_cycles`` 0. The 
 for hold-offs of up to 121 sets and again from 129 sets on, where block 9 is dropped. Between them the decision at
 block 9's first set falls while block 1 is still being coded, so the generator refuses such a hold-off.
 
-``holdoff`` triggers at set 460 with seven pre-trigger blocks of similar sines and holds ``m_axis_tready`` low for
-150 sets, 30 past the bound. Blocks 0 and 1 take 861 words, more than the 515 that the FIFO, the slice and the
-packer hold, so block 1 is still waiting when block 9 begins at set 589, and block 9 is dropped. A hold-off just
-past the bound may drop nothing (121 sets in ``drain448``'s data), and a longer one can drop block 10 as well,
-which the model cannot settle for this data at 180 sets. We chose one dropped block, well clear of both. Block 10 finds block 2 coded and is written, and the
-stop at set 660 cuts it to 7 samples. The run must show exactly the model's loss: block 9 missing from the stream,
-``L`` in all 16 headers of block 10 and in no other, ``LOST_RING`` = 1,024, and every beat equal to the model's.
+``holdoff`` drops two blocks in one capture and then runs a second capture without a reset. The block queue has one
+entry per ring region, and a block's loss flag stays in its entry after the block is coded, until the next trigger
+clears it. Block ``j`` takes entry ``j - d`` mod 8 when ``d`` blocks were dropped before it, so we place the two
+losses so that the marked blocks land in entries 6 and 0.
+
+The first capture triggers at set 63 with seven pre-trigger blocks, so blocks 0 to 5 hold the zeros of the
+start-up clear (48 words each). Until set 191 the even channels carry sines of 0.2 of full scale at 1.0 to 2.4 kHz
+and the odd ones a DC of half scale. That gives 322 words in block 6, where the filters start, and about 158 in
+blocks 7 and 8. From set 192 on every channel carries a sine of 0.8 at 36 to 45 kHz (416 to 432 words a block).
+``m_axis_tready`` is held low from the trigger set to set 516, 453 sets and far past the bound, so coding stops
+inside block 6. Block 6 still waits in entry 6 when block 14 (sets 512 to 575) needs its ring positions, and block
+14 is dropped. After two sets with the stream free, a second hold-off to set 708 stops coding inside block 9, and
+block 17 is dropped as well. Blocks 15 and 18 carry ``L`` in all 16 headers and go to entries 6 and 0, and the stop
+at set 770 cuts block 18 to 2 samples. ``LOST_RING`` must be 2,048, and every beat must be the model's. The model's
+two timing brackets agree on the two drops for a first hold-off that ends anywhere from set 514 to 518 and a
+release of 1 to 4 sets between the hold-offs. The case takes 49,408 strobes, which is why the model accepts up to
+50,000 for a ring of 512.
+
+The second capture (``holdoff2``) follows with no reset between, triggers at set 3 with seven pre-trigger blocks and
+stops at set 10. Its trigger must clear every loss flag of the queue, so no header may carry ``L``. Note that a
+reset would hide a stale flag in entry 0, because that entry is written while ``rst_n`` is low.
 
 ==============  =======================================================  ==========  ========
 run             differs from the standard run                            clk cycles  time
@@ -618,7 +632,7 @@ run             differs from the standard run                            clk cyc
 ``gap15``       seven pre-trigger blocks                                 74,985      0.8 s
 ``fast``        three pre-trigger and two post-trigger blocks            225,577     2.5 s
 ``drain448``    in place of ``drain192``                                 676,295     8.4 s
-``holdoff``     in place of ``overrun``                                  639,064     7.9 s
+``holdoff``     in place of ``overrun``, two drops and a second capture  783,360     5.9 s
 ``stop``        depth only                                               69,329      0.8 s
 ``midset``      3 to 6 pre-trigger blocks                                115,480     1.1 s
 ``resets``      seven pre-trigger blocks after ``rst_n``, ``ID``,        191,290     2.3 s
@@ -631,7 +645,24 @@ random start
 
 The times are walltimes of sign-off's bench check (Verilator 5.046) on a loaded machine. The twelve deep runs took
 30.9 s together, against 40 s allowed, and 21.7 s on a quieter machine. We timed the list on the first RTL of the
-deep core before its two long cases were fixed.
+deep core before its two long cases were fixed. ``holdoff`` was timed again after it took its two drops and its
+second capture, when the twelve runs took 26.4 s together on a machine with a load of about 17.
+
+Sign-off's default mutant draw on the deep core catches 27 of 30 in all modules and 18 of 20 in control logic.
+``holdoff`` catches two changes of the block queue that had survived it. Mutant 18 moves the trigger's clear of
+entry 0's loss flag to entry 4, and the second capture then fails with ``holdoff2: channel 0 block 0 has L = 1``.
+Mutant 103 never sees entry 6 as valid, so block 14 is written over block 6 while block 6 is still being coded, and
+the first capture fails with ``holdoff: channel 11 set 0 (block 6 sample 0) is -2746701, the model gives 0`` and
+``LOST_RING`` 1,024 against 2,048. Survivors 1, 16, 20 (all) and 98 (control) are not traced here.
+
+Survivor 91 (``rtl/acq_ring.sv`` 333, ``queue_count != 0`` stuck at 1 in ``read_first``) cannot show at the ports.
+``read_first`` acts only through ``read_grant``, which needs a compressor read. The compressor reads only between
+the packer's ``START`` and the last code of a channel, and the packer leaves ``IDLE`` only with ``block_ready``,
+which needs a queued block. That block leaves the queue with ``block_done``, in the packer's ``PAD`` state of
+channel 15, when the compressor is idle again. The clear and the trigger, which also set the count, come only while
+the packer is idle. So the count is never 0 while a read waits, and the stuck term changes nothing. A scratch copy
+of the RTL that asserts this passed all twelve deep runs in Verilator with assertions on, and the inverted assertion
+failed at once.
 
 Weaknesses
 ----------
