@@ -250,8 +250,14 @@ above count each branch's buffers and inverters, those below its register-level 
 
 The tree is built with clusters of at most eight sinks, because the Liberty
 fanout limit of 8 binds clock nets too (the constraints repeat it with
-``set_max_fanout 8``), and each cluster spans at most 60 um. The root gates may
-not be copied, so each gated clock keeps its one gate. The tree builder picks
+``set_max_fanout 8``), and each cluster spans at most 40 um (60 um before
+release 2.0). The root gates may not be copied, so each gated clock keeps its
+one gate. Since release 2.0 the builder reads the kit's extraction rules
+(``flow/pre_cts.tcl``), so that its estimates foretell the extracted wires
+layer by layer. On the platform's wire values it had timed the trunks, which
+the router puts on Metal4 and Metal5, about six times slower than routed,
+and the registers of the 2.0 trunk spread by 0.17 ns after routing
+(``runs/clock_tree_2_0.rst``). The tree builder picks
 its own distance between buffers. A fixed distance of 150 um made the release
 1.0 tree 26 levels deep with 2.1 ns of insertion, and its spread after routing
 then moved by 100 ps between two layouts that differed only a little
@@ -390,9 +396,10 @@ Deep-memory core
 two 2048x64 ring banks (784.48 x 626.70 um each) in place of the 1024x64 ones.
 The same ``flow/floorplan.py`` lays it out: ``--top acq_core_deep --prefix
 u_core.`` makes every query look below ``u_core``, and the script derives the
-arrangement from the macro sizes that it reads from the LEFs. Its die is not in
-the table of fixed dies, so it is derived in 3:2 at 53% until the deep core's
-RTL freeze, when it joins that table.
+arrangement from the macro sizes that it reads from the LEFs. Its die was
+derived in 3:2 at 53% from the synthesis of the release 2.0 RTL freeze and then
+entered in the table of fixed dies, so a later netlist is held to it as the
+standard core is to its own.
 
 ================================== =======================================================
 Standard cells after synthesis     509,943 um2
@@ -520,8 +527,9 @@ finds every shape of VDD and VSS connected.
 Placed results
 ~~~~~~~~~~~~~~
 
-Both cores were taken through global placement, and on through the clock tree
-to global routing (four threads each):
+Both cores go through the same flow. Placed at the slow corner with scan flops,
+clock gates, the 5% derates and 0.29 ns of uncertainty, on the committed
+constraints (``runs/deep_placement_2_0.rst``):
 
 ================================ ================== ==================
 Figure                           ``acq_core``       ``acq_core_deep``
@@ -529,19 +537,16 @@ Figure                           ``acq_core``       ``acq_core_deep``
 Die (um)                         2074.08 x 1383.48  2372.64 x 1583.82
 Starting utilization             52.92%             52.92%
 Placed utilization               56.8%              55.9%
-Placed setup WNS, slow corner    +1.274 ns          -0.522 ns
+Placed setup WNS, slow corner    +1.274 ns          +0.281 ns
 Floorplan check                  pass               pass
-Global routing usage             16.1%, no overflow 14.4%, no overflow
-Global routing setup WNS, slow   +1.385 ns          -0.453 ns
-Global routing hold WNS, fast    +0.130 ns          +0.148 ns
+Global routing overflow          none               none
 ================================ ================== ==================
 
-The deep core's 96 failing endpoints are all read registers of the ring banks
-in the compressor. The 2048x64 macro's clock-to-output alone is 9.48 ns there,
-against 9.42 ns of the period after uncertainty, and the constraints do not yet
-declare the two-cycle bank read. With that multicycle path added for a trial,
-the deep core's worst path is a lane's multiplier at +0.333 ns, and no path
-through the FIFO, the slice or band A comes within 0.5 ns.
+The deep core's worst placed path is a lane's multiplier, whose column is
+200 um taller than in the standard core. Before the constraints declared the
+two-cycle bank read, its 96 bank read registers failed by up to 0.522 ns,
+since the 2048x64 macro's clock-to-output alone takes 9.48 ns with the late
+derate.
 
 Checks
 ------
