@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Moves the port arcs of a hand-off model to our own timing of each port, for the check of its corner."""
+"""Moves the port arcs of a hand-off model to our own timing of each port: outputs for the check of its corner,
+inputs for both checks."""
 
 import argparse
 import re
@@ -20,7 +21,8 @@ def number(value):
 
 
 def shifts_of(lib, log, sdc, corner):
-    """Shift in ns of every output's arcs, so that the model reads our own slack for the corner's check."""
+    """Shifts in ns of each port's arcs, so that the model reads our own slack: an output's one clock-to-output
+    table for the corner's check, an input's setup and hold tables each for its own check."""
     check = MODEL_CHECK[corner]
     arrival = {clock: float(value) for clock, value in re.findall(r"^handoff lib \w+: (\w+) mean arrival ([\d.]+) ns", log, re.M)}
     own = {(name, kind): float(value) for name, kind, value in
@@ -37,20 +39,22 @@ def shifts_of(lib, log, sdc, corner):
         direction = pin[2].get("direction")
         related = sdc["port_clock"].get(name)
         if direction == "input":
-            # An input's check arc is moved by its own difference too. An input
-            # without such an arc (the asynchronous reset, the clocks) stays.
-            if related is None or (name, check) not in own or (name, "max") not in sdc["delays"]:
+            # An input has a table for each check, so both are moved by their
+            # own differences. An input without such arcs (the asynchronous
+            # reset, the clocks) stays.
+            if related is None or (name, "max") not in sdc["delays"]:
                 continue
             period, setup_uncertainty, hold_uncertainty = sdc["clocks"][related]
             low, high = sdc["delays"][(name, "min")], sdc["delays"][(name, "max")]
-            arcs = arc_values(pin, templates, related, CHECK_TYPES[check], CHECK_TABLES, check_point)
-            if not arcs:
-                continue
-            if check == "setup":
-                model = period - setup_uncertainty - max(arcs) - (arrival[related] + high)
-            else:
-                model = (arrival[related] + low) - (max(arcs) + hold_uncertainty)
-            shifts[name] = (related, model - own[(name, check)], CHECK_TYPES[check], CHECK_TABLES)
+            for kind in ("setup", "hold"):
+                arcs = arc_values(pin, templates, related, CHECK_TYPES[kind], CHECK_TABLES, check_point)
+                if not arcs or (name, kind) not in own:
+                    continue
+                if kind == "setup":
+                    model = period - setup_uncertainty - max(arcs) - (arrival[related] + high)
+                else:
+                    model = (arrival[related] + low) - (max(arcs) + hold_uncertainty)
+                shifts.setdefault(name, []).append((related, model - own[(name, kind)], CHECK_TYPES[kind], CHECK_TABLES, kind))
             continue
         if direction != "output":
             continue
@@ -71,15 +75,15 @@ def shifts_of(lib, log, sdc, corner):
         # the check that the chip uses this corner for, over the chip's derate.
         if check == "setup":
             model = period + arrival[related] - high - setup_uncertainty - late * max(arcs)
-            shifts[name] = (related, (model - own[(name, check)]) / late, ARC_TYPES, ARC_TABLES)
+            shifts[name] = [(related, (model - own[(name, check)]) / late, ARC_TYPES, ARC_TABLES, check)]
         else:
             model = early * min(arcs) - (arrival[related] - low + hold_uncertainty)
-            shifts[name] = (related, -(model - own[(name, check)]) / early, ARC_TYPES, ARC_TABLES)
+            shifts[name] = [(related, -(model - own[(name, check)]) / early, ARC_TYPES, ARC_TABLES, check)]
     return check, shifts
 
 
 def shifted(text, shifts):
-    """The Liberty text with the delay tables of each output's clock arcs moved by its shift."""
+    """The Liberty text with each port's arc tables moved by their shifts."""
     lines = text.split("\n")
     result = []
     pin = None
@@ -101,7 +105,9 @@ def shifted(text, shifts):
         else:
             timing.append(line)
             if depth == timing_depth:
-                result.extend(move_timing(timing, *shifts[pin], pin, moved))
+                for related, shift, types, tables, _ in shifts[pin]:
+                    timing = move_timing(timing, related, shift, types, tables, pin, moved)
+                result.extend(timing)
                 timing = None
         if pin is not None and depth == pin_depth:
             pin = None
@@ -147,20 +153,22 @@ def main():
 
     text = Path(args.lib).read_text()
     check, shifts = shifts_of(args.lib, Path(args.log).read_text(), parse_sdc(args.sdc), args.corner)
-    for name, (_, shift, _, _) in shifts.items():
-        print(f"shift {args.corner}: {name} {check} {shift:+.4f} ns")
-    note = (f"/* Clock-to-output arcs and input {check} arcs are moved to the block's own {check} timing of each port "
-            f"at this corner, so this model is for {check} checks. */")
+    for name, entries in shifts.items():
+        for _, shift, _, _, kind in entries:
+            print(f"shift {args.corner}: {name} {kind} {shift:+.4f} ns")
+    note = (f"/* Clock-to-output arcs are moved to the block's own {check} timing of each output at this corner, so "
+            f"this model is for {check} checks. Input setup and hold arcs are moved to the block's own timing of each. */")
     text = re.sub(r"^(library\s*\([^)]*\)\s*\{)$", lambda match: f"{match.group(1)}\n  {note}", shifted(text, shifts), count=1, flags=re.M)
     Path(args.out).write_text(text)
 
-    for kind, types in (("outputs", ARC_TYPES), ("inputs", CHECK_TYPES[check])):
-        names = [name for name, entry in shifts.items() if entry[2] == types]
-        if not names:
-            raise ValueError(f"no {kind} moved")
-        values = sorted(shifts[name][1] for name in names)
-        largest = max(names, key=lambda name: abs(shifts[name][1]))
-        print(f"handoff lib {args.corner}: {len(names)} {kind} moved to our own {check} timing, by {values[0]:+.3f} to "
+    for kind, types, timing in (("outputs", ARC_TYPES, check), ("inputs", CHECK_TYPES["setup"], "setup"),
+                                ("inputs", CHECK_TYPES["hold"], "hold")):
+        moves = {name: entry[1] for name, entries in shifts.items() for entry in entries if entry[2] == types}
+        if not moves:
+            raise ValueError(f"no {kind} moved for {timing}")
+        values = sorted(moves.values())
+        largest = max(moves, key=lambda name: abs(moves[name]))
+        print(f"handoff lib {args.corner}: {len(moves)} {kind} moved to our own {timing} timing, by {values[0]:+.3f} to "
               f"{values[-1]:+.3f} ns (largest at {largest})")
     return 0
 
