@@ -1,41 +1,38 @@
 Integration notes
 =================
 
-``acq_core`` is delivered as a hard macro of 2074.08 x 1383.48 um (2.87 mm2) in releases 1.1 and 1.2 (2095.20 x
-1398.60 um in release 1.0, with the pins on the same edges in the same order). It uses Metal1 to TopMetal1 and
-leaves TopMetal2 to the chip. The ports and registers are specified in :doc:`interface`, and the floorplan and grid
-in :doc:`spec/floorplan`.
+Two macros are built from one RTL. ``acq_core`` is delivered as a hard macro of 2074.08 x 1383.48 um (2.87 mm2),
+the die and pins of releases 1.1 and 1.2 (2095.20 x 1398.60 um in release 1.0, with the pins on the same edges in
+the same order). ``acq_core_deep`` is 2372.64 x 1583.82 um (3.76 mm2), with the same ports on the same edges. Both
+use Metal1 to TopMetal1 and leave TopMetal2 to the chip. The ports and registers are specified in :doc:`interface`,
+and the floorplan and grid in :doc:`spec/floorplan`.
 
-Figures in these notes come from the routed layout of the release 1.1 sign-off record (``runs/release_1_1.rst``)
-unless another run is named, and the 1.1 hand-off views were read back in a chip top as in
-``runs/handoff_readback.rst``. The release 1.2 sign-off (``runs/release_1_2.rst``) read the same timing, skew,
-power, drop and port figures on the ECO layout, and its views were read back in the same chip top within 3% of the
-clock period.
+Figures in these notes come from the routed layouts of the release 2.0 record run (``runs/signoff_2_0.rst``) unless
+another run is named. The deep core is not signed off yet (its clock skew is open), so its figures are those of its
+first full pass. The hand-off views of release 1.1 were read back in a chip top as in ``runs/handoff_readback.rst``,
+and those of 1.2 in the same way within 3% of the clock period. The 2.0 views have not been read back in a chip top.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 lets ``trig_in`` trigger on its falling edge. Bit 3 of ``CONFIG`` is the new field ``TRIG_FALL``, with
-0 (the reset value) selecting the rising edge as before and 1 the falling edge, and ``ID`` reads ``0x4B46_0102``.
-Release 1.1 reads ``0x4B46_0100`` and refuses a write that sets bit 3, so a driver for both releases checks the
-minor version in ``ID`` before it sets the field. The trigger latency, the ports, the stream, the status counters,
-the clock gates and the supply are the same as in release 1.1.
+Release 2.0 builds the standard core from RTL again, with the function of release 1.2: ``CONFIG.TRIG_FALL``
+selects the falling edge of ``trig_in``, and ``ID`` reads ``0x4B46_0102``. Die, pins and pin order are those of 1.1
+and 1.2, so the views drop into the same slot, but the layout is new: timing, clock insertion and scan chains
+differ from 1.2's, and scan patterns made for 1.2 do not fit it.
 
-Release 1.2 is built as a functional ECO on the routed 1.1 layout. The 1.1 RTL and layout are kept as they are,
-and the change is a patch (``eco/trig_fall.patch``) that the build applies to a copy of the sources. An ECO
-script (``flow/eco_trig_fall.tcl``) then adds nine cells to the routed 1.1 database: the ``TRIG_FALL`` scan
-register on the clock gate of the configuration group, two XOR gates of the edge select at the trigger sample
-registers, two gates of the reserved-bit refusal, and four gates of the read data for ``ID`` bit 1 and ``CONFIG``
-bit 3. The new cells take the place of filler cells. Pins, pin order and outline are unchanged and every 1.1 cell
-keeps its placement, so the 1.2 views drop into a floorplan made for 1.1.
+``acq_core_deep`` keeps 512 samples per channel, so a capture can take up to seven pre-trigger blocks (448 samples
+per channel), with bit 2 of the length in ``CONFIG.PRETRIG_HIGH`` (bit 4). Its ``ID`` reads ``0x4B46_0182``: minor
+version 2 with bit 7 set. A driver of release 1.2 reads minor version 2 and runs it as a standard core, with every
+1.2 setting meaning the same. A driver that knows bit 7 may use the longer pre-trigger history and the longer
+hold-off without loss (:doc:`interface/registers`). The start-up clear takes about 2,054 cycles in place of 1,030.
+Stream, counters, clocks, resets, scan and port budgets are the standard core's.
 
 Views
 -----
 
-``make handoff`` writes every view of release 1.2 from the final routed database of the ECO into
-``build/flow/r12/handoff/`` (with the default build folder), and ``make check-handoff`` checks them against the
-layout, the floorplan and the port budgets. With ``VARIANT=base`` both targets work on the release 1.1 layout and
-its views in ``build/flow/handoff/``.
+``make handoff`` writes every view of a core from its final routed database into ``build/CORE/handoff/``, and
+``make check-handoff`` checks them against the layout, the floorplan and the port budgets (``CORE=acq_core``, the
+default, or ``CORE=acq_core_deep``). The deep core's files carry its own name, ``acq_core_deep``.
 
 =========================  =======================================================================================
 view                       contents
@@ -75,18 +72,20 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. They are offered as vertical TopMetal1 straps 4 um wide
-across the whole height, one ``VDD`` and one ``VSS`` strap in every 60 um (34 of each). The
+across the whole height, one ``VDD`` and one ``VSS`` strap in every 60 um. The
 chip joins them from horizontal TopMetal2 straps, and each net must have a TopMetal2 strap crossing its TopMetal1
 pins at least every 200 um of height, with vias at every crossing. The block's drop was measured with exactly
 that feed.
 
 The specification allows 3% of static drop per rail for chip and block together, because their drops add. Each
 level gets half of it: 1.5% (18 mV) inside the block, and 1.5% for the chip grid down to the block's TopMetal1
-pins. Sign-off of release 1.1 measured 0.30 mV (0.03%) inside the block on the workload run.
+pins. Sign-off measured 0.29 mV (0.024%) inside the standard core and 0.32 mV (0.027%) inside the deep core on the
+workload run.
 
-On that workload the release 1.1 block draws 24.67 mW at the typical corner, about 21 mA from 1.2 V, of which the
-SRAMs take 7.65 mW (43.27 mW in release 1.0, before the register-level clock gates). The SRAM share and the drop are
-estimates, because the SRAMs enter them only through the kit's Liberty power and abstract views (see Estimates).
+On that workload the standard core draws 24.70 mW at the typical corner, about 21 mA from 1.2 V, and the deep core
+25.46 mW (24.67 mW in release 1.1 and 1.2, 43.27 mW in release 1.0, before the register-level clock gates). The SRAM
+share and the drop are estimates, because the SRAMs enter them only through the kit's Liberty power and abstract
+views (see Estimates).
 
 Clocks
 ------
@@ -99,20 +98,22 @@ port budgets count from. The Liberty views carry the insertion as ``min_clock_tr
 ``max_clock_tree_path`` arcs on each clock pin. The shift mode has the same tree and the same insertion, because
 only the periods differ.
 
-=========  ======  ==========================  ============  ===========================
-clock      corner  mean arrival at registers   late range    widest branch skew
-=========  ======  ==========================  ============  ===========================
-``clk``    slow    1.96 ns                     2.02-2.13 ns  93 ps (``cic_clk``)
-``clk``    fast    0.85 ns                     0.86-0.93 ns  55 ps (``cic_clk``)
-``pclk``   slow    0.34 ns                     0.36-0.36 ns  7 ps
-``pclk``   fast    0.15 ns                     0.15-0.16 ns  7 ps
-=========  ======  ==========================  ============  ===========================
+======================  =========  ======  ============  ============  =============
+core                    clock      corner  mean arrival  late range    spread
+======================  =========  ======  ============  ============  =============
+``acq_core``            ``clk``    slow    1.75 ns       1.82-1.91 ns  84 ps
+``acq_core``            ``clk``    fast    0.73 ns       0.72-0.82 ns  99 ps
+``acq_core``            ``pclk``   slow    0.45 ns       0.48-0.49 ns  8 ps
+``acq_core_deep``       ``clk``    slow    2.11 ns       2.20-2.31 ns  104 ps
+``acq_core_deep``       ``clk``    fast    0.89 ns       0.92-1.02 ns  94 ps
+``acq_core_deep``       ``pclk``   slow    0.45 ns       0.48-0.49 ns  10 ps
+======================  =========  ======  ============  ============  =============
 
-The figures are those of the release 1.1 layout. The late range holds the 5% derate, and the mean lies midway
-between early and late arrivals, as sign-off counts it. Across all the ``clk`` branches the registers spread over
-107 ps at the slow corner, and sign-off reads a clock skew of 99 ps and a port skew of 45 ps. The register-level
-clock gates of release 1.1 made the tree deeper (1.96 against 1.43 ns), so a chip that balanced its tree to release
-1.0 must balance it again.
+The late range holds the 5% derate, and the mean lies midway between early and late arrivals, as sign-off counts
+it. The spread is that of the registers' late arrivals, whose largest value over the corners is sign-off's clock
+skew (``runs/clock_tree_2_0.rst``). Since release 2.0 the tree is built on the kit's extraction rules, and the
+standard core's insertion at the slow corner is about 0.2 ns shorter than in releases 1.1 and 1.2, so a chip that
+balanced its tree to them must balance it again.
 
 Resets
 ------
@@ -139,18 +140,17 @@ In functional use ``scan_en`` and ``test_mode`` must be held at 0. For scan shif
 25 MHz. ``scan_en`` opens every clock gate, root and register-level, and ``test_mode`` takes the resets straight from
 their pins.
 
-========  ================  ========  ================  ================
-chains    clock             flops     input             output
-========  ================  ========  ================  ================
-0 to 6    ``clk``           789-790   ``scan_in[6:0]``  ``scan_out[6:0]``
-7         ``pclk``          88        ``scan_in[7]``    ``scan_out[7]``
-========  ================  ========  ================  ================
+========  ================  ================  ================  ================
+chains    clock             flops             input             output
+========  ================  ================  ================  ================
+0 to 6    ``clk``           789-790 (802-803) ``scan_in[6:0]``  ``scan_out[6:0]``
+7         ``pclk``          88                ``scan_in[7]``    ``scan_out[7]``
+========  ================  ================  ================  ================
 
-In release 1.1 the chains hold all 5,612 flops (``make scan-shift`` in its sign-off). Release 1.2 adds the
-``TRIG_FALL`` register to chain 5, one of the shortest ``clk`` chains, which then holds 790 flops, so the chain
-lengths still differ by one flop at most and all 5,613 flops shift (``make scan-shift`` in the 1.2 sign-off). Scan
-patterns made for release 1.1 do not fit release 1.2. The SRAMs are not in the chains and have no BIST
-connection, because their BIST ports are tied off inside the block.
+The chains hold all 5,613 flops of the standard core and 5,704 of the deep core (in brackets), each shifted through
+by ``make scan-shift`` in its sign-off. The chains are stitched again on every layout, so scan patterns belong to
+one layout. The SRAMs are not in the chains and have no BIST connection, because their BIST ports are tied off
+inside the block.
 
 Port timing
 -----------
@@ -177,9 +177,10 @@ Time setup with the slow model and hold with the fast one. For that check every 
 2 ps of the block's own timing, counted from the mean arrival with no driver and no slew at the pin, and
 ``make check-handoff`` fails otherwise. The input check arcs carry the block's 5% derates and, on the clock side,
 5% more in place of the derate of the register that the budgets count from. Inputs have separate setup and hold
-arcs. The flow moves each input's arc for the model's check, and each output's clock-to-output table, until the
-model reads the block's own slack for that check (``runs/handoff_per_check.rst``). Inputs then read within 15 ps
-in the other check (12 ps at ``scan_en``, whose loads are the clock gates). An output has one clock-to-output delay
+arcs. The flow moves each input's setup and hold arcs, and each output's clock-to-output table for the model's check,
+until the model reads the block's own slack (``runs/handoff_per_check.rst``), so inputs read within 2 ps in both
+checks. Since release 2.0 the other check's input arcs are moved too: on the 2.0 layouts ``scan_en``, whose loads
+include the clock gates, read up to 34 ps better than our own setup at the fast corner before. An output has one clock-to-output delay
 for both checks, which the chip derates itself, so the other check reads the outputs better than the block's own
 timing by up to these figures:
 
@@ -191,7 +192,7 @@ fast       setup        0.063 ns          0.008 ns         0.067 ns
 =========  ===========  ================  ===============  ================
 
 These figures come from ``make check-handoff`` on the release 1.1 layout (0.075, 0.003 and 0.085 ns at slow on
-release 1.0). A chip that checks
+release 1.0). On the 2.0 standard core the slow model's outputs read up to 0.137 ns better in hold. A chip that checks
 hold at the slow corner or setup at the fast corner, and meets an output there by less than its figure, must time
 that path flat with the netlist and SPEF.
 
@@ -212,9 +213,9 @@ more.
 SRAM delay pins
 ---------------
 
-The kit's datasheet of each SRAM asks for ``A_DLY`` to be tied to 1. Both wrappers (``rtl/acq_sram_512x64.sv``
-and ``rtl/acq_sram_1024x64.sv``) tie it to ``1'b1``, and in the final netlist a tie-high cell drives ``A_DLY`` of
-all five macros. These single-port macros have no ``B_DLY``. The macros' timing models ignore the pin, so only the
+The kit's datasheet of each SRAM asks for ``A_DLY`` to be tied to 1. Every wrapper (``rtl/acq_sram_512x64.sv``,
+``rtl/acq_sram_1024x64.sv`` and ``rtl/acq_sram_2048x64.sv``) ties it to ``1'b1``, and in the final netlist a tie-high
+cell drives ``A_DLY`` of all five macros of each core. These single-port macros have no ``B_DLY``. The macros' timing models ignore the pin, so only the
 netlist shows it.
 
 Estimates
@@ -223,7 +224,7 @@ Estimates
 The SRAMs come as the kit's Liberty views and abstracts, with no extracted layout of their own. These figures
 rest on those views and are estimates:
 
-* the SRAMs' share of the workload power (7.65 mW) and with it the block's supply current,
+* the SRAMs' share of the workload power and with it the block's supply current,
 * the static drop, because the abstracts carry the SRAMs' supply pins and not their inner grid.
 
 The SRAM timing comes from the kit's views at the slow and fast corners, so it is no estimate in this sense.

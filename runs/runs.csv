@@ -49,3 +49,10 @@ eco_1_2_record_first,signoff,1.401,0,0.073,0,0,648575,make clean; make signoff -
 eco_1_2_record,signoff,1.401,0,0.073,0,0,648575,make clean; make signoff SIGNOFF_FLAGS=--record on 20cb1a4: SIGNOFF PASS acq_core_eco (31) with extra DRC rules; own checks pass; 26 min 19 s
 release_1_2_final,signoff,1.401,0,0.073,0,0,648575,fresh clone of ac904e7; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core_eco (32) with record compared; own checks pass; ECO DEF identical to the record run; 22 min 28 s
 release_1_1_alone,signoff,1.401,0,0.073,0,0,648430,make signoff VARIANT=base on a4712c7: SIGNOFF PASS acq_core (31) with extra DRC rules and 1.1 record compared; own checks on the 1.1 sources pass; 25 min 41 s
+trunk_2_0_first,signoff (clocks slack),1.246,0,0.035,0,,,trunk with the parameter RTL on the 1.1 flow and fixed die: clock skew 0.167 ns and port skew 0.104 ns over target (runs/clock_tree_2_0.rst)
+clock_tree_2_0_trials,final,1.394,0,0.066,0,,,eleven tree trials on the standard core; extraction rules before the tree and 40 um leaf clusters kept: skew 0.0992 ns and port skew 0.0579 ns at sign-off
+deep_placement_first,global route,-0.453,,0.148,0,,,acq_core_deep on 41ea666: 3:2 die with the FIFO turned; 96 bank read registers fail placed at -0.522 ns before the two-cycle read is in the constraints
+deep_placement,placement,0.281,0,,,,,acq_core_deep on 80316fa with the two-cycle read declared: worst path a lane multiplier (runs/deep_placement_2_0.rst)
+deep_signoff_first,signoff,0.429,0,0.074,0,0,663050,make signoff CORE=acq_core_deep on 15ccc4f (platform wire values): SIGNOFF FAIL on goals (clock skew 0.143 ns and port skew 0.088 ns) and record; own utilization script stopped
+record_2_0,signoff,1.394,0,0.066,0,0,651123,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on 761b469: acq_core SIGNOFF FAIL on mutants (25 of 30); own check-handoff failed on scan_en's fast setup (18 ps)
+record_2_0_deep,signoff,1.143,0,0.093,0,0,671201,same run: acq_core_deep SIGNOFF OPEN (clock skew 0.104 ns pending); own check-handoff failed on scan_en's fast setup (34 ps)
