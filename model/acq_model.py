@@ -17,10 +17,11 @@ key                  meaning
 ``description``      free text
 ``seed``             integer, default 1. Seeds the random stimuli and gaps that carry no seed.
 ``strobes``          number of modulator strobes, one output set per 64. A run should stay near
-                     9,600 strobes (150,000 cycles). Up to 22,000 are accepted, because the ring
-                     can drop a block only from about set 270 on, and 50,000 with a ring depth of
-                     512, which can drop one only from about set 510 on and needs about 770 sets
-                     for two separate drops.
+                     9,600 strobes (150,000 cycles). Up to 26,000 are accepted, because the ring
+                     can drop a block only from about set 260 on and needs about 400 sets to drop
+                     one while only two blocks are queued, and 50,000 with a ring depth of 512,
+                     which can drop one only from about set 510 on and needs about 770 sets for
+                     two separate drops.
 ``gap``              cycles from one strobe to the next, 15 to 255. An integer for a fixed gap,
                      ``{"pattern": [16, 15, 16]}`` repeated, or ``{"mean": 15.6}`` for gaps of
                      15 and 16 spread evenly to that mean, at random with ``"seed"``. Default
@@ -127,8 +128,8 @@ from . import capture, filters
 
 CHANNELS = filters.CHANNELS
 STROBES_PER_SET = 64
-MAX_STROBES = {256: 22_000, 512: 50_000}
-MAX_GAP_CYCLES = {256: 340_000, 512: 750_000}
+MAX_STROBES = {256: 26_000, 512: 50_000}
+MAX_GAP_CYCLES = {256: 400_000, 512: 750_000}
 SHORT_RUN_CYCLES = 155_000
 MAX_HOLDS = 4
 LATENCY_SETS = 2

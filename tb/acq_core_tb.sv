@@ -961,11 +961,33 @@ module acq_core_tb;
   // Drain of 192 pre-trigger samples from a ring of real samples
   task automatic test_drain192();
     counters_t counters;
+    int marked_block;
+
     watchdog_cycles = 230_000;
     capture_case("drain192", 20_000, counters);
     check(last_stream.first_set > 0, "drain192: the pre-trigger history reaches before the start");
     print_loss_figures(counters);
     note("drain192 checked: 192 pre-trigger samples from a full ring, 15-cycle strobe gaps, stalls within four cycles, zero loss, every beat and sample against the model");
+
+    // Two hold-offs with three free sets between them. Block 6 is dropped, and when block 8 begins only
+    // blocks 4 and 5 are queued, block 4 uncoded at the head in queue entry 0, so block 8 must be dropped too.
+    watchdog_cycles = 680_000;
+    capture_case("rehold", 40_000, counters);
+    marked_block = -1;
+    foreach (last_stream.blocks[b]) begin
+      if (last_stream.blocks[b].loss && last_stream.blocks[b].channel == 0) begin
+        marked_block = last_stream.blocks[b].sequence_number;
+      end
+    end
+    check(last_stream.missing_blocks == 1 && last_stream.dropped_at_end == 1 && last_stream.short_count == -1 &&
+          last_stream.loss_headers == CHANNELS && marked_block == 7 &&
+          counters.lost_ring == longint'(case_cfg[CFG_LOST]),
+          $sformatf("rehold: %0d blocks missing and %0d dropped at the end, short block %0d, L in %0d headers (block %0d), LOST_RING %0d, where the model drops blocks 6 and 8, marks block 7 and counts %0d",
+                    last_stream.missing_blocks, last_stream.dropped_at_end, last_stream.short_count,
+                    last_stream.loss_headers, marked_block, counters.lost_ring, case_cfg[CFG_LOST]));
+    figure_int("rehold_lost_samples", counters.lost_ring);
+    note($sformatf("rehold checked: hold-offs from the trigger set to set 270 and from 273 to 396, block 6 dropped, L in all headers of block %0d, block 8 dropped with only two blocks queued, %0d samples in LOST_RING, the stream beat for beat and every sample against the model",
+                   marked_block, counters.lost_ring));
   endtask
 
   // A hold-off beyond the bound: a whole block dropped, counted and marked
