@@ -129,6 +129,18 @@ hold together (515), so coding stops inside block 1. When the ring decides about
 is coded while blocks 1 and 2 (other regions) still wait. The bench checks the 515-word condition from the decoded
 stream.
 
+``rehold`` (drain192 run) makes the ring drop a block while only two blocks are queued. The ring looks for the
+region's previous block among the valid queue entries, and an entry is valid when its distance from the head is
+below the queue count. In the other captures with a loss, the queue is full behind the stopped FIFO at every
+decision, so a wrong distance stays hidden. Here the trigger comes at set 71 with three pre-trigger blocks, and the first
+hold-off, from the trigger set to set 270, stops coding inside block 2, so block 6 is dropped. After three free sets
+a second hold-off, from set 273 to set 396, stops coding inside block 4 once block 3 is coded, so block 7 is written
+with ``L``. When block 8 begins, only blocks 4 and 5 are queued, block 4 at the head in queue entry 0, and block 8
+must be dropped. The stop at set 398 falls inside block 8. Block 4 takes entry 0 because entries follow the block
+index when nothing was dropped before it. The model's two timing brackets agree for a first hold-off that ends 2 to
+11 sets after block 6 begins (set 264) and a release of 2 to 4 sets, and the case takes 25,600 strobes, which is why
+the model accepts up to 26,000 for a ring of 256.
+
 A watchdog ends every run with ``BENCH FAIL`` when the test's cycle limit is reached (``+watchdog=N`` sets another
 limit). Each error prints an ``ERROR`` line (the first 40 in full), and the last line is ``BENCH PASS`` only when
 every check passed.
@@ -178,9 +190,12 @@ Each run is one ``+test=NAME`` entry of the bench's list in ``design.json``.
      - 129,218
    * - ``drain192``
      - Drain of 192 pre-trigger samples per channel from a ring full of real samples (trigger at set 192),
-       strobes 15 cycles apart, stop at set 212.
-     - design review 6
-     - 208,584
+       strobes 15 cycles apart, stop at set 212. Then a second capture (case ``rehold``) with a trigger at set 71,
+       three pre-trigger blocks and ``m_axis_tready`` held low from the trigger set to set 270 and from set 273 to
+       396. Blocks 6 and 8 must be dropped, block 7 must carry ``L`` and ``LOST_RING`` must count 1,120 samples
+       (block 6 and the 6 sets of block 8 before the stop at set 398).
+     - design review 6; :doc:`spec/capture` (Overwrite protection and loss)
+     - 603,537
    * - ``overrun``
      - ``m_axis_tready`` held low from the trigger set (3, with 192 pre-trigger samples) to set 270, far beyond the
        120-set bound. Block 7 must be dropped, counted in ``LOST_RING`` (1,024) and marked by ``L`` in block 8,
@@ -241,6 +256,7 @@ figure                                run       value     rule
 ``fast_set_cycles``                   fast      998.46    64 x 15.6 = 998.4
 ``overrun_lost_samples``              overrun   1,024     one block of 16 channels
 ``dropstop_lost_samples``             overrun   1,216     block 7 and 12 sets of block 8, 16 channels each
+``rehold_lost_samples``               drain192  1,120     block 6 and 6 sets of block 8, 16 channels each
 ``load_start_ns``, ``load_end_ns``    workload            trigger to stop, the loaded window for the power estimate
 ``idle_start_ns``, ``idle_end_ns``    workload            8,000 cycles stopped, from 500 cycles after ``FLUSH_DONE``
 ``wait_start_ns``, ``wait_end_ns``    workload            8,000 cycles stopped with a beat waiting on
@@ -566,6 +582,38 @@ draw falls in the new logic, so the faults above stand in for it. The survivors 
 release 1.1 listed under Results. The four-state simulator runs all twelve runs with assertions on (``make
 assert-bench``), and the X check and stall benches pass on the copy as well.
 
+On the trunk's standard core the default draw catches 26 of 30 in all modules and 18 of 20 in control logic.
+Survivors 3, 4, 26 and 27 (all) and 101 (control) are release 1.1's changes listed under Results (101 is the peak
+gate's event term, 100 there), and 95 (control) is not traced here. Mutant 29 survived the list until ``rehold``
+was added. It sets bit 1 of queue entry 0's distance from the head, so that entry counts as valid at distance 0
+only with three or more blocks queued. The change acts on entry 0 alone, so the case puts the head block there: it
+triggers at set 71, and its first drop is block 6, whose region's previous block is block 2. With the mutant,
+block 8 is written over block 4 while block 4 still waits to be coded, and the drain192 run fails with
+``rehold: channel 9 set 136 (block 4 sample 0) is 2551617, the model gives -2551162`` and ``LOST_RING`` 1,024
+against 1,120.
+
+The twelve runs of the standard list were timed by sign-off's bench check (Verilator 5.046) on a machine with a
+load of about 4. An earlier check of the same runs at a load of about 5 took 23.0 s. All twelve also pass in the
+four-state simulator with assertions on (``make assert-bench``), in 38.9 s.
+
+==============================  ==========  ========
+run                             clk cycles  time
+==============================  ==========  ========
+``workload``                    297,057     2.0 s
+``drain64``                     107,698     1.2 s
+``gap15``                       72,975      0.8 s
+``fast``                        129,218     1.0 s
+``drain192`` with ``rehold``    603,537     4.5 s
+``overrun``                     892,126     6.5 s
+``stop``                        66,141      0.7 s
+``midset``                      66,021      0.7 s
+``resets``                      98,759      1.1 s
+``resets``, random start        48,934      0.4 s
+``edges``                       30,146      0.2 s
+``edgewrite``                   46,661      0.6 s
+total                                       19.7 s
+==============================  ==========  ========
+
 Deep-memory core
 ----------------
 
@@ -734,11 +782,11 @@ Other gaps:
 * In the whole core the flag is only forced. A stall that the ring raises itself is run only in the ring bench.
 * The sets of ``fast`` that are lost or taken late are checked only by their counts. Their samples are not
   compared, because the model refuses strobe gaps below 15 cycles.
-* Two ring losses are run: one dropped block followed by a marked block (``overrun``), and two dropped blocks in a
-  row with the stop inside the second (``dropstop``). Two dropped blocks followed by a written block with ``L`` are
-  not run, because the first block that the ring can drop is block 7 at set 260, so that capture needs about 394
-  sets, beyond the 22,000 strobes that the model accepts for a case. A hold-off of exactly the 120-set bound is not
-  run either.
+* Three ring losses are run: one dropped block followed by a marked block (``overrun``), two dropped blocks in a
+  row with the stop inside the second (``dropstop``), and a dropped block, a marked block and a second drop with two
+  blocks queued (``rehold``). Two dropped blocks in a row followed by a written block with ``L`` are not run. No
+  block can be dropped before about set 260, so that capture needs about 394 sets, and the list has time for one
+  capture of that length, which ``rehold`` takes. A hold-off of exactly the 120-set bound is not run either.
 * ``POST_BLOCKS`` is only 0 or 1. The wrap of the sequence number (65,536 blocks) and of the set field
   (2\ :sup:`24` sets) is not reached.
 * No input at the ports can saturate stage 3, so no run does. The largest stage-3 output that any bit pattern
