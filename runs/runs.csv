@@ -56,3 +56,5 @@ deep_placement,placement,0.281,0,,,,,acq_core_deep on 80316fa with the two-cycle
 deep_signoff_first,signoff,0.429,0,0.074,0,0,663050,make signoff CORE=acq_core_deep on 15ccc4f (platform wire values): SIGNOFF FAIL on goals (clock skew 0.143 ns and port skew 0.088 ns) and record; own utilization script stopped
 record_2_0,signoff,1.394,0,0.066,0,0,651123,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on 761b469: acq_core SIGNOFF FAIL on mutants (25 of 30); own check-handoff failed on scan_en's fast setup (18 ps)
 record_2_0_deep,signoff,1.143,0,0.093,0,0,671201,same run: acq_core_deep SIGNOFF OPEN (clock skew 0.104 ns pending); own check-handoff failed on scan_en's fast setup (34 ps)
+signoff_2_0,signoff,1.394,0,0.066,0,0,651123,make -j2 signoff SIGNOFF_FLAGS=--record on 14956e0 (layouts of the 761b469 build): SIGNOFF PASS acq_core (30) with extra DRC rules; own checks pass; 32 min 38 s
+signoff_2_0_deep,signoff,1.143,0,0.093,0,0,671201,same run: SIGNOFF OPEN acq_core_deep (28 passed; clock skew 0.104 ns pending); own checks pass

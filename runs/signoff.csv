@@ -12,19 +12,51 @@ acq_core,bench_lost_samples,0
 acq_core,bench_overrun_dropped_blocks,1
 acq_core,bench_overrun_lost_samples,1024
 acq_core,bench_peak_stall_pct,0
+acq_core,bench_rehold_lost_samples,1120
 acq_core,bench_set_cycles,1005.83
 acq_core,bench_wait_end_ns,2.83695e+06
 acq_core,bench_wait_start_ns,2.75927e+06
-acq_core,cell_area_um2,648430
+acq_core,cell_area_um2,651123
 acq_core,core_area_um2,2.79497e+06
 acq_core,die_area_um2,2.86945e+06
 acq_core,excepted_endpoints,428
 acq_core,exceptions,11
-acq_core,hold_slack_ns,0.073389
+acq_core,hold_slack_ns,0.065666
 acq_core,max_delays_ns,49.71
 acq_core,period_ns,9.71
-acq_core,power_mw,24.6703
-acq_core,setup_slack_ns,1.40079
-acq_core,synth_cells,29575
-acq_core,timed_endpoints,26017
-acq_core,wire_length_um,1.68229e+06
+acq_core,power_mw,24.701
+acq_core,setup_slack_ns,1.39431
+acq_core,synth_cells,29500
+acq_core,timed_endpoints,26023
+acq_core,wire_length_um,1.69595e+06
+acq_core_deep,bench_drain448_holdoff_cycles,114095
+acq_core_deep,bench_fast_set_cycles,998.14
+acq_core_deep,bench_holdoff_cycles,29030
+acq_core_deep,bench_holdoff_dropped_blocks,2
+acq_core_deep,bench_holdoff_loss_headers,32
+acq_core_deep,bench_holdoff_lost_samples,2048
+acq_core_deep,bench_idle_end_ns,1.44856e+06
+acq_core_deep,bench_idle_start_ns,1.37088e+06
+acq_core_deep,bench_lane_busy_pct,48.07
+acq_core_deep,bench_load_end_ns,1.34371e+06
+acq_core_deep,bench_load_start_ns,663228
+acq_core_deep,bench_longest_stall_cycles,0
+acq_core_deep,bench_lost_samples,0
+acq_core_deep,bench_peak_stall_pct,0
+acq_core_deep,bench_set_cycles,1005.83
+acq_core_deep,bench_wait_end_ns,2.85686e+06
+acq_core_deep,bench_wait_start_ns,2.77919e+06
+acq_core_deep,cell_area_um2,671201
+acq_core_deep,core_area_um2,3.67255e+06
+acq_core_deep,die_area_um2,3.75783e+06
+acq_core_deep,excepted_endpoints,812
+acq_core_deep,exceptions,13
+acq_core_deep,hold_slack_ns,0.092685
+acq_core_deep,max_delays_ns,49.71
+acq_core_deep,multicycles,3
+acq_core_deep,period_ns,9.71
+acq_core_deep,power_mw,25.4606
+acq_core_deep,setup_slack_ns,1.14283
+acq_core_deep,synth_cells,29949
+acq_core_deep,timed_endpoints,26409
+acq_core_deep,wire_length_um,1.91863e+06

@@ -15,8 +15,12 @@ the trunk's synthesized standard netlist equal to it: EQUIVALENT, the five SRAMs
 compared at their pins, in 31 s. The checker takes no reference as its second
 design, so the proof runs through that netlist, and ``make eq`` proves the same
 netlist, after placement and scan, equal to the trunk's RTL. The proof rests on
-the reference of each side, on ``scan_en`` held at 0, and on the SRAMs being
-equal at their pins. It was run once, on the RTL of the freeze.
+the reference of each side, on the SRAMs being compared at their pins, on
+registers paired freely (not one to one), and on no check of glitches on
+clocks and resets. It was run on the RTL of the freeze, on the netlist of the
+record build (EQUIVALENT in 16 s). Against the unpatched 1.1 sources of the
+same commit, which lack ``TRIG_FALL``, the checker ends INCONCLUSIVE with a
+difference (exit 2), and the target fails.
 
 Record run
 ----------
@@ -52,8 +56,25 @@ Fixes after the record run
 Neither touches the RTL, the constraints or the flow, so the layouts of the
 record run stand.
 
+Sign-off again
+--------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` on ``14956e0`` signed
+off the same layouts (make rebuilt nothing) in 33 minutes, with every project
+check passing on both cores::
+
+  SIGNOFF PASS acq_core: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF OPEN acq_core_deep (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Mutants: 26 of 30 and 18 of 20 on the standard core (survivors 3, 4, 26, 27
+and 95, 101), 27 of 30 and 18 of 20 on the deep core (1, 16, 20 and 91, 98).
+The deep core's open goal is its clock skew, 0.104 ns against 0.10 ns. Its
+record rows are written with the standard core's in ``runs/signoff.csv``.
+
 Figures
 -------
+
+From the sign-off on ``14956e0`` and its own checks.
 
 ======================================= ================ ================
 figure                                  ``acq_core``     ``acq_core_deep``
