@@ -140,12 +140,12 @@ In functional use ``scan_en`` and ``test_mode`` must be held at 0. For scan shif
 25 MHz. ``scan_en`` opens every clock gate, root and register-level, and ``test_mode`` takes the resets straight from
 their pins.
 
-========  ================  ================  ================  ================
-chains    clock             flops             input             output
-========  ================  ================  ================  ================
-0 to 6    ``clk``           789-790 (802-803) ``scan_in[6:0]``  ``scan_out[6:0]``
-7         ``pclk``          88                ``scan_in[7]``    ``scan_out[7]``
-========  ================  ================  ================  ================
+========  ==========  ==================  ================  =================
+chains    clock       flops               input             output
+========  ==========  ==================  ================  =================
+0 to 6    ``clk``     789-790 (802-803)   ``scan_in[6:0]``  ``scan_out[6:0]``
+7         ``pclk``    88                  ``scan_in[7]``    ``scan_out[7]``
+========  ==========  ==================  ================  =================
 
 The chains hold all 5,613 flops of the standard core and 5,704 of the deep core (in brackets), each shifted through
 by ``make scan-shift`` in its sign-off. The chains are stitched again on every layout, so scan patterns belong to
