@@ -135,7 +135,10 @@ Release 1.2 kept that RTL. Its one change, ``CONFIG.TRIG_FALL`` (:doc:`spec/cont
 copy of the sources and a functional ECO on the routed 1.1 layout. Release 2.0 takes the change into the RTL, so the
 standard core is built from RTL again. Its die stays the 1.1 die of 2074.08 x 1383.48 um, which is the chip's slot
 for it and is fixed by that statement rather than derived again, and the floorplan script checks the starting
-utilization on that die (about 52.97%). The deep core gets its own die at its own RTL freeze.
+utilization on that die (52.92% with the 2.0 RTL). Release 2.0 has one RTL freeze for both cores, at commit
+``7a55fce`` (the RTL of ``1152516``). There the deep core's outline was derived in 3:2 at 53% from its synthesis
+(510,113 um2 of cells) and fixed: a die of 2372.64 x 1583.82 um (3,757,835 um2) with a core of 2352.48 x 1561.14 um,
+52.92% starting utilization. Later changes to the RTL of either core need a reason as above.
 
 Deep-memory core
 ----------------
