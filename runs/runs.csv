@@ -58,3 +58,4 @@ record_2_0,signoff,1.394,0,0.066,0,0,651123,make clean; make -j2 signoff SIGNOFF
 record_2_0_deep,signoff,1.143,0,0.093,0,0,671201,same run: acq_core_deep SIGNOFF OPEN (clock skew 0.104 ns pending); own check-handoff failed on scan_en's fast setup (34 ps)
 signoff_2_0,signoff,1.394,0,0.066,0,0,651123,make -j2 signoff SIGNOFF_FLAGS=--record on 14956e0 (layouts of the 761b469 build): SIGNOFF PASS acq_core (30) with extra DRC rules; own checks pass; 32 min 38 s
 signoff_2_0_deep,signoff,1.143,0,0.093,0,0,671201,same run: SIGNOFF OPEN acq_core_deep (28 passed; clock skew 0.104 ns pending); own checks pass
+ci_2_0,ci,,,,,,,fresh clone of 39dac73 with an empty HOME: make ci via .ci/run passed for both cores in 9 min 10 s (16 min 17 s on 14956e0 beside a whole sign-off)
