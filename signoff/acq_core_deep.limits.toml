@@ -90,4 +90,8 @@ max = 1006
 figure = "bench_max_lost_samples"
 max = 0
 
-# The outline joins these limits at the deep core's RTL freeze.
+# Outline, fixed at the release 2.0 RTL freeze: 2372.64 x 1583.82 um, a 3:2 die at 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 3757836

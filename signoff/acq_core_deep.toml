@@ -75,12 +75,8 @@ to_ns = "load_end_ns"
 figure = "power_mw"
 max = 30.0
 
-# Outline, fixed at the release 2.0 RTL freeze: 2372.64 x 1583.82 um, a 3:2 die
-# at 53% starting utilization
-
-[[goal]]
-figure = "die_area_um2"
-max = 3757835
+# The outline's die-area goal (2372.64 x 1583.82 um, fixed at the release 2.0
+# RTL freeze) stands in signoff/acq_core_deep.limits.toml.
 
 # Clock tree and hold margins of the release targets: skew of the register
 # clock arrivals and of the port registers, and fast-corner hold in both modes
