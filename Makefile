@@ -44,7 +44,7 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 .DELETE_ON_ERROR:
 
 .PHONY: all ci synth floorplan place cts grt route eco final eq check-floorplan test-checks figures clean FORCE \
-  signoff own-checks clock-report scan-shift topmetal2 utilization idle-power handoff model-checks early \
+  signoff own-checks clock-report clock-branches scan-shift topmetal2 utilization idle-power handoff model-checks early \
   antenna-strict
 all: place check-floorplan
 
@@ -59,7 +59,7 @@ PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_gu
 CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/pre_cts.tcl flow/cts_repair.tcl flow/report_stage.tcl
 GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/free_branch.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/report_stage.tcl
-ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl \
+ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl flow/check_removal.tcl \
   $(wildcard constraints/*.sdc)
 ECO_DIR = $(abspath $(FLOW))/eco
 FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/route.mk
@@ -179,6 +179,15 @@ clock-report: $(foreach c,$(CORNERS),$(LAYOUT)/final/$(CORE)_$(c).spef)
 	  grep -E "^($(mode) |clock_report)" $(CHECKS)/clock_$(mode)_$(c).log;)) \
 	exit $$status
 
+# Clock arrival of every sink at each corner, by branch, with the share of
+# cell and wire delay (runs/clock_skew_2_0.rst); one corner per session.
+clock-branches: $(foreach c,$(CORNERS),$(CHECKS)/branches_$(c).tsv)
+	$(PYTHON) scripts/clock_branches.py $(foreach c,$(CORNERS),$(c)=$(CHECKS)/branches_$(c).tsv) | tee $(CHECKS)/branches.txt
+$(CHECKS)/branches_%.tsv: $(LAYOUT)/final/$(CORE)_%.spef scripts/clock_branches.tcl
+	mkdir -p $(CHECKS)
+	LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$< SDC=constraints/func.sdc PREFIX=$(PREFIX) OUT=$@ \
+	  $(TIMER) scripts/clock_branches.tcl > $(CHECKS)/branches_$*.log 2>&1 || { tail -20 $(CHECKS)/branches_$*.log; exit 1; }
+
 scan-shift: $(FINAL).gds
 	SCAN_DIR=$(abspath $(CHECKS))/scan SCAN_TOP=$(CORE) $(SCAN_SHIFT) $(FINAL).v
 
@@ -270,10 +279,11 @@ READBACK_PORTS = mod_data[0] mod_valid trig_in m_axis_tready apb_psel apb_penabl
 SIGNOFF_OUT ?=
 handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(LAYOUT)/final/$(CORE)_$(c).spef)
 	mkdir -p $(READBACK)
+	sed 's/^  acq_core u_core (/  $(CORE) u_core (/' tests/handoff/chip_top.v > $(READBACK)/chip_top.v
 	status=0; \
 	$(foreach c,$(HANDOFF_CORNERS), \
-	  (cd $(READBACK) && CORNER=$(c) LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" HANDOFF=$(abspath $(HANDOFF)) \
-	    NETLIST=$(abspath tests/handoff/chip_top.v) PORTS="$(READBACK_PORTS)" \
+	  (cd $(READBACK) && CORNER=$(c) LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" HANDOFF=$(abspath $(HANDOFF)) TOP=$(CORE) \
+	    NETLIST=$(abspath $(READBACK))/chip_top.v PORTS="$(READBACK_PORTS)" \
 	    $(TIMER) $(abspath scripts/readback_chip.tcl) > chip_$(c).log 2>&1) || status=1; \
 	  (cd $(READBACK) && CORNER=$(c) LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) \
 	    SPEF=$(abspath $(LAYOUT)/final/$(CORE)_$(c).spef) SDC=$(abspath constraints/func.sdc) PORTS="$(READBACK_PORTS)" \

@@ -1,25 +1,27 @@
-# Chip-side read-back of the hand-off views at one corner
+# Chip-side read-back of the hand-off views of TOP (acq_core or acq_core_deep)
+# at one corner
+set top $::env(TOP)
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-read_lef $::env(HANDOFF)/acq_core.lef
+read_lef $::env(HANDOFF)/$top.lef
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_liberty $::env(HANDOFF)/acq_core_$::env(CORNER).lib
+read_liberty $::env(HANDOFF)/${top}_$::env(CORNER).lib
 read_verilog $::env(NETLIST)
 link_design chip_top
 
 # Macro as the chip sees it
-set master [[ord::get_db] findMaster acq_core]
+set master [[ord::get_db] findMaster $top]
 set microns [[ord::get_db_block] getDbUnitsPerMicron]
-puts [format "readback lef: acq_core %.2f x %.2f um, %d pins" [expr {double([$master getWidth]) / $microns}] \
+puts [format "readback lef: %s %.2f x %.2f um, %d pins" $top [expr {double([$master getWidth]) / $microns}] \
   [expr {double([$master getHeight]) / $microns}] [llength [$master getMTerms]]]
 
 # Clocks, derates and exceptions of the hand-off constraints
 # The port delays, drivers and loads stay out, because the chip's registers
 # and wires take their place.
-set file [open $::env(HANDOFF)/acq_core_func.sdc]
+set file [open $::env(HANDOFF)/${top}_func.sdc]
 set text [string map [list "\\\n" " "] [read $file]]
 close $file
 set kept {}

@@ -1,4 +1,5 @@
-// Chip-side top that reads acq_core back as a hard macro, with registers on a few ports of each clock
+// Chip-side top that reads the core back as a hard macro, with registers on a few ports of each clock;
+// make handoff-readback names the core (acq_core or acq_core_deep) in place of acq_core below
 module chip_top (
   input  clk,
   input  pclk,
