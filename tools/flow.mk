@@ -124,6 +124,10 @@ $(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/eco
 	grep -E "^eco" $(ECO_DIR)/eco.log
 	cd $(ECO_DIR) && ODB=$@ STAGE=eco $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
 	grep -E "^eco" $(ECO_DIR)/timing.log
+	cd $(ECO_DIR) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$@ \
+	  SDC=$(abspath constraints/shift.sdc) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/check_removal.tcl) \
+	  > removal.log 2>&1 || { tail -20 removal.log; exit 1; }
+	grep -E "^removal" $(ECO_DIR)/removal.log
 
 # Final database, DEF, netlist and GDS
 $(ORFS_RESULTS)/6_final.gds: $(FLOW)/stamps/final
