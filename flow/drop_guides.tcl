@@ -9,5 +9,4 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-source $::env(ACQ_FLOW_DIR)/balance_gates.tcl
 source $::env(ACQ_FLOW_DIR)/place_gates.tcl

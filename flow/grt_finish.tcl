@@ -6,7 +6,6 @@
 estimate_parasitics -global_routing
 global_route -start_incremental
 source $::env(ACQ_FLOW_DIR)/free_branch.tcl
-source $::env(ACQ_FLOW_DIR)/trim_gates.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect
