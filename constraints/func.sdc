@@ -10,5 +10,3 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] func_ports.sdc]
-# The reset synchronizers release on their own edge, so the pins need no hold check.
-set_false_path -hold -from [get_ports {rst_n presetn}]
