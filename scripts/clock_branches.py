@@ -102,7 +102,8 @@ def main(argv):
     print(header)
     means = {c: sum(r["arrival"] for r in t["all clk registers"]) / len(t["all clk registers"])
              for c, t in tables.items()}
-    for key in first:
+    order = sorted(first, key=lambda k: (k.startswith("sram"), k in ("all clk registers", "port registers"), k))
+    for key in order:
         line = f"{key:46s} {len(first[key]):5d}"
         for corner, table in tables.items():
             rows = table[key]

@@ -32,22 +32,27 @@ proc arrival {name edge} {
   get_property [get_pins $name] arrival_max_$edge
 }
 
-# Registers on port paths (inputs other than the clocks, and outputs), found
-# in this session's mode
+# Registers on port paths: the capture registers of every timed path from an
+# input other than the clocks, and the launch registers of every path to an
+# output, in this session's mode
 set port_registers {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in {clk pclk}} continue
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -flat -endpoints_only]
-  } else {
-    set pins [get_fanin -to $port -flat -startpoints_only]
-  }
-  foreach pin $pins {
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk}} { lappend inputs $port }
+}
+foreach ends [list [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+                   [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]] \
+        side {endpoint startpoint} {
+  foreach end $ends {
+    set pin [get_property $end $side]
+    if {[get_property $pin is_port]} {
+      set pin [get_property $end [expr {$side eq "endpoint" ? "startpoint" : "endpoint"}]]
+    }
     if {[get_property $pin is_port]} continue
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
   }
 }
+puts "clock_branches: [dict size $port_registers] registers on port paths"
 
 # Walk the tree from each root. PATH holds the pins from the root to here and
 # whether each carries the root edge inverted; BRANCH is the root gate's
@@ -96,7 +101,7 @@ proc finish {clock sink path branch gate kind} {
     puts "trace end $sink"
   }
   set instance [file dirname $sink]
-  set on_port [expr {[dict exists $port_registers $instance] ? 1 : 0}]
+  set on_port [expr {[dict exists $port_registers [string map {\\ {}} $instance]] ? 1 : 0}]
   if {$kind eq "macro"} { set branch "macro" }
   puts $out [join [list $clock $sink [format %.5f $previous] [format %.5f $cell] [format %.5f $wire] \
     $levels $branch $gate $on_port] "\t"]
