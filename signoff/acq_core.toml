@@ -1,6 +1,15 @@
 include = ["signoff/acq_core.limits.toml", "signoff/acq_core.sources.toml"]
 design = "design.json"
 
+# Time-outs
+# A release run signs off both cores side by side, and the mutant check then
+# runs its bench runs on a machine loaded about twice over: the deep core's
+# longest run (holdoff, 10 to 11 s alone in that run) took up to 30 s under a
+# mutant, close to the check's time-out for it. Three times every time-out
+# keeps a factor of two and more over the slowest run measured in a release
+# run (runs/release_2_0.rst); no run is shortened and nothing it checks changes.
+patience = 3
+
 [vars]
 flow = "build/acq_core"
 
