@@ -6,3 +6,4 @@ source [file join [file dirname [info script]] common.sdc]
 # test_mode and scan_en get no case analysis here, so that repair also
 # fixes hold on the shift paths that the shift mode times.
 source [file join [file dirname [info script]] func_ports.sdc]
+source [file join [file dirname [info script]] reset_hold.sdc]

@@ -10,3 +10,4 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] func_ports.sdc]
+source [file join [file dirname [info script]] reset_hold.sdc]

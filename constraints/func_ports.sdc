@@ -46,5 +46,3 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[7]}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # presetn likewise, bound to one pclk period.
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
-# The reset synchronizers release on their own edge, so the pins need no hold check.
-set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock leaves sized on the extracted wires at both corners
+source [file join [file dirname [info script]] clock_trim.tcl]
+
 # Hold repair
 # This timer reads the extracted layout 2 to 4 ps more kindly than sign-off,
 # and the nets that the repair touches are timed on placement estimates until

@@ -52,8 +52,10 @@ def read(path):
 
 
 def unit(gate):
-    """The unit of a register-level gate: the instance path up to its first dot."""
-    return gate.split(".u_cell")[0].rsplit(".", 1)[0] if "." in gate else gate
+    """The unit of a register-level gate: its instance path less the gate's own name."""
+    name = gate[:-len(".u_cell")] if gate.endswith(".u_cell") else gate
+    cut = max(name.rfind("."), name.rfind("/"))
+    return name[:cut] if cut > 0 else name
 
 
 def groups(rows, detail):

@@ -1,0 +1,202 @@
+# Clock leaves trimmed on the routed layout, at the slow and the fast corner
+# The tree builder balances the clk registers at the slow corner on its own
+# estimates. On the routed, extracted layout the registers then spread by 84
+# to 113 ps at the slow corner and by 95 to 100 ps at the fast one, where the
+# branches behind two latch-based gates arrive up to 45 ps after the free
+# registers: a gate's delay shrinks 2.2 times from slow to fast, a clock
+# buffer's 2.5 to 3.3 times (runs/clock_skew_2_0.rst). This step sizes the
+# leaf cells of the tree (the buffers and inverters that drive register clock
+# pins) and every buffer and inverter above them, on the extracted wires, with the arrivals of both corners in view:
+# each move takes one leaf one size up or down, and stays only if the larger
+# of the two corners' spreads, and the port registers' distance from the mean
+# against its own bar, both end lower than before. Every move is timed on the
+# whole clk tree, so what a size change does to the cell's siblings through
+# their common driver counts too (the single-corner leaf trim of part 1 did
+# not look, and widened the spread). The moves are printed.
+#
+# Sourced by eco_hold.tcl with both corners loaded and the routed parasitics
+# read; the cells it resizes are then legalized and their nets routed again
+# with the hold repair's.
+
+set ::trim_block [ord::get_db_block]
+set ::trim_sizes {1 2 4 8 16}
+# Bars of the release targets' plan: clock skew 0.095 ns, port skew 0.055 ns
+set ::trim_skew_bar 0.095
+set ::trim_port_bar 0.055
+set trim_evaluations 1500
+
+# Register clock pins of the clk tree, and the leaf cell that drives each
+proc trim_walk {net} {
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^sg13g2_antenna} $name] || [$master isBlock]} continue
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      trim_walk [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $name]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { trim_walk [$out getNet] }
+      }
+    } else {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      lappend ::trim_pins [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
+      lappend ::trim_leaves $driver
+    }
+  }
+}
+set ::trim_pins {}
+set ::trim_leaves {}
+trim_walk [[$::trim_block findBTerm clk] getNet]
+
+# Registers on port paths: capture registers of inputs other than the clocks
+# and the test controls, launch registers of outputs
+set port_names {}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk scan_en test_mode}} { lappend inputs $port }
+}
+foreach ends [list [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+                   [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]] \
+        side {endpoint startpoint} {
+  foreach end $ends {
+    set pin [get_property $end $side]
+    if {[get_property $pin is_port]} continue
+    dict set port_names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set ::trim_port_index {}
+set index 0
+foreach pin $::trim_pins {
+  if {[dict exists $port_names [get_full_name [get_cells -of_objects $pin]]]} { lappend ::trim_port_index $index }
+  incr index
+}
+puts [format "clock_trim: %d clk register pins, %d on port paths, %d leaf cells" \
+  [llength $::trim_pins] [llength $::trim_port_index] [llength [lsort -unique $::trim_leaves]]]
+
+# Late rise arrival of every register pin at one corner
+proc trim_arrivals {corner} {
+  sta::redirect_string_begin
+  foreach pin $::trim_pins {
+    report_arrival -scene $corner -digits 6 $pin
+  }
+  set text [sta::redirect_string_end]
+  set times [regexp -all -inline {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text]
+  set arrivals {}
+  foreach {match late} $times { lappend arrivals $late }
+  if {[llength $arrivals] != [llength $::trim_pins]} {
+    return -code error "clock_trim: [llength $arrivals] arrivals read for [llength $::trim_pins] pins at $corner"
+  }
+  return $arrivals
+}
+
+# Spread and port distance at both corners, and the score: the largest of
+# them against its bar
+proc trim_measure {} {
+  set result {}
+  set score 0.0
+  foreach corner {slow fast} {
+    set arrivals [trim_arrivals $corner]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set port 0.0
+    foreach index $::trim_port_index {
+      set distance [expr {abs([lindex $arrivals $index] - $mean)}]
+      if {$distance > $port} { set port $distance }
+    }
+    dict set result $corner [list $arrivals [expr {$high - $low}] $port]
+    set score [tcl::mathfunc::max $score [expr {($high - $low) / $::trim_skew_bar}] [expr {$port / $::trim_port_bar}]]
+  }
+  dict set result score $score
+  return $result
+}
+
+proc trim_step {master step} {
+  if {![regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $master -> stem size]} { return "" }
+  set index [expr {[lsearch -exact $::trim_sizes $size] + $step}]
+  if {$index < 0 || $index >= [llength $::trim_sizes]} { return "" }
+  return $stem[lindex $::trim_sizes $index]
+}
+
+proc trim_report {when state} {
+  puts [format "clock_trim: %s: spread slow %.1f ps, fast %.1f ps; port distance slow %.1f ps, fast %.1f ps" $when \
+    [expr {1000 * [lindex [dict get $state slow] 1]}] [expr {1000 * [lindex [dict get $state fast] 1]}] \
+    [expr {1000 * [lindex [dict get $state slow] 2]}] [expr {1000 * [lindex [dict get $state fast] 2]}]]
+}
+
+set state [trim_measure]
+trim_report "before" $state
+set evaluations 0
+set moves 0
+set tried {}
+while {$evaluations < $trim_evaluations} {
+  # The corner whose spread counts most, and its earliest and latest leaves
+  set worst slow
+  if {[lindex [dict get $state fast] 1] > [lindex [dict get $state slow] 1]} { set worst fast }
+  set arrivals [lindex [dict get $state $worst] 0]
+  set order [lsort -real -indices $arrivals]
+  set candidates {}
+  foreach {side indices step} [list early [lrange $order 0 40] -1 late [lreverse [lrange $order end-40 end]] 1] {
+    # The leaves of the extreme registers, nearest first, then every buffer
+    # or inverter above them, through the gates, up to the root
+    set leaves {}
+    foreach index $indices {
+      set leaf [lindex $::trim_leaves $index]
+      if {$leaf eq "" || $leaf in $leaves} continue
+      lappend leaves $leaf
+      if {[llength $leaves] == 8} break
+    }
+    set parents {}
+    foreach leaf $leaves {
+      set cell $leaf
+      while {1} {
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver ""
+        foreach pin [[$input getNet] getITerms] {
+          if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} break
+        if {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] && $driver ni $parents} {
+          lappend parents $driver
+        }
+        set cell $driver
+      }
+    }
+    foreach cell [concat $leaves $parents] {
+      foreach move [list $step [expr {-$step}]] {
+        lappend candidates [list $cell $move]
+      }
+    }
+  }
+  set accepted 0
+  foreach candidate $candidates {
+    lassign $candidate leaf move
+    set master [[$leaf getMaster] getName]
+    set target [trim_step $master $move]
+    if {$target eq "" || [list [$leaf getName] $target] in $tried} continue
+    lappend tried [list [$leaf getName] $target]
+    $leaf swapMaster [[ord::get_db] findMaster $target]
+    set trial [trim_measure]
+    incr evaluations
+    if {[dict get $trial score] < [dict get $state score] - 0.001} {
+      incr moves
+      set state $trial
+      trim_report "[$leaf getName] $master -> $target" $state
+      set accepted 1
+      break
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    if {$evaluations >= $trim_evaluations} break
+  }
+  if {!$accepted} break
+}
+# The timer's state after the last undone trial
+set state [trim_measure]
+trim_report "after $moves moves in $evaluations trials" $state
