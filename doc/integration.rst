@@ -129,8 +129,12 @@ pin          clocks          minimum length
 ``presetn``  ``pclk``        40 ns
 ===========  ==============  ===============
 
-Both pins are timed to one period of their clock (9.71 ns for ``rst_n`` and 40 ns for ``presetn``), and have no
-hold requirement. The Liberty views give them recovery arcs as setup arcs only. :doc:`spec/control` (Resets) says
+Both pins are timed to one period of their clock (9.71 ns for ``rst_n`` and 40 ns for ``presetn``). In functional
+mode they have no hold requirement, since each is released through its synchronizer. In shift mode ``test_mode``
+takes both pins straight to the registers' reset pins, so their release there has a removal check against the
+registers' clock, counted like the other inputs from the mean arrival. Since release 2.0 the routed hold repair
+times that check and the flow stops if it is met by less than 0.05 ns (``runs/clock_skew_2_0.rst``). The Liberty
+views give both pins recovery arcs as setup arcs only, as in functional mode. :doc:`spec/control` (Resets) says
 what each reset clears.
 
 Scan

@@ -59,3 +59,8 @@ record_2_0_deep,signoff,1.143,0,0.093,0,0,671201,same run: acq_core_deep SIGNOFF
 signoff_2_0,signoff,1.394,0,0.066,0,0,651123,make -j2 signoff SIGNOFF_FLAGS=--record on 14956e0 (layouts of the 761b469 build): SIGNOFF PASS acq_core (30) with extra DRC rules; own checks pass; 32 min 38 s
 signoff_2_0_deep,signoff,1.143,0,0.093,0,0,671201,same run: SIGNOFF OPEN acq_core_deep (28 passed; clock skew 0.104 ns pending); own checks pass
 ci_2_0,ci,,,,,,,fresh clone of 39dac73 with an empty HOME: make ci via .ci/run passed for both cores in 9 min 10 s (16 min 17 s on 14956e0 beside a whole sign-off)
+clock_skew_2_0_before,signoff,1.394,0,0.066,0,0,651123,part 1 layouts rebuilt at bfdffb4: make clock-branches spreads (ours) acq_core 84/100 ps slow/fast; acq_core_deep 113/95 ps
+clock_skew_2_0_trials,layout,,,,,,,attempts 1-5 of runs/clock_skew_2_0.rst (two gates on every path; trims on global routes; removal in flow.sdc): every one wider at the slow corner; not kept
+clock_skew_2_0_trim,signoff,1.394,0,0.0847,0,0,651163,15befd0: clock_trim.tcl in the routed hold stage; signoff --only clocks slack electrical: acq_core skew 0.0839 port 0.0471; acq_core_deep skew 0.0913 port 0.0502 hold 0.0927
+record_2_0_part2,signoff,1.394,0,0.0847,0,0,651163,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on b31814e: SIGNOFF PASS acq_core (30) and SIGNOFF PASS acq_core_deep (29); own checks pass; 33 min 43 s
+record_2_0_part2_deep,signoff,1.143,0,0.0927,0,0,671275,same run: acq_core_deep clock skew 0.0913 ns port skew 0.0502 ns power 25.51 mW
