@@ -695,6 +695,17 @@ The times are walltimes of sign-off's bench check (Verilator 5.046) on a loaded 
 deep core before its two long cases were fixed. ``holdoff`` was timed again after it took its two drops and its
 second capture, when the twelve runs took 26.4 s together on a machine with a load of about 17.
 
+Sign-off's mutant check repeats these runs under each mutant while the other core is signed off beside it. In the
+release 2.0 record and release runs (both cores side by side) the lists took 30.4 and 33.0 s (standard) and 39.7
+and 53.4 s (deep) in sign-off's bench check, so on a machine loaded as in a release the deep list is over the 40 s
+that sign-off's guide asks of all runs together. The slowest single runs were ``overrun`` (8.0 and 11.5 s) and
+``drain448`` and ``holdoff`` (11.4 and 14.0 s), and the slowest run under a mutant took 22.7 s (deep ``holdoff``,
+mutant 100, record run) and 21.2 s (standard ``overrun``, mutant 26, release run). In part 1 a ``holdoff`` run under
+a mutant took 30.2 s and came within about 3 s of the check's time-out for one run. Both sign-off configurations now
+set ``patience = 3``, which triples every time-out. Since the 30.2 s run did not time out, the tripled time-out is
+over 90 s, about four times the slowest run measured; no run was shortened, and what each checks is unchanged (``runs/release_2_0.rst``). Sign-off does not print the time-out, and
+we have not measured it.
+
 Sign-off's default mutant draw on the deep core catches 27 of 30 in all modules and 18 of 20 in control logic.
 ``holdoff`` catches two changes of the block queue that had survived it. Mutant 18 moves the trigger's clear of
 entry 0's loss flag to entry 4, and the second capture then fails with ``holdoff2: channel 0 block 0 has L = 1``.

@@ -64,3 +64,6 @@ clock_skew_2_0_trials,layout,,,,,,,attempts 1-5 of runs/clock_skew_2_0.rst (two 
 clock_skew_2_0_trim,signoff,1.394,0,0.0847,0,0,651163,15befd0: clock_trim.tcl in the routed hold stage; signoff --only clocks slack electrical: acq_core skew 0.0839 port 0.0471; acq_core_deep skew 0.0913 port 0.0502 hold 0.0927
 record_2_0_part2,signoff,1.394,0,0.0847,0,0,651163,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on b31814e: SIGNOFF PASS acq_core (30) and SIGNOFF PASS acq_core_deep (29); own checks pass; 33 min 43 s
 record_2_0_part2_deep,signoff,1.143,0,0.0927,0,0,671275,same run: acq_core_deep clock skew 0.0913 ns port skew 0.0502 ns power 25.51 mW
+release_2_0,signoff,1.394,0,0.0847,0,0,651163,fresh clone of 5d33cb3 with an empty HOME: make clean; make -j2 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core (31) as a release; own checks pass; 29 min 2 s
+release_2_0_deep,signoff,1.143,0,0.0927,0,0,671275,same run: SIGNOFF PASS acq_core_deep (30) as a release; records compared; own checks pass
+ci_2_0_release,ci,,,,,,,fresh clone of 5d33cb3 with an empty HOME: make ci via .ci/run passed for both cores in 9 min 53 s
