@@ -38,17 +38,17 @@ root gate straight one, a register behind a root gate and a register-level
 gate two. Tracing one register of each kind stage by stage at both corners
 (standard core, ``TRACE`` of ``clock_branches.tcl``):
 
-====================================  ==========  ==========  ==========
-stage                                 slow (ps)   fast (ps)   slow/fast
-====================================  ==========  ==========  ==========
-root gate ``u_gate_lane``             230         103         2.23
-register-level gate ``u_gate_accumulate``  175     78          2.25
-``sg13g2_buf_1``, loaded              154         57          2.69
-``sg13g2_buf_8``, heavily loaded      242         77          3.15
-``sg13g2_buf_2``                      203         80          2.53
-``sg13g2_inv_1``, lightly loaded      71          31          2.30
-a Metal4/Metal5 trunk wire            24 to 27    24 to 27    about 1
-====================================  ==========  ==========  ==========
+===========================================  ==========  ==========  ==========
+stage                                        slow (ps)   fast (ps)   slow/fast
+===========================================  ==========  ==========  ==========
+root gate ``u_gate_lane``                    230         103         2.23
+register-level gate ``u_gate_accumulate``    175         78          2.25
+``sg13g2_buf_1``, loaded                     154         57          2.69
+``sg13g2_buf_8``, heavily loaded             242         77          3.15
+``sg13g2_buf_2``                             203         80          2.53
+``sg13g2_inv_1``, lightly loaded             71          31          2.30
+a Metal4/Metal5 trunk wire                   24 to 27    24 to 27    about 1
+===========================================  ==========  ==========  ==========
 
 The tree builder balances at the slow corner, where it makes up for the two
 gates of the lane branch with buffers in the free branch. From slow to fast a
@@ -190,7 +190,7 @@ port skew                    0.0579 ns       0.0471 ns       0.0545 ns       0.0
 hold, fast, both modes       +0.0645 ns      +0.0847 ns      +0.0927 ns      +0.0927 ns
 setup, slow                  +1.394 ns       +1.394 ns       +1.143 ns       +1.143 ns
 clock latency (slow mean)    1.75 ns         1.79 ns         2.11 ns         1.98 ns
-worst clock slew, typical    56 ps           65 ps           67 ps           67 ps
+worst clock slew, typical    63 ps           65 ps           67 ps           67 ps
 ===========================  ==============  ==============  ==============  ==============
 
 The "before" column of the standard core is the part 1 layout timed again at
