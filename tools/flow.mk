@@ -4,6 +4,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE := $(shell command -v laypnr)
 ORFS_RESULTS = $(abspath $(FLOW))/results/ihp-sg13g2/$(CORE)/base
+# Spare cells and clock entry buffers, as placed, which every later stage is held to
+SPARE_LISTS = $(ORFS_RESULTS)/spares.tsv $(ORFS_RESULTS)/clock_entry.tsv
 # The stock flow's stages share files, so it runs one job at a time even
 # when both cores build side by side.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -28,7 +30,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW)/stamps/floorplan
 	echo "source $(abspath constraints/flow.sdc)" >> $(FLOW)/$(CORE).sdc
 	cp $(FLOW)/synth/$(CORE).v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FLOW)/$(CORE).sdc $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(PYTHON) flow/floorplan.py --netlist $(FLOW)/synth/$(CORE).v --lef $(FLOORPLAN_LEFS) --out $(FLOW)/floorplan --top $(CORE) --prefix "$(PREFIX)"
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW)/synth/$(CORE).v --lef $(FLOORPLAN_LEFS) --out $(FLOW)/floorplan --top $(CORE) --prefix "$(PREFIX)" \
+	  $(if $(KEPT_PINS),--pins $(KEPT_PINS))
 	$(ORFS) floorplan
 
 # Global placement, scan stitching, detailed placement
@@ -39,12 +42,14 @@ $(ORFS_RESULTS)/3_place.odb: $(FLOW)/stamps/place
 	mkdir -p $(FLOW)/placed
 	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb $(PNR_EXE) -exit $(abspath flow/export.tcl) > export.log 2>&1
 	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb ACQ_SDC=$(abspath constraints/shift.sdc) REPORTS=0 ACQ_PREFIX=$(PREFIX) \
+	  SPARE_LISTS="$(SPARE_LISTS)" ACQ_SPARES_TCL=$(abspath $(FLOW))/floorplan/spares.tcl \
 	  LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/report_placed.tcl) \
 	  > shift.log 2>&1 || { tail -20 shift.log; exit 1; }
 	cd $(FLOW)/placed && ODB=$(ORFS_RESULTS)/3_place.odb ACQ_SDC=$(abspath constraints/func.sdc) REPORTS=1 ACQ_PREFIX=$(PREFIX) \
+	  SPARE_LISTS="$(SPARE_LISTS)" ACQ_SPARES_TCL=$(abspath $(FLOW))/floorplan/spares.tcl \
 	  LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/report_placed.tcl) \
 	  > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
-	grep -E "^placed" $(FLOW)/placed/timing.log
+	grep -E "^(placed|spares)" $(FLOW)/placed/timing.log
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
@@ -77,7 +82,7 @@ $(FLOW)/eq/passed: $(FLOW)/stamps/eq
 	touch $@
 
 # Clock tree with setup and hold repair
-STAGE_REPORT = LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+STAGE_REPORT = LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SPARE_LISTS="$(SPARE_LISTS)" \
   SDC=$(abspath constraints/func.sdc) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/report_stage.tcl)
 $(ORFS_RESULTS)/4_cts.odb: $(FLOW)/stamps/cts
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* && rm -rf $(FLOW)/cts
@@ -85,7 +90,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(FLOW)/stamps/cts
 	$(ORFS) do-cts
 	mkdir -p $(FLOW)/cts
 	cd $(FLOW)/cts && ODB=$(ORFS_RESULTS)/4_cts.odb STAGE=cts $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
-	grep -E "^cts" $(FLOW)/cts/timing.log
+	grep -E "^(cts|spares)" $(FLOW)/cts/timing.log
 
 # Global routing with hold and antenna repair, stopped on overflow
 $(ORFS_RESULTS)/5_1_grt.odb: $(FLOW)/stamps/grt
@@ -94,7 +99,7 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(FLOW)/stamps/grt
 	$(ORFS) do-5_1_grt
 	mkdir -p $(FLOW)/grt
 	cd $(FLOW)/grt && ODB=$(ORFS_RESULTS)/5_1_grt.odb STAGE=grt $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
-	grep -E "^grt" $(FLOW)/grt/timing.log
+	grep -E "^(grt|spares)" $(FLOW)/grt/timing.log
 
 # Detailed routing with antenna repair, then fill cells
 # The routed database stays in the route folder. The flow's 5_route.odb is
@@ -106,7 +111,7 @@ $(FLOW)/route/routed.odb: $(FLOW)/stamps/route
 	mkdir -p $(FLOW)/route
 	cp $(ORFS_RESULTS)/5_3_fillcell.odb $@
 	cd $(FLOW)/route && ODB=$(abspath $@) STAGE=route $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
-	grep -E "^route" $(FLOW)/route/timing.log
+	grep -E "^(route|spares)" $(FLOW)/route/timing.log
 
 # Hold repair on the routed layout, extracted at the slow and fast corners
 $(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/eco
@@ -123,7 +128,7 @@ $(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/eco
 	  $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/eco_hold.tcl) > eco.log 2>&1 || { tail -20 eco.log; exit 1; }
 	grep -E "^eco" $(ECO_DIR)/eco.log
 	cd $(ECO_DIR) && ODB=$@ STAGE=eco $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
-	grep -E "^eco" $(ECO_DIR)/timing.log
+	grep -E "^(eco|spares)" $(ECO_DIR)/timing.log
 	cd $(ECO_DIR) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$@ \
 	  SDC=$(abspath constraints/shift.sdc) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/check_removal.tcl) \
 	  > removal.log 2>&1 || { tail -20 removal.log; exit 1; }
@@ -133,6 +138,10 @@ $(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/eco
 $(ORFS_RESULTS)/6_final.gds: $(FLOW)/stamps/final
 	rm -f $(ORFS_RESULTS)/6_* $(FLOW)/objects/ihp-sg13g2/$(CORE)/base/klayout*.lyt
 	$(ORFS) do-finish do-gds
+	mkdir -p $(FLOW)/final
+	cd $(FLOW)/final && ODB=$(ORFS_RESULTS)/6_final.odb SPARE_STAGE=final SPARE_LISTS="$(SPARE_LISTS)" \
+	  $(PNR_EXE) -exit $(abspath flow/check_spares.tcl) > spares.log 2>&1 || { tail -20 spares.log; rm -f $@; exit 1; }
+	grep -E "^spares" $(FLOW)/final/spares.log
 
 # Tool commands of the checks and views
 TIMER = $(PNR_EXE) -threads $(NUM_CORES) -exit
