@@ -1,12 +1,4 @@
-# Reset removal in shift mode, on the routed layout: the flow stops here if
-# the release of rst_n or presetn at any register meets its removal check by
-# less than REMOVAL_MIN (default 0.05 ns, the hold margin of the release
-# targets) at the slow or the fast corner. Up to the routed hold repair the
-# flow's constraints drop hold on both pins, as functional mode does, since
-# synthesis reads them and timing the removal there changed the synthesized
-# netlist and with it the clock tree (runs/clock_skew_2_0.rst). The routed
-# hold repair times the removal (constraints/eco.sdc); this step guards what
-# it left.
+# Reset removal in shift mode on the routed layout, at least REMOVAL_MIN (0.05 ns)
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib

@@ -1,7 +1,4 @@
-# Guides steer global placement only
-# The placer keeps every other cell out of a guide, so the buffers that repair,
-# the clock tree and hold fixing add later would be pushed out of the macro
-# column. Without the guides they settle beside their loads.
+# Placement guides removed after global placement, so later cells settle beside their loads
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group

@@ -1,8 +1,7 @@
 # Register-level clock gates at the centroid of their loads
-# Each register-level gate drives one group of registers, so it is moved to
-# the middle of its loads, where the tree below it is shortest. A gate that
-# drives other gates is a root gate, which the floorplan keeps under the clock
-# pin. Detailed placement legalizes the moved gates.
+
+# A gate that drives other gates is a root gate and stays where the floorplan
+# put it; detailed placement legalizes the moved gates.
 set block [ord::get_db_block]
 set moved 0
 foreach gate [$block getInsts] {

@@ -1,6 +1,4 @@
-# Routing tracks on the cells' own grid
-# The platform's tracks miss the cell pins, so Metal1 to Metal5 take the site
-# width (0.48 um) across and a 0.42 um pitch along the rows.
+# Routing tracks on the cells' own grid: the site width across, 0.42 um along the rows
 make_tracks Metal1 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 make_tracks Metal2 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
