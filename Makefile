@@ -45,24 +45,28 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 
 .PHONY: all ci synth floorplan place cts grt route eco final eq check-floorplan test-checks figures clean FORCE \
   signoff own-checks clock-report clock-branches scan-shift topmetal2 utilization idle-power handoff model-checks early \
-  antenna-strict
+  antenna-strict spares test-spares
 all: place check-floorplan
 
 include tools/flow.mk
 
 # Stage inputs
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = $(FLOW)/synth/$(CORE).v flow/config.mk flow/floorplan.py flow/tracks.tcl \
+# Pins kept from an earlier release, where the core has them
+KEPT_PINS = $(wildcard flow/pins/$(CORE).tcl)
+FLOORPLAN_INPUTS = $(FLOW)/synth/$(CORE).v flow/config.mk flow/floorplan.py flow/tracks.tcl $(KEPT_PINS) \
   flow/route_layers.tcl flow/scan_insert.tcl flow/rows.tcl flow/pdn.tcl tools/flow.mk
 PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/place_gates.tcl flow/place_repair.tcl flow/export.tcl \
-  flow/report_placed.tcl
-CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/pre_cts.tcl flow/cts_repair.tcl flow/report_stage.tcl
-GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/free_branch.tcl flow/report_stage.tcl
-ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/report_stage.tcl
+  flow/report_placed.tcl flow/spares.tcl flow/clock_entry.tcl flow/check_spares.tcl
+CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/pre_cts.tcl flow/cts_repair.tcl flow/report_stage.tcl flow/check_spares.tcl
+GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/free_branch.tcl flow/report_stage.tcl \
+  flow/check_spares.tcl
+ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/report_stage.tcl flow/check_spares.tcl
 ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/clock_trim.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl flow/check_removal.tcl \
+  flow/check_spares.tcl \
   $(wildcard constraints/*.sdc)
 ECO_DIR = $(abspath $(FLOW))/eco
-FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/route.mk
+FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/route.mk flow/check_spares.tcl
 EQ_INPUTS = $(RTL_FILES) $(FLOW)/placed/$(CORE).v scripts/drop_scan_outputs.py tools/flow.mk
 
 # Content stamps
@@ -117,6 +121,40 @@ eq: $(FLOW)/eq/passed
 check-floorplan: $(ORFS_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --top $(CORE) --prefix "$(PREFIX)" --def $(FLOW)/placed/$(CORE).def \
 	  --floorplan $(FLOW)/floorplan/floorplan.json --config flow/config.mk --lef $(FLOORPLAN_LEFS)
+
+# Spare cells by group, kind and position, from the final layout, with the
+# nearest clock and scan_en leaves that can take one more load
+SPARES = $(FLOW)/spares
+spares: $(FINAL).gds
+	mkdir -p $(SPARES)
+	cd $(SPARES) && ODB=$(abspath $(FINAL).odb) OUT=inventory.txt $(TIMER) $(abspath scripts/spare_inventory.tcl) \
+	  > inventory.log 2>&1 || { tail -20 inventory.log; exit 1; }
+	grep -E "^spare_inventory" $(SPARES)/inventory.log
+
+# The spare check must stop on a spare that is moved, resized, missing or
+# unlisted, and on a register too far from every group. Each case edits a copy
+# of the placed lists and must fail; the unedited lists must pass.
+SPARE_CASES = moved resized missing unlisted reach
+test-spares: $(ORFS_RESULTS)/3_place.odb
+	rm -rf $(SPARES)/cases && mkdir -p $(SPARES)/cases
+	cp $(ORFS_RESULTS)/clock_entry.tsv $(SPARES)/cases/entry.tsv
+	awk -F'\t' -v OFS='\t' '!/^#/ && !done && $$2 ~ /inv_2/ {$$3 += 480; done = 1} 1' $(ORFS_RESULTS)/spares.tsv > $(SPARES)/cases/moved.tsv
+	awk -F'\t' -v OFS='\t' '!/^#/ && !done && $$2 ~ /inv_2/ {$$2 = "sg13g2_inv_4"; done = 1} 1' $(ORFS_RESULTS)/spares.tsv > $(SPARES)/cases/resized.tsv
+	{ cat $(ORFS_RESULTS)/spares.tsv; printf 'spare_0_0_inv_0\tsg13g2_inv_2\t0\t0\tR0\n'; } > $(SPARES)/cases/missing.tsv
+	awk '/^#/ || n++ > 0' $(ORFS_RESULTS)/spares.tsv > $(SPARES)/cases/unlisted.tsv
+	cp $(ORFS_RESULTS)/spares.tsv $(SPARES)/cases/reach.tsv
+	cp $(ORFS_RESULTS)/spares.tsv $(SPARES)/cases/good.tsv
+	cd $(SPARES)/cases && ODB=$(ORFS_RESULTS)/3_place.odb SPARE_STAGE=good SPARE_REACH=150 SPARE_LISTS="good.tsv entry.tsv" \
+	  $(TIMER) $(abspath flow/check_spares.tcl) > good.log 2>&1 || { tail -5 good.log; exit 1; }
+	@for case in $(SPARE_CASES); do \
+	  reach=150; [ $$case = reach ] && reach=50; \
+	  if (cd $(SPARES)/cases && ODB=$(ORFS_RESULTS)/3_place.odb SPARE_STAGE=$$case SPARE_REACH=$$reach SPARE_LISTS="$$case.tsv entry.tsv" \
+	      $(TIMER) $(abspath flow/check_spares.tcl) > $$case.log 2>&1); then \
+	    echo "test-spares: FAIL, the check passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "check_spares: $$case" $(SPARES)/cases/$$case.log || { echo "test-spares: FAIL, $$case stopped without the check's message"; exit 1; }; \
+	done
+	@echo "test-spares: PASS, the placed lists pass and all $(words $(SPARE_CASES)) bad cases fail"
 
 # The checks must reject hand-made bad layouts.
 test-checks:
@@ -319,7 +357,7 @@ early: $(ORFS_RESULTS)/3_place.odb
 ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES))
 ci-%: FORCE
 	$(MAKE) --no-print-directory CORE=$* ci-core
-ci-core: stall-bench assert-bench place check-floorplan eq early
+ci-core: stall-bench assert-bench place check-floorplan test-spares eq early
 	signoff run signoff/$(CORE).toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
 
 clean:

@@ -1,26 +1,9 @@
-# Clock leaves trimmed on the routed layout, at the slow and the fast corner
-# The tree builder balances the clk registers at the slow corner on its own
-# estimates. On the routed, extracted layout the registers then spread by 84
-# to 113 ps at the slow corner and by 95 to 100 ps at the fast one, where the
-# branches behind two latch-based gates arrive up to 45 ps after the free
-# registers: a gate's delay shrinks 2.2 times from slow to fast, a clock
-# buffer's 2.5 to 3.3 times (runs/clock_skew_2_0.rst). This step sizes the
-# leaf cells of the tree (the buffers and inverters that drive register clock
-# pins) and every buffer and inverter above them, on the extracted wires, with the arrivals of both corners in view:
-# each move takes one leaf one size up or down, and stays only if the larger
-# of the two corners' spreads, and the port registers' distance from the mean
-# against its own bar, both end lower than before. Every move is timed on the
-# whole clk tree, so what a size change does to the cell's siblings through
-# their common driver counts too (the single-corner leaf trim of part 1 did
-# not look, and widened the spread). The moves are printed.
-#
-# Sourced by eco_hold.tcl with both corners loaded and the routed parasitics
-# read; the cells it resizes are then legalized and their nets routed again
-# with the hold repair's.
+# Clock leaves sized on the extracted layout, at the slow and fast corners
 
 set ::trim_block [ord::get_db_block]
 set ::trim_sizes {1 2 4 8 16}
-# Bars of the release targets' plan: clock skew 0.095 ns, port skew 0.055 ns
+# Scales of the score (ns): spread of the register arrivals, and distance of
+# the port registers from the mean arrival
 set ::trim_skew_bar 0.095
 set ::trim_port_bar 0.055
 set trim_evaluations 1500
@@ -129,6 +112,10 @@ proc trim_report {when state} {
     [expr {1000 * [lindex [dict get $state slow] 2]}] [expr {1000 * [lindex [dict get $state fast] 2]}]]
 }
 
+# Each move takes one leaf, or one buffer or inverter above it, one size up or
+# down, times the whole clk tree at both corners, and stays only if the score
+# falls; the moves are printed. Fixed cells such as the clock entry buffers
+# are left as they are.
 set state [trim_measure]
 trim_report "before" $state
 set evaluations 0
@@ -170,6 +157,7 @@ while {$evaluations < $trim_evaluations} {
       }
     }
     foreach cell [concat $leaves $parents] {
+      if {[$cell isDoNotTouch]} continue
       foreach move [list $step [expr {-$step}]] {
         lappend candidates [list $cell $move]
       }

@@ -42,6 +42,8 @@ export ACQ_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rc
 -include $(ACQ_BUILD)/floorplan/outline.mk
 export MACRO_PLACEMENT_TCL = $(ACQ_BUILD)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(ACQ_BUILD)/floorplan/pins.tcl
+# Pins kept from an earlier release, placed just before the pin placer
+export PRE_IO_PLACEMENT_TCL = $(ACQ_BUILD)/floorplan/kept_pins.tcl
 export MAKE_TRACKS = $(ACQ_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(ACQ_FLOW_DIR)/route_layers.tcl
 export POST_FLOORPLAN_TCL = $(ACQ_FLOW_DIR)/scan_insert.tcl
@@ -57,7 +59,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+# The first global placement is followed by the spare groups (at the centres
+# that floorplan.py writes) and the scan chains; the clock entry buffers go
+# under their pins once the pins are placed.
+export ACQ_SPARES_TCL = $(ACQ_BUILD)/floorplan/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACQ_FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(ACQ_FLOW_DIR)/clock_entry.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACQ_FLOW_DIR)/drop_guides.tcl
 export POST_DETAIL_PLACE_TCL = $(ACQ_FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1

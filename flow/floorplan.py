@@ -42,6 +42,20 @@ PIN_ROWS = 6
 # (a few rounds take in chains of such cells). Nets wider than a cluster, such
 # as resets, scan enable and broadcasts, are not counted as neighbours.
 FLAT_UNITS = ("u_cic", "u_seq")
+# Spare cells stand in groups, so that a register anywhere in the rows has a
+# group centre within SPARE_REACH (Manhattan). A group's cells stand a few um
+# either side of the centre that the grid gives it, and legalization may move
+# the group by a site or a row, so the grid is laid out for SPARE_GRID_REACH.
+SPARE_REACH = 150.0
+SPARE_GRID_REACH = 145.0
+# Every group has the same mix: controls to invert or gate, a small compare, a
+# select, a stronger driver for a longer net, and two scan flops for state.
+# Its 26 gate inputs and 2 flop data pins are tied low at 8 loads a tie cell,
+# and the 2 flop resets high; the ties count in the group's area.
+SPARE_MIX = [("sg13g2_inv_2", 2), ("sg13g2_nand2_1", 2), ("sg13g2_nor2_1", 2), ("sg13g2_and2_1", 1),
+             ("sg13g2_or2_1", 1), ("sg13g2_xor2_1", 1), ("sg13g2_mux2_1", 1), ("sg13g2_a21oi_1", 1),
+             ("sg13g2_o21ai_1", 1), ("sg13g2_buf_4", 1), ("sg13g2_sdfrbp_1", 2)]
+SPARE_TIES = [("sg13g2_tielo", 4), ("sg13g2_tiehi", 1)]
 ADOPT_ROUNDS = 4
 ADOPT_WIDEST = 12
 
@@ -289,6 +303,60 @@ def grid_straps(layer):
     return float(values["pitch"]), float(values["offset"]), float(values["width"])
 
 
+def free_regions(core, keepouts):
+    """The core's free area as rectangles, one per run of equal vertical slabs.
+
+    The keep-outs (macros with their halos) cut the core into vertical slabs at
+    each of their x edges; a slab's free area is the core's height less the
+    keep-outs over it, and neighbouring slabs with the same free intervals are
+    one region."""
+    x0, y0, x1, y1 = core
+    edges = sorted({x0, x1} | {min(max(v, x0), x1) for box in keepouts for v in (box[0], box[2])})
+    slabs = []
+    for left, right in zip(edges, edges[1:]):
+        if right - left < 1e-6:
+            continue
+        middle = (left + right) / 2
+        covered = sorted((max(b[1], y0), min(b[3], y1)) for b in keepouts if b[0] < middle < b[2])
+        intervals, low = [], y0
+        for bottom, top in covered:
+            if bottom > low + 1e-6:
+                intervals.append((low, bottom))
+            low = max(low, top)
+        if y1 > low + 1e-6:
+            intervals.append((low, y1))
+        if slabs and slabs[-1][2] == intervals and abs(slabs[-1][1] - left) < 1e-6:
+            slabs[-1][1] = right
+        else:
+            slabs.append([left, right, intervals])
+    return [(left, bottom, right, top) for left, right, intervals in slabs for bottom, top in intervals]
+
+
+def region_name(box, core):
+    """West field, east band or centre strip, by where the region stands."""
+    if abs(box[0] - core[0]) < 1e-6 and abs(box[2] - core[2]) > 1e-6:
+        return "west"
+    if abs(box[2] - core[2]) < 1e-6 and abs(box[0] - core[0]) > 1e-6:
+        return "east"
+    return "centre"
+
+
+def spare_grid(box, reach):
+    """Columns and rows of groups over one region: the fewest groups whose
+    cells (a region split into equal parts) reach no further than `reach` from
+    their centre, Manhattan, which is half a part's width plus half its height."""
+    width, height = box[2] - box[0], box[3] - box[1]
+    best = None
+    for columns in range(1, int(width) + 2):
+        room = 2 * reach - width / columns
+        if room <= 0:
+            continue
+        rows = max(1, math.ceil(height / room - 1e-9))
+        if best is None or columns * rows < best[0] * best[1]:
+            best = (columns, rows)
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -296,6 +364,7 @@ def main():
     parser.add_argument("--top", default="acq_core")
     parser.add_argument("--prefix", default="", help="instance path of the core inside the top, such as u_core.")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pins", help="place_pin commands of a release whose pins this layout keeps")
     args = parser.parse_args()
     prefix = args.prefix
 
@@ -410,6 +479,34 @@ def main():
         w, h = (height[unit], width[unit]) if orient in TURNED else (width[unit], height[unit])
         boxes[unit] = (x, y, round(x + w, 3), round(y + h, 3))
 
+    # Spare cell groups, region by region, each with its own pitch and offset
+    keepouts = [(b[0] - HALO, b[1] - HALO, b[2] + HALO, b[3] + HALO) for b in boxes.values()]
+    spare_regions = []
+    for box in free_regions((x0, y0, x1, y1), keepouts):
+        columns, rows = spare_grid(box, SPARE_GRID_REACH)
+        pitch = ((box[2] - box[0]) / columns, (box[3] - box[1]) / rows)
+        centres = [(round(box[0] + (i + 0.5) * pitch[0], 2), round(box[1] + (j + 0.5) * pitch[1], 2))
+                   for j in range(rows) for i in range(columns)]
+        spare_regions.append({"region": region_name(box, (x0, y0, x1, y1)), "box": [round(v, 2) for v in box],
+                              "grid": [columns, rows], "pitch_um": [round(v, 2) for v in pitch],
+                              "offset_um": [round(v / 2, 2) for v in pitch], "centres": centres})
+    with open(Path(args.out) / "spares.tcl", "w") as tcl:
+        tcl.write(f"# Generated by flow/floorplan.py: spare cell group centres of {args.top}, by region\n")
+        tcl.write(f"set ::spare_reach {SPARE_REACH}\n")
+        tcl.write("set ::spare_mix {" + " ".join(f"{m} {n}" for m, n in SPARE_MIX) + "}\n")
+        tcl.write("set ::spare_groups {\n")
+        for region in spare_regions:
+            for x, y in region["centres"]:
+                tcl.write(f"  {{{region['region']} {x:.2f} {y:.2f}}}\n")
+        tcl.write("}\n")
+
+    group_area = sum(masters[m][0] * masters[m][1] * n for m, n in SPARE_MIX + SPARE_TIES)
+    spare_centres = [c for region in spare_regions for c in region["centres"]]
+
+    def spare_area(box):
+        """Area of the spare groups whose centres lie in a box."""
+        return group_area * sum(1 for x, y in spare_centres if box[0] <= x < box[2] and box[1] <= y < box[3])
+
     # Wrapper strips, on the side that the pins face
     guides = {}
     for unit, (x, y, orient) in place.items():
@@ -430,10 +527,16 @@ def main():
     lane_bottom = boxes["u_hist0"][3] + HALO + pin_depth
     lane_top = boxes["u_hist1"][1] - HALO - pin_depth
     half = west_width / 2
+    # A lane's guide holds its cells at the guide density in the rows that the
+    # fixed spare groups inside it leave free.
     lane_heights = []
     for lane in range(4):
         area = areas.get(f"u_lane{lane}", 0.0)
-        lane_heights.append(snap(area / (GUIDE_DENSITY * half), row, up=True))
+        height = snap(area / (GUIDE_DENSITY * half), row, up=True)
+        left = x0 + (half if lane % 2 else 0.0)
+        box = (left, lane_bottom, left + half, lane_bottom + height) if lane < 2 else \
+              (left, lane_top - height, left + half, lane_top)
+        lane_heights.append(snap((area / GUIDE_DENSITY + spare_area(box)) / half, row, up=True))
     lane_height = max(lane_heights)
     middle = lane_top - lane_bottom - 2 * lane_height
     if middle < 8 * row:
@@ -461,7 +564,8 @@ def main():
     # reaches into the centre strip as far as its area needs.
     seq_box = guides["u_seq"]
     left, right = seq_box[0] - channel, seq_box[2] + channel
-    cic_room = west_width * (middle_top - middle_bottom) - (right - left) * (seq_box[3] - seq_box[1] + 2 * channel)
+    cic_room = west_width * (middle_top - middle_bottom) - (right - left) * (seq_box[3] - seq_box[1] + 2 * channel) \
+        - spare_area((x0, middle_bottom, x0 + west_width, middle_top))
     reach = snap(max(0.0, guided_area["u_cic"] / GUIDE_DENSITY - cic_room) / (middle_top - middle_bottom),
                  site, up=True)
     if reach > (strip[1] - strip[0]) / 2:
@@ -525,6 +629,23 @@ def main():
         tcl.write("# The clock pin sits in the middle of the north edge, over the root gates.\n")
         tcl.write(f"set_io_pin_constraint -region top:{centre - 5:.2f}-{centre + 5:.2f} -pin_names {{clk}}\n")
 
+    # Pins kept from a release are placed right before the pin placer, which
+    # then leaves them where the release had them; each must lie on its side.
+    with open(Path(args.out) / "kept_pins.tcl", "w") as tcl:
+        tcl.write(f"# Generated by flow/floorplan.py: pins of {args.top} kept from an earlier release\n")
+        if args.pins:
+            kept = Path(args.pins).read_text()
+            placed = re.findall(r"-pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}", kept)
+            if sorted(name for name, _, _ in placed) != sorted(ports):
+                raise SystemExit(f"floorplan: {args.pins} places other ports than {args.top} has")
+            for name, x, y in placed:
+                x, y = float(x), float(y)
+                edge = min((x, "west"), (die[2] - x, "east"), (y, "south"), (die[3] - y, "north"))[1]
+                if edge != sides[name]:
+                    raise SystemExit(f"floorplan: {name} lies on the {edge} edge in {args.pins}, planned {sides[name]}")
+            tcl.write(f"# from {args.pins}\n")
+            tcl.write(kept)
+
     with open(Path(args.out) / "outline.mk", "w") as make:
         make.write(f"# Generated by flow/floorplan.py: outline of {args.top}\n")
         make.write(f"export DIE_AREA = {' '.join(f'{v:.3f}' for v in die)}\n")
@@ -551,11 +672,14 @@ def main():
         "pin_spans": {k: [v[0], round(v[1], 2), round(v[2], 2)] for k, v in spans.items()},
         "pin_sides": sides,
         "halo_um": HALO,
+        "spare_reach_um": SPARE_REACH,
+        "spare_regions": spare_regions,
     }
     (Path(args.out) / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"floorplan: {args.top}, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"die {die[2]:.2f} x {die[3]:.2f} um{' (fixed)' if args.top in FIXED_DIES else ''}, "
-          f"utilization {100 * utilization:.2f}%")
+          f"utilization {100 * utilization:.2f}%, "
+          f"{sum(len(r['centres']) for r in spare_regions)} spare groups in {len(spare_regions)} regions")
 
 
 if __name__ == "__main__":

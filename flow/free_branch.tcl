@@ -1,13 +1,7 @@
-# Free clk registers held back to the gated branches
-# The tree builder delays the free clk registers to the gated branches with a
-# long trunk, timed on the placement estimate. Routed on Metal4 and Metal5 the
-# trunk came out faster, so in release 1.0 these registers were early at the
-# slow corner by about 75 ps. The gap is measured here on global routes of
-# the built tree, and where the free registers are early by more than half a
-# buffer step, the buffers right below the last one that feeds only the free
-# part are taken one size down, which adds about 65 ps as cell delay.
-# The register-level gates of the free part count as its sinks, and the four
-# root gates start the gated branches.
+# Free clk registers held back to the gated branches on the global routes
+
+# The root gates start the gated branches; the free part's register-level
+# gates count as free sinks.
 set ::root_gates [lmap gate {u_gate_cic u_gate_lane u_gate_cap u_gate_slice} {string cat $::env(ACQ_PREFIX) $gate .u_cell}]
 
 proc is_root_gate {inst} {
@@ -93,6 +87,9 @@ set gap [report_gap "global routes"]
 
 set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2
   sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_2}
+# Where the free registers are early by more than half a buffer step, the
+# buffers right below the last cell that feeds only the free part go one size
+# down, about 65 ps at the slow corner.
 if {$gap > 0.033} {
   set net [$::block findNet clk]
   set free_registers [lindex [clock_cone $net] 0]
@@ -115,8 +112,12 @@ if {$gap > 0.033} {
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set buffer [$pin getInst]
+    if {[$buffer isDoNotTouch]} continue
     set master [[$buffer getMaster] getName]
-    if {![dict exists $weaker $master]} { error "free_branch: [$buffer getName] ($master) below [$free_root getName] is no buffer with a weaker size" }
+    if {![dict exists $weaker $master]} {
+      puts "free_branch: [$buffer getName] ($master) below [$free_root getName] has no weaker size and stays"
+      continue
+    }
     $buffer swapMaster [[ord::get_db] findMaster [dict get $weaker $master]]
     puts "free_branch: [$buffer getName] below [$free_root getName] ($free_registers free sinks) from $master to [dict get $weaker $master]"
   }

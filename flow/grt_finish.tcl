@@ -11,9 +11,23 @@ detailed_placement
 global_connect
 
 # Detailed routing starts only from routes without overflow.
+# The report holds the markers of overflow, which a route keeps in the
+# database, so the old ones go before each route.
+proc ::drop_route_markers {report} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+  file delete $report
+}
 set report $::env(REPORTS_DIR)/congestion_final.rpt
-file delete $report
+::drop_route_markers $report
 global_route -end_incremental -congestion_report_file $report
+# The incremental update reroutes only the touched nets and their neighbours;
+# where it leaves overflow, every net is routed again around the new cells.
+if {[file exists $report] && [file size $report] > 0} {
+  puts "grt_finish: the incremental routes leave overflow; routing every net again"
+  ::drop_route_markers $report
+  global_route -congestion_iterations 100 -congestion_report_file $report -verbose
+}
 if {[file exists $report] && [file size $report] > 0} {
   error "grt_finish: global routing leaves overflow, see $report"
 }

@@ -27,6 +27,11 @@ if {$faults ne ""} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Spares and clock entry buffers as placed, and a spare group near every register
+source [file join [file dirname [info script]] check_spares.tcl]
+source $::env(ACQ_SPARES_TCL)
+::check_spares placed $::env(SPARE_LISTS) $::spare_reach
 if {$::env(REPORTS) == 0} {
   puts "report_placed: $::env(ACQ_SDC) checked"
   exit 0

@@ -7,6 +7,8 @@ foreach lib $::env(LIBS_FAST) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ODB)
+source [file join [file dirname [info script]] check_spares.tcl]
+::check_spares $::env(STAGE) $::env(SPARE_LISTS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -6,6 +6,9 @@ set clk_chains {0 1 2 3 4 5 6}
 set pclk_chains {7}
 set band_height [expr {40.0 * [$block getDbUnitsPerMicron]}]
 
+# Spare groups first, so that their flops join the chains and scan_en
+source [file join $::env(ACQ_FLOW_DIR) spares.tcl]
+
 proc ::scan_clock_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {

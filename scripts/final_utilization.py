@@ -31,11 +31,13 @@ def main():
         failures.append(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um differs from the floorplan's {plan['die_um']}")
 
     # Cells and macros over the core, as the floorplan counts them; fill is left out.
-    cells = macros = 0.0
+    # The spare cells (named spare_) are counted apart as well.
+    cells = macros = spares = 0.0
+    spare_count = 0
     unknown = [master for master, *_ in design["components"].values() if master not in masters]
     if unknown:
         failures.append(f"{len(unknown)} instances without a LEF view, such as {unknown[0]}")
-    for master, *_ in design["components"].values():
+    for name, (master, *_) in design["components"].items():
         if master not in masters or master.startswith(PHYSICAL_ONLY):
             continue
         width, height, kind = masters[master][:3]
@@ -43,12 +45,17 @@ def main():
             macros += width * height
         else:
             cells += width * height
+            if name.startswith("spare_"):
+                spares += width * height
+                spare_count += 1
     cx0, cy0, cx1, cy1 = plan["core_um"]
     core = (cx1 - cx0) * (cy1 - cy0)
     utilization = (cells + macros) / core
     start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core
     print(f"final_utilization: cells {cells:.0f} um2, macros {macros:.0f} um2, core {core:.0f} um2")
     print(f"final_utilization: {100 * utilization:.1f}% at the final layout, {100 * start:.1f}% at the floorplan")
+    print(f"final_utilization: spares {spare_count} cells, {spares:.0f} um2 ({100 * spares / cells:.1f}% of the cell area); "
+          f"{100 * (cells - spares + macros) / core:.1f}% without them")
     if utilization > PLACED_UTILIZATION_MAX:
         failures.append(f"{100 * utilization:.1f}% is over {100 * PLACED_UTILIZATION_MAX:.0f}%")
 
