@@ -120,11 +120,12 @@ $(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/eco
 	mkdir -p $(ECO_DIR)
 	cd $(ECO_DIR) && ODB=$(abspath $(FLOW))/route/routed.odb $(PNR_EXE) -exit $(abspath flow/export.tcl) > export.log 2>&1 \
 	  || { tail -20 export.log; exit 1; }
-	$(foreach c,slow fast,cd $(ECO_DIR) && LEFS="$(LEFS)" DEF=$(ECO_DIR)/$(CORE).def RULES=$(RCX_RULES) SPEF=$(ECO_DIR)/routed_$(c).spef \
+	$(foreach c,slow typ fast,cd $(ECO_DIR) && LEFS="$(LEFS)" DEF=$(ECO_DIR)/$(CORE).def RULES=$(RCX_RULES) SPEF=$(ECO_DIR)/routed_$(c).spef \
 	  C_SCALE=$(C_SCALE_$(c)) $(TIMER) $(abspath flow/extract.tcl) > extract_$(c).log 2>&1 || { tail -20 extract_$(c).log; exit 1; };)
-	cd $(ECO_DIR) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	cd $(ECO_DIR) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_TYP="$(TYP_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ODB=$(abspath $(FLOW))/route/routed.odb SDC=$(abspath constraints/eco.sdc) \
-	  SPEF_SLOW=$(ECO_DIR)/routed_slow.spef SPEF_FAST=$(ECO_DIR)/routed_fast.spef DRC_REPORT=$(ECO_DIR)/drc.rpt OUT=$@ \
+	  SPEF_SLOW=$(ECO_DIR)/routed_slow.spef SPEF_TYP=$(ECO_DIR)/routed_typ.spef SPEF_FAST=$(ECO_DIR)/routed_fast.spef \
+	  DRC_REPORT=$(ECO_DIR)/drc.rpt OUT=$@ \
 	  $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/eco_hold.tcl) > eco.log 2>&1 || { tail -20 eco.log; exit 1; }
 	grep -E "^eco" $(ECO_DIR)/eco.log
 	cd $(ECO_DIR) && ODB=$@ STAGE=eco $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
