@@ -1,4 +1,4 @@
-# Clock leaves sized on the extracted layout, at the slow and fast corners
+# Clock leaves sized on the extracted layout, at the slow, typical and fast corners
 
 set ::trim_block [ord::get_db_block]
 set ::trim_sizes {1 2 4 8 16}
@@ -77,12 +77,13 @@ proc trim_arrivals {corner} {
   return $arrivals
 }
 
-# Spread and port distance at both corners, and the score: the largest of
-# them against its bar
+# Spread and port distance at each corner, and the score: the largest of
+# them against its scale
+set ::trim_corners {slow typ fast}
 proc trim_measure {} {
   set result {}
   set score 0.0
-  foreach corner {slow fast} {
+  foreach corner $::trim_corners {
     set arrivals [trim_arrivals $corner]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
@@ -107,13 +108,13 @@ proc trim_step {master step} {
 }
 
 proc trim_report {when state} {
-  puts [format "clock_trim: %s: spread slow %.1f ps, fast %.1f ps; port distance slow %.1f ps, fast %.1f ps" $when \
-    [expr {1000 * [lindex [dict get $state slow] 1]}] [expr {1000 * [lindex [dict get $state fast] 1]}] \
-    [expr {1000 * [lindex [dict get $state slow] 2]}] [expr {1000 * [lindex [dict get $state fast] 2]}]]
+  set spreads [join [lmap corner $::trim_corners {format "%s %.1f ps" $corner [expr {1000 * [lindex [dict get $state $corner] 1]}]}] ", "]
+  set ports [join [lmap corner $::trim_corners {format "%s %.1f ps" $corner [expr {1000 * [lindex [dict get $state $corner] 2]}]}] ", "]
+  puts "clock_trim: $when: spread $spreads; port distance $ports"
 }
 
 # Each move takes one leaf, or one buffer or inverter above it, one size up or
-# down, times the whole clk tree at both corners, and stays only if the score
+# down, times the whole clk tree at the three corners, and stays only if the score
 # falls; the moves are printed. Fixed cells such as the clock entry buffers
 # are left as they are.
 set state [trim_measure]
@@ -121,14 +122,19 @@ trim_report "before" $state
 set evaluations 0
 set moves 0
 set tried {}
+# Leaves looked at on each side; a round with no gain looks at more of them.
+set width 8
 while {$evaluations < $trim_evaluations} {
   # The corner whose spread counts most, and its earliest and latest leaves
-  set worst slow
-  if {[lindex [dict get $state fast] 1] > [lindex [dict get $state slow] 1]} { set worst fast }
+  set worst [lindex $::trim_corners 0]
+  foreach corner $::trim_corners {
+    if {[lindex [dict get $state $corner] 1] > [lindex [dict get $state $worst] 1]} { set worst $corner }
+  }
   set arrivals [lindex [dict get $state $worst] 0]
   set order [lsort -real -indices $arrivals]
   set candidates {}
-  foreach {side indices step} [list early [lrange $order 0 40] -1 late [lreverse [lrange $order end-40 end]] 1] {
+  set depth [expr {5 * $width}]
+  foreach {side indices step} [list early [lrange $order 0 $depth] -1 late [lreverse [lrange $order end-$depth end]] 1] {
     # The leaves of the extreme registers, nearest first, then every buffer
     # or inverter above them, through the gates, up to the root
     set leaves {}
@@ -136,7 +142,7 @@ while {$evaluations < $trim_evaluations} {
       set leaf [lindex $::trim_leaves $index]
       if {$leaf eq "" || $leaf in $leaves} continue
       lappend leaves $leaf
-      if {[llength $leaves] == 8} break
+      if {[llength $leaves] == $width} break
     }
     set parents {}
     foreach leaf $leaves {
@@ -183,7 +189,10 @@ while {$evaluations < $trim_evaluations} {
     $leaf swapMaster [[ord::get_db] findMaster $master]
     if {$evaluations >= $trim_evaluations} break
   }
-  if {!$accepted} break
+  if {!$accepted} {
+    if {$width >= 32} break
+    set width [expr {2 * $width}]
+  }
 }
 # The timer's state after the last undone trial
 set state [trim_measure]

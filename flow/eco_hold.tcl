@@ -1,8 +1,11 @@
 # Hold repair on the routed layout, timed on its extracted wires
 
-define_corners slow fast
+define_corners slow typ fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_TYP) {
+  read_liberty -corner typ $lib
 }
 foreach lib $::env(LIBS_FAST) {
   read_liberty -corner fast $lib
@@ -18,6 +21,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner typ $::env(SPEF_TYP)
 read_spef -corner fast $::env(SPEF_FAST)
 puts [format "eco before repair: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -38,7 +42,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock leaves sized on the extracted wires at both corners
+# Clock leaves sized on the extracted wires at the three corners
 source [file join [file dirname [info script]] clock_trim.tcl]
 
 # Hold repair
