@@ -13,7 +13,18 @@
 # and leaf clusters of at most 40 um keep the Metal2 and Metal3 wire of each
 # leaf short (runs/clock_tree_2_0.rst). Only the root net gets the wide
 # spacing rule, to keep the long upper nets of this tree off extra tracks.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_gate_clones -max_skew 0.05 -apply_ndr root_only
+# The clock entry buffer at the pin drives the top of the tree. On the
+# standard core the builder left that net unbuffered, with wires of 358 to
+# 1,004 um to a root gate and two buffers, and the flow's timer and sign-off's
+# then read the branches below it up to 20 ps apart in opposite directions, so
+# the leaf sizing on the routed layout aimed at the wrong spread. A longest
+# way of 500 um between the tree's cells buffers that net. The deep core keeps
+# the builder's own spacing: with 500 um its tree put delay chains into the
+# free part of clk and ended 13 ps wider (runs/spares_2_1.rst).
+ifeq ($(ACQ_TOP),acq_core)
+CTS_SPACING = -distance_between_buffers 500
+endif
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_gate_clones -max_skew 0.05 -apply_ndr root_only $(CTS_SPACING)
 
 # Port budgets follow the built tree, so the flow's own repair after the tree
 # is replaced by a hook that reads the constraints again first.

@@ -10,8 +10,9 @@ set ::spare_tie_loads 8
 
 # Spare flops are clocked behind a root gate that is off while acquisition is
 # stopped: the CIC's, the lanes' or the capture side's. Each group takes the
-# branch of the registers nearest to it, so no branch reaches further than
-# its own registers do.
+# root gate's net of the register nearest to it among those, so that the tree
+# builder takes the spare flops as sinks of a branch that already reaches
+# their place.
 set prefix $::env(ACQ_PREFIX)
 set ::spare_roots {}
 foreach gate {u_gate_cic u_gate_lane u_gate_cap} {
@@ -34,17 +35,18 @@ foreach inst [$::spare_block getInsts] {
   }
   if {$net eq "NULL"} continue
   lassign [$inst getLocation] x y
-  lappend ::spare_sinks [list $x $y $net]
+  lappend ::spare_sinks [list $x $y $net [dict get $::spare_roots $net]]
 }
+# The nearest such register's root gate and its net
 proc ::spare_clock_near {cx cy} {
   set best ""
   set distance 1e18
   foreach sink $::spare_sinks {
-    lassign $sink x y net
+    lassign $sink x y net gate
     set d [expr {abs($x - $cx) + abs($y - $cy)}]
     if {$d < $distance} {
       set distance $d
-      set best $net
+      set best [list $net $gate]
     }
   }
   return $best
@@ -187,8 +189,8 @@ foreach group $::spare_groups {
   set cx [expr {round($gx * $::spare_micron)}]
   set cy [expr {round($gy * $::spare_micron)}]
   set name [format "spare_%d_%d" [expr {round($gx)}] [expr {round($gy)}]]
-  set clock [::spare_clock_near $cx $cy]
-  dict incr branches [dict get $::spare_roots $clock]
+  lassign [::spare_clock_near $cx $cy] clock gate
+  dict incr branches $gate
   set cells {}
   set low {}
   set high {}
