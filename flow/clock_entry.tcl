@@ -56,7 +56,7 @@ foreach port {clk pclk} {
   set net [$bterm getNet]
   set loads [$net getITerms]
   set buffer [odb::dbInst_create $block $master "${port}_entry"]
-  set out [odb::dbNet_create $block "${port}_entry"]
+  set out [odb::dbNet_create $block "${port}_root"]
   foreach load $loads {
     $load disconnect
     $load connect $out

@@ -168,7 +168,7 @@ proc ::spare_tie {group master pin loads} {
   for {set first 0} {$first < [llength $loads]} {incr first $::spare_tie_loads} {
     set index [llength $cells]
     set tie [odb::dbInst_create $::spare_block [$::spare_db findMaster $master] "${group}_tie${kind}_$index"]
-    set net [odb::dbNet_create $::spare_block "${group}_tie${kind}_$index"]
+    set net [odb::dbNet_create $::spare_block "${group}_${kind}_$index"]
     [$tie findITerm $pin] connect $net
     foreach load [lrange $loads $first [expr {$first + $::spare_tie_loads - 1}]] {
       $load connect $net
