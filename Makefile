@@ -330,12 +330,15 @@ handoff-readback: handoff $(foreach c,$(HANDOFF_CORNERS),$(LAYOUT)/final/$(CORE)
 	$(PYTHON) scripts/readback_compare.py --dir $(READBACK) --sdc $(HANDOFF)/$(CORE)_func.sdc \
 	  --corners $(HANDOFF_CORNERS) --ports $(READBACK_PORTS) $(if $(SIGNOFF_OUT),--signoff $(SIGNOFF_OUT))
 
-# Pictures of the placed and the routed layout for the documents, cut to 64
-# colours to stay small
+# Pictures of the placed layout, its spare groups and the routed layout for the
+# documents, cut to 64 colours to stay small
 figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW)/placed/$(CORE).def \
 	  PNG=$(FLOW)/placed/placement.png WIDTH=900 openroad -exit scripts/layout_picture.tcl
 	convert $(FLOW)/placed/placement.png -colors 64 -strip PNG8:doc/figures/placement$(FIGURE_SUFFIX).png
+	$(PYTHON) scripts/spare_picture.py --def $(FLOW)/placed/$(CORE).def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --image $(FLOW)/placed/placement.png --out $(FLOW)/placed/spares.png
+	convert $(FLOW)/placed/spares.png -colors 64 -strip PNG8:doc/figures/spares$(FIGURE_SUFFIX).png
 	mkdir -p $(LAYOUT)/final
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL).def \
 	  PNG=$(LAYOUT)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
