@@ -7,8 +7,9 @@ second reading of the plan added cases 9 to 13, cases 14 to 16 were found while 
 and the first runs were read, and cases 17 to 21 (C1, A1 and V1 to V3) came from a reading of the signed-off
 layout and benches. Cases 22 to 26 (P1 to P5) are the review of the release 1.1 plan for register-level clock
 gates, cases 27 to 31 (E1 to E5) the review of the release 1.2 plan, which makes ``CONFIG.TRIG_FALL`` an ECO
-on the routed 1.1 layout, and cases 32 to 35 (D1 to D4) the review of the release 2.0 plan, which takes that change
-into the RTL and adds the deep-memory core ``acq_core_deep``. Each row gives the failing case, its severity, the fix that is now
+on the routed 1.1 layout, cases 32 to 35 (D1 to D4) the review of the release 2.0 plan, which takes that change
+into the RTL and adds the deep-memory core ``acq_core_deep``, and cases 36 to 42 (S1 to S3 and four minor points)
+the review of the release 2.1 plan, which adds spare cells and a clock entry buffer to both cores. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -289,4 +290,57 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
        straps that cross them (:doc:`spec/floorplan`).
      - CI's floorplan check on the deep core (orientation included), sign-off ``placement``, ``routing``,
        ``grid``, ``ir`` and the die-area goal of ``signoff/acq_core_deep.toml``
-
+   * - 36 (S1)
+     - Spare flops with their clock pin tied low are unclocked registers: the placed check (``check_setup
+       -no_clock``, which stops on any warning) and sign-off's ``constrained`` check would stop on about 160
+       (standard) and 200 (deep) of them, so ``make place``, CI and ``make signoff`` fail.
+     - serious
+     - Spare flops are ordinary members of the clock and test structure: the clock pin joins the root gate net of
+       the registers nearest to the group among those behind the CIC, lane or capture root gate (all off while
+       acquisition is stopped), ``D`` tied low, ``RESET_B`` tied high, not ``dont_touch``, so the tree builder
+       connects them (:doc:`spec/floorplan`, Spare cells).
+     - The placed check of ``make place`` (CI), sign-off ``constrained`` on the placed DEF (``make early``) and on
+       the final layout, ``make idle-power``
+   * - 37 (S2)
+     - The clock trim walks every buffer above each leaf up to the pin, so the ``dont_touch`` entry buffer is a
+       candidate in every round; ``swapMaster`` on a ``dont_touch`` instance raises an error with no ``catch``, and
+       ``make eco`` fails on both cores.
+     - serious
+     - Every flow step that resizes or swaps cells skips ``dont_touch`` cells: ``flow/clock_trim.tcl`` and
+       ``flow/free_branch.tcl`` (the other steps are the tool's own repairs, which keep ``dont_touch``).
+     - The routed hold stage of both cores in the record run, ``spares eco`` and ``spares final`` lines (entry
+       buffers listed with the spares)
+   * - 38 (S3)
+     - The floorplan check counts every cell with an ``SCD`` pin as a scan flop and would find spare flops in no
+       chain with their scan enables off ``scan_en``; the shift simulation compares the chains with the netlist's
+       scan flops and fails.
+     - serious
+     - Spare flops are made before the scan stitching, with ``SCE`` on ``scan_en``, and stitched into the ``clk``
+       chains with the other flops; no check has an exception for them.
+     - CI's floorplan check, ``make scan-shift``
+   * - 39
+     - With 16 loads on a tie cell a group was counted at 17 cells; at the kit's fanout of 8 it needs five tie
+       cells, so the plan's counts and area were low.
+     - minor
+     - A group is 20 cells and 301 um2 (four ``tielo`` at 8 loads, one ``tiehi``); 90 groups (1,800 cells) on the
+       standard core and 108 (2,160) on the deep one.
+     - ``spares placed`` line of every placement, ``make spares``
+   * - 40
+     - One regular 150 um grid over the die leaves the ring read registers at the east edge about 200 um from every
+       group.
+     - minor
+     - Groups are laid out per region of the floorplan (west field, centre strip, east bands), each with its own
+       pitch and offset, and the placed check measures the farthest register from a group centre against 150 um.
+     - ``spares placed`` line (standard 140.0 um, deep 142.1 um), ``make test-spares`` (a reach of 50 um fails)
+   * - 41
+     - The ``scan_en`` leaves are cut into groups of exactly 8, so a spare flop joined to a chain later in metal
+       would break the fanout limit.
+     - minor
+     - Spare flops are in the chains and on ``scan_en`` from the start; the inventory names the nearest
+       ``scan_en`` leaf with a load to spare for a spare gate that needs it.
+     - ``make scan-shift``, sign-off ``electrical``, ``make spares``
+   * - 42
+     - ``dont_touch`` stays in the database and blocks a later connection to a spare.
+     - minor
+     - A metal fix clears the flag on the spare it uses (:doc:`integration`, Spare cells).
+     - Not run: no metal fix has been made on a 2.1 layout

@@ -121,20 +121,26 @@ Guide                      Box (um)                           Reason
 ``u_ring.u_bank1.*``       1279.20-2063.68 x 993.00-1015.68   R1's read register and ties, in band A
 ``u_ring.u_bank0.*``       1279.20-2063.68 x 807.41-830.09    R0's read register and ties, in band A
 ``u_out.u_fifo``           1279.20-2063.68 x 222.68-245.36    the FIFO's read register and ties, in band B
-``u_lane0``                10.08-402.32 x 245.36-426.80       over H0's low half-word, which is lane 0's
-``u_lane1``                402.32-794.56 x 245.36-426.80      over H0's high half-word
-``u_lane2``                10.08-402.32 x 956.68-1138.12      under H1's low half-word
-``u_lane3``                402.32-794.56 x 956.68-1138.12     under H1's high half-word
+``u_lane0``                10.08-402.32 x 245.36-430.58       over H0's low half-word, which is lane 0's
+``u_lane1``                402.32-794.56 x 245.36-430.58      over H0's high half-word
+``u_lane2``                10.08-402.32 x 952.90-1138.12      under H1's low half-word
+``u_lane3``                402.32-794.56 x 952.90-1138.12     under H1's high half-word
 ``u_seq``                  300.89-502.02 x 591.17-792.31      midway between the history macros, centred
                                                               on their address pins (391.38 um from the
                                                               macro origin, from the LEF)
-``u_cic``                  10.08-794.56 x 434.36-949.12,      beside the modulator pins, feeding the
+``u_cic``                  10.08-794.56 x 438.14-945.34,      beside the modulator pins, feeding the
                            round the sequencer's guide        sequencer's set buffer
 ``u_gate_*``               977.04-1097.04 x 1296.54-1357.02   the four root clock gates under the clock pin
 ========================== ================================== =============================================
 
 A lane is 35,300 um2 after synthesis, so a half-column guide (392.24 um wide) is
-35,300 / (0.5 x 392.24) = 180 um tall, rounded up to 181.44 um of rows. The
+35,300 / (0.5 x 392.24) = 180 um tall, rounded up to 181.44 um of rows. Since
+release 2.1 a guide also makes room for the fixed spare groups whose centres lie
+in it (four in the largest lane guide, 1,204 um2), which takes each lane to
+185.22 um (49 rows); the CIC's room is counted without the spare groups in the
+middle band as well. Without that the lanes packed 2% denser than in release
+2.0 and global routing was left with one track over on Metal2 in a lane
+(``runs/spares_2_1.rst``). The
 sequencer drives the broadcast to all four lanes and both address buses, so its
 guide is sized at 35% density, a 200 um square. The middle band of the west
 column is 515 um tall and holds about 362,000 um2 of rows around the sequencer,
@@ -152,7 +158,14 @@ Pins
 
 Pins are constrained to spans of their edge (``set_io_pin_constraint``), and
 the placer orders them within the span. Vertical pins are on Metal2, horizontal
-ones on Metal3.
+ones on Metal3. Since release 2.1 each core keeps the pins of its 2.0 layout:
+``flow/pins/acq_core.tcl`` and ``flow/pins/acq_core_deep.tcl`` (written by
+``scripts/freeze_pins.py`` from the 2.0 layouts) place all 188 signal pins with
+their layer, size and centre just before the pin placer, which then finds every
+pin placed. ``flow/floorplan.py`` checks that such a file names exactly the
+core's ports, each on its planned edge. The spans below are those of 2.0, in
+which the pins were placed; the west span that the script now writes is one row
+narrower at each end (the taller lane guides) and no longer moves a pin.
 
 ========= ====================================================== =======================
 Edge      Ports                                                  Span (um)
@@ -247,6 +260,21 @@ Below the root gates, and on the free part of ``clk``, 56 register-level gates c
 :doc:`clock_gates`. ``flow/place_gates.tcl`` moves each of them to the centroid of its registers after global
 placement, and the tree builder hangs the gate on its branch and builds a small tree below it. The tree cells
 above count each branch's buffers and inverters, those below its register-level gates included.
+
+Since release 2.1 each clock pin drives one entry buffer (``sg13g2_buf_8``,
+``clk_entry`` and ``pclk_entry``), fixed and ``dont_touch`` in the row under
+the pin, 13.1 um from the pin's centre. ``flow/clock_entry.tcl`` puts it there
+once the pins are placed, before the second global placement, and moves the
+port's loads to its output (``clk_root``, ``pclk_root``), from which the tree
+is built. The pin's load is then the buffer's input and a stub: 11 to 12 fF
+in both Liberty views, where the standard core's ``clk`` carried 87 fF in
+release 2.0, because its tree's root buffer stood 393 um from the pin. The
+buffer is common to every sink, so it moves no skew, and adds about 0.1 ns
+to the insertion. On the standard core the builder left the buffer's net
+unbuffered, with wires of up to 1,004 um to the top of the tree, and the
+flow's timer and sign-off's then read the branches below it up to 20 ps apart,
+so that core's tree has at most 500 um between its cells, which buffers the
+top level (``runs/spares_2_1.rst``).
 
 The tree is built with clusters of at most eight sinks, because the Liberty
 fanout limit of 8 binds clock nets too (the constraints repeat it with
@@ -358,6 +386,159 @@ The stitching also builds the ``scan_en`` tree bottom-up: its 5,600 loads (the
 flops and the four clock gates) are cut in the same serpentine order into groups
 of eight, each under an ``sg13g2_buf_4`` at the group's centre, and the buffers
 are grouped the same way up to the port (801 buffers).
+
+Since release 2.1 the spare flops (below) are made just before the stitching
+and are stitched with the others: the standard core's seven ``clk`` chains hold
+815 flops each (5,705 with the 88 of ``pclk``: 5,793 scan flops, 180 of them
+spares), the deep core's 5,920 flops (216 spares), and ``scan_en`` has 830 and
+848 buffers.
+
+Spare cells
+-----------
+
+Both cores carry spare cells, so that a fault found on silicon can be mended
+by a change of the metal layers alone. They stand in groups, every group with
+the same mix:
+
+=========================================== ===== ======================================
+Cell                                        Count Serves
+=========================================== ===== ======================================
+``sg13g2_inv_2``                            2     inverting a control
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``       2, 2  gating a control, a small compare
+``sg13g2_and2_1``, ``sg13g2_or2_1``         1, 1  gating without inversion
+``sg13g2_xor2_1``                           1     a compare or an edge select
+``sg13g2_mux2_1``                           1     a select
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``      1, 1  a gate and an or in one cell
+``sg13g2_buf_4``                            1     a longer net
+``sg13g2_sdfrbp_1``                         2     state, as a scan flop with reset
+``sg13g2_tielo``, ``sg13g2_tiehi``          4, 1  the ties of the group's inputs
+=========================================== ===== ======================================
+
+A group is 20 cells and 301 um2. Its 26 gate inputs and the two flops' ``D``
+are tied low, eight inputs to a tie cell (the kit's fanout limit), the flops'
+``RESET_B`` high; gate outputs stay open. Gates and ties are ``dont_touch``, so
+no repair, resize or buffer removal changes them, and the flow's own sizing
+steps (``flow/clock_trim.tcl``, ``flow/free_branch.tcl``) skip ``dont_touch``
+cells. The flops are ordinary members of the clock and test structure: ``SCE``
+on ``scan_en``, in the ``clk`` chains, and their clock pin on the root gate's
+net of the registers nearest to the group among those behind the CIC, lane or
+capture root gate, so that the tree builder takes them as sinks of a branch
+that already reaches their place. Those three root gates are off while
+acquisition is stopped, so the idle power does not move. Every spare is named
+``spare_X_Y_KIND_N``, with X and Y the group's centre in whole um.
+
+Groups are spread region by region, so that every register of the core has a
+group centre within 150 um (Manhattan). ``flow/floorplan.py`` cuts the rows
+outside the macro keep-outs into vertical slabs at each keep-out's edge, joins
+neighbouring slabs with the same free height, and gives each region the grid of
+fewest groups whose cells reach no further than 145 um from their centre:
+with C columns and R rows over a region W by H, that is W / 2C + H / 2R at
+most 145 um, leaving 5 um for the group's own extent and its legal place. One
+grid over the whole die cannot do this, since the centre strip and the east
+bands need their own pitch and offset. The centres are written to
+``build/CORE/floorplan/spares.tcl`` with the mix, and ``flow/spares.tcl``
+makes each group at the start of the scan stitching, after the first global
+placement, and fixes it in two to five lines of neighbouring rows, clear of
+every fixed cell, so that the second global placement and the legalizer make
+room for it.
+
+Standard core:
+
+============================================== ========== ================ ======
+Region (um)                                    Grid       Pitch (um)       Groups
+============================================== ========== ================ ======
+West field, 10.08-814.56 x 222.68-1160.80      5 x 8      160.90 x 117.26  40
+Centre strip, 814.56-1259.20 x 11.34-1372.14   3 x 10     148.21 x 136.08  30
+Band B, 1259.20-2064.00 x 222.68-430.95        5 x 2      160.96 x 104.13  10
+Band A, 1259.20-2064.00 x 807.41-1015.68       5 x 2      160.96 x 104.14  10
+============================================== ========== ================ ======
+
+Deep core:
+
+============================================== ========== ================ ======
+Region (um)                                    Grid       Pitch (um)       Groups
+============================================== ========== ================ ======
+West field, 10.08-814.56 x 222.68-1361.14      5 x 9      160.90 x 126.50  45
+Centre strip, 814.56-1293.28 x 11.34-1572.48   3 x 12     159.57 x 130.09  36
+Above the FIFO, 1293.28-1524.62 x 815.82-1572.48 2 x 5    115.67 x 151.33  10
+FIFO channel, 1524.62-1557.76 x 11.34-1572.48  1 x 7      33.14 x 223.02   7
+Band B, 1557.76-2362.56 x 11.34-132.30         5 x 1      160.96 x 120.96  5
+Band A, 1557.76-2362.56 x 799.00-925.78        5 x 1      160.96 x 126.78  5
+============================================== ========== ================ ======
+
+That gives 90 groups, 1,800 cells and 27,100 um2 on the standard core, and 108
+groups, 2,160 cells and 32,500 um2 on the deep one, about 4 to 5% of the placed
+cell area (``runs/spares_2_1.rst``). The farthest register on the placed
+layouts is 140.0 um (standard) and 142.1 um (deep) from a group centre. The
+groups in the FIFO channel stand in three or four lines, since its rows are
+33 um wide.
+
+The starting utilization and sign-off's cell count come from the synthesized
+netlist, which has no spares. ``make utilization`` reports the final figure
+with and without them. ``make spares`` lists the groups of a final layout by
+kind and position, with the nearest clock and ``scan_en`` leaves that can take
+one more load (:doc:`../integration`, Spare cells).
+
+The flow holds the spares, and the clock entry buffers (see Clocks), to the
+list that their placement writes: after placement, the clock tree, global
+routing, routing, the hold stage and the final database, ``flow/check_spares.tcl``
+stops the build if one is missing, moved, resized or no longer fixed, or if a
+cell named ``spare_`` is not listed. At placement it also measures the farthest
+register from a group centre against 150 um. ``make test-spares`` runs it on
+five bad lists (one spare moved by a site, one resized, one missing, one not
+listed, and a reach of 50 um), each of which must fail.
+
+Worked example: the 1.2 change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 added ``CONFIG.TRIG_FALL`` by an ECO of one scan flop and eight gates
+(``runs/eco_1_2.rst``). On a 2.1 layout the same change would come from spares:
+the groups nearest to the registers that it touched, on the standard core's 2.1
+layout, would have held all of it. The gates that the mix lacks are built from
+two-input cells (NOR3 as an OR2 into a NOR2, NOR4 as two NOR2 into an AND2,
+NOR2B as an inverter into a NOR2), so the eight gates of 1.2 take eleven spare
+gates. Distances are from the register's place to the group's centre
+(``build/acq_core/results/ihp-sg13g2/acq_core/base/6_final.def`` of the 2.1
+layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 36 12
+
+   * - 1.2 cells
+     - near
+     - spares
+     - distance
+   * - scan flop ``config_trig_fall``
+     - the ``CONFIG`` registers
+     - ``sdfrbp`` of ``spare_889_1168``
+     - 75 um
+   * - XOR2, edge select
+     - ``u_ctrl.trig_sample``
+     - ``xor2`` of ``spare_1037_1032``
+     - 77 um
+   * - XOR2, edge select
+     - ``u_ctrl.trig_previous``
+     - ``xor2`` of ``spare_889_1032``
+     - 39 um
+   * - NOR3 and NAND2, reserved bits of ``CONFIG``
+     - ``u_ctrl.host_wdata``
+     - ``or2``, ``nor2`` and ``nand2`` of ``spare_889_1304``
+     - 43 um
+   * - NOR4 and NOR2B, ``ID`` bit 1
+     - ``u_ctrl.reg_rdata[1]``
+     - two ``nor2`` and ``and2`` of ``spare_889_1168``; ``inv`` and ``nor2`` of ``spare_1037_1168``
+     - 119 and 135 um
+   * - NAND2 and AND2, ``CONFIG`` bit 3 read-back
+     - ``u_ctrl.reg_rdata[3]``
+     - ``nand2`` and ``and2`` of ``spare_1037_1168``
+     - 80 um
+
+Four groups in the north half of the centre strip give every cell, and no
+group gives more than its mix. The spare flop sits on the capture root gate's
+net, which is off while acquisition is stopped, and ``CONFIG`` is written while
+it is stopped, so this fix would also move the flop's clock pin to a leaf of
+the free part of ``clk`` with a load to spare, as ``make spares`` lists them.
 
 Routing
 -------
