@@ -336,8 +336,10 @@ figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW)/placed/$(CORE).def \
 	  PNG=$(FLOW)/placed/placement.png WIDTH=900 openroad -exit scripts/layout_picture.tcl
 	convert $(FLOW)/placed/placement.png -colors 64 -strip PNG8:doc/figures/placement$(FIGURE_SUFFIX).png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW)/placed/$(CORE).def \
+	  PNG=$(FLOW)/placed/cells.png WIDTH=900 openroad -exit scripts/cells_picture.tcl
 	$(PYTHON) scripts/spare_picture.py --def $(FLOW)/placed/$(CORE).def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --image $(FLOW)/placed/placement.png --out $(FLOW)/placed/spares.png
+	  --image $(FLOW)/placed/cells.png --out $(FLOW)/placed/spares.png
 	convert $(FLOW)/placed/spares.png -colors 64 -strip PNG8:doc/figures/spares$(FIGURE_SUFFIX).png
 	mkdir -p $(LAYOUT)/final
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL).def \

@@ -3,9 +3,9 @@
 
 Usage: spare_picture.py --def PLACED.def --image BASE.png --out OUT.png
 
-The base picture shows the whole die (scripts/layout_picture.tcl); the die's
-outline is found as the picture's content box, and each spare group (cells
-named spare_X_Y_*) gets a red box round its cells. Exit status 1 when the DEF
+The base picture shows the cells and macros of the whole die with no routing
+layer (scripts/cells_picture.tcl), so its content box is the die's outline,
+and each spare group (cells named spare_X_Y_*) gets a red box round its cells. Exit status 1 when the DEF
 names no spare cell or the picture cannot be read.
 """
 import argparse
