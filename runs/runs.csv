@@ -67,3 +67,11 @@ record_2_0_part2_deep,signoff,1.143,0,0.0927,0,0,671275,same run: acq_core_deep 
 release_2_0,signoff,1.394,0,0.0847,0,0,651163,fresh clone of 5d33cb3 with an empty HOME: make clean; make -j2 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core (31) as a release; own checks pass; 29 min 2 s
 release_2_0_deep,signoff,1.143,0,0.0927,0,0,671275,same run: SIGNOFF PASS acq_core_deep (30) as a release; records compared; own checks pass
 ci_2_0_release,ci,,,,,,,fresh clone of 5d33cb3 with an empty HOME: make ci via .ci/run passed for both cores in 9 min 53 s
+spares_first_2_1,global route,,,,3,,,acq_core with 90 spare groups and every spare flop on the CIC root gate: 3 gcell edges over after the first route and 1 after the hold repair (lanes Metal2); deep clk spread 118 ps after the trim
+spares_guides_2_1,global route,,,,1,,,as spares_first_2_1 with lane and CIC guides counting the spares: 1 edge over (CIC); the report held the first route's markers (GRT-1279)
+spares_branch_2_1,signoff clocks,1.4353,0,0.0998,0,0,,spare flops on the root net of their nearest registers; acq_core clock skew 0.1003 ns over 0.10 (port 0.0552); deep 0.0892 ns
+spares_trim3_2_1,signoff clocks,,,,0,,,trim at three corners and a wider search: acq_core clock skew 0.1009 ns; flow and sign-off timers 19 ps apart by branch on the unbuffered entry net
+spares_dist350_2_1,signoff clocks,,,,0,,,tree at most 350 um between cells: acq_core 0.0946 ns, deep 0.1067 ns; timers agree within 4 ps
+spares_dist500_2_1,signoff clocks,,,,0,,,tree at most 500 um between cells: acq_core 0.0845 ns (kept), deep 0.1017 ns (deep keeps the builder's spacing, 0.0892 ns)
+record_2_1,signoff,1.467,0,0.0977,0,0,677969,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on 26b8011: SIGNOFF PASS acq_core (30) and SIGNOFF PASS acq_core_deep (29); own checks pass; 32 min 8 s; clock skew 0.0845 port 0.0453 power 26.18 mW
+record_2_1_deep,signoff,1.968,0,0.0945,0,0,699330,same run: acq_core_deep clock skew 0.0813 ns port skew 0.0402 ns power 26.17 mW
