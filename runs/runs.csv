@@ -68,7 +68,7 @@ release_2_0,signoff,1.394,0,0.0847,0,0,651163,fresh clone of 5d33cb3 with an emp
 release_2_0_deep,signoff,1.143,0,0.0927,0,0,671275,same run: SIGNOFF PASS acq_core_deep (30) as a release; records compared; own checks pass
 ci_2_0_release,ci,,,,,,,fresh clone of 5d33cb3 with an empty HOME: make ci via .ci/run passed for both cores in 9 min 53 s
 spares_first_2_1,global route,,,,3,,,acq_core with 90 spare groups and every spare flop on the CIC root gate: 3 gcell edges over after the first route and 1 after the hold repair (lanes Metal2); deep clk spread 118 ps after the trim
-spares_guides_2_1,global route,,,,1,,,as spares_first_2_1 with lane and CIC guides counting the spares: 1 edge over (CIC); the report held the first route's markers (GRT-1279)
+spares_guides_2_1,global route,,,,1,,,as spares_first_2_1 with lane and CIC guides counting the spares: 1 edge over (CIC); the report held the first route's markers
 spares_branch_2_1,signoff clocks,1.4353,0,0.0998,0,0,,spare flops on the root net of their nearest registers; acq_core clock skew 0.1003 ns over 0.10 (port 0.0552); deep 0.0892 ns
 spares_trim3_2_1,signoff clocks,,,,0,,,trim at three corners and a wider search: acq_core clock skew 0.1009 ns; flow and sign-off timers 19 ps apart by branch on the unbuffered entry net
 spares_dist350_2_1,signoff clocks,,,,0,,,tree at most 350 um between cells: acq_core 0.0946 ns, deep 0.1067 ns; timers agree within 4 ps

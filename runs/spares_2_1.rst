@@ -35,7 +35,7 @@ On the placed layouts the farthest register is 140.0 um (standard) and 142.1 um 
     (one row more a lane)                                        CIC's horizontal capacity after the hold repair
 4   overflow report read again                                   the report of the incremental route listed the
                                                                  markers of the first route, which it had cleared
-                                                                 (``GRT-1279``); with the markers dropped before
+                                                                 (the router warns of it, ``tools/README.rst``); with the markers dropped before
                                                                  each judged route there was no overflow
 5   each group's flops on the root gate net of its nearest       standard: trim 89.5 / 75.1 ps (slow / fast),
     registers (CIC, lane or capture)                             sign-off clock skew 0.1003 ns (over 0.10), port
@@ -77,8 +77,8 @@ The difference is one figure for each branch, so it lies above the root gates. W
 into the flow's timer the pattern stays (capture +17, lanes -15), and ``set_delay_calculator`` does not change the
 flow's timer, so the two timers differ, not the extraction. Above the root gates the entry buffer drove one net to
 the capture root gate (358 um away) and two buffers of the top level (453 and 1,004 um). The tree builder's
-``repair_clock_tree`` could not even the tree out, since it counts the SRAM clock pins' intended offsets (188 ps)
-and undid its round; ``-root_buf sg13g2_buf_16`` put a buffer ahead of the entry buffer on the port net and was
+router's own step that evens out a built tree could not help, since it counts the SRAM clock pins' intended
+offsets (188 ps) and undid its round (``tools/README.rst``); ``-root_buf sg13g2_buf_16`` put a buffer ahead of the entry buffer on the port net and was
 dropped.
 
 ================================ ==================== ==================== =====================================
