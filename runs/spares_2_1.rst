@@ -76,10 +76,10 @@ slice     -11            2
 The difference is one figure for each branch, so it lies above the root gates. With sign-off's own parasitics read
 into the flow's timer the pattern stays (capture +17, lanes -15), and ``set_delay_calculator`` does not change the
 flow's timer, so the two timers differ, not the extraction. Above the root gates the entry buffer drove one net to
-the capture root gate (358 um away) and two buffers of the top level (453 and 1,004 um). The tree builder's
-router's own step that evens out a built tree could not help, since it counts the SRAM clock pins' intended
-offsets (188 ps) and undid its round (``tools/README.rst``); ``-root_buf sg13g2_buf_16`` put a buffer ahead of the entry buffer on the port net and was
-dropped.
+the capture root gate (358 um away) and two buffers of the top level (453 and 1,004 um). The layout tool's own
+step that evens out a built tree could not help, since it counts the SRAM clock pins' intended offsets (188 ps)
+and undid its round (``tools/README.rst``); ``-root_buf sg13g2_buf_16`` put a buffer ahead of the entry buffer on
+the port net and was dropped.
 
 ================================ ==================== ==================== =====================================
 ``-distance_between_buffers``    standard: trim, skew deep: trim, skew     timers (sign-off less own, by branch)
