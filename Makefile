@@ -122,6 +122,18 @@ check-floorplan: $(ORFS_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --top $(CORE) --prefix "$(PREFIX)" --def $(FLOW)/placed/$(CORE).def \
 	  --floorplan $(FLOW)/floorplan/floorplan.json --config flow/config.mk --lef $(FLOORPLAN_LEFS)
 
+# The checks must reject hand-made bad layouts.
+test-checks:
+	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,512x64 1024x64 2048x64,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+	$(PYTHON) scripts/check_topmetal2.py --self-test
+	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
+
+LAYOUT = $(FLOW)
+FINAL = $(ORFS_RESULTS)/6_final
+SYNTH_NETLIST = $(FLOW)/synth/$(CORE).v
+SIGNOFF_CONFIG = signoff/$(CORE).toml
+
 # Spare cells by group, kind and position, from the final layout, with the
 # nearest clock and scan_en leaves that can take one more load
 SPARES = $(FLOW)/spares
@@ -155,18 +167,6 @@ test-spares: $(ORFS_RESULTS)/3_place.odb
 	  grep -m1 "check_spares: $$case" $(SPARES)/cases/$$case.log || { echo "test-spares: FAIL, $$case stopped without the check's message"; exit 1; }; \
 	done
 	@echo "test-spares: PASS, the placed lists pass and all $(words $(SPARE_CASES)) bad cases fail"
-
-# The checks must reject hand-made bad layouts.
-test-checks:
-	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach m,512x64 1024x64 2048x64,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
-	$(PYTHON) scripts/check_topmetal2.py --self-test
-	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
-
-LAYOUT = $(FLOW)
-FINAL = $(ORFS_RESULTS)/6_final
-SYNTH_NETLIST = $(FLOW)/synth/$(CORE).v
-SIGNOFF_CONFIG = signoff/$(CORE).toml
 
 # Parasitics of the final layout at each corner
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
