@@ -466,8 +466,8 @@ Band B, 1557.76-2362.56 x 11.34-132.30         5 x 1      160.96 x 120.96  5
 Band A, 1557.76-2362.56 x 799.00-925.78        5 x 1      160.96 x 126.78  5
 ============================================== ========== ================ ======
 
-That gives 90 groups, 1,800 cells and 27,100 um2 on the standard core, and 108
-groups, 2,160 cells and 32,500 um2 on the deep one, about 4 to 5% of the placed
+That gives 90 groups, 1,800 cells and 27,107 um2 on the standard core, and 108
+groups, 2,160 cells and 32,529 um2 on the deep one, 4.0% and 4.7% of the final
 cell area (``runs/spares_2_1.rst``). The farthest register on the placed
 layouts is 140.0 um (standard) and 142.1 um (deep) from a group centre. The
 groups in the FIFO channel stand in three or four lines, since its rows are
