@@ -11,7 +11,7 @@ Spares and pins
 
 ``flow/floorplan.py`` gives 90 groups to the standard core (west field 5 x 8, centre strip 3 x 10, bands A and B
 5 x 2 each) and 108 to the deep core (west field 5 x 9, centre strip 3 x 12, above the FIFO 2 x 5, the FIFO channel
-1 x 7, bands A and B 5 x 1), 20 cells and 301 um2 a group: 1,800 cells and 27,100 um2, 2,160 cells and 32,500 um2.
+1 x 7, bands A and B 5 x 1), 20 cells and 301 um2 a group: 1,800 cells and 27,107 um2, 2,160 cells and 32,529 um2.
 On the placed layouts the farthest register is 140.0 um (standard) and 142.1 um (deep) from a group centre.
 
 === ============================================================ ==================================================
