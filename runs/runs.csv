@@ -75,3 +75,7 @@ spares_dist350_2_1,signoff clocks,,,,0,,,tree at most 350 um between cells: acq_
 spares_dist500_2_1,signoff clocks,,,,0,,,tree at most 500 um between cells: acq_core 0.0845 ns (kept), deep 0.1017 ns (deep keeps the builder's spacing, 0.0892 ns)
 record_2_1,signoff,1.467,0,0.0977,0,0,677969,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on 26b8011: SIGNOFF PASS acq_core (30) and SIGNOFF PASS acq_core_deep (29); own checks pass; 32 min 8 s; clock skew 0.0845 port 0.0453 power 26.18 mW
 record_2_1_deep,signoff,1.968,0,0.0945,0,0,699330,same run: acq_core_deep clock skew 0.0813 ns port skew 0.0402 ns power 26.17 mW
+release_2_1,signoff,1.467,0,0.0977,0,0,677969,fresh clone of 8a8d19c beside the locked limits with an empty HOME: make clean; make -j2 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core (31) as a release; lock and records compared; own checks pass; 29 min 12 s
+release_2_1_deep,signoff,1.968,0,0.0945,0,0,699330,same run: SIGNOFF PASS acq_core_deep (30) as a release; records compared; own checks pass
+release_2_1_elsewhere,signoff,1.467,0,0.0977,0,0,677969,same commit cloned under /var/cache, away from the locked limits: SIGNOFF PASS acq_core (30) and acq_core_deep (29) with lock not applicable; 29 min 29 s
+ci_2_1_release,ci,,,,,,,fresh clone of 8a8d19c with an empty HOME: make ci via .ci/run passed for both cores in 8 min 44 s

@@ -92,8 +92,12 @@ none (builder's own)             88.4 / 81.0 / 75.1,  74.9 / 71.5 / 69.8,  -19 t
                                  0.0845 ns            0.1017 ns
 ================================ ==================== ==================== =====================================
 
-At 500 um the entry buffer drives one inverter 9 um (standard) and 23 um (deep) away, and the top of the tree is
-buffered. On the deep core the builder then put chains of single-load buffers into the free part of ``clk``, and
+The last layouts of this table differ from the record run's in net names (``clk_root`` and
+``pclk_root`` for the entry buffers' outputs, and the spare tie nets, since an instance and a net of one name stop
+the netlist reader of sign-off's equivalence). The trim ended at the same figures after the renaming, but the
+deep core then read 0.0813 ns of clock skew (0.0892 before), so the renaming moved its layout after the trim; we
+did not trace where. At 500 um the entry buffer drives one inverter 9 um (standard) and 23 um (deep) away, and the
+top of the tree is buffered. On the deep core the builder then put chains of single-load buffers into the free part of ``clk``, and
 its spread after the trim stayed inside one branch (``u_ctrl``, 107 ps slow). The standard core takes 500 um and
 the deep core the builder's own spacing (``flow/route.mk``), the best figure each core reached.
 
