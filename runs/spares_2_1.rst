@@ -1,5 +1,5 @@
 Release 2.1: spare cells and the clock entry
-===========================================
+============================================
 
 Both cores get groups of spare cells and a buffer at each clock pin, from the 2.0 RTL (freeze ``7a55fce``) on the
 2.0 dies and pins. This record follows the layouts that decided the flow, each built from placement to the final

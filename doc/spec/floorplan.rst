@@ -455,16 +455,16 @@ Band A, 1259.20-2064.00 x 807.41-1015.68       5 x 2      160.96 x 104.14  10
 
 Deep core:
 
-============================================== ========== ================ ======
-Region (um)                                    Grid       Pitch (um)       Groups
-============================================== ========== ================ ======
-West field, 10.08-814.56 x 222.68-1361.14      5 x 9      160.90 x 126.50  45
-Centre strip, 814.56-1293.28 x 11.34-1572.48   3 x 12     159.57 x 130.09  36
-Above the FIFO, 1293.28-1524.62 x 815.82-1572.48 2 x 5    115.67 x 151.33  10
-FIFO channel, 1524.62-1557.76 x 11.34-1572.48  1 x 7      33.14 x 223.02   7
-Band B, 1557.76-2362.56 x 11.34-132.30         5 x 1      160.96 x 120.96  5
-Band A, 1557.76-2362.56 x 799.00-925.78        5 x 1      160.96 x 126.78  5
-============================================== ========== ================ ======
+================================================ ====== =============== ======
+Region (um)                                      Grid   Pitch (um)      Groups
+================================================ ====== =============== ======
+West field, 10.08-814.56 x 222.68-1361.14        5 x 9  160.90 x 126.50 45
+Centre strip, 814.56-1293.28 x 11.34-1572.48     3 x 12 159.57 x 130.09 36
+Above the FIFO, 1293.28-1524.62 x 815.82-1572.48 2 x 5  115.67 x 151.33 10
+FIFO channel, 1524.62-1557.76 x 11.34-1572.48    1 x 7  33.14 x 223.02  7
+Band B, 1557.76-2362.56 x 11.34-132.30           5 x 1  160.96 x 120.96 5
+Band A, 1557.76-2362.56 x 799.00-925.78          5 x 1  160.96 x 126.78 5
+================================================ ====== =============== ======
 
 That gives 90 groups, 1,800 cells and 27,107 um2 on the standard core, and 108
 groups, 2,160 cells and 32,529 um2 on the deep one, 4.0% and 4.7% of the final
