@@ -24,7 +24,10 @@ SELECTED_CORES = $(CORES)
 endif
 
 FLOW = build/$(CORE)
-NUM_CORES ?= 8
+# The layouts repeat exactly only at one thread count, and release 2.2 is a fix
+# on the released 2.1 layout, so the count is fixed here and not taken from the
+# command line or the environment.
+override NUM_CORES := 8
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -47,6 +50,40 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
   signoff own-checks clock-report clock-branches scan-shift topmetal2 utilization idle-power handoff model-checks early \
   antenna-strict spares test-spares
 all: place check-floorplan
+
+# Release 2.2 sources
+# The 2.2 change (CONFIG.TRIG_BOTH on the standard core) is a patch to a copy
+# of the 2.1 sources: RTL, model, case generator and bench. The copy's design
+# description names the copy's files; it is synthesized on its own and is the
+# reference of the metal-only fix on the 2.1 standard core's layout.
+METAL = build/acq_core/metal
+METAL_SRC = $(METAL)/src
+METAL_PATCH = eco/trig_both.patch
+STD_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+METAL_COPIED = $(STD_RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard model/*.py)) scripts/gen_cases.py design.json
+METAL_RTL_FILES = $(addprefix $(METAL_SRC)/,$(STD_RTL_FILES))
+METAL_RESULTS = $(abspath build/acq_core)/results/ihp-sg13g2/acq_core/metal
+METAL_FIX = $(abspath $(METAL))/fix
+
+# Layout under check: release 2.1's layout of CORE, or with VARIANT=metal the
+# 2.2 fix on the standard core
+VARIANT ?= base
+ifeq ($(VARIANT),metal)
+ifneq ($(CORE),acq_core)
+$(error VARIANT=metal is a fix of the standard core, acq_core)
+endif
+LAYOUT = $(METAL)
+FINAL = $(METAL_RESULTS)/6_final
+BENCH_JSON = $(METAL_SRC)/design.json
+SYNTH_NETLIST = $(METAL)/synth/$(CORE).v
+SIGNOFF_CONFIG = signoff/acq_core_metal.toml
+else
+LAYOUT = $(FLOW)
+FINAL = $(ORFS_RESULTS)/6_final
+BENCH_JSON = $(DESIGN_JSON)
+SYNTH_NETLIST = $(FLOW)/synth/$(CORE).v
+SIGNOFF_CONFIG = signoff/$(CORE).toml
+endif
 
 include tools/flow.mk
 
@@ -117,6 +154,21 @@ eco: $(ORFS_RESULTS)/5_route.odb
 final: $(ORFS_RESULTS)/6_final.gds
 eq: $(FLOW)/eq/passed
 
+# Release 2.2: the patched copy of the sources
+.PHONY: metal-src metal-synth metal-fix metal-final metal-model-checks metal-cases
+metal-src: $(METAL_SRC)/design.json
+metal-synth: $(METAL)/synth/acq_core.v
+metal-fix: $(METAL_RESULTS)/6_1_fill.odb
+metal-final: $(METAL_RESULTS)/6_final.gds
+
+build/acq_core/stamps/metal-src: FORCE
+	$(call content_stamp,$@,$(METAL_COPIED) $(METAL_PATCH))
+$(METAL_SRC)/design.json: build/acq_core/stamps/metal-src
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	tar cf - $(METAL_COPIED) | tar xf - -C $(METAL_SRC)
+	cd $(METAL_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(METAL_PATCH))
+	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(METAL_SRC)/\1/#' $@
+
 # Floorplan and scan targets, held against the placed DEF
 check-floorplan: $(ORFS_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --top $(CORE) --prefix "$(PREFIX)" --def $(FLOW)/placed/$(CORE).def \
@@ -128,11 +180,6 @@ test-checks:
 	  $(foreach m,512x64 1024x64 2048x64,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 	$(PYTHON) scripts/check_topmetal2.py --self-test
 	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
-
-LAYOUT = $(FLOW)
-FINAL = $(ORFS_RESULTS)/6_final
-SYNTH_NETLIST = $(FLOW)/synth/$(CORE).v
-SIGNOFF_CONFIG = signoff/$(CORE).toml
 
 # Spare cells by group, kind and position, from the final layout, with the
 # nearest clock and scan_en leaves that can take one more load
@@ -186,12 +233,22 @@ $(LAYOUT)/final/$(CORE)_%.spef: $(FINAL).gds flow/extract.tcl
 # by side. Both run to the end, and a failure in either fails the target. A
 # whole run records its figures with SIGNOFF_FLAGS=--record. Without CORE,
 # both cores are signed off, one after the other.
+# Without CORE, release 2.2 is signed off: the fixed standard core
+# (acq_core_metal) and the deep core. CORE=acq_core signs off release 2.1's
+# standard core on its own.
 SIGNOFF_FLAGS ?=
+ifeq ($(origin CORE),command line)
+SIGNOFF_SELECTED = $(CORE)
+else
+SIGNOFF_SELECTED = acq_core_metal acq_core_deep
+endif
 .PHONY: signoff-core ci-core
-signoff: $(addprefix signoff-,$(SELECTED_CORES))
+signoff: $(addprefix signoff-,$(SIGNOFF_SELECTED))
+signoff-acq_core_metal: FORCE
+	$(MAKE) --no-print-directory CORE=acq_core VARIANT=metal signoff-core
 signoff-%: FORCE
 	$(MAKE) --no-print-directory CORE=$* signoff-core
-signoff-core: $(FINAL).gds $(DESIGN_JSON) $(SYNTH_NETLIST)
+signoff-core: $(FINAL).gds $(BENCH_JSON) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --out signoff/$(CORE).sources.toml --check
 	mkdir -p $(CHECKS)
 	status=0; \
@@ -235,13 +292,13 @@ topmetal2: $(FINAL).gds
 # Stall benches: the ring alone, and the core with the stall flag forced
 .PHONY: stall-bench assert-bench
 STALL_BENCH ?= tools/stall_bench.sh
-stall-bench: $(DESIGN_JSON)
-	STALL_DIR=$(abspath $(CHECKS))/stall DESIGN_JSON=$(DESIGN_JSON) $(STALL_BENCH)
+stall-bench: $(BENCH_JSON)
+	STALL_DIR=$(abspath $(CHECKS))/stall DESIGN_JSON=$(BENCH_JSON) $(STALL_BENCH)
 
 # Every run of the top-level bench with the RTL's assertions on
 ASSERT_BENCH ?= tools/assert_bench.sh
-assert-bench: $(DESIGN_JSON)
-	ASSERT_DIR=$(abspath $(CHECKS))/assert DESIGN_JSON=$(DESIGN_JSON) $(ASSERT_BENCH)
+assert-bench: $(BENCH_JSON)
+	ASSERT_DIR=$(abspath $(CHECKS))/assert DESIGN_JSON=$(BENCH_JSON) $(ASSERT_BENCH)
 
 # Gate antennas under a stricter copy of the kit's deck, which counts diffusion
 # only where it joins a net at or below each layer. The deck spends about
@@ -255,8 +312,8 @@ utilization: $(FINAL).gds
 
 # Standard-cell power at the typical corner, stopped against full load (at most
 # 15%), both flushed and with a beat waiting
-idle-power: $(LAYOUT)/final/$(CORE)_typ.spef $(DESIGN_JSON)
-	LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" SDC=$(abspath constraints/func.sdc) DESIGN_JSON=$(DESIGN_JSON) \
+idle-power: $(LAYOUT)/final/$(CORE)_typ.spef $(BENCH_JSON)
+	LIBS="$(TYP_LIBS)" LEFS="$(LEFS)" SDC=$(abspath constraints/func.sdc) DESIGN_JSON=$(BENCH_JSON) \
 	  $(PYTHON) scripts/idle_power.py --netlist $(FINAL).v --def $(FINAL).def --spef $(LAYOUT)/final/$(CORE)_typ.spef \
 	  --out $(CHECKS)/power --sim $(POWER_SIM) --timer "$(TIMER)"
 
