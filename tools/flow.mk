@@ -246,7 +246,7 @@ $(METAL_RESULTS)/6_1_fill.odb: build/acq_core/stamps/metal-fix
 	grep -q "FAIL, the start differs" $(METAL_FIX)/moved.log && rm $(METAL_FIX)/moved.def
 	echo "metal-fix: the digest check stops on a start with one cell moved"
 	cd $(METAL_FIX) && LIBS="$(STD_SLOW_LIB)" ODB=$(ORFS_RESULTS)/6_final.odb SPARE_LIST=$(ORFS_RESULTS)/spares.tsv \
-	  OUT=$(METAL_FIX)/fix.odb USED=used.tsv CHANGES=changes.tsv DRC_REPORT=drc.rpt \
+	  OUT=$(METAL_FIX)/fix.odb USED=used.tsv CHANGES=changes.tsv TOUCHED=touched.tsv DRC_REPORT=drc.rpt \
 	  $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/metal_trig_both.tcl) > fix.log 2>&1 || { tail -20 fix.log; exit 1; }
 	grep -E "^metal" $(METAL_FIX)/fix.log
 	cd $(METAL_FIX) && ODB=$(METAL_FIX)/fix.odb GUARD_STAGE=fix $(METAL_GUARD) > guard.log 2>&1 || { tail -20 guard.log; exit 1; }
