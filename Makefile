@@ -48,7 +48,7 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 
 .PHONY: all ci synth floorplan place cts grt route eco final eq check-floorplan test-checks figures clean FORCE \
   signoff own-checks clock-report clock-branches scan-shift topmetal2 utilization idle-power handoff model-checks early \
-  antenna-strict spares test-spares
+  antenna-strict spares test-spares test-spare-guard
 all: place check-floorplan
 
 # Release 2.2 sources
@@ -183,10 +183,11 @@ test-checks:
 
 # Spare cells by group, kind and position, from the final layout, with the
 # nearest clock and scan_en leaves that can take one more load
-SPARES = $(FLOW)/spares
+SPARES = $(LAYOUT)/spares
 spares: $(FINAL).gds
 	mkdir -p $(SPARES)
-	cd $(SPARES) && ODB=$(abspath $(FINAL).odb) OUT=inventory.txt $(TIMER) $(abspath scripts/spare_inventory.tcl) \
+	cd $(SPARES) && ODB=$(abspath $(FINAL).odb) OUT=inventory.txt $(if $(filter metal,$(VARIANT)),USED=$(METAL_FIX)/used.tsv) \
+	  $(TIMER) $(abspath scripts/spare_inventory.tcl) \
 	  > inventory.log 2>&1 || { tail -20 inventory.log; exit 1; }
 	grep -E "^spare_inventory" $(SPARES)/inventory.log
 
@@ -214,6 +215,22 @@ test-spares: $(ORFS_RESULTS)/3_place.odb
 	  grep -m1 "check_spares: $$case" $(SPARES)/cases/$$case.log || { echo "test-spares: FAIL, $$case stopped without the check's message"; exit 1; }; \
 	done
 	@echo "test-spares: PASS, the placed lists pass and all $(words $(SPARE_CASES)) bad cases fail"
+
+# The spare guard of the 2.2 fix must stop on an unused spare that lost its
+# dont_touch, an input off its tie net, a tie net without the flag, and a used
+# spare that moved. Each case breaks the fixed layout in memory.
+GUARD_CASES = untouched untied flag moved
+.PHONY: test-spare-guard
+test-spare-guard: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(METAL)/guard-cases
+	@for case in $(GUARD_CASES); do \
+	  if (cd $(METAL)/guard-cases && CASE=$$case ODB=$(METAL_RESULTS)/6_final.odb SPARE_LIST=$(ORFS_RESULTS)/spares.tsv \
+	      USED=$(METAL_FIX)/used.tsv $(TIMER) $(abspath tests/spare_guard/break.tcl) > $$case.log 2>&1); then \
+	    echo "test-spare-guard: FAIL, the guard passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "spare_guard: $$case:" $(METAL)/guard-cases/$$case.log || { echo "test-spare-guard: FAIL, $$case stopped without the guard's message"; exit 1; }; \
+	done
+	@echo "test-spare-guard: PASS, all $(words $(GUARD_CASES)) bad cases fail"
 
 # Parasitics of the final layout at each corner
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -306,6 +323,15 @@ assert-bench: $(BENCH_JSON)
 antenna-strict: $(FINAL).gds
 	$(PYTHON) scripts/check_antenna.py --gds $(FINAL).gds --top $(CORE) --out $(CHECKS)/antenna \
 	  --threads $(NUM_CORES) --def $(FINAL).def --lef $(FLOORPLAN_LEFS)
+ifeq ($(VARIANT),metal)
+	$(PYTHON) scripts/antenna_nets.py --report $(CHECKS)/antenna/antenna_strict.rpt --touched $(METAL_FIX)/touched.tsv
+	{ head -1 $(CHECKS)/antenna/antenna_strict.rpt; \
+	  awk -F'\t' '!/^#/ {printf "Ant.b  200  201.0  201.0  0.5  0.00  0.00  %s\n", $$2; exit}' $(METAL_FIX)/touched.tsv; \
+	  tail -n +2 $(CHECKS)/antenna/antenna_strict.rpt; } > $(CHECKS)/antenna/marked.rpt
+	if $(PYTHON) scripts/antenna_nets.py --report $(CHECKS)/antenna/marked.rpt --touched $(METAL_FIX)/touched.tsv \
+	  > $(CHECKS)/antenna/marked.log; then echo "antenna_nets: FAIL, a marker on a touched net passed"; exit 1; fi
+	@echo "antenna_nets: a report with a marker on a touched net fails"
+endif
 
 utilization: $(FINAL).gds
 	$(PYTHON) scripts/final_utilization.py --def $(FINAL).def --floorplan $(FLOW)/floorplan/floorplan.json --lef $(LEFS)
