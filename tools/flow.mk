@@ -199,7 +199,7 @@ $(METAL)/synth/acq_core.v: build/acq_core/stamps/metal-synth
 METAL_EQ_DIR = $(realpath build)/acq_core/metal/eq
 METAL_EQ_NETLIST ?= $(METAL_RESULTS)/6_final.v
 .PHONY: eq-metal
-eq-metal: $(METAL)/synth/acq_core.v
+eq-metal: $(METAL)/synth/acq_core.v $(METAL_EQ_NETLIST)
 	rm -rf $(METAL_EQ_DIR) && mkdir -p $(METAL_EQ_DIR)/in
 	gatesyn ref --top acq_core --lib $(STD_SLOW_LIB) $(foreach m,$(SRAM_MACROS),--lib $(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
 	  --remove-port scan_out -o $(METAL_EQ_DIR)/in/ref.v --findings $(METAL_EQ_DIR)/findings.txt $(METAL_RTL_FILES) > $(METAL_EQ_DIR)/ref.log 2>&1
