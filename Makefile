@@ -276,7 +276,11 @@ signoff-core: $(FINAL).gds $(BENCH_JSON) $(SYNTH_NETLIST)
 	exit $$status
 
 CHECKS = $(LAYOUT)/checks
-own-checks: clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench check-handoff
+OWN_CHECKS = clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench check-handoff
+ifeq ($(VARIANT),metal)
+OWN_CHECKS += eq-metal test-spare-guard spares handoff-readback
+endif
+own-checks: $(OWN_CHECKS)
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
 # at most 150 ps of skew in a branch, and each SRAM clocked between 300 ps
@@ -442,7 +446,13 @@ early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/$(CORE).toml --early $(FLOW)/placed/$(CORE).def
 
 # Without CORE, ci runs the checks of each core in turn.
-ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES))
+# The standard core's CI also applies the 2.2 patch and runs the same sign-off
+# checks on the patched copy (acq_core_metal).
+ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES)) $(if $(filter acq_core,$(SELECTED_CORES)),ci-metal)
+ci-metal: FORCE
+	$(MAKE) --no-print-directory CORE=acq_core metal-src metal-model-checks
+	signoff run signoff/acq_core_metal.toml -D flow=build/acq_core --only lock,design,bench,coverage,mutants \
+	  --out $(METAL)/signoff-ci
 ci-%: FORCE
 	$(MAKE) --no-print-directory CORE=$* ci-core
 ci-core: stall-bench assert-bench place check-floorplan test-spares eq early
