@@ -48,7 +48,7 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 
 .PHONY: all ci synth floorplan place cts grt route eco final eq check-floorplan test-checks figures clean FORCE \
   signoff own-checks clock-report clock-branches scan-shift topmetal2 utilization idle-power handoff model-checks early \
-  antenna-strict spares test-spares test-spare-guard
+  antenna-strict spares test-spares test-spare-guard figures-metal
 all: place check-floorplan
 
 # Release 2.2 sources
@@ -433,6 +433,17 @@ figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
 	  PNG=$(LAYOUT)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
 	convert $(LAYOUT)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout$(FIGURE_SUFFIX).png
 
+# The fixed standard core of 2.2, with the spare groups and the spares that
+# the fix used marked
+.PHONY: figures-metal
+figures-metal: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(METAL)/final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(METAL_RESULTS)/6_final.def \
+	  PNG=$(METAL)/final/cells.png WIDTH=900 openroad -exit scripts/cells_picture.tcl
+	$(PYTHON) scripts/spare_picture.py --def $(METAL_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --image $(METAL)/final/cells.png --used $(METAL_FIX)/used.tsv --out $(METAL)/final/used.png
+	convert $(METAL)/final/used.png -colors 64 -strip PNG8:doc/figures/layout_metal.png
+
 # Checks of every landing: the generators and models, the flow through
 # placement with its own checks, equivalence, sign-off's early checks on the
 # placed DEF, and sign-off's checks of the sources, bench, coverage and mutants
@@ -441,6 +452,15 @@ model-checks:
 	$(PYTHON) -m model.filters --selftest
 	$(PYTHON) -m model.capture --selftest
 	$(PYTHON) scripts/gen_cases.py --check
+
+# The patched model and generator of release 2.2 write eco/cases, and must
+# still write the 2.1 cases of both cores byte for byte.
+metal-model-checks: $(METAL_SRC)/design.json
+	cd $(METAL_SRC) && $(PYTHON) -m model.filters --selftest && $(PYTHON) -m model.capture --selftest && \
+	  $(PYTHON) -m model.acq_model --selftest
+	$(PYTHON) $(METAL_SRC)/scripts/gen_cases.py --check --cases tests/cases --cases tests/cases/deep --cases eco/cases
+metal-cases: $(METAL_SRC)/design.json
+	$(PYTHON) $(METAL_SRC)/scripts/gen_cases.py --cases eco/cases
 
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/$(CORE).toml --early $(FLOW)/placed/$(CORE).def

@@ -9,7 +9,9 @@ layout and benches. Cases 22 to 26 (P1 to P5) are the review of the release 1.1 
 gates, cases 27 to 31 (E1 to E5) the review of the release 1.2 plan, which makes ``CONFIG.TRIG_FALL`` an ECO
 on the routed 1.1 layout, cases 32 to 35 (D1 to D4) the review of the release 2.0 plan, which takes that change
 into the RTL and adds the deep-memory core ``acq_core_deep``, and cases 36 to 42 (S1 to S3 and four minor points)
-the review of the release 2.1 plan, which adds spare cells and a clock entry buffer to both cores. Each row gives the failing case, its severity, the fix that is now
+the review of the release 2.1 plan, which adds spare cells and a clock entry buffer to both cores, and cases 43 to
+46 (M1 to M4) the review of the release 2.2 plan, which adds ``CONFIG.TRIG_BOTH`` to the standard core as a fix in
+metal alone on the 2.1 layout. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -342,5 +344,41 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
    * - 42
      - ``dont_touch`` stays in the database and blocks a later connection to a spare.
      - minor
-     - A metal fix clears the flag on the spare it uses (:doc:`integration`, Spare cells).
-     - Not run: no metal fix has been made on a 2.1 layout
+     - A metal fix clears the flag on the spare it uses (:doc:`integration`, Spare cells). The 2.2 fix does so on
+       its seven spares; the tie nets carry the flag too (row 44).
+     - The 2.2 fix (``flow/metal_trig_both.tcl``, ``runs/metal_2_2.rst``)
+   * - 43
+     - The frozen check compares the fix with the 2.1 layout that ``make`` rebuilds, not the released one. The thread
+       count could be set on the command line, and another count or tool version gives another placement, against
+       which ``base_layers`` still passes.
+     - serious
+     - The thread count of the layouts is fixed in the Makefile. A digest of the released 2.1 base (every cell's
+       name, master, place and orientation, fill included), written by ``scripts/base_digest.py`` from the release
+       build of ``8a8d19c``, is committed as ``eco/base_2_1.digest``; the fix stage compares the rebuilt start
+       with it and stops on a difference.
+     - The fix stage's digest check, seen stopping on a start with one cell moved in every run of the stage;
+       sign-off ``frozen``
+   * - 44
+     - Cutting a spare's input from its tie net is refused, because the tie nets are ``dont_touch``, and clearing
+       the flag for good takes it off up to seven unused spares on the same net.
+     - moderate
+     - The fix clears the flag on a tie net only while it disconnects the pin, and sets it again. The spare guard
+       (``flow/spare_guard.tcl``) holds every unused spare on tie nets of its own group with the flag on the nets
+       and on the cell, and every used spare to its master and place.
+     - The fix's stage log; the spare guard after the fix and on the final database; ``make test-spare-guard``
+       (four bad cases fail)
+   * - 45
+     - No mutant of the draw may fall in the new logic, and the standard core stands at the bar (26 of 30), so one
+       new survivor in the patched RTL fails sign-off, first seen in ``make signoff``.
+     - moderate
+     - ``acq_core_metal`` has faults of its own for the new logic (``TRIG_BOTH`` ignored, one cycle late, missing
+       from the read answer, without its reset), and CI runs sign-off's lock, design, bench, coverage and mutant
+       checks on it.
+     - Sign-off ``faults`` and ``mutants`` on ``acq_core_metal``, in CI and in ``make signoff``
+   * - 46
+     - No bench run checks that ``TRIG_BOTH`` returns to 0 after ``rst_n``: a fix that left the flop's ``RESET_B``
+       on its tie would pass every run.
+     - minor
+     - The ``resets`` runs set bit 5 in the ``CONFIG`` write before each reset, so its return to 0 is checked.
+     - ``+test=resets`` on the patched RTL, its netlist and the fixed layout's netlist; fault
+       ``metal_trig_both_no_reset``

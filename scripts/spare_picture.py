@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--image", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="list of the spares that a metal fix used (name first on each line)")
     args = parser.parse_args()
     design = read_def(args.def_path)
     masters = read_lef(args.lef)
@@ -57,9 +58,23 @@ def main():
         d = top + (y1 - box[1]) * scale_y
         grow = max(0.0, (7 - (c - a)) / 2), max(0.0, (7 - (d - b)) / 2)
         draws.append(f"rectangle {a - grow[0]:.0f},{b - grow[1]:.0f} {c + grow[0]:.0f},{d + grow[1]:.0f}")
-    subprocess.run(["convert", args.image, "-fill", "none", "-stroke", "red", "-strokewidth", "2",
-                    "-draw", " ".join(draws), args.out], check=True)
-    print(f"spare_picture: {len(groups)} spare groups marked in {args.out}")
+    command = ["convert", args.image, "-fill", "none", "-stroke", "red", "-strokewidth", "2", "-draw", " ".join(draws)]
+    used = []
+    if args.used:
+        names = [line.split("\t")[0] for line in Path(args.used).read_text().splitlines()
+                 if line and not line.startswith("#")]
+        for name in names:
+            if name not in design["components"] or design["components"][name][1] is None:
+                print(f"spare_picture: FAIL used spare {name} is not placed in {args.def_path}")
+                return 1
+            master, x, y = design["components"][name][:3]
+            width, height = masters[master][:2]
+            cx = left + (x + width / 2 - x0) * scale_x
+            cy = top + (y1 - y - height / 2) * scale_y
+            used.append(f"circle {cx:.0f},{cy:.0f} {cx + 6:.0f},{cy:.0f}")
+        command += ["-fill", "blue", "-stroke", "white", "-strokewidth", "1", "-draw", " ".join(used)]
+    subprocess.run(command + [args.out], check=True)
+    print(f"spare_picture: {len(groups)} spare groups and {len(used)} used spares marked in {args.out}")
     return 0
 
 
