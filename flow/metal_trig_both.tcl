@@ -296,6 +296,14 @@ proc output_to {inst pin name} {
   return $net
 }
 
+# Pin spans before the fix, to hold new connections short
+set spans_before {}
+foreach net [$block getNets] {
+  set box [$net getTermBBox]
+  dict set spans_before [$net getName] [expr {([$box dx] + [$box dy]) / double($micron)}]
+}
+set long_net_limit [expr {[info exists ::env(LONG_NET_UM)] ? $::env(LONG_NET_UM) : 400.0}]
+
 global_route -start_incremental
 
 # Points of the change
@@ -539,14 +547,20 @@ foreach net $touched {
   set loads [llength [input_loads $net]]
   set box [$net getTermBBox]
   set span [expr {([$box dx] + [$box dy]) / double($micron)}]
-  puts [format "metal: net %s, %d loads, pins span %.1f um" [name_of $net] $loads $span]
+  set before [expr {[dict exists $spans_before [$net getName]] ? [dict get $spans_before [$net getName]] : 0.0}]
+  puts [format "metal: net %s, %d loads, pins span %.1f um (%.1f before)" [name_of $net] $loads $span $before]
   if {$loads > $fanout_limit} {
     puts "metal: FAIL, [name_of $net] drives $loads loads, over the limit of $fanout_limit"
     incr failures
   }
+  # A connection that makes a net longer than this needs a spare buf_4 on the way.
+  if {$span > $long_net_limit && $span > $before + 1.0} {
+    puts [format "metal: FAIL, %s now spans %.1f um, over %.0f um without a buffer" [name_of $net] $span $long_net_limit]
+    incr failures
+  }
 }
 if {$failures} {
-  error "metal_trig_both: $failures nets over the fanout limit"
+  error "metal_trig_both: $failures nets over the fanout or length limit"
 }
 
 # Routing of the changed nets
