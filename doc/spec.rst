@@ -140,6 +140,12 @@ utilization on that die (52.92% with the 2.0 RTL). Release 2.0 has one RTL freez
 (510,113 um2 of cells) and fixed: a die of 2372.64 x 1583.82 um (3,757,835 um2) with a core of 2352.48 x 1561.14 um,
 52.92% starting utilization. Later changes to the RTL of either core need a reason as above.
 
+Release 2.2 adds ``CONFIG.TRIG_BOTH`` to the standard core (:doc:`spec/control`, Trigger) without new base layers.
+The 2.1 layout keeps every cell in its place, and the change is made in the metal layers with the spare cells that
+release 2.1 put in. Its RTL, model, case generator and testbench are a patch (``eco/trig_both.patch``) to a copy of
+the 2.1 sources, which stay as they are, and the fixed standard core is signed off as ``acq_core_metal``. The deep
+core stays at release 2.1.
+
 Deep-memory core
 ----------------
 
@@ -162,6 +168,8 @@ longest hold-off without loss   120 sets at 3 pre-trigger blocks       120 sets 
 ring bank read                  one cycle                              two cycles
 ==============================  =====================================  =====================================
 
+The table gives release 2.1. In release 2.2 the standard core reads ``ID`` = ``0x4B46_0103`` and takes
+``TRIG_BOTH`` in ``CONFIG`` bit 5, so its reserved ``CONFIG`` bits are 15:6 and 4, while the deep core is unchanged.
 The stream format, the counters, the schedule, the clocks, resets and gates, and the ports are the same in both.
 :doc:`spec/capture` gives the ring, the bounds and the bank read for both depths, and :doc:`interface` the
 registers.

@@ -722,6 +722,84 @@ the packer is idle. So the count is never 0 while a read waits, and the stuck te
 of the RTL that asserts this passed all twelve deep runs in Verilator with assertions on, and the inverted assertion
 failed at once.
 
+Release 2.2 bench
+-----------------
+
+Release 2.2 adds ``CONFIG.TRIG_BOTH`` to the standard core. As in release 1.2, the bench change is part of the
+patch to a copy of the sources (``eco/trig_both.patch``), and ``tb/``, ``tests/cases`` and the 2.1 model stay as
+they are. The patched bench runs the same twelve runs on ``acq_core_metal``, since the list is at sign-off's
+maximum, and the new checks go into ``edges``, ``edgewrite`` and both ``resets`` runs. The new cases are in
+``eco/cases``. ``make metal-cases`` writes their vectors with the patched generator, and ``make metal-model-checks``
+runs the patched model's self-tests and fails when a vector file of ``tests/cases``, ``tests/cases/deep`` or
+``eco/cases`` differs from a fresh one, so the 2.1 cases of both cores still come out byte for byte.
+
+The model judges every ``TRIG_BOTH`` trial. A case of release 2.2 lists trials in order: a ``CONFIG`` write with
+``trig_in`` held, a write that meets a change of ``trig_in`` sampled at W (``same``) or at W-1 (``before``), placed
+as in ``edgewrite`` above, or a change of ``trig_in`` alone. The model applies the event formula under the values
+that judge each change, refuses a case in which any trial but the last triggers, and writes each outcome into the
+settings file, with the core's ``ID`` and the ``CONFIG`` bits whose write is refused. The bench carries out the
+trials, reads ``CONFIG`` back after every write, checks ``STATUS`` against the model's outcome after every trial,
+and compares each capture with the model's stream beat for beat. Two sets after the trigger both edges of
+``trig_in`` must be ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12 14
+
+   * - run
+     - added in release 2.2
+     - cases
+     - clk cycles
+   * - ``resets``, both
+     - The register checks expect ``ID`` = ``0x4B46_0103`` and check it and the refused bits against the model's
+       register view (case ``registers``). Each of ``CONFIG`` bits 4 and 15:6 is written in turn on top of
+       ``0x5432_0029`` and must be refused with ``CONFIG`` unchanged, and ``0x5432_0029`` (``TRIG_BOTH`` and
+       ``TRIG_FALL`` set) is accepted and read back. ``TRIG_BOTH`` is set in every ``CONFIG`` write before a reset:
+       before each idle-bus reset (with ``TRIG_FALL``), in the write in flight at ``rst_n``, in the captures
+       reset in mid-burst and in the sweeps, and in the writes around ``presetn``, which must keep it. ``CONFIG``
+       must read 0 after every ``rst_n``, from a random start too.
+     - ``registers``
+     - 98,751 and 48,880
+   * - ``edges``
+     - Four more captures, triggered at set 3 by a rising and by a falling edge with ``TRIG_BOTH`` = 1, each under
+       ``TRIG_FALL`` = 0 and 1. Before the trigger, ``TRIG_BOTH`` is written 0 to 1 and 1 to 0 while ``trig_in`` is
+       held low and while it is held high with no trigger, and in two of them the edge that ``TRIG_FALL`` does not
+       select is ignored with ``TRIG_BOTH`` = 0.
+     - ``both_rising0``, ``both_falling0``, ``both_rising1``, ``both_falling1``
+     - 88,881
+   * - ``edgewrite``
+     - Four more captures. ``TRIG_BOTH`` is written 0 to 1 and 1 to 0 in the cycle of a rising and of a falling edge
+       (sampled at W) and one cycle after it (sampled at W-1), each of the eight once, always on the edge that
+       ``TRIG_FALL`` does not select, so that ``TRIG_BOTH`` decides. Four give no trigger, and four trigger at set
+       3. Between them ``TRIG_FALL`` is written with ``trig_in`` held.
+     - ``write_before_rising``, ``write_before_falling``, ``write_same_falling``, ``write_same_rising``
+     - 105,396
+
+The twelve runs took 15.5 s together in sign-off's bench check on the patched copy (Verilator 5.046, machine
+idle), and 16.8 s on the 2.1 trunk in the same session. Run one by one, ``edges`` went from 0.19 to 0.53 s and
+``edgewrite`` from 0.29 to 0.63 s, and ``overrun`` is still the slowest run (5.3 s). All twelve pass in the
+four-state simulator with assertions on (``make assert-bench VARIANT=metal``), in 39.4 s. The patched bench and RTL
+built as the deep core also pass the deep list, where ``TRIG_BOTH`` does not exist and the new captures are skipped.
+
+Sign-off's faults of the new logic each patch the copy in the build folder, and the bench catches every one:
+
+=====================================  ===================================================  ==========================
+fault                                  first failing check                                  runs that fail
+=====================================  ===================================================  ==========================
+``TRIG_BOTH`` ignored                  ``both_falling0``: no trigger on the falling         ``edges``, ``edgewrite``
+                                       edge with ``TRIG_BOTH`` = 1
+``TRIG_BOTH`` one cycle late           ``write_same_falling``: a trigger where the          ``edgewrite``
+                                       write at W clears ``TRIG_BOTH``
+bit 5 missing from the read answer     ``CONFIG`` reads ``0x5432_0009``, written            both ``resets``,
+                                       ``0x5432_0029``                                      ``edges``, ``edgewrite``
+``TRIG_BOTH`` not reset by ``rst_n``   ``CONFIG`` reads ``0x0000_0020`` after ``rst_n``     both ``resets``
+=====================================  ===================================================  ==========================
+
+The root faults of the stall path and the assertion step run on the patched copy too (``VARIANT=metal``), and all
+eleven are caught. The default mutant draw on the patched RTL catches 26 of 30 in all modules and 18 of 20 in
+control logic, with the same survivors as the trunk's standard core (3, 4, 26 and 27, and 95 and 101). No mutant of
+that draw falls in the ``TRIG_BOTH`` logic, so the faults above stand in for it.
+
 Weaknesses
 ----------
 

@@ -88,6 +88,17 @@ at least one cycle to be seen. When ``trig_in`` is first sampled at its new leve
 ``trigger`` pulse is high from edge k+1 to edge k+2, provided the core is running and armed and ``CONFIG.TRIG_EN``
 is 1. A software trigger is high in the cycle after the one that serves its write.
 
+Release 2.2 of the standard core (``acq_core_metal``) adds ``CONFIG.TRIG_BOTH``, with which both edges are events
+and ``TRIG_FALL`` is ignored:
+
+.. code-block:: text
+
+   event = TRIG_BOTH ? (trig_sample ^ trig_previous)
+                     : (trig_sample ^ TRIG_FALL) & ~(trig_previous ^ TRIG_FALL)
+
+``TRIG_BOTH`` resets to 0, which leaves the edge select of release 2.1, and the latency from the pin is the same
+for both edges. The deep core stays at release 2.1 and has no ``TRIG_BOTH``.
+
 The trigger is armed when the running state begins and disarms when a trigger is forwarded, so a run takes at
 most one trigger. ``STATUS.ARMED`` and ``STATUS.TRIGGERED`` show both flags. Another capture needs a stop and a
 new start.
@@ -120,6 +131,36 @@ Written the other way, from ``TRIG_FALL`` = 0 to 1 in the cycle in which ``trig_
 gives (1 ^ 1) & ~(0 ^ 1) = 0, and the next one gives 0 with both samples high. That rising edge is lost, and the
 next event is the following fall of ``trig_in``. Had ``trig_in`` risen one cycle earlier, the edge would have been
 judged under ``TRIG_FALL`` = 0 and triggered at edge k.
+
+``TRIG_BOTH`` (release 2.2) acts at once in the same way. Both forms of the event give 0 while the two samples are
+equal, so a write of ``TRIG_BOTH`` or ``TRIG_FALL`` while ``trig_in`` is steady never makes an event, and each
+change of ``trig_in`` is judged in exactly one cycle, under the ``TRIG_FALL`` and ``TRIG_BOTH`` held in that cycle.
+An edge that ``TRIG_FALL`` selects is an event under either value of ``TRIG_BOTH``, so a write of ``TRIG_BOTH``
+matters only for an edge that ``TRIG_FALL`` does not select. Take a running, armed core with ``TRIG_EN`` at 1,
+``TRIG_FALL`` at 0 and ``TRIG_BOTH`` at 0. ``trig_in`` falls in the cycle that carries out a write of ``TRIG_BOTH``
+= 1, so at edge k ``trig_sample`` goes low and ``CONFIG`` loads the new value. In the cycle after edge k,
+``trig_sample`` is 0, ``trig_previous`` is 1 and ``TRIG_BOTH`` is 1, which gives
+
+.. code-block:: text
+
+   event = 0 ^ 1 = 1
+
+The falling edge triggers, with ``trigger`` high from edge k+1 to k+2. If ``trig_in`` had fallen one cycle earlier,
+the write would have come one cycle after the edge. The edge is then judged in the cycle before edge k, under
+``TRIG_BOTH`` = 0, as (0 ^ 0) & ~(1 ^ 0) = 0, and gives no event, and from edge k on both samples are low.
+
+Written the other way, from ``TRIG_BOTH`` = 1 to 0 in the cycle in which ``trig_in`` falls, the cycle after edge k
+gives (0 ^ 0) & ~(1 ^ 0) = 0 and the falling edge is lost. Had it fallen one cycle earlier, it would have been judged
+under ``TRIG_BOTH`` = 1 and triggered at edge k. A rising edge with ``TRIG_FALL`` at 1 gives the same outcomes:
+
+=========================  ==========================================  ==============================  ==========
+write                      ``trig_in`` change first sampled at         judged under ``TRIG_BOTH``       outcome
+=========================  ==========================================  ==============================  ==========
+``TRIG_BOTH`` 0 to 1       edge k, the edge that loads ``CONFIG``      1, both edges                    trigger
+``TRIG_BOTH`` 0 to 1       edge k-1, the write one cycle after it      0, the edge of ``TRIG_FALL``     no event
+``TRIG_BOTH`` 1 to 0       edge k                                      0, the edge of ``TRIG_FALL``     no event
+``TRIG_BOTH`` 1 to 0       edge k-1                                    1, both edges                    trigger
+=========================  ==========================================  ==============================  ==========
 
 Clock gates
 -----------
