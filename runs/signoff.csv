@@ -60,3 +60,33 @@ acq_core_deep,setup_slack_ns,1.96806
 acq_core_deep,synth_cells,29949
 acq_core_deep,timed_endpoints,26841
 acq_core_deep,wire_length_um,2.02146e+06
+acq_core_metal,bench_dropstop_lost_samples,1216
+acq_core_metal,bench_fast_set_cycles,998.46
+acq_core_metal,bench_holdoff_cycles,29032
+acq_core_metal,bench_idle_end_ns,1.43848e+06
+acq_core_metal,bench_idle_start_ns,1.3608e+06
+acq_core_metal,bench_lane_busy_pct,48.06
+acq_core_metal,bench_load_end_ns,1.33387e+06
+acq_core_metal,bench_load_start_ns,653388
+acq_core_metal,bench_longest_stall_cycles,0
+acq_core_metal,bench_lost_samples,0
+acq_core_metal,bench_overrun_dropped_blocks,1
+acq_core_metal,bench_overrun_lost_samples,1024
+acq_core_metal,bench_peak_stall_pct,0
+acq_core_metal,bench_rehold_lost_samples,1120
+acq_core_metal,bench_set_cycles,1005.83
+acq_core_metal,bench_wait_end_ns,2.83695e+06
+acq_core_metal,bench_wait_start_ns,2.75927e+06
+acq_core_metal,cell_area_um2,677969
+acq_core_metal,core_area_um2,2.79497e+06
+acq_core_metal,die_area_um2,2.86945e+06
+acq_core_metal,excepted_endpoints,428
+acq_core_metal,exceptions,11
+acq_core_metal,hold_slack_ns,0.089199
+acq_core_metal,max_delays_ns,49.71
+acq_core_metal,period_ns,9.71
+acq_core_metal,power_mw,26.1786
+acq_core_metal,setup_slack_ns,1.45264
+acq_core_metal,synth_cells,29506
+acq_core_metal,timed_endpoints,26387
+acq_core_metal,wire_length_um,1.7473e+06
