@@ -337,6 +337,12 @@ ifeq ($(VARIANT),metal)
 	@echo "antenna_nets: a report with a marker on a touched net fails"
 endif
 
+# The same deck with the kit's own rules, for the highest ratio it reads
+.PHONY: antenna-kit
+antenna-kit: $(FINAL).gds
+	$(PYTHON) scripts/check_antenna.py --kit --gds $(FINAL).gds --top $(CORE) --out $(CHECKS)/antenna_kit \
+	  --threads $(NUM_CORES) --def $(FINAL).def --lef $(FLOORPLAN_LEFS)
+
 utilization: $(FINAL).gds
 	$(PYTHON) scripts/final_utilization.py --def $(FINAL).def --floorplan $(FLOW)/floorplan/floorplan.json --lef $(LEFS)
 

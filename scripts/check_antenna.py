@@ -48,16 +48,18 @@ class ReportError(Exception):
     pass
 
 
-def build_deck(pdk_root, out):
+def build_deck(pdk_root, out, name):
     source = Path(pdk_root) / KIT_DECK
     text = source.read_text()
-    for pattern, replacement in EDITS:
+    # The kit's own rules keep only the last two edits: the script folder and the listing of near gates.
+    edits = EDITS if name == "antenna_strict" else EDITS[3:]
+    for pattern, replacement in edits:
         if replacement is None:
             replacement = f"script_dir = '{source.parent}'" if "script_dir" in pattern else NEAR_OUTPUT
         text, count = re.subn(pattern, lambda match, r=replacement: match.expand(r), text)
         if count != 1:
             raise ReportError(f"the kit's deck {source} has {count} matches of {pattern!r}, expected 1")
-    deck = out / "antenna_strict.drc"
+    deck = out / f"{name}.drc"
     deck.write_text(text)
     return deck
 
@@ -157,10 +159,10 @@ def judge(items, cells, report):
     return failures
 
 
-def run_deck(args, out):
-    deck = build_deck(os.environ.get("PDK_ROOT", "/opt/pdk"), out)
+def run_deck(args, out, name):
+    deck = build_deck(os.environ.get("PDK_ROOT", "/opt/pdk"), out, name)
     gds = Path(args.gds).resolve()
-    report = out / "antenna_strict.lyrdb"
+    report = out / f"{name}.lyrdb"
     report.unlink(missing_ok=True)
 
     # The deck reads the drawing datatype alone. The flow draws each port's
@@ -189,16 +191,16 @@ def run_deck(args, out):
     del layout
 
     command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
-               "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", f"log={out / 'antenna_strict.log'}"]
+               "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", f"log={out / f'{name}.log'}"]
     start = time.monotonic()
-    with open(out / "antenna_strict.out", "w") as log:
+    with open(out / f"{name}.out", "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
         except subprocess.TimeoutExpired as error:
             raise ReportError(f"the deck ran past {args.timeout} s") from error
     print(f"check_antenna: the deck took {time.monotonic() - start:.0f} s on {args.threads} threads")
     if result.returncode:
-        raise ReportError(f"klayout ended with {result.returncode}, see {out / 'antenna_strict.out'}")
+        raise ReportError(f"klayout ended with {result.returncode}, see {out / f'{name}.out'}")
     return report
 
 
@@ -235,6 +237,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="final DEF, to name the instance under each marker")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--self-test", metavar="FOLDER")
+    parser.add_argument("--kit", action="store_true", help="the kit's own rules, with the near gates listed")
     args = parser.parse_args()
     if args.self_test:
         return self_test(args.self_test)
@@ -243,24 +246,25 @@ def main():
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    name = "antenna_kit" if args.kit else "antenna_strict"
     try:
         if args.report:
             report = Path(args.report)
         elif not Path(args.gds).exists():
             raise ReportError(f"no GDS at {args.gds}")
         else:
-            report = run_deck(args, out)
+            report = run_deck(args, out, name)
         markers = read_report(report)
         cells = read_cells(args.def_path, args.lef) if args.def_path else []
     except ReportError as error:
         print(f"check_antenna: FAIL, {error}")
         return 1
 
-    failures = judge(markers, cells, out / "antenna_strict.rpt")
+    failures = judge(markers, cells, out / f"{name}.rpt")
     for failure in failures:
         print(f"check_antenna: FAIL {failure}")
     if failures:
-        print(f"check_antenna: {len(failures)} markers, listed in {out / 'antenna_strict.rpt'}")
+        print(f"check_antenna: {len(failures)} markers, listed in {out / f'{name}.rpt'}")
         return 1
     print(f"check_antenna: PASS, no marker in {report}")
     return 0
