@@ -101,6 +101,14 @@ Checks of the fix stage
 The worst hold path is now the scan input of the moved flop: its chain neighbour stays on the spare leaf, and the
 flop takes the configuration leaf's later arrival. Sign-off read it as +0.089 ns at the fast corner.
 
+The kit's own antenna deck (``make antenna-kit``, added after the release commit: the same script with the kit's
+rules and the list of gates at half a limit or more) found no marker on either layout. Its list includes gates whose net joins a driver's
+diffusion, which the kit's rule exempts, so its highest figure (1,912.8 on both) is no margin. On the gates of the
+27 rerouted nets it read 115.3 before the fix and 121.8 after (``spare_1037_1168_a21oi_0``, on the ``CONFIG``
+select, ``TRIG_BOTH`` and the inverted read term); ``scripts/antenna_nets.py`` read both reports. The stricter
+deck counts only the metal that a gate collects on the layers below the one where its driver's diffusion joins, so
+it reads these nets lower.
+
 The spare guard was seen failing on four bad cases of the fixed layout (``make test-spare-guard``): an unused gate
 without ``dont_touch``, an unused input moved off its tie net, a tie net without the flag, and a used spare moved.
 The stricter antenna deck read every gate of the 27 nets (``scripts/antenna_nets.py``): none at half a limit or
@@ -121,10 +129,14 @@ scan shift setup, slow                 +16.2 ns             +16.2 ns
 clock skew                             0.0845 ns            0.0848 ns
 port skew                              0.0453 ns            0.0455 ns
 workload power, typical                26.18 mW             26.18 mW
+idle / waiting to full-load power      4.5% / 8.3%          4.5% / 8.3%
 static drop                            0.026%               0.026%
 cells added, removed, moved, resized   (none)               0, 0, 0, 0
 nets rerouted                          (none)               27
-highest antenna ratio, stricter deck   200.0                200.0 (rerouted nets under 100)
+antenna, kit's deck: markers           none                 none
+antenna, kit's deck: highest listed    1,912.8              1,912.8
+same, on the 27 rerouted nets          115.3                121.8
+antenna, stricter deck: highest        200.0                200.0 (rerouted nets under 100)
 read-back worst figure                 1.8% (mod_data[0])   1.8% (mod_data[0])
 scan shift                             8 chains, 5,793      8 chains, 5,793
 =====================================  ===================  =====================

@@ -83,3 +83,5 @@ metal_2_2_first_try,metal fix,,,,,,,fix script stopped before routing: the confi
 metal_2_2_trial,signoff,1.453,0,0.0892,0,0,677969,make metal-final on 5b6273b (same layout as bf08ce4): 7 spares used; 27 nets rerouted; sign-off frozen with layers = routing layers failed (the check holds the named layers); with TopVia2/TopMetal2 and base_layers: 23 checks pass; goals then open only for bench figures not run
 record_2_2_metal,signoff,1.453,0,0.0892,0,0,677969,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on dd50d1e: SIGNOFF PASS acq_core_metal (31); frozen 9/9; cells added/removed/moved/resized 0; nets_rerouted 27; faults 11/11; mutants 26/30 and 18/20; own checks pass; 30 min 26 s
 record_2_2_deep,signoff,1.968,0,0.0945,0,0,699330,same run: SIGNOFF PASS acq_core_deep (29); final DEF equals the 2.1 release build's; own checks pass
+release_2_2_metal,signoff,1.453,0,0.0892,0,0,677969,fresh clone of 179055c beside the locked limits with an empty HOME: make clean; make -j2 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core_metal (32) as a release; lock; record 32/32; frozen 9/9; faults 11/11; own checks pass; 31 min 52 s
+release_2_2_deep,signoff,1.968,0,0.0945,0,0,699330,same run: SIGNOFF PASS acq_core_deep (30) as a release; record 33/33; final DEF equals release 2.1's; own checks pass
