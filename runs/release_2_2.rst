@@ -75,3 +75,11 @@ nets rerouted                          (none)               27                  
 stricter antenna deck, highest         200.0                200.0                   196.6
 read-back worst figure                 1.8%                 1.8%                    2.0%
 =====================================  ===================  ======================  ===================
+
+CI
+--
+
+From a fresh clone of ``179055c`` with an empty ``HOME``, ``.ci/run`` (``make ci``) passed in 12 min 50 s: both
+cores' checks as in 2.1, then the 2.2 patch applied, the patched model and case generator checked, and sign-off's
+``design``, ``bench``, ``coverage`` and ``mutants`` on ``acq_core_metal`` (26 of 30 and 18 of 20; ``lock`` does not
+apply in a clone away from the locked limits).
