@@ -83,3 +83,10 @@ From a fresh clone of ``179055c`` with an empty ``HOME``, ``.ci/run`` (``make ci
 cores' checks as in 2.1, then the 2.2 patch applied, the patched model and case generator checked, and sign-off's
 ``design``, ``bench``, ``coverage`` and ``mutants`` on ``acq_core_metal`` (26 of 30 and 18 of 20; ``lock`` does not
 apply in a clone away from the locked limits).
+
+Release 2.1's standard core alone
+---------------------------------
+
+On ``29fa8ae`` (the build of the record run in place), ``make signoff CORE=acq_core`` signed off release 2.1's
+standard core from the unchanged 2.1 sources and configuration: ``SIGNOFF PASS acq_core: 31 passed; not
+applicable: frozen, rebuilt, levels``, with every project check passing, in 29 min (run beside nothing else).

@@ -86,3 +86,4 @@ record_2_2_deep,signoff,1.968,0,0.0945,0,0,699330,same run: SIGNOFF PASS acq_cor
 release_2_2_metal,signoff,1.453,0,0.0892,0,0,677969,fresh clone of 179055c beside the locked limits with an empty HOME: make clean; make -j2 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS acq_core_metal (32) as a release; lock; record 32/32; frozen 9/9; faults 11/11; own checks pass; 31 min 52 s
 release_2_2_deep,signoff,1.968,0,0.0945,0,0,699330,same run: SIGNOFF PASS acq_core_deep (30) as a release; record 33/33; final DEF equals release 2.1's; own checks pass
 ci_2_2_release,ci,,,,,,,fresh clone of 179055c with an empty HOME: make ci via .ci/run passed for both cores and acq_core_metal (patch applied; lock/design/bench/coverage/mutants 26/30 and 18/20) in 12 min 50 s
+signoff_2_1_alone_on_2_2,signoff,1.467,0,0.0977,0,0,677969,make signoff CORE=acq_core on 29fa8ae: SIGNOFF PASS acq_core (31) for release 2.1's standard core alone; own checks pass; 29 min
