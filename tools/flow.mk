@@ -22,8 +22,6 @@ $(FLOW)/synth/$(CORE).v: $(FLOW)/stamps/synth
 	grep -E "^(Warning|Note: \[FLOW-04)" $(FLOW)/synth/synth.log || true
 
 # Floorplan, scan flops and power grid
-# A new floorplan clears the base variant only: the 2.2 fix's variant keeps its
-# results, which its own stage remakes when the base it opens has changed.
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW)/stamps/floorplan
 	rm -rf $(foreach d,results logs reports objects,$(FLOW)/$(d)/ihp-sg13g2/$(CORE)/base) $(FLOW)/floorplan
 	$(call drop_stamps,floorplan)
@@ -185,90 +183,3 @@ eq-1.2: $(FLOW)/synth/$(CORE).v
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 3600"; } > $(EQ12_DIR)/job.yaml
 	cd $(EQ12_DIR) && eqcheck --config job.yaml > eq.log 2>&1; status=$$?; tail -5 eq.log; exit $$status
-
-# Release 2.2: synthesis of the patched copy, the reference of the metal-only
-# fix's equivalence and the netlist of its bench runs
-build/acq_core/stamps/metal-synth: FORCE | $(METAL_SRC)/design.json
-	$(call content_stamp,$@,$(METAL_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc))
-$(METAL)/synth/acq_core.v: build/acq_core/stamps/metal-synth
-	rm -rf $(METAL)/synth && mkdir -p $(METAL)/synth
-	TOP=acq_core MACROS="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist" PREFIX= NUM_CORES=$(NUM_CORES) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl $(METAL)/synth constraints/flow.sdc $(METAL_RTL_FILES) \
-	  > $(METAL)/synth/synth.log 2>&1 || { tail -20 $(METAL)/synth/synth.log; exit 1; }
-	grep -E "^(Warning|Note: \[FLOW-04)" $(METAL)/synth/synth.log || true
-
-# Equivalence of the fixed layout's netlist with the patched RTL
-METAL_EQ_DIR = $(realpath build)/acq_core/metal/eq
-METAL_EQ_NETLIST ?= $(METAL_RESULTS)/6_final.v
-.PHONY: eq-metal
-eq-metal: $(METAL)/synth/acq_core.v $(METAL_EQ_NETLIST)
-	rm -rf $(METAL_EQ_DIR) && mkdir -p $(METAL_EQ_DIR)/in
-	gatesyn ref --top acq_core --lib $(STD_SLOW_LIB) $(foreach m,$(SRAM_MACROS),--lib $(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-	  --remove-port scan_out -o $(METAL_EQ_DIR)/in/ref.v --findings $(METAL_EQ_DIR)/findings.txt $(METAL_RTL_FILES) > $(METAL_EQ_DIR)/ref.log 2>&1
-	$(PYTHON) scripts/drop_scan_outputs.py $(METAL_EQ_NETLIST) $(METAL_EQ_DIR)/in/final.v
-	cp -r $(METAL)/synth/stages $(METAL_EQ_DIR)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'acq_core'"; \
-	  echo "verilog_design2_top: 'acq_core'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'pclk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(NUM_CORES)"; \
-	  echo "budget_wall_s: 3600"; } > $(METAL_EQ_DIR)/job.yaml
-	cd $(METAL_EQ_DIR) && eqcheck --config job.yaml > eq.log 2>&1; status=$$?; tail -5 eq.log; exit $$status
-
-ifeq ($(CORE),acq_core)
-# Release 2.2: the fix on the 2.1 standard core's final database, then the
-# flow's final report and GDS as a variant of their own. The start is kept as
-# DEF for sign-off's comparison and must equal the released 2.1 base; the
-# digest check is also seen to stop on a copy with one cell moved.
-METAL_FIX_INPUTS = $(ORFS_RESULTS)/6_final.odb flow/metal_trig_both.tcl flow/spare_guard.tcl flow/report_stage.tcl \
-  flow/check_spares.tcl flow/check_removal.tcl flow/export.tcl scripts/base_digest.py eco/base_2_1.digest \
-  $(wildcard constraints/*.sdc)
-METAL_GUARD = SPARE_LIST=$(ORFS_RESULTS)/spares.tsv USED=$(METAL_FIX)/used.tsv $(PNR_EXE) -exit $(abspath flow/spare_guard.tcl)
-build/acq_core/stamps/metal-fix: FORCE | $(ORFS_RESULTS)/6_final.gds
-	$(call content_stamp,$@,$(METAL_FIX_INPUTS))
-$(METAL_RESULTS)/6_1_fill.odb: build/acq_core/stamps/metal-fix
-	rm -rf $(METAL_RESULTS) $(METAL_FIX) && mkdir -p $(METAL_RESULTS) $(METAL_FIX)
-	cd $(METAL_FIX) && ODB=$(ORFS_RESULTS)/6_final.odb $(PNR_EXE) -exit $(abspath flow/export.tcl) > export.log 2>&1 \
-	  || { tail -20 export.log; exit 1; }
-	mv $(METAL_FIX)/acq_core.def $(METAL_FIX)/start.def && rm $(METAL_FIX)/acq_core.v
-	$(PYTHON) scripts/base_digest.py --def $(METAL_FIX)/start.def --check eco/base_2_1.digest
-	awk '/^COMPONENTS/ {c = 1} c && !done && /^ *- .*sg13g2_.* PLACED \( / {sub(/PLACED \( [0-9]+/, "PLACED ( 480"); done = 1} 1' \
-	  $(METAL_FIX)/start.def > $(METAL_FIX)/moved.def
-	if $(PYTHON) scripts/base_digest.py --def $(METAL_FIX)/moved.def --check eco/base_2_1.digest > $(METAL_FIX)/moved.log; then \
-	  echo "metal-fix: FAIL, the digest check passed a start with one cell moved"; exit 1; fi
-	grep -q "FAIL, the start differs" $(METAL_FIX)/moved.log && rm $(METAL_FIX)/moved.def
-	echo "metal-fix: the digest check stops on a start with one cell moved"
-	cd $(METAL_FIX) && LIBS="$(STD_SLOW_LIB)" ODB=$(ORFS_RESULTS)/6_final.odb SPARE_LIST=$(ORFS_RESULTS)/spares.tsv \
-	  OUT=$(METAL_FIX)/fix.odb USED=used.tsv CHANGES=changes.tsv TOUCHED=touched.tsv DRC_REPORT=drc.rpt \
-	  $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/metal_trig_both.tcl) > fix.log 2>&1 || { tail -20 fix.log; exit 1; }
-	grep -E "^metal" $(METAL_FIX)/fix.log
-	cd $(METAL_FIX) && ODB=$(METAL_FIX)/fix.odb GUARD_STAGE=fix $(METAL_GUARD) > guard.log 2>&1 || { tail -20 guard.log; exit 1; }
-	grep -E "^spare_guard" $(METAL_FIX)/guard.log
-	$(foreach mode,func shift,mkdir -p $(METAL_FIX)/$(mode) && cd $(METAL_FIX)/$(mode) && ODB=$(METAL_FIX)/fix.odb STAGE=metal \
-	  $(subst constraints/func.sdc,constraints/$(mode).sdc,$(STAGE_REPORT)) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }; \
-	  sed -n 's/^metal/metal $(mode)/p' $(METAL_FIX)/$(mode)/timing.log;)
-	cd $(METAL_FIX) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(METAL_FIX)/fix.odb \
-	  SDC=$(abspath constraints/shift.sdc) $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/check_removal.tcl) \
-	  > removal.log 2>&1 || { tail -20 removal.log; exit 1; }
-	grep -E "^removal" $(METAL_FIX)/removal.log
-	for f in 5_route.sdc 6_1_fill.sdc; do cp $(ORFS_RESULTS)/5_route.sdc $(METAL_RESULTS)/$$f; done
-	cp $(METAL_FIX)/fix.odb $@
-$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
-	rm -f $(METAL_RESULTS)/6_final* $(METAL_RESULTS)/6_1_merged.gds $(FLOW)/objects/ihp-sg13g2/acq_core/metal/klayout*.lyt
-	$(ORFS) FLOW_VARIANT=metal do-6_final.sdc do-6_report do-gds
-	mkdir -p $(METAL)/final
-	cd $(METAL)/final && ODB=$(METAL_RESULTS)/6_final.odb SPARE_STAGE=final SPARE_LISTS="$(SPARE_LISTS)" \
-	  $(PNR_EXE) -exit $(abspath flow/check_spares.tcl) > spares.log 2>&1 || { tail -20 spares.log; rm -f $@; exit 1; }
-	cd $(METAL)/final && ODB=$(METAL_RESULTS)/6_final.odb GUARD_STAGE=final $(METAL_GUARD) > guard.log 2>&1 \
-	  || { tail -20 guard.log; rm -f $@; exit 1; }
-	grep -hE "^(spares|spare_guard)" $(METAL)/final/spares.log $(METAL)/final/guard.log
-endif
