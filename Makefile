@@ -24,9 +24,8 @@ SELECTED_CORES = $(CORES)
 endif
 
 FLOW = build/$(CORE)
-# The layouts repeat exactly only at one thread count, and release 2.2 is a fix
-# on the released 2.1 layout, so the count is fixed here and not taken from the
-# command line or the environment.
+# The layouts repeat exactly only at one thread count, so the count is fixed
+# here and not taken from the command line or the environment.
 override NUM_CORES := 8
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
@@ -48,42 +47,14 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOORPLAN_LEFS)
 
 .PHONY: all ci synth floorplan place cts grt route eco final eq check-floorplan test-checks figures clean FORCE \
   signoff own-checks clock-report clock-branches scan-shift topmetal2 utilization idle-power handoff model-checks early \
-  antenna-strict spares test-spares test-spare-guard figures-metal
+  antenna-strict spares test-spares
 all: place check-floorplan
 
-# Release 2.2 sources
-# The 2.2 change (CONFIG.TRIG_BOTH on the standard core) is a patch to a copy
-# of the 2.1 sources: RTL, model, case generator and bench. The copy's design
-# description names the copy's files; it is synthesized on its own and is the
-# reference of the metal-only fix on the 2.1 standard core's layout.
-METAL = build/acq_core/metal
-METAL_SRC = $(METAL)/src
-METAL_PATCH = eco/trig_both.patch
-STD_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-METAL_COPIED = $(STD_RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard model/*.py)) scripts/gen_cases.py design.json
-METAL_RTL_FILES = $(addprefix $(METAL_SRC)/,$(STD_RTL_FILES))
-METAL_RESULTS = $(abspath build/acq_core)/results/ihp-sg13g2/acq_core/metal
-METAL_FIX = $(abspath $(METAL))/fix
-
-# Layout under check: release 2.1's layout of CORE, or with VARIANT=metal the
-# 2.2 fix on the standard core
-VARIANT ?= base
-ifeq ($(VARIANT),metal)
-ifneq ($(CORE),acq_core)
-$(error VARIANT=metal is a fix of the standard core, acq_core)
-endif
-LAYOUT = $(METAL)
-FINAL = $(METAL_RESULTS)/6_final
-BENCH_JSON = $(METAL_SRC)/design.json
-SYNTH_NETLIST = $(METAL)/synth/$(CORE).v
-SIGNOFF_CONFIG = signoff/acq_core_metal.toml
-else
 LAYOUT = $(FLOW)
 FINAL = $(ORFS_RESULTS)/6_final
 BENCH_JSON = $(DESIGN_JSON)
 SYNTH_NETLIST = $(FLOW)/synth/$(CORE).v
 SIGNOFF_CONFIG = signoff/$(CORE).toml
-endif
 
 include tools/flow.mk
 
@@ -154,21 +125,6 @@ eco: $(ORFS_RESULTS)/5_route.odb
 final: $(ORFS_RESULTS)/6_final.gds
 eq: $(FLOW)/eq/passed
 
-# Release 2.2: the patched copy of the sources
-.PHONY: metal-src metal-synth metal-fix metal-final metal-model-checks metal-cases
-metal-src: $(METAL_SRC)/design.json
-metal-synth: $(METAL)/synth/acq_core.v
-metal-fix: $(METAL_RESULTS)/6_1_fill.odb
-metal-final: $(METAL_RESULTS)/6_final.gds
-
-build/acq_core/stamps/metal-src: FORCE
-	$(call content_stamp,$@,$(METAL_COPIED) $(METAL_PATCH))
-$(METAL_SRC)/design.json: build/acq_core/stamps/metal-src
-	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
-	tar cf - $(METAL_COPIED) | tar xf - -C $(METAL_SRC)
-	cd $(METAL_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(METAL_PATCH))
-	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(METAL_SRC)/\1/#' $@
-
 # Floorplan and scan targets, held against the placed DEF
 check-floorplan: $(ORFS_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --top $(CORE) --prefix "$(PREFIX)" --def $(FLOW)/placed/$(CORE).def \
@@ -186,7 +142,7 @@ test-checks:
 SPARES = $(LAYOUT)/spares
 spares: $(FINAL).gds
 	mkdir -p $(SPARES)
-	cd $(SPARES) && ODB=$(abspath $(FINAL).odb) OUT=inventory.txt $(if $(filter metal,$(VARIANT)),USED=$(METAL_FIX)/used.tsv) \
+	cd $(SPARES) && ODB=$(abspath $(FINAL).odb) OUT=inventory.txt \
 	  $(TIMER) $(abspath scripts/spare_inventory.tcl) \
 	  > inventory.log 2>&1 || { tail -20 inventory.log; exit 1; }
 	grep -E "^spare_inventory" $(SPARES)/inventory.log
@@ -216,22 +172,6 @@ test-spares: $(ORFS_RESULTS)/3_place.odb
 	done
 	@echo "test-spares: PASS, the placed lists pass and all $(words $(SPARE_CASES)) bad cases fail"
 
-# The spare guard of the 2.2 fix must stop on an unused spare that lost its
-# dont_touch, an input off its tie net, a tie net without the flag, and a used
-# spare that moved. Each case breaks the fixed layout in memory.
-GUARD_CASES = untouched untied flag moved
-.PHONY: test-spare-guard
-test-spare-guard: $(METAL_RESULTS)/6_final.gds
-	mkdir -p $(METAL)/guard-cases
-	@for case in $(GUARD_CASES); do \
-	  if (cd $(METAL)/guard-cases && CASE=$$case ODB=$(METAL_RESULTS)/6_final.odb SPARE_LIST=$(ORFS_RESULTS)/spares.tsv \
-	      USED=$(METAL_FIX)/used.tsv $(TIMER) $(abspath tests/spare_guard/break.tcl) > $$case.log 2>&1); then \
-	    echo "test-spare-guard: FAIL, the guard passed the $$case case"; exit 1; \
-	  fi; \
-	  grep -m1 "spare_guard: $$case:" $(METAL)/guard-cases/$$case.log || { echo "test-spare-guard: FAIL, $$case stopped without the guard's message"; exit 1; }; \
-	done
-	@echo "test-spare-guard: PASS, all $(words $(GUARD_CASES)) bad cases fail"
-
 # Parasitics of the final layout at each corner
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CORNERS = slow typ fast
@@ -250,19 +190,9 @@ $(LAYOUT)/final/$(CORE)_%.spef: $(FINAL).gds flow/extract.tcl
 # by side. Both run to the end, and a failure in either fails the target. A
 # whole run records its figures with SIGNOFF_FLAGS=--record. Without CORE,
 # both cores are signed off, one after the other.
-# Without CORE, release 2.2 is signed off: the fixed standard core
-# (acq_core_metal) and the deep core. CORE=acq_core signs off release 2.1's
-# standard core on its own.
 SIGNOFF_FLAGS ?=
-ifeq ($(origin CORE),command line)
-SIGNOFF_SELECTED = $(CORE)
-else
-SIGNOFF_SELECTED = acq_core_metal acq_core_deep
-endif
 .PHONY: signoff-core ci-core
-signoff: $(addprefix signoff-,$(SIGNOFF_SELECTED))
-signoff-acq_core_metal: FORCE
-	$(MAKE) --no-print-directory CORE=acq_core VARIANT=metal signoff-core
+signoff: $(addprefix signoff-,$(SELECTED_CORES))
 signoff-%: FORCE
 	$(MAKE) --no-print-directory CORE=$* signoff-core
 signoff-core: $(FINAL).gds $(BENCH_JSON) $(SYNTH_NETLIST)
@@ -276,10 +206,8 @@ signoff-core: $(FINAL).gds $(BENCH_JSON) $(SYNTH_NETLIST)
 	exit $$status
 
 CHECKS = $(LAYOUT)/checks
-OWN_CHECKS = clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench check-handoff
-ifeq ($(VARIANT),metal)
-OWN_CHECKS += eq-metal test-spare-guard spares handoff-readback
-endif
+OWN_CHECKS = clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench check-handoff \
+  handoff-readback
 own-checks: $(OWN_CHECKS)
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
@@ -327,15 +255,6 @@ assert-bench: $(BENCH_JSON)
 antenna-strict: $(FINAL).gds
 	$(PYTHON) scripts/check_antenna.py --gds $(FINAL).gds --top $(CORE) --out $(CHECKS)/antenna \
 	  --threads $(NUM_CORES) --def $(FINAL).def --lef $(FLOORPLAN_LEFS)
-ifeq ($(VARIANT),metal)
-	$(PYTHON) scripts/antenna_nets.py --report $(CHECKS)/antenna/antenna_strict.rpt --touched $(METAL_FIX)/touched.tsv
-	{ head -1 $(CHECKS)/antenna/antenna_strict.rpt; \
-	  awk -F'\t' '!/^#/ {printf "Ant.b  200  201.0  201.0  0.5  0.00  0.00  %s\n", $$2; exit}' $(METAL_FIX)/touched.tsv; \
-	  tail -n +2 $(CHECKS)/antenna/antenna_strict.rpt; } > $(CHECKS)/antenna/marked.rpt
-	if $(PYTHON) scripts/antenna_nets.py --report $(CHECKS)/antenna/marked.rpt --touched $(METAL_FIX)/touched.tsv \
-	  > $(CHECKS)/antenna/marked.log; then echo "antenna_nets: FAIL, a marker on a touched net passed"; exit 1; fi
-	@echo "antenna_nets: a report with a marker on a touched net fails"
-endif
 
 # The same deck with the kit's own rules, for the highest ratio it reads
 .PHONY: antenna-kit
@@ -439,17 +358,6 @@ figures: $(ORFS_RESULTS)/3_place.odb $(FINAL).gds
 	  PNG=$(LAYOUT)/final/layout.png WIDTH=700 openroad -exit scripts/routed_picture.tcl
 	convert $(LAYOUT)/final/layout.png -colors 32 -strip PNG8:doc/figures/layout$(FIGURE_SUFFIX).png
 
-# The fixed standard core of 2.2, with the spare groups and the spares that
-# the fix used marked
-.PHONY: figures-metal
-figures-metal: $(METAL_RESULTS)/6_final.gds
-	mkdir -p $(METAL)/final
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(METAL_RESULTS)/6_final.def \
-	  PNG=$(METAL)/final/cells.png WIDTH=900 openroad -exit scripts/cells_picture.tcl
-	$(PYTHON) scripts/spare_picture.py --def $(METAL_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --image $(METAL)/final/cells.png --used $(METAL_FIX)/used.tsv --out $(METAL)/final/used.png
-	convert $(METAL)/final/used.png -colors 64 -strip PNG8:doc/figures/layout_metal.png
-
 # Checks of every landing: the generators and models, the flow through
 # placement with its own checks, equivalence, sign-off's early checks on the
 # placed DEF, and sign-off's checks of the sources, bench, coverage and mutants
@@ -459,26 +367,11 @@ model-checks:
 	$(PYTHON) -m model.capture --selftest
 	$(PYTHON) scripts/gen_cases.py --check
 
-# The patched model and generator of release 2.2 write eco/cases, and must
-# still write the 2.1 cases of both cores byte for byte.
-metal-model-checks: $(METAL_SRC)/design.json
-	cd $(METAL_SRC) && $(PYTHON) -m model.filters --selftest && $(PYTHON) -m model.capture --selftest && \
-	  $(PYTHON) -m model.acq_model --selftest
-	$(PYTHON) $(METAL_SRC)/scripts/gen_cases.py --check --cases tests/cases --cases tests/cases/deep --cases eco/cases
-metal-cases: $(METAL_SRC)/design.json
-	$(PYTHON) $(METAL_SRC)/scripts/gen_cases.py --cases eco/cases
-
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/$(CORE).toml --early $(FLOW)/placed/$(CORE).def
 
 # Without CORE, ci runs the checks of each core in turn.
-# The standard core's CI also applies the 2.2 patch and runs the same sign-off
-# checks on the patched copy (acq_core_metal).
-ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES)) $(if $(filter acq_core,$(SELECTED_CORES)),ci-metal)
-ci-metal: FORCE
-	$(MAKE) --no-print-directory CORE=acq_core metal-src metal-model-checks
-	signoff run signoff/acq_core_metal.toml -D flow=build/acq_core --only lock,design,bench,coverage,mutants \
-	  --out $(METAL)/signoff-ci
+ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES))
 ci-%: FORCE
 	$(MAKE) --no-print-directory CORE=$* ci-core
 ci-core: stall-bench assert-bench place check-floorplan test-spares eq early
