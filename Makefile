@@ -64,7 +64,7 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints
 KEPT_PINS = $(wildcard flow/pins/$(CORE).tcl)
 FLOORPLAN_INPUTS = $(FLOW)/synth/$(CORE).v flow/config.mk flow/floorplan.py flow/tracks.tcl $(KEPT_PINS) \
   flow/route_layers.tcl flow/scan_insert.tcl flow/rows.tcl flow/pdn.tcl tools/flow.mk
-PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/place_gates.tcl flow/place_repair.tcl flow/export.tcl \
+PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/trees.tcl flow/tree_build.tcl flow/place_gates.tcl flow/place_repair.tcl flow/export.tcl \
   flow/report_placed.tcl flow/spares.tcl flow/clock_entry.tcl flow/check_spares.tcl
 CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/pre_cts.tcl flow/cts_repair.tcl flow/report_stage.tcl flow/check_spares.tcl
 GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/free_branch.tcl flow/report_stage.tcl \
@@ -206,8 +206,8 @@ signoff-core: $(FINAL).gds $(BENCH_JSON) $(SYNTH_NETLIST)
 	exit $$status
 
 CHECKS = $(LAYOUT)/checks
-OWN_CHECKS = clock-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench check-handoff \
-  handoff-readback
+OWN_CHECKS = clock-report tree-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench \
+  check-handoff handoff-readback
 own-checks: $(OWN_CHECKS)
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
@@ -231,6 +231,38 @@ $(CHECKS)/branches_%.tsv: $(LAYOUT)/final/$(CORE)_%.spef scripts/clock_branches.
 	mkdir -p $(CHECKS)
 	LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$< SDC=constraints/func.sdc PREFIX=$(PREFIX) OUT=$@ \
 	  $(TIMER) scripts/clock_branches.tcl > $(CHECKS)/branches_$*.log 2>&1 || { tail -20 $(CHECKS)/branches_$*.log; exit 1; }
+
+# Trees of both resets and scan_en on the final layout: levels, loads per
+# buffer and the widest bottom group against their limits, then the release
+# at every reset pin with recovery and removal, in each mode at the slow and
+# fast corners, one session each.
+.PHONY: tree-report test-trees
+TREE_REPORT = PREFIX=$(PREFIX) $(TIMER) scripts/tree_report.tcl
+tree-report: $(foreach c,slow fast,$(LAYOUT)/final/$(CORE)_$(c).spef)
+	mkdir -p $(CHECKS)/trees
+	@status=0; \
+	$(foreach mode,func shift,$(foreach c,slow fast, \
+	  LIBS="$(LIBS_$(c))" ODB=$(FINAL).odb SPEF=$(LAYOUT)/final/$(CORE)_$(c).spef SDC=constraints/$(mode).sdc \
+	    MODE=$(mode) CORNER=$(c) $(TREE_REPORT) > $(CHECKS)/trees/$(mode)_$(c).log 2>&1 || status=1; \
+	  grep -E "^tree_report: .* $(mode) $(c)," $(CHECKS)/trees/$(mode)_$(c).log || status=1;)) \
+	grep -E "^tree_report" $(CHECKS)/trees/func_slow.log | grep -v " func slow,"; \
+	exit $$status
+
+# The tree report must fail on a wide group, a full group, a tree made deeper
+# by foreign buffers and a tree net without dont_touch, each made in memory on
+# the placed layout, and pass that layout as it is.
+TREE_CASES = wide full deep untouched
+test-trees: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(FLOW)/placed/trees
+	LIBS="$(SLOW_LIBS)" ODB=$(ORFS_RESULTS)/3_place.odb $(TREE_REPORT) > $(FLOW)/placed/trees/good.log 2>&1 \
+	  || { tail -5 $(FLOW)/placed/trees/good.log; exit 1; }
+	@for case in $(TREE_CASES); do \
+	  if LIBS="$(SLOW_LIBS)" ODB=$(ORFS_RESULTS)/3_place.odb CASE=$$case $(TREE_REPORT) > $(FLOW)/placed/trees/$$case.log 2>&1; then \
+	    echo "test-trees: FAIL, the report passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "^tree_report: FAIL" $(FLOW)/placed/trees/$$case.log || { echo "test-trees: FAIL, $$case stopped without the report's message"; exit 1; }; \
+	done
+	@echo "test-trees: PASS, the placed trees pass and all $(words $(TREE_CASES)) bad cases fail"
 
 scan-shift: $(FINAL).gds
 	SCAN_DIR=$(abspath $(CHECKS))/scan SCAN_TOP=$(CORE) $(SCAN_SHIFT) $(FINAL).v
@@ -374,7 +406,7 @@ early: $(ORFS_RESULTS)/3_place.odb
 ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES))
 ci-%: FORCE
 	$(MAKE) --no-print-directory CORE=$* ci-core
-ci-core: stall-bench assert-bench place check-floorplan test-spares eq early
+ci-core: stall-bench assert-bench place check-floorplan test-spares test-trees eq early
 	signoff run signoff/$(CORE).toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
 
 clean:

@@ -28,7 +28,12 @@ proc place_antenna_diode {block master width height kind pin} {
   set index [llength $::antenna_diodes]
   set name "antenna_${kind}_$index"
   set diode [odb::dbInst_create $block $master $name]
-  [$diode findITerm A] connect [$pin getNet]
+  # A kept tree net takes the diode with its flag lifted for the moment
+  set net [$pin getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   lassign [$pin getAvgXY] found x y
   if {!$found} {
     lassign [[$pin getInst] getLocation] x y

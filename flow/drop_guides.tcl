@@ -1,4 +1,4 @@
-# Placement guides removed after global placement, so later cells settle beside their loads
+# Placement guides removed after global placement, so later cells settle beside their loads, then the trees
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
@@ -7,3 +7,4 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 source $::env(ACQ_FLOW_DIR)/place_gates.tcl
+source $::env(ACQ_FLOW_DIR)/trees.tcl

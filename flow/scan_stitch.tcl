@@ -155,50 +155,16 @@ foreach {root numbers} [list clk $clk_chains pclk $pclk_chains] {
 }
 
 # Buffer tree on scan_en
-# Every scan flop and clock gate reads scan_en. The loads are taken in the
-# same serpentine order as the chains and cut into groups of eight, each under
-# a buffer at its centre, and the buffers are grouped the same way up to the port.
-proc ::scan_serpentine {items band_height} {
-  set keyed {}
-  foreach item $items {
-    lassign $item object x y
-    set band [expr {int($y / $band_height)}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
-  }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-}
-
+# Every scan flop and clock gate reads scan_en. A first tree by location keeps
+# the placer from seeing one net of every flop; trees.tcl builds it again on
+# the global placement.
+source [file join $::env(ACQ_FLOW_DIR) tree_build.tcl]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set buffer_master [$db findMaster sg13g2_buf_4]
-set level {}
-foreach iterm [$scan_enable getITerms] {
-  $iterm disconnect
-  lappend level [list $iterm {*}[[$iterm getInst] getLocation]]
-}
-set loads [llength $level]
-set buffers 0
-while {[llength $level] > 8} {
-  set upper {}
-  set ordered [::scan_serpentine $level $band_height]
-  for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-    set group [lrange $ordered $first [expr {$first + 7}]]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf_$buffers"]
-    set net [odb::dbNet_create $block "scan_en_net_$buffers"]
-    incr buffers
-    set xs [lmap entry $group {lindex $entry 1}]
-    set ys [lmap entry $group {lindex $entry 2}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $net
-    foreach entry $group { [lindex $entry 0] connect $net }
-    lappend upper [list [$buffer findITerm A] $x $y]
-  }
-  set level $upper
-}
-foreach entry $level { [lindex $entry 0] connect $scan_enable }
-puts "scan_stitch: $stitched flops in [expr {[llength $clk_chains] + [llength $pclk_chains]}] chains, $buffers buffers on scan_en for $loads loads"
+set points [lmap iterm [$scan_enable getITerms] {::tree_point [$iterm getInst]}]
+set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+::tree_build $block $scan_enable scan_en 8 [expr {90 * [$block getDbUnitsPerMicron]}] $x $y 0
+puts "scan_stitch: $stitched flops in [expr {[llength $clk_chains] + [llength $pclk_chains]}] chains"
 
 # The new buffers join the supply nets.
 global_connect
