@@ -165,4 +165,6 @@ What failed or went unchecked
 * A make run that rebuilt the 2.1 base cleared the fix's results with the base variant's, and its cached view of
   the folder then skipped the fix: the sign-off check running beside it lost its GDS. The floorplan stage now
   clears the base variant's folders alone.
-* The ATPG patterns of 2.1 were not made again for 2.2; the scan shift through every chain passed.
+* The project makes no scan patterns; they belong to the chip's test flow. The chains shift as in 2.1 (the scan
+  shift through every chain passed), but the capture logic of 2.2 differs from 2.1's, so patterns made for 2.1 do
+  not fit 2.2.
