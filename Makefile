@@ -397,6 +397,7 @@ model-checks:
 	$(PYTHON) scripts/gen_coef.py --check
 	$(PYTHON) -m model.filters --selftest
 	$(PYTHON) -m model.capture --selftest
+	$(PYTHON) -m model.acq_model --selftest
 	$(PYTHON) scripts/gen_cases.py --check
 
 early: $(ORFS_RESULTS)/3_place.odb

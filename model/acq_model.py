@@ -6,6 +6,8 @@ expected stream, then writes the files that the testbench reads with ``$readmemh
 
     python3 -m model.acq_model --case tests/cases/NAME.json --out DIR
 
+``python3 -m model.acq_model --selftest`` checks the trigger events and the register view of both cores.
+
 Case description
 ----------------
 
@@ -36,12 +38,36 @@ key                  meaning
 ``cfg_trig_fall``    1 when a falling edge of ``trig_in`` triggers (release 1.2), 0 for a rising
                      edge. The stream does not depend on it. A case without it triggers on the
                      rising edge, and its settings file has no line for it.
+``cfg_trig_both``    1 when both edges of ``trig_in`` trigger (release 2.2 on ``acq_core``, 3.0 on
+                     both cores), 0 for the edge of ``cfg_trig_fall``. The stream does not depend
+                     on it.
+``trig_level``       the level of ``trig_in`` at the start, 0 (default) or 1
+``edge_trials``      list of trials run in order while armed, each an object with ``kind``,
+                     ``trig_in`` (the level after it) and, for a ``CONFIG`` write,
+                     ``trig_fall`` and ``trig_both`` (the values written). The model judges each
+                     from the event formula, and only the last may trigger, at the trigger set.
 ``stop_set``         completed sets at the stop, or null (default) to stop after the capture has
                      ended by its block count
 ``tready_holds``     list of ``[a, b]``: ``m_axis_tready`` is low while ``a <= SET_COUNT < b``
 ``dropped_blocks``   block indices that the ring drops, replacing the model's prediction
 ``bench``            object of integers that the model passes on to the testbench unread
 ===================  ===========================================================================
+
+A case that gives ``cfg_trig_both``, ``trig_level`` or ``edge_trials`` is a case of release 2.2,
+and its settings file also carries the register view of its core and the trials.
+
+Trials, each an object with ``kind``:
+
+==========  ==========================================================================================
+kind        what the testbench does
+==========  ==========================================================================================
+``held``    writes ``CONFIG`` while ``trig_in`` holds its level
+``same``    writes ``CONFIG`` so that ``trig_in`` changes in the cycle in which the write takes effect,
+            sampled at the edge that loads the register (W); the new values judge the change
+``before``  writes ``CONFIG`` so that ``trig_in`` changes one cycle earlier, sampled at W - 1; the old
+            values judge it
+``edge``    changes ``trig_in`` without a write
+==========  ==========================================================================================
 
 Stimuli, each an object with ``kind``:
 
@@ -115,6 +141,14 @@ address  content of ``NAME.cfg.hex``
 0x18     sum of the strobe gaps, in cycles
 0x19     ``cfg_trig_fall``, only in a case that gives it
 0x1A     ``ring_depth``, only in a case that gives it
+0x1B     ``cfg_trig_both``, only in a case of release 2.2, as are the lines below
+0x1C     ``trig_level``
+0x1D     ``ID`` of the core
+0x1E     ``CONFIG`` bits 15:0 whose write is refused
+0x1F     number of trials, at most 16
+0x30     trials, one a line: bit 0 ``trig_fall``, bit 1 ``trig_both``, bit 2 the level of
+         ``trig_in`` after the trial, bits 5:4 the kind (0 ``held``, 1 ``same``, 2 ``before``,
+         3 ``edge``), bit 8 set when the trial triggers
 =======  =====================================================================================
 """
 
@@ -135,9 +169,61 @@ MAX_HOLDS = 4
 LATENCY_SETS = 2
 NONE = 0xFFFF_FFFF
 
+# Register view by ring depth. Both cores take TRIG_BOTH in CONFIG bit 5, and only the deep one
+# takes PRETRIG_HIGH in bit 4.
+IDENTITY = {256: 0x4B46_0103, 512: 0x4B46_0183}
+CONFIG_RESERVED = {256: 0xFFD0, 512: 0xFFC0}
+MAX_TRIALS = 16
+TRIAL_KINDS = {"held": 0, "same": 1, "before": 2, "edge": 3}
+TRIALS_ADDRESS = 0x30
+
 
 class CaseFormatError(Exception):
     pass
+
+
+def trigger_event(sample, previous, trig_fall, trig_both):
+    """An event of trig_in from its two samples, under the TRIG_FALL and TRIG_BOTH of that cycle."""
+    if trig_both:
+        return sample ^ previous
+    return (sample ^ trig_fall) & (1 - (previous ^ trig_fall))
+
+
+def config_refused(word, ring_depth):
+    return (word & CONFIG_RESERVED[ring_depth]) != 0
+
+
+def judge_trials(trials, trig_fall, trig_both, level):
+    """Outcome of each trial in order, from the settings and trig_in level at the start."""
+    outcomes = []
+    for number, trial in enumerate(trials):
+        unknown = set(trial) - {"kind", "trig_in", "trig_fall", "trig_both"}
+        kind = trial.get("kind")
+        if unknown or kind not in TRIAL_KINDS:
+            raise CaseFormatError(f"trial {number} is not understood")
+        new_level = int(trial["trig_in"])
+        new_fall = int(trial.get("trig_fall", trig_fall))
+        new_both = int(trial.get("trig_both", trig_both))
+        if {new_level, new_fall, new_both} - {0, 1}:
+            raise CaseFormatError(f"trial {number}: trig_in, trig_fall and trig_both are 0 or 1")
+        if kind == "edge" and ("trig_fall" in trial or "trig_both" in trial):
+            raise CaseFormatError(f"trial {number}: an edge trial writes nothing")
+        if kind == "held" and new_level != level:
+            raise CaseFormatError(f"trial {number}: trig_in must hold in a held trial")
+        if kind != "held" and new_level == level:
+            raise CaseFormatError(f"trial {number}: trig_in must change in a {kind} trial")
+        if kind == "before":
+            judged_fall, judged_both = trig_fall, trig_both
+        else:
+            judged_fall, judged_both = new_fall, new_both
+        outcomes.append(trigger_event(new_level, level, judged_fall, judged_both))
+        trig_fall, trig_both, level = new_fall, new_both, new_level
+    return outcomes
+
+
+def trial_word(trial, outcome, trig_fall, trig_both):
+    return (int(trial.get("trig_fall", trig_fall)) | int(trial.get("trig_both", trig_both)) << 1
+            | int(trial["trig_in"]) << 2 | TRIAL_KINDS[trial["kind"]] << 4 | outcome << 8)
 
 
 def modulator_bits(stimulus, count, seed):
@@ -209,8 +295,8 @@ def strobe_gaps(gap, count, seed):
 def run_case(case):
     """Lines of every vector file of one case, without their first line, and a one-line summary."""
     unknown = set(case) - {"description", "seed", "strobes", "gap", "channels", "trigger_set", "cfg_pretrig",
-                           "cfg_post_blocks", "cfg_trig_fall", "stop_set", "tready_holds", "dropped_blocks",
-                           "ring_depth", "bench"}
+                           "cfg_post_blocks", "cfg_trig_fall", "cfg_trig_both", "trig_level", "edge_trials",
+                           "stop_set", "tready_holds", "dropped_blocks", "ring_depth", "bench"}
     if unknown:
         raise CaseFormatError(f"unknown keys {sorted(unknown)}")
     depth = case.get("ring_depth")
@@ -253,6 +339,17 @@ def run_case(case):
     trig_fall = case.get("cfg_trig_fall")
     if trig_fall is not None and trig_fall not in (0, 1):
         raise CaseFormatError("cfg_trig_fall is 0 or 1")
+    release_2_2 = any(key in case for key in ("cfg_trig_both", "trig_level", "edge_trials"))
+    trig_both = case.get("cfg_trig_both", 0)
+    level = case.get("trig_level", 0)
+    trials = case.get("edge_trials", [])
+    if trig_both not in (0, 1) or level not in (0, 1):
+        raise CaseFormatError("cfg_trig_both and trig_level are 0 or 1")
+    if len(trials) > MAX_TRIALS:
+        raise CaseFormatError(f"at most {MAX_TRIALS} edge trials")
+    outcomes = judge_trials(trials, trig_fall or 0, trig_both, level)
+    if trials and (outcomes[:-1] != [0] * (len(trials) - 1) or outcomes[-1] != (settings.trigger_set is not None)):
+        raise CaseFormatError(f"the trials trigger at {outcomes}, where only the last may, at the trigger set")
     result = capture.capture(outputs, settings, margin=LATENCY_SETS)
 
     # The stream must decode to the blocks that were coded
@@ -293,10 +390,16 @@ def run_case(case):
     done = (result.done_time + LATENCY_SETS) * capture.CYCLES_PER_SET + capture.BURST_BEATS if result.blocks else 0
     cfg.append((int(done), "cycles from the first strobe to the last beat, an estimate"))
     cfg.append((sum(gaps), "strobe gap cycles"))
-    if trig_fall is not None or depth is not None:
+    if trig_fall is not None or depth is not None or release_2_2:
         cfg.append((NONE if trig_fall is None else trig_fall, "cfg_trig_fall"))
-    if depth is not None:
-        cfg.append((depth, "ring_depth"))
+    if depth is not None or release_2_2:
+        cfg.append((NONE if depth is None else depth, "ring_depth"))
+    if release_2_2:
+        cfg.append((trig_both, "cfg_trig_both"))
+        cfg.append((level, "trig_level"))
+        cfg.append((IDENTITY[ring_depth], "ID"))
+        cfg.append((CONFIG_RESERVED[ring_depth], "reserved CONFIG bits"))
+        cfg.append((len(trials), "edge trials"))
 
     lines = {
         "strobes": [f"{(gap << 16) | word:08x}" for gap, word in zip(gaps, words)],
@@ -307,6 +410,13 @@ def run_case(case):
     if bench:
         lines["cfg"].append("@20")
         lines["cfg"].extend(f"{value & NONE:08x} // {name}" for name, value in bench.items())
+    if trials:
+        lines["cfg"].append(f"@{TRIALS_ADDRESS:x}")
+        fall, both = trig_fall or 0, trig_both
+        for number, (trial, outcome) in enumerate(zip(trials, outcomes)):
+            lines["cfg"].append(f"{trial_word(trial, outcome, fall, both):08x} // trial {number}: {trial['kind']}, "
+                                f"{'trigger' if outcome else 'no trigger'}")
+            fall, both = int(trial.get("trig_fall", fall)), int(trial.get("trig_both", both))
     long_run = " (long run)" if sum(gaps) > SHORT_RUN_CYCLES else ""
     ring = "" if depth is None else f"ring of {depth}, "
     summary = (f"{ring}{count} strobes{long_run}, {sum(gaps)} cycles, {sets} sets, {len(result.words)} beats, "
@@ -327,11 +437,69 @@ def generate(path, generator):
     return file_texts(path.stem, lines, generator), summary
 
 
+def selftest():
+    """The event formula, the worked cases of a write that meets an edge, and the register view."""
+    failures = []
+    checks = 0
+
+    def check(condition, text):
+        nonlocal checks
+        checks += 1
+        if not condition:
+            failures.append(text)
+            print(f"FAILED: {text}", file=sys.stderr)
+
+    # Events: (sample, previous) is (1, 0) for a rising edge and (0, 1) for a falling one
+    for fall in (0, 1):
+        check(trigger_event(1, 0, fall, 1) == 1 and trigger_event(0, 1, fall, 1) == 1,
+              f"TRIG_BOTH 1, TRIG_FALL {fall}: both edges trigger")
+        check(trigger_event(1, 0, fall, 0) == 1 - fall and trigger_event(0, 1, fall, 0) == fall,
+              f"TRIG_BOTH 0, TRIG_FALL {fall}: only the selected edge triggers")
+        for both in (0, 1):
+            check(trigger_event(0, 0, fall, both) == 0 and trigger_event(1, 1, fall, both) == 0,
+                  f"TRIG_FALL {fall}, TRIG_BOTH {both}: a steady trig_in makes no event")
+
+    # A write of TRIG_BOTH that meets a falling edge with TRIG_FALL 0: the change sampled at W is judged
+    # by the new value, the one sampled at W - 1 by the old one
+    for kind, start, expected in (("same", 0, 1), ("before", 0, 0), ("same", 1, 0), ("before", 1, 1)):
+        outcome = judge_trials([{"kind": kind, "trig_in": 0, "trig_fall": 0, "trig_both": 1 - start}], 0, start, 1)
+        check(outcome == [expected], f"TRIG_BOTH {start} to {1 - start} with a falling edge, {kind}: {outcome}")
+    outcome = judge_trials([{"kind": "held", "trig_in": 1, "trig_both": 1}, {"kind": "held", "trig_in": 1, "trig_both": 0},
+                            {"kind": "edge", "trig_in": 0}], 0, 0, 1)
+    check(outcome == [0, 0, 0], f"TRIG_BOTH changed while trig_in is held high, then a falling edge: {outcome}")
+
+    # Register view and the version rule on ID bits 6:0, which a driver of release 2.2 applies to every
+    # ID: TRIG_FALL from minor version 2 on, TRIG_BOTH from 3 on
+    for depth, deep in ((256, 0), (512, 1)):
+        identity = IDENTITY[depth]
+        check(identity >> 16 == 0x4B46 and identity >> 8 & 0xFF == 1 and identity >> 7 & 1 == deep
+              and identity & 0x7F == 3, f"ring of {depth}: ID 0x{identity:08X}")
+    for identity, fall, both in ((0x4B46_0100, 0, 0), (0x4B46_0102, 1, 0), (0x4B46_0182, 1, 0),
+                                 (0x4B46_0103, 1, 1), (0x4B46_0183, 1, 1)):
+        minor = identity & 0x7F
+        check((minor >= 2, minor >= 3) == (bool(fall), bool(both)),
+              f"ID 0x{identity:08X}: TRIG_FALL {fall}, TRIG_BOTH {both}")
+    for bit in range(16):
+        check(config_refused(1 << bit, 256) == (bit == 4 or bit >= 6), f"standard core, CONFIG bit {bit}")
+        check(config_refused(1 << bit, 512) == (bit >= 6), f"deep core, CONFIG bit {bit}")
+    check(not config_refused(0xFFFF_002F, 256) and not config_refused(0xFFFF_003F, 512),
+          "post-trigger blocks and every defined bit are accepted")
+
+    print(f"acq_model selftest: {checks - len(failures)} of {checks} checks passed")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Model of the acquisition core: case description to vectors")
-    parser.add_argument("--case", required=True, help="case description (JSON)")
-    parser.add_argument("--out", required=True, help="folder for the vector files")
+    parser.add_argument("--case", help="case description (JSON)")
+    parser.add_argument("--out", help="folder for the vector files")
+    parser.add_argument("--selftest", action="store_true",
+                        help="check the trigger events and the register view, and exit non-zero on a fault")
     args = parser.parse_args()
+    if args.selftest:
+        return selftest()
+    if not args.case or not args.out:
+        parser.error("--case and --out are needed")
     try:
         texts, summary = generate(args.case, "model/acq_model.py")
     except (capture.CaseError, CaseFormatError, KeyError, ValueError) as error:

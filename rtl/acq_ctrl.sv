@@ -63,9 +63,10 @@ module acq_ctrl #(
   localparam logic [9:0] ADDR_LOST_CIC      = 10'd12;
   localparam logic [9:0] ADDR_LOST_RING     = 10'd13;
 
-  // The deep ring sets bit 7 of the minor version and takes PRETRIG_HIGH in CONFIG bit 4.
-  localparam logic [31:0] IDENTITY = (RING_DEPTH == 512) ? 32'h4B46_0182 : 32'h4B46_0102;
-  localparam int CONFIG_RESERVED = (RING_DEPTH == 512) ? 5 : 4;
+  // The deep ring sets bit 7 of the minor version and takes PRETRIG_HIGH in CONFIG bit 4, which the
+  // standard core refuses. Both take TRIG_BOTH in CONFIG bit 5 (minor version 3).
+  localparam logic [31:0] IDENTITY = (RING_DEPTH == 512) ? 32'h4B46_0183 : 32'h4B46_0103;
+  localparam bit BIT4_RESERVED = (PRETRIG_BITS < 3);
 
   // Gray order, so that clear or run is state[0] alone
   localparam logic [1:0] STATE_IDLE     = 2'b00;
@@ -145,7 +146,7 @@ module acq_ctrl #(
     if (word == ADDR_CTRL) begin
       reserved_set = |host_wdata[31:3];
     end else if (word == ADDR_CONFIG) begin
-      reserved_set = |host_wdata[15:CONFIG_RESERVED];
+      reserved_set = |host_wdata[15:6] | (BIT4_RESERVED & host_wdata[4]);
     end
   end
 
@@ -169,6 +170,7 @@ module acq_ctrl #(
   logic                    pretrig_high;
   logic        config_trig_enable;
   logic        config_trig_fall;
+  logic        config_trig_both;
   logic [15:0] config_post_blocks;
   logic        config_load;
   logic        config_clk;
@@ -195,11 +197,13 @@ module acq_ctrl #(
       config_pretrig     <= '0;
       config_trig_enable <= 1'b0;
       config_trig_fall   <= 1'b0;
+      config_trig_both   <= 1'b0;
       config_post_blocks <= 16'd0;
     end else begin
       config_pretrig     <= pretrig_field;
       config_trig_enable <= host_wdata[2];
       config_trig_fall   <= host_wdata[3];
+      config_trig_both   <= host_wdata[5];
       config_post_blocks <= host_wdata[31:16];
     end
   end
@@ -207,6 +211,7 @@ module acq_ctrl #(
   assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_pretrig));
   assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_trig_enable));
   assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_trig_fall));
+  assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_trig_both));
   assert property (@(posedge clk) disable iff (!rst_n) !config_load |=> $stable(config_post_blocks));
 
   // Control state
@@ -325,8 +330,9 @@ module acq_ctrl #(
     end
   end
 
-  // Both samples see the same select, so a change of TRIG_FALL alone never makes an edge.
-  assign trig_edge = (trig_sample ^ config_trig_fall) & ~(trig_previous ^ config_trig_fall);
+  // Both samples see the same select, so a change of TRIG_FALL or TRIG_BOTH alone never makes an edge.
+  assign trig_edge = config_trig_both ? (trig_sample ^ trig_previous)
+                                      : (trig_sample ^ config_trig_fall) & ~(trig_previous ^ config_trig_fall);
   assign take_trigger = running & armed & ~stopping & (trigger_command | (trig_edge & config_trig_enable));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -708,8 +714,8 @@ module acq_ctrl #(
   always_comb begin
     case (word)
       ADDR_ID:            read_value = IDENTITY;
-      ADDR_CONFIG:        read_value = {config_post_blocks, 11'd0, pretrig_high, config_trig_fall, config_trig_enable,
-                                        config_pretrig[1:0]};
+      ADDR_CONFIG:        read_value = {config_post_blocks, 10'd0, config_trig_both, pretrig_high, config_trig_fall,
+                                        config_trig_enable, config_pretrig[1:0]};
       ADDR_STATUS:        read_value = status;
       ADDR_SET_COUNT:     read_value = set_count;
       ADDR_SET_FIRST:     read_value = set_first;

@@ -24,11 +24,11 @@ module acq_core_tb;
   // The two cores differ in ring depth, ID and the cases they run
 `ifdef ACQ_CORE_DEEP
   localparam int RING_DEPTH = 512;
-  localparam logic [31:0] ID_VALUE = 32'h4B46_0182;
+  localparam logic [31:0] ID_VALUE = 32'h4B46_0183;
   localparam string CASE_FOLDER = "tests/cases/deep/";
 `else
   localparam int RING_DEPTH = 256;
-  localparam logic [31:0] ID_VALUE = 32'h4B46_0102;
+  localparam logic [31:0] ID_VALUE = 32'h4B46_0103;
   localparam string CASE_FOLDER = "tests/cases/";
 `endif
   localparam int RING_BLOCKS = RING_DEPTH / BLOCK_SAMPLES;
@@ -256,8 +256,8 @@ module acq_core_tb;
 
   // PRETRIG_HIGH (bit 4) carries bit 2 of the pre-trigger length, which only the deep core has
   function automatic logic [31:0] config_word(int pretrig, bit trigger_enable, int post_blocks,
-                                              bit trigger_fall = 1'b0);
-    return {16'(post_blocks), 11'h0, 1'(pretrig >> 2), trigger_fall, trigger_enable, 2'(pretrig)};
+                                              bit trigger_fall = 1'b0, bit trigger_both = 1'b0);
+    return {16'(post_blocks), 10'h0, trigger_both, 1'(pretrig >> 2), trigger_fall, trigger_enable, 2'(pretrig)};
   endfunction
 
   task automatic read_status(output logic [31:0] status);
@@ -403,12 +403,13 @@ module acq_core_tb;
   // which adds at most one read of about 30 cycles.
   localparam int CLEAR_CYCLES_MAX = BANK_WORDS + 46;
 
-  task automatic begin_capture(int pretrig, int post_blocks, bit trigger_enable, bit trigger_fall = 1'b0);
+  task automatic begin_capture(int pretrig, int post_blocks, bit trigger_enable, bit trigger_fall = 1'b0,
+                               bit trigger_both = 1'b0);
     logic [31:0] status;
     longint start;
     longint clear_cycles;
     u_mod.halt();
-    reg_write(REG_CONFIG, config_word(pretrig, trigger_enable, post_blocks, trigger_fall));
+    reg_write(REG_CONFIG, config_word(pretrig, trigger_enable, post_blocks, trigger_fall, trigger_both));
     reg_write(REG_CTRL, CTRL_START);
     start = cycle;
     read_status(status);
@@ -1294,7 +1295,7 @@ module acq_core_tb;
   task automatic end_edge_capture(int first_beat);
     counters_t counters;
     wait_set_count(int'(case_cfg[CFG_STOP_SET]));
-    stop_capture(20_000);
+    stop_capture(30_000);
     read_counters(counters);
     check_counters(counters, case_name);
     check_capture(case_name, first_beat, u_sink.beat_data.size(), counters);
@@ -1345,10 +1346,15 @@ module acq_core_tb;
   endtask
 
   task automatic test_edges();
-    watchdog_cycles = 60_000;
+    watchdog_cycles = 120_000;
     edge_capture("falling");
     edge_capture("rising");
     note("edges checked: a capture triggered by a falling edge of trig_in with TRIG_FALL 1 and one by a rising edge with TRIG_FALL 0, each against the model beat for beat, with the edge of the other direction ignored, TRIG_FALL flipped and restored while trig_in is held high and held low without a trigger, and CONFIG read back after each write");
+    trial_capture("both_rising0");
+    trial_capture("both_falling0");
+    trial_capture("both_rising1");
+    trial_capture("both_falling1");
+    note("edges checked with TRIG_BOTH: a rising and a falling edge each triggering with TRIG_BOTH 1 under TRIG_FALL 0 and 1, four captures against the model beat for beat, TRIG_BOTH changed both ways while trig_in is held high and held low without a trigger, the edge that TRIG_FALL does not select ignored with TRIG_BOTH 0, and CONFIG read back after each write");
   endtask
 
   // TRIG_FALL written in the clk cycle in which trig_in changes. A CONFIG write is carried out in the
@@ -1441,18 +1447,130 @@ module acq_core_tb;
     begin_edgewrite(1'b1, 1'b1);
     trigger_edgewrite(1'b0, -1);
     note("edgewrite checked: TRIG_FALL written in the clk cycle of a trig_in edge and one cycle after it, for both directions of each, four without a trigger and four captures triggered at the case's set and compared with the model");
+
+    watchdog_cycles = 150_000;
+    trial_capture("write_before_rising");
+    trial_capture("write_before_falling");
+    trial_capture("write_same_falling");
+    trial_capture("write_same_rising");
+    note("edgewrite checked with TRIG_BOTH: TRIG_BOTH written 0 to 1 and 1 to 0 in the clk cycle of a rising and of a falling trig_in edge and one cycle after it, each of the eight once, four without a trigger and four captures triggered at the case's set and compared with the model, TRIG_FALL written between them with trig_in held");
+    if (RING_DEPTH == 512) begin
+      check(cfg_value(CFG_PRETRIG, 0) >= 4, "write_same_rising: the deep case writes no PRETRIG_HIGH");
+      note("edgewrite checked with PRETRIG_HIGH: the write that triggers on the rising edge sets PRETRIG_HIGH and TRIG_BOTH together, and the capture of four pre-trigger blocks matches the model");
+    end
   endtask
 
-  // Register file rules: reset values, refused accesses, read-back. CONFIG bit 4 is PRETRIG_HIGH in
-  // the deep core and reserved in the standard one.
-  localparam int CONFIG_RESERVED_LOW = RING_DEPTH == 512 ? 5 : 4;
-  localparam logic [31:0] CONFIG_FULL = RING_DEPTH == 512 ? 32'h5432_0019 : 32'h5432_0009;
+  // Trials of the both-edge trigger (CONFIG.TRIG_BOTH), judged by the model. A case lists them in order:
+  // a CONFIG write with trig_in held, a write that meets a trig_in change sampled at W (same) or at W - 1
+  // (before), as select_write places them, or a change of trig_in alone. Every trial but the last runs at
+  // set 1, and the last one, the only one that triggers, at the trigger set.
+  localparam int TRIAL_HELD = 0;
+  localparam int TRIAL_SAME = 1;
+  localparam int TRIAL_BEFORE = 2;
+  localparam int TRIAL_EDGE = 3;
+
+  bit trig_both_now = 1'b0;
+  string trial_kinds [4] = '{"held", "same", "before", "edge"};
+
+  task automatic edge_trial(int number);
+    logic [31:0] trial;
+    logic [31:0] setting;
+    logic [31:0] data;
+    logic [31:0] status;
+    int kind;
+    bit level;
+    bit expected;
+    string label;
+
+    trial = case_cfg[CFG_TRIAL_LIST + number];
+    kind = int'(trial[5:4]);
+    level = trial[2];
+    expected = trial[8];
+    setting = config_word(cfg_value(CFG_PRETRIG, 0), 1'b1, cfg_value(CFG_POST_BLOCKS, 0), trial[0], trial[1]);
+    label = $sformatf("%s trial %0d (%s): TRIG_FALL %0d to %0d, TRIG_BOTH %0d to %0d, trig_in %0d to %0d", case_name,
+                      number, trial_kinds[kind], trig_fall_now, trial[0], trig_both_now, trial[1], trig_in, level);
+    if (kind == TRIAL_EDGE) begin
+      drive_trig_in(level);
+    end else begin
+      repeat (8) @(posedge pclk);
+      fork
+        reg_write(REG_CONFIG, setting);
+        begin
+          if (kind != TRIAL_HELD) begin
+            do begin
+              @(posedge pclk);
+            end while (!(apb_psel === 1'b1 && apb_penable === 1'b0));
+            repeat (kind == TRIAL_SAME ? 3 : 2) @(posedge clk);
+            #(DRIVE_DELAY);
+            trig_in = level;
+          end
+        end
+      join
+      reg_read(REG_CONFIG, data);
+      check(data == setting, $sformatf("%s: CONFIG reads 0x%08h, written 0x%08h", label, data, setting));
+    end
+    trig_fall_now = trial[0];
+    trig_both_now = trial[1];
+
+    read_status(status);
+    check(int'(status[1:0]) == STATE_RUNNING && status[STATUS_TRIGGERED] == expected &&
+          status[STATUS_ARMED] == !expected,
+          $sformatf("%s: STATUS 0x%08h, the model expects TRIGGERED %0d", label, status, expected));
+    note($sformatf("%s: TRIGGERED %0d as the model expects", label, expected));
+  endtask
+
+  // One capture of a trial case. trig_in takes its start level while idle, where edges are dropped, and
+  // two sets after the trigger both of its edges must be ignored.
+  task automatic trial_capture(string name);
+    int first_beat;
+    int trials;
+    bit level;
+
+    load_case(name);
+    trials = cfg_value(CFG_TRIALS, 0);
+    check(trials > 0 && int'(case_cfg[CFG_TRIAL_LIST + trials - 1][8]) == 1,
+          $sformatf("%s: no trial that triggers", name));
+    set_count_seen = 0;
+    first_beat = u_sink.beat_data.size();
+    u_sink.random_percent = cfg_value(CFG_READY_PERCENT, 100);
+    drive_trig_in(cfg_value(CFG_TRIG_LEVEL, 0) != 0);
+    trig_fall_now = cfg_value(CFG_TRIG_FALL, 0) != 0;
+    trig_both_now = cfg_value(CFG_TRIG_BOTH, 0) != 0;
+    begin_capture(cfg_value(CFG_PRETRIG, 0), cfg_value(CFG_POST_BLOCKS, 0), 1'b1, trig_fall_now, trig_both_now);
+    check_armed($sformatf("%s: start with TRIG_FALL %0d, TRIG_BOTH %0d and trig_in %0d", name, trig_fall_now,
+                          trig_both_now, trig_in));
+
+    wait_set_count(1);
+    for (int number = 0; number < trials - 1; number++) begin
+      edge_trial(number);
+    end
+    wait_set_count(int'(case_cfg[CFG_TRIGGER_SET]));
+    repeat (cfg_value(CFG_TRIGGER_DELAY, 0)) @(posedge clk);
+    edge_trial(trials - 1);
+
+    wait_set_count(int'(case_cfg[CFG_TRIGGER_SET]) + 2);
+    level = trig_in;
+    drive_trig_in(!level);
+    repeat (3) @(posedge clk);
+    drive_trig_in(level);
+    end_edge_capture(first_beat);
+    drive_trig_in(1'b0);
+  endtask
+
+  // Register file rules: reset values, refused accesses, read-back, and the register view against the
+  // model's. CONFIG bit 4 is PRETRIG_HIGH in the deep core and reserved in the standard one.
+  localparam logic [15:0] CONFIG_RESERVED = RING_DEPTH == 512 ? 16'hFFC0 : 16'hFFD0;
+  localparam logic [31:0] CONFIG_FULL = RING_DEPTH == 512 ? 32'h5432_0039 : 32'h5432_0029;
 
   task automatic check_registers();
     logic [31:0] data;
     bit error;
     bit done;
 
+    load_case("registers");
+    check(case_cfg[CFG_ID] == ID_VALUE && case_cfg[CFG_CONFIG_RESERVED] == 32'(CONFIG_RESERVED),
+          $sformatf("the model gives ID 0x%08h and reserved CONFIG bits 0x%04h, the bench 0x%08h and 0x%04h",
+                    case_cfg[CFG_ID], case_cfg[CFG_CONFIG_RESERVED], ID_VALUE, CONFIG_RESERVED));
     reg_read(REG_ID, data);
     check(data == ID_VALUE, $sformatf("ID reads 0x%08h", data));
     u_apb.access(1'b0, 12'h038, 32'h0, 1'b0, data, error, done);
@@ -1463,16 +1581,18 @@ module acq_core_tb;
     check(done && error, "a write to ID is not refused");
     u_apb.access(1'b1, REG_SET_COUNT, 32'h1, 1'b0, data, error, done);
     check(done && error, "a write to SET_COUNT is not refused");
-    for (int bit_index = CONFIG_RESERVED_LOW; bit_index < 16; bit_index++) begin
-      u_apb.access(1'b1, REG_CONFIG, (CONFIG_FULL & 32'h0000_FFFF) | (32'h1 << bit_index), 1'b0, data, error, done);
-      check(done && error, $sformatf("a write to reserved CONFIG bit %0d is not refused", bit_index));
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (CONFIG_RESERVED[bit_index]) begin
+        u_apb.access(1'b1, REG_CONFIG, (CONFIG_FULL & 32'h0000_FFFF) | (32'h1 << bit_index), 1'b0, data, error, done);
+        check(done && error, $sformatf("a write to reserved CONFIG bit %0d is not refused", bit_index));
+      end
     end
     u_apb.access(1'b1, REG_CTRL, 32'h0000_0008, 1'b0, data, error, done);
     check(done && error, "a write to a reserved CTRL bit is not refused");
     reg_read(REG_CONFIG, data);
     check(data == 32'h0, $sformatf("CONFIG reads 0x%08h after refused writes", data));
     u_apb.access(1'b1, REG_CONFIG, CONFIG_FULL, 1'b0, data, error, done);
-    check(done && !error && data == 32'h0, "a CONFIG write with TRIG_FALL is refused or answers with data");
+    check(done && !error && data == 32'h0, "a CONFIG write of every defined bit is refused or answers with data");
     reg_read(REG_CONFIG, data);
     check(data == CONFIG_FULL, $sformatf("CONFIG reads 0x%08h, written 0x%08h", data, CONFIG_FULL));
     u_apb.access(1'b1, REG_CONFIG, 32'hABCD_0006, 1'b0, data, error, done);
@@ -1482,6 +1602,7 @@ module acq_core_tb;
     u_apb.access(1'b0, REG_CTRL, 32'h0, 1'b0, data, error, done);
     check(done && !error && data == 32'h0, "a CTRL read is refused or not 0");
     reg_write(REG_CONFIG, 32'h0);
+    load_case("resets");
   endtask
 
   // An access that starts in the first cycle after a reset ends. It must wait for the side that
@@ -1575,7 +1696,7 @@ module acq_core_tb;
     longint limit;
 
     load_case("resets");
-    begin_capture(1, 0, 1'b1);
+    begin_capture(1, 0, 1'b1, 1'b0, 1'b1);
     u_sink.random_percent = 30;
     reg_write(REG_CTRL, CTRL_TRIGGER);
     limit = cycle + 20_000;
@@ -1630,7 +1751,7 @@ module acq_core_tb;
       target = 32'h0;
     end else if (offset % 4 == 0) begin
       address = REG_CONFIG;
-      target = config_word(offset % 4, 1'b1, 100 + offset);
+      target = config_word(offset % 4, 1'b1, 100 + offset, 1'b0, 1'b1);
     end else begin
       address = REG_CTRL;
       target = CTRL_START;
@@ -1683,7 +1804,7 @@ module acq_core_tb;
     end
 
     // A reset on an idle bus, and an access in its first cycle after
-    reg_write(REG_CONFIG, config_word(offset % 4, 1'b0, 100 + offset, 1'b1));
+    reg_write(REG_CONFIG, config_word(offset % 4, 1'b0, 100 + offset, 1'b1, 1'b1));
     #(3.3 + 0.7 * (offset % 5));
     rst_n = 1'b0;
     #(CORE_RESET_NS);
@@ -1701,7 +1822,7 @@ module acq_core_tb;
     bit error;
     bit done;
 
-    target = config_word(offset % 4, 1'b0, 200 + offset);
+    target = config_word(offset % 4, 1'b0, 200 + offset, 1'b0, 1'b1);
     fork
       begin
         u_apb.access(1'b1, REG_CONFIG, target, 1'b0, data, error, done);
@@ -1739,7 +1860,7 @@ module acq_core_tb;
 
     begin_capture(0, 0, 1'b0);
     repeat (10 + (offset * 5) % 11) @(posedge clk);
-    target = config_word(offset % 4, 1'b0, 300 + offset);
+    target = config_word(offset % 4, 1'b0, 300 + offset, 1'b0, 1'b1);
     fork
       begin
         u_apb.access(1'b1, REG_CONFIG, target, 1'b0, data, error, done);

@@ -30,9 +30,15 @@ package acq_tb_stream_pkg;
   localparam int CFG_GAP_SUM = 'h18;
   localparam int CFG_TRIG_FALL = 'h19;
   localparam int CFG_RING_DEPTH = 'h1A;
+  localparam int CFG_TRIG_BOTH = 'h1B;
+  localparam int CFG_TRIG_LEVEL = 'h1C;
+  localparam int CFG_ID = 'h1D;
+  localparam int CFG_CONFIG_RESERVED = 'h1E;
+  localparam int CFG_TRIALS = 'h1F;
   localparam int CFG_TRIGGER_DELAY = 'h20;
   localparam int CFG_READY_PERCENT = 'h21;
   localparam int CFG_SOFTWARE_TRIGGER = 'h22;
+  localparam int CFG_TRIAL_LIST = 'h30;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
   typedef struct {

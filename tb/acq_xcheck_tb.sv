@@ -193,7 +193,7 @@ module acq_xcheck_tb;
     pclk_checking = 1'b1;
 
     apb_access(1'b0, 12'h000, 32'd0, value);
-    if (value !== 32'h4B46_0102) begin
+    if (value !== 32'h4B46_0103) begin
       $error("ID reads 0x%08h", value);
     end
 
