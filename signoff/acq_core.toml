@@ -146,3 +146,25 @@ name = "peak_gate_wide"
 patch = "tests/faults/peak_gate_wide.patch"
 command = "make assert-bench"
 says = "an assertion of the RTL failed"
+
+# Planted faults of the TRIG_BOTH logic
+
+[[fault]]
+name = "trig_both_ignored"
+patch = "tests/faults/trig_both_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "trig_both_late"
+patch = "tests/faults/trig_both_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "trig_both_unread"
+patch = "tests/faults/trig_both_unread.patch"
+fails = "bench"
+
+[[fault]]
+name = "trig_both_no_reset"
+patch = "tests/faults/trig_both_no_reset.patch"
+fails = "bench"

@@ -101,3 +101,25 @@ max = 0.06
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# Planted faults of the TRIG_BOTH logic
+
+[[fault]]
+name = "trig_both_ignored"
+patch = "tests/faults/trig_both_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "trig_both_late"
+patch = "tests/faults/trig_both_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "trig_both_unread"
+patch = "tests/faults/trig_both_unread.patch"
+fails = "bench"
+
+[[fault]]
+name = "trig_both_no_reset"
+patch = "tests/faults/trig_both_no_reset.patch"
+fails = "bench"
