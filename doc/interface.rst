@@ -3,8 +3,8 @@ Interface of acq_core
 
 This is everything that is seen at the ports and registers of ``acq_core``, in enough detail to verify the core
 from outside. The core has two clocks, ``clk`` at 103 MHz and ``pclk`` at 25 MHz, which are unrelated. Every port
-except the clocks and resets belongs to one of them. The description is that of releases 1.2 to 2.1, and the end
-of Registers lists the two points in which release 1.1 differs and the two in which release 2.2 does.
+except the clocks and resets belongs to one of them. The description is that of release 3.0, and the end of
+Registers lists the points in which earlier releases differ.
 
 The deep-memory core ``acq_core_deep`` has exactly these ports, timing and stream. Its registers differ in ``ID``
 and in ``CONFIG`` bit 4, and its longer ring allows a longer pre-trigger history. The end of Registers lists those
@@ -22,8 +22,8 @@ port               dir    width  side    clock  description
 ``presetn``        in     1      north          APB reset, active low, asserted asynchronously
 ``mod_data``       in     16     west    clk    one modulator bit per channel (1 is +1, 0 is -1), valid with ``mod_valid``
 ``mod_valid``      in     1      west    clk    sample strobe, one cycle high, at least 15 cycles apart
-``trig_in``        in     1      east    clk    external trigger on the edge that ``CONFIG.TRIG_FALL`` selects (release
-                                                2.2: or both edges, with ``CONFIG.TRIG_BOTH``)
+``trig_in``        in     1      east    clk    external trigger on the edge that ``CONFIG.TRIG_FALL`` selects, or on
+                                                both edges with ``CONFIG.TRIG_BOTH``
 ``m_axis_tdata``   out    64     east    clk    stream data
 ``m_axis_tvalid``  out    1      east    clk    stream valid
 ``m_axis_tlast``   out    1      east    clk    last beat of a 4 KiB burst (beat 511)

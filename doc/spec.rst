@@ -140,11 +140,13 @@ utilization on that die (52.92% with the 2.0 RTL). Release 2.0 has one RTL freez
 (510,113 um2 of cells) and fixed: a die of 2372.64 x 1583.82 um (3,757,835 um2) with a core of 2352.48 x 1561.14 um,
 52.92% starting utilization. Later changes to the RTL of either core need a reason as above.
 
-Release 2.2 adds ``CONFIG.TRIG_BOTH`` to the standard core (:doc:`spec/control`, Trigger) without new base layers.
-The 2.1 layout keeps every cell in its place, and the change is made in the metal layers with the spare cells that
-release 2.1 put in. Its RTL, model, case generator and testbench are a patch (``eco/trig_both.patch``) to a copy of
-the 2.1 sources, which stay as they are, and the fixed standard core is signed off as ``acq_core_metal``. The deep
-core stays at release 2.1.
+Release 2.2 added ``CONFIG.TRIG_BOTH`` to the standard core (:doc:`spec/control`, Trigger) without new base layers.
+The 2.1 layout kept every cell in its place, and the change was made in the metal layers with the spare cells that
+release 2.1 put in, from a patch to a copy of the 2.1 sources. The deep core stayed at release 2.1.
+
+Release 3.0 takes ``TRIG_BOTH`` into the RTL of both cores, so both are built from RTL again. The deep core gets
+the same bit 5 as the standard one and reads ``ID`` = ``0x4B46_0183``. Both cores keep the 2.1 dies and pins, which
+are the chip's slots for them.
 
 Deep-memory core
 ----------------
@@ -159,8 +161,8 @@ ring banks                      2 x 1024 x 64                          2 x 2048 
 ring position of set ``s``      ``s mod 256``                          ``s mod 512``
 bank word address               ``{channel[2:0], p[7:1]}``, 10 bits    ``{channel[2:0], p[8:1]}``, 11 bits
 pre-trigger length              ``PRETRIG``, 0 to 3 blocks             ``{PRETRIG_HIGH, PRETRIG}``, 0 to 7
-reserved ``CONFIG`` bits        15:4                                   15:5
-``ID``                          ``0x4B46_0102``                        ``0x4B46_0182``
+reserved ``CONFIG`` bits        15:6 and 4                             15:6
+``ID``                          ``0x4B46_0103``                        ``0x4B46_0183``
 block ``j`` shares positions    with block ``j-4``                     with block ``j-8``
 start-up clear                  1,024 words per bank, about 1,030      2,048 words per bank, about 2,054
                                 cycles                                 cycles
@@ -168,8 +170,9 @@ longest hold-off without loss   120 sets at 3 pre-trigger blocks       120 sets 
 ring bank read                  one cycle                              two cycles
 ==============================  =====================================  =====================================
 
-The table gives release 2.1. In release 2.2 the standard core reads ``ID`` = ``0x4B46_0103`` and takes
-``TRIG_BOTH`` in ``CONFIG`` bit 5, so its reserved ``CONFIG`` bits are 15:6 and 4, while the deep core is unchanged.
+The table gives release 3.0, in which ``CONFIG`` bit 5 is ``TRIG_BOTH`` in both cores. In releases 2.0 and 2.1 the
+reserved bits were 15:4 and 15:5 and ``ID`` read ``0x4B46_0102`` and ``0x4B46_0182``. Release 2.2 gave the standard
+core its 3.0 register view and left the deep core at 2.1's.
 The stream format, the counters, the schedule, the clocks, resets and gates, and the ports are the same in both.
 :doc:`spec/capture` gives the ring, the bounds and the bank read for both depths, and :doc:`interface` the
 registers.

@@ -525,10 +525,11 @@ Release 1.2 bench
 
 Release 1.2 adds ``CONFIG.TRIG_FALL``. In release 1.2 the bench change was part of the ECO's patch to a copy of
 the sources. Since release 2.0 it is in ``tb/`` and the two new cases in ``tests/cases``, and the twelve runs below
-pass on the trunk's standard core unchanged in what they check. The reset and register checks expect ``ID`` =
-``0x4B46_0102``. The reserved-bit test of ``CONFIG`` sets each of bits 15:4 in turn and must be refused with
-``CONFIG`` unchanged, while ``0x5432_0009`` (bit 3 set) is accepted and read back, and the reset sweeps write
-``TRIG_FALL`` before each idle-bus reset, so that its return to 0 after ``rst_n`` is checked.
+pass on the trunk's standard core unchanged in what they check. In releases 2.0 and 2.1 the reset and register
+checks expected ``ID`` = ``0x4B46_0102``, and the reserved-bit test of ``CONFIG`` set each of bits 15:4 in turn,
+which had to be refused with ``CONFIG`` unchanged, while ``0x5432_0009`` (bit 3 set) was accepted and read back.
+The reset sweeps write ``TRIG_FALL`` before each idle-bus reset, so that its return to 0 after ``rst_n`` is
+checked.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +619,7 @@ Deep-memory core
 ----------------
 
 One bench serves both cores. ``design_deep.json`` gives its bench the define ``ACQ_CORE_DEEP``, which makes
-``dut`` an ``acq_core_deep`` and sets the bench's ring depth (512), the expected ``ID`` (``0x4B46_0182``) and the
+``dut`` an ``acq_core_deep`` and sets the bench's ring depth (512), the expected ``ID`` (``0x4B46_0183``) and the
 case folder (``tests/cases/deep``). The design stands once, as ``dut``, and no parameter is overridden. Every deep
 case gives ``ring_depth`` 512, which the model writes at address 0x1A of its settings file, and the bench fails a
 case whose depth is not its own, so a case always runs on the core it was written for. The model takes the depth as
@@ -628,9 +629,9 @@ checks in every start (2,048 to 2,094 cycles in the deep core, against 1,024 to 
 
 Where the depth shows, the deep list differs from the standard one:
 
-* The register checks expect ``ID`` = ``0x4B46_0182``, refuse a write of each of ``CONFIG`` bits 15:5 in turn with
-  ``CONFIG`` unchanged, and read back ``0x5432_0019`` with ``PRETRIG_HIGH`` set. On the standard core bit 4 is
-  among the refused bits.
+* The register checks expect ``ID`` = ``0x4B46_0183``, refuse a write of each of ``CONFIG`` bits 15:6 in turn with
+  ``CONFIG`` unchanged, and read back ``0x5432_0039`` with ``PRETRIG_HIGH`` and ``TRIG_BOTH`` set. On the standard
+  core bit 4 is among the refused bits.
 * Every ``CONFIG`` write carries bit 2 of the pre-trigger length in ``PRETRIG_HIGH``. ``gap15`` and the capture of
   ``resets`` use seven pre-trigger blocks, so their history reaches about 445 sets before the start and reads ring
   positions that only the clear has written. In ``resets`` from a random start this shows a clear that misses the
@@ -690,6 +691,9 @@ random start
 ``edgewrite``   depth only                                               51,011      0.6 s
 ==============  =======================================================  ==========  ========
 
+The table is that of release 2.0. Release 3.0 adds the ``TRIG_BOTH`` checks to ``resets``, ``edges`` and
+``edgewrite`` (Both-edge trigger, below), and the refused bits are then 15:6.
+
 The times are walltimes of sign-off's bench check (Verilator 5.046) on a loaded machine. The twelve deep runs took
 30.9 s together, against 40 s allowed, and 21.7 s on a quieter machine. We timed the list on the first RTL of the
 deep core before its two long cases were fixed. ``holdoff`` was timed again after it took its two drops and its
@@ -722,21 +726,21 @@ the packer is idle. So the count is never 0 while a read waits, and the stuck te
 of the RTL that asserts this passed all twelve deep runs in Verilator with assertions on, and the inverted assertion
 failed at once.
 
-Release 2.2 bench
+Both-edge trigger
 -----------------
 
-Release 2.2 adds ``CONFIG.TRIG_BOTH`` to the standard core. As in release 1.2, the bench change is part of the
-patch to a copy of the sources (``eco/trig_both.patch``), and ``tb/``, ``tests/cases`` and the 2.1 model stay as
-they are. The patched bench runs the same twelve runs on ``acq_core_metal``, since the list is at sign-off's
-maximum, and the new checks go into ``edges``, ``edgewrite`` and both ``resets`` runs. The new cases are in
-``eco/cases``. ``make metal-cases`` writes their vectors with the patched generator, and ``make metal-model-checks``
-runs the patched model's self-tests and fails when a vector file of ``tests/cases``, ``tests/cases/deep`` or
-``eco/cases`` differs from a fresh one, so the 2.1 cases of both cores still come out byte for byte.
+``CONFIG.TRIG_BOTH`` came in release 2.2 on the standard core, as a patch to a copy of the sources. Since release
+3.0 it is in ``tb/``, the model and the case generator, and both cores run it. Each list keeps its twelve runs,
+sign-off's maximum, and the new checks go into ``edges``, ``edgewrite`` and both ``resets`` runs. The nine cases are
+in ``tests/cases``, and their copies at ring depth 512 in ``tests/cases/deep``. ``make model-checks`` runs the
+model's self-test of the event formula, the worked cases of a write that meets an edge and the register view of
+both cores (it fails on a deep ``ID`` of ``0x4B46_0182`` or on bit 5 refused there), and ``scripts/gen_cases.py
+--check`` over both case folders.
 
-The model judges every ``TRIG_BOTH`` trial. A case of release 2.2 lists trials in order: a ``CONFIG`` write with
-``trig_in`` held, a write that meets a change of ``trig_in`` sampled at W (``same``) or at W-1 (``before``), placed
-as in ``edgewrite`` above, or a change of ``trig_in`` alone. The model applies the event formula under the values
-that judge each change, refuses a case in which any trial but the last triggers, and writes each outcome into the
+The model judges every ``TRIG_BOTH`` trial. A case lists trials in order: a ``CONFIG`` write with ``trig_in`` held,
+a write that meets a change of ``trig_in`` sampled at W (``same``) or at W-1 (``before``), placed as in
+``edgewrite`` above, or a change of ``trig_in`` alone. The model applies the event formula under the values that
+judge each change, refuses a case in which any trial but the last triggers, and writes each outcome into the
 settings file, with the core's ``ID`` and the ``CONFIG`` bits whose write is refused. The bench carries out the
 trials, reads ``CONFIG`` back after every write, checks ``STATUS`` against the model's outcome after every trial,
 and compares each capture with the model's stream beat for beat. Two sets after the trigger both edges of
@@ -744,61 +748,104 @@ and compares each capture with the model's stream beat for beat. Two sets after 
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 60 12 14
+   :widths: 14 56 14 16
 
    * - run
-     - added in release 2.2
+     - checks of ``TRIG_BOTH``
      - cases
-     - clk cycles
+     - clk cycles, standard and deep
    * - ``resets``, both
-     - The register checks expect ``ID`` = ``0x4B46_0103`` and check it and the refused bits against the model's
-       register view (case ``registers``). Each of ``CONFIG`` bits 4 and 15:6 is written in turn on top of
-       ``0x5432_0029`` and must be refused with ``CONFIG`` unchanged, and ``0x5432_0029`` (``TRIG_BOTH`` and
-       ``TRIG_FALL`` set) is accepted and read back. ``TRIG_BOTH`` is set in every ``CONFIG`` write before a reset:
-       before each idle-bus reset (with ``TRIG_FALL``), in the write in flight at ``rst_n``, in the captures
-       reset in mid-burst and in the sweeps, and in the writes around ``presetn``, which must keep it. ``CONFIG``
-       must read 0 after every ``rst_n``, from a random start too.
+     - The register checks expect ``ID`` = ``0x4B46_0103`` (deep ``0x4B46_0183``) and check it and the refused
+       bits against the model's register view (case ``registers``). Each refused ``CONFIG`` bit (4 and 15:6, deep
+       15:6) is written in turn on top of ``0x5432_0029`` (deep ``0x5432_0039``, with ``PRETRIG_HIGH``) and must be
+       refused with ``CONFIG`` unchanged, and that word is then accepted and read back. ``TRIG_BOTH`` is set in
+       every ``CONFIG`` write before a reset: before each idle-bus reset (with ``TRIG_FALL``), in the write in
+       flight at ``rst_n``, in the captures reset in mid-burst and in the sweeps, and in the writes around
+       ``presetn``, which must keep it. ``CONFIG`` must read 0 after every ``rst_n``, from a random start too.
      - ``registers``
-     - 98,751 and 48,880
+     - 98,751 and 48,880; 191,257 and 99,772
    * - ``edges``
      - Four more captures, triggered at set 3 by a rising and by a falling edge with ``TRIG_BOTH`` = 1, each under
        ``TRIG_FALL`` = 0 and 1. Before the trigger, ``TRIG_BOTH`` is written 0 to 1 and 1 to 0 while ``trig_in`` is
        held low and while it is held high with no trigger, and in two of them the edge that ``TRIG_FALL`` does not
        select is ignored with ``TRIG_BOTH`` = 0.
      - ``both_rising0``, ``both_falling0``, ``both_rising1``, ``both_falling1``
-     - 88,881
+     - 88,881; 95,460
    * - ``edgewrite``
      - Four more captures. ``TRIG_BOTH`` is written 0 to 1 and 1 to 0 in the cycle of a rising and of a falling edge
        (sampled at W) and one cycle after it (sampled at W-1), each of the eight once, always on the edge that
        ``TRIG_FALL`` does not select, so that ``TRIG_BOTH`` decides. Four give no trigger, and four trigger at set
-       3. Between them ``TRIG_FALL`` is written with ``trig_in`` held.
+       3. Between them ``TRIG_FALL`` is written with ``trig_in`` held. The deep ``write_same_rising`` starts with
+       four pre-trigger blocks, so the write that triggers sets ``PRETRIG_HIGH`` and ``TRIG_BOTH`` together
+       (``0x0000_003C``, the worked case of :doc:`spec/control`), and its capture of 80 blocks is compared with the
+       model.
      - ``write_before_rising``, ``write_before_falling``, ``write_same_falling``, ``write_same_rising``
-     - 105,396
+     - 105,396; 122,624
 
-The twelve runs took 15.5 s together in sign-off's bench check on the patched copy (Verilator 5.046, machine
-idle), and 16.8 s on the 2.1 trunk in the same session. Run one by one, ``edges`` went from 0.19 to 0.53 s and
-``edgewrite`` from 0.29 to 0.63 s, and ``overrun`` is still the slowest run (5.3 s). All twelve pass in the
-four-state simulator with assertions on (``make assert-bench VARIANT=metal``), in 39.4 s. The patched bench and RTL
-built as the deep core also pass the deep list, where ``TRIG_BOTH`` does not exist and the new captures are skipped.
+The edge captures wait up to 30,000 cycles for the flush after the stop. 20,000 were too few for the deep capture
+with six pre-trigger blocks that we tried first, and the watchdog of ``edgewrite`` is 150,000 cycles.
 
-Sign-off's faults of the new logic each patch the copy in the build folder, and the bench catches every one:
+Run times
+~~~~~~~~~
+
+We timed both lists with sign-off's bench check (``signoff run --only lock,design,bench``, Verilator 5.046) on the
+3.0 RTL. The machine was never quiet, because layout runs of about 16 threads went on beside ours on its 15 cores.
+``lock`` found no locked copy beside the working folder and was not applicable.
+
+==========================================  =========================  =========================
+figure                                      standard list              deep list
+==========================================  =========================  =========================
+twelve runs, each list alone, load 4 to 5   20.3 s; ``overrun`` 6.3    21.6 s; ``holdoff`` 5.7
+twelve runs, both lists side by side,       25.7 s; ``overrun`` 8.1    26.2 s; ``holdoff`` 6.1
+load 9 to 12
+whole bench check, build included, alone    43 s                       38 s
+whole bench check, side by side             42 s                       42 s
+``edges`` and ``edgewrite``, alone          0.6 and 0.8 s              0.9 and 1.3 s
+==========================================  =========================  =========================
+
+The check builds the bench for about 29 s and then runs the twelve runs at once, so its own time is mostly the
+build. The sum of the twelve runs stays within the 40 s that sign-off's guide asks of them. A release run on both
+layouts has not been timed yet.
+
+Results on both cores
+~~~~~~~~~~~~~~~~~~~~~
+
+All twelve runs of each list pass in Verilator and in the four-state simulator with assertions on (``make
+assert-bench``, 52.5 s standard and 57.4 s deep), and the stall benches pass on both cores (``make stall-bench``).
+Sign-off's faults of the ``TRIG_BOTH`` logic patch ``rtl/acq_ctrl.sv`` and stand in both configurations, and the
+bench catches every one on both cores (``signoff run --only faults``: 11 of 11 on ``acq_core``, 4 of 4 on
+``acq_core_deep``):
 
 =====================================  ===================================================  ==========================
-fault                                  first failing check                                  runs that fail
+fault                                  first failing check                                  runs that fail, both cores
 =====================================  ===================================================  ==========================
 ``TRIG_BOTH`` ignored                  ``both_falling0``: no trigger on the falling         ``edges``, ``edgewrite``
                                        edge with ``TRIG_BOTH`` = 1
 ``TRIG_BOTH`` one cycle late           ``write_same_falling``: a trigger where the          ``edgewrite``
                                        write at W clears ``TRIG_BOTH``
 bit 5 missing from the read answer     ``CONFIG`` reads ``0x5432_0009``, written            both ``resets``,
-                                       ``0x5432_0029``                                      ``edges``, ``edgewrite``
+                                       ``0x5432_0029`` (deep ``0x5432_0019`` and            ``edges``, ``edgewrite``
+                                       ``0x5432_0039``)
 ``TRIG_BOTH`` not reset by ``rst_n``   ``CONFIG`` reads ``0x0000_0020`` after ``rst_n``     both ``resets``
 =====================================  ===================================================  ==========================
 
-The root faults of the stall path and the assertion step run on the patched copy too (``VARIANT=metal``), and all
-eleven are caught. The default mutant draw on the patched RTL catches 26 of 30 in all modules and 18 of 20 in
-control logic, with the same survivors as the trunk's standard core (3, 4, 26 and 27, and 95 and 101). No mutant of
-that draw falls in the ``TRIG_BOTH`` logic, so the faults above stand in for it.
+Sign-off's coverage and mutant checks (``signoff run --only coverage,mutants``, both cores side by side):
+
+================================  ======================================  ======================================
+figure                            ``acq_core``                            ``acq_core_deep``
+================================  ======================================  ======================================
+lines                             99.1% (1,125 of 1,135)                  99.1% (1,139 of 1,149)
+branches                          98.2% (429 of 437)                      98.2% (432 of 440)
+mutants, all modules              26 of 30 (1 set aside)                  27 of 30 (1 proved equivalent)
+mutants, control logic            18 of 20                                18 of 20 (2 proved equivalent, 1 set
+                                                                          aside)
+survivors                         3, 4, 26, 27 (all), 95, 101 (control)   1, 16, 20 (all), 91, 98 (control)
+================================  ======================================  ======================================
+
+The survivors are those of release 2.2 on the standard core and of release 2.0 on the deep one (91 cannot show at
+the ports, Deep-memory core above). No mutant of either draw falls in the ``TRIG_BOTH`` logic, so the faults above
+stand in for it. The lines and branches not reached are the stall counters' (the stall flag never rises in
+sign-off's bench) and the test-mode arm of the reset synchronizer.
 
 Weaknesses
 ----------

@@ -23,8 +23,8 @@ asserted, and from the moment ``rst_n`` falls until both halves of the handshake
 
 * ``apb_paddr[1:0]`` is not 0, or the offset is not in the table below,
 * a write goes to a read-only register,
-* a write sets a reserved bit (bits 31:3 of ``CTRL``, or bits 15:4 of ``CONFIG``, 15:5 in ``acq_core_deep`` and
-  15:6 and 4 in release 2.2 of ``acq_core``), which keeps those bits free for a later version,
+* a write sets a reserved bit (bits 31:3 of ``CTRL``, or bits 15:6 and 4 of ``CONFIG``, 15:6 in
+  ``acq_core_deep``), which keeps those bits free for a later version,
 * a write to ``CTRL`` sets ``START`` and ``STOP`` together.
 
 A refused write changes nothing, and a refused read returns 0. A write's answer carries ``apb_prdata`` = 0.
@@ -36,7 +36,7 @@ Register map
 =======  =================  ======  ===============  =========================================================
 offset   name               access  reset value      content
 =======  =================  ======  ===============  =========================================================
-0x000    ``ID``             R       ``0x4B46_0102``  identification and version (``0x4B46_0182`` in ``acq_core_deep``)
+0x000    ``ID``             R       ``0x4B46_0103``  identification and version (``0x4B46_0183`` in ``acq_core_deep``)
 0x004    ``CTRL``           W       (reads 0)        commands
 0x008    ``CONFIG``         RW      0                pre-trigger length, post-trigger blocks, trigger input
 0x00C    ``STATUS``         R       0                control state and flags
@@ -53,8 +53,8 @@ offset   name               access  reset value      content
 =======  =================  ======  ===============  =========================================================
 
 ``ID`` holds ``0x4B46`` ("KF") in bits 31:16, the major version (1) in bits 15:8 and the minor version in bits
-7:0. Bit 7 is set in ``acq_core_deep`` only, so its minor field reads 130 although its function is that of minor
-version 2. A driver therefore decides which ``CONFIG`` fields exist from bits 6:0, on either core: ``TRIG_FALL``
+7:0. Bit 7 is set in ``acq_core_deep`` only, so its minor field reads 131 although its function is that of minor
+version 3. A driver therefore decides which ``CONFIG`` fields exist from bits 6:0, on either core: ``TRIG_FALL``
 exists when they read 2 or more, and ``TRIG_BOTH`` when they read 3 or more. A driver that knows bit 7 may also
 set ``PRETRIG_HIGH``.
 
@@ -64,8 +64,14 @@ core and release                                ``ID``           bits 6:0   bit 
 ``acq_core``, release 1.1                       ``0x4B46_0100``  0          0           none
 ``acq_core``, releases 1.2 to 2.1               ``0x4B46_0102``  2          0           ``TRIG_FALL``
 ``acq_core``, release 2.2 (``acq_core_metal``)  ``0x4B46_0103``  3          0           ``TRIG_FALL``, ``TRIG_BOTH``
+``acq_core``, release 3.0                       ``0x4B46_0103``  3          0           ``TRIG_FALL``, ``TRIG_BOTH``
 ``acq_core_deep``, releases 2.0 to 2.2          ``0x4B46_0182``  2          1           ``TRIG_FALL``, ``PRETRIG_HIGH``
+``acq_core_deep``, release 3.0                  ``0x4B46_0183``  3          1           ``TRIG_FALL``, ``TRIG_BOTH``,
+                                                                                        ``PRETRIG_HIGH``
 ==============================================  ===============  =========  ==========  ===============================
+
+The standard core of release 3.0 keeps 2.2's ``ID``, because its function is that of 2.2. A driver written for
+release 2.2 therefore sets ``TRIG_BOTH`` on a deep core of release 3.0 and never on one of release 2.x.
 
 ``CTRL``, write only. Each command bit acts when written as 1, and writing 0 does nothing. Reads return 0 without
 an error.
@@ -86,21 +92,23 @@ bits   name              meaning
 =====  ================  ==========================================================================================
 1:0    ``PRETRIG``       pre-trigger length in 64-sample blocks (0, 64, 128 or 192 samples per channel)
 2      ``TRIG_EN``       1 lets an edge of ``trig_in`` trigger
-3      ``TRIG_FALL``     the edge of ``trig_in`` that triggers: 0 rising, 1 falling
+3      ``TRIG_FALL``     the edge of ``trig_in`` that triggers: 0 rising, 1 falling, ignored while ``TRIG_BOTH`` is 1
 4      ``PRETRIG_HIGH``  ``acq_core_deep`` only: bit 2 of the pre-trigger length, which is then
                          ``{PRETRIG_HIGH, PRETRIG}`` blocks, 0 to 7 (0 to 448 samples per channel). Reserved in
                          ``acq_core``.
-15:5   reserved
+5      ``TRIG_BOTH``     1 makes both edges of ``trig_in`` trigger
+15:6   reserved
 31:16  ``POST_BLOCKS``   blocks per channel captured after the trigger, 0 captures until stop
 =====  ================  ==========================================================================================
 
 Every field resets to 0, so after reset a rising edge is selected and ``trig_in`` is ignored. ``PRETRIG``,
 ``PRETRIG_HIGH`` and ``POST_BLOCKS`` are copied into the core when the start-up clear begins and hold for the whole
-run, so a write during a run takes effect at the next start. ``TRIG_EN`` and ``TRIG_FALL`` act at once, also during
-a run. :doc:`spec/control` (Changing the edge) gives the cycle from which a new value counts, and what happens when a
-write of ``TRIG_FALL`` meets an edge of ``trig_in``. A write that sets any reserved bit (15:4 in ``acq_core``, 15:5
-in ``acq_core_deep``) is refused and changes no field. Release 2.2 of ``acq_core`` adds ``TRIG_BOTH`` in bit 5
-(Release 2.2 below).
+run, so a write during a run takes effect at the next start. ``TRIG_EN``, ``TRIG_FALL`` and ``TRIG_BOTH`` act at
+once, also during a run. With ``TRIG_BOTH`` at 0 the core triggers exactly as release 2.1 does. A write of
+``TRIG_BOTH`` or ``TRIG_FALL`` while ``trig_in`` is steady never makes an event. :doc:`spec/control` (Changing the
+edge) gives the cycle from which a new value counts, and what happens when such a write meets an edge of
+``trig_in``, on either core. A write that sets any reserved bit (15:6 and 4 in ``acq_core``, 15:6 in
+``acq_core_deep``) is refused and changes no field.
 
 ``STATUS``, read only.
 
@@ -170,45 +178,29 @@ transfers come from different cycles. The outcome of each command in each state,
 cycle, and of a ``TRIG_FALL`` or ``TRIG_BOTH`` write that meets an edge of ``trig_in``, is given in
 :doc:`spec/control`.
 
-Release 1.1
-~~~~~~~~~~~
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-The registers above are those of release 1.2. Release 1.1 has no edge select and differs in two points only:
+The registers above are those of release 3.0. Releases 1.2 to 2.1 have no ``TRIG_BOTH``, and their standard core
+differs in two points only:
+
+* ``ID`` reads ``0x4B46_0102`` (minor version 2),
+* bit 5 of ``CONFIG`` is reserved, so the reserved bits are 15:4, and the edge that ``TRIG_FALL`` selects is the
+  only edge that triggers.
+
+Release 1.1 has no edge select either and differs from release 1.2 in two points:
 
 * ``ID`` reads ``0x4B46_0100`` (minor version 0),
 * bit 3 of ``CONFIG`` is reserved, so a write that sets it is refused and the bit reads 0, and a rising edge of
   ``trig_in`` is the only edge that triggers.
 
-Ports, the stream, the other registers and the counters are the same in both releases. Software that must run on
-both reads ``ID`` first and sets ``TRIG_FALL`` only when bits 6:0 read 2 or more.
+Release 2.2 changed the standard core alone, in the metal layers of the 2.1 layout (signed off as
+``acq_core_metal``). Its registers are the standard core's of release 3.0 above, and the deep core stayed at
+release 2.1.
 
-Release 2.2
-~~~~~~~~~~~
-
-Release 2.2 changes the standard core alone. Its ``acq_core`` (signed off as ``acq_core_metal``) is release 2.1's
-layout with a fix in the metal layers, and it lets both edges of ``trig_in`` trigger. The deep core stays at
-release 2.1. Against the registers above, release 2.2 of ``acq_core`` differs in two points:
-
-* ``ID`` reads ``0x4B46_0103`` (minor version 3).
-* ``CONFIG`` bit 5 is ``TRIG_BOTH``, so the reserved bits are 15:6 and 4. A write that sets bit 4 is still refused.
-
-=====  ===============  ======================================  ==================================================
-bits   name             release 2.1                             release 2.2
-=====  ===============  ======================================  ==================================================
-1:0    ``PRETRIG``      pre-trigger length in blocks            the same
-2      ``TRIG_EN``      1 lets an edge of ``trig_in`` trigger   the same
-3      ``TRIG_FALL``    0 rising, 1 falling                     the same, ignored while ``TRIG_BOTH`` is 1
-4      reserved         refused                                 refused
-5      ``TRIG_BOTH``    reserved, refused                       1 makes both edges of ``trig_in`` trigger
-15:6   reserved         refused                                 refused
-31:16  ``POST_BLOCKS``  blocks captured after the trigger       the same
-=====  ===============  ======================================  ==================================================
-
-``TRIG_BOTH`` resets to 0, reads back as written and acts at once, like ``TRIG_EN``, also during a run. With it at 0
-the core triggers exactly as release 2.1 does. A write of ``TRIG_BOTH`` or ``TRIG_FALL`` while ``trig_in`` is steady
-never makes an event, and :doc:`spec/control` (Changing the edge) gives the outcome when such a write meets an edge.
-A driver sets ``TRIG_BOTH`` only when ``ID`` bits 6:0 read 3 or more, which also keeps it off the deep core, where
-bit 5 stays reserved. Ports, the stream, the other registers and the counters are those of release 2.1.
+Ports, the stream, the other registers and the counters are the same in every release. Software that must run on
+all of them reads ``ID`` first, sets ``TRIG_FALL`` only when bits 6:0 read 2 or more and ``TRIG_BOTH`` only when
+they read 3 or more.
 
 Deep-memory core
 ~~~~~~~~~~~~~~~~
@@ -216,14 +208,31 @@ Deep-memory core
 ``acq_core_deep`` keeps 512 samples per channel in its ring, against 256. Its registers are those above, with
 three differences:
 
-* ``ID`` reads ``0x4B46_0182``. Bit 7 marks the deep core, and bits 6:0 with it still read 2, so a driver that
-  follows the rule on bits 6:0 sets ``TRIG_FALL`` as on the standard core and never ``TRIG_BOTH``. A driver
-  written for release 1.2 reads the whole minor field (130), which is also 2 or more. Every setting of release 1.2
-  means the same on the deep core, so such a driver runs it as a standard core with up to 192 pre-trigger samples.
-  A driver that knows bit 7 may set ``PRETRIG_HIGH``.
+* ``ID`` reads ``0x4B46_0183``. Bit 7 marks the deep core, and bits 6:0 with it read 3, so a driver that follows
+  the rule on bits 6:0 sets ``TRIG_FALL`` and ``TRIG_BOTH`` as on the standard core. A driver written for release
+  1.2 reads the whole minor field (131), which is also 2 or more. Every setting of release 1.2 means the same on the
+  deep core, so such a driver runs it as a standard core with up to 192 pre-trigger samples. A driver that knows
+  bit 7 may set ``PRETRIG_HIGH``.
 * ``CONFIG`` bit 4 is ``PRETRIG_HIGH``, which reads back as written. A write that sets it on the standard core is
   refused.
-* The reserved ``CONFIG`` bits are 15:5.
+* The reserved ``CONFIG`` bits are 15:6.
+
+In releases 2.0 to 2.2 the deep core had no ``TRIG_BOTH``. Its ``CONFIG`` against that of release 3.0:
+
+=====  ==================  ======================================  ==================================================
+bits   name                releases 2.0 to 2.2                     release 3.0
+=====  ==================  ======================================  ==================================================
+1:0    ``PRETRIG``         low bits of the pre-trigger length      the same
+2      ``TRIG_EN``         1 lets an edge of ``trig_in`` trigger   the same
+3      ``TRIG_FALL``       0 rising, 1 falling                     the same, ignored while ``TRIG_BOTH`` is 1
+4      ``PRETRIG_HIGH``    bit 2 of the pre-trigger length         the same
+5      ``TRIG_BOTH``       reserved, refused                       1 makes both edges of ``trig_in`` trigger
+15:6   reserved            refused                                 refused
+31:16  ``POST_BLOCKS``     blocks captured after the trigger       the same
+=====  ==================  ======================================  ==================================================
+
+``ID`` read ``0x4B46_0182`` there (bits 6:0 read 2), so a driver that follows the rule never set ``TRIG_BOTH`` on
+those cores.
 
 The start-up clear writes 2,048 words per ring bank and takes about 2,054 cycles, so ``STATUS.STATE`` shows clearing
 for about twice as long. The longest hold-off of ``m_axis_tready`` without loss, counted from the trigger set, is

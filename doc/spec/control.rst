@@ -88,8 +88,8 @@ at least one cycle to be seen. When ``trig_in`` is first sampled at its new leve
 ``trigger`` pulse is high from edge k+1 to edge k+2, provided the core is running and armed and ``CONFIG.TRIG_EN``
 is 1. A software trigger is high in the cycle after the one that serves its write.
 
-Release 2.2 of the standard core (``acq_core_metal``) adds ``CONFIG.TRIG_BOTH``, with which both edges are events
-and ``TRIG_FALL`` is ignored:
+``CONFIG.TRIG_BOTH`` (release 2.2 on the standard core, 3.0 on both) makes both edges events, and ``TRIG_FALL`` is
+then ignored:
 
 .. code-block:: text
 
@@ -97,7 +97,7 @@ and ``TRIG_FALL`` is ignored:
                      : (trig_sample ^ TRIG_FALL) & ~(trig_previous ^ TRIG_FALL)
 
 ``TRIG_BOTH`` resets to 0, which leaves the edge select of release 2.1, and the latency from the pin is the same
-for both edges. The deep core stays at release 2.1 and has no ``TRIG_BOTH``.
+for both edges. The deep core has the same bit and formula as the standard one.
 
 The trigger is armed when the running state begins and disarms when a trigger is forwarded, so a run takes at
 most one trigger. ``STATUS.ARMED`` and ``STATUS.TRIGGERED`` show both flags. Another capture needs a stop and a
@@ -132,7 +132,7 @@ gives (1 ^ 1) & ~(0 ^ 1) = 0, and the next one gives 0 with both samples high. T
 next event is the following fall of ``trig_in``. Had ``trig_in`` risen one cycle earlier, the edge would have been
 judged under ``TRIG_FALL`` = 0 and triggered at edge k.
 
-``TRIG_BOTH`` (release 2.2) acts at once in the same way. Both forms of the event give 0 while the two samples are
+``TRIG_BOTH`` acts at once in the same way. Both forms of the event give 0 while the two samples are
 equal, so a write of ``TRIG_BOTH`` or ``TRIG_FALL`` while ``trig_in`` is steady never makes an event, and each
 change of ``trig_in`` is judged in exactly one cycle, under the ``TRIG_FALL`` and ``TRIG_BOTH`` held in that cycle.
 An edge that ``TRIG_FALL`` selects is an event under either value of ``TRIG_BOTH``, so a write of ``TRIG_BOTH``
@@ -161,6 +161,16 @@ write                      ``trig_in`` change first sampled at         judged un
 ``TRIG_BOTH`` 1 to 0       edge k                                      0, the edge of ``TRIG_FALL``     no event
 ``TRIG_BOTH`` 1 to 0       edge k-1                                    1, both edges                    trigger
 =========================  ==========================================  ==============================  ==========
+
+These cases hold for both cores. On the deep core one write can also set ``PRETRIG_HIGH`` together with
+``TRIG_BOTH``. The two bits act at different times: ``TRIG_BOTH`` counts from the cycle after edge k, while
+``PRETRIG_HIGH``, like ``PRETRIG``, is copied into the core only when the next start-up clear begins. Take a deep
+core started with ``CONFIG`` = ``0x0000_001C``, so four pre-trigger blocks (``PRETRIG_HIGH`` 1, ``PRETRIG`` 0),
+``TRIG_EN`` and ``TRIG_FALL`` at 1 and ``TRIG_BOTH`` at 0. ``trig_in`` rises in the cycle that carries out a write
+of ``0x0000_003C``. In the cycle after edge k, ``trig_sample`` is 1, ``trig_previous`` is 0 and ``TRIG_BOTH`` is 1,
+so the rising edge triggers, although ``TRIG_FALL`` selects the falling one. The capture then holds the four
+pre-trigger blocks copied at the start. Had the write cleared ``PRETRIG_HIGH`` (``0x0000_002C``), the trigger and
+this capture would be the same, and only the next start would take no pre-trigger blocks.
 
 Clock gates
 -----------
