@@ -175,9 +175,18 @@ proc ::tree_sync_output {block stage} {
     }
   }
   if {$flop eq ""} { error "trees: no register $stage" }
-  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-    if {[regexp {^sg13g2_mux2_} [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm X] getNet]
+  set pending [list [[$flop findITerm Q] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sg13g2_mux2_} $master]} {
+        return [[[$iterm getInst] findITerm X] getNet]
+      }
+      if {[regexp {^sg13g2_buf_} $master]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
     }
   }
   error "trees: no test-mode multiplexer after $stage"
