@@ -1,4 +1,8 @@
-# Setup repair after detailed placement, with ideal clocks
+# Trees again on legal places, then setup repair with ideal clocks
+# Legalization spreads registers out of the global placement's crowds (read
+# registers between the deep core's banks moved up to 110 um apart), so the
+# reset and scan_en groups are cut again here.
+source $::env(ACQ_FLOW_DIR)/trees.tcl
 estimate_parasitics -placement
 
 # Global placement is not timing-driven (config.mk), so this is where the late

@@ -21,11 +21,9 @@ proc ::report_loads {net} {
   return $loads
 }
 
-# A reset tree passes through buffers and delay cells, scan_en's through
-# inverters too, since the reset's own inverters feed logic.
-proc ::report_buffer {name inst} {
-  set pattern [expr {$name eq "scan_en" ? {^sg13g2_(buf|inv|dly)} : {^sg13g2_(buf|dly)}}]
-  regexp $pattern [[$inst getMaster] getName]
+# Inverters are loads: both resets and scan_en feed logic through them.
+proc ::report_buffer {inst} {
+  regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]
 }
 
 # Bad layouts for the report's own test
@@ -134,12 +132,11 @@ foreach {name root} $roots {
       }
       incr count
       lappend points [list $iterm {*}[::tree_point $inst]]
-      if {[::report_buffer $name $inst]} {
+      if {[::report_buffer $inst]} {
         set leaf 0
         incr buffers
         if {![string match "${name}_buffer_*" [$inst getName]]} { lappend foreign [$inst getName] }
-        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-        lappend pending [list [$output getNet] [expr {$depth + 1}]]
+        lappend pending [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
       } elseif {[$inst findITerm CLK] ne "NULL" && ![regexp {^sg13g2_.*lgcp} $master]} {
         incr flops
         set levels [expr {max($levels, $depth)}]
