@@ -146,7 +146,8 @@ release 2.1 put in, from a patch to a copy of the 2.1 sources. The deep core sta
 
 Release 3.0 takes ``TRIG_BOTH`` into the RTL of both cores, so both are built from RTL again. The deep core gets
 the same bit 5 as the standard one and reads ``ID`` = ``0x4B46_0183``. Both cores keep the 2.1 dies and pins, which
-are the chip's slots for them.
+are the chip's slots for them. Release 3.0 has one RTL freeze for both cores, at commit ``3102a03``, and
+the floorplan script checks the starting utilization of each on its fixed die.
 
 Deep-memory core
 ----------------
