@@ -253,14 +253,14 @@ tree-report: $(foreach c,slow fast,$(LAYOUT)/final/$(CORE)_$(c).spef)
 # the placed layout, and pass that layout as it is.
 TREE_CASES = wide full deep untouched
 test-trees: $(ORFS_RESULTS)/3_place.odb
-	mkdir -p $(FLOW)/placed/trees
-	LIBS="$(SLOW_LIBS)" ODB=$(ORFS_RESULTS)/3_place.odb $(TREE_REPORT) > $(FLOW)/placed/trees/good.log 2>&1 \
-	  || { tail -5 $(FLOW)/placed/trees/good.log; exit 1; }
+	mkdir -p $(FLOW)/tree-cases
+	LIBS="$(SLOW_LIBS)" ODB=$(ORFS_RESULTS)/3_place.odb $(TREE_REPORT) > $(FLOW)/tree-cases/good.log 2>&1 \
+	  || { tail -5 $(FLOW)/tree-cases/good.log; exit 1; }
 	@for case in $(TREE_CASES); do \
-	  if LIBS="$(SLOW_LIBS)" ODB=$(ORFS_RESULTS)/3_place.odb CASE=$$case $(TREE_REPORT) > $(FLOW)/placed/trees/$$case.log 2>&1; then \
+	  if LIBS="$(SLOW_LIBS)" ODB=$(ORFS_RESULTS)/3_place.odb CASE=$$case $(TREE_REPORT) > $(FLOW)/tree-cases/$$case.log 2>&1; then \
 	    echo "test-trees: FAIL, the report passed the $$case case"; exit 1; \
 	  fi; \
-	  grep -m1 "^tree_report: FAIL" $(FLOW)/placed/trees/$$case.log || { echo "test-trees: FAIL, $$case stopped without the report's message"; exit 1; }; \
+	  grep -m1 "^tree_report: FAIL" $(FLOW)/tree-cases/$$case.log || { echo "test-trees: FAIL, $$case stopped without the report's message"; exit 1; }; \
 	done
 	@echo "test-trees: PASS, the placed trees pass and all $(words $(TREE_CASES)) bad cases fail"
 

@@ -9,9 +9,10 @@ layout and benches. Cases 22 to 26 (P1 to P5) are the review of the release 1.1 
 gates, cases 27 to 31 (E1 to E5) the review of the release 1.2 plan, which makes ``CONFIG.TRIG_FALL`` an ECO
 on the routed 1.1 layout, cases 32 to 35 (D1 to D4) the review of the release 2.0 plan, which takes that change
 into the RTL and adds the deep-memory core ``acq_core_deep``, and cases 36 to 42 (S1 to S3 and four minor points)
-the review of the release 2.1 plan, which adds spare cells and a clock entry buffer to both cores, and cases 43 to
+the review of the release 2.1 plan, which adds spare cells and a clock entry buffer to both cores, cases 43 to
 46 (M1 to M4) the review of the release 2.2 plan, which adds ``CONFIG.TRIG_BOTH`` to the standard core as a fix in
-metal alone on the 2.1 layout. Each row gives the failing case, its severity, the fix that is now
+metal alone on the 2.1 layout, and cases 47 to 54 (T1 to T8) the review of the release 3.0 plan, which takes that
+change into the RTL of both cores and builds kept trees for both resets and ``scan_en``. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -382,3 +383,60 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
      - The ``resets`` runs set bit 5 in the ``CONFIG`` write before each reset, so its return to 0 is checked.
      - ``+test=resets`` on the patched RTL, its netlist and the fixed layout's netlist; fault
        ``metal_trig_both_no_reset``
+   * - 47
+     - T1: a target of no spare flop as the only load of its clock leaf cannot be met beside the 150 um reach of
+       the spare groups and the rule that a spare flop is clocked from a root-gate net: 276 APB and control
+       registers of the standard core are over 190 um from every register behind a root gate, so a group within
+       150 um of them is at least 226 um from any leaf partner.
+     - serious
+     - The plan's section was withdrawn before work started, so spare flops keep their 2.1 leaves. The count of
+       spare-only leaves was also corrected: 110 leaves with 144 flops on the standard core and 127 with 178 on the
+       deep core, not 76. It stays an open item.
+     - None; open item in the README
+   * - 48
+     - T2: reset groups filled to exactly 8 leave no reset load free for a metal fix; the 2.2 fix's first trial
+       stopped on a reset branch at 9 loads.
+     - moderate
+     - At most 7 loads under each reset-tree buffer.
+     - ``make tree-report`` on both final layouts (largest group), ``runs/trees_3_0.rst``
+   * - 49
+     - T3: applying the 2.2 patch as it stands leaves the deep core without ``TRIG_BOTH``, because the patch gates
+       the bit by ring depth.
+     - moderate
+     - The depth gating is taken out of the RTL, model, case generator and bench; the deep core's cases are
+       generated at depth 512 into ``tests/cases/deep`` and its ``ID`` reads ``0x4B46_0183``.
+     - ``+test=edges``, ``+test=edgewrite`` and the ``resets`` runs of the deep list; the four ``trig_both_*``
+       faults in ``signoff/acq_core_deep.toml``
+   * - 50
+     - T4: ``presetn``'s multiplexer drives one gate, so a tree rooted there has one load and the 37 APB registers
+       stay on repair buffers while the target passes.
+     - moderate
+     - The ``pclk`` tree is rooted at ``apb_rst_n``, the AND of the two synchronized resets.
+     - ``make tree-report`` (``apb_reset``: 37 flops)
+   * - 51
+     - T5: the ``scan_en`` tree did not survive the flow: built as 830 ``buf_4`` in four levels, it stood at 1,113
+       buffers and inverters up to 13 deep after the placement, clock-tree and hold repairs.
+     - moderate
+     - The tree nets of both resets and ``scan_en`` are ``dont_touch`` from the build to the final layout, the
+       buffers may be sized, and the builder sizes each buffer for 0.5 ns of slew so that no repair is needed.
+     - ``make tree-report`` (buffers named by the builder, every tree net ``dont_touch``), ``make test-trees``;
+       sign-off ``electrical``
+   * - 52
+     - T6: serpentine groups are not local: grouping the 2.2 placement in that order gives bottom groups up to
+       937 um (standard) and 1,271 um (deep) wide where a band turns.
+     - minor
+     - Groups are cut by halving across the longer side until no two loads are more than 90 um apart (100 um on
+       the final layout), for ``scan_en`` too, and cut again on the legal placement.
+     - ``make tree-report`` (widest bottom group)
+   * - 53
+     - T7: three levels of buffers already cover 1,165 loads, and "1,170 registers" was 1,125 flops and 40
+       clock-gate inputs (deep 1,132 and 41).
+     - minor
+     - At most 4 buffer levels; loads are counted as flops and other inputs.
+     - ``make tree-report`` (levels, flops and others)
+   * - 54
+     - T8: the deep list took 39.7 s and 53.4 s in the 2.0 record and release runs against the 40 s guide, under
+       the configuration's patience of 3.
+     - minor
+     - Both lists' times are measured on a quiet machine and in the release run, and reported.
+     - Sign-off ``bench`` in the record and release runs, ``runs/release_3_0.rst``

@@ -382,16 +382,54 @@ Chains    Clock     Flops each
 7         ``pclk``  88
 ========= ========= ===============
 
-The stitching also builds the ``scan_en`` tree bottom-up: its 5,600 loads (the
-flops and the four clock gates) are cut in the same serpentine order into groups
-of eight, each under an ``sg13g2_buf_4`` at the group's centre, and the buffers
-are grouped the same way up to the port (801 buffers).
-
 Since release 2.1 the spare flops (below) are made just before the stitching
 and are stitched with the others: the standard core's seven ``clk`` chains hold
 815 flops each (5,705 with the 88 of ``pclk``: 5,793 scan flops, 180 of them
-spares), the deep core's 5,920 flops (216 spares), and ``scan_en`` has 830 and
-848 buffers.
+spares), and the deep core's 5,920 flops (216 spares). Release 3.0 adds the
+``TRIG_BOTH`` flop to each.
+
+Reset and scan-enable trees
+---------------------------
+
+Three nets reach most of the flops: the core reset (``core_rst_n``, the output
+of its test-mode multiplexer, 1,125 flops and 40 clock-gate and logic inputs on
+the standard core), the ``pclk`` side's reset (``apb_rst_n``, the AND of its two
+synchronized resets, 37 flops) and ``scan_en`` (every scan flop and the clock
+gates). Each gets a buffer tree that we build by location and then keep.
+
+``flow/tree_build.tcl`` takes every load behind the root through the buffers
+that synthesis or an earlier tree put there, and cuts the loads into groups by
+halving the set across its longer side until each group has at most 7 loads
+(8 for ``scan_en``) and no two loads of a group lie more than 90 um apart
+(Manhattan distance between cell centres). Each group gets a buffer at its
+centre, the buffers are grouped the same way without the distance limit, and a
+root buffer beside the root's driver (or the ``scan_en`` pin) drives the top
+level. With 7 loads a buffer, every reset net keeps room for one more load in a
+metal fix. Each buffer then takes the smallest of ``sg13g2_buf_2`` to
+``sg13g2_buf_16`` at which every load of its net sees at most 0.5 ns of slew at
+the slow corner (placement estimates from the kit's extraction rules), so a slew
+or load limit on a tree net is met by the builder and not by repair.
+
+The trees are built after the global placement (``flow/trees.tcl``) and cut
+again on the legal placement, before the placed setup repair, because
+legalization moves some registers far from where the global placement left
+them (the deep core's bank read registers end up in channels 110 um apart).
+The tree nets are ``dont_touch`` from then on, so the repairs after the tree,
+at global routing and on the routed layout leave them as built. Their buffers
+may still be sized. Before release 3.0 nothing held these nets: the placed
+repairs cut the core reset into chains of ``buf_1`` up to 19 deep, and the
+stitched ``scan_en`` tree of 830 ``sg13g2_buf_4`` in four levels became 1,113
+buffers and inverters up to 13 deep (release 2.1's layout).
+
+``make tree-report`` reads the final layout and gives, for each tree, its
+levels, buffers, loads, the largest group and the widest bottom group, and at
+the slow and fast corners in both modes the release times at the reset pins,
+with recovery and removal slack. It fails on more than 4 buffer levels on a
+reset tree, more than 7 loads under a reset buffer or 8 under a ``scan_en``
+buffer, a bottom group wider than 100 um, a buffer that the builder did not
+make, or a tree net without ``dont_touch``. ``make test-trees`` (in CI) breaks
+the placed trees in four ways and must see the report fail on each. The
+figures of both cores are in ``runs/trees_3_0.rst``.
 
 Spare cells
 -----------
