@@ -45,6 +45,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ACQ_FLOW_DIR)/antenna_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ACQ_FLOW_DIR)/grt_finish.tcl
 
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(ACQ_FLOW_DIR)/antenna_margin.tcl
+
 # Finishing
 # Decap cells break the kit's rule M1.b, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
