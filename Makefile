@@ -135,7 +135,7 @@ test-checks:
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach m,512x64 1024x64 2048x64,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 	$(PYTHON) scripts/check_topmetal2.py --self-test
-	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna
+	$(PYTHON) scripts/check_antenna.py --self-test tests/cases/antenna --max-ratio $(ANTENNA_MAX_RATIO)
 
 # Spare cells by group, kind and position, from the final layout, with the
 # nearest clock and scan_en leaves that can take one more load
@@ -283,10 +283,13 @@ assert-bench: $(BENCH_JSON)
 
 # Gate antennas under a stricter copy of the kit's deck, which counts diffusion
 # only where it joins a net at or below each layer. The deck spends about
-# 7 minutes on one thread, whatever the thread count.
+# 7 minutes on one thread, whatever the thread count. Every gate must also stay
+# 10% under the deck's metal limit of 200, for wire that the chip adds at our
+# pins and for small changes of route.
+ANTENNA_MAX_RATIO = 180
 antenna-strict: $(FINAL).gds
 	$(PYTHON) scripts/check_antenna.py --gds $(FINAL).gds --top $(CORE) --out $(CHECKS)/antenna \
-	  --threads $(NUM_CORES) --def $(FINAL).def --lef $(FLOORPLAN_LEFS)
+	  --threads $(NUM_CORES) --def $(FINAL).def --lef $(FLOORPLAN_LEFS) --max-ratio $(ANTENNA_MAX_RATIO)
 
 # The same deck with the kit's own rules, for the highest ratio it reads
 .PHONY: antenna-kit

@@ -138,7 +138,7 @@ def name_of(cells, point):
     return "-"
 
 
-def judge(items, cells, report):
+def judge(items, cells, report, max_ratio=None):
     """Write the list of markers and near misses, and return the failures."""
     failures = []
     lines = [f"{'rule':<18} {'limit':>8} {'ratio':>9} {'metal':>9} {'via':>7}  {'x um':>9} {'y um':>9}  instance"]
@@ -150,10 +150,20 @@ def judge(items, cells, report):
         # The deck marks only ratios at or over the limit, so every marker fails.
         if rule != NEAR:
             failures.append(f"{rule} ratio {shown[0]} against {limit} at ({x:.2f}, {y:.2f})")
-    metal = max([i[3] for i in items if i[3] is not None] + [i[2] for i in items if i[0].startswith("Ant.b")], default=0.0)
+    markers = len(failures)
+    metal_ratios = [(i[3], i[5]) for i in items if i[3] is not None] + \
+                   [(i[2], i[5]) for i in items if i[0].startswith("Ant.b")]
+    metal, point = max(metal_ratios, key=lambda pair: pair[0], default=(0.0, None))
     via = max([i[4] for i in items if i[4] is not None] + [i[2] for i in items if i[0].startswith("Ant.d")], default=0.0)
-    lines.append(f"{len(failures)} markers, {len(items) - len(failures)} gate shapes at half a limit or more, "
-                 f"highest metal ratio {metal:.1f}, highest via ratio {via:.1f}")
+
+    # The deck's limit leaves no room for chip wire at a pin or a small change
+    # of route, so the project's own ceiling below it is held here too.
+    against = f" against {max_ratio:g}" if max_ratio is not None else ""
+    if max_ratio is not None and metal > max_ratio:
+        x, y = point if point else (float("nan"), float("nan"))
+        failures.append(f"highest metal ratio {metal:.1f} over {max_ratio:g} at ({x:.2f}, {y:.2f}) {name_of(cells, point)}")
+    lines.append(f"{markers} markers, {len(items) - markers} gate shapes at half a limit or more, "
+                 f"highest metal ratio {metal:.1f}{against}, highest via ratio {via:.1f}")
     report.write_text("\n".join(lines) + "\n")
     print(f"check_antenna: {lines[-1]}")
     return failures
@@ -204,13 +214,13 @@ def run_deck(args, out, name):
     return report
 
 
-def self_test(folder):
+def self_test(folder, max_ratio):
     """Each bad_*.lyrdb must fail and each good_*.lyrdb must pass."""
     cases = sorted(Path(folder).glob("*.lyrdb"))
     wrong = []
     for case in cases:
         try:
-            failures = judge(read_report(case), [], Path(os.devnull))
+            failures = judge(read_report(case), [], Path(os.devnull), max_ratio)
             outcome = failures[0] if failures else None
         except ReportError as error:
             failures, outcome = [str(error)], str(error)
@@ -238,9 +248,10 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--self-test", metavar="FOLDER")
     parser.add_argument("--kit", action="store_true", help="the kit's own rules, with the near gates listed")
+    parser.add_argument("--max-ratio", type=float, help="highest cumulative metal ratio allowed on any gate")
     args = parser.parse_args()
     if args.self_test:
-        return self_test(args.self_test)
+        return self_test(args.self_test, args.max_ratio)
     if not args.out or not (args.report or args.gds):
         parser.error("give --out and either --gds or --report")
 
@@ -260,13 +271,13 @@ def main():
         print(f"check_antenna: FAIL, {error}")
         return 1
 
-    failures = judge(markers, cells, out / f"{name}.rpt")
+    failures = judge(markers, cells, out / f"{name}.rpt", args.max_ratio)
     for failure in failures:
         print(f"check_antenna: FAIL {failure}")
     if failures:
-        print(f"check_antenna: {len(failures)} markers, listed in {out / f'{name}.rpt'}")
+        print(f"check_antenna: {len(failures)} failures, listed in {out / f'{name}.rpt'}")
         return 1
-    print(f"check_antenna: PASS, no marker in {report}")
+    print(f"check_antenna: PASS, no marker in {report}" + (f" and no gate over {args.max_ratio:g}" if args.max_ratio is not None else ""))
     return 0
 
 
