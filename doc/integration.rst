@@ -8,8 +8,26 @@ use Metal1 to TopMetal1 and leave TopMetal2 to the chip. The ports and registers
 and the floorplan and grid in :doc:`spec/floorplan`.
 
 Figures in these notes come from the release 2.1 release run (``runs/release_2_1.rst``), in which both cores
-ended SIGNOFF PASS from a fresh clone, unless another run is named. The views of both 2.1 cores were read back in a
+ended SIGNOFF PASS from a fresh clone, unless another run is named; release 3.0's figures are in
+``runs/release_3_0.rst``. The views of both 2.1 cores were read back in a
 chip top as in ``runs/handoff_readback.rst``, every port within 3% of the clock period (see Views).
+
+Release 3.0
+-----------
+
+Release 3.0 builds both cores from RTL again, on the 2.1 dies and with the 188 signal pins at their 2.1 places
+(``flow/pins/``), so both drop into the slots of 2.1 and 2.2. The function is 2.2's on both: ``CONFIG.TRIG_BOTH``
+(bit 5) lets both edges of ``trig_in`` trigger. The standard core reads ``ID`` ``0x4B46_0103`` as in 2.2, and the
+deep core ``0x4B46_0183``, so a 2.2 driver uses ``TRIG_BOTH`` on a 3.0 deep core by the version rule on ``ID`` bits
+6:0 and never on a 2.x one (``0x4B46_0182``). Bit 4 stays ``PRETRIG_HIGH`` on the deep core and reserved on the
+standard one (:doc:`interface/registers`).
+
+The layouts are new, so timing, clock insertion, scan chains and the spare cells' places differ from 2.1 and 2.2,
+and scan patterns belong to the 3.0 layouts. Both resets and ``scan_en`` now reach their loads through kept trees
+(Resets below), and every gate stays at 180 or less on the stricter antenna deck, which leaves room for the chip's
+own wire at a pin. The hand-off views are written from the 3.0 layouts and were read back in the chip top
+(``runs/release_3_0.rst``). The deep core's clock skew stands open at 0.114 ns against 0.10 ns
+(``runs/clock_skew_3_0.rst``).
 
 Release 2.2
 -----------

@@ -97,12 +97,25 @@ Top five gates after, from ``antenna_strict.rpt`` (one line per gate)::
 These are routes that ended under 180 by themselves, on Metal3 and Metal4, and the cure leaves them as they are. The
 margin to the target is therefore small (0.4 and 0.2).
 
+Margin of 12% in the 3.0 flow
+-----------------------------
+
+With 10% the highest gates ended 0.4 and 0.2 under 180, and the router reads the stricter deck's ratios only to
+within 0.05, so the flow now cures with a margin of 12% (``flow/antenna_margin.tcl``), which puts the router's own
+target at 176. Kept tree nets (``runs/trees_3_0.rst``) are opened for the cure and closed again, since a diode on a
+``dont_touch`` net is refused; no diode was added to one. On the 3.0 layouts, with the trees, the stricter deck
+reads (trial build of ``2f060e5``, the same antenna flow as the release)::
+
+  acq_core       check_antenna: 0 markers, 339 gate shapes at half a limit or more, highest metal ratio 175.6 against 180
+  acq_core_deep  check_antenna: 0 markers, 390 gate shapes at half a limit or more, highest metal ratio 174.9 against 180
+
+The release run's figures are in ``runs/release_3_0.rst``.
+
 Not checked
 -----------
 
-The builds carry neither the reset trees nor the ``scan_en`` tree of release 3.0, whose nets are kept from the
-repairs. In a trial on the 2.1 routes, nets with the database's do-not-touch flag set were still bridged, but the
-merged build must be read on the stricter deck again. The ECO's hold repair routes its touched nets again (24 and 31
+The builds of the table above carry neither the reset trees nor the ``scan_en`` tree of release 3.0; the 3.0
+layouts were read again (above). The ECO's hold repair routes its touched nets again (24 and 31
 nets), and there the router cures only over 200. Those nets stayed under 180 in these builds, but no margin guards
 them. For SRAM pins the router knows the inside of the macro only from its abstract, whereas the deck reads the
 drawn macro. On the history macros of the 2.1 standard core, for example, the deck lists internal gates at 122.0
