@@ -70,7 +70,7 @@ CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/pre_cts.tcl flow/cts
 GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/free_branch.tcl flow/report_stage.tcl \
   flow/check_spares.tcl
 ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/antenna_margin.tcl flow/report_stage.tcl flow/check_spares.tcl
-ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/clock_trim.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl flow/check_removal.tcl \
+ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/antenna_margin.tcl flow/clock_trim.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl flow/check_removal.tcl \
   flow/check_spares.tcl \
   $(wildcard constraints/*.sdc)
 ECO_DIR = $(abspath $(FLOW))/eco

@@ -7,7 +7,9 @@
 # nets are routed again. The router reads standard-cell gates within 0.05 of
 # the stricter deck, so the margin keeps that deck under 180 with room to spare.
 # Kept tree nets are opened for the cure and closed again, in case one needs
-# a diode.
+# a diode. The hold repair on the routed layout runs it again after its own
+# routes, which the router cures only over the limit (a clock buffer of the
+# deep core read 181.7 on the stricter deck after that repair).
 set block [ord::get_db_block]
 set kept {}
 foreach net [$block getNets] {
@@ -20,4 +22,5 @@ repair_antennas -ratio_margin 12
 foreach net $kept {
   $net setDoNotTouch 1
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+set report [expr {[info exists ::env(DRC_REPORT)] ? $::env(DRC_REPORT) : "$::env(REPORTS_DIR)/5_route_drc.rpt"}]
+detailed_route -output_drc $report -verbose 1

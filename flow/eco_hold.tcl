@@ -99,6 +99,10 @@ puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
+# The same antenna margin as after the first detailed route, for the nets
+# routed again here
+source [file join [file dirname [info script]] antenna_margin.tcl]
+
 # The router writes its report of the whole layout even when it is clean,
 # and then leaves it empty.
 if {![file exists $::env(DRC_REPORT)] || [file size $::env(DRC_REPORT)] > 0} {
