@@ -87,3 +87,13 @@ release_2_2_metal,signoff,1.453,0,0.0892,0,0,677969,fresh clone of 179055c besid
 release_2_2_deep,signoff,1.968,0,0.0945,0,0,699330,same run: SIGNOFF PASS acq_core_deep (30) as a release; record 33/33; final DEF equals release 2.1's; own checks pass
 ci_2_2_release,ci,,,,,,,fresh clone of 179055c with an empty HOME: make ci via .ci/run passed for both cores and acq_core_metal (patch applied; lock/design/bench/coverage/mutants 26/30 and 18/20) in 12 min 50 s
 signoff_2_1_alone_on_2_2,signoff,1.467,0,0.0977,0,0,677969,make signoff CORE=acq_core on 29fa8ae: SIGNOFF PASS acq_core (31) for release 2.1's standard core alone; own checks pass; 29 min
+trees_std_2_1_rtl,final,1.464,0,0.124,0,,,trial of the kept trees on the 2.1 RTL (post-global-placement build only): core reset 4 levels 269 buffers widest 94.4 um; tree report PASS
+trees_deep_global_only,final,,,,0,,,deep core with trees on the global placement only: bottom groups 116.7 um (core reset) and 274.7 um (scan_en) after legalization; cut again on the legal placement
+signoff_3_0_trial,signoff,1.386,0,0.0787,0,0,699830,trial sign-off of both 3.0 cores on 2f060e5: all but goals pass; clock skew 0.1005/port 0.0606 (standard) and 0.1058 (deep); runs/clock_skew_3_0.rst
+skew_3_0_global_only,eco,,,,,,,standard core with trees on the global placement only: trim 126.9 -> 103.8 ps slow
+skew_3_0_cut_after_repair,signoff,,,,,,,trees cut after the placed repair: standard trim 99.4 -> 87.4 ps, sign-off skew 0.0925 port 0.0477; deep 149.0 -> 109.4 ps, sign-off 0.1142; kept
+skew_3_0_deep_spacing,eco,,,,,,,deep core with the 500 um buffer spacing: 104.9 ps after trim (cut before repair), 173.9 ps before trim (cut after); not kept
+skew_3_0_trim_search,eco,,,,,,,trim with port-register candidates, 128 leaves a side and 4000 trials, or an outer-tenth score: 98.3 to 106.7 ps; not kept
+record_3_0_first,signoff,1.366,0,0.0929,0,0,699235,make clean; make -j2 signoff --record on 28383a0: SIGNOFF PASS acq_core (30); acq_core_deep OPEN (clock skew 0.114); deep strict antenna 181.7 at a clock buffer rerouted by the hold repair; margin added there
+record_3_0,signoff,1.345,0,0.1046,0,0,683348,make clean; make -j2 signoff --record on 0a2883b: SIGNOFF PASS acq_core (30); every own check passes; strict antenna 173.2; 35 min 49 s
+record_3_0_deep,signoff,1.366,0,0.0929,0,0,699235,same run: SIGNOFF OPEN acq_core_deep (29 passed; open goals: clock skew 0.114 in signoff/pending); every own check passes; strict antenna 175.4

@@ -78,7 +78,7 @@ removal slack, shift slow / fast (ns)             +1.204 / +0.430  +1.965 / +0.6
 The recovery slack of functional mode gains 3.2 and 2.5 ns at the slow corner: the last register now sees the
 release about 4.5 ns after the launching edge, where the chains took up to 7.9 ns. The worst removal of shift mode
 is still the synchronizers' own stages, driven from the pins, which no tree changes (the flow's removal guard:
-0.104 and 0.134 ns at the fast corner). Every reset net has room for one more load. Layout figures of the whole
+0.109 and 0.164 ns at the fast corner). Every reset net has room for one more load. Layout figures of the whole
 cores (setup, hold, power, area) are in ``runs/release_3_0.rst``.
 
 Not checked
