@@ -97,3 +97,6 @@ skew_3_0_trim_search,eco,,,,,,,trim with port-register candidates, 128 leaves a 
 record_3_0_first,signoff,1.366,0,0.0929,0,0,699235,make clean; make -j2 signoff --record on 28383a0: SIGNOFF PASS acq_core (30); acq_core_deep OPEN (clock skew 0.114); deep strict antenna 181.7 at a clock buffer rerouted by the hold repair; margin added there
 record_3_0,signoff,1.345,0,0.1046,0,0,683348,make clean; make -j2 signoff --record on 0a2883b: SIGNOFF PASS acq_core (30); every own check passes; strict antenna 173.2; 35 min 49 s
 record_3_0_deep,signoff,1.366,0,0.0929,0,0,699235,same run: SIGNOFF OPEN acq_core_deep (29 passed; open goals: clock skew 0.114 in signoff/pending); every own check passes; strict antenna 175.4
+release_3_0,signoff,1.345,0,0.1046,0,0,683348,fresh clone of 1d314c5 with an empty HOME: make clean; make -j2 signoff --release: SIGNOFF PASS acq_core (31) as a release; lock and record 32/32; own checks pass; final DEF equals the record's; 29 min 7 s
+release_3_0_deep,signoff,1.366,0,0.0929,0,0,699235,same run: SIGNOFF FAIL acq_core_deep (30 passed; goals: clock skew 0.114 open in signoff/pending); record 33/33; own checks pass; not signed off
+antenna_kit_3_0,antenna,,,,,,,make antenna-kit on the record layouts: no marker on either core
