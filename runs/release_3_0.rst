@@ -84,3 +84,11 @@ The 2.2 deep core (2.1's) read +1.968 ns, +0.094 ns, 0.081 and 0.040 ns, 26.17 m
 The deep core's setup slack fell from +1.968 to +1.366 ns and the standard core's from +1.453 to +1.345 ns, and
 the workload power rose by 0.65 and 0.35 mW; the cause of either was not traced. Every target but the deep core's
 clock skew holds.
+
+CI
+--
+
+``.ci/run`` (``make ci`` for both cores, now with ``make test-trees``) from a fresh clone of ``1d314c5`` under
+``/var/cache`` with an empty ``HOME`` passed in 10 min 40 s, with the machine otherwise idle but for the end of the
+kit's antenna deck on the deep core. ``lock`` was not applicable there, since that clone does not stand beside the
+locked limits.

@@ -100,3 +100,4 @@ record_3_0_deep,signoff,1.366,0,0.0929,0,0,699235,same run: SIGNOFF OPEN acq_cor
 release_3_0,signoff,1.345,0,0.1046,0,0,683348,fresh clone of 1d314c5 with an empty HOME: make clean; make -j2 signoff --release: SIGNOFF PASS acq_core (31) as a release; lock and record 32/32; own checks pass; final DEF equals the record's; 29 min 7 s
 release_3_0_deep,signoff,1.366,0,0.0929,0,0,699235,same run: SIGNOFF FAIL acq_core_deep (30 passed; goals: clock skew 0.114 open in signoff/pending); record 33/33; own checks pass; not signed off
 antenna_kit_3_0,antenna,,,,,,,make antenna-kit on the record layouts: no marker on either core
+ci_3_0_release,ci,,,,,,,fresh clone of 1d314c5 with an empty HOME: .ci/run (make ci for both cores, with test-trees) passed in 10 min 40 s
