@@ -70,10 +70,17 @@ CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/route.mk flow/pre_cts.tcl flow/cts
 GRT_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/antenna_diodes.tcl flow/grt_finish.tcl flow/free_branch.tcl flow/report_stage.tcl \
   flow/check_spares.tcl
 ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk flow/antenna_margin.tcl flow/report_stage.tcl flow/check_spares.tcl
-ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/antenna_margin.tcl flow/clock_trim.tcl flow/export.tcl flow/extract.tcl flow/report_stage.tcl flow/check_removal.tcl \
+ECO_INPUTS = $(FLOW)/route/routed.odb flow/eco_hold.tcl flow/antenna_margin.tcl flow/clock_trim.tcl flow/clock_walk.tcl flow/check_trim.tcl \
+  tools/eco_passes.sh flow/export.tcl flow/extract.tcl flow/report_stage.tcl flow/check_removal.tcl \
   flow/check_spares.tcl \
   $(wildcard constraints/*.sdc)
 ECO_DIR = $(abspath $(FLOW))/eco
+# The routed stage runs at most ECO_PASSES passes, the last of which only
+# measures the clock tree, and stops the flow where the written layout's
+# register spread differs from the trim's last measure by more than TRIM_LIMIT
+# (ns) at any corner.
+ECO_PASSES = 3
+TRIM_LIMIT = 0.003
 FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/route.mk flow/check_spares.tcl
 EQ_INPUTS = $(RTL_FILES) $(FLOW)/placed/$(CORE).v scripts/drop_scan_outputs.py tools/flow.mk
 
@@ -184,7 +191,7 @@ C_SCALE_fast = 0.88
 $(LAYOUT)/final/$(CORE)_%.spef: $(FINAL).gds flow/extract.tcl
 	mkdir -p $(dir $@)
 	cd $(dir $@) && LEFS="$(LEFS)" DEF=$(abspath $(FINAL).def) RULES=$(RCX_RULES) SPEF=$(abspath $@) \
-	  C_SCALE=$(C_SCALE_$*) $(TIMER) $(abspath flow/extract.tcl) > extract_$*.log 2>&1 || { tail -20 extract_$*.log; exit 1; }
+	  C_SCALE=$(C_SCALE_$*) $(EXTRACTOR) $(abspath flow/extract.tcl) > extract_$*.log 2>&1 || { tail -20 extract_$*.log; exit 1; }
 
 # Sign-off: every check of the sign-off tool and the project's own checks, side
 # by side. Both run to the end, and a failure in either fails the target. A
@@ -231,6 +238,25 @@ $(CHECKS)/branches_%.tsv: $(LAYOUT)/final/$(CORE)_%.spef scripts/clock_branches.
 	mkdir -p $(CHECKS)
 	LIBS="$(LIBS_$*)" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$< SDC=constraints/func.sdc PREFIX=$(PREFIX) OUT=$@ \
 	  $(TIMER) scripts/clock_branches.tcl > $(CHECKS)/branches_$*.log 2>&1 || { tail -20 $(CHECKS)/branches_$*.log; exit 1; }
+
+# Trace tables of the clk tree (runs/clock_tree_3_1.rst): every tree cell and
+# clock pin at the slow and fast corners, on the routed layout before the trim
+# (the routed stage's first pass input) and on the final layout, one corner a
+# session; then the spreads, branch means and the latest register's path.
+# A run record, not a check: it is not part of make signoff.
+TRACE = $(CHECKS)/trace
+.PHONY: clock-trace
+clock-trace: $(FINAL).gds $(foreach c,slow fast,$(LAYOUT)/final/$(CORE)_$(c).spef)
+	mkdir -p $(TRACE)
+	$(foreach c,slow fast,\
+	  LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(ECO_DIR)/pass_0/$(CORE).def SPEF=$(ECO_DIR)/pass_0/routed_$(c).spef \
+	    SDC=constraints/func.sdc OUT=$(TRACE)/routed_$(c) $(TIMER) scripts/clock_trace.tcl > $(TRACE)/routed_$(c).log 2>&1 \
+	    || { tail -20 $(TRACE)/routed_$(c).log; exit 1; };\
+	  LIBS="$(LIBS_$(c))" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$(LAYOUT)/final/$(CORE)_$(c).spef \
+	    SDC=constraints/func.sdc OUT=$(TRACE)/final_$(c) $(TIMER) scripts/clock_trace.tcl > $(TRACE)/final_$(c).log 2>&1 \
+	    || { tail -20 $(TRACE)/final_$(c).log; exit 1; };)
+	$(PYTHON) scripts/clock_trace.py spread $(TRACE)/routed $(TRACE)/final | tee $(TRACE)/tables.txt
+	$(PYTHON) scripts/clock_trace.py path $(TRACE)/routed | tee -a $(TRACE)/tables.txt
 
 # Trees of both resets and scan_en on the final layout: levels, loads per
 # buffer and the widest bottom group against their limits, then the release

@@ -1,103 +1,18 @@
 # Clock leaves sized on the extracted layout, at the slow, typical and fast corners
 
-set ::trim_block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_walk.tcl]
 set ::trim_sizes {1 2 4 8 16}
-# Scales of the score (ns): spread of the register arrivals, and distance of
-# the port registers from the mean arrival
-set ::trim_skew_bar 0.095
-set ::trim_port_bar 0.055
 set trim_evaluations 1500
-
-# Register clock pins of the clk tree, and the leaf cell that drives each
-proc trim_walk {net} {
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[regexp {^sg13g2_antenna} $name] || [$master isBlock]} continue
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      trim_walk [[$inst findITerm GCLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $name]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { trim_walk [$out getNet] }
-      }
-    } else {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
-      }
-      lappend ::trim_pins [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
-      lappend ::trim_leaves $driver
-    }
-  }
-}
-set ::trim_pins {}
-set ::trim_leaves {}
-trim_walk [[$::trim_block findBTerm clk] getNet]
-
-# Registers on port paths: capture registers of inputs other than the clocks
-# and the test controls, launch registers of outputs
-set port_names {}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk pclk scan_en test_mode}} { lappend inputs $port }
-}
-foreach ends [list [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
-                   [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]] \
-        side {endpoint startpoint} {
-  foreach end $ends {
-    set pin [get_property $end $side]
-    if {[get_property $pin is_port]} continue
-    dict set port_names [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
-set ::trim_port_index {}
-set index 0
-foreach pin $::trim_pins {
-  if {[dict exists $port_names [get_full_name [get_cells -of_objects $pin]]]} { lappend ::trim_port_index $index }
-  incr index
-}
-puts [format "clock_trim: %d clk register pins, %d on port paths, %d leaf cells" \
-  [llength $::trim_pins] [llength $::trim_port_index] [llength [lsort -unique $::trim_leaves]]]
-
-# Late rise arrival of every register pin at one corner
-proc trim_arrivals {corner} {
-  sta::redirect_string_begin
-  foreach pin $::trim_pins {
-    report_arrival -scene $corner -digits 6 $pin
-  }
-  set text [sta::redirect_string_end]
-  set times [regexp -all -inline {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text]
-  set arrivals {}
-  foreach {match late} $times { lappend arrivals $late }
-  if {[llength $arrivals] != [llength $::trim_pins]} {
-    return -code error "clock_trim: [llength $arrivals] arrivals read for [llength $::trim_pins] pins at $corner"
-  }
-  return $arrivals
-}
-
-# Spread and port distance at each corner, and the score: the largest of
-# them against its scale
-set ::trim_corners {slow typ fast}
-proc trim_measure {} {
-  set result {}
-  set score 0.0
-  foreach corner $::trim_corners {
-    set arrivals [trim_arrivals $corner]
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set port 0.0
-    foreach index $::trim_port_index {
-      set distance [expr {abs([lindex $arrivals $index] - $mean)}]
-      if {$distance > $port} { set port $distance }
-    }
-    dict set result $corner [list $arrivals [expr {$high - $low}] $port]
-    set score [tcl::mathfunc::max $score [expr {($high - $low) / $::trim_skew_bar}] [expr {$port / $::trim_port_bar}]]
-  }
-  dict set result score $score
-  return $result
+# Cells with at least this many registers below them take part in the first,
+# bulk round, which runs in the first pass of the routed stage only
+set ::trim_bulk_loads 64
+set trim_bulk [expr {![info exists ::env(TRIM_PASS)] || $::env(TRIM_PASS) == 1}]
+# The last pass of the routed stage only measures (TRIM_MEASURE_ONLY=1), so
+# that the layout it writes is the one the trim measured last: a rerouted
+# move moves the spread by a few ps.
+if {[info exists ::env(TRIM_MEASURE_ONLY)] && $::env(TRIM_MEASURE_ONLY)} {
+  set trim_bulk 0
+  set trim_evaluations 0
 }
 
 proc trim_step {master step} {
@@ -107,11 +22,6 @@ proc trim_step {master step} {
   return $stem[lindex $::trim_sizes $index]
 }
 
-proc trim_report {when state} {
-  set spreads [join [lmap corner $::trim_corners {format "%s %.1f ps" $corner [expr {1000 * [lindex [dict get $state $corner] 1]}]}] ", "]
-  set ports [join [lmap corner $::trim_corners {format "%s %.1f ps" $corner [expr {1000 * [lindex [dict get $state $corner] 2]}]}] ", "]
-  puts "clock_trim: $when: spread $spreads; port distance $ports"
-}
 
 # Each move takes one leaf, or one buffer or inverter above it, one size up or
 # down, times the whole clk tree at the three corners, and stays only if the score
@@ -119,6 +29,75 @@ proc trim_report {when state} {
 # are left as they are.
 set state [trim_measure]
 trim_report "before" $state
+
+# First the bulk: buffers and inverters with many registers below them, from
+# the top down, one size step at a time, kept where the variance of the
+# arrivals summed over the corners falls. Whole branches that run early or
+# late move together this way, which single leaves at the ends cannot do.
+set bulk_moves 0
+if {$trim_bulk} {
+  proc trim_variance {state} {
+    set total 0.0
+    foreach corner $::trim_corners {
+      set arrivals [lindex [dict get $state $corner] 0]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set sum 0.0
+      foreach arrival $arrivals { set sum [expr {$sum + ($arrival - $mean) ** 2}] }
+      set total [expr {$total + $sum / [llength $arrivals]}]
+    }
+    return $total
+  }
+  set below {}
+  foreach leaf $::trim_leaves {
+    set cell $leaf
+    while {$cell ne ""} {
+      dict incr below $cell
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set driver ""
+      foreach pin [[$input getNet] getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+      }
+      set cell $driver
+    }
+  }
+  set upper {}
+  dict for {cell count} $below {
+    if {$count >= $::trim_bulk_loads && ![$cell isDoNotTouch] && [regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+      lappend upper [list $count $cell]
+    }
+  }
+  set upper [lmap entry [lsort -integer -decreasing -index 0 $upper] {lindex $entry 1}]
+  set variance [trim_variance $state]
+  set bulk_trials 0
+  foreach sweep {1 2} {
+    set changed 0
+    foreach cell $upper {
+      foreach step {1 -1} {
+        set master [[$cell getMaster] getName]
+        set target [trim_step $master $step]
+        if {$target eq ""} continue
+        $cell swapMaster [[ord::get_db] findMaster $target]
+        set trial [trim_measure]
+        incr bulk_trials
+        set trial_variance [trim_variance $trial]
+        if {$trial_variance < 0.995 * $variance && [dict get $trial score] < [dict get $state score] + 0.05} {
+          set state $trial
+          set variance $trial_variance
+          incr bulk_moves
+          set changed 1
+          trim_report "bulk [$cell getName] $master -> $target" $state
+          break
+        }
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    if {!$changed} break
+  }
+  puts "clock_trim: bulk: $bulk_moves moves in $bulk_trials trials on [llength $upper] cells"
+  trim_report "after the bulk" $state
+}
 set evaluations 0
 set moves 0
 set tried {}
@@ -179,7 +158,7 @@ while {$evaluations < $trim_evaluations} {
     $leaf swapMaster [[ord::get_db] findMaster $target]
     set trial [trim_measure]
     incr evaluations
-    if {[dict get $trial score] < [dict get $state score] - 0.001} {
+    if {[trim_gains $trial $state]} {
       incr moves
       set state $trial
       trim_report "[$leaf getName] $master -> $target" $state
@@ -197,3 +176,5 @@ while {$evaluations < $trim_evaluations} {
 # The timer's state after the last undone trial
 set state [trim_measure]
 trim_report "after $moves moves in $evaluations trials" $state
+set ::trim_moves [expr {$moves + $bulk_moves}]
+puts "clock_trim: last [trim_figures $state] moves $::trim_moves"

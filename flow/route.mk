@@ -21,10 +21,17 @@
 # way of 500 um between the tree's cells buffers that net. The deep core keeps
 # the builder's own spacing: with 500 um its tree put delay chains into the
 # free part of clk and ended 13 ps wider (runs/spares_2_1.rst).
+# The builder balances on its wire estimates, which the routed tree misses by
+# a few ps a stage, more where a cell drives a heavy load with a slow edge;
+# over 10 to 11 levels that spread the routed registers by 50 to 90 ps more
+# than the builder's own skew. A slew aim of 60 ps at the registers (the
+# libraries' pace gave 94 ps) took the builder's skew from 79 and 91 ps to
+# 59 ps on the deep core and the routed spread before the trim from 149 and
+# 171 ps to 91 and 131 ps (runs/clock_tree_3_1.rst).
 ifeq ($(ACQ_TOP),acq_core)
 CTS_SPACING = -distance_between_buffers 500
 endif
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_gate_clones -max_skew 0.05 -apply_ndr root_only $(CTS_SPACING)
+export CTS_ARGS = -max_slew 0.06 -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_gate_clones -max_skew 0.05 -apply_ndr root_only $(CTS_SPACING)
 
 # Port budgets follow the built tree, so the flow's own repair after the tree
 # is replaced by a hook that reads the constraints again first.
