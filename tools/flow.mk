@@ -113,21 +113,18 @@ $(FLOW)/route/routed.odb: $(FLOW)/stamps/route
 	cd $(FLOW)/route && ODB=$(abspath $@) STAGE=route $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
 	grep -E "^(route|spares)" $(FLOW)/route/timing.log
 
-# Hold repair on the routed layout, extracted at the slow and fast corners
+# Hold repair and clock trim on the routed layout, in passes, each extracted at
+# the slow, typical and fast corners (tools/eco_passes.sh)
 $(ORFS_RESULTS)/5_route.odb: $(FLOW)/stamps/eco
 	rm -f $@ $(ORFS_RESULTS)/6_* && rm -rf $(ECO_DIR)
 	$(call drop_stamps,eco)
 	mkdir -p $(ECO_DIR)
-	cd $(ECO_DIR) && ODB=$(abspath $(FLOW))/route/routed.odb $(PNR_EXE) -exit $(abspath flow/export.tcl) > export.log 2>&1 \
-	  || { tail -20 export.log; exit 1; }
-	$(foreach c,slow typ fast,cd $(ECO_DIR) && LEFS="$(LEFS)" DEF=$(ECO_DIR)/$(CORE).def RULES=$(RCX_RULES) SPEF=$(ECO_DIR)/routed_$(c).spef \
-	  C_SCALE=$(C_SCALE_$(c)) $(TIMER) $(abspath flow/extract.tcl) > extract_$(c).log 2>&1 || { tail -20 extract_$(c).log; exit 1; };)
-	cd $(ECO_DIR) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_TYP="$(TYP_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ODB=$(abspath $(FLOW))/route/routed.odb SDC=$(abspath constraints/eco.sdc) \
-	  SPEF_SLOW=$(ECO_DIR)/routed_slow.spef SPEF_TYP=$(ECO_DIR)/routed_typ.spef SPEF_FAST=$(ECO_DIR)/routed_fast.spef \
-	  DRC_REPORT=$(ECO_DIR)/drc.rpt OUT=$@ \
-	  $(PNR_EXE) -threads $(NUM_CORES) -exit $(abspath flow/eco_hold.tcl) > eco.log 2>&1 || { tail -20 eco.log; exit 1; }
-	grep -E "^eco" $(ECO_DIR)/eco.log
+	ECO_DIR=$(ECO_DIR) ROUTED=$(abspath $(FLOW))/route/routed.odb OUT=$@ FLOW_DIR=$(abspath flow) \
+	  LEFS="$(LEFS)" RULES=$(RCX_RULES) LIBS_SLOW="$(SLOW_LIBS)" LIBS_TYP="$(TYP_LIBS)" LIBS_FAST="$(FAST_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(abspath constraints/eco.sdc) THREADS=$(NUM_CORES) \
+	  TRIM_LIMIT=$(TRIM_LIMIT) ECO_PASSES=$(ECO_PASSES) sh tools/eco_passes.sh > $(ECO_DIR)/passes.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/passes.log; exit 1; }
+	grep -E "^(pass|trim_check|eco_passes)" $(ECO_DIR)/passes.log
 	cd $(ECO_DIR) && ODB=$@ STAGE=eco $(STAGE_REPORT) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
 	grep -E "^(eco|spares)" $(ECO_DIR)/timing.log
 	cd $(ECO_DIR) && LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) ODB=$@ \
@@ -146,6 +143,10 @@ $(ORFS_RESULTS)/6_final.gds: $(FLOW)/stamps/final
 
 # Tool commands of the checks and views
 TIMER = $(PNR_EXE) -threads $(NUM_CORES) -exit
+# Extraction of routed layouts: OpenROAD's extractor, which sign-off runs too;
+# laypnr's own read the clock branches up to 44 ps apart from it
+# (runs/clock_tree_3_1.rst)
+EXTRACTOR = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 SCAN_SHIFT = tools/scan_shift.sh
 POWER_SIM = tools/power_sim.sh
 
