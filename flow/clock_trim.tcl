@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] clock_walk.tcl]
 set ::trim_sizes {1 2 4 8 16}
 set trim_evaluations 1500
 # Cells with at least this many registers below them take part in the first,
-# bulk round, which runs in the first pass of the routed stage only
+# bulk round
 set ::trim_bulk_loads 64
-set trim_bulk [expr {![info exists ::env(TRIM_PASS)] || $::env(TRIM_PASS) == 1}]
+set trim_bulk 1
 # The last pass of the routed stage only measures (TRIM_MEASURE_ONLY=1), so
 # that the layout it writes is the one the trim measured last: a rerouted
 # move moves the spread by a few ps.
@@ -100,6 +100,7 @@ if {$trim_bulk} {
 }
 set evaluations 0
 set moves 0
+set moves_at_restart 0
 set tried {}
 # Leaves looked at on each side; a round with no gain looks at more of them.
 set width 8
@@ -169,7 +170,15 @@ while {$evaluations < $trim_evaluations} {
     if {$evaluations >= $trim_evaluations} break
   }
   if {!$accepted} {
-    if {$width >= 32} break
+    if {$width >= 32} {
+      # A move changes what the others give: once nothing is left, every move
+      # may be tried again, as long as the last such round kept one.
+      if {$moves == $moves_at_restart} break
+      set moves_at_restart $moves
+      set tried {}
+      set width 8
+      continue
+    }
     set width [expr {2 * $width}]
   }
 }
