@@ -11,8 +11,10 @@ on the routed 1.1 layout, cases 32 to 35 (D1 to D4) the review of the release 2.
 into the RTL and adds the deep-memory core ``acq_core_deep``, and cases 36 to 42 (S1 to S3 and four minor points)
 the review of the release 2.1 plan, which adds spare cells and a clock entry buffer to both cores, cases 43 to
 46 (M1 to M4) the review of the release 2.2 plan, which adds ``CONFIG.TRIG_BOTH`` to the standard core as a fix in
-metal alone on the 2.1 layout, and cases 47 to 54 (T1 to T8) the review of the release 3.0 plan, which takes that
-change into the RTL of both cores and builds kept trees for both resets and ``scan_en``. Each row gives the failing case, its severity, the fix that is now
+metal alone on the 2.1 layout, cases 47 to 54 (T1 to T8) the review of the release 3.0 plan, which takes that
+change into the RTL of both cores and builds kept trees for both resets and ``scan_en``, and cases 55 to 62 (K1 to
+K8) the review of the release 3.1 plan, which traces the wider clock tree of 3.0 to its cause and fixes it in the
+flow. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -440,3 +442,57 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
      - minor
      - Both lists' times are measured on a quiet machine and in the release run, and reported.
      - Sign-off ``bench`` in the record and release runs, ``runs/release_3_0.rst``
+   * - 55
+     - K1: the trace read the trimmed layout, in offsets from the mean that the CIC's 2,300 registers move; builds
+       of the same RTL differ by 25 to 50 ps, and the 2.1/3.0 pair differs in RTL, cut order and margin too.
+     - serious
+     - The trace reads the routed layout before the trim in absolute arrivals stage by stage; a build at density
+       0.615 sizes the noise; the 3.0 netlist with and without the kept trees is the controlled pair.
+     - ``make clock-trace``, ``scripts/clock_trace.py``; ``runs/clock_tree_3_1.rst`` (trace tables)
+   * - 56
+     - K2: most of the trim-to-sign-off gap lies between the flow's reading of the tree and sign-off's, which no
+       trim pass sees.
+     - serious
+     - Traced: the two timers agree within 1 ps on one SPEF, while the flow's extractor and sign-off's read the
+       deep core's branches 11 to 44 ps apart; routed and final layouts are now extracted with the extractor that
+       sign-off runs. The deep core keeps the builder's own spacing (no delay chains).
+     - ``runs/clock_tree_3_1.rst`` (timers and extractions by branch); sign-off ``clocks``
+   * - 57
+     - K3: the trim would still end with unmeasured changes: its moves are legalized, routed and cured after it
+       measures them.
+     - serious
+     - The routed stage runs in passes (trim, hold repair, legalization, routing, antenna cure, extraction), at
+       most three, the last measuring only; it stops on a pass with no move and fails where the written layout's
+       spread differs from the trim's last figure by more than 3 ps.
+     - ``flow/check_trim.tcl`` in ``make eco`` (seen failing at +6.7 ps with a trimming last pass and on a figure
+       moved by 5 ps); sign-off ``clocks``
+   * - 58
+     - K4: one perturbed build cannot tell a robust tree from a fragile one.
+     - serious
+     - Three more builds of each core (density 0.61 and 0.63, and ``ID`` changed in the RTL), with the spread
+       before the trim and sign-off's clock check of each.
+     - ``runs/clock_tree_3_1.rst`` (robustness)
+   * - 59
+     - K5: a delay cell is too coarse for the trim and would blind the clock walkers.
+     - serious
+     - The trim sizes buffers and inverters only, so every walker follows the cells it touches; register moves
+       to a neighbouring leaf were tried and dropped (a load moves a leaf by 5 to 10 ps).
+     - ``make clock-report`` on the final layouts; ``runs/clock_tree_3_1.rst``
+   * - 60
+     - K6: the 0.090 ns target had no check.
+     - minor
+     - The sign-off goal stays 0.10 ns; the README lists any figure between 0.090 and 0.10 ns as open.
+     - README targets table
+   * - 61
+     - K7: the standard core's "30 ps before the trim" came from a discarded build.
+     - minor
+     - Corrected; its loss is traced with the deep core's.
+     - ``runs/clock_tree_3_1.rst``
+   * - 62
+     - K8: two candidate fixes did not fit the flow order.
+     - minor
+     - Measured: the builder places its cells on legal sites, the placement after it moves none, and the repair
+       after it moves 11 of 2,828 by 12 um at most, so a later cut of the kept trees has nothing to give back.
+       Holding the gates in place was tried and dropped (standard core 170 ps before the trim).
+     - ``runs/clock_tree_3_1.rst``
+

@@ -16,19 +16,19 @@ acq_core,bench_rehold_lost_samples,1120
 acq_core,bench_set_cycles,1005.83
 acq_core,bench_wait_end_ns,2.83695e+06
 acq_core,bench_wait_start_ns,2.75927e+06
-acq_core,cell_area_um2,683348
+acq_core,cell_area_um2,685045
 acq_core,core_area_um2,2.79497e+06
 acq_core,die_area_um2,2.86945e+06
 acq_core,excepted_endpoints,428
 acq_core,exceptions,11
-acq_core,hold_slack_ns,0.104556
+acq_core,hold_slack_ns,0.099961
 acq_core,max_delays_ns,49.71
 acq_core,period_ns,9.71
-acq_core,power_mw,26.8293
-acq_core,setup_slack_ns,1.34482
+acq_core,power_mw,27.2708
+acq_core,setup_slack_ns,1.42895
 acq_core,synth_cells,29506
 acq_core,timed_endpoints,26389
-acq_core,wire_length_um,1.71878e+06
+acq_core,wire_length_um,1.72001e+06
 acq_core_deep,bench_drain448_holdoff_cycles,114095
 acq_core_deep,bench_fast_set_cycles,998.14
 acq_core_deep,bench_holdoff_cycles,29030
@@ -46,20 +46,20 @@ acq_core_deep,bench_peak_stall_pct,0
 acq_core_deep,bench_set_cycles,1005.83
 acq_core_deep,bench_wait_end_ns,2.85686e+06
 acq_core_deep,bench_wait_start_ns,2.77919e+06
-acq_core_deep,cell_area_um2,699235
+acq_core_deep,cell_area_um2,698600
 acq_core_deep,core_area_um2,3.67255e+06
 acq_core_deep,die_area_um2,3.75783e+06
 acq_core_deep,excepted_endpoints,812
 acq_core_deep,exceptions,13
-acq_core_deep,hold_slack_ns,0.092862
+acq_core_deep,hold_slack_ns,0.096808
 acq_core_deep,max_delays_ns,49.71
 acq_core_deep,multicycles,3
 acq_core_deep,period_ns,9.71
-acq_core_deep,power_mw,26.5203
-acq_core_deep,setup_slack_ns,1.36638
+acq_core_deep,power_mw,27.1813
+acq_core_deep,setup_slack_ns,1.07087
 acq_core_deep,synth_cells,30001
 acq_core_deep,timed_endpoints,26847
-acq_core_deep,wire_length_um,1.9205e+06
+acq_core_deep,wire_length_um,1.91718e+06
 acq_core_metal,bench_dropstop_lost_samples,1216
 acq_core_metal,bench_fast_set_cycles,998.46
 acq_core_metal,bench_holdoff_cycles,29032
