@@ -9,8 +9,31 @@ and the floorplan and grid in :doc:`spec/floorplan`.
 
 Figures in these notes come from the release 2.1 release run (``runs/release_2_1.rst``), in which both cores
 ended SIGNOFF PASS from a fresh clone, unless another run is named; release 3.0's figures are in
-``runs/release_3_0.rst``. The views of both 2.1 cores were read back in a
+``runs/release_3_0.rst`` and release 3.1's in ``runs/release_3_1.rst``. The views of both 2.1 cores were read back in a
 chip top as in ``runs/handoff_readback.rst``, every port within 3% of the clock period (see Views).
+
+Release 3.1
+-----------
+
+Release 3.1 keeps the 3.0 RTL, dies, pins and placement and builds the clock trees and everything after them
+again (``runs/clock_tree_3_1.rst``), so function, ports, registers, scan chains and spare places are 3.0's, and
+the timing and clock insertion are new. Both cores are signed off, the deep core too. The insertion from each clock
+pin, entry buffer included, is sign-off's mean arrival at the registers in the 3.1 record run:
+
+======================  =========  ============  ============  ============  ========================
+core                    clock      slow          typical       fast          register spread, worst
+======================  =========  ============  ============  ============  ========================
+``acq_core``            ``clk``    2.07 ns       1.33 ns       0.91 ns       77.1 ps
+``acq_core``            ``pclk``   0.42 ns       0.28 ns       0.19 ns
+``acq_core_deep``       ``clk``    2.29 ns       1.43 ns       0.94 ns       60.3 ps
+``acq_core_deep``       ``pclk``   0.43 ns       0.27 ns       0.19 ns
+======================  =========  ============  ============  ============  ========================
+
+The deep core's ``clk`` insertion rose by about 0.5 ns at the slow corner over 2.1's 1.78 ns, because the clock trim
+on the routed layout now slows early branches to the late ones; a chip balanced to 3.0's views must balance its tree
+again. The SRAM clock pins hang one level up and are not trimmed, so they are now up to 0.33 ns before the registers
+at the slow corner on the deep core, which the chip sees only through the block's own timing (its worst path, into
+an SRAM, has +1.07 ns).
 
 Release 3.0
 -----------

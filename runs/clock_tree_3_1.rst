@@ -273,3 +273,115 @@ deep core (slow corner). The reroute of a resized cell's nets changes their wire
 clock nets by more than 0.5 fF on the density-0.63 deep build). The check holds the written layout to the last
 measure; it does not hold it to the second pass's trim, and the difference is what the trim's moves lose to
 routing.
+
+Sign-off against the flow on the 3.1 record layouts: clock skew 0.0771 ns (flow 80.4 ps) and 0.0603 ns (63.6 ps),
+port skew 0.0404 and 0.0299 ns. The branch means before the trim lay within 14 and 15 ps of each other at the slow
+corner (``make clock-trace``: standard cap 2.149, cic 2.149, free 2.146, lane 2.159, slice 2.145 ns; deep 1.829,
+1.834, 1.819, 1.828, 1.820 ns), against 44 to 69 ps on the 3.0 builds.
+
+Robustness
+----------
+
+Each core built three more times beside the record run, each from synthesis in its own clone with one input
+changed, at the fixed 8 threads, to the final layout; then sign-off's clock check alone (``signoff run
+signoff/CORE.toml --only clocks,goals --out DIR``, whose ``goals`` then reports only the skew figures). Spreads in
+ps at the slow corner, the flow's extraction; sign-off in ns:
+
+============================== ============ ========== ============ ============ ============ ============
+build                          std: before  std: after  std: sign-   deep: before deep: after  deep: sign-
+                               the trim     (written)   off skew     the trim     (written)    off skew
+============================== ============ ========== ============ ============ ============ ============
+record run (density 0.62)      90.4         80.4       0.0771       88.5         63.6         0.0603
+density 0.61                   116.6        86.4       0.0822       84.0         61.7         0.0591
+density 0.63                   97.8         66.6       0.0635       162.1        95.9         0.0912
+``ID`` changed in the RTL      --           --         --           124.3        80.7         0.0778
+(``0x4B46_0184``/``_0104``)    (stopped in
+                               placement)
+standard ``ID`` ``0x4B46_0105`` 103.8       82.7       0.0791       --           --           --
+============================== ============ ========== ============ ============ ============ ============
+
+The netlist change is the kind a late fix makes: the ``ID`` constant of ``acq_ctrl`` (``IDENTITY``), a handful of
+gates behind the APB read multiplexer. On the standard core it stopped the build in placement: the kept core-reset
+tree's top buffer (``core_reset_buffer_4_0``), which the builder puts at the tree's driver, reached 0.502 ns of slew
+at its largest size against the builder's limit of 0.5 ns. That is a miss of the 3.0 trees, listed in the README;
+the standard core then got a second change of the same kind (``ID`` ``0x4B46_0105``), which built.
+
+Every build that reached a layout read at most 0.10 ns at sign-off, but the deep build at density 0.63 read
+0.0912 ns, over the 0.090 ns target. The spread before the trim did not stay within 20 ps across a core's builds:
+90.4 to 116.6 ps on the standard core (26 ps) and 84.0 to 162.1 ps on the deep core (78 ps), a miss listed in the
+README. The 0.63 deep build reached 95.9 ps only with the trim's retry of earlier moves and its bulk round in both
+trimming passes (commit ``993d5cb``); with the first 3.1 trim (``48ecaf4``) the same layout ended at 108.4 ps and
+read 0.1037 ns at sign-off, and the deep build at density 0.61 64.9 ps and 0.0613 ns. Port skew stayed at 0.030
+to 0.050 ns on every build.
+
+Also traced
+-----------
+
+Setup
+~~~~~
+
+Worst setup paths at the slow corner in the functional mode (``scripts/worst_paths.py`` on sign-off's
+``timing/func/slow_1p08V_125C/setup.rpt``), and the same start and end timed on each layout by
+``scripts/path_times.tcl`` with sign-off's parasitics and Liberty (clock arrivals at the launch and capture clock
+pins, ns; the capture figure without the period):
+
+=========================================== ============= ============= =============================================
+path                                        2.1 / 2.2     3.0           note
+=========================================== ============= ============= =============================================
+std: ``u_ring.queue_head[0]`` to bank 1     +2.866        +1.345        3.0 worst; clocks 2.130/1.991 and 2.001/1.868
+SRAM (address)                                                          in 2.1 and 3.0, so the loss is in the data
+                                                                        path
+std: ``u_lane2/weight[19]`` to              +2.014        +1.420        clocks -0.024 and +0.027 ns apart
+``partial_high[32]``
+std: bank 0 SRAM to ``read_data[36]``       +1.467        +1.540        2.1 worst (2.2 +1.453)
+deep: ``u_lane3/weight[2]`` to              +2.230        +1.366        3.0 worst; clocks +0.007 and +0.051 ns apart
+``partial_low[33]``
+deep: ``m_axis_tready`` to ``u_gate_beat``  +1.968        +2.236        2.1 and 2.2 worst (a port path)
+=========================================== ============= ============= =============================================
+
+In 3.0 the clock arrivals of these paths moved by 50 ps at most; the data paths lost 0.6 to 1.5 ns. The standard
+core's worst 3.0 path ends in three single-load nets of 77, 76 and 97 fF driven by ``a22oi_1``, ``o21ai_1`` and
+``a21o_1`` with slews of 0.5 to 1.0 ns (``_14955_``, ``_14962_``, ``_14963_``), where 2.1's path to that SRAM took
+other gates with at most 0.11 pF at 0.73 ns on one net; the deep core's lane path has 43 stages where 2.1's had 52,
+after the repair had rebuilt it. Both repairs after placement and after the clock tree size for slack and area
+together and leave small cells where a path meets (the 3.0 deep core's repair after the clock tree sized 1,340 cells
+down), and the placement of 3.0 spreads those gates farther. We name that as the cause of the 3.0 loss without a controlled pair.
+
+3.1: the standard core is at +1.429 ns, its worst path again an SRAM read (bank 0 to ``read_data[16]``; launch
+clock 2.030 ns), so its 3.0 loss is recovered. The deep core fell to +1.071 ns: its worst path is now
+``u_ctrl.state[0]`` into bank 0's SRAM, launched at 2.399 ns and captured at the SRAM's clock pin at 2.065 ns. The
+trim slowed register branches to the late ones (the deep core's mean late arrival rose from 1.83 to 2.41 ns at the
+slow corner between the routed layout before the trim and the final one, the standard core's from 2.15 to 2.17 ns),
+while the SRAM clock pins, which hang one level up on
+purpose and which the trim does not measure, stayed. That loss is the flow's and is not recovered in 3.1.
+
+Power
+~~~~~
+
+Sign-off's workload power by class (``scripts/power_groups.py`` on sign-off's per-instance table, the same bench
+window in each release; 2.2's deep core is 2.1's layout, and 2.2's standard core reads 26.18 mW as 2.1's):
+
+=============================== ========== ========== ========== ========== ========== ==========
+class                           std 2.1    std 3.0    std 3.1    deep 2.1   deep 3.0   deep 3.1
+=============================== ========== ========== ========== ========== ========== ==========
+flip-flops                      10.223     10.216     10.244     10.043     10.025     10.051
+clock buffers and inverters     5.976      6.584      7.009      5.768      6.199      6.872
+clock gates                     0.141      0.148      0.143      0.146      0.152      0.146
+SRAM macros                     7.647      7.646      7.646      7.904      7.904      7.904
+other logic (kept trees in it)  2.195      2.236      2.229      2.313      2.240      2.210
+total (mW)                      26.183     26.829     27.271     26.174     26.520     27.181
+=============================== ========== ========== ========== ========== ========== ==========
+
+The 3.0 rise (0.65 and 0.35 mW) is the clock network's: the standard core's tree drove 4% more net capacitance
+with 13% more drive strength (sum of cell sizes 10,773 against 9,570), and the deep core's tree was built of
+buffers alone (1,308 ``buf_1``, 686 ``buf_2`` and no inverters, where 2.1 used 785 ``inv_1`` and 878 ``inv_2``),
+each of which switches two stages. The kept trees sit in "other logic", which did not rise: their nets hold still in
+the workload. In 3.1 the sharper register slews raise the clock network again by 0.43 and 0.67 mW (net capacitance
+58.1 and 59.4 pF, drive sum 12,340 and 12,520).
+
+Spare-only clock leaves (T1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_leaves.py`` on the trace of each final layout: 110 leaves hold 137 of the standard core's 180
+spare flops and no other flop (3.0: 103 and 139; 2.x: 110 and 144), and 131 leaves hold 177 of the deep core's 216
+(3.0: 129 and 176; 2.x: 127 and 178). The script gives the 2.x counts of the 3.0 review on the 2.1 layouts.

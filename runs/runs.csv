@@ -101,3 +101,21 @@ release_3_0,signoff,1.345,0,0.1046,0,0,683348,fresh clone of 1d314c5 with an emp
 release_3_0_deep,signoff,1.366,0,0.0929,0,0,699235,same run: SIGNOFF FAIL acq_core_deep (30 passed; goals: clock skew 0.114 open in signoff/pending); record 33/33; own checks pass; not signed off
 antenna_kit_3_0,antenna,,,,,,,make antenna-kit on the record layouts: no marker on either core
 ci_3_0_release,ci,,,,,,,fresh clone of 1d314c5 with an empty HOME: .ci/run (make ci for both cores, with test-trees) passed in 10 min 40 s
+trace_3_0_noise,eco,,,,,,,3.0 flow at density 0.615 (noise build): before the trim 107.8 ps (std) and 171.1 ps (deep) against 99.4 and 149.0; runs/clock_tree_3_1.rst
+trace_3_0_trees_not_kept,eco,,,,,,,3.0 netlist with the trees not kept (v2.1 scan_stitch/drop_guides/place_repair): before the trim 139.7 ps (std) and 130.4 ps (deep); trees not the cause
+trace_3_0_gates_firm,eco,,,,,,,clock gates FIRM before the tree builder: builder skew 66.4 ps (deep) but 135.5 ps (deep) and 170.0 ps (std) before the trim; not kept
+trace_3_0_builder_slow_rules,eco,,,,,,,builder reads the kit's rules scaled by 1.12: 106.4 ps (deep) and 138.7 ps (std) before the trim; not kept
+trace_3_0_extraction,signoff clocks,,,,,,,3.0 final layouts: the two timers agree within 1 ps on one SPEF; the flow's and sign-off's extractions read the deep core's branches 11 to 44 ps apart
+trim_3_1_variants,eco,,,,,,,trim variants on routed 3.0-flow layouts: ends counted 150.4 -> 86.7 ps (deep); bulk round then ends 77.9 ps; register moves dropped; runs/clock_tree_3_1.rst
+slew_3_1_trial,eco,,,,,,,builder -max_slew 0.06: builder skew 59 ps; before the trim 91.3 (deep) and 97.5 (std) at density 0.62, 130.9 and 95.4 at 0.615 (old extraction)
+passes_3_1_first,eco,,,,,,,routed stage in three trimming passes: deep check FAIL (written 70.3 ps against the trim's 63.6, +6.7 ps); last pass made measure-only
+record_3_1_spoiled,signoff,1.394,0,0.0892,0,,684952,make clean; make -j2 signoff --record on 48ecaf4: drc and lvs found no GDS because the trim was edited during the run and the own checks rebuilt the routed stage; all else passed (std setup +1.394 hold +0.089; deep +1.060 +0.100); not a record
+record_3_1,signoff,1.429,0,0.1000,0,0,685045,make clean; make -j2 signoff SIGNOFF_FLAGS=--record on 993d5cb: SIGNOFF PASS acq_core (30); every own check passes; clock skew 0.0771 port 0.0404; power 27.27 mW; 61 min 29 s
+record_3_1_deep,signoff,1.071,0,0.0968,0,0,698600,same run: SIGNOFF PASS acq_core_deep (30); every own check passes; clock skew 0.0603 port 0.0299; power 27.18 mW
+robust_3_1_deep_061,signoff clocks,,,,,,,deep at density 0.61: before the trim 84.0 ps, written 61.7 ps, sign-off clock skew 0.0591 ns
+robust_3_1_deep_063,signoff clocks,,,,,,,deep at density 0.63: before the trim 162.1 ps, written 95.9 ps, sign-off 0.0912 ns (over the 0.090 target); 0.1037 ns with the trim of 48ecaf4
+robust_3_1_deep_id,signoff clocks,,,,,,,deep with ID 0x4B46_0184: before the trim 124.3 ps, written 80.7 ps (typ 82.1), sign-off 0.0778 ns
+robust_3_1_std_id,place,,,,,,,std with ID 0x4B46_0104: stopped in placement, core_reset_buffer_4_0 slew 0.502 ns at buf_16 against the tree builder's 0.5 ns
+robust_3_1_std_061,signoff clocks,,,,,,,std at density 0.61: before the trim 116.6 ps, written 86.4 ps, sign-off clock skew 0.0822 ns
+robust_3_1_std_063,signoff clocks,,,,,,,std at density 0.63: before the trim 97.8 ps, written 66.6 ps, sign-off 0.0635 ns
+robust_3_1_std_id2,signoff clocks,,,,,,,std with ID 0x4B46_0105: before the trim 103.8 ps, written 82.7 ps, sign-off 0.0791 ns
