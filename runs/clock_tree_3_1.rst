@@ -204,7 +204,8 @@ Four changes, each where the trace points:
 #. A trim that moves whole branches and does not stop at a plateau (``flow/clock_trim.tcl``): a first round over
    the buffers and inverters with at least 64 registers below, from the top down, kept where the variance of the
    arrivals summed over the corners falls; then the leaf round as before, which now also keeps a move that leaves
-   the score where it was but takes registers off the ends of the corners that bind.
+   the score where it was but takes registers off the ends of the corners that bind, and, once no move is left,
+   tries every move again for as long as such a round keeps one. Both rounds run in every trimming pass.
 #. The routed stage in passes (``tools/eco_passes.sh``): trim, hold repair at its margin, legalization, routing of
    the changed nets, antenna cure, extraction; a pass whose trim moved nothing ends it, and the third and last
    pass only measures, so the stage writes the layout that the trim measured last. ``flow/check_trim.tcl`` stops
@@ -217,8 +218,8 @@ report, free-branch script) follow every cell it touches.
 Trim variants on the same routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slow / typical / fast spread after the trim, OpenROAD's extraction, on routed layouts of earlier builds (the
-variants ran in one session each on the routed database; ``o30`` is the 3.0 release build):
+Spread at the slow corner after the trim, OpenROAD's extraction, on routed layouts of earlier builds, each variant
+in a session of its own on the routed database (the trim alone, without the rest of the routed stage):
 
 ==================================== ================== ================== ================== ==================
 trim                                 deep 3.0 (150.4)   deep, 0.615        std 3.0, trees     std, builder on
@@ -234,6 +235,10 @@ bulk round from 64 registers, then   77.9               120.7              --   
 ends counted (kept)
 bulk round from 16 registers         --                 106.7 (975 s)      --                 107.5
 ==================================== ================== ================== ================== ==================
+
+The retry of earlier moves came last: on the density-0.63 deep build's layout after its first pass (124.8 ps), the
+trim ended at 109.7 ps without bulk round or retry, 103.2 ps with the bulk round, 97.0 ps retrying after every move
+(1,500 trials, 814 s) and 96.0 ps retrying once no move was left (kept).
 
 Register moves were tried and dropped: a load more or less moves a leaf by 5 to 10 ps, so a move pays only from a
 late leaf to an early one, and the late registers' neighbours within reach under the same gate were late too (one

@@ -364,6 +364,23 @@ SRAM data inputs still costs up to 0.1 ns more than these estimates, so the
 eco stage (``flow/eco_hold.tcl``) extracts the routed layout at the slow and
 fast corners and repairs the ends under 0.08 ns (``runs/hold_eco.rst``).
 
+Clock tree on the routed layout (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder aims at 60 ps of slew at the registers (``-max_slew 0.06``),
+which makes each stage depend less on the wire that routing gives it. The
+routed stage (``make eco``) then runs in up to three passes: each extracts
+the layout at the slow, typical and fast corners with the extractor that
+sign-off runs, trims the tree (``flow/clock_trim.tcl``: a round over the cells
+with 64 or more registers below by the variance of the arrivals, then a round
+over the leaves and the cells above the registers at the ends), repairs hold
+at its margin, and routes and cures the changed nets. A pass without a trim
+move ends the loop, and the last pass only measures, so the stage writes the
+layout the trim measured last; ``flow/check_trim.tcl`` stops the flow where the
+written spread differs from that measure by more than 3 ps. The trim changes
+only the sizes of the tree's buffers and inverters and leaves the SRAM clock
+pins one level up as they are (``runs/clock_tree_3_1.rst``).
+
 Scan
 ----
 
