@@ -119,3 +119,7 @@ robust_3_1_std_id,place,,,,,,,std with ID 0x4B46_0104: stopped in placement, cor
 robust_3_1_std_061,signoff clocks,,,,,,,std at density 0.61: before the trim 116.6 ps, written 86.4 ps, sign-off clock skew 0.0822 ns
 robust_3_1_std_063,signoff clocks,,,,,,,std at density 0.63: before the trim 97.8 ps, written 66.6 ps, sign-off 0.0635 ns
 robust_3_1_std_id2,signoff clocks,,,,,,,std with ID 0x4B46_0105: before the trim 103.8 ps, written 82.7 ps, sign-off 0.0791 ns
+release_3_1,signoff,1.429,0,0.1000,0,0,685045,fresh clone of 3a3db5f beside the locked limits with an empty HOME: make clean; make -j2 signoff --release: SIGNOFF PASS acq_core (31) as a release; lock and record 32/32; own checks pass; final DEF equals the record's; 53 min 41 s
+release_3_1_deep,signoff,1.071,0,0.0968,0,0,698600,same run: SIGNOFF PASS acq_core_deep (31) as a release; record 33/33; final DEF equals the record's; own checks pass
+antenna_kit_3_1,antenna,,,,,,,make antenna-kit on the 3.1 record layouts: no marker on either core
+ci_3_1_release,ci,,,,,,,fresh clone of 3a3db5f with an empty HOME: .ci/run (make ci for both cores) passed in 11 min 15 s
