@@ -292,18 +292,17 @@ changed, at the fixed 8 threads, to the final layout; then sign-off's clock chec
 signoff/CORE.toml --only clocks,goals --out DIR``, whose ``goals`` then reports only the skew figures). Spreads in
 ps at the slow corner, the flow's extraction; sign-off in ns:
 
-============================== ============ ========== ============ ============ ============ ============
-build                          std: before  std: after  std: sign-   deep: before deep: after  deep: sign-
-                               the trim     (written)   off skew     the trim     (written)    off skew
-============================== ============ ========== ============ ============ ============ ============
-record run (density 0.62)      90.4         80.4       0.0771       88.5         63.6         0.0603
-density 0.61                   116.6        86.4       0.0822       84.0         61.7         0.0591
-density 0.63                   97.8         66.6       0.0635       162.1        95.9         0.0912
-``ID`` changed in the RTL      --           --         --           124.3        80.7         0.0778
-(``0x4B46_0184``/``_0104``)    (stopped in
-                               placement)
-standard ``ID`` ``0x4B46_0105`` 103.8       82.7       0.0791       --           --           --
-============================== ============ ========== ============ ============ ============ ============
+================================  ============  ============  ============  ============  ============  ============
+build                             std: before   std: after    std: sign-    deep: before  deep: after   deep: sign-
+                                  the trim      (written)     off skew      the trim      (written)     off skew
+================================  ============  ============  ============  ============  ============  ============
+record run (density 0.62)         90.4          80.4          0.0771        88.5          63.6          0.0603
+density 0.61                      116.6         86.4          0.0822        84.0          61.7          0.0591
+density 0.63                      97.8          66.6          0.0635        162.1         95.9          0.0912
+``ID`` changed in the RTL         stopped in    --            --            124.3         80.7          0.0778
+(``0x4B46_0184``, ``_0104``)      placement
+standard ``ID`` ``0x4B46_0105``   103.8         82.7          0.0791        --            --            --
+================================  ============  ============  ============  ============  ============  ============
 
 The netlist change is the kind a late fix makes: the ``ID`` constant of ``acq_ctrl`` (``IDENTITY``), a handful of
 gates behind the APB read multiplexer. On the standard core it stopped the build in placement: the kept core-reset

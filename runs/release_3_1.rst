@@ -63,21 +63,21 @@ layouts of both cores; the highest ratio it lists, where diffusion joins the net
 Figures
 -------
 
-=====================================  ===================  ===================  ===================  ===================
-figure                                 3.0 ``acq_core``     3.0 ``acq_core_deep``  3.1 ``acq_core``   3.1 ``acq_core_deep``
-=====================================  ===================  ===================  ===================  ===================
-setup slack, slow, functional          +1.345 ns            +1.366 ns            +1.429 ns            +1.071 ns
-hold slack, fast, both modes           +0.105 ns            +0.093 ns            +0.100 ns            +0.097 ns
-scan shift setup, slow                 +17.8 ns             +17.1 ns             +17.7 ns             +16.9 ns
-clock skew (0.10 ns, target 0.090)     0.093 ns             0.114 ns (open)      0.077 ns             0.060 ns
-port skew                              0.048 ns             0.056 ns             0.040 ns             0.030 ns
-clock insertion, slow                  --                   --                   2.07 ns              2.29 ns
-workload power, typical                26.83 mW             26.52 mW             27.27 mW             27.18 mW
-idle / waiting to full load            5.3% / 9.2%          5.0% / 8.8%          5.4% / 9.3%          4.3% / 8.2%
-static drop                            0.025%               0.048%               0.030%               0.033%
-final cell area                        683,348 um2          699,235 um2          685,045 um2          698,600 um2
-stricter antenna deck, highest         173.2                175.4                174.9                175.3
-read-back worst figure                 1.8%                 2.0%                 1.6%                 1.7%
-=====================================  ===================  ===================  ===================  ===================
+=====================================  ======================  ======================  ======================  ======================
+figure                                 3.0 ``acq_core``        3.0 ``acq_core_deep``   3.1 ``acq_core``        3.1 ``acq_core_deep``
+=====================================  ======================  ======================  ======================  ======================
+setup slack, slow, functional          +1.345 ns               +1.366 ns               +1.429 ns               +1.071 ns
+hold slack, fast, both modes           +0.105 ns               +0.093 ns               +0.100 ns               +0.097 ns
+scan shift setup, slow                 +17.8 ns                +17.1 ns                +17.7 ns                +16.9 ns
+clock skew (0.10 ns, target 0.090)     0.093 ns                0.114 ns (open)         0.077 ns                0.060 ns
+port skew                              0.048 ns                0.056 ns                0.040 ns                0.030 ns
+clock insertion, slow                  --                      --                      2.07 ns                 2.29 ns
+workload power, typical                26.83 mW                26.52 mW                27.27 mW                27.18 mW
+idle / waiting to full load            5.3% / 9.2%             5.0% / 8.8%             5.4% / 9.3%             4.3% / 8.2%
+static drop                            0.025%                  0.048%                  0.030%                  0.033%
+final cell area                        683,348 um2             699,235 um2             685,045 um2             698,600 um2
+stricter antenna deck, highest         173.2                   175.4                   174.9                   175.3
+read-back worst figure                 1.8%                    2.0%                    1.6%                    1.7%
+=====================================  ======================  ======================  ======================  ======================
 
 The robustness builds and what stays open are in ``runs/clock_tree_3_1.rst`` and the README.
