@@ -1,9 +1,9 @@
-# Build of acq_core and acq_core_deep from RTL to GDS, their sign-off and hand-off views
+# Build of acq_core, acq_core_deep and acq_core_fast from RTL to GDS, their sign-off and hand-off views
 
 # Cores
-# One build serves both cores. Stage targets act on CORE (the standard core by
-# default); signoff and ci act on both unless CORE is given.
-CORES = acq_core acq_core_deep
+# One build serves every core. Stage targets act on CORE (the standard core by
+# default); signoff and ci act on all three unless CORE is given.
+CORES = acq_core acq_core_deep acq_core_fast
 CORE ?= acq_core
 ifeq ($(CORE),acq_core)
 RING_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -14,6 +14,11 @@ RING_MACRO = RM_IHPSG13_1P_2048x64_c2_bm_bist
 DESIGN_JSON = design_deep.json
 PREFIX = u_core.
 FIGURE_SUFFIX = _deep
+else ifeq ($(CORE),acq_core_fast)
+RING_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+DESIGN_JSON = design_fast.json
+PREFIX = u_core.
+FIGURE_SUFFIX = _fast
 else
 $(error CORE must be one of $(CORES))
 endif

@@ -1,4 +1,5 @@
-// Self-checking top-level testbench of acq_core, and of acq_core_deep with ACQ_CORE_DEEP defined
+// Self-checking top-level testbench of acq_core, of acq_core_deep with ACQ_CORE_DEEP defined and of
+// acq_core_fast with ACQ_CORE_FAST defined
 `timescale 1ns/1ps
 
 module acq_core_tb;
@@ -21,7 +22,7 @@ module acq_core_tb;
   localparam logic [11:0] REG_LOST_CIC = 12'h030;
   localparam logic [11:0] REG_LOST_RING = 12'h034;
 
-  // The two cores differ in ring depth, ID and the cases they run
+  // The deep core differs in ring depth, ID and the cases it runs, and the fast grade only in its clock
 `ifdef ACQ_CORE_DEEP
   localparam int RING_DEPTH = 512;
   localparam logic [31:0] ID_VALUE = 32'h4B46_0183;
@@ -84,6 +85,8 @@ module acq_core_tb;
 
 `ifdef ACQ_CORE_DEEP
   acq_core_deep dut (
+`elsif ACQ_CORE_FAST
+  acq_core_fast dut (
 `else
   acq_core dut (
 `endif

@@ -1,8 +1,10 @@
 // Top-level bench with the ring's stall flag forced from outside
 `timescale 1ns/1ps
 
-// Logic of the core under the bench's dut, one level down in acq_core_deep
+// Logic of the core under the bench's dut, one level down in acq_core_deep and acq_core_fast
 `ifdef ACQ_CORE_DEEP
+`define STALL_CORE bench.dut.u_core
+`elsif ACQ_CORE_FAST
 `define STALL_CORE bench.dut.u_core
 `else
 `define STALL_CORE bench.dut
