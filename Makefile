@@ -65,9 +65,11 @@ include tools/flow.mk
 
 # Stage inputs
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
-# Pins kept from an earlier release, where the core has them
+# Pins kept from an earlier release, where the core has them; the fast grade
+# takes the standard core's pin order on a die of its own
 KEPT_PINS = $(wildcard flow/pins/$(CORE).tcl)
-FLOORPLAN_INPUTS = $(FLOW)/synth/$(CORE).v flow/config.mk flow/floorplan.py flow/tracks.tcl $(KEPT_PINS) \
+PIN_ORDER = $(if $(filter acq_core_fast,$(CORE)),flow/pins/acq_core.tcl)
+FLOORPLAN_INPUTS = $(FLOW)/synth/$(CORE).v flow/config.mk flow/floorplan.py flow/tracks.tcl $(KEPT_PINS) $(PIN_ORDER) \
   flow/route_layers.tcl flow/scan_insert.tcl flow/rows.tcl flow/pdn.tcl tools/flow.mk
 PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/drop_guides.tcl flow/trees.tcl flow/tree_build.tcl flow/place_gates.tcl flow/place_repair.tcl flow/export.tcl \
   flow/report_placed.tcl flow/spares.tcl flow/clock_entry.tcl flow/check_spares.tcl

@@ -1,6 +1,6 @@
 # Functional clocks for the hold repair on the routed layout, with the test
 # inputs left free as in flow.sdc, and the release of both resets timed
-set clk_period 9.71
+source [file join [file dirname [info script]] levels.sdc]
 set pclk_period 40.0
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] func_ports.sdc]

@@ -1,5 +1,5 @@
 # Functional clocks for placement and repair, with the test inputs left free
-set clk_period 9.71
+source [file join [file dirname [info script]] levels.sdc]
 set pclk_period 40.0
 source [file join [file dirname [info script]] common.sdc]
 

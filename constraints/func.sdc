@@ -1,5 +1,5 @@
-# Functional mode: clk at 103 MHz, pclk at 25 MHz
-set clk_period 9.71
+# Functional mode: clk at the level's period, pclk at 25 MHz
+source [file join [file dirname [info script]] levels.sdc]
 set pclk_period 40.0
 source [file join [file dirname [info script]] common.sdc]
 

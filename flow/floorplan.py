@@ -357,6 +357,17 @@ def spare_grid(box, reach):
     return best
 
 
+def pin_order(path, sides):
+    """Ports of a kept-pins file, counter-clockwise round its die from the
+    south-west corner, which is the order of the pin placer's slots."""
+    placed = re.findall(r"-pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}", Path(path).read_text())
+    if sorted(name for name, _, _ in placed) != sorted(sides):
+        raise SystemExit(f"floorplan: {path} places other ports than the netlist has")
+    walk = {"south": lambda x, y: (0, x), "east": lambda x, y: (1, y),
+            "north": lambda x, y: (2, -x), "west": lambda x, y: (3, -y)}
+    return [name for _, name in sorted((walk[sides[name]](float(x), float(y)), name) for name, x, y in placed)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -365,6 +376,7 @@ def main():
     parser.add_argument("--prefix", default="", help="instance path of the core inside the top, such as u_core.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pins", help="place_pin commands of a release whose pins this layout keeps")
+    parser.add_argument("--pin-order", help="place_pin commands of another level whose pin order this layout takes")
     args = parser.parse_args()
     prefix = args.prefix
 
@@ -623,9 +635,17 @@ def main():
             "north": [p for p in ports if sides[p] == "north" and p != "clk"],
             "south": [p for p in ports if sides[p] == "south"],
         }
+        order = pin_order(args.pin_order, sides) if args.pin_order else None
+        if order:
+            tcl.write(f"# In the order of {args.pin_order}, counter-clockwise round the die\n")
         for key, names in groups.items():
             edge, low, high = spans[key]
-            tcl.write(f"set_io_pin_constraint -region {edge}:{low:.2f}-{high:.2f} -pin_names {{{' '.join(names)}}}\n")
+            if order:
+                names = sorted(names, key=order.index)
+                grouping = " -group -order" if len(names) > 1 else ""
+            else:
+                grouping = ""
+            tcl.write(f"set_io_pin_constraint{grouping} -region {edge}:{low:.2f}-{high:.2f} -pin_names {{{' '.join(names)}}}\n")
         tcl.write("# The clock pin sits in the middle of the north edge, over the root gates.\n")
         tcl.write(f"set_io_pin_constraint -region top:{centre - 5:.2f}-{centre + 5:.2f} -pin_names {{clk}}\n")
 

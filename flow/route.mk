@@ -21,6 +21,7 @@
 # way of 500 um between the tree's cells buffers that net. The deep core keeps
 # the builder's own spacing: with 500 um its tree put delay chains into the
 # free part of clk and ended 13 ps wider (runs/spares_2_1.rst).
+# The fast grade has the standard core's arrangement and takes its spacing.
 # The builder balances on its wire estimates, which the routed tree misses by
 # a few ps a stage, more where a cell drives a heavy load with a slow edge;
 # over 10 to 11 levels that spread the routed registers by 50 to 90 ps more
@@ -28,7 +29,7 @@
 # libraries' pace gave 94 ps) took the builder's skew from 79 and 91 ps to
 # 59 ps on the deep core and the routed spread before the trim from 149 and
 # 171 ps to 91 and 131 ps (runs/clock_tree_3_1.rst).
-ifeq ($(ACQ_TOP),acq_core)
+ifneq ($(filter acq_core acq_core_fast,$(ACQ_TOP)),)
 CTS_SPACING = -distance_between_buffers 500
 endif
 export CTS_ARGS = -max_slew 0.06 -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_gate_clones -max_skew 0.05 -apply_ndr root_only $(CTS_SPACING)

@@ -31,6 +31,13 @@ PLANS = {
         "u_ring.u_bank0": ("MX", "north"),
         "u_out.u_fifo": ("MX", "north"),
     },
+    "acq_core_fast": {
+        "u_hist1": ("R0", "south"),
+        "u_hist0": ("MX", "north"),
+        "u_ring.u_bank1": ("R0", "south"),
+        "u_ring.u_bank0": ("MX", "north"),
+        "u_out.u_fifo": ("MX", "north"),
+    },
     "acq_core_deep": {
         "u_hist1": ("R0", "south"),
         "u_hist0": ("MX", "north"),
