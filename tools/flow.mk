@@ -31,7 +31,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW)/stamps/floorplan
 	cp $(FLOW)/synth/$(CORE).v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FLOW)/$(CORE).sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW)/synth/$(CORE).v --lef $(FLOORPLAN_LEFS) --out $(FLOW)/floorplan --top $(CORE) --prefix "$(PREFIX)" \
-	  $(if $(KEPT_PINS),--pins $(KEPT_PINS))
+	  $(if $(KEPT_PINS),--pins $(KEPT_PINS)) $(if $(PIN_ORDER),--pin-order $(PIN_ORDER))
 	$(ORFS) floorplan
 
 # Global placement, scan stitching, detailed placement

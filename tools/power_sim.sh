@@ -21,6 +21,9 @@ defines = bench.get('defines') or []
 if isinstance(defines, dict):
     defines = [f'{name}={value}' if value is not None else name for name, value in defines.items()]
 print(' '.join(bench['files'] + ['-D' + define for define in defines]))")
+# The workload runs at the first clock's period, as sign-off runs it.
+period=$(cd "$root" && python3 -c "import json; print(json.load(open('${DESIGN_JSON:-design.json}'))['clocks'][0]['period_ns'])") \
+  || { echo "POWER FAIL: no clock period"; exit 1; }
 
 if [ $# -ge 4 ]; then
   window="$root/scripts/power_window.sv --top power_window +dump_from_ns=$3 +dump_to_ns=$4 +dump_file=$out/window.vcd"
@@ -39,7 +42,7 @@ poppy sim "$netlist" -DFUNCTIONAL \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
-  $bench --top acq_core_tb $window +test=workload \
+  $bench --top acq_core_tb $window +test=workload +period_ns=$period \
   -nospecify --seed 1 --threads 4 --build-threads 4 --cache "$out/cache" > "$log" 2>&1
 status=$?
 

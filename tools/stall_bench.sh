@@ -41,6 +41,8 @@ if isinstance(defines, dict):
 for define in defines:
     print(f"-D{define}")
 EOF
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/$design_json") \
+  || { echo "STALL BENCH FAIL: no clock period in $design_json"; exit 1; }
 echo "$root/tb/acq_stall_tb.sv" >> "$out/core.f"
 echo "$models" >> "$out/core.f"
 
@@ -79,7 +81,7 @@ for seed in $ring_seeds; do
   run "ring_seed$seed" RING -f "$out/ring.f" --top acq_ring_tb +seed=$seed
 done
 for seed in $core_seeds; do
-  run "core_seed$seed" STALL -f "$out/core.f" --top acq_stall_tb +test=stall +seed=$seed
+  run "core_seed$seed" STALL -f "$out/core.f" --top acq_stall_tb +test=stall +seed=$seed +period_ns=$period
 done
 
 if [ $status -ne 0 ]; then
