@@ -357,15 +357,47 @@ def spare_grid(box, reach):
     return best
 
 
-def pin_order(path, sides):
-    """Ports of a kept-pins file, counter-clockwise round its die from the
-    south-west corner, which is the order of the pin placer's slots."""
-    placed = re.findall(r"-pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}", Path(path).read_text())
-    if sorted(name for name, _, _ in placed) != sorted(sides):
+def pins_taken(path, sides, die):
+    """place_pin commands for the pins of another level's kept-pins file (named
+    after a top with a fixed die), moved onto this die: each keeps its edge and
+    its share of the edge's length, on the same grid of tracks."""
+    text = Path(path).read_text()
+    placed = re.findall(r"-pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}", text)
+    if sorted(name for name, *_ in placed) != sorted(sides):
         raise SystemExit(f"floorplan: {path} places other ports than the netlist has")
-    walk = {"south": lambda x, y: (0, x), "east": lambda x, y: (1, y),
-            "north": lambda x, y: (2, -x), "west": lambda x, y: (3, -y)}
-    return [name for _, name in sorted((walk[sides[name]](float(x), float(y)), name) for name, x, y in placed)]
+    width, height = FIXED_DIES[Path(path).stem]
+    grids = {}
+    for name, layer, x, y, *_ in placed:
+        along = 0 if sides[name] in ("north", "south") else 1
+        grids.setdefault((layer, along), set()).add(round(1000 * float((x, y)[along])))
+    for key, values in grids.items():
+        values = sorted(values)
+        pitch = 0
+        for low, high in zip(values, values[1:]):
+            pitch = math.gcd(pitch, high - low)
+        grids[key] = (pitch, values[0] % pitch)
+    commands, taken = [], set()
+    for name, layer, x, y, size_x, size_y in placed:
+        x, y = float(x), float(y)
+        side = sides[name]
+        along = 0 if side in ("north", "south") else 1
+        pitch, offset = grids[(layer, along)]
+        share = (x / width, y / height)[along] * (die[2], die[3])[along]
+        moved = (round((1000 * share - offset) / pitch) * pitch + offset) / 1000
+        if side == "north":
+            x, y = moved, round(die[3] - (height - y), 3)
+        elif side == "south":
+            x = moved
+        elif side == "east":
+            x, y = round(die[2] - (width - x), 3), moved
+        else:
+            y = moved
+        if (x, y) in taken:
+            raise SystemExit(f"floorplan: {name} lands on another pin at {x} {y}")
+        taken.add((x, y))
+        commands.append((name, f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:g} {y:g}}} "
+                               f"-pin_size {{{size_x} {size_y}}}\n"))
+    return commands
 
 
 def main():
@@ -376,7 +408,7 @@ def main():
     parser.add_argument("--prefix", default="", help="instance path of the core inside the top, such as u_core.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pins", help="place_pin commands of a release whose pins this layout keeps")
-    parser.add_argument("--pin-order", help="place_pin commands of another level whose pin order this layout takes")
+    parser.add_argument("--pin-order", help="kept pins of a fixed-die level, whose order and shares of each edge this layout takes")
     args = parser.parse_args()
     prefix = args.prefix
 
@@ -635,17 +667,9 @@ def main():
             "north": [p for p in ports if sides[p] == "north" and p != "clk"],
             "south": [p for p in ports if sides[p] == "south"],
         }
-        order = pin_order(args.pin_order, sides) if args.pin_order else None
-        if order:
-            tcl.write(f"# In the order of {args.pin_order}, counter-clockwise round the die\n")
         for key, names in groups.items():
             edge, low, high = spans[key]
-            if order:
-                names = sorted(names, key=order.index)
-                grouping = " -group -order" if len(names) > 1 else ""
-            else:
-                grouping = ""
-            tcl.write(f"set_io_pin_constraint{grouping} -region {edge}:{low:.2f}-{high:.2f} -pin_names {{{' '.join(names)}}}\n")
+            tcl.write(f"set_io_pin_constraint -region {edge}:{low:.2f}-{high:.2f} -pin_names {{{' '.join(names)}}}\n")
         tcl.write("# The clock pin sits in the middle of the north edge, over the root gates.\n")
         tcl.write(f"set_io_pin_constraint -region top:{centre - 5:.2f}-{centre + 5:.2f} -pin_names {{clk}}\n")
 
@@ -665,6 +689,18 @@ def main():
                     raise SystemExit(f"floorplan: {name} lies on the {edge} edge in {args.pins}, planned {sides[name]}")
             tcl.write(f"# from {args.pins}\n")
             tcl.write(kept)
+        elif args.pin_order:
+            # Each taken pin must stay inside its planned span on this die.
+            group_of = {name: key for key, names in groups.items() for name in names}
+            tcl.write(f"# from {args.pin_order}, each pin at its share of the edge\n")
+            for name, command in pins_taken(args.pin_order, sides, die):
+                x, y = (float(v) for v in re.search(r"-location \{(\S+) (\S+)\}", command).groups())
+                if name in group_of:
+                    edge, low, high = spans[group_of[name]]
+                    at = x if edge in ("top", "bottom") else y
+                    if not low <= at <= high:
+                        raise SystemExit(f"floorplan: {name} at {at:.2f} um leaves its span {low:.2f} to {high:.2f} um")
+                tcl.write(command)
 
     with open(Path(args.out) / "outline.mk", "w") as make:
         make.write(f"# Generated by flow/floorplan.py: outline of {args.top}\n")
