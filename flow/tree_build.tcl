@@ -41,10 +41,14 @@ proc ::tree_groups {items max_loads max_span} {
 }
 
 # Loads behind a net, through the buffers that synthesis or an earlier tree
-# put there; those buffers and their nets are removed.
+# put there; those buffers and their nets are removed. A fast clock makes
+# synthesis drive the resets through pairs of inverters as well: the second
+# inverter of a pair goes like a buffer, and the first too where nothing else
+# hangs on it.
 proc ::tree_collapse {block net} {
   set loads {}
   set buffers {}
+  set inverters {}
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending current]
@@ -52,11 +56,28 @@ proc ::tree_collapse {block net} {
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      set output [$inst findITerm X]
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
-          && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master] && [::tree_free $inst X]} {
         lappend buffers $inst
-        lappend pending [$output getNet]
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_inv_} $master] && [::tree_free $inst Y]} {
+        set inverted [[$inst findITerm Y] getNet]
+        set others 0
+        foreach second [$inverted getITerms] {
+          if {[$second isOutputSignal]} continue
+          set pair [$second getInst]
+          if {[regexp {^sg13g2_inv_} [[$pair getMaster] getName]] && [::tree_free $pair Y]} {
+            lappend buffers $pair
+            lappend pending [[$pair findITerm Y] getNet]
+          } else {
+            incr others
+          }
+        }
+        if {$others} {
+          lappend loads $iterm
+        } else {
+          lappend inverters $inst
+        }
       } else {
         lappend loads $iterm
       }
@@ -65,16 +86,29 @@ proc ::tree_collapse {block net} {
   foreach iterm $loads {
     $iterm disconnect
   }
-  foreach inst $buffers {
-    set output [[$inst findITerm X] getNet]
+  foreach inst [concat $buffers $inverters] {
+    set output [::tree_output $inst]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
-  list $loads [llength $buffers]
+  list $loads [llength $buffers] [llength $inverters]
+}
+
+# A buffer or inverter that a tree may take: not kept, and driving a net
+# inside the block
+proc ::tree_free {inst pin} {
+  set output [$inst findITerm $pin]
+  expr {![$inst isDoNotTouch] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0}
+}
+
+proc ::tree_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm Y] }
+  $output getNet
 }
 
 proc ::tree_build {block root name max_loads max_span root_x root_y keep} {
-  lassign [::tree_collapse $block $root] loads removed
+  lassign [::tree_collapse $block $root] loads removed inverted
   set level [lmap iterm $loads {list $iterm {*}[::tree_point [$iterm getInst]]}]
   set master [[ord::get_db] findMaster [lindex $::tree_masters 0]]
   set depth 0
@@ -119,6 +153,9 @@ proc ::tree_build {block root name max_loads max_span root_x root_y keep} {
   $root setDoNotTouch $keep
   puts [format "trees: %s, %d loads, %d buffers in %d levels, %d earlier buffers removed" \
           $name [llength $loads] [llength $buffers] $depth $removed]
+  if {$inverted} {
+    puts [format "trees: %s, %d first inverters of pairs removed" $name $inverted]
+  }
   return $buffers
 }
 
