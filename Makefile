@@ -265,6 +265,22 @@ clock-trace: $(FINAL).gds $(foreach c,slow fast,$(LAYOUT)/final/$(CORE)_$(c).spe
 	$(PYTHON) scripts/clock_trace.py spread $(TRACE)/routed $(TRACE)/final | tee $(TRACE)/tables.txt
 	$(PYTHON) scripts/clock_trace.py path $(TRACE)/routed | tee -a $(TRACE)/tables.txt
 
+# Setup at the slow corner by class of path, with the worst path of each class
+# and a histogram of endpoint slack, on the placed layout (placement-estimated
+# wires) and on the final one. A run record, not a check.
+CLASSES = $(CHECKS)/classes
+.PHONY: classes-placed classes-final
+classes-placed: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(CLASSES)
+	LIBS="$(SLOW_LIBS)" ODB=$(ORFS_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/func.sdc PREFIX=$(PREFIX) \
+	  OUT=$(CLASSES)/placed $(TIMER) scripts/path_classes.tcl > $(CLASSES)/placed.log 2>&1 || { tail -5 $(CLASSES)/placed.log; exit 1; }
+	$(PYTHON) scripts/path_classes.py $(CLASSES)/placed --histogram | tee $(CLASSES)/placed.txt
+classes-final: $(LAYOUT)/final/$(CORE)_slow.spef
+	mkdir -p $(CLASSES)
+	LIBS="$(SLOW_LIBS)" LEFS="$(LEFS)" DEF=$(FINAL).def SPEF=$(LAYOUT)/final/$(CORE)_slow.spef SDC=constraints/func.sdc PREFIX=$(PREFIX) \
+	  OUT=$(CLASSES)/final $(TIMER) scripts/path_classes.tcl > $(CLASSES)/final.log 2>&1 || { tail -5 $(CLASSES)/final.log; exit 1; }
+	$(PYTHON) scripts/path_classes.py $(CLASSES)/final --histogram | tee $(CLASSES)/final.txt
+
 # Trees of both resets and scan_en on the final layout: levels, loads per
 # buffer and the widest bottom group against their limits, then the release
 # at every reset pin with recovery and removal, in each mode at the slow and
