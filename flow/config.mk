@@ -59,6 +59,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+# At 0.62 the fast grade's first global route overflowed Metal2 by one track in
+# the west field's CIC logic (81% of what detailed routing can fill).
+ifeq ($(ACQ_TOP),acq_core_fast)
+export PLACE_DENSITY = 0.61
+endif
 # The first global placement is followed by the spare groups (at the centres
 # that floorplan.py writes) and the scan chains; the clock entry buffers go
 # under their pins once the pins are placed.

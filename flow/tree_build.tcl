@@ -41,11 +41,12 @@ proc ::tree_groups {items max_loads max_span} {
 }
 
 # Loads behind a net, through the buffers that synthesis or an earlier tree
-# put there; those buffers and their nets are removed. A fast clock makes
-# synthesis drive the resets through pairs of inverters as well: the second
-# inverter of a pair goes like a buffer, and the first too where nothing else
-# hangs on it.
-proc ::tree_collapse {block net} {
+# put there; those buffers and their nets are removed. At 7.76 ns synthesis
+# drives the resets through pairs of inverters as well, and with pairs set the
+# second inverter of a pair goes like a buffer, and the first too where nothing
+# else hangs on it. scan_en has such a pair behind it on every core, which the
+# 103 MHz layouts keep as one load, so its tree leaves pairs alone.
+proc ::tree_collapse {block net pairs} {
   set loads {}
   set buffers {}
   set inverters {}
@@ -60,7 +61,7 @@ proc ::tree_collapse {block net} {
       if {[regexp {^sg13g2_buf_} $master] && [::tree_free $inst X]} {
         lappend buffers $inst
         lappend pending [[$inst findITerm X] getNet]
-      } elseif {[regexp {^sg13g2_inv_} $master] && [::tree_free $inst Y]} {
+      } elseif {$pairs && [regexp {^sg13g2_inv_} $master] && [::tree_free $inst Y]} {
         set inverted [[$inst findITerm Y] getNet]
         set others 0
         foreach second [$inverted getITerms] {
@@ -107,8 +108,8 @@ proc ::tree_output {inst} {
   $output getNet
 }
 
-proc ::tree_build {block root name max_loads max_span root_x root_y keep} {
-  lassign [::tree_collapse $block $root] loads removed inverted
+proc ::tree_build {block root name max_loads max_span root_x root_y keep {pairs 0}} {
+  lassign [::tree_collapse $block $root $pairs] loads removed inverted
   set level [lmap iterm $loads {list $iterm {*}[::tree_point [$iterm getInst]]}]
   set master [[ord::get_db] findMaster [lindex $::tree_masters 0]]
   set depth 0
