@@ -46,6 +46,14 @@ export IO_CONSTRAINTS = $(ACQ_BUILD)/floorplan/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(ACQ_BUILD)/floorplan/kept_pins.tcl
 export MAKE_TRACKS = $(ACQ_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(ACQ_FLOW_DIR)/route_layers.tcl
+# Share of Metal2 that global routing keeps back for the detailed router. The
+# fast grade's global routes, 80 to 81% full in their tightest gcells against 77
+# to 79% on the 103 MHz cores, left one to three gcell edges over that capacity
+# with free tracks in each, at densities of 0.62 and 0.61 alike.
+export ACQ_METAL2_ADJUSTMENT = 0.65
+ifeq ($(ACQ_TOP),acq_core_fast)
+export ACQ_METAL2_ADJUSTMENT = 0.6
+endif
 export POST_FLOORPLAN_TCL = $(ACQ_FLOW_DIR)/scan_insert.tcl
 export TAPCELL_TCL = $(ACQ_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(ACQ_FLOW_DIR)/pdn.tcl
@@ -59,11 +67,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
-# At 0.62 the fast grade's first global route overflowed Metal2 by one track in
-# the west field's CIC logic (81% of what detailed routing can fill).
-ifeq ($(ACQ_TOP),acq_core_fast)
-export PLACE_DENSITY = 0.61
-endif
 # The first global placement is followed by the spare groups (at the centres
 # that floorplan.py writes) and the scan chains; the clock entry buffers go
 # under their pins once the pins are placed.
