@@ -42,10 +42,12 @@ proc ::tree_groups {items max_loads max_span} {
 
 # Loads behind a net, through the buffers that synthesis or an earlier tree
 # put there; those buffers and their nets are removed. At 7.76 ns synthesis
-# drives the resets through pairs of inverters as well, and with pairs set the
-# second inverter of a pair goes like a buffer, and the first too where nothing
-# else hangs on it. scan_en has such a pair behind it on every core, which the
-# 103 MHz layouts keep as one load, so its tree leaves pairs alone.
+# drives the resets through inverters as well, with buffers on the inverted
+# side. With pairs set, every inverter on the inverted side goes like a buffer,
+# and so do the inverted side's buffers. Its other loads hang straight on the
+# first inverter, which stays a load of the tree, or goes too where it has none.
+# scan_en has such a pair behind it on every core, which the 103 MHz layouts
+# keep as one load, so its tree leaves inverters alone.
 proc ::tree_collapse {block net pairs} {
   set loads {}
   set buffers {}
@@ -63,19 +65,34 @@ proc ::tree_collapse {block net pairs} {
         lappend pending [[$inst findITerm X] getNet]
       } elseif {$pairs && [regexp {^sg13g2_inv_} $master] && [::tree_free $inst Y]} {
         set inverted [[$inst findITerm Y] getNet]
-        set others 0
-        foreach second [$inverted getITerms] {
-          if {[$second isOutputSignal]} continue
-          set pair [$second getInst]
-          if {[regexp {^sg13g2_inv_} [[$pair getMaster] getName]] && [::tree_free $pair Y]} {
-            lappend buffers $pair
-            lappend pending [[$pair findITerm Y] getNet]
-          } else {
-            incr others
+        set side [list $inverted]
+        set others {}
+        while {[llength $side]} {
+          set side [lassign $side side_net]
+          $side_net setDoNotTouch 0
+          foreach second [$side_net getITerms] {
+            if {[$second isOutputSignal]} continue
+            set cell [$second getInst]
+            set cell_master [[$cell getMaster] getName]
+            if {[regexp {^sg13g2_inv_} $cell_master] && [::tree_free $cell Y]} {
+              lappend buffers $cell
+              lappend pending [[$cell findITerm Y] getNet]
+            } elseif {[regexp {^sg13g2_buf_} $cell_master] && [::tree_free $cell X]} {
+              lappend buffers $cell
+              lappend side [[$cell findITerm X] getNet]
+            } else {
+              lappend others $second
+            }
           }
         }
-        if {$others} {
+        if {[llength $others]} {
           lappend loads $iterm
+          foreach other $others {
+            if {[$other getNet] ne $inverted} {
+              $other disconnect
+              $other connect $inverted
+            }
+          }
         } else {
           lappend inverters $inst
         }
@@ -90,7 +107,7 @@ proc ::tree_collapse {block net pairs} {
   foreach inst [concat $buffers $inverters] {
     set output [::tree_output $inst]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
   }
   list $loads [llength $buffers] [llength $inverters]
 }
@@ -155,7 +172,7 @@ proc ::tree_build {block root name max_loads max_span root_x root_y keep {pairs 
   puts [format "trees: %s, %d loads, %d buffers in %d levels, %d earlier buffers removed" \
           $name [llength $loads] [llength $buffers] $depth $removed]
   if {$inverted} {
-    puts [format "trees: %s, %d first inverters of pairs removed" $name $inverted]
+    puts [format "trees: %s, %d inverters of synthesis removed" $name $inverted]
   }
   return $buffers
 }
