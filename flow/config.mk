@@ -67,6 +67,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+# At 7.76 ns synthesis drives the resets through inverters, so the fast
+# grade's reset trees take them in. The 103 MHz cores keep their trees as
+# release 3.1 built them: the deep core's reset has an inverter too, and taking
+# it moved that layout.
+export ACQ_TREE_INVERTERS = 0
+ifeq ($(ACQ_TOP),acq_core_fast)
+export ACQ_TREE_INVERTERS = 1
+endif
 # The first global placement is followed by the spare groups (at the centres
 # that floorplan.py writes) and the scan chains; the clock entry buffers go
 # under their pins once the pins are placed.

@@ -46,8 +46,7 @@ proc ::tree_groups {items max_loads max_span} {
 # side. With pairs set, every inverter on the inverted side goes like a buffer,
 # and so do the inverted side's buffers. Its other loads hang straight on the
 # first inverter, which stays a load of the tree, or goes too where it has none.
-# scan_en has such a pair behind it on every core, which the 103 MHz layouts
-# keep as one load, so its tree leaves inverters alone.
+# Only the fast grade's reset trees set pairs (flow/config.mk).
 proc ::tree_collapse {block net pairs} {
   set loads {}
   set buffers {}

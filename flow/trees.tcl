@@ -14,7 +14,7 @@ foreach name {core_reset apb_reset} {
   set root [dict get $roots $name]
   set driver [::tree_driver $root]
   lassign [::tree_point [$driver getInst]] x y
-  lappend built {*}[::tree_build $block $root $name 7 $span $x $y 1 1]
+  lappend built {*}[::tree_build $block $root $name 7 $span $x $y 1 $::env(ACQ_TREE_INVERTERS)]
 }
 set scan_port [$block findBTerm scan_en]
 set box [[lindex [$scan_port getBPins] 0] getBBox]
