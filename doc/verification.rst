@@ -197,25 +197,29 @@ Each run is one ``+test=NAME`` entry of the bench's list in ``design.json``.
      - design review 6; :doc:`spec/capture` (Overwrite protection and loss)
      - 603,537
    * - ``overrun``
-     - ``m_axis_tready`` held low from the trigger set (3, with 192 pre-trigger samples) to set 270, far beyond the
-       120-set bound. Block 7 must be dropped, counted in ``LOST_RING`` (1,024) and marked by ``L`` in block 8,
-       and every other block must arrive intact. Stop at set 328. Then a second capture (case ``protect``): three
-       pre-trigger blocks of busy inputs, trigger at set 150, ``m_axis_tready`` held low from the trigger set for
-       70 sets, stop at set 226. Nothing may be dropped. Then a third capture (case ``dropstop``) like the first,
-       with the hold-off to set 330, so that blocks 7 and 8 are both dropped, and the stop at set 336 inside block
-       8. Nothing after block 6 may be sent, no block may be short, and ``LOST_RING`` must count block 7 and the
-       12 sets of block 8 before the stop (1,216 samples).
+     - Trigger at set 3 with 192 pre-trigger samples, and ``m_axis_tready`` held low from set 68, while block 3
+       is coded, to set 330. Block 3 is done inside the hold-off and coding stops in block 4, so block 8 must be
+       dropped, counted in ``LOST_RING`` (1,024) and marked by ``L`` in block 9, and every other block must
+       arrive intact. Block 9 is the ninth block written, so its flag goes to block queue entry 0. Stop at set
+       390. Then a second capture (case ``protect``), with no reset between: three pre-trigger blocks of busy
+       inputs, trigger at set 150, ``m_axis_tready`` held low from the trigger set for 70 sets, stop at set 226.
+       Nothing may be dropped, and no header may carry ``L``, so the trigger must have cleared the flag in entry
+       0. Then a third capture (case ``dropstop``) with the hold-off from the trigger set (3) to set 330, so that
+       blocks 7 and 8 are both dropped, and the stop at set 336 inside block 8. Nothing after block 6 may be
+       sent, no block may be short, and ``LOST_RING`` must count block 7 and the 12 sets of block 8 before the
+       stop (1,216 samples).
      - design review 7 and 11; :doc:`spec/capture` (Overwrite protection and loss, Stop)
-     - 892,126
+     - 951,430
    * - ``stop``
      - Commands in every state: ``TRIGGER`` and ``STOP`` in idle, ``START`` with ``STOP`` in one write, ``STOP``,
        ``START`` and ``TRIGGER`` during the clear, ``START`` while running, triggers during the flush. Then a
        capture stopped at set 40 with a beat waiting on ``m_axis_tready``, a ``START`` during the flush (held and
        shown in ``STATUS``), a ``STOP`` that cancels it and a second ``START``. After 3,000 more cycles
        ``m_axis_tready`` returns, and the short block, the padded burst and ``tlast`` must follow before the held
-       clear begins. A second capture then runs with the ``CONFIG`` written during the first.
+       clear begins. A second capture then runs with the ``CONFIG`` written during the first. Then the re-arm
+       pair of release 4.0 (below), with ``m_axis_tready`` toggling every cycle.
      - design review 3, 4, 12 and 13; :doc:`spec/control` (Commands that meet a state)
-     - 66,141
+     - 251,649
    * - ``midset``
      - Four captures with triggers at set 3, 0, 350, 600 and 850 cycles after set 2 completed, with 0 to 3
        pre-trigger blocks, stopped at set 9. The third uses the software trigger, with ``TRIG_EN`` low so that the
@@ -846,6 +850,211 @@ The survivors are those of release 2.2 on the standard core and of release 2.0 o
 the ports, Deep-memory core above). No mutant of either draw falls in the ``TRIG_BOTH`` logic, so the faults above
 stand in for it. The lines and branches not reached are the stall counters' (the stall flag never rises in
 sign-off's bench) and the test-mode arm of the reset synchronizer.
+
+Release 4.0 tests before the lock
+---------------------------------
+
+The speed grade ``acq_core_fast`` will change the RTL after the bench is locked. The ring banks will be read in two
+cycles at the standard depth as well, the ring banks and the output FIFO get registers at their input pins, and the
+register slice is arranged so that ``m_axis_tready`` reaches only registers and a data select. We added the checks
+below for those changes before the lock. Like the others they judge what comes out of the ports and the registers,
+so they hold whatever cycle timing the new RTL has. ``design_fast.json`` runs the standard list at 7.76 ns, and
+each list keeps its twelve runs, so the new captures went into the ``stop`` run.
+
+Where bank accesses meet
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank port serves the clear, one read or one write in each cycle (:doc:`spec/capture`, Bank access). From the RTL
+and the specification, accesses of one bank come next to each other in these ways:
+
+* A read and a write at neighbouring edges. The compressor reads in at most every other cycle, and a stage-3 pair
+  that arrives while it reads is written in the free cycles. During a drain the read goes first, so read, write
+  and read fall on three edges in a row. Outside a drain the write goes first and the read waits.
+* Reads that resume among writes. A hold-off of ``m_axis_tready`` fills the FIFO, the second pass waits for room
+  while the ring goes on writing, and its reads start again between writes when the FIFO drains.
+* One word read and written at neighbouring edges. With an even trigger set every block starts at an odd ring
+  position, so the last word of a block also holds the first sample of the next, which the ring may be writing.
+  Whether the two come within an edge of each other depends on the cycle timing of the schedule, and no case can
+  aim at it without relying on today's timing.
+* A clear after reads or writes. The clear begins only after ``flush_done``, so it never meets a read or a write
+  at the next edge. A start written during the flush of a capture whose stream ends on a burst boundary brings it
+  closest: no fill block follows the last block, and the clear begins 15 cycles after the last read of bank 1. A
+  clear after writes needs a stop and a start on the register port, so it comes about 50 cycles after the last
+  write at the closest, in the short runs of ``fast``. After a clear the first write waits for the first stage-3
+  result, at least 750 cycles.
+* No input at the ports raises the stall flag. Stage-3 pairs arrive at least 240 cycles apart with 15-cycle strobe
+  gaps and 127 cycles apart with the lanes behind the CIC, and a write buffer empties in at most four cycles.
+  The forced-stall bench raises the flag during the drain of its capture instead.
+
+The re-arm pair
+~~~~~~~~~~~~~~~
+
+The ``stop`` run ends with two captures, which ``+test=rearm`` also runs alone. ``m_axis_tready`` toggles in
+every cycle of both (case setting ``ready_toggle``), high, low, high and so on, from the first beat to the last.
+
+``rearm`` has strobes 15 cycles apart and a trigger at set 64 with one pre-trigger block. ``m_axis_tready`` is
+low from the trigger set to set 136. The drain of block 0 runs while the ring writes sets 65 and on, and blocks 0
+and 1 (403 and 398 words) are more than the FIFO holds, so coding stops inside block 1 while the ring writes sets
+129 to 135. The backlog then goes out under the toggling, across the boundary of the first burst. The stop at set
+163 cuts block 2 to 34 samples, and the stream ends on beat 1,023 with no fill block. During the flush the bench
+reads the counters and writes the next ``CONFIG`` and ``START``. ``STATUS`` must show the held start, and the
+state must then go from flushing straight to clearing.
+
+``rearm2`` follows from the held start. It triggers at set 2 with three pre-trigger blocks (seven in the deep
+core), so its history from set -189 (-445) reads ring positions 67 to 255 (67 to 511), of which 67 to 162 hold
+samples of ``rearm`` that the clear must have zeroed. The stop at set 20 comes while the drain is still read.
+
+Both captures get every check of a capture. The beats must also all have been taken under the toggling, so each
+of the three bursts starts and ends under it, and ``rearm`` must end without a fill block.
+
+A temporary probe on both bank ports, the ring and the slice, bound into a scratch copy and run in the four-state
+simulator over each whole list (not committed), counted these accesses. Before is the list without the re-arm
+pair, after is the list with it.
+
+===============================================  =================  =================  =================
+event, over both banks                           standard           deep               fast
+                                                 before, after      before, after      before, after
+===============================================  =================  =================  =================
+reads                                            146,726; 158,598   223,942; 244,006   146,726; 158,598
+writes                                           31,876; 34,804     33,508; 36,436     31,900; 34,828
+write at the edge after a read                   1,219; 1,359       1,402; 1,574       1,221; 1,362
+read at the edge after a write                   1,219; 1,371       1,455; 1,639       1,220; 1,371
+read, write and read at three edges in a row     1,170; 1,303       1,380; 1,544       1,171; 1,304
+read waiting for a write, outside a drain        74; 105            54; 83             74; 103
+write waiting for a read, in a drain             938; 1,044         1,091; 1,217       939; 1,045
+one word read and written within two edges       0; 2               1; 2               0; 2
+reads resumed after 40 cycles or more            175; 190           249; 272           175; 190
+fewest cycles from the last read to a clear      350; 15            408; 16            350; 15
+fewest cycles from the last write to a clear     50; 50             50; 50             49; 49
+fewest cycles from a clear to the first write    764; 764           754; 754           782; 782
+cycles with the stall flag high                  0; 0               0; 0               0; 0
+beats sent from the skid register                461; 527           409; 446           435; 487
+===============================================  =================  =================  =================
+
+A reset of ``rst_n`` in mid-burst (``resets``) also puts a read one cycle before the next clear, but the reset
+lies between them. In the forced-stall bench, 3,552 to 3,587 running cycles of the three seeds have the flag high,
+181 to 185 of them during the drain, 79 or 80 with a bank read, 26 to 38 with a bank write, and 0 to 3 with a write
+at the edge after a read.
+
+Faults
+~~~~~~
+
+We planted faults in scratch copies of the RTL, some of them on a scratch copy that already had the planned
+changes in a simple form (registers at the input pins of the ring banks and the FIFO, the ring banks read in two
+cycles at both depths with the pin stage in the compressor's tags, and the slice without its beat gate). That copy
+passes every run of all three lists with the assertions on. Each fault ran through the whole standard list (the
+deep list for the deep fault) in the four-state simulator with the assertions on, and through ``+test=rearm``
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - fault
+     - runs whose bench checks fail
+     - ``+test=rearm``
+   * - bank read register loaded one edge early, at the edge after the pins (copy with the changes)
+     - none, but every run fails at the compressor's load assertion
+     - bench passes, assertion fails
+   * - the same two edges early, at the edge where the bank samples the read (copy with the changes)
+     - all but ``gap15``, both ``resets`` runs and ``edges``
+     - fails
+   * - a write at the edge after a read taken from the buffer but not written
+     - all but ``fast``
+     - fails
+   * - the clear misses one word of each bank (channels 1 and 9, positions 80 and 81)
+     - ``overrun``, ``stop``, and in the four-state simulator, whose macro model starts unknown, ``gap15`` and
+       ``midset``
+     - fails
+   * - a clear begun from the flush writes no word
+     - ``stop`` alone
+     - fails
+   * - a word that arrives while a beat waits also replaces the waiting beat
+     - all but both ``resets`` runs and ``edgewrite``
+     - fails
+   * - the beat registers load in every cycle once their gate is gone (copy with the changes)
+     - all but ``fast`` and both ``resets`` runs
+     - fails
+   * - the skid register kept after a pop that follows a cycle without one
+     - all but both ``resets`` runs
+     - fails
+   * - a pop from the skid register sends the FIFO read register's word
+     - none
+     - passes
+   * - slice room without the FIFO's pin stage (copy with the changes)
+     - ``drain192``, ``overrun``, ``stop``, ``midset``, ``edgewrite``
+     - passes
+   * - writes load the deep bank's output (``A_REN`` high), deep core
+     - every deep run
+     - fails
+   * - the trigger clears the loss flag of queue entry 2 twice and that of entry 0 never
+     - ``overrun`` alone (no run with the earlier ``overrun`` case)
+     - passes
+
+A bank read register that loads one edge early reads data that a simulation without delays already has, so only
+the compressor's assertion (``make assert-bench``) and the timing check see it. The slice room fault needs two low
+cycles in a row, which the toggling never gives, and the runs with a random ``m_axis_tready`` catch it. The skid
+select cannot go wrong today, because the FIFO read register still holds the skid's word when the skid is popped,
+so that change is equivalent. A clear that begins from the flush is the only one that the earlier runs could not
+see fail, since no other capture after a held start reads ring positions that the capture before it wrote.
+
+Run times
+~~~~~~~~~
+
+The re-arm pair adds 185,508 cycles to the standard ``stop`` run (66,141 to 251,649) and 201,352 to the deep one,
+and the ``overrun`` change below adds 59,304, about 9% of the standard and fast lists and 7% of the deep one. The
+machine carried a load of 5 to 12 from other work while we timed, which moved the sum of one list by several
+seconds from one check to the next, so the cycle counts are the firmer figure. Each pair below was timed one after
+the other, before and then after.
+
+=====  =======================  =========================  ========================  ========================
+list   clk cycles, before and   sign-off's bench check,    the same runs one after   ``make assert-bench``
+       after                    sum of the twelve runs     another (two passes)
+=====  =======================  =========================  ========================  ========================
+std    2,576,681; 2,821,493     27.0 s; 33.4 s             16.0, 18.0 s; 18.9,       65.6 s; 63.8 s
+                                                           21.6 s
+deep   2,862,042; 3,063,394     25.0 s; 23.2 s             20.7, 25.0 s; 21.4,       52.1 s; 45.5 s
+                                                           25.0 s
+fast   2,610,911; 2,855,855     20.3 s; 21.3 s             17.4, 19.1 s; 17.8,       40.5 s; 49.2 s
+                                                           21.2 s
+=====  =======================  =========================  ========================  ========================
+
+Alone, the ``stop`` run went from 0.65 to 0.88 s to 1.7 to 2.9 s in these checks (Verilator 5.046), and the
+standard ``overrun`` run by about 0.5 s. The bench checks themselves took 43 to 73 s with their build.
+
+Mutants on the fast level
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's default draw on ``acq_core_fast`` differs from the standard core's, because it is drawn over the
+fast top. Before the changes above it caught 25 of 30 in all modules, one short of the bar, and 18 of 20 in
+control logic. Survivor 18 moves the trigger's clear of the loss flag in queue entry 0 to entry 2, so a flag left
+in entry 0 by one capture would mark block 0 of the next. No run left a flag there: a marked block goes to entry 0
+only when it is the ninth block written, and the earlier ``overrun`` case marked block 8 after one drop (entry 3).
+The ``overrun`` case now holds ``m_axis_tready`` from set 68 to set 330 instead of from the trigger set to set 270,
+so block 3 is coded inside the hold-off, block 4 is held, block 8 is dropped and block 9 is marked, and it stops at
+set 390 instead of 328 (59,304 more cycles). ``protect`` follows without a reset and must have no ``L``. The
+model's two timing brackets agree on the drop for a hold-off that starts at set 66 to 70 and ends at set 326 to 350.
+The same change planted by hand fails ``overrun`` at ``protect: channel 0 block 0 has L = 1``, and passes every run
+with the earlier case.
+
+=====================================  =============================  =============================
+draw on ``acq_core_fast``              before                         after
+=====================================  =============================  =============================
+all modules                            25 of 30 (1 proved             26 of 30 (1 proved
+                                       equivalent)                    equivalent)
+control logic                          18 of 20 (2 proved             18 of 20 (2 proved
+                                       equivalent, 1 set aside)       equivalent, 1 set aside)
+survivors                              1, 16, 17, 18, 20 (all),       1, 16, 17, 20 (all),
+                                       91, 98 (control)               91, 98 (control)
+=====================================  =============================  =============================
+
+Survivors 1 and 17 only open gates in more cycles (the ``LOST_RING`` gate in every cycle, and every gate of the
+core outside reset), where the registers behind them load the values they hold. Survivor 16 ties ``A_REN`` of bank 0 high, so that a write also loads the macro output. Today the read
+register at the pins has taken the read data one edge before, so nothing changes. With the two-cycle read of the
+planned RTL the data is taken after that write, and the deep core's fault above shows every run catching the same
+change. By our reading, survivor 20 lets the sequencer issue one stage-3 result as the clear ends, which the
+ring writes to ring position 0 before set 0 overwrites it. Survivor 91 cannot show at the ports (Deep-memory core,
+above), and 98 is not traced here.
 
 Weaknesses
 ----------

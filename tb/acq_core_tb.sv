@@ -513,11 +513,12 @@ module acq_core_tb;
   endtask
 
   // One capture as the case describes it: start, trigger, m_axis_tready holds and stop, each placed
-  // by SET_COUNT. A second trig_in edge two sets after the trigger must be ignored.
+  // by SET_COUNT. A second trig_in edge two sets after the trigger must be ignored. With rearm set the
+  // stop is only requested, and the caller writes the next start during the flush.
   real load_start_ns = 0.0;
   real load_end_ns = 0.0;
 
-  task automatic run_case(longint flush_limit);
+  task automatic run_case(longint flush_limit, bit rearm = 1'b0);
     int holds;
     int hold_start [4];
     int hold_end [4];
@@ -536,6 +537,7 @@ module acq_core_tb;
     set_count_seen = 0;
     first_beat = u_sink.beat_count;
     u_sink.random_percent = cfg_value(CFG_READY_PERCENT, 100);
+    u_sink.toggle = cfg_value(CFG_READY_TOGGLE, 0) != 0;
     begin_capture(cfg_value(CFG_PRETRIG, 0), cfg_value(CFG_POST_BLOCKS, 0),
                   cfg_value(CFG_SOFTWARE_TRIGGER, 0) == 0);
 
@@ -596,7 +598,13 @@ module acq_core_tb;
       repeat (100) @(posedge clk);
     end
     load_end_ns = $realtime;
-    stop_capture(flush_limit);
+    if (rearm) begin
+      check(case_cfg[CFG_STOP_SET] != NONE,
+            $sformatf("%s: a capture followed by a held start needs a stop set", case_name));
+      request_stop();
+    end else begin
+      stop_capture(flush_limit);
+    end
   endtask
 
 
@@ -994,15 +1002,27 @@ module acq_core_tb;
                    marked_block, counters.lost_ring));
   endtask
 
-  // A hold-off beyond the bound: a whole block dropped, counted and marked
+  // A hold-off beyond the bound: a whole block dropped, counted and marked. The hold-off starts while block 3
+  // is coded and holds block 4, so block 8 is dropped and block 9, the ninth block written, takes its loss flag
+  // to block queue entry 0. The next capture follows without a reset, and its trigger must clear that flag.
   task automatic test_overrun();
     counters_t counters;
     int early_words;
-    watchdog_cycles = 950_000;
+    int marked_block;
+    watchdog_cycles = 1_060_000;
     capture_case("overrun", 40_000, counters);
+    marked_block = -1;
+    foreach (last_stream.blocks[b]) begin
+      if (last_stream.blocks[b].loss && last_stream.blocks[b].channel == 0) begin
+        marked_block = last_stream.blocks[b].sequence_number;
+      end
+    end
     check(last_stream.missing_blocks >= 1, "overrun: no block was dropped");
     check(last_stream.loss_headers == CHANNELS * last_stream.gap_count,
           $sformatf("overrun: %0d headers carry L after %0d gaps", last_stream.loss_headers, last_stream.gap_count));
+    check(marked_block == 9 && last_stream.gap_count == 1,
+          $sformatf("overrun: L in block %0d after %0d gaps, where the case marks block 9 alone", marked_block,
+                    last_stream.gap_count));
     figure_real("peak_stall_pct", 100.0 * real'(counters.stall_peak) / real'(STALL_WINDOW));
     figure_int("longest_stall_cycles", counters.stall_longest);
     figure_int("overrun_lost_samples", counters.lost_ring);
@@ -1020,6 +1040,9 @@ module acq_core_tb;
       end
     end
     check(early_words > 515, $sformatf("protect: blocks 0 and 1 take only %0d words", early_words));
+    check(last_stream.loss_headers == 0,
+          $sformatf("protect: %0d headers carry L in a capture without loss after the flag that overrun left",
+                    last_stream.loss_headers));
     check(last_stream.missing_blocks == 0 && counters.lost_ring == 0 && u_sink.longest_refusal >= 68 * STALL_WINDOW,
           $sformatf("protect: %0d blocks dropped, LOST_RING %0d, longest wait %0d cycles", last_stream.missing_blocks,
                     counters.lost_ring, u_sink.longest_refusal));
@@ -1033,8 +1056,8 @@ module acq_core_tb;
                     last_stream.dropped_at_end, last_stream.missing_blocks, last_stream.short_count,
                     counters.lost_ring));
     figure_int("dropstop_lost_samples", counters.lost_ring);
-    note($sformatf("overrun checked: a hold-off from the trigger set to set 270, the dropped block absent from the stream and counted in LOST_RING, L in the next block of every channel, the rest against the model; then a 70-set hold-off from the trigger with blocks 0 and 1 at %0d words and nothing dropped; then blocks 7 and 8 dropped in a row with the stop inside block 8, %0d samples lost",
-                   early_words, counters.lost_ring));
+    note($sformatf("overrun checked: a hold-off from set 68 to set 330, block 8 dropped, absent from the stream and counted in LOST_RING, L in block %0d of every channel, the rest against the model; then a 70-set hold-off from the trigger with blocks 0 and 1 at %0d words, nothing dropped and no L left from the first capture; then blocks 7 and 8 dropped in a row with the stop inside block 8, %0d samples lost",
+                   marked_block, early_words, counters.lost_ring));
   endtask
 
   // Longest hold-off from the trigger set without loss. Block RING_BLOCKS + 1 is the first that needs
@@ -1235,6 +1258,106 @@ module acq_core_tb;
     check_capture("stop2", first_end, u_sink.beat_data.size(), second_counters);
     print_loss_figures(first_counters);
     note("stop checked: commands in idle, in the clear, while running and in the flush, a stop with a beat waiting, the short block against SET_COUNT and the model, the padded burst with tlast, a start held by the flush and shown in STATUS, CONFIG taken at the next start, a clean second capture");
+
+    watchdog_cycles = cycle + 360_000;
+    rearm_captures();
+  endtask
+
+  // The re-arm pair alone, which the stop run also runs at its end
+  task automatic test_rearm();
+    watchdog_cycles = 360_000;
+    rearm_captures();
+  endtask
+
+  // CONFIG for a case's capture, from its settings file, without loading the case
+  task automatic read_case_config(string name, output logic [31:0] value);
+    logic [31:0] settings [64];
+    for (int i = 0; i < 64; i++) begin
+      settings[i] = NONE;
+    end
+    $readmemh({CASE_FOLDER, name, ".cfg.hex"}, settings);
+    check(settings[CFG_PRETRIG] != NONE && settings[CFG_POST_BLOCKS] != NONE,
+          $sformatf("case %s: no pre-trigger length or block count in its settings", name));
+    value = config_word(int'(settings[CFG_PRETRIG]), settings[CFG_SOFTWARE_TRIGGER] == 32'h0,
+                        int'(settings[CFG_POST_BLOCKS]));
+  endtask
+
+  // Every beat of a capture taken while m_axis_tready toggles
+  function automatic void check_toggled(string label, longint beats, longint refusals);
+    check(beats == longint'(case_cfg[CFG_BEATS]),
+          $sformatf("%s: %0d of %0d beats taken with m_axis_tready toggling", label, beats, case_cfg[CFG_BEATS]));
+    note($sformatf("%s: %0d beats taken with m_axis_tready toggling, %0d cycles with a beat refused by a low cycle",
+                   label, beats, refusals));
+  endfunction
+
+  // A start written during the flush begins the clear once the output is empty. The stream of the first
+  // capture ends on a burst boundary with no fill block, so the clear follows its last ring reads closely,
+  // and the second capture reaches back before its start into ring positions that the first one wrote.
+  // m_axis_tready toggles every cycle in both, from the first beat to the last, and in the first the
+  // backlog of a hold-off that filled the FIFO goes out under the toggling.
+  task automatic rearm_captures();
+    counters_t first_counters;
+    counters_t second_counters;
+    logic [31:0] status;
+    logic [31:0] next_config;
+    int first_beat;
+    int second_beat;
+    longint toggle_beats;
+    longint toggle_refusals;
+    longint limit;
+
+    read_case_config("rearm2", next_config);
+    load_case("rearm");
+    set_count_seen = 0;
+    first_beat = u_sink.beat_data.size();
+    toggle_beats = u_sink.toggle_beats;
+    toggle_refusals = u_sink.toggle_refusals;
+    run_case(0, 1'b1);
+    u_mod.halt();
+    read_counters(first_counters);
+    reg_write(REG_CONFIG, next_config);
+    reg_write(REG_CTRL, CTRL_START);
+    read_status(status);
+    check(int'(status[1:0]) == STATE_FLUSHING && status[STATUS_START_PENDING] == 1'b1 &&
+          status[STATUS_FLUSH_DONE] == 1'b0, $sformatf("rearm: STATUS 0x%08h after START in the flush", status));
+
+    // The held start goes from the flush straight to the clear
+    limit = cycle + 40_000;
+    do begin
+      read_status(status);
+    end while (int'(status[1:0]) == STATE_FLUSHING && cycle < limit);
+    check(int'(status[1:0]) == STATE_CLEARING && status[STATUS_START_PENDING] == 1'b0 &&
+          status[STATUS_FLUSH_DONE] == 1'b0,
+          $sformatf("rearm: STATUS 0x%08h after the flush with a held start", status));
+    check_counters(first_counters, "rearm");
+    check_capture("rearm", first_beat, u_sink.beat_data.size(), first_counters);
+    check(last_stream.fill_blocks == 0,
+          "rearm: the stream ends with a fill block, so the clear does not follow the last reads closely");
+    check_toggled("rearm", u_sink.toggle_beats - toggle_beats, u_sink.toggle_refusals - toggle_refusals);
+
+    // Second capture, from the held start, with the CONFIG written in the flush
+    load_case("rearm2");
+    set_count_seen = 0;
+    second_beat = u_sink.beat_data.size();
+    toggle_beats = u_sink.toggle_beats;
+    toggle_refusals = u_sink.toggle_refusals;
+    u_sink.random_percent = cfg_value(CFG_READY_PERCENT, 100);
+    u_sink.toggle = cfg_value(CFG_READY_TOGGLE, 0) != 0;
+    wait_for_state(STATE_RUNNING, 3000, "the clear of the held start");
+    begin_running();
+    case_trigger();
+    wait_set_count(int'(case_cfg[CFG_STOP_SET]));
+    stop_capture(60_000);
+    read_counters(second_counters);
+    check_counters(second_counters, "rearm2");
+    check_capture("rearm2", second_beat, u_sink.beat_data.size(), second_counters);
+    check(last_stream.first_set < 0 && RING_DEPTH + last_stream.first_set < first_counters.set_count,
+          $sformatf("rearm2: the history starts at set %0d and reads no ring position that rearm wrote",
+                    last_stream.first_set));
+    check_toggled("rearm2", u_sink.toggle_beats - toggle_beats, u_sink.toggle_refusals - toggle_refusals);
+    u_sink.toggle = 1'b0;
+    note($sformatf("rearm checked: a start written in the flush of a capture whose stream ends on a burst boundary, the clear straight after it, the second capture's history from set %0d reading ring positions %0d to %0d, which the first wrote, as zeros, both captures against the model with m_axis_tready toggling every cycle, the first with a hold-off that filled the FIFO while the ring went on writing",
+                   last_stream.first_set, RING_DEPTH + last_stream.first_set, first_counters.set_count - 1));
   endtask
 
   // Triggers at several points of an output set, and the software trigger
@@ -2001,6 +2124,7 @@ module acq_core_tb;
       "drain448": test_drain448();
       "holdoff": test_holdoff();
       "stop": test_stop();
+      "rearm": test_rearm();
       "midset": test_midset();
       "resets": test_resets();
       "stall": test_stall();

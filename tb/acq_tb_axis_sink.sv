@@ -15,11 +15,13 @@ module acq_tb_axis_sink
   localparam int BURST_BEATS = 512;
 
   // Ready pattern: hold_low forces tready low, otherwise tready is high on random_percent of the
-  // cycles (100 gives a DMA that is always ready). With hold_at_beat set, tready also falls once that
-  // many beats have been taken, so the beat of that number waits.
+  // cycles (100 gives a DMA that is always ready), or with toggle set high and low in turn, one cycle
+  // each. With hold_at_beat set, tready also falls once that many beats have been taken, so the beat of
+  // that number waits.
   bit hold_low = 1'b0;
   longint hold_at_beat = -1;
   int random_percent = 100;
+  bit toggle = 1'b0;
   logic [31:0] lfsr = 32'h1234_5678;
 
   logic [63:0] beat_data [$];
@@ -28,6 +30,10 @@ module acq_tb_axis_sink
   // Longest wait of an offered beat
   int longest_refusal = 0;
   int refusal_run = 0;
+
+  // Beats taken and cycles with a beat refused while tready toggles
+  longint toggle_beats = 0;
+  longint toggle_refusals = 0;
 
   // Beat position in the burst, from 0 after a reset of clk
   int burst_beat = 0;
@@ -67,6 +73,8 @@ module acq_tb_axis_sink
     // Ready pattern
     if (hold_low || (hold_at_beat >= 0 && beat_count + longint'(taking) >= hold_at_beat)) begin
       tready <= 1'b0;
+    end else if (toggle) begin
+      tready <= !tready;
     end else if (random_percent >= 100) begin
       tready <= 1'b1;
     end else begin
@@ -96,9 +104,15 @@ module acq_tb_axis_sink
         burst_beat <= (burst_beat + 1) % BURST_BEATS;
         beat_data.push_back(tdata);
         beat_count <= beat_count + 1;
+        if (toggle) begin
+          toggle_beats <= toggle_beats + 1;
+        end
         holding <= 1'b0;
         refusal_run <= 0;
       end else if (tvalid === 1'b1) begin
+        if (toggle && !hold_low) begin
+          toggle_refusals <= toggle_refusals + 1;
+        end
         held_data <= tdata;
         held_last <= tlast;
         holding <= 1'b1;

@@ -38,6 +38,7 @@ package acq_tb_stream_pkg;
   localparam int CFG_TRIGGER_DELAY = 'h20;
   localparam int CFG_READY_PERCENT = 'h21;
   localparam int CFG_SOFTWARE_TRIGGER = 'h22;
+  localparam int CFG_READY_TOGGLE = 'h23;
   localparam int CFG_TRIAL_LIST = 'h30;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
