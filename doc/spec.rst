@@ -13,6 +13,10 @@ It is a thin top module that instantiates ``acq_core`` with the parameter ``RING
 it keeps 512 samples per channel in two 2048 x 64 ring banks and has the same ports. Everything below holds for both
 cores unless a table gives the two values, and the deep core's differences are collected under Deep-memory core.
 
+A speed grade for 8.192 MHz modulators, ``acq_core_fast``, runs the standard core at 128.9 MHz (7.76 ns) and
+delivers 128 kS/s per channel. It has the standard core's registers, ``ID`` and stream, and :doc:`spec/fast_grade`
+gives its rates, timing budgets and outline.
+
 The port and register view is in :doc:`interface`. This document describes how the core works and derives its
 main sizes and margins. The chapters below are the detailed specification of each part.
 
@@ -220,3 +224,4 @@ Chapters
    spec/control
    spec/clock_gates
    spec/floorplan
+   spec/fast_grade
