@@ -123,3 +123,9 @@ release_3_1,signoff,1.429,0,0.1000,0,0,685045,fresh clone of 3a3db5f beside the 
 release_3_1_deep,signoff,1.071,0,0.0968,0,0,698600,same run: SIGNOFF PASS acq_core_deep (31) as a release; record 33/33; final DEF equals the record's; own checks pass
 antenna_kit_3_1,antenna,,,,,,,make antenna-kit on the 3.1 record layouts: no marker on either core
 ci_3_1_release,ci,,,,,,,fresh clone of 3a3db5f with an empty HOME: .ci/run (make ci for both cores) passed in 11 min 15 s
+fast_synthesis_4_0,synthesis,-1.044,,,,,503699,acq_core_fast at 7.76 ns: 29784 cells and 5614 registers (synthesis's report; sign-off size 29779); slack before repair with ideal clocks; trial die 2075.52 x 1383.48 um at 53%
+fast_grt_first_4_0,global route,,,,3,,,acq_core_fast: global route stopped on 1 to 3 Metal2 gcell edges over the kept-back capacity at densities 0.62 and 0.61; Metal2 kept back 60% on the fast grade since
+fast_trial_4_0,placement,-0.623,-50.106,,,,,acq_core_fast at f8af3f3: 96 endpoints below zero all on the ring read; make classes-placed; runs/fast_trial_4_0.rst
+fast_first_pass_try_4_0,signoff,-0.494,,0.089,0,0,682594,acq_core_fast with the core reset tree at 704 of 1163 loads: SIGNOFF FAIL on slack mutants (25 of 30) and record; goals passed (33.50 mW; skew 0.077 ns)
+fast_first_pass_4_0,signoff,-0.522,-45.29,0.0921,0,0,686721,acq_core_fast at f8af3f3 with the bench of b0010b1: SIGNOFF FAIL on slack alone (ring read; in signoff/pending); 34.55 mW; skew 0.060 ns; port skew 0.029 ns; own checks pass; runs/fast_first_pass_4_0.rst
+eq_103_4_0,final,,,,,,,acq_core and acq_core_deep built at f8af3f3: final DEFs equal byte for byte to the 3.1 record run's
