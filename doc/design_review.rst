@@ -14,7 +14,8 @@ the review of the release 2.1 plan, which adds spare cells and a clock entry buf
 metal alone on the 2.1 layout, cases 47 to 54 (T1 to T8) the review of the release 3.0 plan, which takes that
 change into the RTL of both cores and builds kept trees for both resets and ``scan_en``, and cases 55 to 62 (K1 to
 K8) the review of the release 3.1 plan, which traces the wider clock tree of 3.0 to its cause and fixes it in the
-flow. Each row gives the failing case, its severity, the fix that is now
+flow, and cases 63 to 67 (G1 to G5) the review of the release 4.0 plan, which adds the 128.9 MHz speed grade
+``acq_core_fast``. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -495,4 +496,41 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
        after it moves 11 of 2,828 by 12 um at most, so a later cut of the kept trees has nothing to give back.
        Holding the gates in place was tried and dropped (standard core 170 ps before the trim).
      - ``runs/clock_tree_3_1.rst``
-
+   * - 63
+     - G1: part 2 would reopen both signed-off 103 MHz cores by default, since no one can know a change's cost at
+       103 MHz before a build.
+     - serious
+     - Every RTL change for the fast grade goes behind a parameter of ``acq_core`` whose default elaborates the 3.1
+       logic (:doc:`spec/fast_grade`, RTL changes). The flow changes of part 1 either do nothing at 9.71 ns or are
+       set for the fast grade alone (reset trees through inverters, Metal2 kept back), and one build of each
+       103 MHz core at ``f8af3f3`` ends on the 3.1 record's final DEF byte for byte.
+     - ``runs/fast_first_pass_4_0.rst`` (103 MHz cores); part 2's netlist comparison
+   * - 64
+     - G2: the two-cycle read fixes the ring banks' outputs but not their inputs.
+     - serious
+     - SRAM inputs budgeted per macro and pin group against the kit's setup tables, with a clock-offset window per
+       macro (:doc:`spec/fast_grade`); a class per macro and pin group in the class tables; registers at the ring
+       banks' and the FIFO's input pins planned (``SRAM_PIN_REGISTERS``). Measured on the first pass at +0.904 ns
+       or more, not the -0.6 to -0.9 ns estimated from the 103 MHz slacks.
+     - ``make classes-placed``, ``make classes-final``; ``runs/fast_trial_4_0.rst``, ``runs/fast_first_pass_4_0.rst``
+   * - 65
+     - G3: the trial floorplan on the standard die conflicts with the floorplan script.
+     - serious
+     - The trial die is derived at 53% of the fast grade's own synthesis in 3:2 (2075.52 x 1383.48 um), with the
+       standard macro plan and the standard pins at their shares of each edge. That synthesis came out only 0.37%
+       larger than at 9.71 ns, so the conflict did not arise this time.
+     - ``make check-floorplan CORE=acq_core_fast`` in CI; ``runs/fast_trial_4_0.rst``
+   * - 66
+     - G4: ``m_axis_tready`` is captured by a clock gate's enable, not only by registers.
+     - minor
+     - Budgeted as a gate enable (:doc:`spec/fast_grade`, Ports); two classes, to the gate and to the registers
+       (+0.843 and +0.361 ns on the first pass); the slice's arrangement planned (``SLICE_READY_DATA``).
+     - ``make classes-final``; ``runs/fast_first_pass_4_0.rst``
+   * - 67
+     - G5: the lock before part 2 leaves a mutant survivor in new RTL no remedy.
+     - minor
+     - Tests for the planned changes added before the lock: the re-arm pair in the ``stop`` run (bank reads,
+       writes and a held clear back to back in a drain and a hold-off, ``m_axis_tready`` toggling every cycle) and
+       a loss flag in block queue entry 0 in ``overrun``. Sign-off's mutant check on the fast level: 26 of 30 and
+       18 of 20 (25 of 30 before).
+     - sign-off ``mutants`` on ``acq_core_fast``; :doc:`verification` (Release 4.0 tests before the lock)
