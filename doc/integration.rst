@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Two macros are built from one RTL. ``acq_core`` is delivered as a hard macro of 2074.08 x 1383.48 um (2.87 mm2),
+Two macros, and a third in its first measured pass, are built from one RTL. ``acq_core`` is delivered as a hard macro of 2074.08 x 1383.48 um (2.87 mm2),
 the die and pins of releases 1.1 and 1.2 (2095.20 x 1398.60 um in release 1.0, with the pins on the same edges in
 the same order). ``acq_core_deep`` is 2372.64 x 1583.82 um (3.76 mm2), with the same ports on the same edges. Both
 use Metal1 to TopMetal1 and leave TopMetal2 to the chip. The ports and registers are specified in :doc:`interface`,
@@ -11,6 +11,18 @@ Figures in these notes come from the release 2.1 release run (``runs/release_2_1
 ended SIGNOFF PASS from a fresh clone, unless another run is named; release 3.0's figures are in
 ``runs/release_3_0.rst`` and release 3.1's in ``runs/release_3_1.rst``. The views of both 2.1 cores were read back in a
 chip top as in ``runs/handoff_readback.rst``, every port within 3% of the clock period (see Views).
+
+Fast grade (release 4.0, first pass)
+------------------------------------
+
+``acq_core_fast`` is the standard core for 8.192 MHz modulators, with ``clk`` at 7.76 ns (128.9 MHz) and
+``pclk`` at 25 MHz as before. Its ports, registers, ``ID`` and stream are the standard core's, and its views carry
+the name ``acq_core_fast``, so a chip library can hold it beside ``acq_core``. The outline is a trial until the RTL
+freeze of release 4.0's second part: 2075.52 x 1383.48 um today, one site column wider than the standard core,
+with every pin at its share of the standard core's edge, so the pin order and sides are the standard core's. The
+first pass is not signed off (``runs/fast_first_pass_4_0.rst``), and its views serve floorplanning only. Its
+insertion at the slow, typical and fast corners is 1.92, 1.21 and 0.82 ns for ``clk``, from sign-off's mean
+arrival at the registers.
 
 Release 3.1
 -----------
