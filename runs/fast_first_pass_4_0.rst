@@ -173,6 +173,15 @@ inverter pair into its tree stopped the deep core in placement (``core_reset_buf
 and following the inverted side of the deep core's reset moved its tree from 256 to 268 buffers and its routed
 setup from +1.222 to +1.561 ns. Neither change is kept for the 103 MHz cores.
 
+CI
+--
+
+``.ci/run`` (``make ci``, now for the three levels) passed from a fresh clone of ``b0010b1`` under ``/var/cache``
+with an empty ``HOME`` and only ``PATH`` and ``PDK_ROOT`` set, in 919 s (15 min 19 s). On the fast level it ran the
+stall benches, the twelve bench runs with assertions, placement with the floorplan, spare and tree checks,
+equivalence of the placed netlist, sign-off's early checks, and sign-off's lock, design, bench, coverage and
+mutant checks (26 of 30 and 18 of 20, survivors 1, 16, 17, 20, 91 and 98).
+
 Not checked
 -----------
 
