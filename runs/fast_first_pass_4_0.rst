@@ -28,7 +28,11 @@ applicable in that clone (no locked limits beside it) and nothing to compare in 
     PASS  faults       11 of 11 items passed, 151 s
 
 The one miss is the ring read, which no layout can close at 7.76 ns, and it stands in ``signoff/pending`` until
-part 2 reads the banks in two cycles. Every project check passed beside it: clock report, tree report, scan
+part 2 reads the banks in two cycles. With that row in place, ``make signoff CORE=acq_core_fast SIGNOFF_FLAGS="--out
+build/signoff-open"`` in the working tree at ``303e4a8``, beside the locked limits, rebuilt the same final DEF
+(sha256 ``91b7d31d...``, equal to the first pass's) and ended ``SIGNOFF OPEN acq_core_fast (not signed off): 30
+passed; open: slack``, with the lock passed and the record 32 of 32 against the first pass's figures, and ``make``
+exited 0. Every project check passed beside it: clock report, tree report, scan
 shift, TopMetal2, utilization, idle power, the stricter antenna deck, the stall and assertion benches, the
 hand-off views and their check and read-back.
 
@@ -185,8 +189,8 @@ mutant checks (26 of 30 and 18 of 20, survivors 1, 16, 17, 20, 91 and 98).
 Not checked
 -----------
 
-The lock was not compared in this run, because the clone stood away from the locked limits. The kit's own antenna
-deck (``make antenna-kit``) was not run on this layout, only sign-off's antenna check and the stricter deck. The
+The lock was compared only in the second sign-off of the same layout in the working tree. The kit's own antenna
+deck (``make antenna-kit``) found no marker on this layout. The
 pass measures the unchanged RTL, so the class table shows today's netlist, not part 2's. No robustness builds of
 the fast grade were made, and the build-to-build spread of its thin paths is not known; between the build with the
 short reset tree and this one the lane multiply moved from +0.139 to +0.031 ns and the stream registers from
