@@ -184,7 +184,9 @@ CI
 with an empty ``HOME`` and only ``PATH`` and ``PDK_ROOT`` set, in 919 s (15 min 19 s). On the fast level it ran the
 stall benches, the twelve bench runs with assertions, placement with the floorplan, spare and tree checks,
 equivalence of the placed netlist, sign-off's early checks, and sign-off's lock, design, bench, coverage and
-mutant checks (26 of 30 and 18 of 20, survivors 1, 16, 17, 20, 91 and 98).
+mutant checks (26 of 30 and 18 of 20, survivors 1, 16, 17, 20, 91 and 98). Other builds and a sign-off ran beside
+it. The same from a fresh clone of ``7a32d7e``, with the records and documents of this part, passed in 808 s
+(13 min 28 s) on an otherwise idle machine.
 
 Not checked
 -----------

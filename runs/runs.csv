@@ -131,3 +131,4 @@ fast_first_pass_4_0,signoff,-0.522,-45.29,0.0921,0,0,686721,acq_core_fast at f8a
 eq_103_4_0,final,,,,,,,acq_core and acq_core_deep built at f8af3f3: final DEFs equal byte for byte to the 3.1 record run's
 ci_4_0_part1,ci,,,,,,,fresh clone of b0010b1 with an empty HOME: .ci/run (make ci for the three levels) passed in 15 min 19 s
 fast_signoff_open_4_0,signoff,-0.522,-45.29,0.0921,0,0,686721,make signoff CORE=acq_core_fast at 303e4a8 in the working tree: same final DEF as the first pass; SIGNOFF OPEN (30 passed; open: slack); lock passed; record 32 of 32; kit antenna deck no marker
+ci_4_0_part1_final,ci,,,,,,,fresh clone of 7a32d7e with an empty HOME on an idle machine: .ci/run (make ci for the three levels) passed in 13 min 28 s
