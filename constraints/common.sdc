@@ -32,19 +32,25 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same for crossings into clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Two-cycle bank reads of the deep core
-# The 2048x64 ring bank's clock-to-output (8.88 to 9.29 ns at the slow corner)
-# nearly fills the period, so acq_comp loads a bank's read register only at the
-# second edge after the read and never reads that bank at the first. Its
-# assertions check both: the register loads exactly at that edge, and A_DOUT
-# holds from the first edge to the second. The standard core has no such bank,
-# and these lines then match nothing and set nothing.
-foreach bank {0 1} {
-  set macro [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *u_bank${bank}.*]
-  if {[llength $macro] == 0} continue
-  set read_word [get_cells *u_comp.bank${bank}_read_word*]
-  # Read data of bank $bank, launched two edges before it is taken
-  set_multicycle_path -setup 2 -from [get_pins -of_objects $macro -filter "name == A_CLK"] -to $read_word
-  # Hold stays at the launch edge of the two-cycle read
-  set_multicycle_path -hold 1 -from [get_pins -of_objects $macro -filter "name == A_CLK"] -to $read_word
+# Two-cycle bank reads
+# The deep core's 2048x64 banks (clock-to-output 8.88 to 9.29 ns at the slow
+# corner) nearly fill the period, and the fast grade's 1024x64 banks (7.31 ns)
+# exceed its 7.76 ns with the read register's setup. On these levels acq_comp
+# loads a bank's read register only at the second edge after the read and never
+# reads that bank at the first. Its assertions check both: the register loads
+# exactly at that edge, and A_DOUT holds from the first edge to the second.
+if {$two_cycle_read} {
+  foreach bank {0 1} {
+    set macro [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_*x64_c2_bm_bist" *u_bank${bank}.*]
+    set read_word [get_cells -quiet *u_comp.bank${bank}_read_word*]
+    # Synthesis reads these lines before the design has its cells
+    if {[llength $macro] == 0} continue
+    if {[llength $read_word] == 0} {
+      error "constraints: bank $bank has no read register for its two-cycle read"
+    }
+    # Read data of bank $bank, launched two edges before it is taken
+    set_multicycle_path -setup 2 -from [get_pins -of_objects $macro -filter "name == A_CLK"] -to $read_word
+    # Hold stays at the launch edge of the two-cycle read
+    set_multicycle_path -hold 1 -from [get_pins -of_objects $macro -filter "name == A_CLK"] -to $read_word
+  }
 }

@@ -15,3 +15,7 @@ if {![dict exists $level_periods $core_level]} {
   error "constraints: no core clock period for the level $core_level"
 }
 set clk_period [dict get $level_periods $core_level]
+
+# Levels whose ring banks read in two cycles
+set two_cycle_levels {acq_core_deep acq_core_fast}
+set two_cycle_read [expr {$core_level in $two_cycle_levels}]

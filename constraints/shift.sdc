@@ -1,4 +1,5 @@
 # Scan shift mode: clk and pclk both at 25 MHz
+source [file join [file dirname [info script]] levels.sdc]
 set clk_period 40.0
 set pclk_period 40.0
 source [file join [file dirname [info script]] common.sdc]

@@ -3,11 +3,12 @@
 // The first pass sums the zigzag-mapped second-order residuals of samples 2 and up, and a search of one step per
 // cycle then finds the smallest k with m * 2^(k+1) above that sum. The second pass, started once the packer has
 // written the header, emits samples 0 and 1 verbatim and every later residual as a Rice code with a 16-ones escape.
-// Reads go out at most every other cycle, so the bank always has a free slot for a buffered write. The deep ring's
-// banks answer in two cycles: their read registers here load at the second edge after the read, and the edge between,
-// which this pacing already keeps free of reads, may carry a write.
+// Reads go out at most every other cycle, so the bank always has a free slot for a buffered write. With TWO_CYCLE_READ
+// (the deep ring, and the fast grade's standard ring) the banks answer in two cycles: their read registers here load at
+// the second edge after the read, and the edge between, which this pacing already keeps free of reads, may carry a write.
 module acq_comp #(
   parameter int RING_DEPTH = 256,
+  parameter bit TWO_CYCLE_READ = (RING_DEPTH == 512),
   localparam int POSITION_BITS = $clog2(RING_DEPTH),
   localparam int ADDRESS_BITS = POSITION_BITS + 2
 ) (
@@ -126,7 +127,7 @@ module acq_comp #(
   logic [63:0] bank0_read_word;
   logic [63:0] bank1_read_word;
 
-  if (RING_DEPTH == 512) begin : g_two_cycle
+  if (TWO_CYCLE_READ) begin : g_two_cycle
     // W holds the tags while the macro output settles, one cycle after A
     logic w_valid;
     logic w_half;

@@ -5,7 +5,9 @@
 // the compressor and packer send Rice-coded blocks in 4 KiB bursts. Four root clock gates stop the
 // CIC, the lanes, the capture side and the output slice when they have nothing to do.
 module acq_core #(
-  parameter int RING_DEPTH = 256
+  parameter int RING_DEPTH = 256,
+  parameter bit TWO_CYCLE_READ = (RING_DEPTH == 512),
+  parameter bit SKID_SELECT = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,6 +36,10 @@ module acq_core #(
 
   if ((RING_DEPTH != 256) && (RING_DEPTH != 512)) begin : g_depth_unsupported
     $fatal(1, "acq_core: RING_DEPTH = %0d, but the ring takes 256 or 512 samples per channel", RING_DEPTH);
+  end
+
+  if ((RING_DEPTH == 512) && !TWO_CYCLE_READ) begin : g_deep_one_cycle
+    $fatal(1, "acq_core: the 2048x64 banks of the deep ring read in two cycles");
   end
 
   localparam int PRETRIG_BITS = $clog2(RING_DEPTH / 64);
@@ -378,7 +384,8 @@ module acq_core #(
   logic        pack_busy;
 
   acq_ring #(
-    .RING_DEPTH (RING_DEPTH)
+    .RING_DEPTH     (RING_DEPTH),
+    .TWO_CYCLE_READ (TWO_CYCLE_READ)
   ) u_ring (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
@@ -414,7 +421,8 @@ module acq_core #(
   );
 
   acq_comp #(
-    .RING_DEPTH (RING_DEPTH)
+    .RING_DEPTH     (RING_DEPTH),
+    .TWO_CYCLE_READ (TWO_CYCLE_READ)
   ) u_comp (
     .clk             (cap_clk),
     .rst_n           (core_rst_n),
@@ -476,7 +484,9 @@ module acq_core #(
     .pack_busy       (pack_busy)
   );
 
-  acq_out u_out (
+  acq_out #(
+    .SKID_SELECT (SKID_SELECT)
+  ) u_out (
     .clk             (cap_clk),
     .slice_clk       (slice_clk),
     .rst_n           (core_rst_n),

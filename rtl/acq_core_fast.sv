@@ -26,7 +26,9 @@ module acq_core_fast (
 );
 
   acq_core #(
-    .RING_DEPTH (256)
+    .RING_DEPTH     (256),
+    .TWO_CYCLE_READ (1'b1),
+    .SKID_SELECT    (1'b1)
   ) u_core (
     .clk           (clk),
     .rst_n         (rst_n),

@@ -4,7 +4,9 @@
 // arrives, and otherwise a read is issued when the slice will have room for it. The read word reaches the FIFO read
 // register two edges later and the slice, on its own gated clock, takes it at the third. The slice holds two words,
 // and m_axis_tready only steers its registers.
-module acq_out (
+module acq_out #(
+  parameter bit SKID_SELECT = 1'b0
+) (
   input  logic        clk,
   input  logic        slice_clk,
   input  logic        rst_n,
@@ -143,17 +145,36 @@ module acq_out (
     .gated_clk   (beat_clk)
   );
 
-  always_ff @(posedge beat_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      m_axis_tdata <= 64'd0;
-      m_axis_tlast <= 1'b0;
-    end else if (pop & skid_valid) begin
-      m_axis_tdata <= skid_data;
-      m_axis_tlast <= skid_last;
-    end else begin
-      m_axis_tdata <= fifo_data;
-      m_axis_tlast <= load_last;
+  if (SKID_SELECT) begin : g_skid_select
+    // The fast grade keeps m_axis_tready off the 64-bit data select. Whenever the beat gate is open, skid_valid
+    // alone picks the same word as pop & skid_valid, because skid_valid is only ever set with m_axis_tvalid.
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        m_axis_tdata <= 64'd0;
+        m_axis_tlast <= 1'b0;
+      end else if (skid_valid) begin
+        m_axis_tdata <= skid_data;
+        m_axis_tlast <= skid_last;
+      end else begin
+        m_axis_tdata <= fifo_data;
+        m_axis_tlast <= load_last;
+      end
     end
+
+    assert property (@(posedge slice_clk) disable iff (!rst_n) skid_valid |-> m_axis_tvalid);
+  end else begin : g_pop_select
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        m_axis_tdata <= 64'd0;
+        m_axis_tlast <= 1'b0;
+      end else if (pop & skid_valid) begin
+        m_axis_tdata <= skid_data;
+        m_axis_tlast <= skid_last;
+      end else begin
+        m_axis_tdata <= fifo_data;
+        m_axis_tlast <= load_last;
+      end
+  end
   end
 
   assert property (@(posedge slice_clk) disable iff (!rst_n) !beat_load |=> $stable(m_axis_tdata));

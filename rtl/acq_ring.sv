@@ -6,6 +6,7 @@
 // the next written block carries the loss flag.
 module acq_ring #(
   parameter int RING_DEPTH = 256,
+  parameter bit TWO_CYCLE_READ = (RING_DEPTH == 512),
   localparam int REGION_BITS = $clog2(RING_DEPTH / 64),
   localparam int POSITION_BITS = $clog2(RING_DEPTH),
   localparam int ADDRESS_BITS = POSITION_BITS + 2
@@ -333,7 +334,8 @@ module acq_ring #(
   assign read_first = (queue_count != 0) & (block_index < 18'(cfg_pretrig));
 
   acq_ring_bank #(
-    .RING_DEPTH (RING_DEPTH)
+    .RING_DEPTH     (RING_DEPTH),
+    .TWO_CYCLE_READ (TWO_CYCLE_READ)
   ) u_bank0 (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -357,7 +359,8 @@ module acq_ring #(
   );
 
   acq_ring_bank #(
-    .RING_DEPTH (RING_DEPTH)
+    .RING_DEPTH     (RING_DEPTH),
+    .TWO_CYCLE_READ (TWO_CYCLE_READ)
   ) u_bank1 (
     .clk           (clk),
     .rst_n         (rst_n),

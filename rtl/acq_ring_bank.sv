@@ -5,6 +5,7 @@
 // read_first is high (pre-trigger drain), and a waiting write goes first otherwise.
 module acq_ring_bank #(
   parameter int RING_DEPTH = 256,
+  parameter bit TWO_CYCLE_READ = (RING_DEPTH == 512),
   localparam int POSITION_BITS = $clog2(RING_DEPTH),
   localparam int ADDRESS_BITS = POSITION_BITS + 2
 ) (
@@ -154,7 +155,9 @@ module acq_ring_bank #(
     assert property (@(posedge clk) disable iff (!rst_n) reading |=> ~reading);
     assert property (@(posedge clk) disable iff (!rst_n) $past(reading, 2) |-> $stable(read_data));
   end else begin : g_standard
-    acq_sram_1024x64 u_sram (
+    acq_sram_1024x64 #(
+      .PIN_REGISTER (!TWO_CYCLE_READ)
+    ) u_sram (
       .clk        (clk),
       .enable     (enable),
       .write      (write),
@@ -163,6 +166,16 @@ module acq_ring_bank #(
       .write_mask (write_mask),
       .read_data  (read_data)
     );
+
+    // Two-cycle read of the fast grade, kept as the deep bank's
+    if (TWO_CYCLE_READ) begin : g_two_cycle
+      logic reading;
+
+      assign reading = enable & ~write;
+
+      assert property (@(posedge clk) disable iff (!rst_n) reading |=> ~reading);
+      assert property (@(posedge clk) disable iff (!rst_n) $past(reading, 2) |-> $stable(read_data));
+    end
   end
 
 endmodule

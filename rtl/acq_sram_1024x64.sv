@@ -1,5 +1,7 @@
-// 1024x64 single-port SRAM with the read register at its pins
-module acq_sram_1024x64 (
+// 1024x64 single-port SRAM with the read register at its pins, or read data straight from the pins
+module acq_sram_1024x64 #(
+  parameter bit PIN_REGISTER = 1'b1
+) (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
@@ -32,10 +34,15 @@ module acq_sram_1024x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // Read data is registered beside the pins with nothing in front, because
-  // the access time leaves little of the period.
-  always_ff @(posedge clk) begin
-    read_data <= macro_dout;
+  if (PIN_REGISTER) begin : g_pin_register
+    // Read data is registered beside the pins with nothing in front, because
+    // the access time leaves little of the period.
+    always_ff @(posedge clk) begin
+      read_data <= macro_dout;
+    end
+  end else begin : g_two_cycle
+    // The compressor's read registers take the output two edges after the read.
+    assign read_data = macro_dout;
   end
 
 endmodule
