@@ -396,7 +396,7 @@ def pins_taken(path, sides, die):
             raise SystemExit(f"floorplan: {name} lands on another pin at {x} {y}")
         taken.add((x, y))
         commands.append((name, f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:g} {y:g}}} "
-                               f"-pin_size {{{size_x} {size_y}}}\n"))
+                               f"-pin_size {{{size_x} {size_y}}}\n", pitch / 1000))
     return commands
 
 
@@ -690,15 +690,16 @@ def main():
             tcl.write(f"# from {args.pins}\n")
             tcl.write(kept)
         elif args.pin_order:
-            # Each taken pin must stay inside its planned span on this die.
+            # Each taken pin must stay inside its planned span on this die, give
+            # or take the half track that the move onto the grid may cost.
             group_of = {name: key for key, names in groups.items() for name in names}
             tcl.write(f"# from {args.pin_order}, each pin at its share of the edge\n")
-            for name, command in pins_taken(args.pin_order, sides, die):
+            for name, command, pitch in pins_taken(args.pin_order, sides, die):
                 x, y = (float(v) for v in re.search(r"-location \{(\S+) (\S+)\}", command).groups())
                 if name in group_of:
                     edge, low, high = spans[group_of[name]]
                     at = x if edge in ("top", "bottom") else y
-                    if not low <= at <= high:
+                    if not low - pitch / 2 <= at <= high + pitch / 2:
                         raise SystemExit(f"floorplan: {name} at {at:.2f} um leaves its span {low:.2f} to {high:.2f} um")
                 tcl.write(command)
 
