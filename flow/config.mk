@@ -75,6 +75,15 @@ export ACQ_TREE_INVERTERS = 0
 ifeq ($(ACQ_TOP),acq_core_fast)
 export ACQ_TREE_INVERTERS = 1
 endif
+# The fast grade's repairs keep 0.3 ns of setup in hand and size no cell down.
+# On its first pass the repair behind the clock tree sized 1,491 cells down on
+# paths that it saw with slack, on wires kinder than the extracted ones, and
+# those paths lost 0.4 to 2.1 ns by the final layout (runs/fast_loss_4_0.rst).
+# The 103 MHz cores keep the repairs of release 3.1.
+export ACQ_SETUP_MARGIN = 0
+ifeq ($(ACQ_TOP),acq_core_fast)
+export ACQ_SETUP_MARGIN = 0.3
+endif
 # The first global placement is followed by the spare groups (at the centres
 # that floorplan.py writes) and the scan chains; the clock entry buffers go
 # under their pins once the pins are placed.

@@ -41,7 +41,11 @@ estimate_parasitics -placement
 # Slew, load and fanout first, then setup, then hold with its margin. Global
 # routing adds no repair of its own (route.mk), so this is the last one.
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+set setup_options {}
+if {$::env(ACQ_SETUP_MARGIN) > 0} {
+  set setup_options [list -setup_margin $::env(ACQ_SETUP_MARGIN) -skip_size_down]
+}
+repair_timing -setup -repair_tns 100 -verbose {*}$setup_options
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect
