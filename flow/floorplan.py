@@ -12,11 +12,14 @@ UTILIZATION = 0.53
 # release 1.1 (2074.08 x 1383.48 um), which is the chip's slot for it, so its
 # starting utilization is checked on that die instead of the die being derived.
 # The deep core's die was derived at 53% in 3:2 from the synthesis of the
-# release 2.0 RTL freeze (510,113 um2 of cells) and is fixed with it.
+# release 2.0 RTL freeze (510,113 um2 of cells) and is fixed with it, and the
+# fast grade's from the synthesis of the release 4.0 RTL freeze at 7.76 ns
+# (503,140 um2 of cells).
 # A core that is not listed gets a 3:2 die derived from its area.
 FIXED_DIES = {
     "acq_core": (2074.08, 1383.48),
     "acq_core_deep": (2372.64, 1583.82),
+    "acq_core_fast": (2075.04, 1383.48),
 }
 ASPECT = 1.5
 # Core offset from the die edge in sites and rows, so that the core starts on

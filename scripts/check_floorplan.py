@@ -14,6 +14,7 @@ UTILIZATION = 0.53
 FIXED_DIES = {
     "acq_core": (2074.08, 1383.48),
     "acq_core_deep": (2372.64, 1583.82),
+    "acq_core_fast": (2075.04, 1383.48),
 }
 PLACED_UTILIZATION_MAX = 0.75
 ASPECT = 1.5
