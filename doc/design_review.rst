@@ -14,8 +14,8 @@ the review of the release 2.1 plan, which adds spare cells and a clock entry buf
 metal alone on the 2.1 layout, cases 47 to 54 (T1 to T8) the review of the release 3.0 plan, which takes that
 change into the RTL of both cores and builds kept trees for both resets and ``scan_en``, and cases 55 to 62 (K1 to
 K8) the review of the release 3.1 plan, which traces the wider clock tree of 3.0 to its cause and fixes it in the
-flow, and cases 63 to 67 (G1 to G5) the review of the release 4.0 plan, which adds the 128.9 MHz speed grade
-``acq_core_fast``. Each row gives the failing case, its severity, the fix that is now
+flow, cases 63 to 67 (G1 to G5) the review of the release 4.0 plan, which adds the 128.9 MHz speed grade
+``acq_core_fast``, and cases 68 to 72 (H1 to H5) the review of that plan after the fast grade's first pass. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
 :doc:`verification`.
 
@@ -534,3 +534,41 @@ in the specification, and the bench run (``+test=NAME``) or flow run that covers
        a loss flag in block queue entry 0 in ``overrun``. Sign-off's mutant check on the fast level: 26 of 30 and
        18 of 20 (25 of 30 before).
      - sign-off ``mutants`` on ``acq_core_fast``; :doc:`verification` (Release 4.0 tests before the lock)
+   * - 68
+     - H1: a survivor in the new RTL had no remedy under the bench lock.
+     - serious
+     - Sign-off's mutant check ran on all three levels once the parameters were written: standard 26 of 30 and
+       18 of 20, deep 27 of 30 and 18 of 20 (both as in 3.1), fast 27 of 30 and 18 of 20. No survivor lies in the
+       new RTL (the draw's one mutant there, mutant 0 of the fast level, is caught). Every survivor of the three
+       levels is traced and listed in ``signoff/pending`` with the test that would catch it, for part 3 once the
+       bench lock is released; the design was not changed for any of them.
+     - sign-off ``mutants`` on all three levels; ``runs/fast_rtl_4_0.rst``; :doc:`verification`
+   * - 69
+     - H2: the 5% placed gate would freeze RTL that cannot hold part 3's margin.
+     - serious
+     - The loss traced for the lane multiply, packer, bank 0 address and stall classes: mostly the setup repair
+       behind the clock tree, which sized 1,491 cells down while facing the unreachable ring read. Fixed at its
+       cause (two-cycle read; the fast grade's repairs keep 0.3 ns and size nothing down). The RTL was frozen only
+       after a routed build with every class other than the SRAM reads at +0.15 ns or more (lane multiply
+       +0.475 ns, the least).
+     - ``runs/fast_loss_4_0.rst``, ``runs/fast_rtl_4_0.rst``; ``make classes-final CORE=acq_core_fast``
+   * - 70
+     - H3: the planned slice change removed the ``m_axis_tready`` path with margin and kept the thin one.
+     - serious
+     - ``SKID_SELECT``: the port stays on the beat gate's enable and leaves the data select, which takes the skid
+       word when ``skid_valid`` is set; the assertion that ``skid_valid`` implies ``m_axis_tvalid`` runs in every
+       bench run. The port now reaches three endpoints (+0.691 ns to the gate, +1.096 ns to the valid flags).
+     - class ``tready to registers`` in ``make classes-final``; the assertion in every bench run
+   * - 71
+     - H4: the threshold for the SRAM pin registers had the sign of the offset reversed.
+     - minor
+     - The decision taken on routed builds' class tables, which contain the offset: every SRAM input class at
+       +0.78 ns or more, so no pin registers (:doc:`spec/fast_grade`, SRAM inputs).
+     - ``runs/fast_rtl_4_0.rst``
+   * - 72
+     - H5: the banks' late window end was argued at the fast corner only.
+     - minor
+     - One window for all five SRAMs on the fast grade, no later than the capture registers and at most 0.30 ns
+       before them, in both modes at all corners (:doc:`spec/fast_grade`, SRAM clock offsets). The clock report
+       holds it from part 3; the offsets of the frozen RTL's first pass are recorded.
+     - ``make clock-report CORE=acq_core_fast``; ``runs/fast_frozen_first_pass_4_0.rst``

@@ -1056,6 +1056,60 @@ change. By our reading, survivor 20 lets the sequencer issue one stage-3 result 
 ring writes to ring position 0 before set 0 overwrites it. Survivor 91 cannot show at the ports (Deep-memory core,
 above), and 98 is not traced here.
 
+Mutants of the frozen RTL (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-cycle ring read and the slice's data select went into the RTL behind parameters that only the fast grade
+sets, and sign-off's mutant check ran on all three levels once they were written (``runs/fast_rtl_4_0.rst``):
+
+==================  ===================  ===================  =====================================
+level               all modules          control logic        survivors
+==================  ===================  ===================  =====================================
+``acq_core``        26 of 30             18 of 20             3, 4, 26, 27 (all), 95, 101 (control)
+``acq_core_deep``   27 of 30             18 of 20             1, 16, 20 (all), 91, 98 (control)
+``acq_core_fast``   27 of 30             18 of 20             2, 17, 20 (all), 91, 98 (control)
+==================  ===================  ===================  =====================================
+
+The 103 MHz draws are those of 3.1. The fast draw has one mutant in the new code (mutant 0, ``skid_valid`` stuck at
+1 in the data select), which ``midset`` catches, and its survivors are the deep core's changes, numbered one
+higher for 1 and 16. The bench is locked until the freeze, so no test was added for any survivor. Each was traced
+instead, with the port traces of all twelve runs compared against the unmutated design (a port logger bound into a
+rebuild of sign-off's mutant bench) and, where that showed nothing, with probes or a hand-planted copy. Each stands
+in ``signoff/pending`` with the test or assertion that would catch it, for part 3.
+
+=========  ====================================  =============================================  ==============================
+mutant     change                                what it changes                                would be caught by
+=========  ====================================  =============================================  ==============================
+fast 2     ``LOST_RING`` gate open in every      nothing: with a zero tick the register         an assertion that the gate
+(deep 1)   cycle (``acq_ctrl.sv`` 567)           reloads its own value                          opens only for a clear or tick
+fast 17    all four root gates open              a CIC loss at the edge where the CIC clock     a ``restart_loss`` case (a
+(deep 16)  (``acq_core.sv`` 184)                 stops is not carried into the next run         start with the modulator halted
+                                                 (``fast``: one ``LOST_CIC`` read 0x70 for      after each stop of the sweep);
+                                                 0x80), and the lanes run on in a stall         the forced-stall bench
+fast 20    one stale stage-3 result after each   the ring writes it at position 0, which set 0  an assertion on
+(deep 20)  clear (``acq_seq.sv`` 260)            rewrites 772 cycles or more later, before any  ``issue_output`` in
+                                                 read                                           ``acq_seq``
+fast 91    bank 0's read priority with an empty  nothing: no read request comes with an empty   an assertion that a read
+(deep 91)  queue (``acq_ring.sv`` 334)           queue (none in twelve runs)                    implies a queued block
+fast 98    ``apb_prdata`` loaded outside the     only ``apb_prdata`` while ``apb_pready`` is    a ``read_hold`` check, once the
+(deep 98)  answer (``acq_regs.sv`` 66)           low, which the interface leaves free           interface states the hold
+std 3      ``u_seq.tap_pipe[1]`` stuck at 1      only the lane gates' activity, the extra taps  the tap assertion of
+           (``acq_seq.sv`` 378)                  carrying coefficient 0                         ``acq_seq`` (fault
+                                                                                                ``tap_strobe_stuck``)
+std 95     bank 0 without read priority in a     pre-trigger headers up to 104 cycles late in   the ring bench (23 grant
+           drain (``acq_ring.sv`` 334)           ten runs, data and order unchanged             errors a seed); an assertion
+=========  ====================================  =============================================  ==============================
+
+Standard survivors 4, 26 and 101 are the changes of the table under Weaknesses, now at lines 81, 529 and 637. Two
+earlier statements were found wrong by these traces. Fast survivor 17 (the same change as earlier drafts' 17 on the
+fast level and 16 on the deep core) does reach the ports, through the ``LOST_CIC`` count after a restart, which
+``fast`` reads but checks only for its range. Standard survivor 27 changes ``m_axis_tdata`` while
+``m_axis_tvalid`` is low (1,723 changes in ``workload``), so some FIFO words read with no read issued do reach the
+port, where AXI4-Stream leaves them free. The register interface does not yet say that a CIC loss at a stop is
+counted in the next run, nor how ``apb_prdata`` behaves in wait states, and both would need saying before part 3's
+tests rely on them. No formal tool ran on any survivor: 2, 4, 20, 26, 91 and 101 are shown harmless by the traces
+and by argument, not by proof.
+
 Weaknesses
 ----------
 

@@ -59,9 +59,9 @@ launch to capture, setup included. The crossing bounds between ``clk`` and ``pcl
 one core period and tighten with it to 7.76 ns, since the constraints take the period from one variable per level
 (``constraints/levels.sdc``).
 
-Where a budget is tight, the measured figure of the fast grade's first full pass is given beside it
-(``runs/fast_first_pass_4_0.rst``, final layout at the slow corner). That pass built the unchanged RTL at 7.76 ns,
-so its figures show where the netlist stands before the RTL changes below.
+Where a budget is tight, the measured figure is given beside it, at the slow corner on the final layout. The first
+full pass (``runs/fast_first_pass_4_0.rst``) built the unchanged RTL at 7.76 ns. The builds of the frozen RTL, with
+the changes at the end of this chapter, are recorded in ``runs/fast_rtl_4_0.rst``.
 
 Ports
 ~~~~~
@@ -84,8 +84,8 @@ ports                                       budget outside   left inside the cor
 The modulator and trigger inputs end at entry registers and have room, and the stream outputs leave the slice's
 registers. None of them is among the thin paths of the first pass.
 
-``m_axis_tready`` is the tight one. It ends at the slice's registers and data select, and also at the enable of the
-slice's register-level clock gate ``u_out.u_gate_beat``. A gate sits above the small tree that it drives. Its clock
+``m_axis_tready`` is the tight one. In the 3.1 slice it ends at the slice's registers and data select, and also at
+the enable of the slice's register-level clock gate ``u_out.u_gate_beat``. A gate sits above the small tree that it drives. Its clock
 pin is therefore ahead of the registers that it clocks, and the enable gets less than the 2.17 ns. On the first
 pass the port's paths end as follows, counted from the clock edge that launches the port (the port itself arrives
 5.3 ns after the mean clock arrival):
@@ -98,10 +98,18 @@ gate enable (``GATE`` of slgcp_1)      8.568 ns     7.725 ns    +0.843 ns  3
 =====================================  ===========  ==========  =========  =======
 
 The gate's enable is required 0.35 ns before the slice registers' data, which is its earlier clock pin and its
-setup. Both ends meet 7.76 ns, the registers by 0.36 ns through the input buffer and the fanout of the 64-bit
-data select. A path to the gate is therefore timed as a gate enable, against the time that the gate's earlier
-clock and its setup leave, and not against the 2.17 ns. The slice is to be arranged so that ``m_axis_tready``
-reaches only registers or a data select and no clock-gate enable, which leaves the registers' time as its budget.
+setup. A path to the gate is therefore timed as a gate enable, against the time that the gate's earlier clock and
+its setup leave, and not against the 2.17 ns. Both ends met 7.76 ns on the first pass, but the thin one was the
+data select, with 67 endpoints behind one input buffer (+0.361 ns, and +0.065 ns on an earlier build of the same
+RTL), while the gate's enable has a single endpoint.
+
+So the fast grade keeps the port on the gate's enable and takes it off the data select (``SKID_SELECT``). The 3.1
+select loads the skid word when ``pop & skid_valid`` is set. Whenever the beat gate is open, ``skid_valid`` alone
+picks the same word, because ``skid_valid`` is only ever set together with ``m_axis_tvalid``: with ``pop`` low the
+gate opens only for a word arriving at an empty slice, when ``skid_valid`` is low. The registers hold whenever the
+gate is closed. An assertion that ``skid_valid`` implies ``m_axis_tvalid`` is the written reason, and every bench
+run checks it. ``m_axis_tready`` then reaches the beat gate's enable and the two valid flags, three endpoints in
+all. On the build of the frozen RTL the gate enable keeps +0.691 ns and the valid flags +1.096 ns.
 
 SRAM models
 ~~~~~~~~~~~
@@ -192,48 +200,38 @@ combinational select of clear, read and write address in front of the ring banks
 address had +1.345 ns in 3.0. Taking the 1.95 ns of the shorter period off those slacks would give about -0.88 and -0.61 ns at 7.76 ns. The
 first pass shows less loss, because synthesis and repair at 7.76 ns build these paths faster. Its worst SRAM input
 is bank 0's ``A_ADDR[0]`` at +0.904 ns, 19 cells from ``u_ring.queue_head[1]``, and every SRAM input class has
-+0.9 ns or more. That margin is what the trim and the offsets below may take, so registers at the ring banks' and
-the FIFO's input pins stay in the plan.
++0.9 ns or more.
+
+Registers at the ring banks' and the FIFO's input pins (``SRAM_PIN_REGISTERS`` in the plan) would add about 420
+registers, their hold padding (the history macros' pin registers lost 0.70 to 0.85 ns between placement and the
+final layout to it), clock power, and a cycle to every ring and FIFO access in the RTL that all three cores share.
+They were to go in only if a routed build of the other changes showed an SRAM input class under +0.15 ns at the
+slow corner. None did. On the two routed builds of the frozen RTL the worst SRAM input class is bank 1's enables at
++0.784 ns (3.1 repairs) and +1.094 ns (the fast grade's repairs), and every address, data and mask class keeps
++1.2 ns or more (``runs/fast_rtl_4_0.rst``). The frozen RTL therefore has no pin registers at the ring banks or the
+FIFO.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
 
 The tree gives each SRAM clock pin a leaf buffer, and ``flow/cts_repair.tcl`` moves the pin one stage up. Each SRAM
 is then clocked early, by 0.121 to 0.144 ns at the slow corner and 0.049 to 0.062 ns at the fast corner on the
-first pass (``make clock-report``), as on the 103 MHz cores. The clock report accepts an offset from 300 ps before to 50 ps after the capture registers
-for every SRAM. At 7.76 ns an early clock helps a one-cycle read and costs the inputs the same amount, and a
-two-cycle read does not need it. The fast grade therefore sets the offset per macro from its read and input budgets,
-and the clock report holds each SRAM to the window below. The input column gives ``A_MEN``, the pin that needs the
-most. ``A_REN`` has 0.32 ns more, ``A_ADDR`` 1.03 ns more and ``A_DIN`` and ``A_BM`` 1.24 ns more.
+first pass (``make clock-report``), as on the 103 MHz cores. The 3.1 clock report accepts an offset from 300 ps
+before to 50 ps after the capture registers for every SRAM.
 
-==================================  ===========  ==================  ======================  ======================
-SRAM (below ``u_core``)             read         window for ``o``    read at the window's    ``A_MEN`` input at
-                                                                     ends                    the window's ends
-==================================  ===========  ==================  ======================  ======================
-``u_hist0``, ``u_hist1``            one cycle    -0.30 to 0.00 ns    0.91 to 0.61 ns         6.45 to 6.75 ns
-``u_out.u_fifo``                    one cycle    -0.30 to 0.00 ns    0.91 to 0.61 ns         6.45 to 6.75 ns
-``u_ring.u_bank0``, ``u_bank1``     two cycles   -0.10 to +0.15 ns   7.56 to 7.31 ns         6.65 to 6.90 ns
-==================================  ===========  ==================  ======================  ======================
+The fast grade holds all five SRAMs to one window: each SRAM is clocked no later than its capture registers and at
+most 0.30 ns before them (``o`` from -0.30 to 0 ns), in both modes and at all three corners, on the final layout
+after the trim. A later clock would help no read, since the banks read in two cycles and the history and FIFO reads
+need every picosecond of an early one. It would also add to the hold that the macros ask at their inputs, which at
+the slow corner is up to 1.38 ns on ``A_ADDR`` and 1.22 ns on ``A_DIN`` and ``A_BM``. The early end bounds what the
+inputs give up, and at -0.30 ns the tightest input (``A_MEN``) still has 6.45 ns. The history and FIFO reads, the
+thinnest paths, may take an earlier clock inside the window, which their inputs (+5.6 and +2.3 ns or more) can pay
+for.
 
-History macros and FIFO
-  Their read is the tight side, with about 0.25 ns to spare at ``o`` = 0, so they keep the early stage that they
-  have in 3.1 and must not be clocked after their capture registers. An early clock also eases hold at their input
-  pins. The early end stays at 300 ps, where the inputs still have 6.45 ns.
-
-Ring banks
-  With 7.31 ns or more the read has no use for an early clock. Each bank's clock pin stays on its leaf buffer
-  beside the registers of that leaf, and the offset serves the inputs. The early end of 100 ps leaves
-  room for a leaf that arrives a little before the mean of the read registers, which may sit away from the pins.
-  The late end of 150 ps bounds the hold that the 141 input pins of each bank must buy at the fast corner, where
-  the macro already asks up to 0.64 ns. Offsets shrink with the insertion (to about 40% at the fast corner in 3.1),
-  and 150 ps at the slow corner is about 60 ps there.
-
-The report checks each window in both modes and at all three corners, as it checks the common window today.
-Offsets shrink at the fast corner and both windows contain zero, which keeps an offset that is inside its window at
-the slow corner inside at the fast corner. The windows hold on the final layout, after the trim. In 3.1 the trim
-raised the deep core's mean register arrival from 1.83 to 2.41 ns at the slow corner while the SRAM clock pins,
-which it does not measure, stayed where they were (``runs/clock_tree_3_1.rst``). A shift of that size would fail
-both windows here.
+Offsets shrink at the fast corner, to about 40% of the slow corner's in 3.1, and the window contains zero, so an
+offset inside it at the slow corner stays inside at the fast corner. The trim moves the registers and not the SRAM
+clock pins. In 3.1 it raised the deep core's mean register arrival from 1.83 to 2.41 ns at the slow corner while
+the SRAM clock pins stayed where they were (``runs/clock_tree_3_1.rst``), so the window is checked after it.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -251,7 +249,7 @@ The 48-bit accumulate closes in one cycle: the accumulator, a two-way select and
 of clock-to-output and 0.35 ns of setup for the accumulator's flops, about 6.75 ns are left for the add, the select
 and their wires. A lane built alone met a 4.5 ns clock in synthesis (:doc:`schedule`, Implementation notes). On the first pass,
 with the adder built for 7.76 ns, the 48-bit accumulate keeps +0.802 ns and the lane multiply, the deepest logic of
-the core, +0.031 ns.
+the core, +0.031 ns. On the build of the frozen RTL they keep +0.580 and +0.475 ns.
 
 Power and clock targets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,80 +295,79 @@ hand-off views                      GDS, LEF, Liberty, netlist, SPEF and SDC nam
 The hand-off views carry the grade's name, so that a chip library can hold the fast grade beside the standard
 core's ``acq_core`` views.
 
-Trial die
----------
+Outline
+-------
 
-The fast grade gets a separate outline, derived as for the other cores (:doc:`floorplan`, Outline). It is a 3:2
-rectangle at 53% starting utilization of the fast grade's first synthesis at 7.76 ns, with the same core inset and
-rounding. The standard die cannot serve, since the floorplan script accepts it only for 494,700 to
-511,600 um2 of cells, and a synthesis at 7.76 ns that comes out more than about 2% larger than the 103 MHz one
-would stop the script.
+The fast grade has an outline of its own, derived as for the other cores (:doc:`floorplan`, Outline). It is a 3:2
+rectangle at 53% starting utilization of the synthesis of the frozen RTL at 7.76 ns (29,759 cells, 503,140 um2),
+with the same core inset and rounding, and is fixed at that:
+
+==================  =======================  ==========================
+level               die                      area
+==================  =======================  ==========================
+``acq_core_fast``   2075.04 x 1383.48 um     2.871 mm2
+``acq_core``        2074.08 x 1383.48 um     2.869 mm2
+==================  =======================  ==========================
+
+It is one site column wider than the standard die. The standard die cannot serve, since the floorplan script
+accepts it only for 494,700 to 511,600 um2 of cells, and the first synthesis at 7.76 ns gave no reason to expect
+the fast netlist to stay inside that. ``flow/floorplan.py`` and CI's floorplan check hold the fixed die as they
+hold the other two.
 
 The macros stand as in the standard core, the history macros in the west column and the ring banks and the FIFO in
 the east column with bands A and B between them, and the pins keep their sides. ``flow/floorplan.py`` finds every
 macro, guide and span by query below ``u_core``, as for the deep core. The pins take the standard core's places
 from its kept pins (``flow/pins/acq_core.tcl``). Each pin keeps its edge and its share of that edge's length on the
-new die, on the same tracks, and must land inside its planned span. That keeps the standard core's pin order on
-every edge, so a chip can swap the grades with the same top-level wiring. We first let the pin placer keep the order
-as ordered groups, but it reversed the west edge and mixed the north one, so the script places the pins itself.
-
-The outline is a trial until the next RTL freeze. Until then each synthesis derives it again. At the freeze it is
-derived once more from the frozen netlist and fixed, and its die-area goal joins the fast grade's limits.
+new die, on the same tracks, and must land inside its planned span, give or take the half track that the move onto
+the grid may cost. That keeps the standard core's pin order on every edge, so a chip can swap the grades with the
+same top-level wiring. We first let the pin placer keep the order as ordered groups, but it reversed the west edge
+and mixed the north one, so the script places the pins itself.
 
 RTL changes for the fast grade
 ------------------------------
 
-The trial and the first pass at 7.76 ns (``runs/fast_trial_4_0.rst``, ``runs/fast_first_pass_4_0.rst``) miss
-only on the ring read, with 96 endpoints below zero at -0.623 ns placed and -0.522 ns on the final layout. The
-next paths keep little: on the final layout the lane multiply +0.031 ns, the history read +0.304 ns and the stream
-registers behind ``m_axis_tready`` +0.361 ns, and at placement a history pin register behind the sequencer
-+0.221 ns and the FIFO read +0.290 ns. The changes below go into the one RTL of all three cores behind parameters
-of ``acq_core``. Their defaults elaborate exactly the 3.1 logic, so the two 103 MHz cores keep their netlists, and
+The first pass at 7.76 ns (``runs/fast_first_pass_4_0.rst``) missed only on the ring read, with 96 endpoints below
+zero at -0.623 ns placed and -0.522 ns on the final layout, and its thinnest paths on the final layout were the
+lane multiply (+0.031 ns), the history read (+0.304 ns) and the stream registers behind ``m_axis_tready``
+(+0.361 ns). The changes below go into the one RTL of all three cores behind parameters of ``acq_core``. Their
+defaults elaborate exactly the 3.1 logic, so the two 103 MHz cores synthesize to their 3.1 netlists, and only
 ``acq_core_fast`` sets them.
 
-=======================  ==================================  ==========================================  ==========================================
-parameter                change                              placed / final layout today                 expected after the change
-=======================  ==================================  ==========================================  ==========================================
-``TWO_CYCLE_READ``       ring banks read in two cycles at    ring read -0.623 / -0.522 ns,               ring read about +7.2 ns (a second period),
-(default: depth 512)     depth 256, as ``g_two_cycle`` and   96 endpoints below zero                     no endpoint below zero
-                         ``g_deep`` do at 512
-``SRAM_PIN_REGISTERS``   registers at the ring banks' and    bank inputs +0.744 / +0.904 ns (bank 0),    pins about +5.7 ns as the history macros'
-(default: off)           the FIFO's address, enable, data    FIFO enables +2.489 / +2.608 ns             (+5.73 ns or more); the logic in front
-                         and mask pins, the logic one cycle                                              gains the 0.36 ns between ``A_MEN``'s and a
-                         earlier                                                                         flop's setup and the SRAM's early clock
-``SLICE_READY_DATA``     ``m_axis_tready`` reaches only the  tready to gate enable +1.407 / +0.843 ns,   gate enable from registers, several ns;
-(default: off)           slice's registers and data select,  tready to registers +0.493 / +0.361 ns      tready to registers unchanged
-                         and the slice's gate enable comes
-                         from registered state
-=======================  ==================================  ==========================================  ==========================================
+=======================  ====================================================  ==========================================
+parameter                change                                                default
+=======================  ====================================================  ==========================================
+``TWO_CYCLE_READ``       the ring banks read in two cycles at depth 256, as    the depth's: set for ``RING_DEPTH`` 512,
+                         the deep core reads at 512; the 1024x64 wrapper       which cannot read in one cycle
+                         drops its pin register (``PIN_REGISTER``)
+``SKID_SELECT``          ``m_axis_tready`` leaves the 64-bit data select,      off
+                         which takes the skid word when ``skid_valid`` is set
+=======================  ====================================================  ==========================================
 
 Two-cycle read
   The deep core's two-cycle read moves to the standard depth unchanged: ``acq_comp`` loads a bank's read register
   only at the second edge after a read of that bank, through that bank's own clock gate, and the bank is not read
-  at the edge between. The assertions of ``acq_ring_bank`` and ``acq_comp`` that justify the multicycle path
-  cover the standard depth too, and ``constraints/common.sdc`` declares the path for the 1024 x 64 banks where the
-  level reads them in two cycles. The deep core shows the cost: the same schedule keeps 1,005.8 cycles per set and
-  drains 448 samples per channel with no loss.
-
-Registers at the SRAM pins
-  Each ring bank and the FIFO get the history macros' arrangement: address, enables, write data and mask are
-  registered beside the macro. Every access then leaves one edge later. Writes land a cycle later, and a read
-  returns its data one edge later, which the comparator's tags and the output FIFO's prefetch take up. The bench
-  cases that check reads, writes and clears of one bank back to back around a two-cycle read (``rearm`` and
-  ``rearm2``) check outcomes at the ports and registers, not cycles, so they hold across the change.
+  at the edge between. The 1024x64 wrapper then passes ``A_DOUT`` straight out, as the 2048x64 one does. The
+  assertions of ``acq_ring_bank`` (no read at the edge after a read, output held to the second edge) and of
+  ``acq_comp`` (the register loads exactly then) hold at the standard depth too, and ``constraints/common.sdc``
+  declares the multicycle path for every level whose banks read in two cycles (``constraints/levels.sdc``).
 
 Register slice
-  The slice's clock gate ``u_out.u_gate_beat`` today opens on ``m_axis_tready``. With ``SLICE_READY_DATA`` it
-  opens on the slice's own registered state whenever a beat may move, and ``m_axis_tready`` only selects between
-  holding and loading the output registers. That removes the gate enable from the port's paths. The path to the
-  registers stays, at +0.361 ns on the first pass, and part 2 keeps the slice's registers and the select's buffers
-  beside the stream pins.
+  As in the port budget above. The port keeps the gate's enable, whose single endpoint has the margin.
 
-Expected result
-  With the three changes the ring read leaves the critical paths. The placed worst slack at the slow corner then
-  comes from the history pin register behind the sequencer (+0.221 ns), the FIFO read (+0.290 ns), the history
-  read (+0.324 ns) and the lane multiply (+0.329 ns), all with ideal clocks, so we expect the placed worst slack
-  at about +0.22 ns, well inside the 5% gate of -0.39 ns. On the final layout the first pass points to the lane
-  multiply (+0.031 ns) as the thinnest path left, which builds of part 2 must watch with the other two thin
-  classes, the history read and the stream registers behind ``m_axis_tready``. The trim and the SRAM offsets of
-  the windows above still have to be held.
+Traced losses and the repair
+  Between placement and the final layout the first pass lost 0.42 ns on the lane multiply's worst path, 2.10 ns on
+  the packer's, 1.02 ns on bank 0's address and 1.28 ns on the stall's (``runs/fast_loss_4_0.rst``). The largest
+  item on three of them was the setup repair behind the clock tree, which, facing the ring read that it could not
+  close, sized 1,491 cells down on paths that it judged with slack on wires kinder than the extracted ones. The
+  two-cycle read removes the path that drove it, and for the fast grade both setup repairs now keep 0.3 ns in hand
+  and size no cell down (``ACQ_SETUP_MARGIN`` in ``flow/config.mk``). The other items (the derate on the clock tree
+  below the common point, 70 to 130 ps; hold padding on the bank address; long wires of the packer and stall) are
+  left, since their classes keep their margin. The lane multiplier's structure is unchanged: the build of the
+  frozen RTL keeps it at +0.475 ns on the final layout.
+
+Registers at the SRAM pins
+  Not part of the frozen RTL (SRAM inputs, above).
+
+With both changes every class keeps at least +0.15 ns at the slow corner on the final layout of a routed build,
+apart from the three SRAM reads, and the ring read keeps +7.16 ns (``runs/fast_rtl_4_0.rst``). The RTL is frozen
+with them.
