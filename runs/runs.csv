@@ -132,3 +132,11 @@ eq_103_4_0,final,,,,,,,acq_core and acq_core_deep built at f8af3f3: final DEFs e
 ci_4_0_part1,ci,,,,,,,fresh clone of b0010b1 with an empty HOME: .ci/run (make ci for the three levels) passed in 15 min 19 s
 fast_signoff_open_4_0,signoff,-0.522,-45.29,0.0921,0,0,686721,make signoff CORE=acq_core_fast at 303e4a8 in the working tree: same final DEF as the first pass; SIGNOFF OPEN (30 passed; open: slack); lock passed; record 32 of 32; kit antenna deck no marker
 ci_4_0_part1_final,ci,,,,,,,fresh clone of 7a32d7e with an empty HOME on an idle machine: .ci/run (make ci for the three levels) passed in 13 min 28 s
+netlists_103_4_0_part2,synthesis,,,,,,,acq_core and acq_core_deep at 2d7e059 (parameters at their defaults): netlists equal byte for byte to 3.1's; runs/fast_rtl_4_0.rst
+mutants_4_0_part2,mutants,,,,,,,sign-off mutants at 440fe5c: acq_core 26 of 30 and 18 of 20; acq_core_deep 27 of 30 and 18 of 20 (both as in 3.1); acq_core_fast 27 of 30 and 18 of 20; survivors traced and in signoff/pending
+fast_loss_trace_4_0,analysis,,,,,,,placement-to-final loss on the first pass (f8af3f3) traced for four classes: mostly the repair behind the clock tree sizing 1491 cells down; runs/fast_loss_4_0.rst
+fast_rtl_build_a_4_0,final,0.244,0,,,,,RTL 2d7e059 with release 3.1's repairs on the derived outline: every class but the SRAM reads at +0.349 ns or more (lane multiply); runs/fast_rtl_4_0.rst
+fast_rtl_build_b_4_0,final,0.330,0,,,,,with the fast grade's setup repairs (d6a69a5): every class but the SRAM reads at +0.475 ns or more; RTL frozen at 2d7e059; runs/fast_rtl_4_0.rst
+fast_frozen_first_pass_4_0,signoff,0.333,0,0.1044,0,0,690256,acq_core_fast at f041fe8 on the fixed outline (final DEF equal to build B's): SIGNOFF PASS (30 passed); 33.50 mW; skew 0.069 ns; port skew 0.036 ns; own checks pass; runs/fast_frozen_first_pass_4_0.rst
+std_frozen_first_pass_4_0,signoff,1.429,0,0.0999,0,0,685045,acq_core at f041fe8: final DEF equal to 3.1's byte for byte; SIGNOFF PASS (31 passed); record 32 of 32; own checks pass
+deep_frozen_first_pass_4_0,signoff,1.071,0,0.0968,0,0,698600,acq_core_deep at f041fe8: final DEF equal to 3.1's byte for byte; SIGNOFF PASS (31 passed); record 33 of 33; own checks pass

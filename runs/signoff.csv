@@ -60,6 +60,37 @@ acq_core_deep,setup_slack_ns,1.07087
 acq_core_deep,synth_cells,30001
 acq_core_deep,timed_endpoints,26847
 acq_core_deep,wire_length_um,1.91718e+06
+acq_core_fast,bench_dropstop_lost_samples,1216
+acq_core_fast,bench_fast_set_cycles,998.46
+acq_core_fast,bench_holdoff_cycles,29038
+acq_core_fast,bench_idle_end_ns,1.15142e+06
+acq_core_fast,bench_idle_start_ns,1.08934e+06
+acq_core_fast,bench_lane_busy_pct,48.06
+acq_core_fast,bench_load_end_ns,1.06699e+06
+acq_core_fast,bench_load_start_ns,523188
+acq_core_fast,bench_longest_stall_cycles,0
+acq_core_fast,bench_lost_samples,0
+acq_core_fast,bench_overrun_dropped_blocks,1
+acq_core_fast,bench_overrun_lost_samples,1024
+acq_core_fast,bench_peak_stall_pct,0
+acq_core_fast,bench_rehold_lost_samples,1120
+acq_core_fast,bench_set_cycles,1005.83
+acq_core_fast,bench_wait_end_ns,2.26931e+06
+acq_core_fast,bench_wait_start_ns,2.20723e+06
+acq_core_fast,cell_area_um2,690256
+acq_core_fast,core_area_um2,2.79628e+06
+acq_core_fast,die_area_um2,2.87078e+06
+acq_core_fast,excepted_endpoints,812
+acq_core_fast,exceptions,13
+acq_core_fast,hold_slack_ns,0.104391
+acq_core_fast,max_delays_ns,47.76
+acq_core_fast,multicycles,3
+acq_core_fast,period_ns,7.76
+acq_core_fast,power_mw,33.5018
+acq_core_fast,setup_slack_ns,0.332949
+acq_core_fast,synth_cells,29754
+acq_core_fast,timed_endpoints,26415
+acq_core_fast,wire_length_um,1.74058e+06
 acq_core_metal,bench_dropstop_lost_samples,1216
 acq_core_metal,bench_fast_set_cycles,998.46
 acq_core_metal,bench_holdoff_cycles,29032
@@ -90,33 +121,3 @@ acq_core_metal,setup_slack_ns,1.45264
 acq_core_metal,synth_cells,29506
 acq_core_metal,timed_endpoints,26387
 acq_core_metal,wire_length_um,1.7473e+06
-acq_core_fast,bench_dropstop_lost_samples,1216
-acq_core_fast,bench_fast_set_cycles,998.46
-acq_core_fast,bench_holdoff_cycles,29039
-acq_core_fast,bench_idle_end_ns,1.15118e+06
-acq_core_fast,bench_idle_start_ns,1.0891e+06
-acq_core_fast,bench_lane_busy_pct,48.06
-acq_core_fast,bench_load_end_ns,1.06699e+06
-acq_core_fast,bench_load_start_ns,523188
-acq_core_fast,bench_longest_stall_cycles,0
-acq_core_fast,bench_lost_samples,0
-acq_core_fast,bench_overrun_dropped_blocks,1
-acq_core_fast,bench_overrun_lost_samples,1024
-acq_core_fast,bench_peak_stall_pct,0
-acq_core_fast,bench_rehold_lost_samples,1120
-acq_core_fast,bench_set_cycles,1005.83
-acq_core_fast,bench_wait_end_ns,2.26907e+06
-acq_core_fast,bench_wait_start_ns,2.20699e+06
-acq_core_fast,cell_area_um2,686721
-acq_core_fast,core_area_um2,2.79693e+06
-acq_core_fast,die_area_um2,2.87144e+06
-acq_core_fast,excepted_endpoints,428
-acq_core_fast,exceptions,11
-acq_core_fast,hold_slack_ns,0.092072
-acq_core_fast,max_delays_ns,47.76
-acq_core_fast,period_ns,7.76
-acq_core_fast,power_mw,34.5456
-acq_core_fast,setup_slack_ns,-0.521922
-acq_core_fast,synth_cells,29779
-acq_core_fast,timed_endpoints,26389
-acq_core_fast,wire_length_um,1.82109e+06
