@@ -12,17 +12,18 @@ ended SIGNOFF PASS from a fresh clone, unless another run is named; release 3.0'
 ``runs/release_3_0.rst`` and release 3.1's in ``runs/release_3_1.rst``. The views of both 2.1 cores were read back in a
 chip top as in ``runs/handoff_readback.rst``, every port within 3% of the clock period (see Views).
 
-Fast grade (release 4.0, first pass)
+Fast grade (release 4.0, frozen RTL)
 ------------------------------------
 
 ``acq_core_fast`` is the standard core for 8.192 MHz modulators, with ``clk`` at 7.76 ns (128.9 MHz) and
 ``pclk`` at 25 MHz as before. Its ports, registers, ``ID`` and stream are the standard core's, and its views carry
-the name ``acq_core_fast``, so a chip library can hold it beside ``acq_core``. The outline is a trial until the RTL
-freeze of release 4.0's second part: 2075.52 x 1383.48 um today, one site column wider than the standard core,
-with every pin at its share of the standard core's edge, so the pin order and sides are the standard core's. The
-first pass is not signed off (``runs/fast_first_pass_4_0.rst``), and its views serve floorplanning only. Its
-insertion at the slow, typical and fast corners is 1.92, 1.21 and 0.82 ns for ``clk``, from sign-off's mean
-arrival at the registers.
+the name ``acq_core_fast``, so a chip library can hold it beside ``acq_core``. Its RTL is frozen and its outline
+fixed at 2075.04 x 1383.48 um, one site column wider than the standard core, with every pin at its share of the
+standard core's edge, so the pin order and sides are the standard core's. The ring banks read in two cycles, which
+changes nothing at the ports. The first pass of the frozen RTL is signed off but not released
+(``runs/fast_frozen_first_pass_4_0.rst``). Its views may serve floorplanning and early timing of a chip, and the
+release brings the views to sign off against. The insertion at the slow, typical and fast corners is 1.83, 1.17 and
+0.81 ns for ``clk`` and 0.42, 0.27 and 0.19 ns for ``pclk``, from sign-off's mean arrival at the registers.
 
 Release 3.1
 -----------
