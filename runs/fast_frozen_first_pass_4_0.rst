@@ -16,16 +16,16 @@ check) and no row on any check.
 Sign-off
 --------
 
-============================  =========================================================  ====================
-level                         verdict                                                    final DEF
-============================  =========================================================  ====================
-``acq_core_fast``             ``SIGNOFF PASS acq_core_fast: 30 passed; not applicable:    ``9ad9ec5c...``
-                              frozen, rebuilt, levels, record``
-``acq_core``                  ``SIGNOFF PASS acq_core: 31 passed; not applicable:         ``4c82cd24...``, equal
-                              frozen, rebuilt, levels``, record 32 of 32                 to 3.1
-``acq_core_deep``             ``SIGNOFF PASS acq_core_deep: 31 passed; not applicable:    ``b7fc304e...``, equal
-                              frozen, rebuilt, levels``, record 33 of 33                 to 3.1
-============================  =========================================================  ====================
+==================  ==============================================  ======================================
+level               verdict                                         final DEF (sha256)
+==================  ==============================================  ======================================
+``acq_core_fast``   ``SIGNOFF PASS``, 30 passed, record recorded    ``9ad9ec5c...``
+``acq_core``        ``SIGNOFF PASS``, 31 passed, record 32 of 32    ``4c82cd24...``, equal to 3.1's
+``acq_core_deep``   ``SIGNOFF PASS``, 31 passed, record 33 of 33    ``b7fc304e...``, equal to 3.1's
+==================  ==============================================  ======================================
+
+Not applicable on each level: ``frozen`` (the configuration freezes nothing), ``rebuilt`` (no rebuilt view) and
+``levels`` (no hardened sub-block), and on the fast grade ``record``, whose run wrote its figures.
 
 Both 103 MHz cores ended on their 3.1 record run's final DEF byte for byte, with every flow script of this part
 in place, and sign off as in 3.1. The fast grade's final DEF is also byte for byte that of build B of
