@@ -159,7 +159,11 @@ two cells to its pin register.
 CI and what was not checked
 ---------------------------
 
-CI_LINE
+CI (``.ci/run``, ``make ci`` for the three levels) from a fresh clone of ``30a7deb`` with an empty ``HOME`` passed
+in 848 s (14 min 8 s) on an otherwise idle machine. On the fast level it held the fixed die (``floorplan:
+acq_core_fast, cells 503140 um2, macros 978199 um2, die 2075.04 x 1383.48 um (fixed), utilization 52.98%``) and
+ran its stall benches, the bench with assertions, placement with the floorplan, spare and tree checks,
+equivalence, early sign-off, and sign-off's lock, design, bench, coverage and mutants.
 
 No robustness build of the fast grade was made, so the margins above are one layout's. The shift mode was
 searched only for its scan paths, as sign-off does. The clock report checks the 3.1 window, not yet the fast

@@ -140,3 +140,4 @@ fast_rtl_build_b_4_0,final,0.330,0,,,,,with the fast grade's setup repairs (d6a6
 fast_frozen_first_pass_4_0,signoff,0.333,0,0.1044,0,0,690256,acq_core_fast at f041fe8 on the fixed outline (final DEF equal to build B's): SIGNOFF PASS (30 passed); 33.50 mW; skew 0.069 ns; port skew 0.036 ns; own checks pass; runs/fast_frozen_first_pass_4_0.rst
 std_frozen_first_pass_4_0,signoff,1.429,0,0.0999,0,0,685045,acq_core at f041fe8: final DEF equal to 3.1's byte for byte; SIGNOFF PASS (31 passed); record 32 of 32; own checks pass
 deep_frozen_first_pass_4_0,signoff,1.071,0,0.0968,0,0,698600,acq_core_deep at f041fe8: final DEF equal to 3.1's byte for byte; SIGNOFF PASS (31 passed); record 33 of 33; own checks pass
+ci_4_0_part2,ci,,,,,,,fresh clone of 30a7deb with an empty HOME on an idle machine: .ci/run (make ci for the three levels) passed in 14 min 8 s
