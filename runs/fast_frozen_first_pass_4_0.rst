@@ -165,6 +165,13 @@ acq_core_fast, cells 503140 um2, macros 978199 um2, die 2075.04 x 1383.48 um (fi
 ran its stall benches, the bench with assertions, placement with the floorplan, spare and tree checks,
 equivalence, early sign-off, and sign-off's lock, design, bench, coverage and mutants.
 
+The routed stage's own view (``constraints/eco.sdc``, with ``test_mode`` left free) reads -0.082 ns on the last
+pass, from ``rst_n`` through the test-mode reset bypass (``_15661_``), the core reset tree and the synchronized
+reset's inverter to the enable of ``u_gate_slice``, under the 7.76 ns bound on ``rst_n``. That path exists only with
+``test_mode`` high, where the shift mode runs both clocks at 40 ns, so neither sign-off mode times it at 7.76 ns
+and the hold repair does not act on setup. It is listed here because the view that the hold passes use is not
+clean.
+
 No robustness build of the fast grade was made, so the margins above are one layout's. The shift mode was
 searched only for its scan paths, as sign-off does. The clock report checks the 3.1 window, not yet the fast
 grade's one window. The die-area goal is not locked, so sign-off's goals hold no area bound for the fast grade
