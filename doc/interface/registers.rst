@@ -117,10 +117,13 @@ bits  name               meaning
 ====  =================  ===========================================================================================
 1:0   ``STATE``          0 idle, 1 clearing (start-up clear), 2 running, 3 flushing
 2     ``START_PENDING``  a start written during a flush waits for the flush to end
-3     ``STOP_PENDING``   a stop written during the start-up clear waits for the clear to end
-4     ``ARMED``          a trigger will be taken (see :doc:`spec/control`)
-5     ``TRIGGERED``      a trigger has been taken in this run
-6     ``FLUSH_DONE``     the last stop has been flushed and sent, low again from the next start
+3     ``STOP_PENDING``   a stop written during the start-up clear waits for the clear to end. It stays 1 through
+                         the one running cycle that follows the clear.
+4     ``ARMED``          1 in the running state until a trigger is forwarded or the run stops, never in the
+                         running cycle of a held stop (see :doc:`spec/control`)
+5     ``TRIGGERED``      a trigger has been taken since the last clear began
+6     ``FLUSH_DONE``     the last stop has been flushed and sent. It stays 1 through the first cycle of the next
+                         clear.
 7     ``STALL``          the ring's stall flag, now
 ====  =================  ===========================================================================================
 
@@ -144,7 +147,8 @@ register            width  counts
 ``STALL_PEAK``      11     largest ``STALL_CYCLES`` increase within one window (see below)
 ``STALL_LONGEST``   16     longest unbroken run of stall cycles
 ``LOST_CIC``        32     16 for every CIC set overwritten before the lanes took it, in any state
-``LOST_RING``       32     samples dropped or overwritten in the ring, in any state (a flush included)
+``LOST_RING``       32     samples dropped or overwritten in the ring, in any state (a flush included). The
+                           incomplete set that a stop discards counts only when its block is being dropped.
 ==================  =====  =====================================================================================
 
 The windows of ``STALL_PEAK`` are consecutive and 1,006 cycles long, and the first one begins in the first running

@@ -12,8 +12,9 @@ Handshake
 A beat is transferred on a rising edge of ``clk`` where ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once
 ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the beat is
 transferred. The core never waits for ``m_axis_tready`` before raising ``m_axis_tvalid``. ``m_axis_tready`` may be
-held low for any length of time. Nothing is lost in the stream itself, but a hold-off longer than the bound in
-:doc:`spec/capture` (section Overwrite protection and loss) makes the ring drop samples. All three outputs come
+held low for any length of time. The core sends at most two beats in any four consecutive cycles. Nothing is lost
+in the stream itself, but a hold-off longer than the bound in :doc:`spec/capture` (section Overwrite protection and
+loss) makes the ring drop samples. All three outputs come
 straight from registers. ``m_axis_tvalid`` is low during and after a reset of ``clk``.
 
 ``m_axis_tlast`` is high on beat 511 of every burst, counting beats from 0 after a reset. Every burst is full. The

@@ -120,7 +120,8 @@ standard core and ``j-8`` and ``j+8`` in the deep core. A block must never be ov
 channel blocks are coded, so the ring decides at the first set of every block of the capture, for all channels at
 once:
 
-* If block ``j-R`` has been coded for every channel, or does not exist, block ``j`` is written.
+* If the last block written on these positions (block ``j-R``, or an earlier one where ``j-R`` was dropped) has
+  been coded for every channel, or there is none, block ``j`` is written.
 * Otherwise every sample of block ``j`` is dropped, for every channel, and each dropped sample counts in
   ``ring_lost`` (four per stage-3 result). Block ``j`` is not sent, and its sequence number is missing from the
   stream.
@@ -153,9 +154,10 @@ so the bound is ``64(R+1-P) - 8`` sets:
 ====================  ==========================================  ==========================================
 
 The hold-offs count from the trigger set. A hold-off of at most 120 sets loses nothing wherever it starts, because
-later in a capture fewer blocks are waiting. For a hold-off that starts at or before the trigger set and lasts past
-the first set of block ``j``, the outcome follows from ``W``, the number of stream words (headers included) of the
-written blocks 0 to ``j-R`` of all channels.
+later in a capture fewer blocks are waiting. The bounds are for one hold-off in a capture. Several may lose samples
+sooner, and any loss is counted and marked as below. For a hold-off that starts at or before the trigger set and
+lasts past the first set of block ``j``, the outcome follows from ``W``, the number of stream words (headers
+included) of the written blocks 0 to ``j-R`` of all channels.
 If ``W`` is at most 480, block ``j`` is written. If ``W`` is above 515 (FIFO, slice and packer word register),
 block ``j`` is dropped. The compressor stops issuing second-pass reads at 496 words in the FIFO, which decides the
 cases in between. A lost block costs 1,024 samples, and the capture goes on with the next block whose ring
@@ -172,7 +174,7 @@ ring writes out its buffers, and a set that is not complete (slot 3 not taken) i
 2. When the last block is coded, the packer pads the open burst with a fill block, so the last beat carries
    ``m_axis_tlast``.
 3. ``flush_done`` rises once the FIFO, the FIFO read pipeline and the register slice are empty, and stays high
-   until the next clear.
+   through the first cycle of the next clear.
 
 A capture that ended by its block count has already padded its burst, so its stop only waits for the output to
 empty. A stop before any trigger sends nothing, and a stop before the first set after the trigger set is complete
@@ -246,7 +248,8 @@ signal                 width  meaning
 ``stall``              1      registered stall flag, see Bank access
 ``ring_lost``          3      samples dropped in this cycle (0 or 4), registered, one capture-gate event
 ``ring_clear_done``    1      the banks are cleared, high until ``clear`` falls
-``flush_done``         1      the stop is complete and the output is empty, high until the next clear
+``flush_done``         1      the stop is complete and the output is empty, high through the first cycle of
+                              the next clear
 ``cap_busy``           1      keep the capture gate open
 ``slice_busy``         1      keep the slice gate open
 =====================  =====  ===========================================================================

@@ -27,12 +27,14 @@ flushing    0      0      open blocks coded with their true length, the open bur
 A start leaves idle for clearing. The clear takes about 1,030 cycles, because each ring bank has 1,024 words to
 write, and about 2,054 cycles in the deep core, whose banks have 2,048. The history and ring sides each raise a done flag (``hist_clear_done``, ``ring_clear_done``) and hold it
 until ``clear`` falls. In the cycle after both are high, ``clear`` falls and ``run`` rises together, and the
-status counters have been zero since the clear began. ``PRETRIG`` and ``POST_BLOCKS`` are copied to
-``cfg_pretrig`` and ``cfg_post_blocks`` as the clear begins.
+status counters have been zero since the clear began. ``PRETRIG``, ``PRETRIG_HIGH`` and ``POST_BLOCKS`` are copied
+to ``cfg_pretrig`` and ``cfg_post_blocks``. They are copied at the edge that begins the clear, from ``CONFIG`` as it
+stood before that edge.
 
 A stop in the running state drops ``run`` and pulses ``flush`` for one cycle. The capture side raises
 ``flush_done`` when everything is coded, padded and sent (FIFO and register slice empty), and the state returns to
-idle in the next cycle. ``flush_done`` stays high until the next clear, and shows in ``STATUS.FLUSH_DONE``.
+idle in the next cycle. ``flush_done`` stays high through the first cycle of the next clear, and shows in
+``STATUS.FLUSH_DONE``.
 
 Commands that meet a state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -65,11 +67,11 @@ which no trigger is taken, and flush. The flush finds nothing to send and ``flus
 Where events meet in one cycle:
 
 * ``START`` and ``STOP`` in one write is refused with ``apb_pslverr``.
-* A stop, written or held, wins over a trigger of either source in the same cycle. The trigger is dropped, so
-  ``trigger`` is only ever high while ``run`` is.
+* A stop, written or held, wins over a ``TRIGGER`` served, or a ``trig_in`` change judged, in the same cycle. The
+  trigger is dropped, so ``trigger`` is only ever high while ``run`` is.
 * ``TRIGGER`` and a ``trig_in`` event in the same cycle give one trigger.
-* A ``CONFIG`` write served in the cycle in which a held start begins the clear is not copied into that run. It
-  stays in ``CONFIG`` for the next start.
+* A ``CONFIG`` write served in the ``flush_done`` cycle that begins a held start's clear, or later, is not copied
+  into that run. It stays in ``CONFIG`` for the next start.
 * A ``STOP`` served in the cycle of ``flush_done`` cancels a held start, and the state goes idle.
 
 Trigger
@@ -99,8 +101,9 @@ then ignored:
 ``TRIG_BOTH`` resets to 0, which leaves the edge select of release 2.1, and the latency from the pin is the same
 for both edges. The deep core has the same bit and formula as the standard one.
 
-The trigger is armed when the running state begins and disarms when a trigger is forwarded, so a run takes at
-most one trigger. ``STATUS.ARMED`` and ``STATUS.TRIGGERED`` show both flags. Another capture needs a stop and a
+The trigger is armed (``STATUS.ARMED``) in the running state until a trigger is forwarded or the run stops, never
+in the running cycle of a held stop, so a run takes at most one trigger. ``STATUS.TRIGGERED`` shows that a trigger
+has been taken since the last clear began. Another capture needs a stop and a
 new start.
 
 Changing the edge
@@ -228,9 +231,10 @@ Every APB transfer becomes one four-phase handshake from ``pclk`` to ``clk``:
 
 #. At the end of the setup phase, ``acq_regs`` registers the address, the write flag and the write data, and
    raises ``reg_req``. It does this only while the previous acknowledge is seen low.
-#. ``reg_req`` passes an ``acq_sync`` into ``clk``. In the cycle after it is seen high, ``acq_ctrl`` copies the
-   request into its own registers. The next cycle carries out the write or selects the read value, and sets
-   ``reg_ack`` with the read data and the error flag beside it.
+#. ``reg_req`` passes a two-flop ``acq_sync`` into ``clk``. With edge a the first ``clk`` edge that samples
+   ``reg_req`` high, ``acq_ctrl`` loads its copy at edge a+2 and carries out the write, or selects the read value,
+   in the cycle that ends with edge a+3. This is the cycle in which a command acts. Edge a+3 sets ``reg_ack``, with
+   the read data and the error flag beside it.
 #. ``reg_ack`` passes an ``acq_sync`` into ``pclk``. When ``acq_regs`` sees it high, in the access phase, it
    registers read data and error, drives ``apb_pready`` high for one cycle and withdraws ``reg_req``.
 #. ``acq_ctrl`` drops ``reg_ack`` when it sees the request withdrawn.
