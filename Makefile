@@ -221,7 +221,7 @@ signoff-core: $(FINAL).gds $(BENCH_JSON) $(SYNTH_NETLIST)
 
 CHECKS = $(LAYOUT)/checks
 OWN_CHECKS = clock-report tree-report scan-shift topmetal2 utilization idle-power antenna-strict stall-bench assert-bench \
-  check-handoff handoff-readback
+  xcheck check-handoff handoff-readback
 own-checks: $(OWN_CHECKS)
 
 # Insertion and skew of every clock branch and SRAM, in each mode at each corner:
@@ -324,6 +324,12 @@ topmetal2: $(FINAL).gds
 STALL_BENCH ?= tools/stall_bench.sh
 stall-bench: $(BENCH_JSON)
 	STALL_DIR=$(abspath $(CHECKS))/stall DESIGN_JSON=$(BENCH_JSON) $(STALL_BENCH)
+
+# Four-state reset check: no control output of the level unknown after reset
+.PHONY: xcheck
+XCHECK ?= tools/xcheck.sh
+xcheck: $(BENCH_JSON)
+	XCHECK_DIR=$(abspath $(CHECKS))/xcheck DESIGN_JSON=$(BENCH_JSON) $(XCHECK)
 
 # Every run of the top-level bench with the RTL's assertions on
 ASSERT_BENCH ?= tools/assert_bench.sh
@@ -459,7 +465,7 @@ early: $(ORFS_RESULTS)/3_place.odb
 ci: model-checks test-checks $(addprefix ci-,$(SELECTED_CORES))
 ci-%: FORCE
 	$(MAKE) --no-print-directory CORE=$* ci-core
-ci-core: stall-bench assert-bench place check-floorplan test-spares test-trees eq early
+ci-core: stall-bench assert-bench xcheck place check-floorplan test-spares test-trees eq early
 	signoff run signoff/$(CORE).toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff-ci
 
 clean:

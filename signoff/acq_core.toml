@@ -147,6 +147,14 @@ patch = "tests/faults/peak_gate_wide.patch"
 command = "make assert-bench"
 says = "an assertion of the RTL failed"
 
+# Planted fault of the four-state reset check
+
+[[fault]]
+name = "tlast_no_reset"
+patch = "tests/faults/tlast_no_reset.patch"
+command = "make xcheck"
+says = "unknown clk-domain control output"
+
 # Planted faults of the TRIG_BOTH logic
 
 [[fault]]

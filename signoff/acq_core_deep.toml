@@ -102,6 +102,14 @@ max = 0.06
 figure = "hold_slack_ns"
 min = 0.05
 
+# Planted fault of the four-state reset check
+
+[[fault]]
+name = "tlast_no_reset"
+patch = "tests/faults/tlast_no_reset.patch"
+command = "make xcheck CORE=acq_core_deep"
+says = "unknown clk-domain control output"
+
 # Planted faults of the TRIG_BOTH logic
 
 [[fault]]

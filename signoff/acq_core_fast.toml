@@ -149,6 +149,14 @@ patch = "tests/faults/peak_gate_wide.patch"
 command = "make assert-bench CORE=acq_core_fast"
 says = "an assertion of the RTL failed"
 
+# Planted fault of the four-state reset check
+
+[[fault]]
+name = "tlast_no_reset"
+patch = "tests/faults/tlast_no_reset.patch"
+command = "make xcheck CORE=acq_core_fast"
+says = "unknown clk-domain control output"
+
 # Planted faults of the TRIG_BOTH logic
 
 [[fault]]

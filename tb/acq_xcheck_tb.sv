@@ -1,9 +1,20 @@
-// Four-state reset check of acq_core: no control output is unknown once reset is released
+// Four-state reset check of acq_core, of acq_core_deep with ACQ_CORE_DEEP defined and of acq_core_fast with
+// ACQ_CORE_FAST defined: no control output is unknown once reset is released
 `timescale 1ns/1ps
 
 module acq_xcheck_tb;
 
-  localparam real CLK_HALF_NS  = 4.855;
+  // Core clock and ID of the level
+`ifdef ACQ_CORE_DEEP
+  localparam real CLK_HALF_NS = 4.855;
+  localparam logic [31:0] CORE_ID = 32'h4B46_0183;
+`elsif ACQ_CORE_FAST
+  localparam real CLK_HALF_NS = 3.88;
+  localparam logic [31:0] CORE_ID = 32'h4B46_0103;
+`else
+  localparam real CLK_HALF_NS = 4.855;
+  localparam logic [31:0] CORE_ID = 32'h4B46_0103;
+`endif
   localparam real PCLK_HALF_NS = 20.0;
 
   logic        clk;
@@ -30,7 +41,13 @@ module acq_xcheck_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef ACQ_CORE_DEEP
+  acq_core_deep dut (
+`elsif ACQ_CORE_FAST
+  acq_core_fast dut (
+`else
   acq_core dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -193,7 +210,7 @@ module acq_xcheck_tb;
     pclk_checking = 1'b1;
 
     apb_access(1'b0, 12'h000, 32'd0, value);
-    if (value !== 32'h4B46_0103) begin
+    if (value !== CORE_ID) begin
       $error("ID reads 0x%08h", value);
     end
 
