@@ -27,10 +27,28 @@ set_max_fanout 8 [current_design]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Same bound the other way, for configuration and requests into clk.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold is meaningless between unrelated clocks, and the synchronizer takes any late edge.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# Same for crossings into clk.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Hold is waived on the paths that leave a register of one clock for the
+# other: each is data into acq_sync or held by its handshake, and the
+# synchronizer takes any late edge; in shift mode scan_en leaves those data
+# inputs unselected. The waiver names the launching registers, not the clocks,
+# so that rst_n, an input of clk that reaches pclk registers with no
+# synchronizer between (u_rst_apb_core's own stages, and in shift mode the APB
+# registers through its bypass), keeps its removal check there, and scan_en,
+# where no case analysis holds it, its hold check at the pclk scan flops.
+# flow.sdc keeps the waiver by clocks (crossing_hold_by_clocks, see there).
+if {$crossing_hold_by_clocks} {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+} else {
+  set clk_registers [all_registers -clock clk]
+  set pclk_registers [all_registers -clock pclk]
+  # An empty -from would waive every path.
+  if {[llength $clk_registers] == 0 || [llength $pclk_registers] == 0} {
+    error "constraints: no registers of clk or pclk to name in the hold waiver"
+  }
+  set_false_path -hold -from $clk_registers -to [get_clocks pclk]
+  set_false_path -hold -from $pclk_registers -to [get_clocks clk]
+}
 
 # Two-cycle bank reads
 # The deep core's 2048x64 banks (clock-to-output 8.88 to 9.29 ns at the slow

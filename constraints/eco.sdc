@@ -2,6 +2,7 @@
 # inputs left free as in flow.sdc, and the release of both resets timed
 source [file join [file dirname [info script]] levels.sdc]
 set pclk_period 40.0
+set crossing_hold_by_clocks 0
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] func_ports.sdc]
 

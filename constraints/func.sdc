@@ -1,6 +1,7 @@
 # Functional mode: clk at the level's period, pclk at 25 MHz
 source [file join [file dirname [info script]] levels.sdc]
 set pclk_period 40.0
+set crossing_hold_by_clocks 0
 source [file join [file dirname [info script]] common.sdc]
 
 # Test logic off

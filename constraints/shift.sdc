@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] levels.sdc]
 set clk_period 40.0
 set pclk_period 40.0
+set crossing_hold_by_clocks 0
 source [file join [file dirname [info script]] common.sdc]
 
 # Test logic on

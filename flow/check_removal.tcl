@@ -1,4 +1,4 @@
-# Reset removal in shift mode on the routed layout, at least REMOVAL_MIN (0.05 ns)
+# Reset removal in shift mode on the routed layout: every pin that rst_n or presetn reaches is timed, by at least REMOVAL_MIN (0.05 ns)
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib
@@ -16,22 +16,54 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 set limit [expr {[info exists ::env(REMOVAL_MIN)] ? $::env(REMOVAL_MIN) : 0.050}]
 set failures 0
 foreach corner {slow fast} {
-  set ends [find_timing_paths -from [get_ports {rst_n presetn}] -path_delay min -scene $corner \
-              -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 1e9]
-  if {[llength $ends] == 0} {
+  set worst_slack 1e9
+  set worst_text ""
+  set ends 0
+  foreach port {rst_n presetn} {
+    # Every check end that the pin reaches through the arcs that the mode leaves enabled
+    set reached [get_fanout -from [get_ports $port] -endpoints_only -trace_arcs enabled]
+    if {[llength $reached] == 0} {
+      error "check_removal: $port reaches no check end"
+    }
+    set paths [find_timing_paths -from [get_ports $port] -to $reached -path_delay min -scene $corner \
+                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 1e9]
+    set timed {}
+    foreach path $paths {
+      dict set timed [get_full_name [get_property $path endpoint]] 1
+    }
+    set missing {}
+    foreach pin $reached {
+      if {![dict exists $timed [get_full_name $pin]]} {
+        lappend missing [get_full_name $pin]
+      }
+    }
+    puts [format "removal %s %s: %d ends reached, %d timed" $corner $port [llength $reached] [dict size $timed]]
+    if {[llength $missing] > 0} {
+      puts [format "removal %s %s: FAIL, %d ends untimed, first %s" $corner $port [llength $missing] \
+              [join [lrange [lsort $missing] 0 4] " "]]
+      incr failures
+    }
+    incr ends [dict size $timed]
+    if {[llength $paths] > 0} {
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_text [format "from %s at %s" [get_full_name [get_property $path startpoint]] \
+                          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  if {$ends == 0} {
     error "check_removal: no removal check from rst_n or presetn at the $corner corner"
   }
-  set worst [lindex $ends 0]
-  set slack [get_property $worst slack]
-  set endpoint [get_full_name [get_property $worst endpoint]]
-  set start [get_full_name [get_property $worst startpoint]]
-  puts [format "removal %s: %d ends, worst %.3f ns from %s at %s" $corner [llength $ends] $slack $start $endpoint]
-  if {$slack < $limit} {
-    puts [format "removal %s: FAIL, %.3f ns is under %.3f ns" $corner $slack $limit]
+  puts [format "removal %s: %d ends, worst %.3f ns %s" $corner $ends $worst_slack $worst_text]
+  if {$worst_slack < $limit} {
+    puts [format "removal %s: FAIL, %.3f ns is under %.3f ns" $corner $worst_slack $limit]
     incr failures
   }
 }
 if {$failures} {
-  error "check_removal: reset removal under [format %.3f $limit] ns"
+  error "check_removal: reset release untimed or under [format %.3f $limit] ns"
 }
-puts "removal: PASS, at least [format %.3f $limit] ns at both corners"
+puts "removal: PASS, every end timed, at least [format %.3f $limit] ns at both corners"
