@@ -21,7 +21,17 @@ foreach corner {slow fast} {
   set ends 0
   foreach port {rst_n presetn} {
     # Every check end that the pin reaches through the arcs that the mode leaves enabled
-    set reached [get_fanout -from [get_ports $port] -endpoints_only -trace_arcs enabled]
+    # Antenna diodes, which have no output, end the walk too and carry no check.
+    set reached {}
+    set diodes 0
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only -trace_arcs enabled] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 1 && [llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] == 0} {
+        incr diodes
+        continue
+      }
+      lappend reached $pin
+    }
     if {[llength $reached] == 0} {
       error "check_removal: $port reaches no check end"
     }
@@ -37,7 +47,8 @@ foreach corner {slow fast} {
         lappend missing [get_full_name $pin]
       }
     }
-    puts [format "removal %s %s: %d ends reached, %d timed" $corner $port [llength $reached] [dict size $timed]]
+    puts [format "removal %s %s: %d ends reached, %d timed (and %d diodes)" $corner $port [llength $reached] \
+            [dict size $timed] $diodes]
     if {[llength $missing] > 0} {
       puts [format "removal %s %s: FAIL, %d ends untimed, first %s" $corner $port [llength $missing] \
               [join [lrange [lsort $missing] 0 4] " "]]
