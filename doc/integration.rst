@@ -289,11 +289,13 @@ pin          clocks          minimum length
 ``presetn``  ``pclk``        40 ns
 ===========  ==============  ===============
 
-Both pins are timed to one period of their clock (9.71 ns for ``rst_n`` and 40 ns for ``presetn``). In functional
-mode they have no hold requirement, since each is released through its synchronizer. In shift mode ``test_mode``
-takes both pins straight to the registers' reset pins, so their release there has a removal check against the
-registers' clock, counted like the other inputs from the mean arrival. Since release 2.0 the routed hold repair
-times that check and the flow stops if it is met by less than 0.05 ns (``runs/clock_skew_2_0.rst``). Since release
+Both pins are timed to one period of their clock (the core clock's for ``rst_n``, 40 ns for ``presetn``). In
+functional mode they have no hold requirement, since each is released through its synchronizer. In shift mode
+``test_mode`` takes both pins straight to the registers' reset pins, so their release there has a removal check
+against the registers' clock, counted like the other inputs from the mean arrival: ``rst_n`` from that of ``clk``,
+at the ``pclk`` registers it reaches too, and ``presetn`` from that of ``pclk``. The routed hold repair times that
+check, and the flow stops if any register that either pin reaches has no removal check or one met by less than
+0.05 ns (``flow/check_removal.tcl``). Since release
 3.0 both resets reach their registers through trees that are built by location and kept as built (:doc:`spec/floorplan`,
 Reset and scan-enable trees): at most four buffer levels, at most seven loads a buffer, so that every tree net can
 take one more load in a metal fix, and no bottom group wider than 100 um. ``scan_en`` has such a tree too, with

@@ -314,6 +314,24 @@ initial values and asserts both resets 1 ns into the run, before it judges any o
 the assertion step below gives the same run the simulator's own random start of ``dut``, with the same seed, and
 the bench runs there unchanged.
 
+Four-state reset check
+----------------------
+
+``make xcheck`` (``tools/xcheck.sh``, bench ``tb/acq_xcheck_tb.sv``) runs one short capture in the four-state
+simulator on the level's own top, ``acq_core``, ``acq_core_deep`` or ``acq_core_fast``, which the bench defines of
+the level's design description pick, with ``clk`` at the level's period and ``pclk`` at 40 ns started 3.3 ns off
+the ``clk`` grid. Every input is known from time 0. ``rst_n`` rises at 200 ns and ``presetn`` 13 ns later. The bench
+then reads ``ID`` (the level's value), sets ``PRETRIG`` to 1, starts, triggers by software after 3,000 running
+cycles, stops 6,000 cycles later and waits for idle, and the capture's 512 beats are sent. From the release of
+``rst_n`` on, every ``clk`` edge checks ``m_axis_tvalid``, ``m_axis_tlast`` and ``scan_out`` for unknown bits; from
+the release of ``presetn`` on, every ``pclk`` edge checks ``apb_pready`` and ``apb_pslverr``, and ``apb_prdata``
+whenever ``apb_pready`` is high. The run ends with ``XCHECK PASS`` and the top's name, or with ``XCHECK FAIL``, and
+exits nonzero on any unknown output, a missing file, a simulator error or its 2 ms watchdog. It takes under a
+second a level, as a step of ``make ci`` and of the own checks of ``make signoff``, on all three levels. The planted
+fault ``tlast_no_reset`` (``m_axis_tlast`` without its reset value) stands in each level's sign-off configuration,
+and the check fails on it on all three levels. The check runs in functional mode only (``scan_en`` and
+``test_mode`` at 0); ``make scan-shift`` runs the chains, also from an unknown start.
+
 Stall benches
 -------------
 
