@@ -141,3 +141,7 @@ fast_frozen_first_pass_4_0,signoff,0.333,0,0.1044,0,0,690256,acq_core_fast at f0
 std_frozen_first_pass_4_0,signoff,1.429,0,0.0999,0,0,685045,acq_core at f041fe8: final DEF equal to 3.1's byte for byte; SIGNOFF PASS (31 passed); record 32 of 32; own checks pass
 deep_frozen_first_pass_4_0,signoff,1.071,0,0.0968,0,0,698600,acq_core_deep at f041fe8: final DEF equal to 3.1's byte for byte; SIGNOFF PASS (31 passed); record 33 of 33; own checks pass
 ci_4_0_part2,ci,,,,,,,fresh clone of 30a7deb with an empty HOME on an idle machine: .ci/run (make ci for the three levels) passed in 14 min 8 s
+reset_checks_before_4_0,signoff,,,,,,,the three layouts of ecb1dd4 timed with the new removal guard on the constraints of ecb1dd4: FAIL on each level with 40 ends of rst_n at pclk registers untimed; the guard of ecb1dd4 passed them; runs/reset_checks_4_0.rst
+std_reset_checks_4_0,signoff,1.429,0,0.0999,0,0,685045,acq_core at bf00d1b (final DEF equal to 3.1's): removal guard every end timed (+0.113 ns fast); make signoff FAIL on record alone (excepted_endpoints 388 for 428); with --record SIGNOFF PASS (30 passed); own checks pass with XCHECK PASS
+deep_reset_checks_4_0,signoff,1.071,0,0.0968,0,0,698600,acq_core_deep at bf00d1b (final DEF equal to 3.1's): removal guard every end timed (+0.169 ns fast); make signoff FAIL on record alone (772 for 812); with --record SIGNOFF PASS (30 passed); own checks pass with XCHECK PASS
+fast_reset_checks_4_0,signoff,0.333,0,0.1044,0,0,690256,acq_core_fast at bf00d1b (final DEF equal to build B's): removal guard every end timed (+0.109 ns fast); make signoff FAIL on record alone (772 for 812); with --record SIGNOFF PASS (30 passed); own checks pass with XCHECK PASS

@@ -19,7 +19,7 @@ acq_core,bench_wait_start_ns,2.75927e+06
 acq_core,cell_area_um2,685045
 acq_core,core_area_um2,2.79497e+06
 acq_core,die_area_um2,2.86945e+06
-acq_core,excepted_endpoints,428
+acq_core,excepted_endpoints,388
 acq_core,exceptions,11
 acq_core,hold_slack_ns,0.099961
 acq_core,max_delays_ns,49.71
@@ -49,7 +49,7 @@ acq_core_deep,bench_wait_start_ns,2.77919e+06
 acq_core_deep,cell_area_um2,698600
 acq_core_deep,core_area_um2,3.67255e+06
 acq_core_deep,die_area_um2,3.75783e+06
-acq_core_deep,excepted_endpoints,812
+acq_core_deep,excepted_endpoints,772
 acq_core_deep,exceptions,13
 acq_core_deep,hold_slack_ns,0.096808
 acq_core_deep,max_delays_ns,49.71
@@ -80,7 +80,7 @@ acq_core_fast,bench_wait_start_ns,2.20723e+06
 acq_core_fast,cell_area_um2,690256
 acq_core_fast,core_area_um2,2.79628e+06
 acq_core_fast,die_area_um2,2.87078e+06
-acq_core_fast,excepted_endpoints,812
+acq_core_fast,excepted_endpoints,772
 acq_core_fast,exceptions,13
 acq_core_fast,hold_slack_ns,0.104391
 acq_core_fast,max_delays_ns,47.76
