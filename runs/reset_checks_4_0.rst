@@ -140,4 +140,5 @@ Not done here
 * The stages before routing and synthesis keep the waiver by clocks, as above.
 * The four-state check runs in functional mode from known inputs. It judges the control outputs only.
 * No hand-off view was compared with part 2's: they were written again by ``make signoff`` and passed their check
-  and read-back.
+  and read-back. The SDC views of both modes now name the launching registers in the hold waiver, so each is
+  about 480 kB (fast grade).
