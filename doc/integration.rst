@@ -187,8 +187,7 @@ view                       contents
 =========================  =======================================================================================
 
 The SDC views waive hold between ``clk`` and ``pclk`` only on paths that leave a register, so they list the
-launching registers by name (about 480 kB a view); a chip that times the block flat can take that waiver as it
-stands. Each Liberty view is written in a session of its own, without the input driving cell, so the fast view carries the
+launching registers by name (about 480 kB a view, names as in the block's netlist). Each Liberty view is written in a session of its own, without the input driving cell, so the fast view carries the
 fast clock-to-output times and no arc counts a driver twice. The models are written with ``scan_en`` and
 ``test_mode`` free, so that these two inputs get setup and hold arcs too.
 
