@@ -132,6 +132,12 @@ read-back. The figures are those of part 2: setup +1.429, +1.071 and +0.333 ns, 
     removal fast: 1270 ends, worst 0.109 ns from rst_n at u_core.u_rst_core.stages[1]$_DFF_PN0_/RESET_B
     removal: PASS, every end timed, at least 0.050 ns at both corners
 
+CI
+--
+
+``.ci/run`` from a fresh clone of ``ae3923d`` with an empty ``HOME`` passed in 837 s (13 min 57 s) on an otherwise
+idle machine, with ``XCHECK PASS`` for each of the three levels among its steps.
+
 Not done here
 -------------
 

@@ -145,3 +145,4 @@ reset_checks_before_4_0,signoff,,,,,,,the three layouts of ecb1dd4 timed with th
 std_reset_checks_4_0,signoff,1.429,0,0.0999,0,0,685045,acq_core at bf00d1b (final DEF equal to 3.1's): removal guard every end timed (+0.113 ns fast); make signoff FAIL on record alone (excepted_endpoints 388 for 428); with --record SIGNOFF PASS (30 passed); own checks pass with XCHECK PASS
 deep_reset_checks_4_0,signoff,1.071,0,0.0968,0,0,698600,acq_core_deep at bf00d1b (final DEF equal to 3.1's): removal guard every end timed (+0.169 ns fast); make signoff FAIL on record alone (772 for 812); with --record SIGNOFF PASS (30 passed); own checks pass with XCHECK PASS
 fast_reset_checks_4_0,signoff,0.333,0,0.1044,0,0,690256,acq_core_fast at bf00d1b (final DEF equal to build B's): removal guard every end timed (+0.109 ns fast); make signoff FAIL on record alone (772 for 812); with --record SIGNOFF PASS (30 passed); own checks pass with XCHECK PASS
+ci_4_0_reset_checks,ci,,,,,,,fresh clone of ae3923d with an empty HOME on an idle machine: .ci/run (make ci for the three levels with make xcheck) passed in 13 min 57 s
