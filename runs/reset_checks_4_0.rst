@@ -23,10 +23,10 @@ Changes
   repair (``eco.sdc``), so that paths from ``rst_n`` keep their checks at the ``pclk`` registers. Synthesis and
   the stages before routing read ``flow.sdc``, which keeps the waiver by clocks: with the waiver by registers there,
   synthesis gave another standard netlist (29,563 cells against 29,511, ``tools/README.rst``), and those stages
-  leave reset release out anyway (``reset_hold.sdc``) (``d667566``).
+  leave reset release out anyway (``reset_hold.sdc``) (``6d7cd95``).
 * ``flow/check_removal.tcl`` walks from ``rst_n`` and ``presetn`` through the arcs that shift mode leaves enabled
   to every check end, and fails when an end has no timed removal path, beside the 0.05 ns bound. Antenna diodes,
-  which end the walk and carry no check, are counted apart (``d667566``, ``b7d4389``).
+  which end the walk and carry no check, are counted apart (``6d7cd95``, ``b7d4389``).
 
 The synthesized netlists of all three levels are unchanged byte for byte (``cmp`` against the builds at
 ``ecb1dd4``). In the routed hold repair's view 128 ends are timed that were waived before on the fast grade: the 40
@@ -91,10 +91,10 @@ Layouts
 -------
 
 All three levels were built again from a clean build folder (``make final`` for each, eight threads, side by side):
-through detailed routing at ``d667566``, and the routed stage and final layout at ``b7d4389``, whose only change
+through detailed routing at ``6d7cd95``, and the routed stage and final layout at ``b7d4389``, whose only change
 to a stage input is the guard's script. Each ended on the final DEF of part 2 byte for byte: ``acq_core``
 ``4c82cd24...`` and ``acq_core_deep`` ``b7fc304e...`` (both 3.1's), ``acq_core_fast`` ``9ad9ec5c...`` (build B of
-``runs/fast_rtl_4_0.rst``). The first build at ``d667566`` stopped in the routed stage on the fast and standard
+``runs/fast_rtl_4_0.rst``). The first build at ``6d7cd95`` stopped in the routed stage on the fast and standard
 levels: the walk from each reset pin also ended at the pin's antenna diode, which has no check, and the guard
 counted it as an untimed end (``b7d4389`` counts diodes apart). The deep build of that commit was stopped by hand
 before its guard, as the guard's script had changed under it.
