@@ -20,10 +20,10 @@ Changes
   a step of ``make ci``. The planted fault ``tests/faults/tlast_no_reset.patch`` stands in each level's sign-off
   configuration with ``make xcheck`` as its command (``7e614fe``).
 * The hold waiver between the clocks names the launching registers in both sign-off modes and in the routed hold
-  repair (``eco.sdc``), so that paths from ``rst_n`` keep their checks at the ``pclk`` registers. Synthesis and
-  the stages before routing read ``flow.sdc``, which keeps the waiver by clocks: with the waiver by registers there,
-  synthesis gave another standard netlist (29,563 cells against 29,511, ``tools/README.rst``), and those stages
-  leave reset release out anyway (``reset_hold.sdc``) (``6d7cd95``).
+  repair (``eco.sdc``), so that paths from ``rst_n`` keep their checks at the ``pclk`` registers. Synthesis and the
+  layout stages up to detailed routing read ``flow.sdc``, which keeps the waiver by clocks: with the waiver by
+  registers there, synthesis gave another standard netlist (29,563 cells against 29,511, ``tools/README.rst``), and
+  those stages leave the reset pins' removal out anyway (``reset_hold.sdc``) (``6d7cd95``).
 * ``flow/check_removal.tcl`` walks from ``rst_n`` and ``presetn`` through the arcs that shift mode leaves enabled
   to every check end, and fails when an end has no timed removal path, beside the 0.05 ns bound. Antenna diodes,
   which end the walk and carry no check, are counted apart (``6d7cd95``, ``b7d4389``).
@@ -143,7 +143,7 @@ Not done here
 
 * ``scan_en``'s hold at the 88 ``pclk`` scan flops is timed in the routed repair's view only; both sign-off modes
   hold ``scan_en`` constant.
-* The stages before routing and synthesis keep the waiver by clocks, as above.
+* Synthesis and the layout stages up to detailed routing keep the waiver by clocks, as above.
 * The four-state check runs in functional mode from known inputs. It judges the control outputs only.
 * No hand-off view was compared with part 2's: they were written again by ``make signoff`` and passed their check
   and read-back. The SDC views of both modes now name the launching registers in the hold waiver, so each is
